@@ -1,0 +1,252 @@
+==========================
+Coronet-VLSQ Specification
+==========================
+
+1 Design
+========
+
+Coronet-VLSQ is the vector load-store queue of the imaging DSP. It takes
+vector memory descriptors from the vector sequencer, orders them against
+each other by byte interval, and moves 512-bit register data between the
+vector register file and four ports of the TCM bank crossbar. It runs on
+``clk`` at 1.188 GHz (841.75 ps), twice the 594 MHz pixel clock of a 4K60
+stream, and is controlled through an 8-bit register ring on ``ring_clk``
+(100 MHz, asynchronous to ``clk``).
+
+The block is built in ASAP7 as four instances of one hardened partition,
+``vlsq_slice`` (``u_slice0`` to ``u_slice3``, 128 bits of lanes each), and
+a top level, ``coronet_vlsq``, which holds the shared control. Ports,
+formats, ordering outcomes, rates, registers and resets are specified in
+the Coronet-VLSQ Interface Specification. This document gives the
+structure that implements them.
+
+2 Operation
+===========
+
+2.1 Dispatch and intervals
+--------------------------
+
+A descriptor is registered at the dispatch pins. The next stage computes
+its byte interval with 41 bits (Interface Specification, section 3) and
+its malformed flag. The stage after it compares the interval with every
+queued store and load entry, including the entry written in the cycle
+before, and the last stage writes the entry: the interval into the
+interval arrays, the descriptor into the descriptor table, and the
+dependence bits into the order tracker.
+
+A hit is counted only on an entry that is valid and not retiring in any
+cycle from the compare to the row write, because a bit set on a retiring
+entry would never clear once the entry is reused. The dependence bits are
+kept as three matrices: load on older store, store on older load and
+store on older store. A bit clears when the older entry retires.
+
+Gathers and scatters take no dependence bits on older stores, because
+their elements are checked in the slices. For younger stores a live
+gather overlaps every address, and for younger loads a live scatter covers
+its whole index range.
+
+2.2 Issue
+---------
+
+The issue verdict is a one-cycle loop at the top: the dependence mask of
+each load, a 32-way OR, and an oldest-first select. It holds no
+comparator, because every compare was made at dispatch. A selected load
+either goes to the slices as one issue command per register, or forwards
+from the store data buffer (SDB) when the youngest older overlapping store
+matches it exactly (Interface Specification, section 4.2).
+
+Stores drain in dispatch order once their data beats have arrived and no
+dependence bit on an older load or store is set. A store retires in order
+when all four slices have reported every write acknowledged, and not
+while a forward from it is still to be read. A gather goes to the slices
+only once every older store has sent all its TCM requests.
+
+2.3 Slices
+----------
+
+Each slice receives the top's control on ``ctl_*`` one cycle after the
+top drives it, and returns status on ``sts_*``. Issue commands wait in an
+8-entry command queue, paced by issue credits. The address generator makes
+8 element addresses a cycle from the command's address, stride or index
+beat. For gathers and scatters the element checker compares each element's
+byte range with every older live store interval in the slice's local
+copy, two 40-bit compares per pair and an OR over the S entries in one
+cycle. An element that hits holds the slice's pipeline until that store
+retires, which needs only acknowledgements that return on the response
+path, so the hold cannot deadlock.
+
+The TCM port builds one request a cycle, with a tag of entry, beat and
+part, and sends it while it holds a request credit. Load responses are
+written into the load return buffer (LRB) with bit masks, so the two
+requests of an 8-bit beat fill one row. Each slice reports a load once
+all its responses are back, and stores in issue order once every write is
+acknowledged.
+
+2.4 Data path
+-------------
+
+Store and index beats arrive in dispatch order. Each slice registers its
+128 bits at its pins every cycle. The top resolves the handshake and tells
+the slices one cycle later which row to write, so the slice delays the
+data by one more register.
+
+Load data leaves through an 8-beat output queue in each slice, with a copy
+of the valid flags and register numbers at the top. The top issues every
+output command to all four slices in one order, and each command reaches
+its queue after a fixed latency of 3 cycles. Forward reads take priority
+over drain reads at the SDB read port, and forward output commands go
+ahead of LRB rows. A forwarded load issues only when the schedule can take
+all its beats, so the last beat of a 4-register load leaves within 8 cycles
+of issue while ``vrf_ld_ready`` is high. ``vrf_ld_ready`` loads only the
+queues' read pointers and valid flags beside each slice's ready pin, and
+the data leaves through a head mux with a registered select.
+
+3 Units
+=======
+
+The top level contains the units below.
+
+=========================== ====================================================
+Unit                        Function
+=========================== ====================================================
+``vlsq_dispatch``           Dispatch port, interval arithmetic, dispatch compare
+``vlsq_interval_array``     Store and load intervals in flip-flops
+``vlsq_order_tracker``      Dependence bits, issue select, drain, retirement
+``vlsq_desc_table``         64 descriptors by 128 bits in two 64x64 macros
+``vlsq_vrf_ctrl``           Store-data handshake and output scheduler
+``vlsq_mbist_ctrl``         The shared BIST controller for all 22 macros
+``vlsq_ring_node``          Ring protocol, registers, crossing to ``clk``
+=========================== ====================================================
+
+The slice contains the units below.
+
+=========================== ====================================================
+Unit                        Function
+=========================== ====================================================
+``vlsq_ctl_rx``             Control input registers and the command queue
+``vlsq_store_copy``         Local copy of the store intervals
+``vlsq_addr_gen``           Eight element addresses per cycle
+``vlsq_elem_check``         Eight addresses against S intervals per cycle
+``vlsq_tcm_port``           Lanes, credits, tags and responses
+``vlsq_sdb``                Store data buffer, two 128x64 macros
+``vlsq_lrb``                Load return buffer, two 128x64 macros
+``vlsq_idx``                Index buffer, one 256x128 macro
+``vlsq_out_queue``          Output queue of 8 beats
+=========================== ====================================================
+
+SRAMs, clock gates, synchronizers and the test clock mux stand behind
+wrappers in ``rtl/common``, so that a change of kit touches only those
+files.
+
+4 Memories
+==========
+
+The memories are the kit's macros behind wrappers, each with a BIST
+collar. Rows are entry times 4 plus beat. The SRAM timing views are
+typical only, so every figure that rests on them is an estimate and
+carries the 10% derate of sign-off.
+
+================================ ===================== ===== ==========================
+Memory                           Macro                 Count Rows used
+================================ ===================== ===== ==========================
+Descriptor table (top)           fakeregfile_64x64     2     32 store and 32 load entries
+Store data buffer, SDB (slice)   fakeregfile_128x64    2     S entries by 4 beats
+Load return buffer, LRB (slice)  fakeregfile_128x64    2     32 load entries by 4 beats
+Index buffer, IDX (slice)        fakeram_256x128       1     64 entries by 4 beats
+================================ ===================== ===== ==========================
+
+A collar places one mux in front of each macro input, and read data is
+captured by a flip-flop with no test logic in between. Interval arrays,
+dependence bits and the slices' interval copies are flip-flops with
+clock-gated entry writes.
+
+5 Sizing
+========
+
+The sizing parameter is the store queue depth S (``STORE_ENTRIES``),
+planned at 32. The SDB holds 4 beats for each entry in 128 rows, so S may
+range from 12 to 32. S is set after the first full synthesis to bring the
+slice nearest 67,000 cells and the top nearest 32,000. The load queue
+depth is 32. The chosen value and the counts are recorded in the run
+table.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Modes
+---------
+
+The modes below are timed at sign-off.
+
+=========== =========== ========== ============================================
+Mode        ``clk``     ring_clk   Held by case analysis
+=========== =========== ========== ============================================
+``func``    841.75 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, collars functional
+``mbist``   841.75 ps   10 ns      ``test_mode`` 0, ``scan_en`` 0, collars selected
+``shift``   5 ns        not used   ``test_mode`` 1, ``scan_en`` 1, ring domain on ``clk``
+``capture`` 5 ns        not used   ``test_mode`` 1, ``scan_en`` 0, ring domain on ``clk``
+=========== =========== ========== ============================================
+
+In ``capture`` the ring flops run on ``clk`` through the test clock mux and
+launch into core flops on the same edge. That mode times those paths,
+which no other mode does.
+
+Uncertainty is 25 ps for setup and 8 ps for hold in every mode. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, both with 5% on-chip
+variation.
+
+6.2 Resets
+----------
+
+Every flop has a synchronous reset, because the kit's scan flops have no
+asynchronous one. ``rst_n`` passes a two-flop synchronizer that asserts
+asynchronously and two further plain flops, so every flop of the core
+enters and leaves reset on the same edge. ``test_mode`` bypasses the
+synchronizer. The slices take their ``rst_n`` from a flop at the same
+depth as the top's own.
+
+The ring node carries register writes to ``clk`` by a request and
+acknowledge handshake with the data held stable. Each domain's reset is
+synchronized into the other, so a reset of either side aborts both halves
+of a transfer and sets ``LOST_WRITE``. BIST results are captured into
+ring-domain registers on a synchronized done, so ``rst_n`` alone does not
+clear them. The minimum reset lengths of the Interface Specification,
+section 9, cover the synchronizers, the two reset flops and the round trip
+of the handshake.
+
+7 Floorplan
+===========
+
+The block is a strip of about 8:1 between the register file (north) and
+the TCM crossbar (south). From west to east it holds a port band,
+``u_slice0`` and ``u_slice1`` (R0), the top core, ``u_slice2`` and
+``u_slice3`` (MY, so that every slice's inner end faces the centre), and a
+port band. An 18 um channel along the north edge, the spine, is the only
+east to west path for top-level wiring, because a slice blocks M1 to M6
+and the top's own M7 runs north to south. It carries ``ctl_*``,
+``sts_*``, the clock trunk, ``vrf_ld_ready``, the ring and the scan wires.
+
+Inside a slice the IDX macro is on the outer edge and the SDB pair on the
+inner edge, with the LRB pair in a column about 35 um from the SDB, pins
+facing it, so that the TCM data path, forwarding and the output queue sit
+between them. The interval copy, address generator and checker fill the
+region between IDX and the LRB column.
+
+The sizes, pin rows and power grid are derived in the Coronet-VLSQ
+Floorplan document, and the slice's port budgets in the Coronet-VLSQ
+Timing Budgets document.
+
+8 Test
+======
+
+Scan uses 16 chains per slice and 8 at the top, balanced to within 10% in
+length at each level. Chain ``8 + 16s + c`` of the block is chain ``c`` of
+slice ``s``. Plain flip-flops are swapped for scan flip-flops in the
+layout, and the chains are stitched by location after a first placement.
+No chain ends on the first stage of a synchronizer.
+
+BIST reaches all 22 macros through one controller at the top and a bus
+along the spine. The controller runs March C- over every row with a solid
+and a checkerboard background, and each collar keeps a sticky fail flag.
+The index map and the ring registers are in the Interface Specification,
+section 7.
