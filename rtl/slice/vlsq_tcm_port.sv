@@ -1,0 +1,445 @@
+// =============================================================================
+// vlsq_tcm_port.sv : TCM requests, credits, responses and completion
+// =============================================================================
+
+module vlsq_tcm_port
+  import vlsq_pkg::*;
+#(
+  parameter int S = STORE_ENTRIES,
+  parameter int L = LOAD_ENTRIES
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Checked pass
+  input  logic             b_valid,
+  input  logic             b_hold,
+  input  logic [7:0][39:0] b_lo,
+  input  logic [15:0]      b_enable0,
+  input  logic [15:0]      b_enable1,
+  input  logic             b_merged,
+  input  logic             b_unit,
+  input  logic             b_store,
+  input  logic [1:0]       b_width,
+  input  logic [4:0]       b_entry,
+  input  logic [1:0]       b_beat0,
+  input  logic [1:0]       b_beat1,
+  input  logic             b_last,
+  input  logic             b_part,
+  input  logic             b_byte_lanes,
+  input  logic [15:0]      c_enable0,
+  input  logic [15:0]      c_enable1,
+  output logic             stall,
+
+  // Store data buffer drain read
+  output logic             drain_read,
+  output logic [6:0]       drain_row,
+  input  logic             drain_grant,
+  input  logic [127:0]     sdb_read_data,
+
+  // Load return buffer write
+  output logic             lrb_write,
+  output logic [6:0]       lrb_write_row,
+  output logic [127:0]     lrb_write_data,
+  output logic             lrb_write_low,
+  output logic             lrb_write_high,
+  output logic             lrb_write_err,
+
+  // TCM pins
+  output logic             tcm_req_valid,
+  output logic             tcm_req_write,
+  output logic [8:0]       tcm_req_tag,
+  output logic [319:0]     tcm_req_addr,
+  output logic [15:0]      tcm_req_be,
+  output logic [127:0]     tcm_req_data,
+  input  logic             tcm_req_credit,
+  input  logic             tcm_rsp_valid,
+  input  logic [8:0]       tcm_rsp_tag,
+  input  logic             tcm_rsp_err,
+  input  logic [127:0]     tcm_rsp_data,
+  output logic             tcm_rsp_credit,
+
+  // Completion status
+  output logic             sts_store_done,
+  output logic             sts_store_err,
+  output logic             sts_load_done,
+  output logic [4:0]       sts_load_entry,
+
+  output logic             idle
+);
+
+  // ===========================================================================
+  // B: one request a cycle, two for a 32-bit pair
+  // ===========================================================================
+
+  logic        half_q;
+  logic        need_first_q;
+  logic        need_second_q;
+  logic        has_credit_q;
+  logic        second_half;
+  logic [15:0] current_enable;
+  logic [1:0]  current_beat;
+  logic        need_request;
+  logic        final_half;
+  logic [4:0]  credits;
+  logic        go;
+  logic        send;
+  logic        pass_done;
+
+  assign second_half    = b_merged & half_q;
+  assign current_enable = second_half ? b_enable1 : b_enable0;
+  assign current_beat   = second_half ? b_beat1 : b_beat0;
+  assign need_request   = second_half ? need_second_q : need_first_q;
+  assign final_half     = ~b_merged | half_q;
+
+  // The credit is taken here, three cycles ahead of the pins, so that the
+  // drain read and the stages after it never stall
+  assign go        = b_valid & ~b_hold & (~need_request | (has_credit_q & (~b_store | drain_grant)));
+  assign send      = go & need_request;
+  assign pass_done = go & final_half;
+  assign stall     = b_valid & ~pass_done;
+
+  assign drain_read = send & b_store;
+  assign drain_row  = {b_entry, current_beat};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_q <= 1'b0;
+    end else if (go) begin
+      half_q <= ~final_half;
+    end
+  end
+
+  // Lane activity of each half, decoded as the pass enters B
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      need_first_q  <= |c_enable0;
+      need_second_q <= |c_enable1;
+    end
+  end
+
+  // Lane start addresses: a 32-bit element takes two lanes, the odd one 2 bytes up
+  logic [7:0][39:0] lane_base;
+  logic             wide_elements;
+
+  assign wide_elements = ~b_unit & (b_width == WIDTH_32);
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (wide_elements) begin
+        lane_base[lane] = b_lo[(second_half ? 4 : 0) + lane/2];
+      end else begin
+        lane_base[lane] = b_lo[lane];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // T1, T2: drain read in flight, then lane placement
+  // ===========================================================================
+
+  logic             t1_valid;
+  logic             t1_write;
+  logic [8:0]       t1_tag;
+  logic [15:0]      t1_enable;
+  logic [7:0][39:0] t1_lane_base;
+  logic             t1_wide;
+  logic             t1_byte_lanes;
+  logic             t2_valid;
+  logic             t2_write;
+  logic [8:0]       t2_tag;
+  logic [15:0]      t2_enable;
+  logic [7:0][39:0] t2_lane_base;
+  logic             t2_wide;
+  logic             t2_byte_lanes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t1_valid <= 1'b0;
+      t2_valid <= 1'b0;
+    end else begin
+      t1_valid <= send;
+      t2_valid <= t1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t1_write      <= b_store;
+    t1_tag        <= {b_store, b_entry, current_beat, b_part};
+    t1_enable     <= current_enable;
+    t1_lane_base  <= lane_base;
+    t1_wide       <= wide_elements;
+    t1_byte_lanes <= b_byte_lanes;
+    t2_write      <= t1_write;
+    t2_tag        <= t1_tag;
+    t2_enable     <= t1_enable;
+    t2_lane_base  <= t1_lane_base;
+    t2_wide       <= t1_wide;
+    t2_byte_lanes <= t1_byte_lanes;
+  end
+
+  logic [319:0] t2_addr;
+  logic [127:0] t2_data;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (t2_wide && lane[0]) begin
+        t2_addr[40*lane +: 40] = {t2_lane_base[lane][39:1] + 39'd1, t2_lane_base[lane][0]};
+      end else begin
+        t2_addr[40*lane +: 40] = t2_lane_base[lane];
+      end
+      if (t2_byte_lanes) begin
+        t2_data[16*lane +: 16] = {8'h00, sdb_read_data[8*(t2_tag[0] ? lane + 8 : lane) +: 8]};
+      end else begin
+        t2_data[16*lane +: 16] = sdb_read_data[16*lane +: 16];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Request register at the pins
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tcm_req_valid <= 1'b0;
+      tcm_req_write <= 1'b0;
+      tcm_req_tag   <= '0;
+      tcm_req_be    <= '0;
+    end else begin
+      tcm_req_valid <= t2_valid;
+      tcm_req_write <= t2_valid & t2_write;
+      tcm_req_tag   <= t2_valid ? t2_tag : '0;
+      tcm_req_be    <= t2_valid ? t2_enable : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tcm_req_addr <= t2_addr;
+    tcm_req_data <= t2_data;
+  end
+
+  // Request credits
+  logic credit_in_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in_q  <= 1'b0;
+      credits      <= '0;
+      has_credit_q <= 1'b0;
+    end else begin
+      credit_in_q  <= tcm_req_credit;
+      credits      <= credits + 5'(credit_in_q) - 5'(send);
+      has_credit_q <= (credits + 5'(credit_in_q) - 5'(send)) != '0;
+    end
+  end
+
+  // ===========================================================================
+  // Responses
+  // ===========================================================================
+
+  logic         rsp_valid_q;
+  logic [8:0]   rsp_tag_q;
+  logic         rsp_err_q;
+  logic [127:0] rsp_data_q;
+  logic         rsp_write;
+  logic [4:0]   rsp_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= tcm_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag_q  <= tcm_rsp_tag;
+    rsp_err_q  <= tcm_rsp_err;
+    rsp_data_q <= tcm_rsp_data;
+  end
+
+  assign rsp_write = rsp_tag_q[8];
+  assign rsp_entry = rsp_tag_q[7:3];
+
+  // Load data into its row; an 8-bit part fills one macro's half of the row
+  logic [L-1:0] byte_lanes_q;
+  logic [63:0]  packed_bytes;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      packed_bytes[8*lane +: 8] = rsp_data_q[16*lane +: 8];
+    end
+  end
+
+  assign lrb_write      = rsp_valid_q & ~rsp_write;
+  assign lrb_write_row  = rsp_tag_q[7:1];
+  assign lrb_write_data = byte_lanes_q[rsp_entry] ? {packed_bytes, packed_bytes} : rsp_data_q;
+  assign lrb_write_low  = ~byte_lanes_q[rsp_entry] | ~rsp_tag_q[0];
+  assign lrb_write_high = ~byte_lanes_q[rsp_entry] | rsp_tag_q[0];
+  assign lrb_write_err  = rsp_err_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_lanes_q <= '0;
+    end else if (send && !b_store) begin
+      byte_lanes_q[b_entry] <= b_byte_lanes;
+    end
+  end
+
+  // Response credits: four after reset, then one for each response taken
+  logic [3:0] credits_owed;
+  logic       credit_pulse;
+
+  assign credit_pulse = (credits_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed   <= 4'(RSP_CREDITS);
+      tcm_rsp_credit <= 1'b0;
+    end else begin
+      credits_owed   <= credits_owed + 4'(rsp_valid_q) - 4'(credit_pulse);
+      tcm_rsp_credit <= credit_pulse;
+    end
+  end
+
+  // ===========================================================================
+  // Load completion, any order
+  // ===========================================================================
+
+  logic [L-1:0][3:0] load_count;
+  logic [L-1:0]      load_last;
+  logic [L-1:0]      load_pending;
+  logic [L-1:0]      load_finished;
+  logic [L-1:0]      load_report;
+
+  always_comb begin
+    load_report = '0;
+    for (int entry = L - 1; entry >= 0; entry--) begin
+      if (load_pending[entry]) begin
+        load_report = '0;
+        load_report[entry] = 1'b1;
+      end
+    end
+  end
+
+  logic [L-1:0][3:0] load_count_next;
+  logic [L-1:0]      load_last_next;
+
+  always_comb begin
+    for (int entry = 0; entry < L; entry++) begin
+      load_count_next[entry] = load_count[entry]
+                             + 4'(send && !b_store && b_entry == 5'(entry))
+                             - 4'(rsp_valid_q && !rsp_write && rsp_entry == 5'(entry));
+      load_last_next[entry]  = load_last[entry] | (pass_done && b_last && !b_store && b_entry == 5'(entry));
+      load_finished[entry]   = load_last_next[entry] & (load_count_next[entry] == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_count   <= '0;
+      load_last    <= '0;
+      load_pending <= '0;
+    end else begin
+      load_count   <= load_count_next;
+      load_last    <= load_last_next & ~load_finished;
+      load_pending <= (load_pending & ~load_report) | load_finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_load_done  <= 1'b0;
+      sts_load_entry <= '0;
+    end else begin
+      sts_load_done  <= |load_pending;
+      sts_load_entry <= '0;
+      for (int entry = 0; entry < L; entry++) begin
+        if (load_report[entry]) begin
+          sts_load_entry <= 5'(entry);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Store completion, in issue order
+  // ===========================================================================
+
+  localparam logic [4:0] LAST_STORE = 5'(S - 1);
+  localparam int         ENTRY_BITS = $clog2(S);
+
+  logic [S-1:0][3:0] store_count;
+  logic [S-1:0]      store_last;
+  logic [S-1:0]      store_err;
+  logic [4:0]        report_entry;
+  logic              store_report;
+  logic [ENTRY_BITS-1:0] report_index;
+
+  assign report_index = ENTRY_BITS'(report_entry);
+  assign store_report = store_last[report_index] & (store_count[report_index] == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_count    <= '0;
+      store_last     <= '0;
+      store_err      <= '0;
+      report_entry   <= '0;
+      sts_store_done <= 1'b0;
+      sts_store_err  <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < S; entry++) begin
+        logic acknowledged;
+        acknowledged = rsp_valid_q && rsp_write && rsp_entry == 5'(entry);
+        store_count[entry] <= store_count[entry]
+                            + 4'(send && b_store && b_entry == 5'(entry))
+                            - 4'(acknowledged);
+        if (store_report && report_entry == 5'(entry)) begin
+          store_last[entry] <= 1'b0;
+          store_err[entry]  <= 1'b0;
+        end else begin
+          if (pass_done && b_last && b_store && b_entry == 5'(entry)) begin
+            store_last[entry] <= 1'b1;
+          end
+          if (acknowledged && rsp_err_q) begin
+            store_err[entry] <= 1'b1;
+          end
+        end
+      end
+      sts_store_done <= store_report;
+      sts_store_err  <= store_report & store_err[report_index];
+      if (store_report) begin
+        report_entry <= (report_entry == LAST_STORE) ? '0 : report_entry + 5'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Idle and checks
+  // ===========================================================================
+
+  assign idle = ~b_valid & ~t1_valid & ~t2_valid & ~tcm_req_valid & ~rsp_valid_q
+              & ~credit_pulse & (load_count == '0) & (load_last == '0) & (load_pending == '0)
+              & (store_count == '0) & (store_last == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      credit_range: assert (!(credit_in_q && credits == 5'd31));
+      credit_held: assert (!send || credits != '0);
+      credit_flag: assert (has_credit_q == (credits != '0));
+      need_flags: assert (!b_valid || (need_first_q == |b_enable0 && need_second_q == |b_enable1));
+      load_response_expected: assert (!(rsp_valid_q && !rsp_write) || load_count[rsp_entry] != '0);
+      store_response_expected: assert (!(rsp_valid_q && rsp_write) || store_count[rsp_entry] != '0);
+    end
+  end
+
+  if (S < 32) begin : g_range_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        store_entry_range: assert (!(b_valid && b_store) || b_entry <= LAST_STORE);
+      end
+    end
+  end
+
+endmodule
