@@ -257,8 +257,10 @@ order, as follows.
 
 The dependence of a new descriptor on the queued ones is decided once, at
 dispatch, by interval overlap. An entry that retires in the cycle of the
-compare, or in any cycle up to the write of the new entry, is never taken
-as a dependence.
+compare, or in any cycle up to and including the write of the new entry,
+is never taken as a dependence. A load that leaves the dependence bits in
+those cycles (its last response, or its forward issued) is treated the
+same way. A freed entry can be reused from the next cycle.
 
 4.2 Forwarding
 --------------
@@ -269,7 +271,12 @@ without the saturation of section 3), whatever the widths and groups, or
 when the two descriptors are identical except for the kind and the
 register, with a stride of at least ``E`` in magnitude. In every other
 exact interval match the load stalls until the store retires. A store is
-not retired while a forward from it is still to be read.
+not retired while a forward from it is still to be read, and a store that
+retires in a cycle is not taken as a forward source in that cycle (the
+load then reads the TCM after the retirement). Forward reads travel as
+output commands, apart from the slices' issue commands and credits, so a
+gather held in a slice can never block the forward that its store waits
+for.
 
 The forwarded beat carries the store's bytes with the load's own byte
 enables. The last beat of a forwarded load is offered at ``vrf_ld_valid``
@@ -289,7 +296,7 @@ Load after an overlapping older store                Store's data (forwarded or 
 Store after an overlapping older load                The load returns the old data
 Two overlapping stores                               Memory holds the younger store's bytes
 Two loads, any addresses                             Order of issue and return is free
-Gather after a store, element hits the store         The element reads after the store's write is acknowledged
+Gather after a store, element hits the store         The element reads after the store retires
 Gather element that hits no older store              Order against older stores is free
 Store after an overlapping older gather or scatter   Waits for the older one to finish
 Strided store whose elements overlap each other       Order between its own elements in memory is free
