@@ -41,4 +41,21 @@ package vlsq_pkg;
   localparam logic [7:0] REG_BIST_FAIL2   = 8'h06;
   localparam logic [7:0] REG_CLEAR        = 8'h07;
 
+  // Forwarding key: class, base, range, stride, width, group
+  localparam int FWD_KEY_BITS = 1 + 40 + 11 + 11 + 24 + 2 + 2;
+
+  // Descriptor table row
+  typedef struct packed {
+    logic [27:0] spare;
+    logic [5:0]  tail;
+    logic [4:0]  vreg;
+    logic [8:0]  vend;
+    logic [8:0]  vstart;
+    logic [1:0]  group;
+    logic [1:0]  width;
+    logic [2:0]  kind;
+    logic [23:0] stride;
+    logic [39:0] base;
+  } desc_entry_t;
+
 endpackage

@@ -27,12 +27,16 @@ module vlsq_ram_256x128 (
   // Collar registers
   // ---------------------------------------------------------------------------
 
-  logic         select_q;
-  logic         clear_q;
-  logic         write_q;
-  logic         read_q;
-  logic [7:0]   row_q;
-  logic [127:0] pattern_data_q;
+  // The select is held in equal copies, each driving an eighth of the data
+  // pins and the first also the control pins, to keep its load small
+  localparam int COPIES = 8;
+
+  logic [COPIES-1:0] select_q;
+  logic              clear_q;
+  logic              write_q;
+  logic              read_q;
+  logic [7:0]        row_q;
+  logic [127:0]      pattern_data_q;
 
   logic [127:0] pattern_data;
 
@@ -46,12 +50,12 @@ module vlsq_ram_256x128 (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q <= 1'b0;
+      select_q <= '0;
       clear_q  <= 1'b0;
       write_q  <= 1'b0;
       read_q   <= 1'b0;
     end else begin
-      select_q <= bist_en;
+      select_q <= {COPIES{bist_en}};
       clear_q  <= bist_clear;
       write_q  <= bist_en & bist_write;
       read_q   <= bist_en & bist_read;
@@ -73,10 +77,13 @@ module vlsq_ram_256x128 (
   logic [127:0] macro_wd;
   logic [127:0] macro_rd;
 
-  assign macro_ce   = select_q ? (write_q | read_q) : enable;
-  assign macro_we   = select_q ? write_q            : write_enable;
-  assign macro_addr = select_q ? row_q              : row;
-  assign macro_wd   = select_q ? pattern_data_q     : write_data;
+  assign macro_ce   = select_q[0] ? (write_q | read_q) : enable;
+  assign macro_we   = select_q[0] ? write_q            : write_enable;
+  assign macro_addr = select_q[0] ? row_q              : row;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_data
+    assign macro_wd[16*copy +: 16] = select_q[copy] ? pattern_data_q[16*copy +: 16] : write_data[16*copy +: 16];
+  end
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -111,7 +118,7 @@ module vlsq_ram_256x128 (
       expect_valid_1 <= 1'b0;
       expect_valid_2 <= 1'b0;
     end else begin
-      expect_valid_1 <= select_q & read_q & ~write_q;
+      expect_valid_1 <= select_q[0] & read_q & ~write_q;
       expect_valid_2 <= expect_valid_1;
     end
   end

@@ -28,12 +28,16 @@ module vlsq_regfile_128x64 (
   // Collar registers
   // ---------------------------------------------------------------------------
 
-  logic        select_q;
-  logic        clear_q;
-  logic        write_q;
-  logic        read_q;
-  logic [6:0]  row_q;
-  logic [63:0] pattern_data_q;
+  // The select is held in equal copies, each driving a quarter of the data
+  // pins and the first also the control pins, to keep its load small
+  localparam int COPIES = 4;
+
+  logic [COPIES-1:0] select_q;
+  logic              clear_q;
+  logic              write_q;
+  logic              read_q;
+  logic [6:0]        row_q;
+  logic [63:0]       pattern_data_q;
 
   logic        row_in_range;
   logic [63:0] pattern_data;
@@ -51,12 +55,12 @@ module vlsq_regfile_128x64 (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q <= 1'b0;
+      select_q <= '0;
       clear_q  <= 1'b0;
       write_q  <= 1'b0;
       read_q   <= 1'b0;
     end else begin
-      select_q <= bist_en;
+      select_q <= {COPIES{bist_en}};
       clear_q  <= bist_clear;
       write_q  <= bist_en & bist_write & row_in_range;
       read_q   <= bist_en & bist_read & row_in_range;
@@ -79,11 +83,14 @@ module vlsq_regfile_128x64 (
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
 
-  assign macro_ren   = select_q ? read_q         : read_enable;
-  assign macro_raddr = select_q ? row_q          : read_row;
-  assign macro_wen   = select_q ? write_q        : write_enable;
-  assign macro_waddr = select_q ? row_q          : write_row;
-  assign macro_wdata = select_q ? pattern_data_q : write_data;
+  assign macro_ren   = select_q[0] ? read_q  : read_enable;
+  assign macro_raddr = select_q[0] ? row_q   : read_row;
+  assign macro_wen   = select_q[0] ? write_q : write_enable;
+  assign macro_waddr = select_q[0] ? row_q   : write_row;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_data
+    assign macro_wdata[16*copy +: 16] = select_q[copy] ? pattern_data_q[16*copy +: 16] : write_data[16*copy +: 16];
+  end
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
@@ -121,7 +128,7 @@ module vlsq_regfile_128x64 (
       expect_valid_1 <= 1'b0;
       expect_valid_2 <= 1'b0;
     end else begin
-      expect_valid_1 <= select_q & read_q;
+      expect_valid_1 <= select_q[0] & read_q;
       expect_valid_2 <= expect_valid_1;
     end
   end
