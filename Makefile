@@ -1,0 +1,128 @@
+# =============================================================================
+# Makefile : Coronet-VLSQ build, checks and sign-off
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := help
+
+PROJECT_ROOT := $(CURDIR)
+LEVELS       := vlsq_slice coronet_vlsq
+THREADS      ?= 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES,TEXT) names build/stamps/NAME, whose date moves only
+# when the content of FILES or TEXT changes, so a stage is redone on content
+# and not on dates. A missing file changes the stamp too.
+stamp = $(shell mkdir -p build/stamps && new=$$(mktemp build/stamps/$(1).XXXXXX) && \
+          { echo '$(3)'; printf '%s\n' $(sort $(2)) | xargs -r sha256sum 2>&1; } > $$new; \
+          if cmp -s $$new build/stamps/$(1); then rm -f $$new; else mv $$new build/stamps/$(1); fi; \
+          echo build/stamps/$(1))
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+RTL_COMMON       := rtl/common/vlsq_pkg.sv $(filter-out rtl/common/vlsq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_vlsq_slice   := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_coronet_vlsq := $(RTL_vlsq_slice) $(sort $(wildcard rtl/top/*.sv))
+
+RESETS_vlsq_slice   := rst_n
+RESETS_coronet_vlsq := rst_n ring_rst_n
+CLOCKS_vlsq_slice   := clk
+CLOCKS_coronet_vlsq := clk ring_clk
+
+# The slice is a hardened block at the top. Its views join the top's
+# synthesis once the slice's layout has written them.
+SLICE_VIEWS := build/vlsq_slice/abstract
+BOXES_vlsq_slice   :=
+BOXES_coronet_vlsq := vlsq_slice
+
+MACRO_LIBS_vlsq_slice   := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_LEFS_vlsq_slice   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(wildcard $(SLICE_VIEWS)/vlsq_slice_slow.lib)
+MACRO_LEFS_coronet_vlsq := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(wildcard $(SLICE_VIEWS)/vlsq_slice.lef)
+
+# Netlists and constraints handed to the layout
+SLICE_NETLIST  := $(PROJECT_ROOT)/build/vlsq_slice/synth/synth.v
+SLICE_FLOW_SDC := $(PROJECT_ROOT)/constraints/vlsq_slice/flow.sdc
+TOP_NETLIST    := $(PROJECT_ROOT)/build/coronet_vlsq/synth/synth.v
+TOP_FLOW_SDC   := $(PROJECT_ROOT)/constraints/coronet_vlsq/flow.sdc
+
+# -----------------------------------------------------------------------------
+# Tools and layout
+# -----------------------------------------------------------------------------
+
+# The layout's include may name each level's last netlist (LAST_NETLIST_LEVEL);
+# until it does, the netlist of synthesis stands in.
+-include flow/Makefile.inc
+LAST_NETLIST_vlsq_slice   ?= build/vlsq_slice/synth/synth.v
+LAST_NETLIST_coronet_vlsq ?= build/coronet_vlsq/synth/synth.v
+PLACED_DEF_vlsq_slice     ?= build/vlsq_slice/layout/placed.def
+PLACED_DEF_coronet_vlsq   ?= build/coronet_vlsq/layout/placed.def
+
+include tools/Makefile.inc
+-include model/murphi/Makefile.inc
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: help model bench synth-slice synth-top flow-slice flow-top early early-vlsq_slice \
+        early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq \
+        $(foreach level,$(LEVELS),equiv-$(level))
+
+help:
+	@echo "make model | bench | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff"
+	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
+
+# Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
+ifeq ($(wildcard model/murphi/Makefile.inc),)
+model:
+	@echo "model: model/murphi/Makefile.inc is missing"
+	@exit 1
+endif
+
+synth-slice: build/vlsq_slice/synth/synth.v
+synth-top: build/coronet_vlsq/synth/synth.v
+
+# Layout of each level as far as detailed routing
+flow-slice: vlsq_slice-route
+flow-top: coronet_vlsq-route
+
+# Sign-off's testbench check on the RTL, and constraints and taps on each
+# level's placed DEF, or on its netlist before placement
+define level_checks
+bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench -j $$(THREADS) --out build/signoff/$(1).bench
+
+early-$(1): build/$(1)/synth/synth.v
+	input=$$(PLACED_DEF_$(1)); test -f "$$$$input" || input=build/$(1)/synth/synth.v; \
+	echo "early $(1): $$$$input"; \
+	signoff run signoff/$(1).toml --early $$$$input -j $$(THREADS) --out build/signoff/$(1).early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+bench: bench-vlsq_slice bench-coronet_vlsq
+early: early-vlsq_slice early-coronet_vlsq
+
+ci-tests:
+	python3 -m pytest -q tests/
+
+# What CI runs, step by step; scripts/ci_steps.sh counts the steps
+CI_STEPS := bench-vlsq_slice bench-coronet_vlsq ci-tests synth-slice synth-top \
+            flow-slice flow-top early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# The whole sign-off from a clean build, one level at a time, outside CI
+signoff:
+	$(MAKE) flow-slice
+	signoff run signoff/vlsq_slice.toml -j $(THREADS)
+	$(MAKE) flow-top
+	signoff run signoff/coronet_vlsq.toml -j $(THREADS)

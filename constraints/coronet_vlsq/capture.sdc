@@ -1,0 +1,6 @@
+# =============================================================================
+# capture.sdc : coronet_vlsq, scan capture at 200 MHz
+# =============================================================================
+
+set sdc_mode capture
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,6 @@
+# =============================================================================
+# mbist.sdc : coronet_vlsq, memory BIST at the core clock
+# =============================================================================
+
+set sdc_mode mbist
+source [file join [file dirname [info script]] common.sdc]

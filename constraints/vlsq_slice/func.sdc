@@ -1,0 +1,6 @@
+# =============================================================================
+# func.sdc : vlsq_slice, functional mode
+# =============================================================================
+
+set sdc_mode func
+source [file join [file dirname [info script]] common.sdc]

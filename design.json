@@ -1,0 +1,89 @@
+{
+  "top": "coronet_vlsq",
+  "files": [
+    "rtl/common/vlsq_pkg.sv",
+    "rtl/common/vlsq_clock_gate.sv",
+    "rtl/common/vlsq_clock_mux.sv",
+    "rtl/common/vlsq_ram_256x128.sv",
+    "rtl/common/vlsq_regfile_128x64.sv",
+    "rtl/common/vlsq_regfile_64x64.sv",
+    "rtl/common/vlsq_reset_sync.sv",
+    "rtl/common/vlsq_sync.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "coronet_vlsq_tb",
+    "files": [
+      "tb/vlsq_tb_pkg.sv",
+      "tb/tb_tcm_port.sv",
+      "tb/tb_vrf.sv",
+      "tb/tb_sequencer.sv",
+      "tb/tb_ring_master.sv",
+      "tb/tb_scoreboard.sv",
+      "tb/coronet_vlsq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=gather",
+      "+test=forward",
+      "+test=intervals",
+      "+test=errors",
+      "+test=bist",
+      "+test=bist +sram_defect=u_slice2.u_lrb.u_ram_high.u_macro",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vlsq_ref.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "vlsq_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/coronet_vlsq/config.mk",
+    "sdc": [
+      "constraints/coronet_vlsq/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
