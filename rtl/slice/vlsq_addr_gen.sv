@@ -34,7 +34,7 @@ module vlsq_addr_gen
   output logic                consume,
   input  logic [127:0]        read_data,
 
-  // Element addresses, to the checker's input register
+  // Element ranges, registered, to the checker
   output logic                out_valid,
   output logic [7:0][39:0]    out_lo,
   output logic [7:0][39:0]    out_hi,
@@ -225,25 +225,17 @@ module vlsq_addr_gen
                 + 40'($signed(m_first))
                 + (m_second_half ? 40'($signed({m_stride, 3'b000})) : 40'd0);
 
-  // Lane steps from the base, to the first and last byte of each element
-  logic [3:0]              m_extra;
+  // Lane steps from the base to the first byte of each element
   logic signed [7:0][27:0] m_lane_low;
-  logic signed [7:0][27:0] m_lane_high;
 
   always_comb begin
-    unique case (m_width)
-      WIDTH_16: m_extra = 4'd1;
-      WIDTH_32: m_extra = 4'd3;
-      default:  m_extra = 4'd0;
-    endcase
     for (int slot = 0; slot < 8; slot++) begin
-      m_lane_low[slot]  = 28'($signed(m_stride) * $signed({1'b0, 3'(slot)}));
-      m_lane_high[slot] = m_lane_low[slot] + $signed({24'd0, m_extra});
+      m_lane_low[slot] = 28'($signed(m_stride) * $signed({1'b0, 3'(slot)}));
     end
   end
 
   // ===========================================================================
-  // G: element byte ranges
+  // G: index words and element offsets
   // ===========================================================================
 
   logic                    g_valid;
@@ -261,7 +253,6 @@ module vlsq_addr_gen
   logic                    g_part;
   logic [39:0]             g_base;
   logic signed [7:0][27:0] g_lane_low;
-  logic signed [7:0][27:0] g_lane_high;
   logic [7:0]              g_slot_active;
   logic [15:0]             g_enable;
   logic [5:0]              g_tail;
@@ -285,35 +276,36 @@ module vlsq_addr_gen
     end
   end
 
-  // Operand selects, decoded one stage ahead because each drives 320 bits
-  logic select_stride;
-  logic select_byte_low;
-  logic select_byte_high;
-  logic select_half;
-  logic select_word;
-  logic select_pair;
+  // Operand selects, decoded one stage ahead and held once for each slot,
+  // because together they drive 320 bits
+  logic [7:0] select_stride;
+  logic [7:0] select_byte_low;
+  logic [7:0] select_byte_high;
+  logic [7:0] select_half;
+  logic [7:0] select_word;
+  logic [7:0] select_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g_valid          <= 1'b0;
       g_use_fresh      <= 1'b0;
       g_merged         <= 1'b0;
-      select_stride    <= 1'b0;
-      select_byte_low  <= 1'b0;
-      select_byte_high <= 1'b0;
-      select_half      <= 1'b0;
-      select_word      <= 1'b0;
-      select_pair      <= 1'b0;
+      select_stride    <= '0;
+      select_byte_low  <= '0;
+      select_byte_high <= '0;
+      select_half      <= '0;
+      select_word      <= '0;
+      select_pair      <= '0;
     end else if (!stall) begin
       g_valid          <= m_valid;
       g_use_fresh      <= m_wait_read & m_first_cycle;
       g_merged         <= m_valid & ~m_pair & pair_pending_next;
-      select_stride    <= ~m_indexed;
-      select_byte_low  <= m_indexed & (m_width == WIDTH_8) & ~m_part;
-      select_byte_high <= m_indexed & (m_width == WIDTH_8) & m_part;
-      select_half      <= m_indexed & (m_width == WIDTH_16);
-      select_word      <= m_indexed & (m_width == WIDTH_32) & ~(~m_pair & pair_pending_next);
-      select_pair      <= m_indexed & (m_width == WIDTH_32) & ~m_pair & pair_pending_next;
+      select_stride    <= {8{~m_indexed}};
+      select_byte_low  <= {8{m_indexed & (m_width == WIDTH_8) & ~m_part}};
+      select_byte_high <= {8{m_indexed & (m_width == WIDTH_8) & m_part}};
+      select_half      <= {8{m_indexed & (m_width == WIDTH_16)}};
+      select_word      <= {8{m_indexed & (m_width == WIDTH_32) & ~(~m_pair & pair_pending_next)}};
+      select_pair      <= {8{m_indexed & (m_width == WIDTH_32) & ~m_pair & pair_pending_next}};
     end else begin
       g_use_fresh <= 1'b0;
     end
@@ -333,7 +325,6 @@ module vlsq_addr_gen
       g_part        <= m_part;
       g_base        <= m_base;
       g_lane_low    <= m_lane_low;
-      g_lane_high   <= m_lane_high;
       g_slot_active <= m_slot_active;
       g_enable      <= m_enable;
       g_tail        <= m_tail;
@@ -367,57 +358,87 @@ module vlsq_addr_gen
     end
   end
 
-  // Offsets from the base, to the low and high byte of each element
-  logic [7:0][39:0] g_offset_low;
-  logic [7:0][39:0] g_offset_high;
-  logic [1:0]       g_size_mask;
+  // Offsets from the base to the low byte of each element
+  logic [7:0][39:0] g_offset;
 
   always_comb begin
-    unique case (g_width)
-      WIDTH_16: g_size_mask = 2'b01;
-      WIDTH_32: g_size_mask = 2'b11;
-      default:  g_size_mask = 2'b00;
-    endcase
     for (int slot = 0; slot < 8; slot++) begin
       logic [39:0] index_offset;
       logic [31:0] own_word;
       logic [31:0] pair_word;
       own_word     = (slot < 4) ? g_index[32*slot +: 32] : g_index[32*(slot-4) +: 32];
       pair_word    = pair_index[32*(slot % 4) +: 32];
-      index_offset = ({40{select_byte_low}}  & {32'd0, g_index[8*slot +: 8]})
-                   | ({40{select_byte_high}} & {32'd0, g_index[64 + 8*slot +: 8]})
-                   | ({40{select_half}}      & {23'd0, g_index[16*slot +: 16], 1'b0})
-                   | ({40{select_word}}      & {6'd0, own_word, 2'b00})
-                   | ({40{select_pair}}      & {6'd0, ((slot < 4) ? pair_word : own_word), 2'b00});
-      g_offset_low[slot]  = ({40{select_stride}} & 40'($signed(g_lane_low[slot]))) | index_offset;
-      g_offset_high[slot] = ({40{select_stride}} & 40'($signed(g_lane_high[slot])))
-                          | {index_offset[39:2], index_offset[1:0] | g_size_mask};
+      index_offset = ({40{select_byte_low[slot]}}  & {32'd0, g_index[8*slot +: 8]})
+                   | ({40{select_byte_high[slot]}} & {32'd0, g_index[64 + 8*slot +: 8]})
+                   | ({40{select_half[slot]}}      & {23'd0, g_index[16*slot +: 16], 1'b0})
+                   | ({40{select_word[slot]}}      & {6'd0, own_word, 2'b00})
+                   | ({40{select_pair[slot]}}      & {6'd0, ((slot < 4) ? pair_word : own_word), 2'b00});
+      g_offset[slot] = ({40{select_stride[slot]}} & 40'($signed(g_lane_low[slot]))) | index_offset;
+    end
+  end
+
+  // The last byte of an element is its first plus the size less one, for
+  // strided and indexed elements alike
+  logic [39:0] g_base_high;
+
+  always_comb begin
+    unique case (g_width)
+      WIDTH_16: g_base_high = g_base + 40'd1;
+      WIDTH_32: g_base_high = g_base + 40'd3;
+      default:  g_base_high = g_base;
+    endcase
+  end
+
+  // ===========================================================================
+  // E: element byte ranges, offsets registered ahead of the adds
+  // ===========================================================================
+
+  // The bases are held twice, one copy for each half of the slots, to keep
+  // the load on their flops small
+  logic             e_valid;
+  logic [7:0][39:0] e_offset;
+  logic [1:0][39:0] e_base_low;
+  logic [1:0][39:0] e_base_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else if (!stall) begin
+      e_valid <= g_valid & ~g_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      e_offset        <= g_offset;
+      e_base_low      <= {2{g_base}};
+      e_base_high     <= {2{g_base_high}};
+      out_merged      <= g_merged;
+      out_slot_active <= g_merged ? {g_slot_active[3:0], pair_slot_active} : g_slot_active;
+      out_enable0     <= g_merged ? pair_enable : g_enable;
+      out_enable1     <= g_enable;
+      out_indexed     <= g_indexed;
+      out_unit        <= g_unit;
+      out_store       <= g_store;
+      out_width       <= g_width;
+      out_entry       <= g_entry;
+      out_beat0       <= g_merged ? pair_beat : g_beat;
+      out_beat1       <= g_beat;
+      out_last        <= g_last;
+      out_part        <= g_part;
+      out_byte_lanes  <= g_two_parts;
+      out_tail        <= g_tail;
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    assign out_lo[slot] = g_base + g_offset_low[slot];
-    assign out_hi[slot] = g_base + g_offset_high[slot];
+    assign out_lo[slot] = e_base_low[slot/4] + e_offset[slot];
+    assign out_hi[slot] = e_base_high[slot/4] + e_offset[slot];
   end
 
-  assign out_valid       = g_valid & ~g_pair;
-  assign out_merged      = g_merged;
-  assign out_slot_active = g_merged ? {g_slot_active[3:0], pair_slot_active} : g_slot_active;
-  assign out_enable0     = g_merged ? pair_enable : g_enable;
-  assign out_enable1     = g_enable;
-  assign out_indexed     = g_indexed;
-  assign out_unit        = g_unit;
-  assign out_store       = g_store;
-  assign out_width       = g_width;
-  assign out_entry       = g_entry;
-  assign out_beat0       = g_merged ? pair_beat : g_beat;
-  assign out_beat1       = g_beat;
-  assign out_last        = g_last;
-  assign out_part        = g_part;
-  assign out_byte_lanes  = g_two_parts;
-  assign out_tail        = g_tail;
+  assign out_valid = e_valid;
 
-  assign busy = m_valid | g_valid | pair_pending | part_q;
+  assign busy = m_valid | g_valid | e_valid | pair_pending | part_q;
 
   // ===========================================================================
   // Checks

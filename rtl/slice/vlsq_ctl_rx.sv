@@ -168,36 +168,48 @@ module vlsq_ctl_rx
   end
 
   // ---------------------------------------------------------------------------
-  // Active elements of this slice
+  // Element bounds and first offset of the slice
   // ---------------------------------------------------------------------------
 
-  logic [15:0] iss_active;
+  // The range is cut to the slice's 2^shift elements of the beat for each
+  // width, and queued so. It is decoded to the active mask only on the way
+  // into the head register, because the width and range registers would be
+  // read by every position. The slice's first element is the slice number
+  // times 2^shift, so the upper bits of a bound tell at once whether it lies
+  // below, inside or above the slice.
+  function automatic logic [4:0] slice_offset(input logic [6:0] bound,
+                                              input logic [1:0] slice,
+                                              input int         shift);
+    logic [6:0] upper;
+    upper = bound >> shift;
+    if (upper < 7'(slice)) begin
+      return 5'd0;
+    end
+    if (upper > 7'(slice)) begin
+      return 5'(1 << shift);
+    end
+    return 5'(bound & 7'((1 << shift) - 1));
+  endfunction
+
+  logic [4:0] start_offset;
+  logic [4:0] end_offset;
 
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      logic [6:0] element;
-      logic       present;
-      unique case (iss_width_q)
-        WIDTH_16: begin
-          element = {2'b00, slice_id, position[2:0]};
-          present = (position < 8);
-        end
-        WIDTH_32: begin
-          element = {3'b000, slice_id, position[1:0]};
-          present = (position < 4);
-        end
-        default: begin
-          element = {1'b0, slice_id, position[3:0]};
-          present = 1'b1;
-        end
-      endcase
-      iss_active[position] = present & (element >= iss_estart_q) & (element < iss_eend_q);
-    end
+    unique case (iss_width_q)
+      WIDTH_16: begin
+        start_offset = slice_offset(iss_estart_q, slice_id, 3);
+        end_offset   = slice_offset(iss_eend_q, slice_id, 3);
+      end
+      WIDTH_32: begin
+        start_offset = slice_offset(iss_estart_q, slice_id, 2);
+        end_offset   = slice_offset(iss_eend_q, slice_id, 2);
+      end
+      default: begin
+        start_offset = slice_offset(iss_estart_q, slice_id, 4);
+        end_offset   = slice_offset(iss_eend_q, slice_id, 4);
+      end
+    endcase
   end
-
-  // ---------------------------------------------------------------------------
-  // Offset of the slice's first element
-  // ---------------------------------------------------------------------------
 
   // The first element is 4, 8 or 16 times the slice number, so its product
   // with the stride is one add and a shift. Unit-stride lanes step by 2 bytes
@@ -222,40 +234,109 @@ module vlsq_ctl_rx
     endcase
   end
 
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [1:0]  width;
+    logic [4:0]  entry;
+    logic [1:0]  beat;
+    logic        last;
+    logic        pair;
+    logic [4:0]  start;
+    logic [4:0]  finish;
+  } queued_t;
+
+  typedef struct packed {
+    logic [39:0] addr;
+    logic [23:0] stride;
+    logic [5:0]  tail;
+    logic [29:0] first;
+  } wide_t;
+
+  typedef struct packed {
+    queued_t control;
+    wide_t   wide;
+  } command_t;
+
+  command_t iss_command;
+
+  always_comb begin
+    iss_command.control.kind   = iss_kind_q;
+    iss_command.control.width  = iss_width_q;
+    iss_command.control.entry  = iss_entry_q;
+    iss_command.control.beat   = iss_beat_q;
+    iss_command.control.last   = iss_last_q;
+    iss_command.control.pair   = iss_pair_q;
+    iss_command.control.start  = start_offset;
+    iss_command.control.finish = end_offset;
+    iss_command.wide.addr      = iss_addr_q;
+    iss_command.wide.stride    = iss_stride_q;
+    iss_command.wide.tail      = iss_tail_q;
+    iss_command.wide.first     = iss_first;
+  end
+
   // ---------------------------------------------------------------------------
-  // Command queue
+  // Command queue behind a registered head
   // ---------------------------------------------------------------------------
 
+  // Every command is written into the queue. The head register takes the
+  // control fields of the oldest queued one, or of the arriving one directly
+  // when the queue is empty, so the generator decides from flops. The wide
+  // fields only go to the generator's next register and are read from the
+  // queue slot that the head came from, which is not written again before
+  // the head leaves, because the top holds one credit per command.
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
-  logic [2:0]              queue_kind   [QUEUE_DEPTH];
-  logic [1:0]              queue_width  [QUEUE_DEPTH];
-  logic [4:0]              queue_entry  [QUEUE_DEPTH];
-  logic [1:0]              queue_beat   [QUEUE_DEPTH];
-  logic                    queue_last   [QUEUE_DEPTH];
-  logic                    queue_pair   [QUEUE_DEPTH];
-  logic [39:0]             queue_addr   [QUEUE_DEPTH];
-  logic [23:0]             queue_stride [QUEUE_DEPTH];
-  logic [5:0]              queue_tail   [QUEUE_DEPTH];
-  logic [15:0]             queue_active [QUEUE_DEPTH];
-  logic [29:0]             queue_first  [QUEUE_DEPTH];
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [1:0]  width;
+    logic [4:0]  entry;
+    logic [1:0]  beat;
+    logic        last;
+    logic        pair;
+    logic [15:0] active;
+  } control_t;
+
+  function automatic control_t control_of(input queued_t command);
+    control_t control;
+    control.kind  = command.kind;
+    control.width = command.width;
+    control.entry = command.entry;
+    control.beat  = command.beat;
+    control.last  = command.last;
+    control.pair  = command.pair;
+    for (int position = 0; position < 16; position++) begin
+      control.active[position] = (5'(position) >= command.start) & (5'(position) < command.finish);
+    end
+    return control;
+  endfunction
+
+  command_t                queue [QUEUE_DEPTH];
+  control_t                head;
+  logic [POINTER_BITS-1:0] head_index;
+  logic                    head_valid;
+  logic                    head_load;
+  logic                    head_take;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_hold;
+  logic [POINTER_BITS:0]   count_take;
+
+  assign head_load  = ~head_valid | cmd_pop;
+  assign head_take  = head_load & ((count != '0) | iss_valid_q);
+  assign count_hold = count + (POINTER_BITS+1)'(iss_valid_q);
+  assign count_take = count_hold - 1'b1;
 
   always_ff @(posedge clk) begin
     if (iss_valid_q) begin
-      queue_kind[write_pointer]   <= iss_kind_q;
-      queue_width[write_pointer]  <= iss_width_q;
-      queue_entry[write_pointer]  <= iss_entry_q;
-      queue_beat[write_pointer]   <= iss_beat_q;
-      queue_last[write_pointer]   <= iss_last_q;
-      queue_pair[write_pointer]   <= iss_pair_q;
-      queue_addr[write_pointer]   <= iss_addr_q;
-      queue_stride[write_pointer] <= iss_stride_q;
-      queue_tail[write_pointer]   <= iss_tail_q;
-      queue_active[write_pointer] <= iss_active;
-      queue_first[write_pointer]  <= iss_first;
+      queue[write_pointer] <= iss_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head       <= (count != '0) ? control_of(queue[read_pointer].control) : control_of(iss_command.control);
+      head_index <= read_pointer;
     end
   end
 
@@ -264,43 +345,45 @@ module vlsq_ctl_rx
       write_pointer  <= '0;
       read_pointer   <= '0;
       count          <= '0;
+      head_valid     <= 1'b0;
       sts_iss_credit <= 1'b0;
     end else begin
       if (iss_valid_q) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (cmd_pop) begin
+      if (head_take) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count          <= count + (POINTER_BITS+1)'(iss_valid_q) - (POINTER_BITS+1)'(cmd_pop);
+      count          <= head_take ? count_take : count_hold;
+      head_valid     <= head_take | (head_valid & ~cmd_pop);
       sts_iss_credit <= cmd_pop;
     end
   end
 
-  assign cmd_valid  = (count != '0);
-  assign cmd_kind   = queue_kind[read_pointer];
-  assign cmd_width  = queue_width[read_pointer];
-  assign cmd_entry  = queue_entry[read_pointer];
-  assign cmd_beat   = queue_beat[read_pointer];
-  assign cmd_last   = queue_last[read_pointer];
-  assign cmd_pair   = queue_pair[read_pointer];
-  assign cmd_addr   = queue_addr[read_pointer];
-  assign cmd_stride = queue_stride[read_pointer];
-  assign cmd_tail   = queue_tail[read_pointer];
-  assign cmd_active = queue_active[read_pointer];
-  assign cmd_first  = queue_first[read_pointer];
-  assign cmd_idle   = ~iss_valid_q & ~cmd_valid;
+  assign cmd_valid  = head_valid;
+  assign cmd_kind   = head.kind;
+  assign cmd_width  = head.width;
+  assign cmd_entry  = head.entry;
+  assign cmd_beat   = head.beat;
+  assign cmd_last   = head.last;
+  assign cmd_pair   = head.pair;
+  assign cmd_active = head.active;
+  assign cmd_addr   = queue[head_index].wide.addr;
+  assign cmd_stride = queue[head_index].wide.stride;
+  assign cmd_tail   = queue[head_index].wide.tail;
+  assign cmd_first  = queue[head_index].wide.first;
+  assign cmd_idle   = ~iss_valid_q & ~head_valid & (count == '0);
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The top holds one issue credit per queue entry
+  // The top holds one issue credit per command in the slice
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(iss_valid_q && !cmd_pop && count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
+      queue_in_range: assert (!(iss_valid_q && !head_take && count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
         else $error("issue command queue overflow");
-      assert (!(cmd_pop && !cmd_valid))
+      pop_of_head: assert (!(cmd_pop && !head_valid))
         else $error("issue command queue underflow");
     end
   end

@@ -55,8 +55,8 @@ module vlsq_elem_check
   output logic               b_last,
   output logic               b_part,
   output logic               b_byte_lanes,
-  output logic [15:0]        c_enable0_out,
-  output logic [15:0]        c_enable1_out,
+  output logic [15:0]        next_enable0,
+  output logic [15:0]        next_enable1,
 
   output logic               busy
 );
@@ -115,24 +115,6 @@ module vlsq_elem_check
   end
 
   // ---------------------------------------------------------------------------
-  // Older live stores: from the head up to the tail sent with the command
-  // ---------------------------------------------------------------------------
-
-  logic [S-1:0] older;
-
-  always_comb begin
-    for (int entry = 0; entry < S; entry++) begin
-      logic below_tail;
-      below_tail = (5'(entry) < c_tail[4:0]);
-      if (head_wrap == c_tail[5]) begin
-        older[entry] = store_valid[entry] & at_or_after_head[entry] & below_tail;
-      end else begin
-        older[entry] = store_valid[entry] & (at_or_after_head[entry] | below_tail);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Overlap, two compares per element and store
   // ---------------------------------------------------------------------------
 
@@ -151,6 +133,118 @@ module vlsq_elem_check
     end
   end
 
+  // Each 40-bit compare is cut into its upper and lower 20 bits here and
+  // joined after the register. Both of a pair's compares take the upper
+  // less-than and equal flags and the lower less-or-equal flag.
+  typedef struct packed {
+    logic upper_less;
+    logic upper_equal;
+    logic lower_at_most;
+  } halves_t;
+
+  function automatic halves_t compare_halves(input logic [39:0] left, input logic [39:0] right);
+    halves_t result;
+    result.upper_less    = (left[39:20] < right[39:20]);
+    result.upper_equal   = (left[39:20] == right[39:20]);
+    result.lower_at_most = (left[19:0] <= right[19:0]);
+    return result;
+  endfunction
+
+  function automatic logic at_most(input halves_t flags);
+    return flags.upper_less | (flags.upper_equal & flags.lower_at_most);
+  endfunction
+
+  halves_t [S-1:0][7:0] low_below_end;
+  halves_t [S-1:0][7:0] high_above_start;
+
+  always_comb begin
+    for (int entry = 0; entry < S; entry++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        low_below_end[entry][slot]    = compare_halves(c_lo[slot], store_hi[entry]);
+        high_above_start[entry][slot] = compare_halves(store_lo[entry], c_hi[slot]);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // D: compare halves registered ahead of the OR
+  // ===========================================================================
+
+  // A store that retires while the pass waits here is dropped by the valid
+  // bit below. A store allocated meanwhile is younger than the pass, so its
+  // stale compare result is masked by the age test.
+  logic                 d_valid;
+  logic                 d_check;
+  halves_t [S-1:0][7:0] d_low_below_end;
+  halves_t [S-1:0][7:0] d_high_above_start;
+  logic [7:0]           d_wraps;
+  logic [7:0]           d_slot_active;
+  logic [7:0][39:0]     d_lo;
+  logic [15:0]          d_enable0;
+  logic [15:0]          d_enable1;
+  logic                 d_merged;
+  logic                 d_unit;
+  logic                 d_store;
+  logic [1:0]           d_width;
+  logic [4:0]           d_entry;
+  logic [1:0]           d_beat0;
+  logic [1:0]           d_beat1;
+  logic                 d_last;
+  logic                 d_part;
+  logic                 d_byte_lanes;
+  logic [5:0]           d_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_check <= 1'b0;
+    end else if (!stall) begin
+      d_valid <= c_valid;
+      d_check <= c_valid & c_indexed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      d_low_below_end    <= low_below_end;
+      d_high_above_start <= high_above_start;
+      d_wraps            <= element_wraps;
+      d_slot_active      <= c_slot_active;
+      d_lo               <= c_lo;
+      d_enable0          <= c_enable0;
+      d_enable1          <= c_enable1;
+      d_merged           <= c_merged;
+      d_unit             <= c_unit;
+      d_store            <= c_store;
+      d_width            <= c_width;
+      d_entry            <= c_entry;
+      d_beat0            <= c_beat0;
+      d_beat1            <= c_beat1;
+      d_last             <= c_last;
+      d_part             <= c_part;
+      d_byte_lanes       <= c_byte_lanes;
+      d_tail             <= c_tail;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Older live stores: from the head up to the tail sent with the command
+  // ---------------------------------------------------------------------------
+
+  logic [S-1:0] older;
+
+  always_comb begin
+    for (int entry = 0; entry < S; entry++) begin
+      logic below_tail;
+      below_tail = (5'(entry) < d_tail[4:0]);
+      if (head_wrap == d_tail[5]) begin
+        older[entry] = store_valid[entry] & at_or_after_head[entry] & below_tail;
+      end else begin
+        older[entry] = store_valid[entry] & (at_or_after_head[entry] | below_tail);
+      end
+    end
+  end
+
   logic [S-1:0] hit;
 
   always_comb begin
@@ -158,16 +252,15 @@ module vlsq_elem_check
       logic any_overlap;
       any_overlap = 1'b0;
       for (int slot = 0; slot < 8; slot++) begin
-        logic low_below_end;
-        logic high_above_start;
-        logic overlap;
-        low_below_end    = (c_lo[slot] <= store_hi[entry]);
-        high_above_start = (store_lo[entry] <= c_hi[slot]);
-        overlap = element_wraps[slot] ? (low_below_end | high_above_start)
-                                      : (low_below_end & high_above_start);
-        any_overlap = any_overlap | (c_slot_active[slot] & overlap);
+        logic below_end;
+        logic above_start;
+        below_end   = at_most(d_low_below_end[entry][slot]);
+        above_start = at_most(d_high_above_start[entry][slot]);
+        any_overlap = any_overlap
+                    | (d_slot_active[slot] & (d_wraps[slot] ? (below_end | above_start)
+                                                            : (below_end & above_start)));
       end
-      hit[entry] = c_valid & c_indexed & older[entry] & any_overlap;
+      hit[entry] = d_check & older[entry] & any_overlap;
     end
   end
 
@@ -175,41 +268,58 @@ module vlsq_elem_check
   // B: hit vector registered after the OR, cleared as stores retire
   // ===========================================================================
 
+  // The hold flag is the OR of the next hit vector, so that the TCM port's
+  // stall starts from a flop
   logic [S-1:0] b_hit;
+  logic [S-1:0] fresh_hit;
+  logic [S-1:0] held_hit;
+  logic         b_hold_q;
+
+  assign fresh_hit = hit & ~retire_now;
+  assign held_hit  = b_hit & ~retire_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_hit   <= '0;
+      b_valid  <= 1'b0;
+      b_hit    <= '0;
+      b_hold_q <= 1'b0;
     end else if (!stall) begin
-      b_valid <= c_valid;
-      b_hit   <= hit & ~retire_now;
+      b_valid  <= d_valid;
+      b_hit    <= fresh_hit;
+      b_hold_q <= |fresh_hit;
     end else begin
-      b_hit   <= b_hit & ~retire_now;
+      b_hit    <= held_hit;
+      b_hold_q <= |held_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      b_lo         <= c_lo;
-      b_enable0    <= c_enable0;
-      b_enable1    <= c_enable1;
-      b_merged     <= c_merged;
-      b_unit       <= c_unit;
-      b_store      <= c_store;
-      b_width      <= c_width;
-      b_entry      <= c_entry;
-      b_beat0      <= c_beat0;
-      b_beat1      <= c_beat1;
-      b_last       <= c_last;
-      b_part       <= c_part;
-      b_byte_lanes <= c_byte_lanes;
+      b_lo         <= d_lo;
+      b_enable0    <= d_enable0;
+      b_enable1    <= d_enable1;
+      b_merged     <= d_merged;
+      b_unit       <= d_unit;
+      b_store      <= d_store;
+      b_width      <= d_width;
+      b_entry      <= d_entry;
+      b_beat0      <= d_beat0;
+      b_beat1      <= d_beat1;
+      b_last       <= d_last;
+      b_part       <= d_part;
+      b_byte_lanes <= d_byte_lanes;
     end
   end
 
-  assign b_hold        = |b_hit;
-  assign c_enable0_out = c_enable0;
-  assign c_enable1_out = c_enable1;
-  assign busy   = c_valid | b_valid;
+  assign b_hold        = b_hold_q;
+  assign next_enable0 = d_enable0;
+  assign next_enable1 = d_enable1;
+  assign busy          = c_valid | d_valid | b_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      hold_matches_hits: assert (b_hold_q == (|b_hit));
+    end
+  end
 
 endmodule

@@ -51,6 +51,7 @@ module vlsq_idx #(
   logic                    arrival;
   logic                    full;
   logic [HOLD_SLOTS-1:0]   match;
+  logic                    read_wanted;
   logic                    head_free;
   logic                    forced_write;
   logic                    spill_write;
@@ -78,14 +79,16 @@ module vlsq_idx #(
   // ---------------------------------------------------------------------------
 
   // A full set of holding registers must spill its oldest beat when a new one
-  // arrives. Below that, a waiting read goes first and the spill waits, so a
-  // backlog of reads after a stall drains instead of alternating with writes.
-  // A beat consumed in this cycle still counts as held, which keeps the port
-  // decision independent of the generator's advance.
+  // arrives. Below that, a spill waits while the command at the generator
+  // wants a read, also one held by a stall, so that a backlog of reads after
+  // a stall goes first. Neither decision waits for the generator's advance,
+  // which is late in the cycle, so the read is refused on every arrival at a
+  // full set, also when its oldest position is already free.
+  assign read_wanted  = lookup_valid & ~(|match);
   assign head_free    = ~slot_valid[head];
   assign forced_write = arrival & full & ~head_free;
-  assign read_grant   = ~forced_write;
-  assign spill_write  = ~read_fire & ~head_free & (count >= (POINTER_BITS+1)'(SPILL_LEVEL));
+  assign read_grant   = ~(arrival & full);
+  assign spill_write  = ~read_wanted & ~head_free & (count >= (POINTER_BITS+1)'(SPILL_LEVEL));
   assign write_fire   = forced_write | spill_write;
   assign head_advance = (count != '0) & (head_free | write_fire);
 

@@ -324,8 +324,8 @@ module vlsq_slice
   logic             b_last;
   logic             b_part;
   logic             b_byte_lanes;
-  logic [15:0]      c_enable0;
-  logic [15:0]      c_enable1;
+  logic [15:0]      next_enable0;
+  logic [15:0]      next_enable1;
   logic             check_busy;
 
   vlsq_elem_check #(
@@ -373,8 +373,8 @@ module vlsq_slice
     .b_last           (b_last),
     .b_part           (b_part),
     .b_byte_lanes     (b_byte_lanes),
-    .c_enable0_out    (c_enable0),
-    .c_enable1_out    (c_enable1),
+    .next_enable0     (next_enable0),
+    .next_enable1     (next_enable1),
     .busy             (check_busy)
   );
 
@@ -414,8 +414,8 @@ module vlsq_slice
     .b_last         (b_last),
     .b_part         (b_part),
     .b_byte_lanes   (b_byte_lanes),
-    .c_enable0      (c_enable0),
-    .c_enable1      (c_enable1),
+    .next_enable0   (next_enable0),
+    .next_enable1   (next_enable1),
     .stall          (stall),
     .drain_read     (drain_read),
     .drain_row      (drain_row),

@@ -27,8 +27,8 @@ module vlsq_tcm_port
   input  logic             b_last,
   input  logic             b_part,
   input  logic             b_byte_lanes,
-  input  logic [15:0]      c_enable0,
-  input  logic [15:0]      c_enable1,
+  input  logic [15:0]      next_enable0,
+  input  logic [15:0]      next_enable1,
   output logic             stall,
 
   // Store data buffer drain read
@@ -113,8 +113,8 @@ module vlsq_tcm_port
   // Lane activity of each half, decoded as the pass enters B
   always_ff @(posedge clk) begin
     if (!stall) begin
-      need_first_q  <= |c_enable0;
-      need_second_q <= |c_enable1;
+      need_first_q  <= |next_enable0;
+      need_second_q <= |next_enable1;
     end
   end
 
@@ -149,8 +149,8 @@ module vlsq_tcm_port
   logic             t2_write;
   logic [8:0]       t2_tag;
   logic [15:0]      t2_enable;
-  logic [7:0][39:0] t2_lane_base;
-  logic             t2_wide;
+  logic [7:0][39:0] t2_addr;
+  logic [7:0]       t2_carry;
   logic             t2_byte_lanes;
 
   always_ff @(posedge clk) begin
@@ -160,6 +160,22 @@ module vlsq_tcm_port
     end else begin
       t1_valid <= send;
       t2_valid <= t1_valid;
+    end
+  end
+
+  // The odd lane of a 32-bit element addresses its upper half, 2 bytes up.
+  // The lower 20 bits are stepped here and the carry is added to the upper
+  // 20 bits on the way into the pins register.
+  logic [7:0][39:0] t1_addr;
+  logic [7:0]       t1_carry;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      t1_addr[lane]  = t1_lane_base[lane];
+      t1_carry[lane] = 1'b0;
+      if (t1_wide && lane[0]) begin
+        {t1_carry[lane], t1_addr[lane][19:1]} = {1'b0, t1_lane_base[lane][19:1]} + 20'd1;
+      end
     end
   end
 
@@ -173,21 +189,24 @@ module vlsq_tcm_port
     t2_write      <= t1_write;
     t2_tag        <= t1_tag;
     t2_enable     <= t1_enable;
-    t2_lane_base  <= t1_lane_base;
-    t2_wide       <= t1_wide;
+    t2_addr       <= t1_addr;
+    t2_carry      <= t1_carry;
     t2_byte_lanes <= t1_byte_lanes;
   end
 
-  logic [319:0] t2_addr;
+  logic [319:0] pin_addr;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      pin_addr[40*lane +: 40] = {t2_addr[lane][39:20] + 20'(t2_carry[lane]), t2_addr[lane][19:0]};
+    end
+  end
+
+  // Write data from the drain read, captured in this cycle
   logic [127:0] t2_data;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (t2_wide && lane[0]) begin
-        t2_addr[40*lane +: 40] = {t2_lane_base[lane][39:1] + 39'd1, t2_lane_base[lane][0]};
-      end else begin
-        t2_addr[40*lane +: 40] = t2_lane_base[lane];
-      end
       if (t2_byte_lanes) begin
         t2_data[16*lane +: 16] = {8'h00, sdb_read_data[8*(t2_tag[0] ? lane + 8 : lane) +: 8]};
       end else begin
@@ -215,7 +234,7 @@ module vlsq_tcm_port
   end
 
   always_ff @(posedge clk) begin
-    tcm_req_addr <= t2_addr;
+    tcm_req_addr <= pin_addr;
     tcm_req_data <= t2_data;
   end
 
@@ -313,24 +332,61 @@ module vlsq_tcm_port
   logic [L-1:0]      load_finished;
   logic [L-1:0]      load_report;
 
+  // Lowest pending entry, found in groups of eight
+  localparam int GROUPS = L / 8;
+
+  logic [GROUPS-1:0]         group_pending;
+  logic [$clog2(GROUPS)-1:0] first_group;
+  logic [7:0]                group_bits;
+  logic [2:0]                first_in_group;
+  logic [4:0]                report_entry;
+
   always_comb begin
-    load_report = '0;
-    for (int entry = L - 1; entry >= 0; entry--) begin
-      if (load_pending[entry]) begin
-        load_report = '0;
-        load_report[entry] = 1'b1;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_pending[group] = |load_pending[8*group +: 8];
+    end
+    first_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_pending[group]) begin
+        first_group = $clog2(GROUPS)'(group);
       end
+    end
+    group_bits     = load_pending[8*first_group +: 8];
+    first_in_group = '0;
+    for (int position = 7; position >= 0; position--) begin
+      if (group_bits[position]) begin
+        first_in_group = 3'(position);
+      end
+    end
+    report_entry = 5'({first_group, first_in_group});
+    load_report  = '0;
+    if (|group_pending) begin
+      load_report[report_entry] = 1'b1;
     end
   end
 
   logic [L-1:0][3:0] load_count_next;
   logic [L-1:0]      load_last_next;
 
+  // The counts one up and one down are formed ahead, so that the late send
+  // only picks one
+  function automatic logic [3:0] step_count(input logic [3:0] count, input logic up, input logic down);
+    logic [3:0] count_up;
+    logic [3:0] count_down;
+    count_up   = count + 4'd1;
+    count_down = count - 4'd1;
+    unique case ({up, down})
+      2'b10:   return count_up;
+      2'b01:   return count_down;
+      default: return count;
+    endcase
+  endfunction
+
   always_comb begin
     for (int entry = 0; entry < L; entry++) begin
-      load_count_next[entry] = load_count[entry]
-                             + 4'(send && !b_store && b_entry == 5'(entry))
-                             - 4'(rsp_valid_q && !rsp_write && rsp_entry == 5'(entry));
+      load_count_next[entry] = step_count(load_count[entry],
+                                          send && !b_store && b_entry == 5'(entry),
+                                          rsp_valid_q && !rsp_write && rsp_entry == 5'(entry));
       load_last_next[entry]  = load_last[entry] | (pass_done && b_last && !b_store && b_entry == 5'(entry));
       load_finished[entry]   = load_last_next[entry] & (load_count_next[entry] == '0);
     end
@@ -353,13 +409,8 @@ module vlsq_tcm_port
       sts_load_done  <= 1'b0;
       sts_load_entry <= '0;
     end else begin
-      sts_load_done  <= |load_pending;
-      sts_load_entry <= '0;
-      for (int entry = 0; entry < L; entry++) begin
-        if (load_report[entry]) begin
-          sts_load_entry <= 5'(entry);
-        end
-      end
+      sts_load_done  <= |group_pending;
+      sts_load_entry <= report_entry;
     end
   end
 
@@ -367,35 +418,34 @@ module vlsq_tcm_port
   // Store completion, in issue order
   // ===========================================================================
 
-  localparam logic [4:0] LAST_STORE = 5'(S - 1);
-  localparam int         ENTRY_BITS = $clog2(S);
-
+  // The entry to report next is kept one-hot
   logic [S-1:0][3:0] store_count;
   logic [S-1:0]      store_last;
   logic [S-1:0]      store_err;
-  logic [4:0]        report_entry;
+  logic [S-1:0]      store_settled;
+  logic [S-1:0]      report_slot;
   logic              store_report;
-  logic [ENTRY_BITS-1:0] report_index;
 
-  assign report_index = ENTRY_BITS'(report_entry);
-  assign store_report = store_last[report_index] & (store_count[report_index] == '0);
+  for (genvar entry = 0; entry < S; entry++) begin : g_settled
+    assign store_settled[entry] = store_last[entry] & (store_count[entry] == '0);
+  end
+
+  assign store_report = |(report_slot & store_settled);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_count    <= '0;
       store_last     <= '0;
       store_err      <= '0;
-      report_entry   <= '0;
+      report_slot    <= S'(1);
       sts_store_done <= 1'b0;
       sts_store_err  <= 1'b0;
     end else begin
       for (int entry = 0; entry < S; entry++) begin
         logic acknowledged;
         acknowledged = rsp_valid_q && rsp_write && rsp_entry == 5'(entry);
-        store_count[entry] <= store_count[entry]
-                            + 4'(send && b_store && b_entry == 5'(entry))
-                            - 4'(acknowledged);
-        if (store_report && report_entry == 5'(entry)) begin
+        store_count[entry] <= step_count(store_count[entry], send && b_store && b_entry == 5'(entry), acknowledged);
+        if (store_report && report_slot[entry]) begin
           store_last[entry] <= 1'b0;
           store_err[entry]  <= 1'b0;
         end else begin
@@ -408,9 +458,9 @@ module vlsq_tcm_port
         end
       end
       sts_store_done <= store_report;
-      sts_store_err  <= store_report & store_err[report_index];
+      sts_store_err  <= |(report_slot & store_settled & store_err);
       if (store_report) begin
-        report_entry <= (report_entry == LAST_STORE) ? '0 : report_entry + 5'd1;
+        report_slot <= {report_slot[S-2:0], report_slot[S-1]};
       end
     end
   end
@@ -437,7 +487,7 @@ module vlsq_tcm_port
   if (S < 32) begin : g_range_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        store_entry_range: assert (!(b_valid && b_store) || b_entry <= LAST_STORE);
+        store_entry_range: assert (!(b_valid && b_store) || b_entry <= 5'(S - 1));
       end
     end
   end
