@@ -5,7 +5,7 @@
 package vlsq_pkg;
 
   // Sizes
-  localparam int STORE_ENTRIES = 32;
+  localparam int STORE_ENTRIES = 22;
   localparam int LOAD_ENTRIES  = 32;
   localparam int ADDR_BITS     = 40;
   localparam int STRIDE_BITS   = 24;
