@@ -30,9 +30,7 @@ of 40 bits in flip-flops with an inverter each.
 The four slices and the top come to about 307,000 cells before scan,
 clock tree and repair.
 
-The synthesis log's worst path at S = 22 runs from a store interval
-register (fanout 36, buffers left to the layout) through the first compare
-half of the element checker::
-
-    Note: [FLOW-040] 66736 cells, 13181 of them registers, area 12185.7;
-    the clock of 842 ps is met with 3 ps to spare
+The worst path at S = 22 runs from a store interval register (fanout 36,
+its buffers left to the layout) through the first compare half of the
+element checker. The synthesis log excerpts are kept with the tools
+(``tools/logs/sizing.txt``).
