@@ -20,7 +20,7 @@ TARGETS = {
         "top_layer": "M6",
         "top_supply_layer": "M6",
         "utilization": 62.0,
-        "control_reach": 60.0,
+        "control_reach": 95.0,
         "lrb_to_sdb": 35.0,
     },
     "coronet_vlsq": {

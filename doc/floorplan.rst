@@ -1,0 +1,325 @@
+============================
+Coronet-VLSQ Floorplan
+============================
+
+1 Design
+========
+
+Coronet-VLSQ is laid out as a strip of 1048.9 by 131.8 um (8.0 to 1)
+between the register file on the north side and the TCM crossbar on the
+south side. Four copies of the hardened slice, ``vlsq_slice``, stand in a
+row on a 4.3 um band above the south edge. ``u_slice0`` and ``u_slice1``
+are placed unturned (R0) west of the centre, and ``u_slice2`` and
+``u_slice3`` are mirrored (MY) east of it, so that every slice's inner end,
+where its control pins are, faces the top logic at the centre. A 27 um
+channel along the north edge, the spine, is the only east to west path for
+top-level wiring, because a slice blocks M1 to M6 and the top's M7 runs
+north to south.
+
+Every size below is derived from the macros' LEF views, the cell area of
+the first full synthesis (store queue depth S = 32), a first placement of
+each level, and the pin counts and track pitches of each edge. All
+positions are in um from the lower left corner of the level's die.
+
+2 Slice
+=======
+
+2.1 Area
+--------
+
+The slice's area is counted as below. The scan flops replace plain ones
+after the floorplan, and the placement adds port buffers and repair
+buffers, so both are counted ahead of sizing.
+
+======================================== ============ ==================================
+Item                                     Area (um2)   Source
+======================================== ============ ==================================
+Standard cells at synthesis              9,546        65,380 cells, 12,188 of them flops
+Scan flops in place of plain flops       +884         12,188 x 0.0729 um2, SDFHx1 over DFFHQNx1
+Well taps and end caps                   76           2,614 cells
+Port and repair buffers at placement     +598         first placement at 240 um width
+SRAM macros                              2,528        1 x 16.72 x 84, 4 x 8.36 x 33.6
+Total                                    13,632
+======================================== ============ ==================================
+
+At the specification's 62% utilization the core needs 21,987 um2. The
+core is 221.616 by 99.36 um (22,020 um2), for 61.9%. The placement in this
+outline added 730 um2 of buffers where the first had added 598, and holds
+62.5%.
+
+2.2 Outline
+-----------
+
+The slice's height and width are chosen together so that the strip keeps
+a ratio of about 8 to 1 (section 3.1). Two grids fix the exact values:
+
+* The core height is a whole number of 0.27 um rows (368 rows).
+* The die width is 0.054 um times a number of the form 8m + 4, which makes
+  it a whole number of sites and leaves it 24 nm off the 48 nm M5 grid. A
+  mirrored copy then puts every slice pin on a top-level M5 track.
+
+The outline is listed below.
+
+============== ======================= =============================
+Item           Value (um)              Note
+============== ======================= =============================
+Die            222.696 x 100.44        0.054 x 4124 wide
+Core           0.54 0.54 222.156 99.9  0.54 um margin, 368 rows
+============== ======================= =============================
+
+2.3 Macros
+----------
+
+The macros stand in three columns with their pin edges toward the logic.
+The index buffer is on the outer (west) edge. The store data buffer pair is
+on the inner (east) edge, and the load return buffer pair stands 35 um
+west of it with its pins facing the SDB, so that the TCM data path,
+forwarding and the output queue sit between the two columns. The macros
+are listed below.
+
+============================ =================== ========= =========== ============ =========
+Instance                     Macro               x         y           Orientation  Pins face
+============================ =================== ========= =========== ============ =========
+``u_idx.u_ram.u_macro``      fakeram_256x128     0.584     4.8         MY           east
+``u_lrb.u_ram_high.u_macro`` fakeregfile_128x64  170.416   4.8         MY           east
+``u_lrb.u_ram_low.u_macro``  fakeregfile_128x64  170.416   38.4        MY           east
+``u_sdb.u_ram_high.u_macro`` fakeregfile_128x64  213.792   4.8         R0           west
+``u_sdb.u_ram_low.u_macro``  fakeregfile_128x64  213.792   38.4        R0           west
+============================ =================== ========= =========== ============ =========
+
+A macro's pins are 24 nm wide on M4 along one edge, and they are reached
+from M5 tracks 48 nm apart. Each pin edge is therefore put on the 48 nm
+grid, which moves the IDX and SDB up to 44 nm off the core edge. They
+count as flush, because rows of 0.27 um cannot fit in the gap. The
+register files' pins lie 144 nm apart and 24 nm from the macros' own M4
+supply rects, so a via dropped onto a pin breaks the spacing rules. An M5
+obstruction 72 nm wide over each register file's pin column keeps the
+router to planar M4 access. Without it the first slice route ended with
+1,560 violations at the two columns, and with it none. The columns
+start at 4.8 um, on the M4 track grid, and leave a 4.26 um band of rows
+under them for the TCM wires from the south pins. A keep-out of 1 um
+around each macro holds no rows. Row pieces shorter than 14 um are dropped,
+because they would get no well tap. No soft blockage is used at either
+level, because the port buffers that the placer puts in the band and the
+spine must be free to sit beside their pins.
+
+2.4 Pins
+--------
+
+Every signal pin is on M5 at the north or south edge. Pins keep clear of
+the M5 supply pairs, which take 0.31 um in every 10.8 um, and are spread
+evenly over the free tracks of their range. The rows are listed below.
+
+=================================== ====== ============== ===== ================
+Group                               Edge   x range        Pins  Mean pitch (um)
+=================================== ====== ============== ===== ================
+``vrf_st_data``                     north  1.0 to 92.7    128   0.72
+``vrf_ld_*``                        north  92.7 to 132.7  146   0.27
+``ctl_*``, ``sts_*``, clock, test   north  132.7 to 221.7 293   0.30
+``tcm_*``                           south  19.3 to 221.7  616   0.33
+=================================== ====== ============== ===== ================
+
+The control row also holds ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out``, with the clock in its middle. It takes the
+inner 90 um of the edge, because the top's control wires turn down from
+the spine into it (section 3.1).
+
+The TCM row starts east of the index buffer. Because all four copies share
+one abstract, every copy has the same pin positions in its own frame.
+
+2.5 Supply grid
+---------------
+
+The slice's grid ends on M6, whose straps are the slice's supply pins. The
+layers are listed below.
+
+======= ============ ============= ========= ====================================
+Layer   Width (um)   Pitch (um)    Offset    Role
+======= ============ ============= ========= ====================================
+M1, M2  0.018        0.54          rows      Rails along every row
+M5      0.12         10.8 (pair)   5.4       Straps, VDD and VSS 0.072 um apart
+M6      0.288        10.8 (pair)   2.7       Straps and supply pins for the top
+M5      0.12         2.16 (pair)   0.6       Over each SRAM, joined to its M4 pins
+======= ============ ============= ========= ====================================
+
+The slice's share of the static drop is 1.0%. It is measured by sign-off
+with the SRAM power estimates of 5 mW for each 1R1W macro and 4 mW for the
+IDX.
+
+3 Top
+=====
+
+3.1 Outline
+-----------
+
+The strip's height is the south band, one slice and the spine, and its
+width is the row of slices, channels and bands. The top logic has 45,970
+cells (14,502 flops) and 9,671 um2 of cells at placement. The centre is
+made 130 um wide, wider than the plan's 110 um for 32,000 cells, so that
+the centre column (130 by 130.7 um, the descriptor table aside) holds the
+top logic at about 58%. The pieces are listed below from west to east.
+
+=================== =========== ============ =======================================
+Piece               x (um)      Width (um)   Note
+=================== =========== ============ =======================================
+West port band      0           6.048        ring in, scan and test pins
+``u_slice0`` (R0)   6.048       222.696
+Channel             228.744     7.992        no cells, no rows
+``u_slice1`` (R0)   236.736     222.696
+Top core            459.432     130.008      logic and the descriptor table
+``u_slice2`` (MY)   589.440     222.696
+Channel             812.136     7.992        no cells, no rows
+``u_slice3`` (MY)   820.128     222.696
+East port band      1042.824    6.072        ring out pins
+=================== =========== ============ =======================================
+
+Every slice's lower left corner is on the 48 nm M5 grid. With the slice's
+width 24 nm off that grid, the channels are 7.992 um and the centre 130.008
+um wide. The slices stand at y = 4.32 um, above a band of 14 rows for the
+TCM port buffers, and end at 104.76 um.
+
+The spine carries every control, status, scan and clock wire between the
+centre and the slices. Above ``u_slice1`` and ``u_slice2`` it holds those
+of two slices, about 600 horizontal wires, against about 370 M4 and 280
+M6 tracks in the plan's 18 um. The first global route of the top, with an
+18.09 um spine, failed with 199% demand at the inner ends of ``u_slice1``
+and ``u_slice2``. The spine is therefore 27 um high, which keeps the strip
+at 8 to 1. The outline is listed below.
+
+============== ========================== =============================
+Item           Value (um)                 Note
+============== ========================== =============================
+Die            1048.896 x 131.76          7.96 to 1
+Core           0.54 0.54 1048.356 131.22  0.54 um margin, 484 rows
+============== ========================== =============================
+
+3.2 Macros
+----------
+
+Every cell of the top's netlist is held to the centre column by an
+inclusive region. Left free in the first placement, the top logic spread
+along the spine, and its nets back to the centre had to cross the spine
+beside ``u_slice2`` on 1,302 wires against 1,144 tracks. Port, repair and
+clock buffers join no region, so they still go beside their pins.
+
+The two descriptor table macros (fakeregfile_64x64) stand back to back on
+the centre's south edge, where there are no pins, at y = 0.576 um on the
+M4 track grid. ``u_desc_table.u_ram_low.u_macro`` is unturned at x =
+516.048 with its pins facing west, and ``u_desc_table.u_ram_high.u_macro``
+is mirrored at x = 524.464 with its pins facing east. A hard placement blockage covers each
+channel between neighbouring slices.
+
+3.3 Pins
+--------
+
+Each register-file bit and each TCM pin of the top is put on the free M5
+track nearest the slice pin that it feeds, so that the wire between them
+runs straight across the spine or the south band. In the first placement
+every such pin lies within 0.53 um of its slice pin in x, 18 nm on
+average. The rows are listed below.
+
+=============================== ====== ==================== ==========
+Group                           Edge   Place                Pins
+=============================== ====== ==================== ==========
+Register-file bits of slice N   north  over slice N         272 each
+Dispatch and handshakes         north  centre               108
+``tcmN_*``                      south  under slice N        616 each
+Ring input and test             west   M4, whole edge       157
+``ring_out_*``                  east   M4, middle 10 um     9
+=============================== ====== ==================== ==========
+
+The register-file bits of slice N are ``vrf_st_data``, ``vrf_ld_data``
+and ``vrf_ld_be`` bits 128N to 128N + 127 (16N to 16N + 15 for the byte
+enables). The centre row holds ``disp_*``, ``vrf_st_valid``,
+``vrf_st_ready``, ``vrf_ld_valid``, ``vrf_ld_ready``, ``vrf_ld_vreg``,
+``vrf_ld_err``, ``clk`` and ``rst_n``. The west edge holds ``ring_in_*``,
+``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``.
+
+3.4 Supply grid
+---------------
+
+The top's grid reaches the slices' M6 pins from M7 and is fed from M9. The
+layers are listed below.
+
+======= ============ ============= ========= ====================================
+Layer   Width (um)   Pitch (um)    Offset    Role
+======= ============ ============= ========= ====================================
+M1, M2  0.018        0.54          rows      Rails along every row
+M5      0.12         10.8 (pair)   5.4       Straps in the top's own rows
+M6      0.288        10.8 (pair)   2.7       Straps in the top's own rows
+M7      0.544        21.6 (pair)   3.0       Straps over the whole strip, joined to slice M6 pins
+M8      1.6          21.6 (pair)   4.0       Straps
+M9      1.6          43.2 (pair)   10.0      Straps, fed at the bumps
+======= ============ ============= ========= ====================================
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+one of 0.114 um, because the default cut spacing breaks the kit's rules
+there. The top's share of the static drop is 1.5%.
+
+3.5 Slice views
+---------------
+
+The top places the slice by its abstract, which holds the outline, the
+pins, blockages over M1 to M6 and the M6 supply pins. Its timing comes
+from one Liberty view a corner, each written in a session of its own from
+the routed slice with extracted wires and a propagated clock, so that the
+view carries the slice's clock latency (about 210 to 310 ps at SS), which
+the top's tree must balance against its own registers.
+
+4 Scan
+======
+
+Plain flops are replaced by scan flops right after the floorplan, with
+their names kept. DFFHQNxN becomes SDFHxN, which has the same inverted
+output, so the function is unchanged with ``scan_en`` low. Flops with an
+asynchronous reset (the reset synchronizers) have no scan twin and stay
+out of the chains. A clock gate whose test enable is tied low is given
+``scan_en``.
+
+After a first global placement the flops are cut into equal stripes by x,
+one a chain. Each chain runs down the west half of its stripe and back up
+the east half, so that it starts and ends near the north edge. A chain
+never ends on the first stage of a synchronizer (a register named
+``meta_q``, or one whose D comes straight from a flop on another clock
+net). The chains found at placement are listed below.
+
+============= ======= ============ ============== ===========
+Level         Chains  Scan flops   Chain length   Spread
+============= ======= ============ ============== ===========
+vlsq_slice    16      12,188       761 to 762     0.1%
+coronet_vlsq  8       14,494       1811 to 1812   0.1%
+============= ======= ============ ============== ===========
+
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` at each level.
+The chain definitions, one line for each flop with its chain and
+position, are written by the stitching script and kept in
+``flow/vlsq_slice/scan_chains.txt`` and ``flow/coronet_vlsq/scan_chains.txt``.
+
+5 Checks
+========
+
+``scripts/check_floorplan.py`` reads a level's placed DEF and its flow
+settings and fails on any of the rules below. It also fails when a file
+cannot be read or a master has no LEF size.
+
+============================== =================================================================
+Rule                           Limit
+============================== =================================================================
+Outline                        Die and core equal ``DIE_AREA`` and ``CORE_AREA`` of the settings
+Slice utilization              Cells, taps and macros over the core: 62% within 2 points
+Channels (top)                 At most 10 um wide, no cells, a hard blockage over each
+Keep-out                       No cell within the row halo (1 um) of a macro
+Macro orientation              Pin edges as in sections 2.3 and 3.2, flush edges within 50 nm
+Slice orientation (top)        R0, R0, MY, MY from west to east
+Pin sides                      Groups as in sections 2.4 and 3.3
+Scan                           16 chains in the slice and 8 at the top, traced from ``scan_in``
+                               to ``scan_out``, lengths within 10%, as in the chain definitions
+Routing layers                 Signal pins and ``MAX_ROUTING_LAYER`` up to M6 (slice) or M7
+                               (top), supply grid up to M6 (slice) or M9 (top)
+============================== =================================================================
+
+``make check-floorplan`` runs it on both placed levels, and ``make
+check-floorplan-selftest`` feeds it a copy of the placed slice with the
+index buffer turned to R0 and one TCM pin moved to the north edge, which
+must fail.

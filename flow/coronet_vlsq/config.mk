@@ -1,0 +1,98 @@
+# ==============================================================================
+# config.mk : layout settings of the assembled block
+# ==============================================================================
+
+export DESIGN_NAME     = coronet_vlsq
+export DESIGN_NICKNAME = coronet_vlsq
+export PLATFORM        = asap7
+
+LEVEL_DIR = $(PROJECT_ROOT)/flow/coronet_vlsq
+HOOKS     = $(PROJECT_ROOT)/flow/scripts
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_FLOW_SDC)
+export LEVEL_SDC           = $(TOP_FLOW_SDC)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The slice is a hardened block with its abstract and one timing view a corner
+TABLE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+TABLE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(TABLE_LEF) $(SLICE_ABSTRACT)/vlsq_slice.lef
+export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Band, slices, channels and centre as in the floorplan, 3.1
+export DIE_AREA  = 0 0 1048.896 131.76
+export CORE_AREA = 0.54 0.54 1048.356 131.22
+
+# Slices west to east: lower left corners (um) and orientations
+export SLICE_ORIGINS = 6.048 236.736 589.44 820.128
+export SLICE_Y       = 4.32
+export SLICE_ORIENTS = R0 R0 MY MY
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL         = $(HOOKS)/tapcell.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# M5 supply pairs, which the pin rows keep clear of
+export STRAP_PITCH     = 10.8
+export STRAP_M5_OFFSET = 5.4
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export PIN_LAYER_NS          = M5
+export PIN_LAYER_EW          = M4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 8
+export SCAN_FIRST_STAGE_PATTERNS     = *meta_q*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.68
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export PRE_CTS_TCL              = $(HOOKS)/cts_pre.tcl
+export POST_CTS_TCL             = $(HOOKS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export SKIP_REPORT_METRICS      = 1
+export ROUTING_LAYER_ADJUSTMENT = 0.25
