@@ -1,0 +1,1829 @@
+// =============================================================================
+// coronet_vlsq_tb.sv : self-checking testbench of the load-store queue
+// =============================================================================
+
+module coronet_vlsq_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vlsq_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks, resets and run options
+  // ===========================================================================
+
+  real    period_ns      = 0.84175;
+  real    ring_period_ns = 10.0;
+  longint seed           = 1;
+  string  test_name      = "workload";
+  string  defect_path    = "";
+  longint watchdog_cycles = 400000;
+  bit     clocks_on      = 0;
+
+  logic clk        = 0;
+  logic ring_clk   = 0;
+  logic rst_n      = 0;
+  logic ring_rst_n = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sram_defect=%s", defect_path));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clocks_on = 1;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(3.3);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic         disp_valid, disp_ready;
+  logic [2:0]   disp_kind;
+  logic [1:0]   disp_width;
+  logic [39:0]  disp_base;
+  logic [23:0]  disp_stride;
+  logic [1:0]   disp_group;
+  logic [8:0]   disp_vstart, disp_vend;
+  logic [4:0]   disp_vreg;
+  logic         vrf_st_valid, vrf_st_ready;
+  logic [511:0] vrf_st_data;
+  logic         vrf_ld_valid, vrf_ld_ready;
+  logic [511:0] vrf_ld_data;
+  logic [63:0]  vrf_ld_be;
+  logic [4:0]   vrf_ld_vreg;
+  logic         vrf_ld_err;
+  logic         ring_in_valid, ring_out_valid;
+  logic [7:0]   ring_in_data, ring_out_data;
+  logic [71:0]  scan_out;
+
+  logic [3:0]   req_valid, req_write, req_credit, rsp_valid, rsp_err, rsp_credit;
+  logic [8:0]   req_tag[4];
+  logic [319:0] req_addr[4];
+  logic [15:0]  req_be[4];
+  logic [127:0] req_data[4];
+  logic [8:0]   rsp_tag[4];
+  logic [127:0] rsp_data[4];
+
+  coronet_vlsq dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (72'b0),
+    .scan_out        (scan_out),
+    .disp_valid      (disp_valid),
+    .disp_ready      (disp_ready),
+    .disp_kind       (disp_kind),
+    .disp_width      (disp_width),
+    .disp_base       (disp_base),
+    .disp_stride     (disp_stride),
+    .disp_group      (disp_group),
+    .disp_vstart     (disp_vstart),
+    .disp_vend       (disp_vend),
+    .disp_vreg       (disp_vreg),
+    .vrf_st_valid    (vrf_st_valid),
+    .vrf_st_ready    (vrf_st_ready),
+    .vrf_st_data     (vrf_st_data),
+    .vrf_ld_valid    (vrf_ld_valid),
+    .vrf_ld_ready    (vrf_ld_ready),
+    .vrf_ld_data     (vrf_ld_data),
+    .vrf_ld_be       (vrf_ld_be),
+    .vrf_ld_vreg     (vrf_ld_vreg),
+    .vrf_ld_err      (vrf_ld_err),
+    .tcm0_req_valid  (req_valid[0]),
+    .tcm0_req_write  (req_write[0]),
+    .tcm0_req_tag    (req_tag[0]),
+    .tcm0_req_addr   (req_addr[0]),
+    .tcm0_req_be     (req_be[0]),
+    .tcm0_req_data   (req_data[0]),
+    .tcm0_req_credit (req_credit[0]),
+    .tcm0_rsp_valid  (rsp_valid[0]),
+    .tcm0_rsp_tag    (rsp_tag[0]),
+    .tcm0_rsp_err    (rsp_err[0]),
+    .tcm0_rsp_data   (rsp_data[0]),
+    .tcm0_rsp_credit (rsp_credit[0]),
+    .tcm1_req_valid  (req_valid[1]),
+    .tcm1_req_write  (req_write[1]),
+    .tcm1_req_tag    (req_tag[1]),
+    .tcm1_req_addr   (req_addr[1]),
+    .tcm1_req_be     (req_be[1]),
+    .tcm1_req_data   (req_data[1]),
+    .tcm1_req_credit (req_credit[1]),
+    .tcm1_rsp_valid  (rsp_valid[1]),
+    .tcm1_rsp_tag    (rsp_tag[1]),
+    .tcm1_rsp_err    (rsp_err[1]),
+    .tcm1_rsp_data   (rsp_data[1]),
+    .tcm1_rsp_credit (rsp_credit[1]),
+    .tcm2_req_valid  (req_valid[2]),
+    .tcm2_req_write  (req_write[2]),
+    .tcm2_req_tag    (req_tag[2]),
+    .tcm2_req_addr   (req_addr[2]),
+    .tcm2_req_be     (req_be[2]),
+    .tcm2_req_data   (req_data[2]),
+    .tcm2_req_credit (req_credit[2]),
+    .tcm2_rsp_valid  (rsp_valid[2]),
+    .tcm2_rsp_tag    (rsp_tag[2]),
+    .tcm2_rsp_err    (rsp_err[2]),
+    .tcm2_rsp_data   (rsp_data[2]),
+    .tcm2_rsp_credit (rsp_credit[2]),
+    .tcm3_req_valid  (req_valid[3]),
+    .tcm3_req_write  (req_write[3]),
+    .tcm3_req_tag    (req_tag[3]),
+    .tcm3_req_addr   (req_addr[3]),
+    .tcm3_req_be     (req_be[3]),
+    .tcm3_req_data   (req_data[3]),
+    .tcm3_req_credit (req_credit[3]),
+    .tcm3_rsp_valid  (rsp_valid[3]),
+    .tcm3_rsp_tag    (rsp_tag[3]),
+    .tcm3_rsp_err    (rsp_err[3]),
+    .tcm3_rsp_data   (rsp_data[3]),
+    .tcm3_rsp_credit (rsp_credit[3]),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  // ===========================================================================
+  // Models
+  // ===========================================================================
+
+  // The models decide on the rising edge and drive the design on the falling
+  // edge, because flops behind the design's clock gates and clock muxes see
+  // the rising edge a delta later than the bench does.
+  logic         model_disp_valid;
+  logic [2:0]   model_disp_kind;
+  logic [1:0]   model_disp_width;
+  logic [39:0]  model_disp_base;
+  logic [23:0]  model_disp_stride;
+  logic [1:0]   model_disp_group;
+  logic [8:0]   model_disp_vstart, model_disp_vend;
+  logic [4:0]   model_disp_vreg;
+  logic         model_st_valid, model_ld_ready;
+  logic [511:0] model_st_data;
+  logic [3:0]   model_req_credit, model_rsp_valid, model_rsp_err;
+  logic [8:0]   model_rsp_tag[4];
+  logic [127:0] model_rsp_data[4];
+
+  initial begin
+    {disp_valid, disp_kind, disp_width, disp_base, disp_stride, disp_group, disp_vstart, disp_vend, disp_vreg} = '0;
+    {vrf_st_valid, vrf_st_data, vrf_ld_ready, req_credit, rsp_valid, rsp_err} = '0;
+    for (int port = 0; port < 4; port++) begin
+      rsp_tag[port]  = '0;
+      rsp_data[port] = '0;
+    end
+  end
+
+  always @(negedge clk) begin
+    disp_valid   <= model_disp_valid;
+    disp_kind    <= model_disp_kind;
+    disp_width   <= model_disp_width;
+    disp_base    <= model_disp_base;
+    disp_stride  <= model_disp_stride;
+    disp_group   <= model_disp_group;
+    disp_vstart  <= model_disp_vstart;
+    disp_vend    <= model_disp_vend;
+    disp_vreg    <= model_disp_vreg;
+    vrf_st_valid <= model_st_valid;
+    vrf_st_data  <= model_st_data;
+    vrf_ld_ready <= model_ld_ready;
+    req_credit   <= model_req_credit;
+    rsp_valid    <= model_rsp_valid;
+    rsp_err      <= model_rsp_err;
+    for (int port = 0; port < 4; port++) begin
+      rsp_tag[port]  <= model_rsp_tag[port];
+      rsp_data[port] <= model_rsp_data[port];
+    end
+  end
+
+  tb_sequencer u_sequencer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .disp_valid   (model_disp_valid),
+    .disp_ready   (disp_ready),
+    .disp_kind    (model_disp_kind),
+    .disp_width   (model_disp_width),
+    .disp_base    (model_disp_base),
+    .disp_stride  (model_disp_stride),
+    .disp_group   (model_disp_group),
+    .disp_vstart  (model_disp_vstart),
+    .disp_vend    (model_disp_vend),
+    .disp_vreg    (model_disp_vreg),
+    .vrf_ld_valid (vrf_ld_valid),
+    .vrf_ld_ready (vrf_ld_ready),
+    .vrf_ld_vreg  (vrf_ld_vreg),
+    .seed         (seed)
+  );
+
+  tb_vrf u_vrf (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .vrf_st_valid (model_st_valid),
+    .vrf_st_ready (vrf_st_ready),
+    .vrf_st_data  (model_st_data),
+    .vrf_ld_valid (vrf_ld_valid),
+    .vrf_ld_ready (model_ld_ready),
+    .seed         (seed)
+  );
+
+  tb_tcm_port #(.PORT(0)) u_tcm0 (
+    .clk (clk), .rst_n (rst_n),
+    .req_valid (req_valid[0]), .req_write (req_write[0]), .req_tag (req_tag[0]),
+    .req_addr (req_addr[0]), .req_be (req_be[0]), .req_data (req_data[0]), .req_credit (model_req_credit[0]),
+    .rsp_valid (model_rsp_valid[0]), .rsp_tag (model_rsp_tag[0]), .rsp_err (model_rsp_err[0]),
+    .rsp_data (model_rsp_data[0]),
+    .rsp_credit (rsp_credit[0]), .seed (seed)
+  );
+
+  tb_tcm_port #(.PORT(1)) u_tcm1 (
+    .clk (clk), .rst_n (rst_n),
+    .req_valid (req_valid[1]), .req_write (req_write[1]), .req_tag (req_tag[1]),
+    .req_addr (req_addr[1]), .req_be (req_be[1]), .req_data (req_data[1]), .req_credit (model_req_credit[1]),
+    .rsp_valid (model_rsp_valid[1]), .rsp_tag (model_rsp_tag[1]), .rsp_err (model_rsp_err[1]),
+    .rsp_data (model_rsp_data[1]),
+    .rsp_credit (rsp_credit[1]), .seed (seed)
+  );
+
+  tb_tcm_port #(.PORT(2)) u_tcm2 (
+    .clk (clk), .rst_n (rst_n),
+    .req_valid (req_valid[2]), .req_write (req_write[2]), .req_tag (req_tag[2]),
+    .req_addr (req_addr[2]), .req_be (req_be[2]), .req_data (req_data[2]), .req_credit (model_req_credit[2]),
+    .rsp_valid (model_rsp_valid[2]), .rsp_tag (model_rsp_tag[2]), .rsp_err (model_rsp_err[2]),
+    .rsp_data (model_rsp_data[2]),
+    .rsp_credit (rsp_credit[2]), .seed (seed)
+  );
+
+  tb_tcm_port #(.PORT(3)) u_tcm3 (
+    .clk (clk), .rst_n (rst_n),
+    .req_valid (req_valid[3]), .req_write (req_write[3]), .req_tag (req_tag[3]),
+    .req_addr (req_addr[3]), .req_be (req_be[3]), .req_data (req_data[3]), .req_credit (model_req_credit[3]),
+    .rsp_valid (model_rsp_valid[3]), .rsp_tag (model_rsp_tag[3]), .rsp_err (model_rsp_err[3]),
+    .rsp_data (model_rsp_data[3]),
+    .rsp_credit (rsp_credit[3]), .seed (seed)
+  );
+
+  tb_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  tb_scoreboard u_scoreboard (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .disp_valid   (disp_valid),
+    .disp_ready   (disp_ready),
+    .disp_kind    (disp_kind),
+    .disp_width   (disp_width),
+    .disp_base    (disp_base),
+    .disp_stride  (disp_stride),
+    .disp_group   (disp_group),
+    .disp_vstart  (disp_vstart),
+    .disp_vend    (disp_vend),
+    .disp_vreg    (disp_vreg),
+    .vrf_st_valid (vrf_st_valid),
+    .vrf_st_ready (vrf_st_ready),
+    .vrf_st_data  (vrf_st_data),
+    .vrf_ld_valid (vrf_ld_valid),
+    .vrf_ld_ready (vrf_ld_ready),
+    .vrf_ld_data  (vrf_ld_data),
+    .vrf_ld_be    (vrf_ld_be),
+    .vrf_ld_vreg  (vrf_ld_vreg),
+    .vrf_ld_err   (vrf_ld_err),
+    .req_valid    (req_valid),
+    .req_write    (req_write),
+    .req_tag      (req_tag),
+    .req_addr     (req_addr),
+    .req_be       (req_be),
+    .rsp_valid    (rsp_valid),
+    .rsp_tag      (rsp_tag)
+  );
+
+  // ===========================================================================
+  // Port checks around resets and unknown values
+  // ===========================================================================
+
+  int  reset_edges    = 0;
+  int  since_release  = 100;
+  int  last_reset_len = 0;
+  bit  core_settled   = 0;
+
+  // Every clk flop enters and leaves reset 4 cycles after the pin. The window
+  // checked here starts one edge later and ends one edge earlier than that.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+      since_release = 0;
+      last_reset_len = reset_edges;
+    end else begin
+      reset_edges = 0;
+      if (since_release < 100)
+        since_release++;
+      if (since_release == 6)
+        core_settled = 1;
+    end
+
+    if ((reset_edges >= 6) || (rst_n && since_release <= 3 && last_reset_len >= 6))
+      if (disp_ready !== 1'b0 || vrf_st_ready !== 1'b0 || vrf_ld_valid !== 1'b0 ||
+          req_valid !== 4'b0 || rsp_credit !== 4'b0)
+        fail($sformatf("port not idle during core reset: disp_ready %b vrf_st_ready %b vrf_ld_valid %b req_valid %b rsp_credit %b",
+                       disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit));
+
+    if (core_settled && rst_n) begin
+      if ($isunknown({disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit}))
+        fail($sformatf("control output unknown after reset: disp_ready %b vrf_st_ready %b vrf_ld_valid %b req_valid %b rsp_credit %b",
+                       disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit));
+      if (vrf_ld_valid === 1'b1 && $isunknown({vrf_ld_vreg, vrf_ld_be, vrf_ld_err}))
+        fail("load beat with unknown register, enables or error flag");
+      for (int port = 0; port < 4; port++)
+        if (req_valid[port] === 1'b1 && $isunknown({req_write[port], req_tag[port], req_be[port]}))
+          fail($sformatf("tcm%0d: request with unknown write, tag or enables", port));
+    end
+  end
+
+  // ===========================================================================
+  // Test steps
+  // ===========================================================================
+
+  rng_t  rng;
+  int    next_vreg = 0;
+  desc_t recent_stores[$];
+  desc_t measured[$];
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int take_vreg(int group);
+    int registers = 1 << group;
+    int vreg;
+    if (next_vreg + registers > 32)
+      next_vreg = 0;
+    vreg = next_vreg;
+    next_vreg = (next_vreg + registers) % 32;
+    return vreg;
+  endfunction
+
+  // Descriptor with random data and indices in [index_low, index_high]
+  function automatic desc_t make(int kind, int width, bit [39:0] base, longint stride, int group,
+                                 int vstart, int vend, longint index_low = 0, longint index_high = -1);
+    desc_t d = new();
+    d.kind   = kind;
+    d.width  = width;
+    d.base   = base;
+    d.stride = 24'(stride);
+    d.group  = group;
+    d.vstart = vstart;
+    d.vend   = vend;
+    d.vreg   = (kind == 3 || kind == 7 || kind < 4) ? take_vreg(group > 2 ? 0 : group) : 0;
+    if (!d.malformed()) begin
+      if (d.indexed())
+        for (int r = 0; r < d.registers(); r++) begin
+          bit [511:0] beat = rng.wide();
+          longint limit = index_high < 0 ? (longint'(1) << (8 * d.esize())) - 1 : index_high;
+          int size = d.esize();
+          for (int e = 0; e < d.per_register(); e++) begin
+            bit [31:0] index = 32'(index_low + longint'(rng.next()) % (limit - index_low + 1));
+            for (int b = 0; b < size; b++) begin
+              int position = e * size + b;
+              beat[8 * position +: 8] = index[8 * b +: 8];
+            end
+          end
+          d.beats.push_back(beat);
+        end
+      if (d.is_store())
+        for (int r = 0; r < d.registers(); r++)
+          d.beats.push_back(rng.wide());
+    end
+    return d;
+  endfunction
+
+  // Waits until the sequencer holds at most a given number of descriptors.
+  // A queue that stops moving fails the run and is emptied, so the run ends.
+  task automatic wait_queue(input int most);
+    int waited = 0;
+    while (dispatch_queue.size() > most && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dispatch_queue.size() > most) begin
+      fail($sformatf("dispatch stalled for %0d cycles with %0d descriptors waiting", waited, dispatch_queue.size()));
+      dispatch_queue.delete();
+    end
+  endtask
+
+  function automatic int full(int width, int group);
+    return (64 >> width) << group;
+  endfunction
+
+  task automatic push(desc_t d);
+    dispatch_queue.push_back(d);
+    if (measure_on)
+      measured.push_back(d);
+    if (d.is_store() && !d.malformed()) begin
+      recent_stores.push_back(d);
+      if (recent_stores.size() > 8)
+        void'(recent_stores.pop_front());
+    end
+  endtask
+
+  task automatic wait_accepted(desc_t d, input int limit = 2000);
+    int waited = 0;
+    while (d.accept_cycle < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (d.accept_cycle < 0)
+      fail($sformatf("descriptor not accepted within %0d cycles: %s", limit, d.image()));
+  endtask
+
+  task automatic wait_done(desc_t d, input int limit, input string what);
+    int waited = 0;
+    while (!entry_done(d) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!entry_done(d))
+      fail($sformatf("%s: not complete within %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_all_sent(desc_t d, input int limit);
+    int waited = 0;
+    while (!entry_all_sent(d) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!entry_all_sent(d))
+      fail($sformatf("store %s: writes not all sent within %0d cycles", d.image(), limit));
+  endtask
+
+  function automatic bit quiet();
+    if (dispatch_queue.size() > 0 || beat_queue.size() > 0 || beats_waiting != 0)
+      return 0;
+    if (live_stores.size() > 0)
+      return 0;
+    foreach (entries[id])
+      if (entries[id].is_load && !entries[id].done)
+        return 0;
+      else if (!entries[id].processed)
+        return 0;
+    for (int port = 0; port < 4; port++)
+      if (tcm_outstanding[port] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(input int limit = 20000);
+    int waited = 0;
+    int still = 0;
+    while (still < 16 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      still = quiet() ? still + 1 : 0;
+    end
+    if (still < 16) begin
+      fail($sformatf("queue did not drain within %0d cycles", limit));
+      note($sformatf("sequencer %0d, beats to send %0d, beats awaited %0d, live stores %0d, TCM outstanding %0d %0d %0d %0d",
+                     dispatch_queue.size(), beat_queue.size(), beats_waiting, live_stores.size(),
+                     tcm_outstanding[0], tcm_outstanding[1], tcm_outstanding[2], tcm_outstanding[3]));
+      foreach (entries[id])
+        if ((entries[id].is_load && !entries[id].done) || (!entries[id].is_load && !entries[id].malformed && !entries[id].retired))
+          note($sformatf("pending %s beats %0d sent %0d/%0d acked %0d", entries[id].d.image(),
+                         entries[id].d.beats.size(), entries[id].writes_sent, entries[id].writes_total,
+                         entries[id].acked));
+    end
+  endtask
+
+  task automatic settle_models();
+    for (int port = 0; port < 4; port++) begin
+      tcm_depth[port]       = 15;
+      tcm_serve_pct[port]   = 100;
+      tcm_latency_min[port] = 0;
+      tcm_latency_max[port] = 3;
+      tcm_respond_pct[port] = 100;
+      tcm_credit_pct[port]  = 100;
+      tcm_reorder[port]     = 1;
+      tcm_withhold[port]    = 0;
+    end
+    hold_write_on    = 0;
+    hold_read_on     = 0;
+    dispatch_gap_pct = 0;
+    dispatch_stop    = 0;
+    store_gap_pct    = 0;
+    store_hold       = 0;
+    load_ready_pct   = 100;
+    load_hold        = 0;
+  endtask
+
+  // ===========================================================================
+  // Ring access
+  // ===========================================================================
+
+  task automatic ring_read(input bit [7:0] address, output bit [7:0] data);
+    u_ring.read_register(address, data);
+  endtask
+
+  task automatic ring_write(input bit [7:0] address, input bit [7:0] data);
+    u_ring.write_register(address, data);
+  endtask
+
+  task automatic expect_register(input bit [7:0] address, input bit [7:0] mask, input bit [7:0] value,
+                                 input string what);
+    bit [7:0] data;
+    ring_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic read_fail_bits(output bit [21:0] bits);
+    bit [7:0] data;
+    ring_read(REG_BIST_FAIL0, data);
+    bits[7:0] = data;
+    ring_read(REG_BIST_FAIL1, data);
+    bits[15:8] = data;
+    ring_read(REG_BIST_FAIL2, data);
+    bits[21:16] = data[5:0];
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic core_reset_pulse(input int cycles);
+    #(period_ns * (0.1 + 0.8 * real'(rng.range(0, 100)) / 100.0));
+    rst_n = 0;
+    note($sformatf("core reset for %0d cycles", cycles));
+    #(period_ns * cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+    #(ring_period_ns * (0.1 + 0.8 * real'(rng.range(0, 100)) / 100.0));
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    ring_rst_n = 0;
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // ===========================================================================
+  // Self-check of the bench arithmetic against the reference model
+  // ===========================================================================
+
+  bit [639:0] reference_cases[0:299];
+
+  function automatic desc_t unpack_descriptor(bit [95:0] word);
+    desc_t d = new();
+    d.base   = word[39:0];
+    d.stride = word[63:40];
+    d.vend   = int'(word[72:64]);
+    d.vstart = int'(word[81:73]);
+    d.group  = int'(word[83:82]);
+    d.width  = int'(word[85:84]);
+    d.kind   = int'(word[88:86]);
+    d.vreg   = int'(word[93:89]);
+    return d;
+  endfunction
+
+  task automatic check_reference_cases();
+    int checked = 0;
+    for (int i = 0; i < 300; i++)
+      reference_cases[i] = '1;
+    $readmemh("tests/cases/ref_cases.hex", reference_cases);
+    for (int i = 0; i < 300; i++) begin
+      bit [639:0] record = reference_cases[i];
+      desc_t first, second;
+      bit [39:0] lo_a, hi_a, lo_b, hi_b;
+      bit bad_a, bad_b, hit, forward;
+      if (&record)
+        break;
+      first  = unpack_descriptor(record[95:0]);
+      second = unpack_descriptor(record[191:96]);
+      bad_a = first.malformed();
+      bad_b = second.malformed();
+      {lo_a, hi_a, lo_b, hi_b} = '0;
+      if (!bad_a)
+        first.interval(lo_a, hi_a);
+      if (!bad_b)
+        second.interval(lo_b, hi_b);
+      hit = !bad_a && !bad_b && overlap(lo_a, hi_a, lo_b, hi_b);
+      forward = hit && first.is_store() && !second.is_store() && forwards(first, second);
+      if (bad_a != record[352] || bad_b != record[353] || hit != record[354] || forward != record[355] ||
+          lo_a != record[231:192] || hi_a != record[271:232] || lo_b != record[311:272] || hi_b != record[351:312])
+        fail($sformatf("bench arithmetic differs from the reference model on case %0d: %s / %s", i,
+                       first.image(), second.image()));
+      if (!bad_a)
+        for (int b = 0; b < first.registers(); b++)
+          if (first.beat_enables(b) != record[384 + 64 * b +: 64])
+            fail($sformatf("bench byte enables differ from the reference model on case %0d beat %0d", i, b));
+      checked++;
+    end
+    if (checked < 200)
+      fail($sformatf("only %0d reference cases read", checked));
+  endtask
+
+  // ===========================================================================
+  // Random traffic on a small window, so that hazards are frequent
+  // ===========================================================================
+
+  function automatic desc_t random_descriptor(bit [39:0] window, int span);
+    int choice = rng.range(0, 99);
+    int width  = rng.range(0, 2);
+    int group  = rng.range(0, 2);
+    int size   = 1 << width;
+    int total  = full(width, group);
+    int vstart = 0;
+    int vend   = total;
+    int kind;
+    bit [39:0] base = window + 40'(rng.range(0, span - 1));
+    longint strides[8] = '{size, 2 * size, -size, -2 * size, 0, 3, size + 2, 4 * size};
+    desc_t d;
+
+    if (rng.chance(80))
+      base = base & ~40'(size - 1);
+    if (rng.chance(40)) begin
+      vstart = rng.range(0, total - 1);
+      vend   = rng.range(vstart + 1, total);
+    end
+
+    // Loads that copy a recent store, to forward
+    if (choice >= 88 && recent_stores.size() > 0) begin
+      desc_t source = recent_stores[rng.range(0, recent_stores.size() - 1)];
+      if (source.kind != KIND_SCATTER) begin
+        d = source.copy_as(source.kind - 4, 0);
+        if (source.unit() && rng.chance(40)) begin
+          longint lo, hi;
+          int new_size = 1 << rng.range(0, 2);
+          source.true_bounds(lo, hi);
+          if ((lo - longint'(source.base)) % new_size == 0 && (hi + 1 - longint'(source.base)) % new_size == 0) begin
+            d.width  = $clog2(new_size);
+            d.group  = 2;
+            d.vstart = int'((lo - longint'(source.base)) / new_size);
+            d.vend   = int'((hi + 1 - longint'(source.base)) / new_size);
+          end
+        end
+        d.vreg = take_vreg(d.group);
+        return d;
+      end
+    end
+
+    if (choice < 2)
+      return make(rng.chance(50) ? 3 : 7, width, base, 0, group, vstart, vend);
+    if (choice < 4)
+      return make(KIND_LOAD_UNIT, width, base, 0, group, rng.chance(50) ? vend : 0, rng.chance(50) ? vend : total + 1);
+
+    if (choice < 22)      kind = KIND_LOAD_UNIT;
+    else if (choice < 34) kind = KIND_LOAD_STRIDED;
+    else if (choice < 42) kind = KIND_GATHER;
+    else if (choice < 62) kind = KIND_STORE_UNIT;
+    else if (choice < 78) kind = KIND_STORE_STRIDED;
+    else                  kind = KIND_SCATTER;
+    return make(kind, width, base, strides[rng.range(0, 7)], group, vstart, vend, 0, span / size);
+  endfunction
+
+  // Crossbar and register-file behaviour that changes through a run
+  bit disturb_on = 0;
+
+  task automatic disturb();
+    while (disturb_on) begin
+      int port = rng.range(0, 3);
+      wait_cycles(rng.range(100, 300));
+      if (!disturb_on)
+        break;
+      case (rng.range(0, 2))
+        0: begin
+          tcm_withhold[port] = 1;
+          wait_cycles(rng.range(10, 60));
+          tcm_withhold[port] = 0;
+        end
+        1: begin
+          load_hold = 1;
+          wait_cycles(rng.range(10, 50));
+          load_hold = 0;
+        end
+        default: begin
+          dispatch_gap_pct = rng.range(0, 60);
+          store_gap_pct    = rng.range(0, 40);
+        end
+      endcase
+    end
+  endtask
+
+  task automatic randomize_models();
+    for (int port = 0; port < 4; port++) begin
+      tcm_depth[port]       = rng.range(2, 15);
+      tcm_serve_pct[port]   = rng.range(40, 100);
+      tcm_latency_min[port] = rng.range(0, 2);
+      tcm_latency_max[port] = rng.range(3, 16);
+      tcm_respond_pct[port] = rng.range(50, 100);
+      tcm_credit_pct[port]  = rng.range(60, 100);
+    end
+    dispatch_gap_pct = rng.range(0, 20);
+    store_gap_pct    = rng.range(0, 30);
+    load_ready_pct   = rng.range(60, 100);
+  endtask
+
+  task automatic random_traffic(input int count, input bit [39:0] window, input int span);
+    for (int n = 0; n < count; n++) begin
+      push(random_descriptor(window, span));
+      wait_queue(4);
+    end
+  endtask
+
+  task automatic check_clean_status(input bit bad_expected, input string what);
+    expect_register(REG_STATUS, 8'h3D, bad_expected ? 8'h20 : 8'h00, what);
+  endtask
+
+  // ===========================================================================
+  // Directed ordering cases
+  // ===========================================================================
+
+  // A store's last acknowledgement is released, and the overlapping load is
+  // dispatched a chosen number of cycles later, so that the store retires
+  // around the load's dispatch compare. Enough overlapping stores follow to
+  // reuse every store entry.
+  task automatic retire_during_compare_store(input int offset);
+    bit [39:0] region = 40'h00_2000_0000 + 40'(offset * 'h100);
+    desc_t store, load;
+    hold_write_lo = region;
+    hold_write_hi = region + 40'h3F;
+    hold_write_on = 1;
+    store = make(KIND_STORE_UNIT, 0, region, 0, 0, 0, 64);
+    push(store);
+    wait_all_sent(store, 500);
+    wait_cycles(4);
+    hold_write_on = 0;
+    wait_cycles(offset);
+    load = make(KIND_LOAD_UNIT, 0, region, 0, 0, 0, 64);
+    push(load);
+    for (int n = 0; n < 34; n++)
+      push(make(KIND_STORE_UNIT, 0, region + 40'(n % 48), 0, 0, 0, 16));
+    push(make(KIND_LOAD_UNIT, 0, region, 0, 0, 0, 64));
+    drain(6000);
+  endtask
+
+  task automatic retire_during_compare_load(input int offset);
+    bit [39:0] region = 40'h00_2100_0000 + 40'(offset * 'h100);
+    desc_t load, store;
+    hold_read_lo = region;
+    hold_read_hi = region + 40'h3F;
+    hold_read_on = 1;
+    load = make(KIND_LOAD_UNIT, 0, region, 0, 0, 0, 64);
+    push(load);
+    wait_accepted(load);
+    wait_cycles(30);
+    hold_read_on = 0;
+    wait_cycles(offset);
+    store = make(KIND_STORE_UNIT, 0, region, 0, 0, 0, 64);
+    push(store);
+    for (int n = 0; n < 32; n++)
+      push(make(KIND_LOAD_UNIT, 0, region + 40'(n % 48), 0, 0, 0, 16));
+    drain(6000);
+  endtask
+
+  // ===========================================================================
+  // Figures
+  // ===========================================================================
+
+  // Rate at each port over the requests of a steady window, the first and
+  // last few requests left out, in accesses per cycle.
+  function automatic real port_rate(int requests_per_access, int skip);
+    real worst = 1.0e9;
+    for (int port = 0; port < 4; port++) begin
+      int count = request_cycles[port].size();
+      int first = skip;
+      int last  = count - 1 - skip;
+      real rate;
+      if (last - first < 16) begin
+        fail($sformatf("tcm%0d: too few requests (%0d) to measure a rate", port, count));
+        return 0.0;
+      end
+      rate = real'(last - first + 1) / real'(request_cycles[port][last] - request_cycles[port][first] + 1)
+             / real'(requests_per_access);
+      if (rate < worst)
+        worst = rate;
+    end
+    return worst;
+  endfunction
+
+  // Dispatch-to-last-beat latency of the loads of a phase, for the log
+  task automatic note_latency(input string phase);
+    longint total = 0;
+    longint worst = 0;
+    int     count = 0;
+    foreach (measured[n])
+      if (!measured[n].is_store() && entries.exists(measured[n].id) && entries[measured[n].id].done) begin
+        longint latency = entries[measured[n].id].done_cycle - measured[n].accept_cycle;
+        total += latency;
+        count++;
+        if (latency > worst)
+          worst = latency;
+      end
+    if (count > 0)
+      note($sformatf("%s: %0d loads, latency from acceptance to last beat %0d cycles on average, %0d at worst",
+                     phase, count, total / count, worst));
+    measured.delete();
+  endtask
+
+  task automatic measure_start();
+    for (int port = 0; port < 4; port++)
+      request_cycles[port].delete();
+    measure_on = 1;
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+
+  task automatic run_workload();
+    real    access_rate, gather_rate, gather32_rate, strided8_rate;
+    longint worst_latency = 0;
+    desc_t  loads[$];
+    desc_t  forwarded[$];
+    bit [39:0] read_area  = 40'h00_1000_0000;
+    bit [39:0] write_area = 40'h00_1800_0000;
+
+    settle_models();
+
+    // Credits granted from the ninth cycle after reset, so that the figures
+    // measure the block with its full credits
+    tcm_credit_delay = '{8, 8, 8, 8};
+    tcm_reorder = '{0, 0, 0, 0};
+    core_reset_pulse(10);
+    wait_cycles(20);
+
+    // Hazard-free unit-stride and 16- and 32-bit strided accesses
+    measure_start();
+    for (int n = 0; n < 384; n++) begin
+      int width = rng.range(0, 2);
+      bit store = n % 2 == 1;
+      bit strided = n % 4 >= 2;
+      bit [39:0] base;
+      if (strided && width == 0)
+        width = 1;
+      base = (store ? write_area : read_area) + 40'(n * 'h400);
+      if (strided)
+        push(make(store ? KIND_STORE_STRIDED : KIND_LOAD_STRIDED, width, base, (1 << width) * rng.range(1, 3),
+                  0, 0, full(width, 0)));
+      else
+        push(make(store ? KIND_STORE_UNIT : KIND_LOAD_UNIT, width, base, 0, 0, 0, full(width, 0)));
+      wait_queue(8);
+    end
+    drain();
+    measure_on = 0;
+    access_rate = port_rate(1, 32);
+    note_latency("unit-stride and strided");
+
+    // 16-bit gathers of 32 elements, then 32-bit gathers of two registers.
+    // The ports cannot show when a gather is checked. A 16-bit gather sends
+    // one request per port, so gathers sent per cycle stand for gathers
+    // checked per cycle. A 32-bit pair is sent in two cycles, so its figure
+    // is the sending rate, half the checking rate.
+    measure_start();
+    for (int n = 0; n < 256; n++) begin
+      push(make(KIND_GATHER, 1, read_area + 40'(n * 'h40), 0, 0, 0, 32));
+      wait_queue(8);
+    end
+    drain();
+    measure_on = 0;
+    gather_rate = port_rate(1, 32);
+    note_latency("16-bit gathers");
+
+    measure_start();
+    for (int n = 0; n < 128; n++) begin
+      push(make(KIND_GATHER, 2, read_area + 40'(n * 'h40), 0, 1, 0, 32));
+      wait_queue(8);
+    end
+    drain();
+    measure_on = 0;
+    gather32_rate = port_rate(2, 16);
+    note_latency("32-bit gathers");
+
+    // 8-bit strided loads, 16 elements in each slice
+    measure_start();
+    for (int n = 0; n < 128; n++) begin
+      push(make(KIND_LOAD_STRIDED, 0, read_area + 40'(n * 'h100), 2, 0, 0, 64));
+      wait_queue(8);
+    end
+    drain();
+    measure_on = 0;
+    strided8_rate = port_rate(2, 16);
+
+    // Forwarded 4-register loads among loads returning from the TCM. Each
+    // store's acknowledgements are held until its forward is back, so that
+    // it is still live. Issue is not visible at the ports, so it is taken as
+    // the cycle after the load's acceptance, with the store's data in for 8
+    // cycles and nothing blocking.
+    for (int n = 0; n < 24; n++) begin
+      bit [39:0] base = write_area + 40'h10_0000 + 40'(n * 'h400);
+      int width = rng.range(0, 2);
+      desc_t store = make(KIND_STORE_UNIT, width, base, 0, 2, 0, full(width, 2));
+      desc_t load;
+      hold_write_lo = base;
+      hold_write_hi = base + 40'hFF;
+      hold_write_on = 1;
+      push(store);
+      push(make(KIND_LOAD_UNIT, 2, read_area + 40'(n * 'h100), 0, 0, 0, 16));
+      push(make(KIND_LOAD_UNIT, 1, read_area + 40'(n * 'h100 + 'h40), 0, 1, 0, 64));
+      wait_accepted(store);
+      for (int waited = 0; waited < 500 && (beats_waiting > 0 || beat_queue.size() > 0); waited++)
+        @(posedge clk);
+      wait_cycles(8);
+      load = make(KIND_LOAD_UNIT, rng.range(0, 2), base, 0, 2, 0, 0);
+      load.vend = full(load.width, 2);
+      push(load);
+      push(make(KIND_LOAD_UNIT, 0, read_area + 40'(n * 'h100 + 'h80), 0, 0, 0, 64));
+      forwarded.push_back(load);
+      wait_done(load, 200, $sformatf("forwarded load %0d", n));
+      hold_write_on = 0;
+    end
+    drain();
+    foreach (forwarded[n]) begin
+      longint latency = entries.exists(forwarded[n].id) ? entries[forwarded[n].id].done_cycle - (forwarded[n].accept_cycle + 1) : 999;
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end
+
+    void'(check_memory());
+    $display("FIGURE access_rate %0.3f", access_rate);
+    $display("FIGURE gather_rate %0.3f", gather_rate);
+    $display("FIGURE gather32_rate %0.3f", gather32_rate);
+    $display("FIGURE forward_latency_cycles %0d", worst_latency);
+    $display("FIGURE strided8_rate %0.3f", strided8_rate);
+  endtask
+
+  // ===========================================================================
+  // Run: ordering
+  // ===========================================================================
+
+  task automatic run_ordering();
+    settle_models();
+    tcm_latency_max = '{2, 2, 2, 2};
+    for (int offset = 0; offset < 12; offset++)
+      retire_during_compare_store(offset);
+    for (int offset = 0; offset < 12; offset++)
+      retire_during_compare_load(offset);
+    void'(check_memory());
+
+    randomize_models();
+    early_beats = seed % 2 == 1;
+    disturb_on = 1;
+    fork
+      disturb();
+    join_none
+    random_traffic(260, 40'h00_4000_0000 + 40'(seed * 'h10000), 512);
+    disturb_on = 0;
+    settle_models();
+    drain(40000);
+    void'(check_memory());
+    check_clean_status(malformed_count > 0, "status after random traffic");
+  endtask
+
+  // ===========================================================================
+  // Run: gather
+  // ===========================================================================
+
+  task automatic run_gather();
+    bit [39:0] area = 40'h00_3000_0000;
+    desc_t store, load, gather;
+    settle_models();
+
+    // Gather after an unrelated store: issues before the store retires
+    hold_write_lo = area;
+    hold_write_hi = area + 40'hFF;
+    hold_write_on = 1;
+    store = make(KIND_STORE_UNIT, 2, area, 0, 0, 0, 16);
+    push(store);
+    gather = make(KIND_GATHER, 1, area - 40'h1000, 0, 0, 0, 32, 'h1000, 'h3000);
+    push(gather);
+    wait_done(gather, 300, "gather after an unrelated store, store acknowledgements held");
+    hold_write_on = 0;
+    drain();
+
+    // Gather after an undrained overlapping store, held behind an older load
+    hold_read_lo = area + 40'h100;
+    hold_read_hi = area + 40'h13F;
+    hold_read_on = 1;
+    load = make(KIND_LOAD_UNIT, 0, area + 40'h100, 0, 0, 0, 64);
+    push(load);
+    store = make(KIND_STORE_UNIT, 1, area + 40'h100, 0, 0, 0, 32);
+    push(store);
+    gather = make(KIND_GATHER, 1, area, 0, 0, 0, 32, 'h80, 'h9F);
+    push(gather);
+    push(make(KIND_GATHER, 2, area + 40'h100, 0, 1, 0, 32, 0, 15));
+    wait_cycles(150);
+    if (entry_done(gather))
+      fail("gather completed before the overlapping store it reads could drain");
+    hold_read_on = 0;
+    drain();
+
+    // Same, with every port's credits withheld while the gather waits
+    hold_read_on = 1;
+    push(make(KIND_LOAD_UNIT, 0, area + 40'h100, 0, 0, 0, 64));
+    push(make(KIND_STORE_UNIT, 0, area + 40'h100, 0, 0, 0, 64));
+    push(make(KIND_GATHER, 0, area + 40'h100, 0, 0, 0, 64, 0, 63));
+    wait_cycles(60);
+    tcm_withhold = '{1, 1, 1, 1};
+    hold_read_on = 0;
+    wait_cycles(40);
+    tcm_withhold = '{0, 0, 0, 0};
+    drain();
+
+    // Gather of a store whose data is held back
+    store_hold = 1;
+    push(make(KIND_STORE_UNIT, 1, area + 40'h200, 0, 1, 0, 64));
+    gather = make(KIND_GATHER, 1, area + 40'h200, 0, 0, 0, 32, 0, 63);
+    push(gather);
+    wait_cycles(60);
+    store_hold = 0;
+    wait_done(gather, 500, "gather of a store whose data was held back");
+    drain();
+
+    // More than 8 elements in a slice: 8-bit gathers, scatters and strided
+    for (int n = 0; n < 24; n++) begin
+      int kind = n % 4 == 0 ? KIND_SCATTER : n % 4 == 1 ? KIND_GATHER : n % 4 == 2 ? KIND_STORE_STRIDED : KIND_LOAD_STRIDED;
+      int group = rng.range(0, 2);
+      push(make(kind, 0, area + 40'h800, rng.range(-3, 3), group, rng.range(0, 8), full(0, group) - rng.range(0, 8), 0, 255));
+    end
+    for (int n = 0; n < 12; n++) begin
+      int kind = n % 2 == 0 ? KIND_SCATTER : KIND_GATHER;
+      push(make(kind, 2, area + 40'h800, 0, 1, 0, 32, 0, 63));
+      push(make(kind, 1, area + 40'h800, 0, 2, rng.range(0, 20), 128, 0, 127));
+    end
+    drain();
+
+    // 16-bit gather stream through a 20-cycle credit stall, served in order
+    // so that the rate before the stall is the block's own
+    begin
+      real rate_before, rate_after;
+      tcm_reorder = '{0, 0, 0, 0};
+      measure_start();
+      for (int n = 0; n < 120; n++) begin
+        push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
+        wait_queue(8);
+      end
+      measure_on = 0;
+      rate_before = port_rate(1, 24);
+      tcm_withhold = '{1, 1, 1, 1};
+      for (int n = 0; n < 20; n++) begin
+        if (dispatch_queue.size() < 8)
+          push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
+        @(posedge clk);
+      end
+      tcm_withhold = '{0, 0, 0, 0};
+      for (int n = 0; n < 40; n++) begin
+        push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
+        wait_queue(8);
+      end
+      measure_start();
+      for (int n = 0; n < 160; n++) begin
+        push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
+        wait_queue(8);
+      end
+      drain();
+      measure_on = 0;
+      rate_after = port_rate(1, 24);
+      tcm_reorder = '{1, 1, 1, 1};
+      $display("FIGURE gather_rate_before_stall %0.3f", rate_before);
+      $display("FIGURE gather_rate_after_stall %0.3f", rate_after);
+      if (rate_after < 0.999)
+        fail($sformatf("gather stream at %0.3f per cycle after a credit stall (%0.3f before it), not one per cycle",
+                       rate_after, rate_before));
+    end
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run: forward
+  // ===========================================================================
+
+  // The store's acknowledgements are held, so a load that completes meanwhile
+  // was forwarded and a load that must stall cannot complete.
+  task automatic forward_case(desc_t store, desc_t load, input bit must_forward, input string what);
+    bit [39:0] lo, hi;
+    store.interval(lo, hi);
+    hold_write_lo = lo;
+    hold_write_hi = hi;
+    hold_write_on = 1;
+    push(store);
+    wait_accepted(store);
+    wait_cycles(10);
+    push(load);
+    if (must_forward)
+      wait_done(load, 100, {what, ": load did not forward while the store was live"});
+    else begin
+      wait_cycles(100);
+      if (entry_done(load))
+        fail({what, ": load completed while the store was live, so it forwarded"});
+    end
+    hold_write_on = 0;
+    drain();
+  endtask
+
+  task automatic run_forward();
+    bit [39:0] area = 40'h00_5000_0000;
+    desc_t store, load;
+    settle_models();
+
+    // Unit-stride across widths: 32-bit store of 64 bytes, 8-bit load of them
+    store = make(KIND_STORE_UNIT, 2, area, 0, 0, 0, 16);
+    forward_case(store, make(KIND_LOAD_UNIT, 0, area, 0, 0, 0, 64), 1, "unit-stride 32-bit store, 8-bit load");
+    store = make(KIND_STORE_UNIT, 0, area + 40'h40, 0, 2, 0, 256);
+    forward_case(store, make(KIND_LOAD_UNIT, 1, area + 40'h40, 0, 2, 0, 128), 1, "unit-stride 8-bit store, 16-bit load");
+
+    // Strided with a stride of at least the element size
+    store = make(KIND_STORE_STRIDED, 2, area + 40'h400, 8, 0, 0, 16);
+    forward_case(store, store.copy_as(KIND_LOAD_STRIDED, take_vreg(0)), 1, "strided 32-bit, stride 8");
+    store = make(KIND_STORE_STRIDED, 1, area + 40'h600, -2, 1, 3, 60);
+    forward_case(store, store.copy_as(KIND_LOAD_STRIDED, take_vreg(1)), 1, "strided 16-bit, stride -2");
+
+    // Stride 0 and stride 2 with 32-bit elements must not forward
+    store = make(KIND_STORE_STRIDED, 2, area + 40'h800, 0, 0, 0, 16);
+    forward_case(store, store.copy_as(KIND_LOAD_STRIDED, take_vreg(0)), 0, "strided 32-bit, stride 0");
+    store = make(KIND_STORE_STRIDED, 2, area + 40'h900, 2, 0, 0, 16);
+    forward_case(store, store.copy_as(KIND_LOAD_STRIDED, take_vreg(0)), 0, "strided 32-bit, stride 2");
+
+    // Unit-stride store past the top of the space, wider load at the same base
+    store = make(KIND_STORE_UNIT, 0, 40'hFF_FFFF_FFE0, 0, 0, 0, 64);
+    forward_case(store, make(KIND_LOAD_UNIT, 0, 40'hFF_FFFF_FFE0, 0, 1, 0, 128), 0, "unit-stride across the top of the space");
+
+    // Gather and forwarding load of one store whose acknowledgements are held
+    store = make(KIND_STORE_UNIT, 1, area + 40'hA00, 0, 0, 0, 32);
+    hold_write_lo = area + 40'hA00;
+    hold_write_hi = area + 40'hA3F;
+    hold_write_on = 1;
+    push(store);
+    wait_all_sent(store, 300);
+    push(make(KIND_GATHER, 1, area + 40'hA00, 0, 0, 0, 32, 0, 31));
+    load = make(KIND_LOAD_UNIT, 1, area + 40'hA00, 0, 0, 0, 32);
+    push(load);
+    wait_cycles(60);
+    hold_write_on = 0;
+    drain();
+
+    // Store retiring around the cycle in which an exact-match load is ready
+    for (int offset = 0; offset < 12; offset++) begin
+      bit [39:0] base = area + 40'hC00 + 40'(offset * 'h100);
+      store = make(KIND_STORE_UNIT, 2, base, 0, 1, 0, 32);
+      hold_write_lo = base;
+      hold_write_hi = base + 40'h7F;
+      hold_write_on = 1;
+      push(store);
+      wait_all_sent(store, 300);
+      load = make(KIND_LOAD_UNIT, 0, base, 0, 1, 0, 128);
+      push(load);
+      wait_accepted(load);
+      wait_cycles(offset);
+      hold_write_on = 0;
+      drain();
+    end
+
+    // Forward held behind a full output queue while later stores drain
+    load_hold = 1;
+    for (int n = 0; n < 10; n++)
+      push(make(KIND_LOAD_UNIT, 0, area + 40'h2000 + 40'(n * 'h40), 0, 0, 0, 64));
+    store = make(KIND_STORE_UNIT, 1, area + 40'h1000, 0, 2, 0, 128);
+    push(store);
+    load = make(KIND_LOAD_UNIT, 1, area + 40'h1000, 0, 2, 0, 128);
+    push(load);
+    for (int n = 0; n < 40; n++)
+      push(make(KIND_STORE_UNIT, 2, area + 40'h3000 + 40'(n * 'h40), 0, 0, 0, 16));
+    wait_cycles(100);
+    load_hold = 0;
+    drain();
+    push(make(KIND_LOAD_UNIT, 1, area + 40'h1000, 0, 2, 0, 128));
+    drain();
+
+    // One slice short of credits while the others forward
+    hold_write_lo = area + 40'h4000;
+    hold_write_hi = area + 40'h4FFF;
+    hold_write_on = 1;
+    for (int n = 0; n < 6; n++) begin
+      store = make(KIND_STORE_UNIT, 0, area + 40'h4000 + 40'(n * 'h100), 0, 1, 0, 128);
+      push(store);
+    end
+    wait_cycles(40);
+    tcm_withhold[2] = 1;
+    for (int n = 0; n < 6; n++) begin
+      push(make(KIND_STORE_UNIT, 2, area + 40'h6000 + 40'(n * 'h40), 0, 0, 0, 16));
+      push(make(KIND_LOAD_UNIT, 1, area + 40'h4000 + 40'(n * 'h100), 0, 1, 0, 64));
+      push(make(KIND_LOAD_UNIT, 0, area + 40'h7000 + 40'(n * 'h40), 0, 0, 0, 64));
+    end
+    wait_cycles(150);
+    tcm_withhold[2] = 0;
+    hold_write_on = 0;
+    drain();
+
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run: intervals
+  // ===========================================================================
+
+  task automatic run_intervals();
+    desc_t older, scatter, store;
+    settle_models();
+
+    // Scatter at 0xFF_0000_0000 whose 32-bit indices wrap to low addresses
+    hold_read_lo = 40'h100;
+    hold_read_hi = 40'h1FF;
+    hold_read_on = 1;
+    older = make(KIND_LOAD_UNIT, 2, 40'h100, 0, 1, 0, 32);
+    push(older);
+    scatter = make(KIND_SCATTER, 2, 40'hFF_0000_0000, 0, 0, 0, 16, 'h4000_0040, 'h4000_0060);
+    for (int e = 0; e < 4; e++)
+      scatter.beats[0][32 * e +: 32] = 32'(e * 3);
+    push(scatter);
+    push(make(KIND_LOAD_UNIT, 2, 40'h100, 0, 1, 0, 32));
+    push(make(KIND_LOAD_UNIT, 2, 40'hFF_0000_0000, 0, 0, 0, 16));
+    wait_cycles(80);
+    hold_read_on = 0;
+    drain();
+
+    // Negative stride below address 0, in both directions of age
+    hold_read_lo = 40'hFF_FFFF_FF00;
+    hold_read_hi = 40'hFF_FFFF_FFFF;
+    hold_read_on = 1;
+    push(make(KIND_LOAD_UNIT, 2, 40'hFF_FFFF_FF40, 0, 0, 0, 16));
+    store = make(KIND_STORE_STRIDED, 2, 40'h40, -16, 0, 0, 16);
+    push(store);
+    push(make(KIND_LOAD_UNIT, 2, 40'hFF_FFFF_FF40, 0, 0, 0, 16));
+    push(make(KIND_LOAD_STRIDED, 2, 40'h40, -16, 0, 0, 16));
+    push(make(KIND_LOAD_UNIT, 0, 40'h0, 0, 0, 0, 64));
+    wait_cycles(80);
+    hold_read_on = 0;
+    drain();
+
+    // Strided 8-bit, unaligned bases and partial ranges near both ends
+    for (int n = 0; n < 40; n++) begin
+      int width = rng.range(0, 2);
+      int group = rng.range(0, 2);
+      int vstart = rng.range(0, full(width, group) - 1);
+      bit [39:0] base = n % 2 ? 40'hFF_FFFF_FE00 + 40'(rng.range(0, 255)) : 40'(rng.range(0, 255));
+      int kind = rng.chance(50) ? KIND_STORE_STRIDED : KIND_LOAD_STRIDED;
+      push(make(kind, width, base, rng.range(-9, 9), group, vstart, rng.range(vstart + 1, full(width, group))));
+      push(make(rng.chance(50) ? KIND_STORE_UNIT : KIND_LOAD_UNIT, width, base, 0, group, vstart,
+                rng.range(vstart + 1, full(width, group))));
+    end
+    drain();
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run: errors
+  // ===========================================================================
+
+  task automatic run_errors();
+    bit [7:0] data;
+    desc_t store;
+    int first_entry;
+    settle_models();
+
+    // Ring node: identity, unlisted addresses, frames for other nodes
+    expect_register(REG_ID, 8'hFF, ID_VALUE, "ID");
+    expect_register(8'h40, 8'hFF, 8'h00, "unlisted register");
+    ring_write(8'h40, 8'h5A);
+    expect_register(8'h40, 8'hFF, 8'h00, "unlisted register after a write");
+    u_ring.pass_through(8'h10, REG_ID, 8'h33);
+    u_ring.pass_through(8'hA0, REG_CONTROL, 8'h01);
+    u_ring.pass_through(8'h88, REG_CONTROL, 8'h01);
+    u_ring.pass_through(8'h08, REG_STATUS, 8'h77);
+    begin
+      bit [7:0] out[3];
+      bit       out_valid[3];
+      u_ring.frame(8'h80, REG_CONTROL, 8'h01, 2, out, out_valid);
+      u_ring.idle_cycles(3);
+    end
+    wait_cycles(100);
+    expect_register(REG_STATUS, 8'h07, 8'h00, "short CONTROL frame must not start BIST");
+    if (disp_ready !== 1'b1)
+      fail("disp_ready low after a short CONTROL frame");
+
+    // Load beats that meet an error response
+    error_lo.push_back(40'h00_7000_0040);
+    error_hi.push_back(40'h00_7000_007F);
+    push(make(KIND_LOAD_UNIT, 0, 40'h00_7000_0000, 0, 1, 0, 128));
+    push(make(KIND_LOAD_STRIDED, 1, 40'h00_7000_0000, 4, 0, 0, 32));
+    push(make(KIND_GATHER, 1, 40'h00_7000_0000, 0, 0, 0, 32, 0, 16));
+    drain();
+    check_clean_status(0, "status after load errors");
+
+    // Store error: sticky status and the entry of the first one
+    store_error_seen = 0;
+    store = make(KIND_STORE_UNIT, 2, 40'h00_7000_0040, 0, 0, 0, 16);
+    push(store);
+    drain();
+    first_entry = store_error_entry;
+    push(make(KIND_STORE_UNIT, 0, 40'h00_7000_0050, 0, 0, 0, 16));
+    drain();
+    wait_cycles(40);
+    expect_register(REG_STATUS, 8'h10, 8'h10, "ST_ERR after a store error");
+    expect_register(REG_ST_ERR_ENTRY, 8'h1F, 8'(first_entry), "ST_ERR_ENTRY holds the first store error");
+    ring_write(REG_CLEAR, 8'h10);
+    expect_register(REG_STATUS, 8'h10, 8'h00, "ST_ERR cleared");
+    store_error_seen = 0;
+    push(make(KIND_STORE_UNIT, 0, 40'h00_7000_0000, 0, 0, 0, 16));
+    push(make(KIND_STORE_UNIT, 1, 40'h00_7000_0060, 0, 0, 0, 4));
+    drain();
+    wait_cycles(40);
+    expect_register(REG_STATUS, 8'h10, 8'h10, "ST_ERR after a second store error");
+    expect_register(REG_ST_ERR_ENTRY, 8'h1F, 8'(store_error_entry), "ST_ERR_ENTRY after a clear");
+    ring_write(REG_CLEAR, 8'h10);
+    error_lo.delete();
+    error_hi.delete();
+    push(make(KIND_LOAD_UNIT, 0, 40'h00_7000_0040, 0, 0, 0, 64));
+    drain();
+
+    // Malformed descriptors take no beats and set BAD_DESC
+    expect_register(REG_STATUS, 8'h20, 8'h00, "BAD_DESC clear before malformed descriptors");
+    push(make(KIND_STORE_UNIT, 0, 40'h00_7100_0000, 0, 0, 0, 64));
+    push(make(3, 0, 40'h00_7100_0000, 0, 0, 0, 8));
+    push(make(7, 0, 40'h00_7100_0000, 0, 0, 0, 8));
+    push(make(KIND_STORE_UNIT, 3, 40'h00_7100_0000, 0, 0, 0, 8));
+    push(make(KIND_STORE_UNIT, 0, 40'h00_7100_0000, 0, 3, 0, 8));
+    push(make(KIND_SCATTER, 0, 40'h00_7100_0000, 0, 0, 9, 9));
+    push(make(KIND_STORE_STRIDED, 1, 40'h00_7100_0000, 2, 0, 0, 33));
+    push(make(KIND_LOAD_UNIT, 2, 40'h00_7100_0000, 0, 1, 0, 33));
+    push(make(KIND_STORE_UNIT, 1, 40'h00_7100_0010, 0, 0, 0, 32));
+    push(make(KIND_LOAD_UNIT, 0, 40'h00_7100_0000, 0, 1, 0, 128));
+    drain();
+    wait_cycles(40);
+    expect_register(REG_STATUS, 8'h20, 8'h20, "BAD_DESC after malformed descriptors");
+    ring_write(REG_CLEAR, 8'h20);
+    expect_register(REG_STATUS, 8'h3F, 8'h00, "status cleared");
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // BIST
+  // ===========================================================================
+
+  longint bist_busy_first = -1;
+  longint bist_busy_last  = -1;
+  longint ready_high_cycles[$];
+  bit     bist_watch = 0;
+
+  always @(posedge clk)
+    if (bist_watch && rst_n && disp_ready === 1'b1)
+      ready_high_cycles.push_back(cycle);
+
+  // Starts BIST and polls until BIST_BUSY clears. Returns the last status.
+  task automatic bist_run(output bit [7:0] status, input int limit = 60000);
+    longint started = cycle;
+    bist_busy_first = -1;
+    bist_busy_last  = -1;
+    ready_high_cycles.delete();
+    bist_watch = 1;
+    ring_write(REG_CONTROL, 8'h01);
+    ring_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[STATUS_REFUSED])
+      fail($sformatf("STATUS %h right after BIST_START, expected busy alone", status));
+    while (status[STATUS_BUSY] && cycle - started < limit) begin
+      if (bist_busy_first < 0)
+        bist_busy_first = cycle;
+      bist_busy_last = cycle;
+      ring_read(REG_STATUS, status);
+    end
+    bist_watch = 0;
+    if (status[STATUS_BUSY])
+      fail("BIST did not finish");
+
+    // Dispatch stays closed while BIST is busy
+    foreach (ready_high_cycles[k])
+      if (ready_high_cycles[k] > bist_busy_first + 200 && ready_high_cycles[k] < bist_busy_last - 40) begin
+        fail($sformatf("disp_ready high in cycle %0d while BIST was busy", ready_high_cycles[k]));
+        break;
+      end
+  endtask
+
+  function automatic int defect_index(string path);
+    string names[5] = '{"u_sdb.u_ram_low", "u_sdb.u_ram_high", "u_lrb.u_ram_low", "u_lrb.u_ram_high", "u_idx.u_ram"};
+    if (path == "u_desc_table.u_ram_low.u_macro")
+      return 0;
+    if (path == "u_desc_table.u_ram_high.u_macro")
+      return 1;
+    for (int s = 0; s < 4; s++)
+      for (int m = 0; m < 5; m++)
+        if (path == $sformatf("u_slice%0d.%s.u_macro", s, names[m]))
+          return 2 + 5 * s + m;
+    return -1;
+  endfunction
+
+  task automatic expect_bist_pass(input bit [21:0] expected, input string what);
+    bit [21:0] bits;
+    read_fail_bits(bits);
+    if (bits != expected)
+      fail($sformatf("%s: BIST fail bits %h, expected %h", what, bits, expected));
+  endtask
+
+  task automatic run_bist_defect();
+    bit [7:0] status;
+    int index = defect_index(defect_path);
+    if (index < 0) begin
+      fail($sformatf("+sram_defect=%s names no macro of the index map", defect_path));
+      return;
+    end
+    expect_register(REG_ID, 8'hFF, ID_VALUE, "ID");
+    for (int pass = 0; pass < 2; pass++) begin
+      bist_run(status);
+      if (!status[STATUS_DONE] || status[STATUS_REFUSED])
+        fail($sformatf("BIST with a defect: STATUS %h", status));
+      expect_bist_pass(22'(1) << index, $sformatf("defect in %s (index %0d)", defect_path, index));
+    end
+  endtask
+
+  task automatic run_bist();
+    bit [7:0] status;
+    desc_t store, late;
+    settle_models();
+
+    // Plain start: every macro passes
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST without defects: STATUS %h", status));
+    expect_bist_pass(0, "BIST without defects");
+
+    // Start while a store and a scatter wait for their beats
+    store_hold = 1;
+    store = make(KIND_STORE_UNIT, 1, 40'h00_6000_0000, 0, 1, 0, 64);
+    push(store);
+    push(make(KIND_SCATTER, 1, 40'h00_6000_1000, 0, 0, 0, 32, 0, 255));
+    wait_accepted(store);
+    wait_cycles(4);
+    fork
+      begin
+        wait_cycles(400);
+        late = make(KIND_LOAD_UNIT, 1, 40'h00_6000_0000, 0, 1, 0, 64);
+        push(late);
+        wait_cycles(100);
+        store_hold = 0;
+      end
+    join_none
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST started in traffic: STATUS %h", status));
+    expect_bist_pass(0, "BIST started in traffic");
+    drain();
+    if (late != null && late.accept_cycle >= 0 && late.accept_cycle < bist_busy_last - 40 &&
+        late.accept_cycle > bist_busy_first)
+      fail("descriptor accepted while BIST was busy");
+
+    // Start while load beats wait for vrf_ld_ready
+    load_hold = 1;
+    for (int n = 0; n < 6; n++)
+      push(make(KIND_LOAD_UNIT, 0, 40'h00_6000_0000 + 40'(n * 'h40), 0, 0, 0, 64));
+    wait_cycles(60);
+    fork
+      begin
+        wait_cycles(300);
+        load_hold = 0;
+      end
+    join_none
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST with load beats waiting: STATUS %h", status));
+    drain();
+
+    // Start around a dispatch: the CONTROL data byte enters the node at the
+    // fourth ring edge of the frame, and the dispatch moves across it.
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          u_ring.idle_cycles(3);
+          wait_cycles(2 + offset * 3);
+          push(make(offset % 2 ? KIND_STORE_UNIT : KIND_GATHER, 1, 40'h00_6000_2000 + 40'(offset * 'h40), 0, 0, 0, 32, 0, 100));
+        end
+      join_none
+      bist_run(status);
+      if (status != 8'h02)
+        fail($sformatf("BIST around a dispatch (offset %0d): STATUS %h", offset, status));
+      expect_bist_pass(0, "BIST around a dispatch");
+      drain();
+    end
+
+    // Start while the core is in reset: refused
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(4);
+    ring_write(REG_CONTROL, 8'h01);
+    wait_cycles(120);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(300);
+    ring_read(REG_STATUS, status);
+    if (status[2:0] != 3'b110)
+      fail($sformatf("BIST start during core reset: STATUS %h, expected done and refused", status));
+    expect_bist_pass(0, "refused start");
+    if (disp_ready !== 1'b1)
+      fail("disp_ready low after a refused start");
+
+    // Start during ring reset: never reaches the node
+    ring_rst_n = 0;
+    u_ring.idle_cycles(1);
+    fork
+      begin
+        bit [7:0] out[3];
+        bit       out_valid[3];
+        u_ring.frame(8'h80, REG_CONTROL, 8'h01, 3, out, out_valid);
+      end
+    join_none
+    u_ring.idle_cycles(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    u_ring.idle_cycles(10);
+    wait_cycles(200);
+    expect_register(REG_STATUS, 8'h07, 8'h00, "start during ring reset");
+    if (disp_ready !== 1'b1)
+      fail("disp_ready low after a start during ring reset");
+
+    // Core reset during a test aborts it
+    ring_write(REG_CONTROL, 8'h01);
+    wait_cycles(300);
+    core_reset_pulse(8);
+    wait_cycles(200);
+    ring_read(REG_STATUS, status);
+    if (status[2:0] != 3'b110)
+      fail($sformatf("core reset during BIST: STATUS %h, expected done and refused", status));
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST after an aborted one: STATUS %h", status));
+    expect_bist_pass(0, "BIST after an aborted one");
+
+    push(make(KIND_STORE_UNIT, 2, 40'h00_6000_3000, 0, 2, 0, 64));
+    push(make(KIND_LOAD_UNIT, 2, 40'h00_6000_3000, 0, 2, 0, 64));
+    drain();
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run: resets
+  // ===========================================================================
+
+  bit burst_done  = 1;
+  bit access_done = 1;
+
+  task automatic traffic_burst(input int count, input bit [39:0] window);
+    burst_done = 0;
+    for (int n = 0; n < count; n++) begin
+      push(random_descriptor(window, 256));
+      wait_queue(4);
+    end
+    burst_done = 1;
+  endtask
+
+  task automatic first_access_after_core_reset();
+    desc_t store, load;
+    store = make(KIND_STORE_UNIT, 2, 40'h00_7800_0000 + 40'(rng.range(0, 15) * 'h40), 0, 0, 0, 16);
+    load  = make(KIND_LOAD_UNIT, 2, store.base, 0, 0, 0, 16);
+    access_done = 0;
+    @(posedge rst_n);
+    push(store);
+    push(load);
+    wait_done(load, 500, "access in the first cycle after core reset");
+    access_done = 1;
+  endtask
+
+  // A ring CONTROL write with a reset placed in one of its ring cycles. A
+  // ring reset clears STATUS, so a test that the write started before the
+  // reset is seen through disp_ready and must then report done.
+  task automatic reset_in_transfer(input bit core, input int ring_offset);
+    bit [7:0] status;
+    int       waited = 0;
+    int       open_cycles = 0;
+    bit       closed = 0;
+    fork
+      begin
+        bit [7:0] out[3];
+        bit       out_valid[3];
+        if (core)
+          u_ring.write_register(REG_CONTROL, 8'h01);
+        else
+          u_ring.frame(8'h80, REG_CONTROL, 8'h01, 3, out, out_valid);
+      end
+      begin
+        u_ring.idle_cycles(ring_offset);
+        if (core)
+          core_reset_pulse(8);
+        else
+          ring_reset_pulse(4);
+      end
+    join
+    u_ring.idle_cycles(10);
+    while (open_cycles < 50 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (disp_ready === 1'b1)
+        open_cycles++;
+      else begin
+        open_cycles = 0;
+        closed = 1;
+      end
+    end
+    if (open_cycles < 50)
+      fail($sformatf("%s reset in ring cycle %0d of a CONTROL write: disp_ready stays low",
+                     core ? "core" : "ring", ring_offset));
+    ring_read(REG_STATUS, status);
+    if (status[STATUS_BUSY])
+      fail($sformatf("%s reset in ring cycle %0d of a CONTROL write: BIST_BUSY after the block is idle",
+                     core ? "core" : "ring", ring_offset));
+    else if (core && !status[STATUS_LOST] && status[2:1] != 2'b11)
+      fail($sformatf("core reset in ring cycle %0d of a CONTROL write: STATUS %h, expected LOST_WRITE or a refused start",
+                     ring_offset, status));
+    else if (!core && status[STATUS_REFUSED])
+      fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: STATUS %h, start refused", ring_offset, status));
+    else if (!core && closed && !status[STATUS_DONE])
+      fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: a test ran and STATUS %h does not report it",
+                     ring_offset, status));
+    ring_write(REG_CLEAR, 8'h38);
+  endtask
+
+  // The frame's header is driven in the first ring cycle after the release.
+  // It must leave the node whole and served, or not at all.
+  task automatic first_frame_after_ring_reset();
+    bit [7:0] out[3];
+    bit       out_valid[3];
+    fork
+      ring_reset_pulse(4);
+      begin
+        @(posedge ring_rst_n);
+        u_ring.frame(8'h00, REG_ID, 8'h00, 3, out, out_valid);
+      end
+    join
+    if (out_valid[0] && out_valid[1] && out_valid[2]) begin
+      if (out[0] != 8'h08 || out[1] != REG_ID || out[2] != ID_VALUE)
+        fail($sformatf("ID read in the first ring cycle after ring reset returned %h %h %h", out[0], out[1], out[2]));
+    end else if (out_valid[0] || out_valid[1] || out_valid[2])
+      fail($sformatf("frame in the first ring cycle after ring reset left the node in part (valid %b%b%b)",
+                     out_valid[0], out_valid[1], out_valid[2]));
+    else
+      note("frame in the first ring cycle after ring reset was dropped");
+    u_ring.idle_cycles(8);
+  endtask
+
+  task automatic core_reset_in_traffic(input bit [39:0] window, input int length);
+    fork
+      traffic_burst(60, window);
+    join_none
+    wait_cycles(rng.range(80, 200));
+    fork
+      first_access_after_core_reset();
+    join_none
+    core_reset_pulse(length);
+    wait (burst_done && access_done);
+    drain(20000);
+  endtask
+
+  task automatic run_resets();
+    settle_models();
+    randomize_models();
+    load_ready_pct = 90;
+
+    // Ring reset alone in mid-traffic: the core carries on
+    fork
+      traffic_burst(80, 40'h00_7100_0000);
+    join_none
+    wait_cycles(100);
+    fork
+      begin
+        bit [7:0] out[3];
+        bit       out_valid[3];
+        u_ring.frame(8'h00, REG_ID, 8'h00, 3, out, out_valid);
+      end
+    join_none
+    u_ring.idle_cycles(1);
+    first_frame_after_ring_reset();
+    wait (burst_done);
+    drain(20000);
+    void'(check_memory());
+
+    // Credits are granted from the ninth cycle after the release here, so
+    // that the case at the end of the run stands alone.
+    tcm_credit_delay = '{8, 8, 8, 8};
+
+    // Core reset alone in mid-traffic, then an access at once
+    for (int round = 0; round < 2; round++)
+      core_reset_in_traffic(40'h00_7000_0000 + 40'(round * 'h1000), 8 + round * 5);
+    void'(check_memory());
+
+    // Both at their minimum lengths, alone and together, from busy traffic
+    for (int round = 0; round < 3; round++) begin
+      fork
+        traffic_burst(40, 40'h00_7200_0000 + 40'(round * 'h1000));
+      join_none
+      wait_cycles(120);
+      fork
+        first_access_after_core_reset();
+        core_reset_pulse(8);
+        begin
+          #(ring_period_ns * (round == 0 ? 0.0 : round == 1 ? 0.5 : 1.3));
+          first_frame_after_ring_reset();
+        end
+      join
+      wait (burst_done && access_done);
+      u_ring.idle_cycles(8);
+      expect_register(REG_STATUS, 8'h07, 8'h00, "status after both resets");
+      drain(20000);
+    end
+    void'(check_memory());
+
+    // A reset in each ring cycle of a CONTROL transfer
+    settle_models();
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_in_transfer(1, offset);
+      reset_in_transfer(0, offset);
+    end
+    expect_register(REG_ID, 8'hFF, ID_VALUE, "ID after the transfer resets");
+    push(make(KIND_STORE_UNIT, 1, 40'h00_7300_0000, 0, 1, 0, 64));
+    push(make(KIND_LOAD_UNIT, 1, 40'h00_7300_0000, 0, 1, 0, 64));
+    drain();
+    void'(check_memory());
+
+    // Credits from the first cycle after the release, as early as the
+    // crossbar may grant them, with buffers of 2 to 15
+    tcm_credit_delay = '{0, 0, 0, 0};
+    tcm_depth = '{2, 3, 4, 15};
+    core_reset_in_traffic(40'h00_7400_0000, 8);
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run selection, watchdog and verdict
+  // ===========================================================================
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+
+  initial begin
+    wait (clocks_on);
+    rng = new(seed * 31 + 11);
+    check_reference_cases();
+    power_on();
+
+    case (test_name)
+      "workload":  begin watchdog_cycles = 60000;  run_workload();  end
+      "ordering":  begin watchdog_cycles = 120000; run_ordering();  end
+      "gather":    begin watchdog_cycles = 60000;  run_gather();    end
+      "forward":   begin watchdog_cycles = 60000;  run_forward();   end
+      "intervals": begin watchdog_cycles = 40000;  run_intervals(); end
+      "errors":    begin watchdog_cycles = 60000;  run_errors();    end
+      "bist":      begin
+        watchdog_cycles = 120000;
+        if (defect_path != "")
+          run_bist_defect();
+        else
+          run_bist();
+      end
+      "resets":    begin watchdog_cycles = 150000; run_resets();    end
+      default:     fail($sformatf("unknown run +test=%s", test_name));
+    endcase
+
+    wait_cycles(4);
+    note($sformatf("%0d descriptors dispatched, %0d load beats checked, %0d TCM requests",
+                   dispatched_total, beats_checked, requests_seen));
+    if (dispatched_total == 0 && defect_path == "")
+      fail("no descriptor was dispatched");
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
