@@ -179,8 +179,9 @@ Credits. A slice may send a request only while it holds a request credit,
 and the crossbar may send a response only while it holds a response
 credit. Both counts are zero after reset. The crossbar returns its request
 credits (its buffer depth, at most 15) by pulses on ``tcmN_req_credit``,
-beginning no earlier than the first cycle after ``rst_n`` is released, and
-one more for each request that it frees. The slice grants 4 response
+beginning no earlier than 8 cycles after ``rst_n`` is released, when the
+core has left reset (section 9.1), and one more for each request that it
+frees. A credit pulse earlier than that is lost. The slice grants 4 response
 credits the same way after reset, and one more for each response it has
 taken. A response is taken in the cycle in which it is valid.
 
@@ -209,7 +210,7 @@ Port                 Dir   Width Description
 ===========================
 
 Each accepted descriptor that is not malformed takes a store entry (kinds
-4 to 6) or a load entry (kinds 0 to 2). There are S store entries (S = 32)
+4 to 6) or a load entry (kinds 0 to 2). There are S store entries (S = 22)
 and 32 load entries. ``disp_ready`` is low while the entry it needs is not
 free.
 
@@ -249,9 +250,11 @@ order, as follows.
 4. Loads issue and return in any order among themselves. A load is done
    when all its beats have been taken.
 5. Gather and scatter elements are checked in the slices, each element
-   against every older live store interval. A gather is sent to the slices
-   only after every older store has sent all its TCM requests, and an
-   element that hits an older store waits until that store retires.
+   against every older live store interval. A gather is sent to a slice
+   only after every older store has sent all its TCM requests in that
+   slice, and an element that hits an older store waits until that store
+   retires. An element that hits nothing may reach memory before an older
+   store's write in another slice, because their bytes differ.
 6. For a younger store, a live gather overlaps every address. For a
    younger load, a live scatter covers its whole index range.
 
@@ -300,6 +303,7 @@ Gather after a store, element hits the store         The element reads after the
 Gather element that hits no older store              Order against older stores is free
 Store after an overlapping older gather or scatter   Waits for the older one to finish
 Strided store whose elements overlap each other       Order between its own elements in memory is free
+Scatter with repeated or overlapping indices         Order between its own elements in memory is free
 Descriptor and store-data beat in one cycle          Both accepted; the beat belongs to the oldest waiting descriptor
 BIST start while descriptors are queued              Queued work finishes first (section 7)
 ==================================================== ==============================================
@@ -350,7 +354,9 @@ A node serves a frame whose hop count is 0 and done bit is 0. It sets the
 done bit, and for a read it replaces the data byte with the register's
 value. It passes every other frame with the hop count decremented, or
 unchanged when the done bit is already set. A frame that is not three
-valid bytes long is passed unchanged and not served.
+valid bytes long is not served. Its header leaves the node one cycle after
+it enters, before the length is known, so it is passed as if it were
+served or forwarded, and its other bytes pass unchanged.
 
 6.2 Register map
 ----------------
@@ -445,7 +451,9 @@ reset, ``disp_ready``, ``vrf_st_ready``, ``vrf_ld_valid`` and every
 ``tcmN_req_valid`` and ``tcmN_rsp_credit`` are low. Every entry, buffer,
 credit count and queued beat is cleared. The TCM crossbar ports are reset
 with ``rst_n``, so credits restart together. A core reset during a
-``CONTROL`` transfer aborts it and sets ``LOST_WRITE``.
+``CONTROL`` transfer aborts it and sets ``LOST_WRITE``. A ``CONTROL``
+write that arrives while the core is in reset sets ``LOST_WRITE``, or
+``BIST_REFUSED`` for a start.
 
 9.2 Ring reset
 --------------
@@ -456,7 +464,10 @@ ring domain. The minimum assertion is 4 ``ring_clk`` cycles, with
 ``ST_ERR_ENTRY``), empties the node and holds ``ring_out_valid`` low. A
 ring reset alone does not stop the core, its queue or a BIST test in
 progress. It is carried into the ``clk`` domain, where it aborts a
-``CONTROL`` transfer in flight. A BIST test that finishes during or after
+``CONTROL`` transfer in flight. That transfer leaves no trace, because the
+ring reset also clears ``LOST_WRITE``, so software repeats the writes that
+it made around a ring reset. A frame may enter from the fifth ``ring_clk``
+edge after the release. A BIST test that finishes during or after
 a ring reset reports into the cleared registers as usual.
 
 9.3 Both resets
