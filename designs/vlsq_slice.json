@@ -37,20 +37,25 @@
       "tb/coronet_vlsq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ref_cases.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +seed=1",
+      "+test=ordering +seed=2",
+      "+test=ordering +seed=3",
       "+test=gather",
       "+test=forward",
       "+test=intervals",
       "+test=errors",
+      "+test=bist +sram_defect=u_slice1.u_lrb.u_ram_high.u_macro",
       "+test=bist",
-      "+test=bist +sram_defect=u_slice2.u_lrb.u_ram_high.u_macro",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/vlsq_ref.py",
