@@ -18,7 +18,9 @@ north to south.
 
 Every size below is derived from the macros' LEF views, the cell area of
 the first full synthesis (store queue depth S = 32), a first placement of
-each level, and the pin counts and track pitches of each edge. All
+each level, and the pin counts and track pitches of each edge. The outline
+was held when the depth was set to S = 22, because the pipelined slice
+then came to nearly the same area. All
 positions are in um from the lower left corner of the level's die.
 
 2 Slice
@@ -27,25 +29,26 @@ positions are in um from the lower left corner of the level's die.
 2.1 Area
 --------
 
-The slice's area is counted as below. The scan flops replace plain ones
-after the floorplan, and the placement adds port buffers and repair
-buffers, so both are counted ahead of sizing.
+The slice's area is counted as below for the pipelined slice at S = 22.
+The scan flops replace plain ones after the floorplan, and the placement
+adds port buffers and repair buffers, so both are counted ahead of sizing.
 
 ======================================== ============ ==================================
 Item                                     Area (um2)   Source
 ======================================== ============ ==================================
-Standard cells at synthesis              9,546        65,380 cells, 12,188 of them flops
-Scan flops in place of plain flops       +884         12,188 x 0.0729 um2, SDFHx1 over DFFHQNx1
+Standard cells at synthesis              9,709        66,731 cells, 13,181 of them flops
+Scan flops in place of plain flops       +961         13,181 x 0.0729 um2, SDFHx1 over DFFHQNx1
 Well taps and end caps                   76           2,614 cells
-Port and repair buffers at placement     +598         first placement at 240 um width
+Port and repair buffers at placement     +629         placement in this outline
 SRAM macros                              2,528        1 x 16.72 x 84, 4 x 8.36 x 33.6
-Total                                    13,632
+Total                                    13,903
 ======================================== ============ ==================================
 
-At the specification's 62% utilization the core needs 21,987 um2. The
-core is 221.616 by 99.36 um (22,020 um2), for 61.9%. The placement in this
-outline added 730 um2 of buffers where the first had added 598, and holds
-62.5%.
+At the specification's 62% utilization the core needs 22,424 um2. The
+core is 221.616 by 99.36 um (22,020 um2), and the placement holds 63.1%,
+within the 2 points that the floorplan check allows. The sizes at S = 32
+(9,546 um2 of cells and 12,188 flops) set the outline, and it was kept for
+S = 22 because the difference is 1.2 points of utilization.
 
 2.2 Outline
 -----------
@@ -146,6 +149,27 @@ The slice's share of the static drop is 1.0%. It is measured by sign-off
 with the SRAM power estimates of 5 mW for each 1R1W macro and 4 mW for the
 IDX.
 
+2.6 Clock
+---------
+
+The slice's clock tree is built from the ``clk`` pin over the registers
+alone. The SRAM clock pins are taken off the clock net before the tree is
+built and are then joined to the leaf net of the nearest register that
+the clock reaches without a clock gate. Left on the net, they would get a
+macro tree of their own, clocked ahead of the registers around them, which
+costs hold buffers on every SRAM input. The tree's figures at placement
+are listed below (SS, estimated wires).
+
+=============================== ================
+Item                            Value
+=============================== ================
+Registers on the tree           13,181
+Levels                          5
+Latency                         294 to 324 ps
+Skew                            30 ps
+Largest slew at a register      40 ps
+=============================== ================
+
 3 Top
 =====
 
@@ -153,8 +177,9 @@ IDX.
 -----------
 
 The strip's height is the south band, one slice and the spine, and its
-width is the row of slices, channels and bands. The top logic has 45,970
-cells (14,502 flops) and 9,671 um2 of cells at placement. The centre is
+width is the row of slices, channels and bands. The top logic was sized
+at 45,970 cells (14,502 flops) and 9,671 um2 of cells at placement. At
+S = 22 it has 40,030 cells (12,461 registers). The centre is
 made 130 um wide, wider than the plan's 110 um for 32,000 cells, so that
 the centre column (130 by 130.7 um, the descriptor table aside) holds the
 top logic at about 58%. The pieces are listed below from west to east.
@@ -202,12 +227,28 @@ along the spine, and its nets back to the centre had to cross the spine
 beside ``u_slice2`` on 1,302 wires against 1,144 tracks. Port, repair and
 clock buffers join no region, so they still go beside their pins.
 
-The two descriptor table macros (fakeregfile_64x64) stand back to back on
-the centre's south edge, where there are no pins, at y = 0.576 um on the
-M4 track grid. ``u_desc_table.u_ram_low.u_macro`` is unturned at x =
-516.048 with its pins facing west, and ``u_desc_table.u_ram_high.u_macro``
-is mirrored at x = 524.464 with its pins facing east. A hard placement blockage covers each
-channel between neighbouring slices.
+The two descriptor table macros (fakeregfile_64x64) stand on the centre's
+south edge, where there are no pins, at y = 0.576 um on the M4 track grid.
+Each stands 1 um from the inner end of a slice with its pins facing the
+centre. ``u_desc_table.u_ram_low.u_macro`` is mirrored at x = 460.432 with
+its pins facing east, and ``u_desc_table.u_ram_high.u_macro`` is unturned
+at x = 580.080 with its pins facing west. A hard placement blockage covers
+each channel between neighbouring slices.
+
+The band under the slices is kept for the TCM port buffers. After global
+placement it becomes an exclusive region that holds only the cells on the
+``tcmN_*`` nets, and global routing keeps a tenth of its horizontal tracks
+(M2, M4 and M6), so that no other wire runs along it. The first layouts
+left it open. Tie cells and hold buffers of the descriptor tables, the
+buffers of ``scan_en`` and ``ring_rst_n``, and the wires from the west
+edge's ring, scan and test pins then took the band as the straightest way
+to the centre and crowded its mouth at the inner end of ``u_slice1``,
+where the router left 235 violations between x = 438 and 460 um. Turning
+the tables to face the centre kept their ties out of the band, but the
+west edge's nets still squeezed through the 1 um gap between ``u_slice1``
+and the table, with 149 violations there after 8 passes of detailed
+routing. With the band kept for the port buffers the top routed without a
+violation.
 
 3.3 Pins
 --------
@@ -262,10 +303,52 @@ there. The top's share of the static drop is 1.5%.
 
 The top places the slice by its abstract, which holds the outline, the
 pins, blockages over M1 to M6 and the M6 supply pins. Its timing comes
-from one Liberty view a corner, each written in a session of its own from
-the routed slice with extracted wires and a propagated clock, so that the
-view carries the slice's clock latency (about 210 to 310 ps at SS), which
-the top's tree must balance against its own registers.
+from one Liberty view a corner (slow, typical and fast), each written in a
+session of its own from the routed slice with extracted wires and a
+propagated clock, so that the view carries the slice's clock latency. The
+same sessions write the mean clock arrival at the slice's registers, which
+the top's clock trunk is balanced against. The views are kept in
+``build/vlsq_slice/abstract/``, where sign-off reads them too. The
+latencies are listed below.
+
+=========== ======================
+Corner      Mean arrival (ps)
+=========== ======================
+SS          251
+TT          178
+FF          137
+=========== ======================
+
+3.6 Clock
+---------
+
+The top's clock is split at the ``clk`` pin into the tree of the top's
+own registers and one trunk for each slice. Left to itself, the tree
+builder put every slice on one macro tree along the spine, 88 levels deep,
+with a leaf of 1.7 ns to the slices. The slice and SRAM clock pins are therefore taken
+off the clock net before the tree is built, the tree is built over the
+top's registers in the centre column, and each slice then gets a trunk of
+repeaters every 100 um at most along the middle of the spine, ending just
+above its clock pin. The SRAM pins are joined to the register tree as in
+the slice (section 2.6).
+
+The branches are then balanced at SS. A slice's arrival is the arrival at
+its clock pin plus the slice's own mean latency (section 3.5). Every
+branch that arrives early is delayed to the latest by small buffers ahead
+of its last trunk buffer, or ahead of the register tree's root. The
+figures of the built tree are listed below.
+
+===================================== ==================================
+Item                                  Value
+===================================== ==================================
+Registers on the top's tree           12,379, 7 levels, 357 to 378 ps
+Skew of the top's tree                21 ps
+Trunk repeaters (u_slice0 to 3)       5, 2, 1, 4
+Padding buffers                       53
+Arrivals before balancing             core 432, slices 413 to 650 ps
+Arrivals after balancing              740 to 762 ps
+===================================== ==================================
+
 
 4 Scan
 ======
@@ -287,8 +370,8 @@ net). The chains found at placement are listed below.
 ============= ======= ============ ============== ===========
 Level         Chains  Scan flops   Chain length   Spread
 ============= ======= ============ ============== ===========
-vlsq_slice    16      12,188       761 to 762     0.1%
-coronet_vlsq  8       14,494       1811 to 1812   0.1%
+vlsq_slice    16      13,181       823 to 824     0.1%
+coronet_vlsq  8       12,453       1556 to 1557   0.1%
 ============= ======= ============ ============== ===========
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` at each level.
@@ -310,7 +393,8 @@ Outline                        Die and core equal ``DIE_AREA`` and ``CORE_AREA``
 Slice utilization              Cells, taps and macros over the core: 62% within 2 points
 Channels (top)                 At most 10 um wide, no cells, a hard blockage over each
 Keep-out                       No cell within the row halo (1 um) of a macro
-Macro orientation              Pin edges as in sections 2.3 and 3.2, flush edges within 50 nm
+Macro orientation              Pin edges as in sections 2.3 and 3.2 (table pins facing the centre),
+                               flush edges within 50 nm
 Slice orientation (top)        R0, R0, MY, MY from west to east
 Pin sides                      Groups as in sections 2.4 and 3.3
 Scan                           16 chains in the slice and 8 at the top, traced from ``scan_in``

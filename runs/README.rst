@@ -68,3 +68,47 @@ figure that the stage does not give.
      - -
      - 7,094
      - `Store queue depth <sizing.rst>`__
+   * - first-top
+     - f40e137
+     - coronet_vlsq
+     - detailed route
+     - -5,252 (placed)
+     - -7,974,033
+     - -1
+     - -
+     - 235
+     - -
+     - `Ring and scan paths in the flow <flow_constraints.rst>`__
+   * - slice-s22
+     - after f40e137
+     - vlsq_slice
+     - detailed route
+     - -6.3
+     - -6.3
+     - +8.5
+     - 0
+     - 0
+     - 11,860
+     - `Slice layout at S = 22 <slice_layout.rst>`__
+   * - top-s22-a
+     - after f40e137
+     - coronet_vlsq
+     - detailed route, stopped
+     - -260.7 (global route)
+     - -68,035
+     - +1.0
+     - 0
+     - 149 (pass 8)
+     - -
+     - `Top layout at S = 22 <top_layout.rst>`__
+   * - top-s22-b
+     - after f40e137
+     - coronet_vlsq
+     - detailed route
+     - -174.3
+     - -27,239
+     - -10.7
+     - 0
+     - 0
+     - 10,619
+     - `Top layout at S = 22 <top_layout.rst>`__

@@ -362,9 +362,9 @@ def check_top_floorplan(report, layout, sizes, target):
         for name in tables:
             box = box_of(layout, sizes, name)
             orient = layout["components"][name]["place"][2]
-            outward = "W" if (box[0] + box[2]) / 2 < middle else "E"
-            report.check(PIN_EDGE.get(orient) == outward, "macros",
-                         f"{name} orientation {orient}, pins face {PIN_EDGE.get(orient)}, {outward} expected")
+            inward = "E" if (box[0] + box[2]) / 2 < middle else "W"
+            report.check(PIN_EDGE.get(orient) == inward, "macros",
+                         f"{name} orientation {orient}, pins face {PIN_EDGE.get(orient)}, {inward} expected")
             report.check(flush(box[1], layout["core"][1]), "macros", f"{name} on the core's south edge")
 
     spans = slice_spans(layout, sizes)
@@ -404,7 +404,7 @@ def trace_chains(layout, count):
                 stops.append(("PIN", pin))
             elif master.startswith("SDF") and pin == "SI":
                 stops.append((owner, pin))
-            elif depth < 64 and re.match(r"(BUF|INV|HB)", master) and pin in through:
+            elif depth < 64 and re.match(r"(BUF|INV|CKINV|HB)", master) and pin in through:
                 stops.extend(next_stops(outputs.get((owner, through[pin])), depth + 1))
         return stops
 

@@ -26,6 +26,31 @@ if {!$test_clocked} {
 set_clock_uncertainty -setup 25.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
+# Synthesis builds the test clock mux as an AND-OR with a consensus term
+# (clk or ring_clk), so clk still reaches the ring registers through it
+# while test_mode holds the mux on ring_clk. Timed that way, the ring ports
+# met the core clock's bound on their crossings and missed by 5.25 ns. clk
+# is stopped at the mux output, so that the ring registers run on ring_clk
+# alone. The mux is the first cell after the ring_clk port that is not a
+# buffer of its tree, and there must be exactly one.
+if {!$test_clocked} {
+  set ring_clock_net [get_nets ring_clk]
+  while {1} {
+    set ring_clock_loads [get_pins -of_objects $ring_clock_net -filter "direction == input"]
+    set ring_clock_mux [lsort -unique [get_cells -of_objects $ring_clock_loads]]
+    if {[llength $ring_clock_mux] != 1} {
+      error "ring_clk reaches [llength $ring_clock_mux] cells, the test clock mux alone expected"
+    }
+    if {![string match BUF* [get_property $ring_clock_mux ref_name]]} {
+      break
+    }
+    set ring_clock_net [get_nets -of_objects \
+      [get_pins -of_objects $ring_clock_mux -filter "direction == output"]]
+  }
+  set_sense -stop_propagation -clocks [get_clocks clk] \
+    [get_pins -of_objects $ring_clock_mux -filter "direction == output"]
+}
+
 # -----------------------------------------------------------------------------
 # Case analysis
 # -----------------------------------------------------------------------------
@@ -139,6 +164,24 @@ if {$test_clocked} {
   set_input_delay  {*}$core_clock -max $test_delay $test_in_ports
   set_output_delay {*}$core_clock -min 0.0         $test_out_ports
   set_output_delay {*}$core_clock -max $test_delay $test_out_ports
+}
+
+# -----------------------------------------------------------------------------
+# Scan paths in the flow
+# -----------------------------------------------------------------------------
+
+if {$sdc_mode eq "flow"} {
+  # scan_en and the scan ports switch only in shift, at 5 ns, and are held
+  # in every mission mode. Their setup is bounded as in shift (2 ns outside,
+  # 5 ns in all) so that repair does not buffer the scan_en tree for the core
+  # clock, and their hold check stays so that shift paths get hold repair.
+  set shift_period 5000.0
+  set shift_delay  [expr {0.4 * $shift_period}]
+  set scan_in_ports [get_ports {scan_en scan_in*}]
+  set_input_delay  {*}$core_clock -max $shift_delay $scan_in_ports
+  set_output_delay {*}$core_clock -max $shift_delay $test_out_ports
+  set_max_delay $shift_period -from $scan_in_ports
+  set_max_delay $shift_period -to   $test_out_ports
 }
 
 # -----------------------------------------------------------------------------

@@ -145,3 +145,20 @@ if {$test_clocked} {
   set_output_delay {*}$core_clock -min 0.0   $tcm_out_ports
   set_output_delay {*}$core_clock -max 530.0 $tcm_out_ports
 }
+
+# -----------------------------------------------------------------------------
+# Scan paths in the flow
+# -----------------------------------------------------------------------------
+
+if {$sdc_mode eq "flow"} {
+  # scan_en and the scan ports switch only in shift, at 5 ns, and are held
+  # in every mission mode. Their setup is bounded with the shift budgets so
+  # that repair does not buffer the scan_en tree for the core clock, and
+  # their hold check stays so that shift paths get hold repair.
+  set shift_period 5000.0
+  set scan_in_ports [get_ports {scan_en scan_in*}]
+  set_input_delay  {*}$core_clock -max 3660.0 $scan_in_ports
+  set_output_delay {*}$core_clock -max 3610.0 $test_out_ports
+  set_max_delay $shift_period -from $scan_in_ports
+  set_max_delay $shift_period -to   $test_out_ports
+}

@@ -75,6 +75,7 @@ export PIN_LAYER_EW          = M4
 export SCAN_CHAINS                   = 8
 export SCAN_FIRST_STAGE_PATTERNS     = *meta_q*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/south_band.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -91,8 +92,12 @@ export HOLD_SLACK_MARGIN      = 10
 # ------------------------------------------------------------------------------
 
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export PRE_CTS_TCL              = $(HOOKS)/cts_pre.tcl
-export POST_CTS_TCL             = $(HOOKS)/cts_post.tcl
+export PRE_CTS_TCL              = $(LEVEL_DIR)/clock_trunk.tcl
+export POST_CTS_TCL             = $(LEVEL_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 export SKIP_REPORT_METRICS      = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Band under the slices closed to through wires, then the router's own
+# settings, which the tool include names in GLOBAL_ROUTE_HOOK
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -32,25 +32,32 @@ foreach inst $slices origin $::env(SLICE_ORIGINS) orient $::env(SLICE_ORIENTS) {
 }
 
 # ------------------------------------------------------------------------------
-# Descriptor table on the centre's south edge, pins facing outward
+# Descriptor table on the centre's south edge, pins facing the centre
 # ------------------------------------------------------------------------------
 
-# The table's M4 pins meet the 48 nm tracks only on a 48 nm origin, so the
-# macros stand 36 nm above the core's edge
+# Each table stands against the inner end of a slice with its pins toward
+# the top logic. Turned the other way, its pins faced the slice, and its tie
+# cells and buffers spilled into the band under the slice, whose mouth then
+# carried more wires than it has tracks.
 set tables [macros_of fakeregfile_64x64]
 if { [llength $tables] != 2 } {
   utl::error FLW 212 "expected 2 descriptor table macros, found [llength $tables]"
 }
-set slice_width [expr { double([[[lindex $slices 0] getMaster] getWidth]) / $dbu }]
-set centre [expr { ([lindex $::env(SLICE_ORIGINS) 1] + $slice_width + [lindex $::env(SLICE_ORIGINS) 2]) / 2.0 }]
+set slice1_box [[lindex $slices 1] getBBox]
+set slice2_box [[lindex $slices 2] getBBox]
 set table_width 8.36
+set table_gap [lindex $::env(MACRO_PLACE_HALO) 0]
+
+# The table's M4 pins meet the 48 nm tracks only on a 48 nm origin, so the
+# macros stand 36 nm above the core's edge
 set table_y 0.576
-set west_x [pin_edge_x [expr { $centre - $table_width }] $table_width R0 down]
-set east_x [pin_edge_x $centre $table_width MY up]
+set west_x [pin_edge_x [expr { double([$slice1_box xMax]) / $dbu + $table_gap }] $table_width MY up]
+set east_x [pin_edge_x [expr { double([$slice2_box xMin]) / $dbu - $table_gap - $table_width }] \
+  $table_width R0 down]
 place_macro -macro_name [[lindex $tables 1] getName] -location [list $west_x $table_y] \
-  -orientation R0 -exact
-place_macro -macro_name [[lindex $tables 0] getName] -location [list $east_x $table_y] \
   -orientation MY -exact
+place_macro -macro_name [[lindex $tables 0] getName] -location [list $east_x $table_y] \
+  -orientation R0 -exact
 foreach inst $tables {
   block_pin_column $inst
 }
@@ -87,8 +94,6 @@ foreach { west east } [list [lindex $slices 0] [lindex $slices 1] [lindex $slice
 # centre crossed the spine beside u_slice2 on more wires than it has tracks.
 # The logic of synthesis is held to the centre column. Port, repair and
 # clock buffers join no group, so they still go beside their pins.
-set slice1_box [[lindex $slices 1] getBBox]
-set slice2_box [[lindex $slices 2] getBBox]
 set region [odb::dbRegion_create $block top_logic]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$slice1_box xMax] [$core yMin] [$slice2_box xMin] [$core yMax]

@@ -4,7 +4,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 source $::env(PROJECT_ROOT)/flow/scripts/kit_libs.tcl
 
@@ -37,3 +37,9 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/vlsq_slice.lef
 }
 write_timing_model -library_name vlsq_slice_$corner $::env(OUT_DIR)/vlsq_slice_$corner.lib
+
+# Mean clock arrival at the slice's registers (ps), which the top's clock
+# trunk is balanced against
+set stream [open $::env(OUT_DIR)/vlsq_slice_$corner.latency w]
+puts $stream [format %.1f [mean_clock_arrival clk]]
+close $stream

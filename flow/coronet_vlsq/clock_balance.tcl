@@ -1,0 +1,196 @@
+# ==============================================================================
+# clock_balance.tcl : slices and core brought to one clock arrival
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set ::pad_master [$db findMaster BUFx2_ASAP7_75t_R]
+set clock_net [$block findNet clk]
+
+proc centre_of { box } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# One trunk buffer at x, y (um), from net input to a new net named output
+proc trunk_buffer { name x y input output } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# ------------------------------------------------------------------------------
+# Root of the register tree
+# ------------------------------------------------------------------------------
+
+# The cells that the tree builder put on the port net, before any trunk
+set core_roots {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+    lappend core_roots $iterm
+  }
+}
+if { [llength $core_roots] == 0 } {
+  utl::error FLW 530 "the clock port drives no tree"
+}
+
+# ------------------------------------------------------------------------------
+# A trunk to each slice
+# ------------------------------------------------------------------------------
+
+# Repeaters every 100 um at most along the middle of the spine, from the
+# clock pin to a last one just above the slice's clock pin
+set slice_top [expr { double([[[[lindex $::slice_clock_pins 0] getInst] getBBox] yMax]) / $dbu }]
+set core_top [expr { double([[$block getCoreArea] yMax]) / $dbu }]
+set spine_y [expr { ($slice_top + $core_top) / 2.0 }]
+lassign [centre_of [[lindex [$clock_net getBTerms] 0] getBBox]] root_x root_y
+set repeater_pitch 100.0
+
+foreach iterm $::slice_clock_pins {
+  set slice_name [[$iterm getInst] getName]
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  set count [expr { max(1, int(ceil(abs($pin_x - $root_x) / $repeater_pitch))) }]
+  set net $clock_net
+  for { set step 1 } { $step <= $count } { incr step } {
+    set x [expr { $root_x + ($pin_x - $root_x) * $step / $count }]
+    set y [expr { $step == $count ? $slice_top + 1.0 : $spine_y }]
+    set net [trunk_buffer ${slice_name}_clk_trunk_$step $x $y $net ${slice_name}_clk_$step]
+  }
+  $iterm connect $net
+  utl::info FLW 523 "$slice_name clock trunk: $count repeaters over [format %.0f [expr { abs($pin_x - $root_x) }]] um"
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the built clocks
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of the slice's own registers behind its clock pin, from the
+# slice's slow view
+set stream [open $::env(SLICE_ABSTRACT)/vlsq_slice_slow.latency]
+set slice_latency [string trim [read $stream]]
+close $stream
+
+# Clock arrival at one pin at the slow corner, midway between early and late
+proc clock_arrival_at { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    utl::error FLW 531 "no clock arrival at $pin"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# A chain of count small buffers put in front of one pin, beside it
+proc pad_clock_pin { iterm count round } {
+  set block [ord::get_db_block]
+  set driver_net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  set base "[[$iterm getInst] getName]_clk_pad${round}"
+  $iterm disconnect
+  for { set step 1 } { $step <= $count } { incr step } {
+    set inst [odb::dbInst_create $block $::pad_master ${base}_$step]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${base}_$step]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm Y] connect $net
+    set driver_net $net
+  }
+  $iterm connect $driver_net
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals after the tree
+# ------------------------------------------------------------------------------
+
+# Core registers first, then the registers of each slice: its pin's
+# arrival plus the slice's own latency. Each branch is padded at the input
+# of its last trunk buffer, because the slice's clock pin is a heavy load.
+proc branch_arrivals { slice_latency core_root } {
+  set block [ord::get_db_block]
+  set arrivals [list [list core $core_root [mean_clock_arrival clk slow]]]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "vlsq_slice" } {
+      continue
+    }
+    set last_buffer {}
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set last_buffer [[$iterm getInst] findITerm A]
+      }
+    }
+    lappend arrivals [list [$inst getName] $last_buffer \
+      [expr { [clock_arrival_at [$inst getName]/clk] + $slice_latency }]]
+  }
+  return $arrivals
+}
+
+proc arrival_summary { arrivals } {
+  return [join [lmap entry $arrivals { format "%s %.0f" [lindex $entry 0] [lindex $entry 2] }] ", "]
+}
+
+set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
+utl::info FLW 532 "clock arrivals before balancing (ps): [arrival_summary $arrivals]"
+
+# ------------------------------------------------------------------------------
+# Padding
+# ------------------------------------------------------------------------------
+
+# Branches that arrive early are delayed to the latest, so that every port
+# path between the top and a slice sees one clock at both ends. A pad is
+# taken as 16 ps at first, and a second round pads what is left with the
+# delay that the first round showed. A branch takes at most 16 pads a
+# round, since a larger gap is a fault of the trunk and not of its length.
+set pad_delay 16.0
+set pad_limit 16
+for { set round 1 } { $round <= 2 } { incr round } {
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]]
+  set added 0
+  set gained 0.0
+  set before $arrivals
+  foreach entry $arrivals {
+    lassign $entry name pin arrival
+    set count [expr { min($pad_limit, int(round(($latest - $arrival) / $pad_delay))) }]
+    if { $count > 0 } {
+      pad_clock_pin $pin $count $round
+      incr added $count
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
+  foreach old $before new $arrivals {
+    set gained [expr { $gained + [lindex $new 2] - [lindex $old 2] }]
+  }
+  set pad_delay [expr { max(4.0, $gained / $added) }]
+  utl::info FLW 533 [format "round %d: %d pads of %.1f ps, arrivals (ps): %s" $round $added $pad_delay [arrival_summary $arrivals]]
+}
+
+global_connect
+
+set spread [expr { [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]] - \
+  [tcl::mathfunc::min {*}[lmap entry $arrivals { lindex $entry 2 }]] }]
+if { $spread > 30.0 } {
+  utl::warn FLW 534 [format "clock arrivals still spread over %.0f ps" $spread]
+}
+
+source $::env(PROJECT_ROOT)/flow/scripts/cts_post.tcl
