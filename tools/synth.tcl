@@ -4,7 +4,7 @@
 
 # Called as: gatesyn tools/synth.tcl top T out DIR sdc FILE files LIST
 #            [resets LIST] [macro_libs LIST] [lefs LIST] [boxes LIST]
-#            [threads N] [effort WORD]
+#            [threads N] [effort WORD] [aim SHARE]
 set options [dict merge {resets {} macro_libs {} lefs {} boxes {} threads 4 effort medium} $argv]
 set top     [dict get $options top]
 set out     [dict get $options out]
@@ -48,7 +48,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 # SLVT is capped at 28% of the cells. The leakage price on the fastest twin
 # is raised from 0.04 so that it is taken only where a path needs it.
-set_layout_estimate -figures {leak_price 0.08}
+set estimate_figures {leak_price 0.08}
+
+# An aim below 1 keeps that share of the period as margin. Left at the whole
+# period, synthesis spends every spare picosecond on area, and the top then
+# came out of placement 150 ps short on paths its estimate showed as met.
+if {[dict exists $options aim]} {
+  lappend estimate_figures aim [dict get $options aim]
+}
+set_layout_estimate -figures $estimate_figures
 
 # -----------------------------------------------------------------------------
 # Registers
