@@ -106,8 +106,13 @@ beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
 ``8k + 7 : 8k``. A beat is accepted only after its descriptor has been
 accepted, so ``vrf_st_ready`` stays low while no dispatched descriptor is
-waiting for a beat. Every byte of a data beat is taken, whatever the
-element range. Bytes outside the range are never written to memory.
+waiting for a beat. While 12 or more accepted index beats are not yet
+covered by indexed issue commands whose credits every slice has returned,
+``vrf_st_ready`` is low in front of an index beat and may also drop for one
+cycle at the first beat of any descriptor, so that a slice's 8 index holding
+registers do not spill into its IDX. Every byte of a data beat is
+taken, whatever the element range. Bytes outside the range are never
+written to memory.
 
 2.4 Load data
 -------------
@@ -285,6 +290,12 @@ The forwarded beat carries the store's bytes with the load's own byte
 enables. The last beat of a forwarded load is offered at ``vrf_ld_valid``
 no later than 8 cycles after the load issues, while ``vrf_ld_ready`` is
 high.
+
+Issue is not seen at the ports. A forwarding load whose descriptor is
+accepted in cycle ``c`` issues in cycle ``c + 8`` when its store's last
+data beat was accepted by cycle ``c + 5`` and the output queues have room
+for four beats, and otherwise in the first cycle after both hold. The
+dispatch stages take 6 of those cycles.
 
 4.3 Outcomes where requests meet
 --------------------------------

@@ -44,13 +44,18 @@ package vlsq_pkg;
   // Forwarding key: class, base, range, stride, width, group
   localparam int FWD_KEY_BITS = 1 + 40 + 11 + 11 + 24 + 2 + 2;
 
-  // Descriptor table row
+  // Descriptor table row. The element range is kept split by register: the
+  // register of vstart and of vend, and their places in it. The step is the
+  // signed address step from one register beat to the next, over 16.
   typedef struct packed {
-    logic [27:0] spare;
+    logic [1:0]  spare;
+    logic [26:0] step;
     logic [5:0]  tail;
     logic [4:0]  vreg;
-    logic [8:0]  vend;
-    logic [8:0]  vstart;
+    logic [2:0]  stop_register;
+    logic [5:0]  stop_place;
+    logic [1:0]  start_register;
+    logic [5:0]  start_place;
     logic [1:0]  group;
     logic [1:0]  width;
     logic [2:0]  kind;

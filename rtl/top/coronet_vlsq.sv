@@ -94,10 +94,17 @@ module coronet_vlsq
   // ===========================================================================
 
   // Synchronizer, then two plain flops, so every flop of the core and the
-  // slices enters and leaves reset on the same edge
+  // slices enters and leaves reset on the same edge. The second flop is
+  // repeated for each unit, so that each drives a reset tree of its own.
   logic       reset_sync_n;
   logic       reset_pipe_n;
   logic       core_rst_n;
+  logic       dispatch_rst_n;
+  logic       tracker_rst_n;
+  logic       table_rst_n;
+  logic       issue_rst_n;
+  logic       vrf_rst_n;
+  logic       bist_rst_n;
   logic [3:0] slice_rst_n;
   logic [63:0] slice_scan_out;
 
@@ -109,9 +116,15 @@ module coronet_vlsq
   );
 
   always_ff @(posedge clk) begin
-    reset_pipe_n <= reset_sync_n;
-    core_rst_n   <= reset_pipe_n;
-    slice_rst_n  <= {4{reset_pipe_n}};
+    reset_pipe_n   <= reset_sync_n;
+    core_rst_n     <= reset_pipe_n;
+    dispatch_rst_n <= reset_pipe_n;
+    tracker_rst_n  <= reset_pipe_n;
+    table_rst_n    <= reset_pipe_n;
+    issue_rst_n    <= reset_pipe_n;
+    vrf_rst_n      <= reset_pipe_n;
+    bist_rst_n     <= reset_pipe_n;
+    slice_rst_n    <= {4{reset_pipe_n}};
   end
 
   // ===========================================================================
@@ -213,6 +226,42 @@ module coronet_vlsq
   logic [3:0]        tcm_rsp_credit;
 
   assign tcm_req_credit = {tcm3_req_credit, tcm2_req_credit, tcm1_req_credit, tcm0_req_credit};
+
+  // ---------------------------------------------------------------------------
+  // Request credits around the core reset
+  // ---------------------------------------------------------------------------
+
+  // The crossbar may return request credits from the first cycle after the
+  // rst_n pin rises, while the slices are still in reset. The credits are
+  // counted here from the synchronizer's release and passed to each slice
+  // once it runs, one a cycle. The pins are sampled by a flop without reset,
+  // so that the pulse of the first cycle is still counted.
+  logic [3:0]      credit_seen;
+  logic [3:0][4:0] credit_backlog;
+  logic [3:0]      slice_credit;
+
+  always_ff @(posedge clk) begin
+    credit_seen <= tcm_req_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_sync_n) begin
+      credit_backlog <= '0;
+      slice_credit   <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        logic [4:0] available;
+        available = credit_backlog[port] + {4'd0, credit_seen[port]};
+        if (slice_rst_n[port] && available != 5'd0) begin
+          slice_credit[port]   <= 1'b1;
+          credit_backlog[port] <= available - 5'd1;
+        end else begin
+          slice_credit[port]   <= 1'b0;
+          credit_backlog[port] <= available;
+        end
+      end
+    end
+  end
   assign tcm_rsp_valid  = {tcm3_rsp_valid, tcm2_rsp_valid, tcm1_rsp_valid, tcm0_rsp_valid};
   assign tcm_rsp_tag    = {tcm3_rsp_tag, tcm2_rsp_tag, tcm1_rsp_tag, tcm0_rsp_tag};
   assign tcm_rsp_err    = {tcm3_rsp_err, tcm2_rsp_err, tcm1_rsp_err, tcm0_rsp_err};
@@ -272,7 +321,7 @@ module coronet_vlsq
     .tcm_req_addr     (tcm_req_addr[0]),
     .tcm_req_be       (tcm_req_be[0]),
     .tcm_req_data     (tcm_req_data[0]),
-    .tcm_req_credit   (tcm_req_credit[0]),
+    .tcm_req_credit   (slice_credit[0]),
     .tcm_rsp_valid    (tcm_rsp_valid[0]),
     .tcm_rsp_tag      (tcm_rsp_tag[0]),
     .tcm_rsp_err      (tcm_rsp_err[0]),
@@ -339,7 +388,7 @@ module coronet_vlsq
     .tcm_req_addr     (tcm_req_addr[1]),
     .tcm_req_be       (tcm_req_be[1]),
     .tcm_req_data     (tcm_req_data[1]),
-    .tcm_req_credit   (tcm_req_credit[1]),
+    .tcm_req_credit   (slice_credit[1]),
     .tcm_rsp_valid    (tcm_rsp_valid[1]),
     .tcm_rsp_tag      (tcm_rsp_tag[1]),
     .tcm_rsp_err      (tcm_rsp_err[1]),
@@ -406,7 +455,7 @@ module coronet_vlsq
     .tcm_req_addr     (tcm_req_addr[2]),
     .tcm_req_be       (tcm_req_be[2]),
     .tcm_req_data     (tcm_req_data[2]),
-    .tcm_req_credit   (tcm_req_credit[2]),
+    .tcm_req_credit   (slice_credit[2]),
     .tcm_rsp_valid    (tcm_rsp_valid[2]),
     .tcm_rsp_tag      (tcm_rsp_tag[2]),
     .tcm_rsp_err      (tcm_rsp_err[2]),
@@ -473,7 +522,7 @@ module coronet_vlsq
     .tcm_req_addr     (tcm_req_addr[3]),
     .tcm_req_be       (tcm_req_be[3]),
     .tcm_req_data     (tcm_req_data[3]),
-    .tcm_req_credit   (tcm_req_credit[3]),
+    .tcm_req_credit   (slice_credit[3]),
     .tcm_rsp_valid    (tcm_rsp_valid[3]),
     .tcm_rsp_tag      (tcm_rsp_tag[3]),
     .tcm_rsp_err      (tcm_rsp_err[3]),
@@ -534,7 +583,7 @@ module coronet_vlsq
   logic                          hold_beats;
 
   logic                          store_retire_valid;
-  logic [4:0]                    store_retire_entry;
+  logic [S-1:0]                  store_retire_onehot;
   logic [L-1:0]                  load_free;
   logic [S-1:0]                  store_valid;
   logic [L-1:0]                  load_live;
@@ -553,32 +602,41 @@ module coronet_vlsq
 
   logic [S-1:0][39:0]            store_lo;
   logic [S-1:0][39:0]            store_hi;
+  logic [S-1:0]                  store_whole;
   logic [S-1:0][FWD_KEY_BITS-1:0] store_key;
   logic [S-1:0]                  store_key_capable;
   logic [L-1:0][39:0]            load_lo;
   logic [L-1:0][39:0]            load_hi;
+  logic [L-1:0]                  load_whole;
   logic [L-1:0][1:0]             load_width;
   logic [L-1:0][1:0]             load_group;
   logic [L-1:0][8:0]             load_vstart;
   logic [L-1:0][8:0]             load_vend;
   logic [L-1:0][4:0]             load_vreg;
 
+  logic                          array_write;
+  logic                          array_is_store;
+  logic [4:0]                    array_entry;
+  logic [39:0]                   array_lo;
+  logic [39:0]                   array_hi;
+  logic                          array_whole;
+  logic [FWD_KEY_BITS-1:0]       array_key;
+  logic                          array_key_capable;
+  logic [1:0]                    array_width;
+  logic [1:0]                    array_group;
+  logic [8:0]                    array_vstart;
+  logic [8:0]                    array_vend;
+  logic [4:0]                    array_vreg;
+
   logic                          row_valid;
   logic                          row_is_store;
   logic [4:0]                    row_entry;
   logic [S-1:0]                  row_store_onehot;
   logic [L-1:0]                  row_load_onehot;
+  logic [L-1:0]                  row_load_age;
   logic [2:0]                    row_kind;
-  logic [1:0]                    row_width;
   logic [1:0]                    row_group;
-  logic [8:0]                    row_vstart;
-  logic [8:0]                    row_vend;
-  logic [4:0]                    row_vreg;
   logic [5:0]                    row_tail;
-  logic [39:0]                   row_lo;
-  logic [39:0]                   row_hi;
-  logic [FWD_KEY_BITS-1:0]       row_key;
-  logic                          row_key_capable;
   logic                          row_store_wait;
   logic [4:0]                    row_store_entry;
   logic [L-1:0]                  row_store_on_load;
@@ -590,7 +648,7 @@ module coronet_vlsq
 
   vlsq_dispatch u_dispatch (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (dispatch_rst_n),
     .disp_valid         (disp_valid),
     .disp_ready         (disp_ready),
     .disp_kind          (disp_kind),
@@ -603,7 +661,7 @@ module coronet_vlsq
     .disp_vreg          (disp_vreg),
     .hold               (hold_dispatch),
     .store_retire_valid (store_retire_valid),
-    .store_retire_entry (store_retire_entry),
+    .store_retire_onehot (store_retire_onehot),
     .load_free          (load_free),
     .beat_space         (beat_space),
     .beat_space_next    (beat_space_next),
@@ -619,26 +677,34 @@ module coronet_vlsq
     .load_releasing     (load_releasing),
     .store_lo           (store_lo),
     .store_hi           (store_hi),
+    .store_whole        (store_whole),
     .store_key          (store_key),
     .store_key_capable  (store_key_capable),
     .load_lo            (load_lo),
     .load_hi            (load_hi),
+    .load_whole         (load_whole),
+    .array_write        (array_write),
+    .array_is_store     (array_is_store),
+    .array_entry        (array_entry),
+    .array_lo           (array_lo),
+    .array_hi           (array_hi),
+    .array_whole        (array_whole),
+    .array_key          (array_key),
+    .array_key_capable  (array_key_capable),
+    .array_width        (array_width),
+    .array_group        (array_group),
+    .array_vstart       (array_vstart),
+    .array_vend         (array_vend),
+    .array_vreg         (array_vreg),
     .row_valid          (row_valid),
     .row_is_store       (row_is_store),
     .row_entry          (row_entry),
     .row_store_onehot   (row_store_onehot),
     .row_load_onehot    (row_load_onehot),
+    .row_load_age       (row_load_age),
     .row_kind           (row_kind),
-    .row_width          (row_width),
     .row_group          (row_group),
-    .row_vstart         (row_vstart),
-    .row_vend           (row_vend),
-    .row_vreg           (row_vreg),
     .row_tail           (row_tail),
-    .row_lo             (row_lo),
-    .row_hi             (row_hi),
-    .row_key            (row_key),
-    .row_key_capable    (row_key_capable),
     .row_store_wait     (row_store_wait),
     .row_store_entry    (row_store_entry),
     .row_store_on_load  (row_store_on_load),
@@ -655,24 +721,27 @@ module coronet_vlsq
   vlsq_interval_array u_interval_array (
     .clk               (clk),
     .test_mode         (test_mode),
-    .write_valid       (row_valid),
-    .write_is_store    (row_is_store),
-    .write_entry       (row_entry),
-    .write_lo          (row_lo),
-    .write_hi          (row_hi),
-    .write_key         (row_key),
-    .write_key_capable (row_key_capable),
-    .write_width       (row_width),
-    .write_group       (row_group),
-    .write_vstart      (row_vstart),
-    .write_vend        (row_vend),
-    .write_vreg        (row_vreg),
+    .write_valid       (array_write),
+    .write_is_store    (array_is_store),
+    .write_entry       (array_entry),
+    .write_lo          (array_lo),
+    .write_hi          (array_hi),
+    .write_whole       (array_whole),
+    .write_key         (array_key),
+    .write_key_capable (array_key_capable),
+    .write_width       (array_width),
+    .write_group       (array_group),
+    .write_vstart      (array_vstart),
+    .write_vend        (array_vend),
+    .write_vreg        (array_vreg),
     .store_lo          (store_lo),
     .store_hi          (store_hi),
+    .store_whole       (store_whole),
     .store_key         (store_key),
     .store_key_capable (store_key_capable),
     .load_lo           (load_lo),
     .load_hi           (load_hi),
+    .load_whole        (load_whole),
     .load_width        (load_width),
     .load_group        (load_group),
     .load_vstart       (load_vstart),
@@ -685,22 +754,25 @@ module coronet_vlsq
   // ===========================================================================
 
   logic         store_data_done;
-  logic [4:0]   store_data_entry;
+  logic [1:0][4:0] store_data_entry;
+  logic [S-1:0] store_data_onehot;
   logic         gather_index_done;
   logic [4:0]   gather_index_entry;
 
   logic         forward_start;
+  logic         forward_start_control;
   logic [4:0]   forward_load;
   logic [4:0]   forward_source;
+  logic [1:0]   forward_group;
   logic         forward_waiting;
   logic [L-1:0] output_pending;
-  logic         output_take;
-  logic [4:0]   output_take_entry;
+  logic [L-1:0] output_take;
   logic         output_done;
   logic [4:0]   output_done_entry;
   logic         output_done_forward;
+  logic [4:0]   output_done_source;
   logic         forward_busy;
-  logic [2:0]   forward_fits;
+  logic         forward_room;
 
   logic         emit_valid;
   logic [4:0]   emit_entry;
@@ -717,12 +789,13 @@ module coronet_vlsq
 
   vlsq_order_tracker u_order_tracker (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (tracker_rst_n),
     .row_valid           (row_valid),
     .row_is_store        (row_is_store),
     .row_entry           (row_entry),
     .row_store_onehot    (row_store_onehot),
     .row_load_onehot     (row_load_onehot),
+    .row_load_age        (row_load_age),
     .row_kind            (row_kind),
     .row_group           (row_group),
     .row_tail            (row_tail),
@@ -735,24 +808,27 @@ module coronet_vlsq
     .load_live           (load_live),
     .load_releasing      (load_releasing),
     .store_retire_valid  (store_retire_valid),
-    .store_retire_entry  (store_retire_entry),
+    .store_retire_onehot (store_retire_onehot),
     .load_free           (load_free),
     .store_data_done     (store_data_done),
     .store_data_entry    (store_data_entry),
+    .store_data_onehot   (store_data_onehot),
     .gather_index_done   (gather_index_done),
     .gather_index_entry  (gather_index_entry),
     .forward_start       (forward_start),
+    .forward_start_control (forward_start_control),
     .forward_load        (forward_load),
     .forward_source      (forward_source),
+    .forward_group       (forward_group),
     .forward_waiting     (forward_waiting),
     .output_pending      (output_pending),
     .output_take         (output_take),
-    .output_take_entry   (output_take_entry),
     .output_done         (output_done),
     .output_done_entry   (output_done_entry),
     .output_done_forward (output_done_forward),
+    .output_done_source  (output_done_source),
     .forward_busy        (forward_busy),
-    .forward_fits        (forward_fits),
+    .forward_room        (forward_room),
     .emit_valid          (emit_valid),
     .emit_entry          (emit_entry),
     .emit_beat           (emit_beat),
@@ -775,7 +851,7 @@ module coronet_vlsq
 
   vlsq_desc_table u_desc_table (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (table_rst_n),
     .write_valid  (table_write),
     .write_row    (table_row),
     .write_data   (table_data),
@@ -793,7 +869,7 @@ module coronet_vlsq
 
   vlsq_issue_gen u_issue_gen (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (issue_rst_n),
     .emit_valid     (emit_valid),
     .emit_entry     (emit_entry),
     .emit_beat      (emit_beat),
@@ -823,7 +899,7 @@ module coronet_vlsq
 
   vlsq_vrf_ctrl u_vrf_ctrl (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (vrf_rst_n),
     .vrf_st_valid        (vrf_st_valid),
     .vrf_st_ready        (vrf_st_ready),
     .hold_beats          (hold_beats),
@@ -836,22 +912,28 @@ module coronet_vlsq
     .ctl_wr_valid        (ctl_wr_valid),
     .ctl_wr_idx          (ctl_wr_idx),
     .ctl_wr_row          (ctl_wr_row),
+    .issue_sent          (ctl_iss_valid),
+    .issue_indexed       (ctl_iss_kind[1:0] == 2'b10),
+    .issue_credit        (sts_iss_credit),
     .store_data_done     (store_data_done),
     .store_data_entry    (store_data_entry),
+    .store_data_onehot   (store_data_onehot),
     .gather_index_done   (gather_index_done),
     .gather_index_entry  (gather_index_entry),
     .forward_start       (forward_start),
+    .forward_start_control (forward_start_control),
     .forward_load        (forward_load),
     .forward_source      (forward_source),
+    .forward_group       (forward_group),
     .forward_waiting     (forward_waiting),
     .output_pending      (output_pending),
     .output_take         (output_take),
-    .output_take_entry   (output_take_entry),
     .output_done         (output_done),
     .output_done_entry   (output_done_entry),
     .output_done_forward (output_done_forward),
+    .output_done_source  (output_done_source),
     .forward_busy        (forward_busy),
-    .forward_fits        (forward_fits),
+    .forward_room        (forward_room),
     .load_width          (load_width),
     .load_group          (load_group),
     .load_vstart         (load_vstart),
@@ -887,7 +969,7 @@ module coronet_vlsq
 
   vlsq_mbist_ctrl u_mbist_ctrl (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (bist_rst_n),
     .start              (bist_start),
     .beats_done         (beats_done),
     .core_idle          (core_idle),

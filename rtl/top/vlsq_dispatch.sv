@@ -26,7 +26,7 @@ module vlsq_dispatch
 
   // Entry bookkeeping
   input  logic                          store_retire_valid,
-  input  logic [4:0]                    store_retire_entry,
+  input  logic [S-1:0]                  store_retire_onehot,
   input  logic [L-1:0]                  load_free,
 
   // Beat queue
@@ -48,10 +48,27 @@ module vlsq_dispatch
   input  logic [L-1:0]                  load_releasing,
   input  logic [S-1:0][39:0]            store_lo,
   input  logic [S-1:0][39:0]            store_hi,
+  input  logic [S-1:0]                  store_whole,
   input  logic [S-1:0][FWD_KEY_BITS-1:0] store_key,
   input  logic [S-1:0]                  store_key_capable,
   input  logic [L-1:0][39:0]            load_lo,
   input  logic [L-1:0][39:0]            load_hi,
+  input  logic [L-1:0]                  load_whole,
+
+  // Interval array write, two cycles ahead of the row write
+  output logic                          array_write,
+  output logic                          array_is_store,
+  output logic [4:0]                    array_entry,
+  output logic [39:0]                   array_lo,
+  output logic [39:0]                   array_hi,
+  output logic                          array_whole,
+  output logic [FWD_KEY_BITS-1:0]       array_key,
+  output logic                          array_key_capable,
+  output logic [1:0]                    array_width,
+  output logic [1:0]                    array_group,
+  output logic [8:0]                    array_vstart,
+  output logic [8:0]                    array_vend,
+  output logic [4:0]                    array_vreg,
 
   // Row write
   output logic                          row_valid,
@@ -59,17 +76,10 @@ module vlsq_dispatch
   output logic [4:0]                    row_entry,
   output logic [S-1:0]                  row_store_onehot,
   output logic [L-1:0]                  row_load_onehot,
+  output logic [L-1:0]                  row_load_age,
   output logic [2:0]                    row_kind,
-  output logic [1:0]                    row_width,
   output logic [1:0]                    row_group,
-  output logic [8:0]                    row_vstart,
-  output logic [8:0]                    row_vend,
-  output logic [4:0]                    row_vreg,
   output logic [5:0]                    row_tail,
-  output logic [39:0]                   row_lo,
-  output logic [39:0]                   row_hi,
-  output logic [FWD_KEY_BITS-1:0]       row_key,
-  output logic                          row_key_capable,
   output logic                          row_store_wait,
   output logic [4:0]                    row_store_entry,
   output logic [L-1:0]                  row_store_on_load,
@@ -93,23 +103,31 @@ module vlsq_dispatch
   // Port register
   // ===========================================================================
 
-  logic        p_valid;
-  logic        p_bad;
-  logic [2:0]  p_kind;
-  logic [1:0]  p_width;
-  logic [39:0] p_base;
-  logic [23:0] p_stride;
-  logic [1:0]  p_group;
-  logic [8:0]  p_vstart;
-  logic [8:0]  p_vend;
-  logic [8:0]  p_vend_minus_one;
-  logic [4:0]  p_vreg;
+  logic            p_valid;
+  logic            p_bad;
+  logic [2:0]      p_kind;
+  logic [1:0]      p_width;
+  logic [39:0]     p_base;
+  logic [23:0]     p_stride;
+  logic [1:0]      p_group;
+  logic [8:0]      p_vstart;
+  logic [8:0]      p_vend;
+  logic [8:0]      p_last;
+  logic [3:0][7:0] p_low_index;
+  logic [3:0][7:0] p_high_index;
+  logic [23:0]     p_low_stride;
+  logic [23:0]     p_high_stride;
+  logic [7:0]      p_low_sign;
+  logic [7:0]      p_high_sign;
+  logic [4:0]      p_vreg;
 
-  logic        accept;
-  logic        pin_bad;
-  logic [9:0]  pin_limit;
+  logic            accept;
+  logic            pin_bad;
+  logic [9:0]      pin_limit;
+  logic [8:0]      pin_last;
 
-  assign accept = disp_valid & disp_ready;
+  assign accept   = disp_valid & disp_ready;
+  assign pin_last = disp_vend - 9'd1;
 
   // Malformed check at the pins
   always_comb begin
@@ -192,21 +210,19 @@ module vlsq_dispatch
   // Ready for the next cycle
   // ===========================================================================
 
+  // A descriptor taken now is assumed to need a store entry, a load entry
+  // and beat room, so that ready does not wait for the decode of the pins.
+  // It may then drop for one cycle that a smaller need would not have lost.
   logic       next_valid;
-  logic       next_bad;
-  logic [2:0] next_kind;
-  logic       next_needs_beats;
-  logic       next_entry_free;
-  logic       next_can_go;
+  logic       held_can_go;
+  logic       taken_can_go;
   logic       ready_next;
 
-  assign next_valid       = accept | (p_valid & ~p_go);
-  assign next_bad         = accept ? pin_bad : p_bad;
-  assign next_kind        = accept ? disp_kind : p_kind;
-  assign next_needs_beats = ~next_bad & (next_kind == KIND_GATHER || next_kind[2]);
-  assign next_entry_free  = next_kind[2] ? (store_used_next < 6'(S)) : (|load_free_next);
-  assign next_can_go      = next_bad | (next_entry_free & (~next_needs_beats | beat_space_next));
-  assign ready_next       = ~hold & (~next_valid | next_can_go);
+  assign next_valid   = accept | (p_valid & ~p_go);
+  assign held_can_go  = p_bad | ((p_kind[2] ? (store_used_next < 6'(S)) : (|load_free_next))
+                                 & (~p_needs_beats | beat_space_next));
+  assign taken_can_go = (store_used_next < 6'(S)) & (|load_free_next) & beat_space_next;
+  assign ready_next   = ~hold & (accept ? taken_can_go : (~next_valid | held_can_go));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,18 +234,29 @@ module vlsq_dispatch
     end
   end
 
+  // The strided element indices are put in address order here, so that the
+  // products need no swap after the multiply. An element index of a valid
+  // descriptor is below 256. Each index is kept four times, one for each
+  // quarter of the partial products' bits, the stride once for each product
+  // and its sign once for each partial product.
   always_ff @(posedge clk) begin
     if (accept) begin
-      p_bad            <= pin_bad;
-      p_kind           <= disp_kind;
-      p_width          <= disp_width;
-      p_base           <= disp_base;
-      p_stride         <= disp_stride;
-      p_group          <= disp_group;
-      p_vstart         <= disp_vstart;
-      p_vend           <= disp_vend;
-      p_vend_minus_one <= disp_vend - 9'd1;
-      p_vreg           <= disp_vreg;
+      p_bad         <= pin_bad;
+      p_kind        <= disp_kind;
+      p_width       <= disp_width;
+      p_base        <= disp_base;
+      p_stride      <= disp_stride;
+      p_group       <= disp_group;
+      p_vstart      <= disp_vstart;
+      p_vend        <= disp_vend;
+      p_last        <= pin_last;
+      p_low_stride  <= disp_stride;
+      p_high_stride <= disp_stride;
+      p_low_sign    <= {8{disp_stride[23]}};
+      p_high_sign   <= {8{disp_stride[23]}};
+      p_low_index   <= {4{disp_stride[23] ? pin_last[7:0] : disp_vstart[7:0]}};
+      p_high_index  <= {4{disp_stride[23] ? disp_vstart[7:0] : pin_last[7:0]}};
+      p_vreg        <= disp_vreg;
     end
   end
 
@@ -237,13 +264,34 @@ module vlsq_dispatch
   // Descriptor table, beat queue and status
   // ===========================================================================
 
+  // A register holds 2^(6 - width) elements
+  logic [2:0]  p_register_shift;
+  logic [8:0]  p_place_mask;
+  logic [26:0] p_step;
+
+  assign p_register_shift = 3'd6 - {1'b0, p_width};
+  assign p_place_mask     = 9'(7'd63 >> p_width);
+
+  // Unit-stride beats are 64 bytes apart, strided beats N strides
+  always_comb begin
+    p_step = '0;
+    if (p_kind[1:0] == 2'b00) begin
+      p_step = 27'd4;
+    end else if (p_kind[1:0] == 2'b01) begin
+      p_step = {{3{p_stride[23]}}, p_stride} << (2'd2 - p_width);
+    end
+  end
+
   assign table_write            = alloc_store | alloc_load;
   assign table_row              = {p_kind[2], p_entry};
   assign table_data.spare       = '0;
+  assign table_data.step        = p_step;
   assign table_data.tail        = {tail_wrap, tail_entry};
   assign table_data.vreg        = p_vreg;
-  assign table_data.vend        = p_vend;
-  assign table_data.vstart      = p_vstart;
+  assign table_data.stop_register  = 3'(p_vend >> p_register_shift);
+  assign table_data.stop_place     = 6'(p_vend & p_place_mask);
+  assign table_data.start_register = 2'(p_vstart >> p_register_shift);
+  assign table_data.start_place    = 6'(p_vstart & p_place_mask);
   assign table_data.group       = p_group;
   assign table_data.width       = p_width;
   assign table_data.kind        = p_kind;
@@ -267,28 +315,66 @@ module vlsq_dispatch
   // Offsets from the base
   // ===========================================================================
 
-  logic                p_unit;
-  logic                p_strided;
-  logic signed [33:0]  p_first_product;
-  logic signed [33:0]  p_last_product;
-  logic signed [35:0]  p_low_offset;
-  logic signed [35:0]  p_high_offset;
-  logic [10:0]         p_unit_start;
-  logic [10:0]         p_unit_end;
-  logic [35:0]         p_index_span;
-  logic [3:0]          p_element_bytes;
-  logic [1:0]          p_element_last;
+  // A strided offset is index times stride. Its eight partial products, and
+  // the last element's E - 1 bytes for the high end, are added here in
+  // carry-save form only, and stage O adds the two rows that are left,
+  // because a 24-bit multiply and its carry chain do not fit in one stage.
+  typedef struct packed {
+    logic [35:0] sum;
+    logic [35:0] carry;
+  } saved_t;
 
-  assign p_unit            = (p_kind[1:0] == 2'b00);
-  assign p_strided         = (p_kind[1:0] == 2'b01);
-  assign p_element_bytes   = 4'd1 << p_width;
-  assign p_element_last    = p_strided ? (2'd3 >> (2'd2 - p_width)) : 2'd0;
-  assign p_unit_start      = {2'b00, p_vstart} << p_width;
-  assign p_unit_end        = {2'b00, p_vend} << p_width;
+  function automatic saved_t compress(input logic [35:0] first, input logic [35:0] second,
+                                      input logic [35:0] third);
+    saved_t result;
+    result.sum   = first ^ second ^ third;
+    result.carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
 
-  // Byte offsets of the first and the last element
-  assign p_first_product = $signed({1'b0, p_vstart}) * $signed(p_stride);
-  assign p_last_product  = $signed({1'b0, p_vend_minus_one}) * $signed(p_stride);
+  function automatic saved_t multiply(input logic [3:0][7:0] index, input logic [23:0] stride,
+                                      input logic [7:0] sign, input logic [1:0] extra);
+    logic [7:0][35:0] rows;
+    saved_t           level_a;
+    saved_t           level_b;
+    saved_t           level_c;
+    saved_t           level_d;
+    saved_t           level_e;
+    saved_t           level_f;
+    saved_t           level_g;
+    for (int bit_number = 0; bit_number < 8; bit_number++) begin
+      rows[bit_number] = ({{12{sign[bit_number]}}, stride} << bit_number)
+                       & {{9{index[3][bit_number]}}, {9{index[2][bit_number]}},
+                          {9{index[1][bit_number]}}, {9{index[0][bit_number]}}};
+    end
+    level_a = compress(rows[0], rows[1], rows[2]);
+    level_b = compress(rows[3], rows[4], rows[5]);
+    level_c = compress(rows[6], rows[7], {34'd0, extra});
+    level_d = compress(level_a.sum, level_a.carry, level_b.sum);
+    level_e = compress(level_c.sum, level_c.carry, level_b.carry);
+    level_f = compress(level_d.sum, level_d.carry, level_e.sum);
+    level_g = compress(level_f.sum, level_f.carry, level_e.carry);
+    return level_g;
+  endfunction
+
+  logic               p_unit;
+  logic               p_strided;
+  saved_t             p_low_saved;
+  saved_t             p_high_saved;
+  logic [10:0]        p_unit_start;
+  logic [10:0]        p_unit_end;
+  logic [10:0]        p_unit_last;
+  logic [35:0]        p_index_span;
+  logic [3:0]         p_element_bytes;
+  logic [1:0]         p_element_last;
+
+  assign p_unit          = (p_kind[1:0] == 2'b00);
+  assign p_strided       = (p_kind[1:0] == 2'b01);
+  assign p_element_bytes = 4'd1 << p_width;
+  assign p_element_last  = 2'd3 >> (2'd2 - p_width);
+  assign p_unit_start    = {2'b00, p_vstart} << p_width;
+  assign p_unit_end      = {2'b00, p_vend} << p_width;
+  assign p_unit_last     = ({2'b00, p_last} << p_width) | {9'd0, p_element_last};
 
   // Reach of the indices, (2^(8E) - 1) * E + E - 1
   always_comb begin
@@ -299,19 +385,85 @@ module vlsq_dispatch
     endcase
   end
 
-  // Strided offsets are ordered by the sign of the stride in the next stage
+  // Unit-stride and indexed offsets need no carry-save row
   always_comb begin
+    p_low_saved  = '0;
+    p_high_saved = '0;
     if (p_unit) begin
-      p_low_offset  = $signed({25'd0, p_unit_start});
-      p_high_offset = $signed({25'd0, p_unit_end}) - 36'sd1;
+      p_low_saved.sum  = {25'd0, p_unit_start};
+      p_high_saved.sum = {25'd0, p_unit_last};
     end else if (p_strided) begin
-      p_low_offset  = {{2{p_first_product[33]}}, p_first_product};
-      p_high_offset = {{2{p_last_product[33]}}, p_last_product};
+      p_low_saved  = multiply(p_low_index, p_low_stride, p_low_sign, 2'd0);
+      p_high_saved = multiply(p_high_index, p_high_stride, p_high_sign, p_element_last);
     end else begin
-      p_low_offset  = '0;
-      p_high_offset = $signed(p_index_span);
+      p_high_saved.sum = p_index_span;
     end
   end
+
+
+  // ===========================================================================
+  // Stage O: offsets
+  // ===========================================================================
+
+  logic               o_valid;
+  logic               o_is_store;
+  logic [4:0]         o_entry;
+  logic [2:0]         o_kind;
+  logic [1:0]         o_width;
+  logic [1:0]         o_group;
+  logic [8:0]         o_vstart;
+  logic [8:0]         o_vend;
+  logic [4:0]         o_vreg;
+  logic [5:0]         o_tail;
+  logic [39:0]        o_base;
+  logic [23:0]        o_stride;
+  logic [10:0]        o_unit_start;
+  logic [10:0]        o_unit_end;
+  logic               o_key_capable;
+  logic [3:0]         o_element_bytes;
+  saved_t             o_low_saved;
+  saved_t             o_high_saved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      o_valid <= 1'b0;
+    end else begin
+      o_valid <= alloc_store | alloc_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_store | alloc_load) begin
+      o_is_store     <= p_kind[2];
+      o_entry        <= p_entry;
+      o_kind         <= p_kind;
+      o_width        <= p_width;
+      o_group        <= p_group;
+      o_vstart       <= p_vstart;
+      o_vend         <= p_vend;
+      o_vreg         <= p_vreg;
+      o_tail         <= {tail_wrap, tail_entry};
+      o_base         <= p_base;
+      o_stride       <= p_stride;
+      o_unit_start   <= p_unit_start;
+      o_unit_end     <= p_unit_end;
+      o_element_bytes <= p_element_bytes;
+      o_low_saved    <= p_low_saved;
+      o_high_saved   <= p_high_saved;
+    end
+  end
+
+  logic [35:0] o_low_offset;
+  logic [35:0] o_high_offset;
+
+  // Forwarding needs elements that do not overlap each other
+  assign o_key_capable = (o_kind[1:0] == 2'b00)
+                       | ((o_kind[1:0] == 2'b01)
+                          & ($signed(o_stride) >= $signed({20'd0, o_element_bytes})
+                             | $signed(o_stride) <= -$signed({20'd0, o_element_bytes})));
+
+  assign o_low_offset  = o_low_saved.sum + o_low_saved.carry;
+  assign o_high_offset = o_high_saved.sum + o_high_saved.carry;
 
   // ===========================================================================
   // Stage M: interval with one extra bit
@@ -332,72 +484,51 @@ module vlsq_dispatch
   logic [10:0]        m_unit_start;
   logic [10:0]        m_unit_end;
   logic               m_key_capable;
-  logic signed [35:0] m_low_offset;
-  logic signed [35:0] m_high_offset;
-  logic [1:0]         m_element_last;
-  logic               m_negative;
-
-  logic p_key_capable;
-
-  // Forwarding needs elements that do not overlap each other
-  assign p_key_capable = p_unit
-                       | (p_strided & ($signed(p_stride) >= $signed({20'd0, p_element_bytes})
-                                     | $signed(p_stride) <= -$signed({20'd0, p_element_bytes})));
+  logic [35:0]        m_low_offset;
+  logic [35:0]        m_high_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
     end else begin
-      m_valid <= alloc_store | alloc_load;
+      m_valid <= o_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_store | alloc_load) begin
-      m_is_store     <= p_kind[2];
-      m_entry        <= p_entry;
-      m_kind         <= p_kind;
-      m_width        <= p_width;
-      m_group        <= p_group;
-      m_vstart       <= p_vstart;
-      m_vend         <= p_vend;
-      m_vreg         <= p_vreg;
-      m_tail         <= {tail_wrap, tail_entry};
-      m_base         <= p_base;
-      m_stride       <= p_stride;
-      m_unit_start   <= p_unit_start;
-      m_unit_end     <= p_unit_end;
-      m_key_capable  <= p_key_capable;
-      m_low_offset   <= p_low_offset;
-      m_high_offset  <= p_high_offset;
-      m_element_last <= p_element_last;
-      m_negative     <= p_strided & p_stride[23];
+    if (o_valid) begin
+      m_is_store    <= o_is_store;
+      m_entry       <= o_entry;
+      m_kind        <= o_kind;
+      m_width       <= o_width;
+      m_group       <= o_group;
+      m_vstart      <= o_vstart;
+      m_vend        <= o_vend;
+      m_vreg        <= o_vreg;
+      m_tail        <= o_tail;
+      m_base        <= o_base;
+      m_stride      <= o_stride;
+      m_unit_start  <= o_unit_start;
+      m_unit_end    <= o_unit_end;
+      m_key_capable <= o_key_capable;
+      m_low_offset  <= o_low_offset;
+      m_high_offset <= o_high_offset;
     end
   end
 
   logic [40:0]             m_low_sum;
   logic [40:0]             m_high_sum;
-  logic                    m_outside;
-  logic [39:0]             m_lo;
-  logic [39:0]             m_hi;
+  logic                    m_whole;
   logic                    m_strided;
   logic [FWD_KEY_BITS-1:0] m_key;
 
-  logic signed [35:0] m_lower;
-  logic signed [35:0] m_upper;
+  assign m_low_sum  = {1'b0, m_base} + {{5{m_low_offset[35]}}, m_low_offset};
+  assign m_high_sum = {1'b0, m_base} + {{5{m_high_offset[35]}}, m_high_offset};
 
-  // A negative stride puts the last element lowest
-  assign m_lower = m_negative ? m_high_offset : m_low_offset;
-  assign m_upper = m_negative ? m_low_offset : m_high_offset;
-
-  assign m_low_sum  = {1'b0, m_base} + {{5{m_lower[35]}}, m_lower};
-  assign m_high_sum = {1'b0, m_base} + {{5{m_upper[35]}}, m_upper} + {39'd0, m_element_last};
-
-  // Bit 40 is set on leaving the space in either direction. A gather is
-  // held as the whole space, because it overlaps every younger store.
-  assign m_outside = m_low_sum[40] | m_high_sum[40] | (m_kind == KIND_GATHER);
-  assign m_lo      = m_outside ? '0 : m_low_sum[39:0];
-  assign m_hi      = m_outside ? '1 : m_high_sum[39:0];
+  // Bit 40 is set on leaving the space in either direction. Such an interval
+  // is held as a whole-space flag beside its raw bounds, and so is a gather,
+  // because it overlaps every younger store.
+  assign m_whole = m_low_sum[40] | m_high_sum[40] | (m_kind == KIND_GATHER);
 
   // Unit-stride keys compare base and byte range, strided keys the descriptor
   assign m_strided = (m_kind[1:0] == 2'b01);
@@ -406,221 +537,372 @@ module vlsq_dispatch
                    : {1'b0, m_base, m_unit_start, m_unit_end, 24'd0, 2'd0, 2'd0};
 
   // ===========================================================================
-  // Stage I: compare against every queued entry
+  // Stage C: compare halves against every queued entry
   // ===========================================================================
 
-  logic                    i_valid;
-  logic                    i_is_store;
-  logic [4:0]              i_entry;
-  logic [2:0]              i_kind;
-  logic [1:0]              i_width;
-  logic [1:0]              i_group;
-  logic [8:0]              i_vstart;
-  logic [8:0]              i_vend;
-  logic [4:0]              i_vreg;
-  logic [5:0]              i_tail;
-  logic [39:0]             i_lo;
-  logic [39:0]             i_hi;
-  logic [FWD_KEY_BITS-1:0] i_key;
-  logic                    i_key_capable;
+  // The interval array is written at the end of this stage, so that every
+  // older descriptor is in it by the time a younger one compares. An entry
+  // whose row is not yet in the tracker is made valid in stage D below.
+  logic                    c_valid;
+  logic                    c_is_store;
+  logic [4:0]              c_entry;
+  logic [2:0]              c_kind;
+  logic [1:0]              c_width;
+  logic [1:0]              c_group;
+  logic [8:0]              c_vstart;
+  logic [8:0]              c_vend;
+  logic [4:0]              c_vreg;
+  logic [5:0]              c_tail;
+  logic [39:0]             c_lo;
+  logic [39:0]             c_hi;
+  logic                    c_whole;
+  logic [FWD_KEY_BITS-1:0] c_key;
+  logic                    c_key_capable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i_valid <= 1'b0;
+      c_valid <= 1'b0;
     end else begin
-      i_valid <= m_valid;
+      c_valid <= m_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (m_valid) begin
-      i_is_store    <= m_is_store;
-      i_entry       <= m_entry;
-      i_kind        <= m_kind;
-      i_width       <= m_width;
-      i_group       <= m_group;
-      i_vstart      <= m_vstart;
-      i_vend        <= m_vend;
-      i_vreg        <= m_vreg;
-      i_tail        <= m_tail;
-      i_lo          <= m_lo;
-      i_hi          <= m_hi;
-      i_key         <= m_key;
-      i_key_capable <= m_key_capable;
+      c_is_store    <= m_is_store;
+      c_entry       <= m_entry;
+      c_kind        <= m_kind;
+      c_width       <= m_width;
+      c_group       <= m_group;
+      c_vstart      <= m_vstart;
+      c_vend        <= m_vend;
+      c_vreg        <= m_vreg;
+      c_tail        <= m_tail;
+      c_lo          <= m_low_sum[39:0];
+      c_hi          <= m_high_sum[39:0];
+      c_whole       <= m_whole;
+      c_key         <= m_key;
+      c_key_capable <= m_key_capable;
     end
   end
 
-  // H stage holds the entry written at the end of this cycle
-  logic                    h_valid;
-  logic                    h_is_store;
-  logic [4:0]              h_entry;
-  logic [2:0]              h_kind;
-  logic [1:0]              h_width;
-  logic [1:0]              h_group;
-  logic [8:0]              h_vstart;
-  logic [8:0]              h_vend;
-  logic [4:0]              h_vreg;
-  logic [5:0]              h_tail;
-  logic [39:0]             h_lo;
-  logic [39:0]             h_hi;
-  logic [FWD_KEY_BITS-1:0] h_key;
-  logic                    h_key_capable;
-  logic [S-1:0]            h_store_hit;
-  logic [S-1:0]            h_key_hit;
-  logic [L-1:0]            h_load_hit;
-  logic [S-1:0]            h_older;
-  logic [S-1:0]            h_store_onehot;
-  logic [L-1:0]            h_load_onehot;
+  // The bounds are registered once more for each group of BOUND_GROUP
+  // entries, and the key for each group of KEY_GROUP store entries, so that
+  // no register drives more than a few comparators
+  localparam int BOUND_GROUP  = 4;
+  localparam int KEY_GROUP    = 8;
+  localparam int STORE_COPIES = (S + BOUND_GROUP - 1) / BOUND_GROUP;
+  localparam int LOAD_COPIES  = (L + BOUND_GROUP - 1) / BOUND_GROUP;
+  localparam int KEY_COPIES   = (S + KEY_GROUP - 1) / KEY_GROUP;
+
+  logic [STORE_COPIES-1:0][39:0]           c_store_lo;
+  logic [STORE_COPIES-1:0][39:0]           c_store_hi;
+  logic [STORE_COPIES-1:0]                 c_store_whole;
+  logic [KEY_COPIES-1:0][FWD_KEY_BITS-1:0] c_store_key;
+  logic [LOAD_COPIES-1:0][39:0]            c_load_lo;
+  logic [LOAD_COPIES-1:0][39:0]            c_load_hi;
+  logic [LOAD_COPIES-1:0]                  c_load_whole;
+
+  always_ff @(posedge clk) begin
+    if (m_valid) begin
+      for (int copy = 0; copy < STORE_COPIES; copy++) begin
+        c_store_lo[copy]    <= m_low_sum[39:0];
+        c_store_hi[copy]    <= m_high_sum[39:0];
+        c_store_whole[copy] <= m_whole;
+      end
+      for (int copy = 0; copy < KEY_COPIES; copy++) begin
+        c_store_key[copy] <= m_key;
+      end
+      for (int copy = 0; copy < LOAD_COPIES; copy++) begin
+        c_load_lo[copy]    <= m_low_sum[39:0];
+        c_load_hi[copy]    <= m_high_sum[39:0];
+        c_load_whole[copy] <= m_whole;
+      end
+    end
+  end
+
+  assign array_write       = c_valid;
+  assign array_is_store    = c_is_store;
+  assign array_entry       = c_entry;
+  assign array_lo          = c_lo;
+  assign array_hi          = c_hi;
+  assign array_whole       = c_whole;
+  assign array_key         = c_key;
+  assign array_key_capable = c_key_capable & c_is_store & (c_kind != KIND_SCATTER);
+  assign array_width       = c_width;
+  assign array_group       = c_group;
+  assign array_vstart      = c_vstart;
+  assign array_vend        = c_vend;
+  assign array_vreg        = c_vreg;
+
+  // ---------------------------------------------------------------------------
+  // Compare halves
+  // ---------------------------------------------------------------------------
+
+  // Each 40-bit compare is cut into its upper and lower 20 bits here and
+  // joined after the register
+  typedef struct packed {
+    logic upper_less;
+    logic upper_equal;
+    logic lower_at_most;
+  } halves_t;
+
+  function automatic halves_t compare_halves(input logic [39:0] left, input logic [39:0] right);
+    halves_t result;
+    result.upper_less    = (left[39:20] < right[39:20]);
+    result.upper_equal   = (left[39:20] == right[39:20]);
+    result.lower_at_most = (left[19:0] <= right[19:0]);
+    return result;
+  endfunction
+
+  function automatic logic at_most(input halves_t flags);
+    return flags.upper_less | (flags.upper_equal & flags.lower_at_most);
+  endfunction
+
+  halves_t [S-1:0] store_below_end;
+  halves_t [S-1:0] store_above_start;
+  logic    [S-1:0] store_either_whole;
+  logic    [S-1:0] store_key_equal;
+  halves_t [L-1:0] load_below_end;
+  halves_t [L-1:0] load_above_start;
+  logic    [L-1:0] load_either_whole;
+
+  always_comb begin
+    for (int entry = 0; entry < S; entry++) begin
+      int copy;
+      int key_copy;
+      copy     = entry / BOUND_GROUP;
+      key_copy = entry / KEY_GROUP;
+      store_below_end[entry]    = compare_halves(c_store_lo[copy], store_hi[entry]);
+      store_above_start[entry]  = compare_halves(store_lo[entry], c_store_hi[copy]);
+      store_either_whole[entry] = c_store_whole[copy] | store_whole[entry];
+      store_key_equal[entry]    = store_key_capable[entry] & (store_key[entry] == c_store_key[key_copy]);
+    end
+    for (int entry = 0; entry < L; entry++) begin
+      int copy;
+      copy = entry / BOUND_GROUP;
+      load_below_end[entry]    = compare_halves(c_load_lo[copy], load_hi[entry]);
+      load_above_start[entry]  = compare_halves(load_lo[entry], c_load_hi[copy]);
+      load_either_whole[entry] = c_load_whole[copy] | load_whole[entry];
+    end
+  end
+
+  // ===========================================================================
+  // Stage D: join the halves, qualify by live entries
+  // ===========================================================================
+
+  logic                    d_valid;
+  logic [S-1:0]            d_older;
+  logic                    d_is_store;
+  logic [4:0]              d_entry;
+  logic [2:0]              d_kind;
+  logic [1:0]              d_group;
+  logic [5:0]              d_tail;
+  logic [39:0]             d_lo;
+  logic [39:0]             d_hi;
+  logic                    d_whole;
+  logic                    d_key_capable;
+  halves_t [S-1:0]         d_store_below_end;
+  halves_t [S-1:0]         d_store_above_start;
+  logic    [S-1:0]         d_store_either_whole;
+  logic    [S-1:0]         d_store_key_equal;
+  halves_t [L-1:0]         d_load_below_end;
+  halves_t [L-1:0]         d_load_above_start;
+  logic    [L-1:0]         d_load_either_whole;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      d_is_store           <= c_is_store;
+      d_entry              <= c_entry;
+      d_kind               <= c_kind;
+      d_group              <= c_group;
+      d_tail               <= c_tail;
+      d_lo                 <= c_lo;
+      d_hi                 <= c_hi;
+      d_whole              <= c_whole;
+      d_key_capable        <= c_key_capable;
+      d_store_below_end    <= store_below_end;
+      d_store_above_start  <= store_above_start;
+      d_store_either_whole <= store_either_whole;
+      d_store_key_equal    <= store_key_equal;
+      for (int entry = 0; entry < S; entry++) begin
+        d_older[entry] <= (5'(entry) < c_tail[4:0]);
+      end
+      d_load_below_end     <= load_below_end;
+      d_load_above_start   <= load_above_start;
+      d_load_either_whole  <= load_either_whole;
+    end
+  end
+
+  // H stage holds the row written at the end of this cycle
+  logic               h_valid;
+  logic               h_is_store;
+  logic [4:0]         h_entry;
+  logic [2:0]         h_kind;
+  logic [1:0]         h_group;
+  logic [5:0]         h_tail;
+  logic [S-1:0]       h_store_hit;
+  logic [L-1:0]       h_load_hit;
+  logic [S-1:0]       h_youngest;
+  logic [S-1:0]       h_forward_hits;
+  logic [4:0]         h_youngest_entry;
+  logic               h_forward;
+  logic [S-1:0]       h_store_onehot;
+  logic [L-1:0]       h_load_onehot;
+  logic [S-1:0]       h_store_pending;
+  logic [L-1:0]       h_load_pending;
+  logic [L-1:0]       h_load_age;
 
   logic [S-1:0] store_retiring;
-  logic [S-1:0] i_store_hit;
-  logic [S-1:0] i_key_hit;
-  logic [L-1:0] i_load_hit;
-  logic [S-1:0] i_older;
-  logic         bypass_overlap;
-  logic         bypass_key;
+  logic [S-1:0] store_live;
+  logic [L-1:0] load_compare_live;
+  logic [S-1:0] d_store_hit;
+  logic [S-1:0] d_key_hit;
+  logic [L-1:0] d_load_hit;
+  logic         d_any_below;
+  logic [S-1:0] d_youngest;
+  logic [4:0]   d_youngest_entry;
+  logic         d_forward;
+
+  assign store_retiring = store_retire_onehot;
+
+  // An entry that retired during stage C is already invalid here. The row in
+  // stage H is older and not yet in the tracker, so it counts as live.
+  assign store_live        = (store_valid | h_store_pending) & ~store_retiring;
+  assign load_compare_live = (load_live | h_load_pending) & ~load_releasing;
 
   always_comb begin
-    store_retiring = '0;
-    if (store_retire_valid) begin
-      store_retiring[store_retire_entry] = 1'b1;
+    for (int entry = 0; entry < S; entry++) begin
+      d_store_hit[entry] = store_live[entry]
+                         & (d_store_either_whole[entry]
+                            | (at_most(d_store_below_end[entry]) & at_most(d_store_above_start[entry])));
+      d_key_hit[entry]   = store_live[entry] & d_store_key_equal[entry];
+    end
+    for (int entry = 0; entry < L; entry++) begin
+      d_load_hit[entry] = load_compare_live[entry]
+                        & (d_load_either_whole[entry]
+                           | (at_most(d_load_below_end[entry]) & at_most(d_load_above_start[entry])));
     end
   end
 
-  assign bypass_overlap = (i_lo <= h_hi) & (h_lo <= i_hi);
-  assign bypass_key     = h_key_capable & (h_key == i_key);
+  // Youngest hit: highest entry below the tail, else highest above it. Both
+  // are found side by side and one is taken. The choice is made here, a
+  // cycle before the row write, and a store that retires in stage H is
+  // masked there. Stores retire in order, so when the youngest retires every
+  // older hit has already gone.
+  function automatic logic [S+4:0] highest(input logic [S-1:0] hits);
+    logic         above;
+    logic [S-1:0] onehot;
+    logic [4:0]   entry;
+    above  = 1'b0;
+    onehot = '0;
+    entry  = '0;
+    for (int index = S - 1; index >= 0; index--) begin
+      onehot[index] = hits[index] & ~above;
+      entry         = entry | (onehot[index] ? 5'(index) : 5'd0);
+      above         = above | hits[index];
+    end
+    return {onehot, entry};
+  endfunction
 
-  always_comb begin
-    for (int index = 0; index < S; index++) begin
-      i_store_hit[index] = store_valid[index] & ~store_retiring[index]
-                         & (i_lo <= store_hi[index]) & (store_lo[index] <= i_hi);
-      i_key_hit[index]   = store_valid[index] & ~store_retiring[index]
-                         & store_key_capable[index] & (store_key[index] == i_key);
-      if (h_valid && h_is_store && h_entry == 5'(index)) begin
-        i_store_hit[index] = bypass_overlap;
-        i_key_hit[index]   = bypass_key;
-      end
-    end
-    for (int index = 0; index < L; index++) begin
-      i_load_hit[index] = load_live[index] & ~load_releasing[index]
-                        & (i_lo <= load_hi[index]) & (load_lo[index] <= i_hi);
-      if (h_valid && !h_is_store && h_entry == 5'(index)) begin
-        i_load_hit[index] = bypass_overlap;
-      end
-    end
-  end
+  logic [S-1:0] youngest_below;
+  logic [S-1:0] youngest_above;
+  logic [4:0]   entry_below;
+  logic [4:0]   entry_above;
 
-  // Store entries below the new descriptor's tail, for the youngest search
-  always_comb begin
-    for (int index = 0; index < S; index++) begin
-      i_older[index] = (5'(index) < i_tail[4:0]);
-    end
-  end
+  assign {youngest_below, entry_below} = highest(d_store_hit & d_older);
+  assign {youngest_above, entry_above} = highest(d_store_hit & ~d_older);
+  assign d_any_below      = |(d_store_hit & d_older);
+  assign d_youngest       = d_any_below ? youngest_below : youngest_above;
+  assign d_youngest_entry = d_any_below ? entry_below : entry_above;
+  assign d_forward        = ~d_is_store & (d_kind != KIND_GATHER) & d_key_capable
+                          & (d_any_below ? (|(youngest_below & d_key_hit)) : (|(youngest_above & d_key_hit)));
 
   // ===========================================================================
   // Stage H: mask, forward choice and row write
   // ===========================================================================
 
-  // The row's entry is decoded a stage early, off the row-write paths
+  // The row's entry is decoded a stage early, off the row-write paths, once
+  // for the tracker's rows, once for its load age matrix and once for the
+  // live entries of stage D
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      h_valid        <= 1'b0;
-      h_store_onehot <= '0;
-      h_load_onehot  <= '0;
+      h_valid         <= 1'b0;
+      h_forward_hits  <= '0;
+      h_store_onehot  <= '0;
+      h_load_onehot   <= '0;
+      h_store_pending <= '0;
+      h_load_pending  <= '0;
+      h_load_age      <= '0;
     end else begin
-      h_valid        <= i_valid;
-      h_store_onehot <= '0;
-      h_load_onehot  <= '0;
-      if (i_valid && i_is_store) begin
-        h_store_onehot[i_entry] <= 1'b1;
+      h_valid        <= d_valid;
+      h_forward_hits <= (d_valid & ~d_is_store & (d_kind != KIND_GATHER) & d_key_capable) ? d_key_hit : '0;
+      for (int entry = 0; entry < S; entry++) begin
+        h_store_onehot[entry]  <= d_valid & d_is_store & (d_entry == 5'(entry));
+        h_store_pending[entry] <= d_valid & d_is_store & (d_entry == 5'(entry));
       end
-      if (i_valid && !i_is_store) begin
-        h_load_onehot[i_entry] <= 1'b1;
+      for (int entry = 0; entry < L; entry++) begin
+        h_load_onehot[entry]  <= d_valid & ~d_is_store & (d_entry == 5'(entry));
+        h_load_pending[entry] <= d_valid & ~d_is_store & (d_entry == 5'(entry));
+        h_load_age[entry]     <= d_valid & ~d_is_store & (d_entry == 5'(entry));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (i_valid) begin
-      h_is_store    <= i_is_store;
-      h_entry       <= i_entry;
-      h_kind        <= i_kind;
-      h_width       <= i_width;
-      h_group       <= i_group;
-      h_vstart      <= i_vstart;
-      h_vend        <= i_vend;
-      h_vreg        <= i_vreg;
-      h_tail        <= i_tail;
-      h_lo          <= i_lo;
-      h_hi          <= i_hi;
-      h_key         <= i_key;
-      h_key_capable <= i_key_capable;
-      h_store_hit   <= i_store_hit;
-      h_key_hit     <= i_key_hit;
-      h_load_hit    <= i_load_hit;
-      h_older       <= i_older;
+    if (d_valid) begin
+      h_is_store    <= d_is_store;
+      h_entry       <= d_entry;
+      h_kind        <= d_kind;
+      h_group       <= d_group;
+      h_tail        <= d_tail;
+      h_store_hit   <= d_store_hit;
+      h_load_hit       <= d_load_hit;
+      h_youngest       <= d_youngest;
+      h_youngest_entry <= d_youngest_entry;
+      h_forward        <= d_forward;
     end
   end
 
   logic [S-1:0] store_hit;
   logic [L-1:0] load_hit;
-  logic [S-1:0] search;
-  logic [S-1:0] youngest;
-  logic [4:0]   youngest_entry;
   logic         forward;
 
   // A bit set on an entry retiring now would never clear
   assign store_hit = h_store_hit & ~store_retiring;
   assign load_hit  = h_load_hit & ~load_releasing;
-
-  // Youngest hit: highest entry below the tail, else highest above it
-  assign search = (|(store_hit & h_older)) ? (store_hit & h_older) : store_hit;
-
-  always_comb begin
-    logic above;
-    above          = 1'b0;
-    youngest       = '0;
-    youngest_entry = '0;
-    for (int index = S - 1; index >= 0; index--) begin
-      youngest[index] = search[index] & ~above;
-      if (search[index] && !above) begin
-        youngest_entry = 5'(index);
-      end
-      above = above | search[index];
-    end
-  end
-
-  assign forward = ~h_is_store & (h_kind != KIND_GATHER) & h_key_capable
-                 & (|(youngest & h_key_hit));
+  assign forward   = h_forward & ~(|(h_youngest & store_retiring));
 
   // Stores retire in order, so waiting for the youngest older overlapping
   // store covers every older one. Gathers and scatters wait for none.
-  assign row_store_wait  = (|store_hit) & (h_kind[1:0] != 2'b10);
-  assign row_store_entry = youngest_entry;
+  assign row_store_wait    = (|store_hit) & (h_kind[1:0] != 2'b10);
+  assign row_store_entry   = h_youngest_entry;
   assign row_store_on_load = h_is_store ? load_hit : '0;
 
-  assign row_valid          = h_valid;
-  assign row_is_store       = h_is_store;
-  assign row_entry          = h_entry;
-  assign row_store_onehot   = h_store_onehot;
-  assign row_load_onehot    = h_load_onehot;
-  assign row_kind           = h_kind;
-  assign row_width          = h_width;
-  assign row_group          = h_group;
-  assign row_vstart         = h_vstart;
-  assign row_vend           = h_vend;
-  assign row_vreg           = h_vreg;
-  assign row_tail           = h_tail;
-  assign row_lo             = h_lo;
-  assign row_hi             = h_hi;
-  assign row_key            = h_key;
-  assign row_key_capable    = h_key_capable & h_is_store & (h_kind != KIND_SCATTER);
-  assign row_forward        = forward;
+  assign row_valid        = h_valid;
+  assign row_is_store     = h_is_store;
+  assign row_entry        = h_entry;
+  assign row_store_onehot = h_store_onehot;
+  assign row_load_onehot  = h_load_onehot;
+  assign row_load_age     = h_load_age;
+  assign row_kind         = h_kind;
+  assign row_group        = h_group;
+  assign row_tail         = h_tail;
+  assign row_forward      = forward;
 
-  // Every store the load in this stage might forward from, early in the cycle
-  assign row_forward_hits = (h_valid & ~h_is_store & (h_kind != KIND_GATHER) & h_key_capable)
-                          ? h_key_hit : '0;
+  // Every store the load in this stage might forward from, from a register
+  assign row_forward_hits = h_forward_hits;
 
+  // The slices' copy is written from stage D, so it is at their pins while
+  // the tracker takes the row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_salloc_valid <= 1'b0;
@@ -628,16 +910,16 @@ module vlsq_dispatch
       ctl_salloc_lo    <= '0;
       ctl_salloc_hi    <= '0;
     end else begin
-      ctl_salloc_valid <= h_valid & h_is_store;
-      if (h_valid && h_is_store) begin
-        ctl_salloc_entry <= h_entry;
-        ctl_salloc_lo    <= h_lo;
-        ctl_salloc_hi    <= h_hi;
+      ctl_salloc_valid <= d_valid & d_is_store;
+      if (d_valid && d_is_store) begin
+        ctl_salloc_entry <= d_entry;
+        ctl_salloc_lo    <= d_whole ? '0 : d_lo;
+        ctl_salloc_hi    <= d_whole ? '1 : d_hi;
       end
     end
   end
 
-  assign idle = ~p_valid & ~m_valid & ~i_valid & ~h_valid;
+  assign idle = ~p_valid & ~o_valid & ~m_valid & ~c_valid & ~d_valid & ~h_valid;
 
   // ===========================================================================
   // Checks

@@ -17,6 +17,7 @@ module vlsq_interval_array
   input  logic [4:0]                     write_entry,
   input  logic [39:0]                    write_lo,
   input  logic [39:0]                    write_hi,
+  input  logic                           write_whole,
   input  logic [FWD_KEY_BITS-1:0]        write_key,
   input  logic                           write_key_capable,
   input  logic [1:0]                     write_width,
@@ -28,12 +29,14 @@ module vlsq_interval_array
   // Store entries
   output logic [S-1:0][39:0]             store_lo,
   output logic [S-1:0][39:0]             store_hi,
+  output logic [S-1:0]                   store_whole,
   output logic [S-1:0][FWD_KEY_BITS-1:0] store_key,
   output logic [S-1:0]                   store_key_capable,
 
   // Load entries
   output logic [L-1:0][39:0]             load_lo,
   output logic [L-1:0][39:0]             load_hi,
+  output logic [L-1:0]                   load_whole,
   output logic [L-1:0][1:0]              load_width,
   output logic [L-1:0][1:0]              load_group,
   output logic [L-1:0][8:0]              load_vstart,
@@ -62,18 +65,21 @@ module vlsq_interval_array
 
     logic [39:0]             lo_q;
     logic [39:0]             hi_q;
+    logic                    whole_q;
     logic [FWD_KEY_BITS-1:0] key_q;
     logic                    key_capable_q;
 
     always_ff @(posedge gated_clk) begin
       lo_q          <= write_lo;
       hi_q          <= write_hi;
+      whole_q       <= write_whole;
       key_q         <= write_key;
       key_capable_q <= write_key_capable;
     end
 
     assign store_lo[entry]          = lo_q;
     assign store_hi[entry]          = hi_q;
+    assign store_whole[entry]       = whole_q;
     assign store_key[entry]         = key_q;
     assign store_key_capable[entry] = key_capable_q;
   end
@@ -97,6 +103,7 @@ module vlsq_interval_array
 
     logic [39:0] lo_q;
     logic [39:0] hi_q;
+    logic        whole_q;
     logic [1:0]  width_q;
     logic [1:0]  group_q;
     logic [8:0]  vstart_q;
@@ -106,6 +113,7 @@ module vlsq_interval_array
     always_ff @(posedge gated_clk) begin
       lo_q     <= write_lo;
       hi_q     <= write_hi;
+      whole_q  <= write_whole;
       width_q  <= write_width;
       group_q  <= write_group;
       vstart_q <= write_vstart;
@@ -115,6 +123,7 @@ module vlsq_interval_array
 
     assign load_lo[entry]     = lo_q;
     assign load_hi[entry]     = hi_q;
+    assign load_whole[entry]  = whole_q;
     assign load_width[entry]  = width_q;
     assign load_group[entry]  = group_q;
     assign load_vstart[entry] = vstart_q;

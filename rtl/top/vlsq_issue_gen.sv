@@ -44,6 +44,7 @@ module vlsq_issue_gen
   logic [4:0] entry_2;
   logic [1:0] beat_1;
   logic [1:0] beat_2;
+  logic [1:0] first_2;
   logic       last_1;
   logic       last_2;
 
@@ -62,6 +63,7 @@ module vlsq_issue_gen
     entry_2 <= entry_1;
     beat_1  <= emit_beat;
     beat_2  <= beat_1;
+    first_2 <= {2{beat_1 == 2'd0}};
     last_1  <= emit_last;
     last_2  <= last_1;
   end
@@ -70,63 +72,58 @@ module vlsq_issue_gen
   // Address of element 0 of the beat
   // ===========================================================================
 
-  logic        unit;
-  logic        strided;
-  logic [2:0]  shift;
-  logic [39:0] stride_wide;
-  logic [39:0] addend_low;
-  logic [39:0] addend_high;
+  // The beats of one descriptor are sent back to back, so beat 0 takes the
+  // base and every later beat adds the step kept from beat 0 to the address
+  // sent before it. No sum waits for the table's read data.
+  logic [39:0] step;
+  logic [39:0] step_q;
+  logic [39:0] last_address;
   logic [39:0] address;
 
-  assign unit        = (desc.kind[1:0] == 2'b00);
-  assign strided     = (desc.kind[1:0] == 2'b01);
-  assign shift       = 3'd6 - {1'b0, desc.width};
-  assign stride_wide = {{16{desc.stride[23]}}, desc.stride};
+  // The table holds the step over 16
+  assign step = {{9{desc.step[26]}}, desc.step, 4'd0};
 
-  // Unit-stride: base + 64b. Strided: base + b * N * stride. Indexed: base.
-  always_comb begin
-    addend_low  = '0;
-    addend_high = '0;
-    if (unit) begin
-      addend_low = {32'd0, beat_2, 6'd0};
-    end else if (strided) begin
-      if (beat_2[0]) begin
-        addend_low = stride_wide << shift;
-      end
-      if (beat_2[1]) begin
-        addend_high = stride_wide << (shift + 3'd1);
-      end
+  // The adder has its own copy of the address sent, apart from the wires to
+  // the slices. A descriptor waiting between its beats shows a later beat
+  // here, so the step is taken at every beat 0, sent or not. The beat-0
+  // flag is kept twice, one for each 40-bit choice.
+  always_ff @(posedge clk) begin
+    if (first_2[0]) begin
+      step_q <= step;
+    end
+    if (valid_2) begin
+      last_address <= first_2[0] ? desc.base : last_address + step_q;
     end
   end
 
-  assign address = desc.base + addend_low + addend_high;
+  assign address = first_2[1] ? desc.base : last_address + step_q;
 
   // ===========================================================================
   // Element range of the beat
   // ===========================================================================
 
-  logic [8:0] count;
-  logic [8:0] first;
-  logic [8:0] start;
-  logic [8:0] stop;
+  // The table keeps the register of vstart and of vend and their places in
+  // it, so the clamp to this beat's register is a choice of three
+  logic [6:0] count;
+  logic [6:0] start;
+  logic [6:0] stop;
 
-  assign count = 9'd64 >> desc.width;
-  assign first = {7'd0, beat_2} << shift;
+  assign count = 7'd64 >> desc.width;
 
   always_comb begin
-    if (desc.vstart <= first) begin
-      start = 9'd0;
-    end else if (desc.vstart - first >= count) begin
+    if (desc.start_register < beat_2) begin
+      start = 7'd0;
+    end else if (desc.start_register > beat_2) begin
       start = count;
     end else begin
-      start = desc.vstart - first;
+      start = {1'b0, desc.start_place};
     end
-    if (desc.vend <= first) begin
-      stop = 9'd0;
-    end else if (desc.vend - first >= count) begin
+    if (desc.stop_register < {1'b0, beat_2}) begin
+      stop = 7'd0;
+    end else if (desc.stop_register > {1'b0, beat_2}) begin
       stop = count;
     end else begin
-      stop = desc.vend - first;
+      stop = {1'b0, desc.stop_place};
     end
   end
 
@@ -165,13 +162,18 @@ module vlsq_issue_gen
         ctl_iss_pair   <= pair;
         ctl_iss_addr   <= address;
         ctl_iss_stride <= desc.stride;
-        ctl_iss_estart <= start[6:0];
-        ctl_iss_eend   <= stop[6:0];
+        ctl_iss_estart <= start;
+        ctl_iss_eend   <= stop;
         ctl_iss_tail   <= desc.tail;
       end
     end
   end
 
   assign idle = ~valid_1 & ~valid_2 & ~ctl_iss_valid;
+
+  // The row's spare bits and register number are not needed for issue
+  logic unused_desc;
+
+  assign unused_desc = ^{desc.spare, desc.vreg};
 
 endmodule

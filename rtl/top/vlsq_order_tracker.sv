@@ -17,6 +17,7 @@ module vlsq_order_tracker
   input  logic [4:0]          row_entry,
   input  logic [S-1:0]        row_store_onehot,
   input  logic [L-1:0]        row_load_onehot,
+  input  logic [L-1:0]        row_load_age,
   input  logic [2:0]          row_kind,
   input  logic [1:0]          row_group,
   input  logic [5:0]          row_tail,
@@ -31,28 +32,31 @@ module vlsq_order_tracker
   output logic [L-1:0]        load_live,
   output logic [L-1:0]        load_releasing,
   output logic                store_retire_valid,
-  output logic [4:0]          store_retire_entry,
+  output logic [S-1:0]        store_retire_onehot,
   output logic [L-1:0]        load_free,
 
   // Arrival events
   input  logic                store_data_done,
-  input  logic [4:0]          store_data_entry,
+  input  logic [1:0][4:0]     store_data_entry,
+  input  logic [S-1:0]        store_data_onehot,
   input  logic                gather_index_done,
   input  logic [4:0]          gather_index_entry,
 
   // Output scheduler
   output logic                forward_start,
+  output logic                forward_start_control,
   output logic [4:0]          forward_load,
   output logic [4:0]          forward_source,
+  output logic [1:0]          forward_group,
   output logic                forward_waiting,
   output logic [L-1:0]        output_pending,
-  input  logic                output_take,
-  input  logic [4:0]          output_take_entry,
+  input  logic [L-1:0]        output_take,
   input  logic                output_done,
   input  logic [4:0]          output_done_entry,
   input  logic                output_done_forward,
+  input  logic [4:0]          output_done_source,
   input  logic                forward_busy,
-  input  logic [2:0]          forward_fits,
+  input  logic                forward_room,
 
   // Issue sequencer
   output logic                emit_valid,
@@ -105,11 +109,15 @@ module vlsq_order_tracker
   logic [S-1:0]        drain_onehot;
   logic [4:0]          drain_entry;
   logic                store_candidate_q;
-  logic [4:0]          head_entry;
+  logic [4:0]          retire_candidate;
+  logic [S-1:0]        candidate_onehot;
   logic [3:0][5:0]     done_count;
   logic [3:0][4:0]     done_pointer;
   logic                retire_q;
   logic [4:0]          retire_entry_q;
+  logic [S-1:0]        retire_onehot_q;
+  logic [4:0]          retire_store_entry_q;
+  logic [1:0][4:0]     retire_load_entry_q;
 
   // Loads, in any entry order
   logic [L-1:0]        ld_valid;
@@ -131,6 +139,14 @@ module vlsq_order_tracker
   logic [L-1:0]        forward_free_q;
   logic [L-1:0]        tcm_candidate_q;
   logic [L-1:0]        forward_candidate_q;
+
+  // The candidates are kept in copies, one for each group of SELECT_GROUP
+  // rows of the select, so that no candidate drives every row
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_GROUP  = L / SELECT_COPIES;
+
+  logic [SELECT_COPIES-1:0][L-1:0] tcm_candidate_copy;
+  logic [SELECT_COPIES-1:0][L-1:0] forward_candidate_copy;
   logic [L-1:0][L-1:0] load_older;
 
   // Sequencer and credits
@@ -152,40 +168,27 @@ module vlsq_order_tracker
   logic [S-1:0] data_arrives;
   logic [L-1:0] index_arrives;
   logic [L-1:0] take_onehot;
+
+  assign take_onehot = output_take;
   logic [L-1:0] free_now;
-  logic [L-1:0] forward_free;
   logic         forward_free_any;
   logic [4:0]   forward_free_source;
 
   assign store_row = row_store_onehot;
   assign load_row  = row_load_onehot;
 
+  assign data_arrives = store_data_onehot;
+
   always_comb begin
-    data_arrives  = '0;
     index_arrives = '0;
-    take_onehot   = '0;
-    if (store_data_done) begin
-      data_arrives[store_data_entry] = 1'b1;
-    end
     if (gather_index_done) begin
       index_arrives[gather_index_entry] = 1'b1;
     end
-    if (output_take) begin
-      take_onehot[output_take_entry] = 1'b1;
-    end
   end
 
-  // A load is freed once its last output command is out
-  assign forward_free     = forward_free_q;
-  assign free_now         = forward_free_q | lrb_free_q;
-  assign forward_free_any = |forward_free;
-
-  always_comb begin
-    forward_free_source = '0;
-    for (int load = 0; load < L; load++) begin
-      forward_free_source = forward_free_source | (forward_free[load] ? ld_source[load] : 5'd0);
-    end
-  end
+  // A load is freed once its last output command is out. A forward's store
+  // comes with it from the output scheduler.
+  assign free_now = forward_free_q | lrb_free_q;
 
   // ===========================================================================
   // Load age
@@ -200,9 +203,9 @@ module vlsq_order_tracker
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           other_older <= 1'b0;
-        end else if (load_row[load]) begin
+        end else if (row_load_age[load]) begin
           other_older <= ld_valid[other] & ~free_now[other];
-        end else if (load_row[other]) begin
+        end else if (row_load_age[other]) begin
           other_older <= ~(ld_valid[load] & ~free_now[load]);
         end
       end
@@ -216,7 +219,6 @@ module vlsq_order_tracker
   // Issue verdict
   // ===========================================================================
 
-  logic [L-1:0] forward_ready;
   logic [L-1:0] tcm_select;
   logic [L-1:0] forward_select;
   logic         any_tcm;
@@ -226,31 +228,24 @@ module vlsq_order_tracker
   logic         load_go;
   logic         forward_go;
 
-  // Forwards need room for all their beats in the output queues
-  always_comb begin
-    for (int load = 0; load < L; load++) begin
-      case (ld_group[load])
-        2'd0:    forward_ready[load] = forward_candidate_q[load] & forward_fits[0];
-        2'd1:    forward_ready[load] = forward_candidate_q[load] & forward_fits[1];
-        default: forward_ready[load] = forward_candidate_q[load] & forward_fits[2];
-      endcase
-    end
-  end
-
   // Oldest first: a candidate wins when no older one is a candidate
   always_comb begin
     for (int load = 0; load < L; load++) begin
-      tcm_select[load]     = tcm_candidate_q[load] & ~(|(tcm_candidate_q & load_older[load]));
-      forward_select[load] = forward_ready[load] & ~(|(forward_ready & load_older[load]));
+      int copy;
+      copy = load / SELECT_GROUP;
+      tcm_select[load]     = tcm_candidate_q[load]
+                           & ~(|(tcm_candidate_copy[copy] & load_older[load]));
+      forward_select[load] = forward_candidate_q[load]
+                           & ~(|(forward_candidate_copy[copy] & load_older[load]));
     end
   end
 
   assign any_tcm     = |tcm_candidate_q;
-  assign any_forward = |forward_ready;
+  assign any_forward = |forward_candidate_q;
   assign issue_free  = ~seq_valid | ((seq_beat == seq_last) & credit_ok);
   assign store_go    = store_candidate_q & issue_free & (prefer_store | ~any_tcm);
   assign load_go     = any_tcm & issue_free & ~store_go;
-  assign forward_go  = any_forward & ~forward_busy;
+  assign forward_go  = any_forward & forward_room & ~forward_busy;
 
   // ===========================================================================
   // Issue sequencer
@@ -260,6 +255,7 @@ module vlsq_order_tracker
   logic [4:0] tcm_entry;
   logic [4:0] forward_entry;
   logic [1:0] tcm_group;
+  logic [1:0] select_group;
   logic [4:0] select_source;
 
   assign emit = seq_valid & credit_ok;
@@ -268,11 +264,13 @@ module vlsq_order_tracker
     tcm_entry     = '0;
     forward_entry = '0;
     tcm_group     = '0;
+    select_group  = '0;
     select_source = '0;
     for (int load = 0; load < L; load++) begin
       tcm_entry     = tcm_entry | (tcm_select[load] ? 5'(load) : 5'd0);
       forward_entry = forward_entry | (forward_select[load] ? 5'(load) : 5'd0);
       tcm_group     = tcm_group | (tcm_select[load] ? ld_group[load] : 2'd0);
+      select_group  = select_group | (forward_select[load] ? ld_group[load] : 2'd0);
       select_source = select_source | (forward_select[load] ? ld_source[load] : 5'd0);
     end
   end
@@ -342,47 +340,78 @@ module vlsq_order_tracker
   // Commands leave each queue in issue order, so a store has sent its
   // requests in a slice once that slice has returned the credit of its last
   // command. At most 8 commands are outstanding per slice, so 5-bit counts
-  // tell passed from pending.
+  // tell passed from pending. The oldest waiting store's count is kept in a
+  // register beside the queue, and the sent count in four copies a cycle
+  // late, one for each quarter of the load rows. The count at a load's tail
+  // stays there until a younger store has sent its requests, which takes
+  // longer than that, so no match is missed.
   logic [4:0]       emit_count;
   logic [3:0][4:0]  return_count;
   logic [15:0][4:0] sent_queue;
-  logic [3:0]       sent_read;
+  logic [15:0]      sent_following_onehot;
+  logic [4:0]       sent_following_count;
   logic [3:0]       sent_write;
   logic [4:0]       sent_level;
+  logic             sent_push;
   logic             sent_pop;
+  logic [4:0]       sent_head;
+  logic [4:0]       sent_head_next;
   logic [4:0]       sent_entry;
   logic             sent_wrap;
+  logic [3:0][5:0]  sent_position_copy;
+
+  assign sent_push      = emit & seq_is_store & (seq_beat == seq_last);
 
   always_comb begin
     sent_pop = (sent_level != 5'd0);
     for (int slice = 0; slice < 4; slice++) begin
       logic [4:0] distance;
-      distance = return_count[slice] - sent_queue[sent_read];
+      distance = return_count[slice] - sent_head;
       sent_pop = sent_pop & (distance != 5'd0) & ~distance[4];
+    end
+  end
+
+  // The count after the oldest waiting store, read through a one-hot pointer
+  always_comb begin
+    sent_following_count = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      sent_following_count = sent_following_count | (sent_following_onehot[slot] ? sent_queue[slot] : 5'd0);
+    end
+  end
+
+  always_comb begin
+    sent_head_next = sent_head;
+    if (sent_pop) begin
+      sent_head_next = (sent_level == 5'd1) ? emit_count : sent_following_count;
+    end else if (sent_level == 5'd0) begin
+      sent_head_next = emit_count;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      emit_count   <= '0;
-      return_count <= '0;
-      sent_read    <= '0;
-      sent_write   <= '0;
-      sent_level   <= '0;
-      sent_entry   <= '0;
-      sent_wrap    <= 1'b0;
+      emit_count            <= '0;
+      return_count          <= '0;
+      sent_following_onehot <= 16'd2;
+      sent_write            <= '0;
+      sent_level            <= '0;
+      sent_head             <= '0;
+      sent_entry            <= '0;
+      sent_wrap             <= 1'b0;
+      sent_position_copy    <= '0;
     end else begin
+      sent_head <= sent_head_next;
       if (emit) begin
         emit_count <= emit_count + 5'd1;
       end
       for (int slice = 0; slice < 4; slice++) begin
         return_count[slice] <= return_count[slice] + {4'd0, sts_iss_credit[slice]};
       end
-      if (emit && seq_is_store && seq_beat == seq_last) begin
+      if (sent_push) begin
         sent_write <= sent_write + 4'd1;
       end
       if (sent_pop) begin
-        sent_read <= sent_read + 4'd1;
+        sent_following_onehot <= {sent_following_onehot[14:0], sent_following_onehot[15]};
         if (sent_entry == LAST_STORE) begin
           sent_entry <= '0;
           sent_wrap  <= ~sent_wrap;
@@ -390,13 +419,13 @@ module vlsq_order_tracker
           sent_entry <= sent_entry + 5'd1;
         end
       end
-      sent_level <= sent_level + {4'd0, emit & seq_is_store & (seq_beat == seq_last)}
-                  - {4'd0, sent_pop};
+      sent_level         <= sent_level + {4'd0, sent_push} - {4'd0, sent_pop};
+      sent_position_copy <= {4{sent_wrap, sent_entry}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit && seq_is_store && seq_beat == seq_last) begin
+    if (sent_push) begin
       sent_queue[sent_write] <= emit_count;
     end
   end
@@ -407,14 +436,18 @@ module vlsq_order_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forward_start  <= 1'b0;
-      forward_load   <= '0;
+      forward_start         <= 1'b0;
+      forward_start_control <= 1'b0;
+      forward_load          <= '0;
       forward_source <= '0;
+      forward_group  <= '0;
     end else begin
-      forward_start <= forward_go;
+      forward_start         <= forward_go;
+      forward_start_control <= forward_go;
       if (forward_go) begin
         forward_load   <= forward_entry;
         forward_source <= select_source;
+        forward_group  <= select_group;
       end
     end
   end
@@ -423,12 +456,9 @@ module vlsq_order_tracker
   // Store retirement
   // ===========================================================================
 
-  logic [4:0] retire_candidate;
   logic       retire_done_all;
   logic       retire_next;
-
-  // The store after the one retiring now is the next candidate
-  assign retire_candidate = retire_q ? next_store(head_entry) : head_entry;
+  logic       candidate_ready;
 
   always_comb begin
     retire_done_all = 1'b1;
@@ -437,25 +467,43 @@ module vlsq_order_tracker
     end
   end
 
-  // A load written now, or counted only from the next cycle, may forward
-  // from the candidate
-  assign retire_next = st_valid[retire_candidate] & st_drained[retire_candidate] & retire_done_all
-                     & (forward_count[retire_candidate] == 6'd0)
-                     & ~row_forward_hits[retire_candidate]
+  // The candidate is the oldest store that is not retiring now. It is kept
+  // in registers, also one-hot, and moves on as it retires. A load written
+  // now, or counted only from the next cycle, may forward from it.
+  always_comb begin
+    candidate_ready = 1'b0;
+    for (int store = 0; store < S; store++) begin
+      candidate_ready = candidate_ready
+                      | (candidate_onehot[store] & st_valid[store] & st_drained[store]
+                         & (forward_count[store] == 6'd0) & ~row_forward_hits[store]);
+    end
+  end
+
+  assign retire_next = candidate_ready & retire_done_all
                      & ~(forward_row_q & (forward_row_source_q == retire_candidate));
 
+  // The retiring entry is also kept decoded, and in copies for the compares
+  // of the store rows and of each half of the load rows, so that no register
+  // drives every row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_q       <= 1'b0;
-      retire_entry_q <= '0;
-      head_entry     <= '0;
+      retire_q             <= 1'b0;
+      retire_entry_q       <= '0;
+      retire_onehot_q      <= '0;
+      retire_store_entry_q <= '0;
+      retire_load_entry_q  <= '0;
+      retire_candidate     <= '0;
+      candidate_onehot     <= S'(1);
     end else begin
-      retire_q <= retire_next;
+      retire_q        <= retire_next;
+      retire_onehot_q <= retire_next ? candidate_onehot : '0;
       if (retire_next) begin
-        retire_entry_q <= retire_candidate;
-      end
-      if (retire_q) begin
-        head_entry <= next_store(head_entry);
+        retire_entry_q         <= retire_candidate;
+        retire_store_entry_q   <= retire_candidate;
+        retire_load_entry_q[0] <= retire_candidate;
+        retire_load_entry_q[1] <= retire_candidate;
+        retire_candidate       <= next_store(retire_candidate);
+        candidate_onehot       <= {candidate_onehot[S-2:0], candidate_onehot[S-1]};
       end
     end
   end
@@ -463,7 +511,7 @@ module vlsq_order_tracker
   assign ctl_sret_valid     = retire_q;
   assign ctl_sret_entry     = retire_entry_q;
   assign store_retire_valid = retire_q;
-  assign store_retire_entry = retire_entry_q;
+  assign store_retire_onehot = retire_onehot_q;
 
   // Acknowledged stores per slice, in issue order
   logic       error_found;
@@ -518,9 +566,9 @@ module vlsq_order_tracker
   // port register, so arrival flags clear when the entry is freed
   always_comb begin
     for (int store = 0; store < S; store++) begin
-      st_valid_next[store]   = (st_valid[store] & ~(retire_q & (retire_entry_q == 5'(store))))
+      st_valid_next[store]   = (st_valid[store] & ~retire_onehot_q[store])
                              | store_row[store];
-      st_data_next[store]    = (st_data[store] & ~(retire_q & (retire_entry_q == 5'(store))))
+      st_data_next[store]    = (st_data[store] & ~retire_onehot_q[store])
                              | data_arrives[store];
       st_drained_next[store] = ~store_row[store]
                              & (st_drained[store] | (store_go & drain_onehot[store]));
@@ -529,16 +577,16 @@ module vlsq_order_tracker
         store_on_load_next[store] = row_store_on_load;
       end else begin
         st_wait_next[store]       = st_wait[store]
-                                  & ~(retire_q & (st_wait_entry[store] == retire_entry_q));
+                                  & ~(retire_q & (st_wait_entry[store] == retire_store_entry_q));
         store_on_load_next[store] = store_on_load[store] & ~release_q;
       end
 
       // A store written now has no data yet, so its row stays off this path
       store_ready_next[store] = ~store_row[store]
-                              & st_valid[store] & ~(retire_q & (retire_entry_q == 5'(store)))
+                              & st_valid[store] & ~retire_onehot_q[store]
                               & (st_data[store] | data_arrives[store])
                               & ~(st_drained[store] | (store_go & drain_onehot[store]))
-                              & ~(st_wait[store] & ~(retire_q & (st_wait_entry[store] == retire_entry_q)))
+                              & ~(st_wait[store] & ~(retire_q & (st_wait_entry[store] == retire_store_entry_q)))
                               & ~(|(store_on_load[store] & ~release_q));
     end
   end
@@ -599,6 +647,16 @@ module vlsq_order_tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_free_any    <= 1'b0;
+      forward_free_source <= '0;
+    end else begin
+      forward_free_any    <= output_done & output_done_forward;
+      forward_free_source <= output_done_source;
+    end
+  end
+
   // ===========================================================================
   // Load entries
   // ===========================================================================
@@ -611,12 +669,13 @@ module vlsq_order_tracker
   logic [L-1:0]        ld_issued_next;
   logic [L-1:0]        ld_index_next;
   logic [L-1:0]        ld_stores_sent_next;
+  logic [L-1:0]        ld_tail_reached;
   logic [L-1:0][3:0]   ld_done_next;
   logic [L-1:0]        release_next;
-  logic [5:0]          sent_position;
+  logic [L-1:0]        tcm_candidate_next;
+  logic [L-1:0]        forward_candidate_next;
   logic                source_data_late;
 
-  assign sent_position    = {sent_wrap, sent_entry};
   assign source_data_late = forward_row_q & st_data[forward_row_source_q];
 
   always_comb begin
@@ -635,18 +694,20 @@ module vlsq_order_tracker
         ld_source_data_next[load] = 1'b0;
       end else begin
         ld_wait_next[load]        = ld_wait[load]
-                                  & ~(retire_q & (ld_source[load] == retire_entry_q));
+                                  & ~(retire_q & (ld_source[load] == retire_load_entry_q[load / (L / 2)]));
         ld_source_data_next[load] = ld_source_data[load]
-                                  | (store_data_done & (store_data_entry == ld_source[load]))
+                                  | (store_data_done & (store_data_entry[load / (L / 2)] == ld_source[load]))
                                   | (source_data_late & (forward_row_load_q == 5'(load)));
       end
 
       // Every older store has sent its requests once the sent count reaches
-      // the tail. The count moves by one a cycle, so no value is skipped.
+      // the tail. The count moves by one a cycle, so no value is skipped. For
+      // a queued load the match is registered first, because the count drives
+      // every load.
       if (load_row[load]) begin
-        ld_stores_sent_next[load] = (sent_position == row_tail);
+        ld_stores_sent_next[load] = (sent_position_copy[load / (L / 4)] == row_tail);
       end else begin
-        ld_stores_sent_next[load] = ld_stores_sent[load] | (sent_position == ld_tail[load]);
+        ld_stores_sent_next[load] = ld_stores_sent[load] | ld_tail_reached[load];
       end
 
       if (load_row[load]) begin
@@ -665,6 +726,12 @@ module vlsq_order_tracker
       release_next[load] = ld_valid[load] & ~ld_released[load] & ~release_q[load] & ~load_row[load]
                          & (ld_forward[load] ? (forward_select[load] & forward_go)
                                              : (&ld_done_next[load]));
+
+      tcm_candidate_next[load]     = ld_valid_next[load] & ~ld_forward_next[load] & ~ld_issued_next[load]
+                                   & (ld_gather_next[load] ? (ld_index_next[load] & ld_stores_sent_next[load])
+                                                           : ~ld_wait_next[load]);
+      forward_candidate_next[load] = ld_valid_next[load] & ld_forward_next[load] & ~ld_issued_next[load]
+                                   & ld_source_data_next[load];
     end
   end
 
@@ -680,12 +747,15 @@ module vlsq_order_tracker
       ld_done             <= '0;
       ld_index            <= '0;
       ld_stores_sent      <= '0;
+      ld_tail_reached     <= '0;
       ld_pending          <= '0;
       release_q           <= '0;
       lrb_free_q          <= '0;
       forward_free_q      <= '0;
-      tcm_candidate_q     <= '0;
-      forward_candidate_q <= '0;
+      tcm_candidate_q        <= '0;
+      forward_candidate_q    <= '0;
+      tcm_candidate_copy     <= '0;
+      forward_candidate_copy <= '0;
     end else begin
       ld_valid       <= ld_valid_next;
       ld_forward     <= ld_forward_next;
@@ -695,6 +765,9 @@ module vlsq_order_tracker
       ld_issued      <= ld_issued_next;
       ld_index       <= ld_index_next;
       ld_stores_sent <= ld_stores_sent_next;
+      for (int load = 0; load < L; load++) begin
+        ld_tail_reached[load] <= ~load_row[load] & (sent_position_copy[load / (L / 4)] == ld_tail[load]);
+      end
       ld_done        <= ld_done_next;
       release_q      <= release_next;
       for (int load = 0; load < L; load++) begin
@@ -704,11 +777,12 @@ module vlsq_order_tracker
         lrb_free_q[load]     <= output_done & ~output_done_forward & (output_done_entry == 5'(load));
         forward_free_q[load] <= output_done & output_done_forward & (output_done_entry == 5'(load));
 
-        tcm_candidate_q[load]     <= ld_valid_next[load] & ~ld_forward_next[load] & ~ld_issued_next[load]
-                                   & (ld_gather_next[load] ? (ld_index_next[load] & ld_stores_sent_next[load])
-                                                           : ~ld_wait_next[load]);
-        forward_candidate_q[load] <= ld_valid_next[load] & ld_forward_next[load] & ~ld_issued_next[load]
-                                   & ld_source_data_next[load];
+        tcm_candidate_q[load]     <= tcm_candidate_next[load];
+        forward_candidate_q[load] <= forward_candidate_next[load];
+        for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+          tcm_candidate_copy[copy][load]     <= tcm_candidate_next[load];
+          forward_candidate_copy[copy][load] <= forward_candidate_next[load];
+        end
       end
     end
   end

@@ -5,8 +5,9 @@
 module vlsq_vrf_ctrl
   import vlsq_pkg::*;
 #(
-  parameter int L          = LOAD_ENTRIES,
-  parameter int BEAT_DEPTH = 16
+  parameter int S           = STORE_ENTRIES,
+  parameter int L           = LOAD_ENTRIES,
+  parameter int BEAT_DEPTH  = 16
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -29,25 +30,33 @@ module vlsq_vrf_ctrl
   output logic                ctl_wr_idx,
   output logic [7:0]          ctl_wr_row,
 
+  // Indexed issue commands and their credits, for the index holding limit
+  input  logic                issue_sent,
+  input  logic                issue_indexed,
+  input  logic [3:0]          issue_credit,
+
   // Arrival events
   output logic                store_data_done,
-  output logic [4:0]          store_data_entry,
+  output logic [1:0][4:0]     store_data_entry,
+  output logic [S-1:0]        store_data_onehot,
   output logic                gather_index_done,
   output logic [4:0]          gather_index_entry,
 
   // Loads ready for output
   input  logic                forward_start,
+  input  logic                forward_start_control,
   input  logic [4:0]          forward_load,
   input  logic [4:0]          forward_source,
+  input  logic [1:0]          forward_group,
   input  logic                forward_waiting,
   input  logic [L-1:0]        output_pending,
-  output logic                output_take,
-  output logic [4:0]          output_take_entry,
+  output logic [L-1:0]        output_take,
   output logic                output_done,
   output logic [4:0]          output_done_entry,
   output logic                output_done_forward,
+  output logic [4:0]          output_done_source,
   output logic                forward_busy,
-  output logic [2:0]          forward_fits,
+  output logic                forward_room,
 
   // Load shapes
   input  logic [L-1:0][1:0]   load_width,
@@ -83,62 +92,125 @@ module vlsq_vrf_ctrl
   logic [BEAT_DEPTH-1:0][2:0] queue_kind;
   logic [BEAT_DEPTH-1:0][4:0] queue_entry;
   logic [BEAT_DEPTH-1:0][1:0] queue_group;
-  logic [BEAT_POINTER-1:0]    queue_read;
   logic [BEAT_POINTER-1:0]    queue_write;
   logic [BEAT_POINTER:0]      queue_count;
   logic [BEAT_POINTER:0]      queue_count_next;
   logic [2:0]                 beat_number;
+  logic [2:0]                 beat_number_next;
 
+  // The head descriptor is kept in registers, so that the handshake decodes
+  // no queue entry late in the cycle
   logic [2:0] head_kind;
   logic [4:0] head_entry;
+  logic [1:0] head_group;
+
   logic [2:0] head_beats;
   logic [2:0] head_index_beats;
   logic       head_is_index;
-  logic [2:0] head_data_beat;
+  logic [1:0] head_data_beat;
   logic       accept;
   logic       head_last;
-
-  assign head_kind  = queue_kind[queue_read];
-  assign head_entry = queue_entry[queue_read];
+  logic       head_advance;
 
   // A gather takes G index beats, a store G data beats, a scatter both
-  always_comb begin
+  function automatic logic [5:0] beat_counts(input logic [2:0] kind, input logic [1:0] group);
     logic [2:0] group_beats;
-    group_beats      = 3'd1 << queue_group[queue_read];
-    head_index_beats = (head_kind[1:0] == 2'b10) ? group_beats : 3'd0;
-    head_beats       = (head_kind == KIND_SCATTER) ? {group_beats[1:0], 1'b0} : group_beats;
-  end
+    logic [2:0] index_beats;
+    logic [2:0] all_beats;
+    group_beats = 3'd1 << group;
+    index_beats = (kind[1:0] == 2'b10) ? group_beats : 3'd0;
+    all_beats   = (kind == KIND_SCATTER) ? {group_beats[1:0], 1'b0} : group_beats;
+    return {index_beats, all_beats};
+  endfunction
+
+  assign {head_index_beats, head_beats} = beat_counts(head_kind, head_group);
 
   assign accept         = vrf_st_valid & vrf_st_ready;
   assign head_is_index  = (beat_number < head_index_beats);
-  assign head_data_beat = beat_number - head_index_beats;
+  assign head_data_beat = 2'(beat_number - head_index_beats);
   assign head_last      = (beat_number == head_beats - 3'd1);
+  assign head_advance   = accept & head_last;
 
   assign queue_count_next = queue_count + {{BEAT_POINTER{1'b0}}, beat_push}
-                          - {{BEAT_POINTER{1'b0}}, accept & head_last};
-  assign beat_space       = (queue_count < (BEAT_POINTER + 1)'(BEAT_DEPTH));
-  assign beat_space_next  = (queue_count_next < (BEAT_POINTER + 1)'(BEAT_DEPTH));
+                          - {{BEAT_POINTER{1'b0}}, head_advance};
+  assign beat_number_next = head_advance ? 3'd0 : beat_number + {2'd0, accept};
+
+  // Room after this cycle is taken as room for one more push, one slot short
+  // of exact, so that it does not wait for this cycle's push and beat
+  assign beat_space      = (queue_count < (BEAT_POINTER + 1)'(BEAT_DEPTH));
+  assign beat_space_next = (queue_count < (BEAT_POINTER + 1)'(BEAT_DEPTH - 1));
+
+  // Descriptor at the read pointer and the one after it, either from the
+  // queue or from the push of this cycle
+  logic [BEAT_POINTER-1:0] read_following;
+  logic [BEAT_DEPTH-1:0]   following_onehot;
+  logic [2:0]              kind_at_read;
+  logic [4:0]              entry_at_read;
+  logic [1:0]              group_at_read;
+  logic [2:0]              kind_following;
+  logic [4:0]              entry_following;
+  logic [1:0]              group_following;
+  logic [2:0]              head_kind_next;
+  logic [4:0]              head_entry_next;
+  logic [1:0]              head_group_next;
+
+  // The head is in registers, so the queue is read only at the entry after
+  // it, whose pointer is a register of its own, also kept one-hot
+
+  always_comb begin
+    if (queue_count == '0) begin
+      kind_at_read  = beat_push_kind;
+      entry_at_read = beat_push_entry;
+      group_at_read = beat_push_group;
+    end else begin
+      kind_at_read  = head_kind;
+      entry_at_read = head_entry;
+      group_at_read = head_group;
+    end
+    if (read_following == queue_write) begin
+      kind_following  = beat_push_kind;
+      entry_following = beat_push_entry;
+      group_following = beat_push_group;
+    end else begin
+      kind_following  = '0;
+      entry_following = '0;
+      group_following = '0;
+      for (int slot = 0; slot < BEAT_DEPTH; slot++) begin
+        if (following_onehot[slot]) begin
+          kind_following  = kind_following | queue_kind[slot];
+          entry_following = entry_following | queue_entry[slot];
+          group_following = group_following | queue_group[slot];
+        end
+      end
+    end
+  end
+
+  assign head_kind_next  = head_advance ? kind_following : kind_at_read;
+  assign head_entry_next = head_advance ? entry_following : entry_at_read;
+  assign head_group_next = head_advance ? group_following : group_at_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read   <= '0;
-      queue_write  <= '0;
-      queue_count  <= '0;
-      beat_number  <= '0;
-      vrf_st_ready <= 1'b0;
+      read_following   <= BEAT_POINTER'(1);
+      following_onehot <= BEAT_DEPTH'(2);
+      queue_write    <= '0;
+      queue_count <= '0;
+      beat_number <= '0;
+      head_kind   <= '0;
+      head_entry  <= '0;
+      head_group  <= '0;
     end else begin
-      queue_count  <= queue_count_next;
-      vrf_st_ready <= ~hold_beats & (queue_count_next != '0);
+      queue_count <= queue_count_next;
+      beat_number <= beat_number_next;
+      head_kind   <= head_kind_next;
+      head_entry  <= head_entry_next;
+      head_group  <= head_group_next;
       if (beat_push) begin
         queue_write <= queue_write + 1'b1;
       end
-      if (accept) begin
-        if (head_last) begin
-          queue_read  <= queue_read + 1'b1;
-          beat_number <= '0;
-        end else begin
-          beat_number <= beat_number + 3'd1;
-        end
+      if (head_advance) begin
+        read_following   <= read_following + 1'b1;
+        following_onehot <= {following_onehot[BEAT_DEPTH-2:0], following_onehot[BEAT_DEPTH-1]};
       end
     end
   end
@@ -148,6 +220,93 @@ module vlsq_vrf_ctrl
       queue_kind[queue_write]  <= beat_push_kind;
       queue_entry[queue_write] <= beat_push_entry;
       queue_group[queue_write] <= beat_push_group;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index beats held in the slices
+  // ---------------------------------------------------------------------------
+
+  // Each slice keeps index beats in 8 holding registers until its indexed
+  // command takes them. Beats accepted beyond that spill into the single-port
+  // IDX, which then needs a write and a read for every gather, so an index
+  // beat is held off while INDEX_HOLD or more are not yet covered by indexed
+  // commands whose credits have come back from every slice, known from a
+  // record of the commands in issue order. The count also holds the beats whose
+  // commands have taken them but whose credits are still on the way, about
+  // 12 cycles of a one-a-cycle stream, so a limit of 8 would cap the stream
+  // at two thirds of that.
+  localparam int INDEX_HOLD     = 12;
+  localparam int RECORD_POINTER = $clog2(ISSUE_CREDITS);
+
+  logic [ISSUE_CREDITS-1:0]            record_indexed;
+  logic [RECORD_POINTER-1:0]           record_write;
+  logic [3:0][RECORD_POINTER-1:0]      record_read;
+  logic [3:0][4:0]                     index_held;
+  logic [3:0][4:0]                     index_held_next;
+  logic [3:0]                          index_returned;
+  logic                                index_accept;
+
+  assign index_accept = accept & head_is_index;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      index_returned[slice]  = issue_credit[slice] & record_indexed[record_read[slice]];
+      index_held_next[slice] = index_held[slice] + {4'd0, index_accept} - {4'd0, index_returned[slice]};
+    end
+  end
+
+  // Ready for the next cycle, worked out for a beat taken now and for none,
+  // so that vrf_st_valid only picks one. A head that moves on to the next
+  // descriptor, or comes from an empty queue, is taken as an index beat, so
+  // that no queue entry is decoded here, and a credit returned now counts
+  // from the next cycle. At the limit either can hold a beat for one cycle.
+  function automatic logic ready_after(input logic taken);
+    logic                  advance;
+    logic [BEAT_POINTER:0] count_after;
+    logic                  full_after;
+    logic                  index_after;
+    advance     = taken & head_last;
+    count_after = queue_count + {{BEAT_POINTER{1'b0}}, beat_push} - {{BEAT_POINTER{1'b0}}, advance};
+    full_after  = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      full_after = full_after
+                 | (index_held[slice] >= 5'(INDEX_HOLD) - {4'd0, taken & head_is_index});
+    end
+    index_after = advance | (queue_count == '0)
+                | ((head_kind[1:0] == 2'b10) & ((beat_number + {2'd0, taken}) < (3'd1 << head_group)));
+    return ~hold_beats & (count_after != '0) & ~(index_after & full_after);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write <= '0;
+      record_read  <= '0;
+      index_held   <= '0;
+    end else begin
+      index_held <= index_held_next;
+      if (issue_sent) begin
+        record_write <= record_write + 1'b1;
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (issue_credit[slice]) begin
+          record_read[slice] <= record_read[slice] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_sent) begin
+      record_indexed[record_write] <= issue_indexed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vrf_st_ready <= 1'b0;
+    end else begin
+      vrf_st_ready <= vrf_st_valid ? ready_after(vrf_st_ready) : ready_after(1'b0);
     end
   end
 
@@ -162,10 +321,12 @@ module vlsq_vrf_ctrl
     if (head_is_index) begin
       write_row = {head_kind[2], head_entry, beat_number[1:0]};
     end else begin
-      write_row = {1'b0, head_entry, head_data_beat[1:0]};
+      write_row = {1'b0, head_entry, head_data_beat};
     end
   end
 
+  // A store's data arrival goes out twice, once for each half of the
+  // tracker's loads, and decoded for its stores
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_wr_valid       <= 1'b0;
@@ -173,16 +334,20 @@ module vlsq_vrf_ctrl
       ctl_wr_row         <= '0;
       store_data_done    <= 1'b0;
       store_data_entry   <= '0;
+      store_data_onehot  <= '0;
       gather_index_done  <= 1'b0;
       gather_index_entry <= '0;
     end else begin
       ctl_wr_valid      <= accept;
-      store_data_done   <= accept & head_last & head_kind[2];
-      gather_index_done <= accept & head_last & (head_kind == KIND_GATHER);
+      store_data_done   <= head_advance & head_kind[2];
+      gather_index_done <= head_advance & (head_kind == KIND_GATHER);
+      for (int store = 0; store < S; store++) begin
+        store_data_onehot[store] <= head_advance & head_kind[2] & (head_entry == 5'(store));
+      end
       if (accept) begin
         ctl_wr_idx         <= head_is_index;
         ctl_wr_row         <= write_row;
-        store_data_entry   <= head_entry;
+        store_data_entry   <= {2{head_entry}};
         gather_index_entry <= head_entry;
       end
     end
@@ -194,33 +359,55 @@ module vlsq_vrf_ctrl
   // Output scheduler
   // ===========================================================================
 
-  // Element range of one register beat, clamped to the register
+  // Element range of one register beat, clamped to the register. An element
+  // number splits into its register (the upper bits) and its place in the
+  // register (the lower bits), so the clamp needs no subtraction.
   function automatic logic [13:0] beat_range(input logic [1:0] width, input logic [8:0] vstart,
                                              input logic [8:0] vend, input logic [1:0] beat);
-    logic [8:0] first;
-    logic [8:0] count;
-    logic [8:0] start;
-    logic [8:0] stop;
-    count = 9'd64 >> width;
-    first = {7'd0, beat} << (3'd6 - {1'b0, width});
-    if (vstart <= first) begin
-      start = 9'd0;
-    end else if (vstart - first >= count) begin
+    logic [2:0] register_shift;
+    logic [6:0] count;
+    logic [8:0] place_mask;
+    logic [8:0] start_register;
+    logic [8:0] stop_register;
+    logic [6:0] start;
+    logic [6:0] stop;
+    register_shift = 3'd6 - {1'b0, width};
+    count          = 7'd64 >> width;
+    place_mask     = {2'd0, count - 7'd1};
+    start_register = vstart >> register_shift;
+    stop_register  = vend >> register_shift;
+    if (start_register < {7'd0, beat}) begin
+      start = 7'd0;
+    end else if (start_register > {7'd0, beat}) begin
       start = count;
     end else begin
-      start = vstart - first;
+      start = 7'(vstart & place_mask);
     end
-    if (vend <= first) begin
-      stop = 9'd0;
-    end else if (vend - first >= count) begin
+    if (stop_register < {7'd0, beat}) begin
+      stop = 7'd0;
+    end else if (stop_register > {7'd0, beat}) begin
       stop = count;
     end else begin
-      stop = vend - first;
+      stop = 7'(vend & place_mask);
     end
-    return {start[6:0], stop[6:0]};
+    return {start, stop};
   endfunction
 
+  // A load's shape, kept in registers while its beats are sent
+  typedef struct packed {
+    logic [1:0] width;
+    logic [8:0] vstart;
+    logic [8:0] vend;
+    logic [4:0] vreg;
+  } shape_t;
+
+  shape_t forward_load_shape;
+  shape_t pick_shape;
+  shape_t forward_shape;
+  shape_t lrb_shape;
+
   logic       forward_active;
+  logic       forward_sending;
   logic [4:0] forward_entry;
   logic [4:0] forward_row_entry;
   logic [1:0] forward_beat;
@@ -231,10 +418,8 @@ module vlsq_vrf_ctrl
   logic [1:0] lrb_beat;
   logic [1:0] lrb_last;
 
-  logic [3:0] committed;
-  logic [3:0] committed_next;
-
   logic       pop;
+  logic [3:0] committed;
   logic       send_forward;
   logic       send_lrb;
   logic       send;
@@ -244,12 +429,18 @@ module vlsq_vrf_ctrl
   logic       send_last;
   logic [1:0] start_last;
 
+  assign forward_load_shape = '{width:  load_width[forward_load],
+                                vstart: load_vstart[forward_load],
+                                vend:   load_vend[forward_load],
+                                vreg:   load_vreg[forward_load]};
+
   // Forward beats go first: a new start sends beat 0 in its own cycle. LRB
   // beats also wait while a forward is ready, so that the queues drain until
-  // its beats fit.
-  assign start_last   = (2'd1 << load_group[forward_load]) - 2'd1;
+  // its beats fit. The LRB side reads its own copy of the forward start.
+  assign start_last   = (2'd1 << forward_group) - 2'd1;
   assign send_forward = forward_start | forward_active;
-  assign send_lrb     = ~send_forward & ~forward_waiting & lrb_active & (committed < 4'd8);
+  assign send_lrb     = ~forward_start_control & ~forward_active & ~forward_waiting & lrb_active
+                      & (committed < 4'd8);
   assign send         = send_forward | send_lrb;
 
   always_comb begin
@@ -271,33 +462,48 @@ module vlsq_vrf_ctrl
     end
   end
 
-  assign forward_busy = (forward_start & (start_last != 2'd0))
-                      | (forward_active & (forward_beat != forward_last));
+  // The next forward is chosen only after every beat of this one is sent,
+  // so that the choice reads registers alone
+  assign forward_busy = forward_start_control | forward_active;
 
   // ---------------------------------------------------------------------------
   // LRB load selection, lowest entry first
   // ---------------------------------------------------------------------------
 
-  logic       lrb_free;
-  logic [4:0] pick_entry;
+  logic         lrb_free;
+  logic         take;
+  logic [L-1:0] pick_onehot;
+  logic [4:0]   pick_entry;
+  logic [1:0]   pick_group;
 
   assign lrb_free = ~lrb_active | (send_lrb & send_last);
 
+  // The lowest pending entry picks its shape by an AND-OR over one-hot bits
   always_comb begin
-    pick_entry = '0;
-    for (int index = L - 1; index >= 0; index--) begin
-      if (output_pending[index]) begin
-        pick_entry = 5'(index);
+    logic below;
+    below       = 1'b0;
+    pick_onehot = '0;
+    pick_entry  = '0;
+    pick_group  = '0;
+    pick_shape  = '0;
+    for (int index = 0; index < L; index++) begin
+      pick_onehot[index] = output_pending[index] & ~below;
+      below              = below | output_pending[index];
+      if (pick_onehot[index]) begin
+        pick_entry = pick_entry | 5'(index);
+        pick_group = pick_group | load_group[index];
+        pick_shape = pick_shape | {load_width[index], load_vstart[index], load_vend[index], load_vreg[index]};
       end
     end
   end
 
-  assign output_take       = lrb_free & (|output_pending);
-  assign output_take_entry = pick_entry;
+  assign take        = lrb_free & (|output_pending);
+  assign output_take = take ? pick_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_active    <= 1'b0;
+      forward_sending   <= 1'b0;
       forward_entry     <= '0;
       forward_row_entry <= '0;
       forward_beat      <= '0;
@@ -309,20 +515,22 @@ module vlsq_vrf_ctrl
     end else begin
       if (forward_start) begin
         forward_active    <= (start_last != 2'd0);
+        forward_sending   <= (start_last != 2'd0);
         forward_entry     <= forward_load;
         forward_row_entry <= forward_source;
         forward_beat      <= 2'd1;
         forward_last      <= start_last;
       end else if (forward_active) begin
-        forward_active <= (forward_beat != forward_last);
-        forward_beat   <= forward_beat + 2'd1;
+        forward_active  <= (forward_beat != forward_last);
+        forward_sending <= (forward_beat != forward_last);
+        forward_beat    <= forward_beat + 2'd1;
       end
 
-      if (output_take) begin
+      if (take) begin
         lrb_active <= 1'b1;
         lrb_entry  <= pick_entry;
         lrb_beat   <= 2'd0;
-        lrb_last   <= (2'd1 << load_group[pick_entry]) - 2'd1;
+        lrb_last   <= (2'd1 << pick_group) - 2'd1;
       end else if (send_lrb) begin
         lrb_active <= ~send_last;
         lrb_beat   <= lrb_beat + 2'd1;
@@ -330,16 +538,60 @@ module vlsq_vrf_ctrl
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (forward_start) begin
+      forward_shape <= forward_load_shape;
+    end
+    if (take) begin
+      lrb_shape <= pick_shape;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Command registers
   // ---------------------------------------------------------------------------
 
+  // Beat 0 of a new forward starts at element 0, so its range is the load's
+  // own range clamped to one register. Later beats and LRB beats take their
+  // shape from registers. The three ranges are worked out side by side and
+  // chosen last.
+  logic [8:0]  start_count;
+  logic [13:0] start_range;
+  logic [13:0] forward_range;
+  logic [13:0] lrb_range;
   logic [13:0] send_range;
   logic [4:0]  send_vreg;
+  logic [1:0]  send_width;
 
-  assign send_range = beat_range(load_width[send_load], load_vstart[send_load],
-                                 load_vend[send_load], send_beat);
-  assign send_vreg  = load_vreg[send_load] + {3'd0, send_beat};
+  assign start_count = 9'd64 >> forward_load_shape.width;
+
+  always_comb begin
+    start_range[13:7] = (forward_load_shape.vstart >= start_count) ? start_count[6:0]
+                                                                   : forward_load_shape.vstart[6:0];
+    start_range[6:0]  = (forward_load_shape.vend >= start_count) ? start_count[6:0]
+                                                                 : forward_load_shape.vend[6:0];
+  end
+
+  assign forward_range = beat_range(forward_shape.width, forward_shape.vstart, forward_shape.vend,
+                                     forward_beat);
+  assign lrb_range     = beat_range(lrb_shape.width, lrb_shape.vstart, lrb_shape.vend, lrb_beat);
+
+  // The choice reads its own copy of the forward's state
+  always_comb begin
+    if (forward_start) begin
+      send_range = start_range;
+      send_vreg  = forward_load_shape.vreg;
+      send_width = forward_load_shape.width;
+    end else if (forward_sending) begin
+      send_range = forward_range;
+      send_vreg  = forward_shape.vreg + {3'd0, forward_beat};
+      send_width = forward_shape.width;
+    end else begin
+      send_range = lrb_range;
+      send_vreg  = lrb_shape.vreg + {3'd0, lrb_beat};
+      send_width = lrb_shape.width;
+    end
+  end
 
   logic [4:0] command_vreg;
 
@@ -355,18 +607,20 @@ module vlsq_vrf_ctrl
       output_done         <= 1'b0;
       output_done_entry   <= '0;
       output_done_forward <= 1'b0;
+      output_done_source  <= '0;
     end else begin
       ctl_out_valid <= send;
       output_done   <= send & send_last;
       if (send) begin
         ctl_out_fwd         <= send_forward;
         ctl_out_row         <= {send_row_entry, send_beat};
-        ctl_out_width       <= load_width[send_load];
+        ctl_out_width       <= send_width;
         ctl_out_estart      <= send_range[13:7];
         ctl_out_eend        <= send_range[6:0];
         command_vreg        <= send_vreg;
         output_done_entry   <= send_load;
         output_done_forward <= send_forward;
+        output_done_source  <= send_row_entry;
       end
     end
   end
@@ -395,21 +649,28 @@ module vlsq_vrf_ctrl
     end
   end
 
+  // vrf_ld_ready arrives late, so every register that it moves is loaded
+  // with one of two values prepared without it
   logic [7:0][4:0] slot_vreg;
   logic [2:0]      slot_read;
-  logic [2:0]      slot_read_next;
   logic [2:0]      slot_write;
   logic [3:0]      slot_count;
-  logic [3:0]      slot_count_next;
-  logic [4:0]      head_vreg_next;
+  logic [2:0]      read_if_taken;
+  logic [3:0]      count_if_held;
+  logic [3:0]      count_if_taken;
+  logic [4:0]      head_if_held;
+  logic [4:0]      head_if_taken;
 
-  assign pop             = vrf_ld_valid & vrf_ld_ready;
-  assign slot_count_next = slot_count + {3'd0, delay_valid_2} - {3'd0, pop};
-  assign slot_read_next  = slot_read + {2'd0, pop};
+  assign pop            = vrf_ld_valid & vrf_ld_ready;
+  assign read_if_taken  = slot_read + {2'd0, vrf_ld_valid};
+  assign count_if_held  = slot_count + {3'd0, delay_valid_2};
+  assign count_if_taken = count_if_held - {3'd0, vrf_ld_valid};
 
   // The head leaves from flops, with the beat written now taken straight in
-  assign head_vreg_next = (delay_valid_2 && slot_write == slot_read_next) ? delay_vreg_2
-                                                                          : slot_vreg[slot_read_next];
+  assign head_if_held  = (delay_valid_2 && slot_write == slot_read) ? delay_vreg_2
+                                                                    : slot_vreg[slot_read];
+  assign head_if_taken = (delay_valid_2 && slot_write == read_if_taken) ? delay_vreg_2
+                                                                        : slot_vreg[read_if_taken];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,10 +681,10 @@ module vlsq_vrf_ctrl
       vrf_ld_valid <= 1'b0;
       vrf_ld_vreg  <= '0;
     end else begin
-      slot_read    <= slot_read_next;
-      slot_count   <= slot_count_next;
-      vrf_ld_valid <= (slot_count_next != 4'd0);
-      vrf_ld_vreg  <= head_vreg_next;
+      slot_read    <= vrf_ld_ready ? read_if_taken : slot_read;
+      slot_count   <= vrf_ld_ready ? count_if_taken : count_if_held;
+      vrf_ld_valid <= vrf_ld_ready ? (count_if_taken != 4'd0) : (count_if_held != 4'd0);
+      vrf_ld_vreg  <= vrf_ld_ready ? head_if_taken : head_if_held;
       if (delay_valid_2) begin
         slot_vreg[slot_write] <= delay_vreg_2;
         slot_write            <= slot_write + 3'd1;
@@ -436,18 +697,21 @@ module vlsq_vrf_ctrl
   // ---------------------------------------------------------------------------
 
   // A forward chosen in cycle t starts at t + 1, after at most one LRB beat
-  // sent in t, so it needs its own beats plus one.
-  assign committed_next = committed + {3'd0, send} - {3'd0, pop};
+  // sent in t, so it needs its own beats plus one. Every forward waits for
+  // room for four beats, so that the flag does not enter the select.
+  logic [3:0] committed_if_held;
+  logic [3:0] committed_if_taken;
+
+  assign committed_if_held  = committed + {3'd0, send};
+  assign committed_if_taken = committed_if_held - {3'd0, vrf_ld_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed    <= '0;
-      forward_fits <= '0;
+      forward_room <= 1'b0;
     end else begin
-      committed       <= committed_next;
-      forward_fits[0] <= (committed_next <= 4'd6);
-      forward_fits[1] <= (committed_next <= 4'd5);
-      forward_fits[2] <= (committed_next <= 4'd3);
+      committed    <= vrf_ld_ready ? committed_if_taken : committed_if_held;
+      forward_room <= vrf_ld_ready ? (committed_if_taken <= 4'd3) : (committed_if_held <= 4'd3);
     end
   end
 
@@ -467,6 +731,10 @@ module vlsq_vrf_ctrl
         else $error("forward started while another is still sending");
       assert (slot_count >= {3'd0, pop})
         else $error("output queue popped while empty");
+      for (int slice = 0; slice < 4; slice++) begin
+        assert (index_held[slice] <= 5'(INDEX_HOLD))
+          else $error("more index beats held than holding registers");
+      end
     end
   end
 
