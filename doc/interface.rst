@@ -293,9 +293,9 @@ high.
 
 Issue is not seen at the ports. A forwarding load whose descriptor is
 accepted in cycle ``c`` issues in cycle ``c + 8`` when its store's last
-data beat was accepted by cycle ``c + 5`` and the output queues have room
-for four beats, and otherwise in the first cycle after both hold. The
-dispatch stages take 6 of those cycles.
+data beat was accepted at least 4 cycles before ``c`` and the output
+queues have room for four beats throughout. The dispatch stages take 6 of
+those cycles. The latency bound is checked on such loads.
 
 4.3 Outcomes where requests meet
 --------------------------------
