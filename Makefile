@@ -72,12 +72,12 @@ include tools/Makefile.inc
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model bench synth-slice synth-top flow-slice flow-top early early-vlsq_slice \
+.PHONY: help model bench synth-slice synth-top flow-slice flow-top flat-timing early early-vlsq_slice \
         early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
 
 help:
-	@echo "make model | bench | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff"
+	@echo "make model | bench | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
 # Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
@@ -120,9 +120,41 @@ CI_STEPS := bench-vlsq_slice bench-coronet_vlsq ci-tests synth-slice synth-top \
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
+# Flat timing of the top with its four slices, from each level's sign-off
+# netlist and extracted wires, in every mode at SS and FF. Any negative
+# slack fails.
+FLAT_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
+FLAT_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
+FLAT_MODES            := func mbist shift capture
+FLAT_CORNERS          := slow fast
+FLAT_SPEF_slow        := SS
+FLAT_SPEF_fast        := FF
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p build/flat_timing
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    spef=$$( [ $$corner = slow ] && echo $(FLAT_SPEF_slow) || echo $(FLAT_SPEF_fast) ); \
+	    PROJECT_ROOT=$(PROJECT_ROOT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MACRO_LIBS_vlsq_slice)" \
+	    FLAT_SLICE_NETLIST=$(FLAT_OUT_vlsq_slice)/layout/final.v \
+	    FLAT_TOP_NETLIST=$(FLAT_OUT_coronet_vlsq)/layout/final.v \
+	    FLAT_SLICE_SPEF=$(FLAT_OUT_vlsq_slice)/parasitics/$$spef.spef \
+	    FLAT_TOP_SPEF=$(FLAT_OUT_coronet_vlsq)/parasitics/$$spef.spef \
+	    $(PNR) -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	      > build/flat_timing/$$mode-$$corner.log 2>&1 || failed=1; \
+	    grep -h "^FLAT " build/flat_timing/$$mode-$$corner.log \
+	      || { echo "flat timing $$mode $$corner did not run"; tail -5 build/flat_timing/$$mode-$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
 # The whole sign-off from a clean build, one level at a time, outside CI
 signoff:
-	$(MAKE) flow-slice
+	$(MAKE) vlsq_slice-final
 	signoff run signoff/vlsq_slice.toml -j $(THREADS)
-	$(MAKE) flow-top
+	$(MAKE) coronet_vlsq-final
 	signoff run signoff/coronet_vlsq.toml -j $(THREADS)
+	$(MAKE) flat-timing

@@ -61,7 +61,8 @@
   "model": "model/vlsq_ref.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -25,116 +25,148 @@ noted in section 4.
 
 The figures below were timed with OpenSTA on the kit's SS Liberty (NLDM)
 and the platform's M4 resistance and capacitance (20.3 ohm and 0.189 fF per
-um).
+um). The SLVT repeater was timed in a chain of six with 100 um of M4 as a pi
+model on each stage. It is 12% faster than the LVT one in that chain, and
+the table scales the LVT figure by that ratio.
 
-=============================================== ========= =========
-Element                                          LVT (ps)  RVT (ps)
-=============================================== ========= =========
-DFFHQNx1 clock to QN, into a BUFx12f             116       151
-BUFx12f driving the first wire                   33        53
-DFFHQNx1 setup                                   16        29
-BUFx4 input buffer                               27        34
-BUFx12f repeater every 100 um, per 100 um        51        63
-BUFx4 repeater every 100 um, per 100 um          81        105
-=============================================== ========= =========
+=============================================== ========== ========== ==========
+Element                                         SLVT (ps)  LVT (ps)   RVT (ps)
+=============================================== ========== ========== ==========
+DFFHQNx1 clock to QN, into a BUFx12f            -          116        151
+SDFHx1 clock to QN, light load                  41 to 66   52 to 83   72 to 112
+BUFx12f driving the first wire                  -          33         53
+DFFHQNx1 setup                                  -          16         29
+BUFx4 input buffer                              -          27         34
+BUFx12f repeater every 100 um, per 100 um       45         51         63
+BUFx4 repeater every 100 um, per 100 um         -          81         105
+=============================================== ========== ========== ==========
 
 The spine repeaters are LVT BUFx12f every 100 um, the fastest choice that
 the sweep of BUFx4 to BUFx16f at 50 to 200 um spacing found. A register with
-its driver therefore costs 149 ps, and 100 um of spine costs 51 ps.
+its driver therefore costs 149 ps, and 100 um of spine costs 51 ps. The two
+nets of section 5 use SLVT repeaters.
 
 3 Spine lengths
 ===============
 
-The strip is 938 um long. The top core spans x = 414 um to 524 um, with the
-centre at 469 um. Each slice's ``ctl_*``, ``sts_*``, test and clock pins lie
-in a group up to 12 um wide on its north edge at its inner end. The longest
-route of each kind is given below for each placed position.
+The strip is 1048.9 um long, with the top core between x = 459.4 um and
+589.4 um and the centre pin row at 524.4 um. Every slice has its control
+group (``ctl_*``, ``sts_*``, ``rst_n``, the clock and the test pins) and
+the ``vrf_ld_err`` and ``vrf_ld_ready`` pins on its north edge, between
+132.3 um and 221.5 um from its outer end. The longest route of each kind is
+given below for each placed position, in um.
 
-============ ========= =========== ================ ================= =================
-Instance     Placement Inner end   Top core to pins Centre pin to pins West edge to pins
-============ ========= =========== ================ ================= =================
-u_slice0     R0        206 um      330 um           275 um            218 um
-u_slice1     R0        414 um      122 um           67 um             426 um
-u_slice2     MY        524 um      122 um           67 um             536 um
-u_slice3     MY        732 um      330 um           275 um            744 um
-============ ========= =========== ================ ================= =================
+========== ========== ================ ============== ============ ============== =============
+Instance   Placement  Control group    ctl_* from     sts_* and    Centre pin to  West edge to
+                      x (um)           the top core   rst_n        vrf_ld_*       test pins
+========== ========== ================ ============== ============ ============== =============
+u_slice0   R0         138.3 to 227.6   434.7          440.2        386.1          148.7
+u_slice1   R0         369.0 to 458.3   204.0          209.5        155.4          379.4
+u_slice2   MY         590.6 to 679.8   204.0          209.5        155.4          679.3
+u_slice3   MY         821.3 to 910.5   434.7          440.2        386.1          909.9
+========== ========== ================ ============== ============ ============== =============
 
 The top core's registers may sit anywhere in the core, so the route from
 the top core is measured from its far edge. The outer slices set every
-budget, and the inner slices have 106 ps more on each ``ctl_*`` and
+budget, and the inner slices have 118 ps more on each ``ctl_*`` and
 ``sts_*`` path.
 
 4 Port budgets
 ==============
 
 The budgets of the slice's ports in ``func`` and ``mbist`` are listed below,
-with the outside and inside parts of the worst position.
+with the outside and inside parts of the worst position in ps.
 
 =================================== ====== ======== ======== ====== ==========
 Ports                               Dir    Outside  Inside   Margin Port delay
 =================================== ====== ======== ======== ====== ==========
-``ctl_*``, test inputs              in     365      73       379    550
-``rst_n``                           in     214      603      0      220
-``sts_*``, ``scan_out``             out    254      184      379    440
+``ctl_*``, test inputs              in     419      72       325    580
+``rst_n``                           in     422      318      77     450
+``sts_*``, ``scan_out``             out    311      184      322    470
 ``vrf_st_data``                     in     426      73       318    580
 ``vrf_ld_data``, ``vrf_ld_be``      out    426      215      176    430
-``vrf_ld_err``                      out    578      215      24     575
-``vrf_ld_ready``                    in     528      105      184    610
+``vrf_ld_err``                      out    612      187      18     610
+``vrf_ld_ready``                    in     581      197      39     600
 ``tcm_*`` inputs                    in     440      73       304    590
 ``tcm_*`` outputs                   out    440      184      193    530
 =================================== ====== ======== ======== ====== ==========
 
-The parts are made up as follows. All times are in ps.
+The parts are made up as follows.
 
-* ``ctl_*``: the top's register (149) and 330 um of spine (170), derated,
+* ``ctl_*``: the top's register (149) and 434.7 um of spine (222), derated,
   plus skew. Inside, an input buffer, 50 um of wire and setup (69), derated.
 * ``sts_*``: inside, the slice's register and 50 um of wire (175), derated.
-  Outside, 330 um of spine, the top's input buffer and setup (213), derated,
-  plus skew.
+  Outside, 439.9 um of spine (224), the top's input buffer and setup (43),
+  derated, plus skew.
+* ``rst_n``: the top's reset register for the slice (149) and 440.2 um of
+  spine (225), derated, plus skew. Inside, the reset's buffer tree to the
+  slice's 13,181 registers, as routed (283) with setup (35).
 * ``vrf_st_data``, ``vrf_ld_data`` and ``vrf_ld_be``: the top's 340 ps port
   budget, then a port buffer and 50 um of wire across the spine (53), derated,
   plus skew. These pins lie directly above their slice.
-* ``vrf_ld_err``: the top's 340 ps, then 275 um from the slice to the centre
-  (141), the OR of the four flags (30) and the port buffer (27), derated, plus
-  skew.
+* ``vrf_ld_err`` and ``vrf_ld_ready``: section 5.
 * ``tcm_*``: the top's 380 ps, then a port buffer and 2 um of wire in the 4 um
   band under the slice (29), derated, plus skew.
 
 Three budgets depart from the even split:
 
-* ``rst_n`` is driven from the top's own reset register for that slice
-  (``slice_rst_n``), which must be placed beside the slice's pins. Its delay
-  is the outside part rounded up, and the rest of the cycle is left to the
-  reset's buffer tree to the slice's 12,000 registers.
+* ``rst_n`` has its inside part from the routed slice, because the reset
+  tree grows with the register count and no model of it holds. Its delay
+  keeps 28 ps of margin outside and 49 ps inside.
 * ``vrf_ld_data``, ``vrf_ld_be`` and ``vrf_ld_err`` leave the output queue
-  through its head mux, which takes 215 ps with the register. Their delays
-  give the margin to the slice.
-* ``vrf_ld_err`` keeps 24 ps of margin in all, and its outside part exceeds
-  its 575 ps by 3 ps in LVT. Its spine repeaters are therefore SLVT, and the
-  slice's ``vrf_ld_err`` pin lies at the inner end with the control pins.
+  through its head mux, which takes 215 ps with an RVT register. Their
+  delays give the margin to the slice.
+* ``vrf_ld_err`` has 18 ps of margin in all. Its delay is its outside part
+  rounded down, and the slice's inside part must stay within 207 ps.
 
 In ``shift`` and ``capture`` the clock is 5 ns, and the top gives 40% of it
 (2000 ps) to the outside of every port. The scan and test signals then run
-up to 744 um from the west edge (382 ps), so the outside part is 2431 ps.
-Every input of the slice has 3660 ps and every output 3610 ps in these modes.
+up to 909.9 um from the west edge (464 ps), so the outside part is 2517 ps.
+Every input of the slice has 3700 ps and every output 3650 ps in these modes.
 
-5 vrf_ld_ready
-==============
+5 Load handshake and error flag
+===============================
 
-``vrf_ld_ready`` loads only the output queues' read pointers and valid
-flags, which stand beside the slice's ready pin. Its cycle is shared as
-below.
+``vrf_ld_ready`` and ``vrf_ld_err`` join the centre pin row to the slice's
+pins 132.3 um from its outer end. Both take SLVT repeaters on the spine.
+``vrf_ld_ready`` loads the output queues' read pointers and valid flags
+beside that pin, and also the registered selects of the head mux, whose
+fanout takes the inside part to 197 ps in the routed slice. Its cycle is
+shared as below.
 
 =========================================== =========
 Part                                         Time (ps)
 =========================================== =========
 Outside the block (the top's port budget)    340
-Spine from the centre pin, 275 um            150
-Inside the slice                             100
-Derates, skew and margin                     227
+Top's input buffer                           27
+Spine from the centre pin, 386.1 um (SLVT)   174
+Inside the slice, as routed                  197
+Derates and skew                             40
+Margin                                       39
 Cycle less setup uncertainty                 817
 =========================================== =========
 
-The 275 um of spine takes 141 ps with the repeaters of section 2, within its
-150 ps. The slice's port delay of 610 ps leaves 207 ps inside, which covers
-its 100 ps with the derate and half the margin.
+The spine part is 24 ps more than the 150 ps of the plan, because the strip
+grew from 938 um to 1048.9 um and the pins lie 89 um short of the slice's
+inner end, and the inside part is 97 ps more than its 100 ps. The slice's
+port delay of 600 ps leaves 217 ps inside.
+
+``vrf_ld_err`` is the OR of the four slices' flags at the centre, driven
+straight from each slice's head mux. Its cycle is shared as below.
+
+=========================================== =========
+Part                                         Time (ps)
+=========================================== =========
+Outside the block (the top's port budget)    340
+Spine to the centre pin, 386.1 um (SLVT)     174
+OR of the four flags and the port buffer     57
+Head mux with an SLVT register               178
+Derates and skew                             50
+Margin                                       18
+Cycle less setup uncertainty                 817
+=========================================== =========
+
+With an RVT launch register the head mux takes 215 ps and the path misses
+by 21 ps, so the layout gives the registers that launch ``vrf_ld_err`` the
+SLVT flop of the same size. With LVT repeaters on the spine it misses by
+another 23 ps.

@@ -350,6 +350,24 @@ Arrivals after balancing              740 to 762 ps
 ===================================== ==================================
 
 
+3.7 Spine repeaters
+-------------------
+
+Every net between the top core and a slice pin of ``ctl_*``, ``rst_n``,
+``sts_*``, ``vrf_ld_ready`` and ``vrf_ld_err`` gets a chain of BUFx12f
+repeaters along the spine right after global placement, with at most
+100 um between repeaters, as the port budgets assume. A net to the slices
+gets one chain on each side of its driver, out to its farthest slice pin,
+and the nearer slice on that side taps the chain where it passes. A net
+from a slice starts its chain at the slice pin and ends it beside the
+top's loads. ``vrf_ld_ready`` and ``vrf_ld_err`` take SLVT repeaters and
+the rest LVT. The chains are spread over the spine's rows, one row a net,
+and repair leaves them as they are.
+
+``scan_en`` is left to the placement's repair, which buffers it for slew
+and load. A tree of its own was tried and cost setup and hold (record
+"Top spine repeaters and scan hold").
+
 4 Scan
 ======
 
@@ -362,7 +380,11 @@ out of the chains. A clock gate whose test enable is tied low is given
 
 After a first global placement the flops are cut into equal stripes by x,
 one a chain. Each chain runs down the west half of its stripe and back up
-the east half, so that it starts and ends near the north edge. A chain
+the east half, so that it starts and ends near the north edge. At the top,
+each half keeps the flops of one clock net together (those of one clock
+gate, or the free clock's), because the tree is balanced at SS alone and
+the gated branches arrive about 58 ps after the free ones at FF. Chains
+that hopped between them by location needed hold buffers on most hops. A chain
 never ends on the first stage of a synchronizer (a register named
 ``meta_q``, or one whose D comes straight from a flop on another clock
 net). The chains found at placement are listed below.

@@ -112,3 +112,47 @@ figure that the stage does not give.
      - 0
      - 10,619
      - `Top layout at S = 22 <top_layout.rst>`__
+   * - slice-strip-a
+     - after 175c9d2
+     - vlsq_slice
+     - detailed route
+     - -30.2
+     - -1,170
+     - +0.7
+     - -
+     - 0
+     - -
+     - `Slice sign-off at S = 22 <slice_signoff.rst>`__
+   * - slice-strip-b
+     - after 175c9d2
+     - vlsq_slice
+     - sign-off
+     - +1.3
+     - 0
+     - +7.8
+     - -
+     - 0
+     - -
+     - `Slice sign-off at S = 22 <slice_signoff.rst>`__
+   * - top-spine-a
+     - after 175c9d2
+     - coronet_vlsq
+     - detailed route
+     - -37.7
+     - -5,850
+     - +7.6
+     - -
+     - 0
+     - -
+     - `Top spine repeaters and scan hold <top_spine.rst>`__
+   * - top-spine-b
+     - after 175c9d2
+     - coronet_vlsq
+     - detailed route
+     - -183.3
+     - -23,524
+     - +4.1
+     - -
+     - 2
+     - -
+     - `Top spine repeaters and scan hold <top_spine.rst>`__

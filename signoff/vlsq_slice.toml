@@ -48,17 +48,17 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.port]]
 name      = ["ctl_*", "scan_en", "test_mode", "scan_in*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.550]
+input_ns  = [0.0, 0.580]
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.220]
+input_ns  = [0.0, 0.450]
 
 [[timing.port]]
 name      = ["sts_*", "scan_out*"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name      = ["vrf_st_data*"]
@@ -73,12 +73,12 @@ output_ns = [0.0, 0.430]
 [[timing.port]]
 name      = ["vrf_ld_err"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name      = ["vrf_ld_ready"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.610]
+input_ns  = [0.0, 0.600]
 
 [[timing.port]]
 name      = ["tcm_*"]
@@ -89,8 +89,8 @@ output_ns = [0.0, 0.530]
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 3.660]
-output_ns = [0.0, 3.610]
+input_ns  = [0.0, 3.700]
+output_ns = [0.0, 3.650]
 
 [[timing.port]]
 name    = ["*"]
@@ -108,6 +108,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# The descriptor table's macro is not in the slice, but the top's bench,
+# which tests the slice where it stands, needs its model
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -109,21 +109,21 @@ if {$test_clocked} {
   # Shift and capture: the top's 40% of 5 ns plus the spine from the west edge
   set data_inputs [all_inputs -no_clocks]
   set_input_delay  {*}$core_clock -min 0.0    $data_inputs
-  set_input_delay  {*}$core_clock -max 3660.0 $data_inputs
+  set_input_delay  {*}$core_clock -max 3700.0 $data_inputs
   set_output_delay {*}$core_clock -min 0.0    [all_outputs]
-  set_output_delay {*}$core_clock -max 3610.0 [all_outputs]
+  set_output_delay {*}$core_clock -max 3650.0 [all_outputs]
 } else {
   # Control from the top, and the test ports while they are held
   set_input_delay  {*}$core_clock -min 0.0   [concat $ctl_ports $test_in_ports]
-  set_input_delay  {*}$core_clock -max 550.0 [concat $ctl_ports $test_in_ports]
+  set_input_delay  {*}$core_clock -max 580.0 [concat $ctl_ports $test_in_ports]
 
-  # Reset from the top's own reset flop for this slice, placed at its pins
+  # Reset from the top's own reset register for this slice
   set_input_delay  {*}$core_clock -min 0.0   $reset_port
-  set_input_delay  {*}$core_clock -max 220.0 $reset_port
+  set_input_delay  {*}$core_clock -max 450.0 $reset_port
 
   # Status to the top, and the scan outputs while they are unused
   set_output_delay {*}$core_clock -min 0.0   [concat $sts_ports $test_out_ports]
-  set_output_delay {*}$core_clock -max 440.0 [concat $sts_ports $test_out_ports]
+  set_output_delay {*}$core_clock -max 470.0 [concat $sts_ports $test_out_ports]
 
   # Register file data
   set_input_delay  {*}$core_clock -min 0.0   $vrf_in_ports
@@ -133,11 +133,11 @@ if {$test_clocked} {
 
   # vrf_ld_err is joined with the other slices' flags at the centre
   set_output_delay {*}$core_clock -min 0.0   $vrf_err_port
-  set_output_delay {*}$core_clock -max 575.0 $vrf_err_port
+  set_output_delay {*}$core_clock -max 610.0 $vrf_err_port
 
   # vrf_ld_ready runs from the centre pin along the spine
   set_input_delay  {*}$core_clock -min 0.0   $vrf_ready_port
-  set_input_delay  {*}$core_clock -max 610.0 $vrf_ready_port
+  set_input_delay  {*}$core_clock -max 600.0 $vrf_ready_port
 
   # TCM crossbar port
   set_input_delay  {*}$core_clock -min 0.0   $tcm_in_ports
@@ -157,8 +157,8 @@ if {$sdc_mode eq "flow"} {
   # their hold check stays so that shift paths get hold repair.
   set shift_period 5000.0
   set scan_in_ports [get_ports {scan_en scan_in*}]
-  set_input_delay  {*}$core_clock -max 3660.0 $scan_in_ports
-  set_output_delay {*}$core_clock -max 3610.0 $test_out_ports
+  set_input_delay  {*}$core_clock -max 3700.0 $scan_in_ports
+  set_output_delay {*}$core_clock -max 3650.0 $test_out_ports
   set_max_delay $shift_period -from $scan_in_ports
   set_max_delay $shift_period -to   $test_out_ports
 }

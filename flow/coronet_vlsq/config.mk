@@ -30,6 +30,7 @@ export ADDITIONAL_LIBS = $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(SLICE_ABSTRACT)/vlsq_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(BUILD_ROOT)/vlsq_slice/layout/final.gds
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -73,6 +74,7 @@ export PIN_LAYER_EW          = M4
 # ------------------------------------------------------------------------------
 
 export SCAN_CHAINS                   = 8
+export SCAN_GROUP_BY_CLOCK           = 1
 export SCAN_FIRST_STAGE_PATTERNS     = *meta_q*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/south_band.tcl
@@ -101,3 +103,11 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Band under the slices closed to through wires, then the router's own
 # settings, which the tool include names in GLOBAL_ROUTE_HOOK
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis on the top's straps
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

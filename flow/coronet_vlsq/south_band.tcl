@@ -34,3 +34,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 214 "$members TCM port buffers held to the band under the slices"
+
+# ------------------------------------------------------------------------------
+# Spine repeaters
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/coronet_vlsq/spine_repeaters.tcl

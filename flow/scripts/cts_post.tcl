@@ -79,6 +79,25 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Fast launch registers
+# ------------------------------------------------------------------------------
+
+# Ports whose budget leaves no room for a slow clock-to-output (the slice's
+# vrf_ld_err, through the head mux) get SLVT launch registers. The repair
+# below sizes gates but leaves registers as they are.
+set fast_ports [expr { [info exists ::env(FAST_LAUNCH_PORTS)] ? $::env(FAST_LAUNCH_PORTS) : {} }]
+foreach port $fast_ports {
+  foreach inst [get_fanin -to [get_ports $port] -only_cells] {
+    set master [get_property $inst ref_name]
+    if { ![regexp {^(SDFH|DFFH)(x[0-9]+)_ASAP7_75t_(R|L)$} $master -> kind size] } {
+      continue
+    }
+    replace_cell $inst ${kind}${size}_ASAP7_75t_SL
+    utl::info FLW 521 "[get_full_name $inst] launches $port: $master to ${kind}${size}_ASAP7_75t_SL"
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

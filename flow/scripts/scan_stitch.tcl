@@ -24,9 +24,11 @@ set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
+    set clock_net [[$inst findITerm CLK] getNet]
     lappend flops [list $inst \
       [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
-      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] \
+      [expr { $clock_net eq "NULL" ? "" : [$clock_net getName] }]]
   }
 }
 set count [llength $flops]
@@ -67,7 +69,13 @@ proc first_stage { inst } {
 # ------------------------------------------------------------------------------
 
 # Equal stripes by x, one a chain; each runs down the stripe's west half and
-# back up its east half, so that it starts and ends near the north edge
+# back up its east half, so that it starts and ends near the north edge.
+# With SCAN_GROUP_BY_CLOCK set, each half keeps the flops of one clock net
+# (a clock gate's or the free clock's) together. The tree is balanced at
+# the slow corner alone, and gated branches came out about 58 ps later than
+# free ones at the fast corner, so a chain that hopped between them by
+# location needed hold buffers on nearly every hop.
+set group_by_clock [expr { [info exists ::env(SCAN_GROUP_BY_CLOCK)] && $::env(SCAN_GROUP_BY_CLOCK) }]
 set by_x [lsort -real -index 1 $flops]
 set order {}
 for { set c 0 } { $c < $chains } { incr c } {
@@ -77,6 +85,10 @@ for { set c 0 } { $c < $chains } { incr c } {
   set half [expr { [llength $stripe] / 2 }]
   set down [lsort -real -decreasing -index 2 [lrange $stripe 0 [expr { $half - 1 }]]]
   set up [lsort -real -index 2 [lrange $stripe $half end]]
+  if { $group_by_clock } {
+    set down [lsort -index 3 $down]
+    set up [lsort -index 3 $up]
+  }
   set chain {}
   foreach flop [concat $down $up] {
     lappend chain [lindex $flop 0]

@@ -88,5 +88,6 @@ export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASA
 export PRE_CTS_TCL              = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL             = $(HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
+export FAST_LAUNCH_PORTS        = vrf_ld_err
 export SKIP_REPORT_METRICS      = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
