@@ -24,8 +24,8 @@ Module                 Role
                        serves them in any order against one byte memory shared by
                        the four ports, answers out of order, withholds credits for
                        stretches and answers error windows with error responses
-``tb_ring_master``     Reads and writes registers with three-byte frames on
-                       ``ring_clk`` at 100 MHz
+``tb_ring_master``     Reads and writes registers with frames of one to three
+                       bytes on ``ring_clk`` at 100 MHz
 ``tb_scoreboard``      Executes the descriptors in program order on a shadow
                        memory and checks every load beat, TCM request and
                        acknowledgement
@@ -37,15 +37,14 @@ clock multiplexers load a delta after the bench sees the edge. Outputs of
 the design are sampled on the rising edge (the ring master samples the
 node's output on the falling edge).
 
-The crossbar grants its request credits from the first cycle after
-``rst_n`` is released, the earliest that section 2.5 of the Interface
-Specification allows. The workload run and most of the resets run grant
-them from the ninth cycle instead, which section 2.5 also allows, so that
-their figures and checks do not depend on credits granted while the core
-is still in reset. For the figures the crossbar serves and answers each
-port in order, one request a cycle, within 0 to 3 cycles. Memory that no store has written reads as a fixed
-hash of the address, the same function in the bench and in the reference
-model.
+The design sees the crossbar's first request credit on the first ``clk``
+edge that comes 8 cycles or more after ``rst_n`` rises, the earliest that
+section 2.5 of the Interface Specification allows. In the last case of the
+resets run the crossbar also pulses ``tcmN_req_credit`` while ``rst_n`` is
+low, and counts none of these pulses, because the design must lose them. For the figures the crossbar serves and answers each port in
+order, one request a cycle, within 0 to 3 cycles. Memory that no store has
+written reads as a fixed hash of the address, the same function in the
+bench and in the reference model.
 
 2 Checks
 ========
@@ -53,54 +52,125 @@ model.
 The scoreboard keeps each descriptor from its acceptance. Stores are
 applied to the shadow memory in dispatch order once all their beats have
 arrived, and each load records the shadow state at its place in program
-order. Where elements of one store meet on a byte, that byte may hold any
-of their values. Bytes written through an error window, and bytes of a
-store caught by a core reset before it was acknowledged, may hold any
-value afterwards.
+order. Where elements of one store meet on a byte (a strided store whose
+elements overlap, or a scatter with repeated indices), that byte may hold
+any of their values. Bytes written through an error window, and bytes of a
+store caught by a core reset before it was acknowledged, may hold any value
+afterwards.
+
+A store retires in the bench in the cycle in which its last acknowledgement
+arrives, once every older store has retired. A request in that same cycle
+was sent before the design could see the acknowledgement, so it is judged
+as sent while the store was live.
 
 Every check below fails the run. Section numbers refer to the Interface
 Specification.
 
-======================================================== =========== =======================================
-Check                                                    Section     Where
-======================================================== =========== =======================================
-Each load beat: register order, exactly G beats,         2.4, 4.3    Scoreboard, at each beat taken
-byte enables of the element range, ``vrf_ld_err``,
-data of every enabled byte against program order
-Bytes of one address agree within one load               4.3         Scoreboard
-Final memory: every byte a store wrote, and no byte      4.3         At the end of every run
-written by no store
-No TCM request without a request credit (a credit        2.5         Crossbar model
-counts from the cycle after its pulse), at most 4
-response credits held, no request without an active
-lane, no tag reused while outstanding
-No read of a byte while an older overlapping store is    4.1 rules   Scoreboard, at each read request
-live. Gathers are judged per element: every older        3, 5, 6
-store must have sent all its writes, and the element's
-byte must lie outside every older live store
-No write by a store before every older overlapping       4.1 rule 1  Scoreboard, at each write request
-store is acknowledged (scatters per element), and no
-write of a byte that no store writes
-``vrf_st_ready`` low while no dispatched descriptor      2.3         Scoreboard, every cycle
-waits for a beat
-``disp_ready``, ``vrf_st_ready``, ``vrf_ld_valid``,      9.1         Every cycle from the sixth edge after
-``tcmN_req_valid`` and ``tcmN_rsp_credit`` low during                ``rst_n`` falls to the third edge after
-core reset                                                           it rises
-No control output unknown after reset has acted          9.1         Every cycle (four-state simulation)
-``ring_out_valid`` one cycle after each byte entering,   6.1, 9.2    Ring master
-low during ring reset from the fifth edge
-Frames served, passed with hop count less one, or        6.1, 6.2    Ring master
-unchanged when done is set
-Arithmetic of the bench against the reference model     3, 4.2      At time 0 of every run
-======================================================== =========== =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 32
+
+   * - Check
+     - Section
+     - Where
+   * - Each load beat: register order, exactly G beats, byte enables of the
+       element range, ``vrf_ld_err``, data of every enabled byte against
+       program order
+     - 2.4, 4.3
+     - Scoreboard, at each beat taken
+   * - Bytes of one address agree within one load
+     - 4.3
+     - Scoreboard
+   * - Final memory: every byte a store wrote, and no byte written by no
+       store
+     - 4.3
+     - At the end of every run
+   * - No TCM request without a request credit (a credit counts from the
+       cycle after its pulse, and a pulse while ``rst_n`` is low never
+       counts), at most 4 response credits held, no request without an
+       active lane, no tag reused while outstanding
+     - 2.5
+     - Crossbar model
+   * - A store writes on each port exactly the element bytes that lie in that
+       slice's 16 bytes of the register
+     - 2.5
+     - Scoreboard, at each write request
+   * - A unit-stride or strided load reads no byte while an older store whose
+       interval overlaps its own is live
+     - 4.1 rule 3
+     - Scoreboard, at each read request
+   * - A gather element reads on port N only after every older store has sent
+       all its writes on port N, and reads no byte inside the interval of an
+       older store that has not retired
+     - 4.1 rule 5
+     - Scoreboard, at each read request
+   * - A gather whose elements hit no older live store completes while
+       those stores are held unacknowledged
+     - 4.1 rule 5
+     - Gather run
+   * - A load reads nothing after a younger store that overlaps it has begun
+       to write (for a younger store, a live gather overlaps every address),
+       and no byte is written while a read of it waits for its response
+     - 4.1 rules 1, 6
+     - Scoreboard, at each read and write request
+   * - A store writes on port N only after every older store has sent all its
+       writes on port N, and writes only after every older overlapping store
+       is acknowledged (scatter elements: after every older store whose
+       interval they hit has retired)
+     - 4.1 rules 1, 5
+     - Scoreboard, at each write request
+   * - No write of a byte that no store writes, and no more writes of a byte
+       than its stores make
+     - 4.3
+     - Scoreboard, at each write request
+   * - ``vrf_st_ready`` low while no dispatched descriptor waits for a beat
+     - 2.3
+     - Scoreboard, every cycle
+   * - ``disp_ready``, ``vrf_st_ready``, ``vrf_ld_valid``, ``tcmN_req_valid``
+       and ``tcmN_rsp_credit`` low during core reset
+     - 9.1
+     - Every cycle from the sixth edge after ``rst_n`` falls to the third
+       edge after it rises
+   * - No control output unknown after reset has acted
+     - 9.1
+     - Every cycle (four-state simulation)
+   * - ``ring_out_valid`` one cycle after each byte entering, low during ring
+       reset from the fifth edge
+     - 6.1, 9.2
+     - Ring master
+   * - Frames served, passed with hop count less one, or unchanged when done
+       is set. Frames of one or two bytes leave with the header changed in
+       the same way and the address byte unchanged, and act on no register
+     - 6.1, 6.2
+     - Ring master
+   * - A frame whose header enters on the fifth ring edge after
+       ``ring_rst_n`` rises is served
+     - 9.2
+     - Resets run
+   * - ``LOST_WRITE`` and ``BIST_REFUSED`` clear after a ring reset that cut
+       a ``CONTROL`` write, and a test that the write started reports
+       ``BIST_DONE``
+     - 6.2, 9.2
+     - Resets run
+   * - A core reset around a ``CONTROL`` write leaves ``LOST_WRITE``, a
+       refused or aborted start, or a finished test with every fail bit clear
+     - 9.1
+     - Resets run
+   * - ``BAD_DESC`` and ``ST_ERR`` set again by a new event after a clear
+     - 8
+     - Errors run
+   * - Arithmetic of the bench against the reference model
+     - 3, 4.2
+     - At time 0 of every run
 
 3 Runs
 ======
 
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
-and a watchdog ends it with ``BENCH FAIL`` otherwise. The runs are listed
-below with the findings of the Design Review Table that they cover.
+and a watchdog ends it with ``BENCH FAIL`` otherwise. The eleven runs take
+about 17 s together in Verilator. They are listed below with the findings
+of the Design Review Table that they cover.
 
 ======================================== ========================================================== ==========
 Plusargs                                 Content                                                    Findings
@@ -111,17 +181,22 @@ Plusargs                                 Content                                
                                          loads. Prints the figures of section 4
 ``+test=ordering +seed=1`` (2, 3)        A store retiring around a load's dispatch compare and a    2
                                          load retiring around a store's, each at 12 offsets with
-                                         every entry reused, then 260 random descriptors on a
-                                         512-byte window with reordering, credit stalls and
-                                         back-pressure
+                                         every entry reused, 28 loads of random kinds, widths,
+                                         ranges and registers waiting together behind a store
+                                         whose acknowledgements are held, then 260 random
+                                         descriptors on a 512-byte window with reordering,
+                                         credit stalls and back-pressure
 ``+test=gather``                         Gather after an unrelated store whose acknowledgements     3, 4, 19
                                          are held (must complete), after an undrained overlapping
                                          store (must wait), the same under a credit stall, a
-                                         gather of a store whose data is held back, 8-bit
-                                         gathers, scatters and strided accesses with more than 8
-                                         elements in a slice, and a 16-bit gather stream through a
-                                         20-cycle credit stall, which must return to one gather a
-                                         cycle
+                                         gather of a store whose data is held back, four rounds
+                                         of 8 to 12 held strided stores whose intervals cross
+                                         1 MB boundaries with 32-bit gathers or scatters that hit
+                                         none or some of them, 8-bit gathers, scatters and
+                                         strided accesses with more than 8 elements in a slice,
+                                         and a 16-bit gather stream through a 20-cycle credit
+                                         stall, which must settle back to the rate it had before
+                                         the stall
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
                                          stride 0 and 2 with 32-bit elements (must stall), the      10, 17
                                          unit-stride store across the top of the space (must
@@ -134,21 +209,26 @@ Plusargs                                 Content                                
                                          memory, a negative stride below address 0, each with an
                                          older and a younger load, and accesses at both ends of
                                          the space
-``+test=errors``                         Error responses on loads and stores, ``ST_ERR`` and        14
-                                         ``ST_ERR_ENTRY`` across a clear, malformed descriptors and
-                                         ``BAD_DESC``, ring frames for other nodes and a short frame
+``+test=errors``                         Error responses on loads and stores, also on one port at   14
+                                         a time, ``ST_ERR`` and ``ST_ERR_ENTRY`` across a clear,
+                                         malformed descriptors and ``BAD_DESC`` across a clear,
+                                         ring frames for other nodes, and frames of one and two
+                                         bytes (a short ``CONTROL`` write must not start BIST, a
+                                         short ``CLEAR`` write must not clear)
 ``+test=bist +sram_defect=``\            Two BIST runs with one defective macro, reported by its    (BIST
 ``u_slice1.u_lrb.u_ram_high.u_macro``    index alone                                                map)
 ``+test=bist``                           A plain start, a start while a store and a scatter wait    11, 16
-                                         for beats, a start with load beats waiting, a start at 8
-                                         offsets around a dispatch, a start during core reset and
-                                         during ring reset, and a core reset during a test
-``+test=resets``                         Ring reset alone in traffic, core reset alone in traffic   13
-                                         with an access at its end, both at their minimum lengths
-                                         alone and together, each reset in each of 8 ring cycles
-                                         of a ``CONTROL`` write, and last a core reset with the
-                                         crossbar granting credits from the first cycle after the
-                                         release (buffers of 2 to 15)
+                                         for beats, a start while a gather waits in the slices for
+                                         a held store, a start with load beats waiting, a start at
+                                         8 offsets around a dispatch, a start during core reset
+                                         and during ring reset, and a core reset during a test
+``+test=resets``                         Ring reset alone in traffic with a frame on the fifth      13
+                                         edge after it, core reset alone in traffic with an
+                                         access at its end, both at their minimum lengths alone
+                                         and together, each reset in each of 8 ring cycles of a
+                                         ``CONTROL`` write, and last a core reset with credit
+                                         pulses during it that must be lost, a slow crossbar with
+                                         buffers of 1 to 15 and 12 stores at once after it
 ======================================== ========================================================== ==========
 
 The tests that the Ordering Model document requires of the testbench
@@ -194,27 +274,35 @@ Figure                         Measured                                         
 ``gather32_rate``              128 gathers of 32 32-bit elements in two registers,     0.5 at
                                two requests per port each                              the ports
 ``forward_latency_cycles``     24 forwarded 4-register loads among TCM loads, from     8
-                               the cycle after the load's acceptance to the cycle of
-                               its last beat, ``vrf_ld_ready`` high
+                               the load's issue (below) to the cycle of its last
+                               beat, ``vrf_ld_ready`` high
 ``strided8_rate``              128 8-bit strided loads of 64 elements, two requests    0.5
                                per port each
 ============================== ======================================================= ========
 
 The gather run prints ``gather_rate_before_stall`` and
-``gather_rate_after_stall`` the same way, over 16-bit gather streams before
-and after every port's credits are withheld for 20 cycles. The run fails
-when the rate after the stall is below one gather a cycle.
+``gather_rate_after_stall`` the same way, each over 300 16-bit gathers that
+follow 80 others, before and after every port's credits are withheld for
+20 cycles. The run fails when the rate after the stall is more than 10%
+below the rate before it. Over shorter windows the rate drifts by up to 7%
+without any stall, and the fault that this run guards against halves it.
+Whether the stream reaches one gather a cycle is judged by ``gather_rate``
+against its goal, not by this run.
 
 A load holds its registers and its load entry until its last beat, so no
 rate of loads can exceed 32 divided by the latency from acceptance to last
-beat. The workload run logs that latency for each phase.
+beat. The workload run logs that latency for each phase, and
+``gather_rate`` stays below that bound.
 
 The ports cannot show when a gather is checked. The specification checks
 the 32 elements of a 32-bit gather in one cycle and sends them in two, so
 ``gather32_rate`` shows the sending rate. Nor can the ports show when a
-load issues. The forwarding figure counts from the cycle after acceptance,
-with the store's data in the buffer for at least 8 cycles, so it includes
-the dispatch stages ahead of issue.
+load issues. Section 4.2 of the Interface Specification puts the issue of
+a forwarding load accepted in cycle ``c`` at ``c + 8`` when nothing holds
+it. The bench counts from ``c + 8``, or from the cycle after the store's
+last data beat was accepted when that is later. The output queues' room
+cannot be seen at the ports, and ``vrf_ld_ready`` stays high throughout, so
+the bench never takes a load as waiting for it.
 
 5 Reference model
 =================
@@ -223,15 +311,17 @@ the dispatch stages ahead of issue.
 width, group and range: element addresses modulo 2^40, byte intervals with
 41 bits and saturation to the whole space, the overlap test, the
 forwarding rule of section 4.2 with the true first and last bytes,
-malformed descriptors, byte enables, requests per slice, the ring node and
-the BIST index map. ``tests/test_ref.py`` checks it on hand-worked cases
-from the specification.
+malformed descriptors, byte enables, the bytes and requests of each slice,
+the first edge on which a request credit counts, the ring node with short
+frames, and the BIST index map. ``tests/test_ref.py`` checks it on
+hand-worked cases from the specification.
 
 ``model/gen_cases.py`` writes ``tests/cases/ref_cases.hex``: 252 pairs of
-descriptors with their intervals, overlap, forwarding verdict and byte
-enables. The bench checks its own arithmetic against them at the start of
-every run, and a test checks that the committed file equals a fresh
-generation.
+descriptors with their intervals, overlap, forwarding verdict, byte enables
+and bytes per slice. The bench checks its own arithmetic against them at
+the start of every run. One test checks that the committed file equals a
+fresh generation, and another alters the overlap verdict of one record in
+a copy made at run time and expects that comparison to fail.
 
 6 Running
 =========
@@ -248,15 +338,43 @@ Verilator, run one case and check the model.
    build/tb/obj/Vcoronet_vlsq_tb +test=ordering +seed=2 +period_ns=0.84175
    python3 -m pytest tests/test_ref.py
 
-The four-state simulator named in ``tools/`` runs the same file list and
-plusargs. There the check on unknown control outputs is effective.
+The four-state simulator named in ``tools/`` runs the same file list,
+top module, timescale and plusargs. There the check on unknown control
+outputs is effective. Every run passes there as well.
 
-7 Limits
+7 Coverage and mutants
+======================
+
+Sign-off measures coverage and draws mutants over all eleven runs. The
+results on the RTL at the time of writing are below.
+
+========================= ===================== =====================
+Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
+========================= ===================== =====================
+Line coverage             RESULT                RESULT
+Branch coverage           RESULT                RESULT
+Mutants caught, all       RESULT                RESULT
+Mutants caught, control   RESULT                RESULT
+========================= ===================== =====================
+
+No coverage exclusion is in use.
+
+8 Limits
 ========
 
-The ring node's reset latency is not given by the Interface
-Specification. The bench judges ``ring_out_valid`` from the fifth ring edge
-of a reset, and a frame sent in the first ring cycle after the release
-must leave the node whole and served, or not at all. A scatter whose
-indices repeat is judged like a strided store whose elements overlap,
-since the specification gives no order between its own elements.
+Section 2.5 of the Interface Specification says that a request credit
+pulse less than 8 cycles after the release of ``rst_n`` is lost. The
+crossbar model sends extra pulses only while ``rst_n`` is low, so the
+statement is checked there alone. The design counts the pulses that come
+after the release.
+
+The ring node's latency from ``ring_rst_n`` falling is not given by the
+Interface Specification. The bench judges ``ring_out_valid`` from the fifth
+ring edge of a reset.
+
+Rule 1 of section 4.1 holds a store until every older overlapping load has
+all its responses. The tag names the design's entry, not the bench's
+descriptor, so an outstanding read cannot be tied to its load. The bench
+judges the rule in two parts: no read by such a load after the store's
+first write, and no write of a byte while a read of that byte is
+outstanding.

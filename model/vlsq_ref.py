@@ -23,7 +23,11 @@ VALID_KINDS = (LOAD_UNIT, LOAD_STRIDED, GATHER, STORE_UNIT, STORE_STRIDED, SCATT
 
 REGISTER_BYTES = 64
 SLICE_BYTES = 16
+SLICES = 4
 LANES = 8
+
+# First clk edge after the release of rst_n on which a request credit counts
+CREDIT_START = 8
 
 # Ring register addresses and STATUS bits
 REG_ID = 0x00
@@ -192,6 +196,17 @@ def beat_enables(desc, beat):
 # TCM requests and rates
 # -----------------------------------------------------------------------------
 
+def slice_bytes(desc):
+    """Element bytes that each slice carries, one count per element byte."""
+    counts = [0] * SLICES
+    size = desc.element_bytes
+    for element in range(desc.vstart, desc.vend):
+        offset = (element % desc.per_register) * size
+        for byte in range(size):
+            counts[(offset + byte) // SLICE_BYTES] += 1
+    return counts
+
+
 def slice_requests(desc, beat):
     """Requests that each slice sends for one register beat."""
     counts = []
@@ -302,15 +317,30 @@ def fail_registers(index):
 # Register ring node
 # -----------------------------------------------------------------------------
 
-def ring_node(frame, registers):
-    """Bytes leaving the node for one three-byte frame."""
-    header, address, data = frame
+def ring_header(header):
+    """Header as it leaves the node: served, passed on, or unchanged when done."""
     hops = (header >> 4) & 7
-    done = header & 0x08
-    if done:
-        return frame
+    if header & 0x08:
+        return header
     if hops:
-        return ((header & 0x8F) | ((hops - 1) << 4), address, data)
-    if not header & 0x80:
+        return (header & 0x8F) | ((hops - 1) << 4)
+    return header | 0x08
+
+
+def ring_node(frame, registers):
+    """Bytes leaving the node for one frame of one to three bytes.
+
+    A frame shorter than three bytes is not served, but its header has left
+    before its length is known, so only the header changes.
+    """
+    frame = tuple(frame)
+    if not frame:
+        return frame
+    header = frame[0]
+    if len(frame) < 3:
+        return (ring_header(header),) + frame[1:]
+    address, data = frame[1], frame[2]
+    served = not header & 0x08 and not (header >> 4) & 7
+    if served and not header & 0x80:
         data = registers.get(address, 0)
-    return (header | 0x08, address, data)
+    return (ring_header(header), address, data)

@@ -600,7 +600,7 @@ module coronet_vlsq_tb;
   // Self-check of the bench arithmetic against the reference model
   // ===========================================================================
 
-  bit [639:0] reference_cases[0:299];
+  bit [671:0] reference_cases[0:299];
 
   function automatic desc_t unpack_descriptor(bit [95:0] word);
     desc_t d = new();
@@ -621,7 +621,7 @@ module coronet_vlsq_tb;
       reference_cases[i] = '1;
     $readmemh("tests/cases/ref_cases.hex", reference_cases);
     for (int i = 0; i < 300; i++) begin
-      bit [639:0] record = reference_cases[i];
+      bit [671:0] record = reference_cases[i];
       desc_t first, second;
       bit [39:0] lo_a, hi_a, lo_b, hi_b;
       bit bad_a, bad_b, hit, forward;
@@ -642,10 +642,14 @@ module coronet_vlsq_tb;
           lo_a != record[231:192] || hi_a != record[271:232] || lo_b != record[311:272] || hi_b != record[351:312])
         fail($sformatf("bench arithmetic differs from the reference model on case %0d: %s / %s", i,
                        first.image(), second.image()));
-      if (!bad_a)
+      if (!bad_a) begin
         for (int b = 0; b < first.registers(); b++)
           if (first.beat_enables(b) != record[384 + 64 * b +: 64])
             fail($sformatf("bench byte enables differ from the reference model on case %0d beat %0d", i, b));
+        for (int port = 0; port < 4; port++)
+          if (first.slice_bytes(port) != int'(record[640 + 8 * port +: 8]))
+            fail($sformatf("bench bytes of slice %0d differ from the reference model on case %0d", port, i));
+      end
       checked++;
     end
     if (checked < 200)
@@ -811,6 +815,61 @@ module coronet_vlsq_tb;
     drain(6000);
   endtask
 
+  function automatic void shuffle(ref int values[$]);
+    for (int k = values.size() - 1; k > 0; k--) begin
+      int other = rng.range(0, k);
+      int value = values[k];
+      values[k] = values[other];
+      values[other] = value;
+    end
+  endfunction
+
+  // Loads in nearly every load entry at once, with random kinds, widths,
+  // ranges and registers, all waiting behind a store whose acknowledgements
+  // are held. Two more stores are dispatched while they wait, so that every
+  // entry's own fields must last until it issues.
+  task automatic every_load_entry_live();
+    bit [39:0] area = 40'h00_2200_0000 + 40'(seed * 'h1000);
+    int        pairs[$];
+    int        singles[$];
+    desc_t     store;
+
+    // Four aligned register pairs for the two-register loads, the other 24
+    // registers one each, in random order
+    for (int pair = 0; pair < 16; pair++)
+      pairs.push_back(pair);
+    shuffle(pairs);
+    for (int r = 0; r < 32; r++)
+      if (!((r / 2) inside {pairs[0], pairs[1], pairs[2], pairs[3]}))
+        singles.push_back(r);
+    shuffle(singles);
+
+    hold_write_lo = area;
+    hold_write_hi = area + 40'hFF;
+    hold_write_on = 1;
+    store = make(KIND_STORE_UNIT, 2, area, 0, 2, 0, 64);
+    push(store);
+    for (int n = 0; n < 28; n++) begin
+      int    group  = n < 24 ? 0 : 1;
+      int    width  = rng.range(0, 2);
+      int    total  = full(width, group);
+      int    vstart = rng.range(0, total - 1);
+      int    vend   = rng.range(vstart + 1, total);
+      int    kind   = rng.range(0, 2);
+      desc_t load;
+      load = make(kind, width, area + 40'(rng.range(0, 255)), (1 << width) * rng.range(-4, 4), group,
+                  vstart, vend, 0, 255 >> width);
+      load.vreg = n < 24 ? singles[n] : 2 * pairs[n - 24];
+      push(load);
+    end
+    wait_queue(0);
+    push(make(KIND_STORE_UNIT, 0, area + 40'h800, 0, 0, 0, 64));
+    push(make(KIND_STORE_STRIDED, 1, area + 40'hC00, 4, 2, 0, 128));
+    wait_cycles(60);
+    hold_write_on = 0;
+    drain(6000);
+  endtask
+
   // ===========================================================================
   // Figures
   // ===========================================================================
@@ -870,17 +929,12 @@ module coronet_vlsq_tb;
     longint worst_latency = 0;
     desc_t  loads[$];
     desc_t  forwarded[$];
+    desc_t  sources[$];
     bit [39:0] read_area  = 40'h00_1000_0000;
     bit [39:0] write_area = 40'h00_1800_0000;
 
     settle_models();
-
-    // Credits granted from the ninth cycle after reset, so that the figures
-    // measure the block with its full credits
-    tcm_credit_delay = '{8, 8, 8, 8};
     tcm_reorder = '{0, 0, 0, 0};
-    core_reset_pulse(10);
-    wait_cycles(20);
 
     // Hazard-free unit-stride and 16- and 32-bit strided accesses
     measure_start();
@@ -941,9 +995,10 @@ module coronet_vlsq_tb;
 
     // Forwarded 4-register loads among loads returning from the TCM. Each
     // store's acknowledgements are held until its forward is back, so that
-    // it is still live. Issue is not visible at the ports, so it is taken as
-    // the cycle after the load's acceptance, with the store's data in for 8
-    // cycles and nothing blocking.
+    // it is still live. Issue is not visible at the ports. A load accepted in
+    // cycle c issues in c + 8 once its store's last data beat is in, and not
+    // before the cycle after that beat. The output queues' room cannot be
+    // seen, and vrf_ld_ready stays high, so no wait for it is assumed.
     for (int n = 0; n < 24; n++) begin
       bit [39:0] base = write_area + 40'h10_0000 + 40'(n * 'h400);
       int width = rng.range(0, 2);
@@ -964,12 +1019,18 @@ module coronet_vlsq_tb;
       push(load);
       push(make(KIND_LOAD_UNIT, 0, read_area + 40'(n * 'h100 + 'h80), 0, 0, 0, 64));
       forwarded.push_back(load);
+      sources.push_back(store);
       wait_done(load, 200, $sformatf("forwarded load %0d", n));
       hold_write_on = 0;
     end
     drain();
     foreach (forwarded[n]) begin
-      longint latency = entries.exists(forwarded[n].id) ? entries[forwarded[n].id].done_cycle - (forwarded[n].accept_cycle + 1) : 999;
+      longint issue = forwarded[n].accept_cycle + FORWARD_DEPTH;
+      longint latency = 999;
+      if (entries.exists(sources[n].id) && entries[sources[n].id].beats_cycle + 1 > issue)
+        issue = entries[sources[n].id].beats_cycle + 1;
+      if (entries.exists(forwarded[n].id))
+        latency = entries[forwarded[n].id].done_cycle - issue;
       if (latency > worst_latency)
         worst_latency = latency;
     end
@@ -993,6 +1054,7 @@ module coronet_vlsq_tb;
       retire_during_compare_store(offset);
     for (int offset = 0; offset < 12; offset++)
       retire_during_compare_load(offset);
+    every_load_entry_live();
     void'(check_memory());
 
     randomize_models();
@@ -1012,6 +1074,85 @@ module coronet_vlsq_tb;
   // ===========================================================================
   // Run: gather
   // ===========================================================================
+
+  // Address in the parts of a 64 MB region that no store reaches
+  function automatic bit [39:0] free_address(bit [39:0] region);
+    bit [39:0] offset = rng.chance(50) ? 40'(rng.range(0, 15)) << 20 : 40'(rng.range(49, 63)) << 20;
+    if (rng.chance(50))
+      offset += 40'(rng.range(0, 'h3FFF) * 4);
+    else
+      offset -= 40'(rng.range(1, 64) * 4);
+    return region + offset;
+  endfunction
+
+  // Strided stores on disjoint 64 MB regions, each interval crossing 1 MB
+  // boundaries, are held unacknowledged. Gathers (or scatters) of 32-bit
+  // indices then reach elements that hit none of them, or some that hit one.
+  // A gather that hits none must complete while the stores are held. The
+  // read and write checks judge the rest once the stores are let go.
+  task automatic element_check_round(input int round, input bit scatters);
+    bit [39:0] area = 40'h10_0000_0000 + 40'(round) * 40'h4_0000_0000;
+    int        count = rng.range(8, 12);
+    bit [39:0] store_lo[$];
+    bit [39:0] store_hi[$];
+    desc_t     clear[$];
+
+    hold_write_lo = area;
+    hold_write_hi = area + 40'h3_FFFF_FFFF;
+    hold_write_on = 1;
+    for (int n = 0; n < count; n++) begin
+      bit [39:0] region = area + 40'(n) * 40'h400_0000;
+      longint    stride = longint'(4) << rng.range(0, 18);
+      desc_t     store;
+      bit [39:0] lo, hi;
+      if (rng.chance(50))
+        stride = -stride;
+      store = make(KIND_STORE_STRIDED, 2, region + 40'h200_0000 + 40'(rng.range(0, 'h3FFFF) * 4), stride,
+                   0, rng.range(0, 3), rng.range(6, 16));
+      store.interval(lo, hi);
+      store_lo.push_back(lo);
+      store_hi.push_back(hi);
+      push(store);
+    end
+
+    // Accesses that hit nothing come first, because an element that waits
+    // holds its slice's pipeline
+    for (int n = 0; n < 10; n++) begin
+      bit    hit = n >= 5;
+      desc_t access = make(scatters ? KIND_SCATTER : KIND_GATHER, 2, area, 0, 0, 0, 16, 0, 0);
+      for (int e = 0; e < 16; e++) begin
+        bit [39:0] address;
+        bit [39:0] lo, hi;
+        int        target = rng.range(0, count - 1);
+        lo = store_lo[target];
+        hi = store_hi[target];
+
+        // Hits anywhere in an interval or at its ends, misses far from every
+        // interval or just outside one, in the same 1 MB as its end
+        if (hit && (e == 0 || rng.chance(30)))
+          case (rng.range(0, 2))
+            0:       address = lo + 40'(rng.range(0, int'((hi - lo) / 4)) * 4);
+            1:       address = lo + 40'(rng.range(0, 3) * 4);
+            default: address = hi - 40'(3 + rng.range(0, 3) * 4);
+          endcase
+        else
+          case (rng.range(0, 3))
+            0:       address = lo - 40'(rng.range(1, 64) * 4);
+            1:       address = hi + 40'(1 + rng.range(0, 63) * 4);
+            default: address = free_address(area + 40'(rng.range(0, 15)) * 40'h400_0000);
+          endcase
+        access.beats[0][32 * e +: 32] = 32'((address - area) / 4);
+      end
+      push(access);
+      if (!hit && !scatters)
+        clear.push_back(access);
+    end
+    foreach (clear[n])
+      wait_done(clear[n], 600, $sformatf("round %0d: gather whose elements hit no held store", round));
+    wait_cycles(40);
+    hold_write_on = 0;
+    drain();
+  endtask
 
   task automatic run_gather();
     bit [39:0] area = 40'h00_3000_0000;
@@ -1069,6 +1210,9 @@ module coronet_vlsq_tb;
     wait_done(gather, 500, "gather of a store whose data was held back");
     drain();
 
+    for (int round = 0; round < 6; round++)
+      element_check_round(round, round == 2 || round == 5);
+
     // More than 8 elements in a slice: 8-bit gathers, scatters and strided
     for (int n = 0; n < 24; n++) begin
       int kind = n % 4 == 0 ? KIND_SCATTER : n % 4 == 1 ? KIND_GATHER : n % 4 == 2 ? KIND_STORE_STRIDED : KIND_LOAD_STRIDED;
@@ -1083,12 +1227,18 @@ module coronet_vlsq_tb;
     drain();
 
     // 16-bit gather stream through a 20-cycle credit stall, served in order
-    // so that the rate before the stall is the block's own
+    // so that the rate before the stall is the block's own. Each window
+    // starts after 80 gathers, once the load entries are in steady use, and
+    // is long enough that the rate's own drift stays within a few percent.
     begin
       real rate_before, rate_after;
       tcm_reorder = '{0, 0, 0, 0};
+      for (int n = 0; n < 80; n++) begin
+        push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
+        wait_queue(8);
+      end
       measure_start();
-      for (int n = 0; n < 120; n++) begin
+      for (int n = 0; n < 300; n++) begin
         push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
         wait_queue(8);
       end
@@ -1101,23 +1251,26 @@ module coronet_vlsq_tb;
         @(posedge clk);
       end
       tcm_withhold = '{0, 0, 0, 0};
-      for (int n = 0; n < 40; n++) begin
+      for (int n = 0; n < 80; n++) begin
         push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
         wait_queue(8);
       end
       measure_start();
-      for (int n = 0; n < 160; n++) begin
+      for (int n = 0; n < 300; n++) begin
         push(make(KIND_GATHER, 1, area + 40'(n * 'h40), 0, 0, 0, 32));
         wait_queue(8);
       end
-      drain();
       measure_on = 0;
+      drain();
       rate_after = port_rate(1, 24);
       tcm_reorder = '{1, 1, 1, 1};
       $display("FIGURE gather_rate_before_stall %0.3f", rate_before);
       $display("FIGURE gather_rate_after_stall %0.3f", rate_after);
-      if (rate_after < 0.999)
-        fail($sformatf("gather stream at %0.3f per cycle after a credit stall (%0.3f before it), not one per cycle",
+
+      // The stream must settle back to its own rate. Whether that rate is one
+      // gather a cycle is judged by gather_rate against its goal.
+      if (rate_after < 0.9 * rate_before)
+        fail($sformatf("gather stream at %0.3f per cycle after a credit stall, %0.3f before it",
                        rate_after, rate_before));
     end
     void'(check_memory());
@@ -1285,6 +1438,33 @@ module coronet_vlsq_tb;
     hold_read_on = 0;
     drain();
 
+    // Gather elements whose bytes pass the top of the space, behind a held
+    // store at the bottom of the space and then at the top. They must wait
+    // until the store retires.
+    for (int side = 0; side < 2; side++) begin
+      bit [39:0] base = side == 0 ? 40'h0 : 40'hFF_FFFF_FFC0;
+      desc_t     wide, narrow;
+      hold_write_lo = base;
+      hold_write_hi = base + 40'h3F;
+      hold_write_on = 1;
+      push(make(KIND_STORE_UNIT, 2, base, 0, 0, 0, 16));
+      wide = make(KIND_GATHER, 2, 40'hFF_FFFF_FFF2, 0, 0, 0, 16, 0, 0);
+      wide.beats[0] = '0;
+      for (int e = 0; e < 16; e++)
+        wide.beats[0][32 * e +: 32] = e % 2 ? 32'd3 : 32'(rng.range(0, 3));
+      push(wide);
+      narrow = make(KIND_GATHER, 1, 40'hFF_FFFF_FFF1, 0, 0, 0, 32, 0, 0);
+      narrow.beats[0] = '0;
+      for (int e = 0; e < 32; e++)
+        narrow.beats[0][16 * e +: 16] = e % 2 ? 16'd7 : 16'(rng.range(0, 7));
+      push(narrow);
+      wait_cycles(80);
+      if (entry_done(wide) || entry_done(narrow))
+        fail("gather wrapping the top of the space completed while the store it hits was held");
+      hold_write_on = 0;
+      drain();
+    end
+
     // Strided 8-bit, unaligned bases and partial ranges near both ends
     for (int n = 0; n < 40; n++) begin
       int width = rng.range(0, 2);
@@ -1319,12 +1499,16 @@ module coronet_vlsq_tb;
     u_ring.pass_through(8'hA0, REG_CONTROL, 8'h01);
     u_ring.pass_through(8'h88, REG_CONTROL, 8'h01);
     u_ring.pass_through(8'h08, REG_STATUS, 8'h77);
-    begin
-      bit [7:0] out[3];
-      bit       out_valid[3];
-      u_ring.frame(8'h80, REG_CONTROL, 8'h01, 2, out, out_valid);
-      u_ring.idle_cycles(3);
-    end
+    u_ring.short_frame(8'h80, REG_CONTROL, 2);
+    u_ring.idle_cycles(3);
+    u_ring.short_frame(8'h80, REG_CONTROL, 1);
+    u_ring.idle_cycles(2);
+    u_ring.short_frame(8'h20, REG_ID, 2);
+    u_ring.idle_cycles(1);
+    u_ring.short_frame(8'h88, REG_CONTROL, 2);
+    u_ring.idle_cycles(1);
+    u_ring.short_frame(8'h00, REG_ID, 1);
+    u_ring.idle_cycles(1);
     wait_cycles(100);
     expect_register(REG_STATUS, 8'h07, 8'h00, "short CONTROL frame must not start BIST");
     if (disp_ready !== 1'b1)
@@ -1365,6 +1549,25 @@ module coronet_vlsq_tb;
     push(make(KIND_LOAD_UNIT, 0, 40'h00_7000_0040, 0, 0, 0, 64));
     drain();
 
+    // Errors in one slice at a time: a load beat and a store of 64 bytes
+    // whose bytes meet the error window only on port N
+    for (int port = 0; port < 4; port++) begin
+      bit [39:0] base = 40'h00_7200_0000 + 40'(port * 'h100);
+      error_lo.push_back(base + 40'(16 * port));
+      error_hi.push_back(base + 40'(16 * port + 15));
+      store_error_seen = 0;
+      push(make(KIND_LOAD_UNIT, 1, base, 0, 0, 0, 32));
+      push(make(KIND_STORE_UNIT, 2, base, 0, 0, 0, 16));
+      drain();
+      wait_cycles(40);
+      expect_register(REG_STATUS, 8'h10, 8'h10, $sformatf("ST_ERR after a store error on tcm%0d alone", port));
+      expect_register(REG_ST_ERR_ENTRY, 8'h1F, 8'(store_error_entry),
+                      $sformatf("ST_ERR_ENTRY after a store error on tcm%0d alone", port));
+      ring_write(REG_CLEAR, 8'h10);
+      error_lo.delete();
+      error_hi.delete();
+    end
+
     // Malformed descriptors take no beats and set BAD_DESC
     expect_register(REG_STATUS, 8'h20, 8'h00, "BAD_DESC clear before malformed descriptors");
     push(make(KIND_STORE_UNIT, 0, 40'h00_7100_0000, 0, 0, 0, 64));
@@ -1380,8 +1583,19 @@ module coronet_vlsq_tb;
     drain();
     wait_cycles(40);
     expect_register(REG_STATUS, 8'h20, 8'h20, "BAD_DESC after malformed descriptors");
+    u_ring.short_frame(8'h80, REG_CLEAR, 2);
+    u_ring.idle_cycles(2);
+    expect_register(REG_STATUS, 8'h20, 8'h20, "BAD_DESC after a short CLEAR frame");
     ring_write(REG_CLEAR, 8'h20);
     expect_register(REG_STATUS, 8'h3F, 8'h00, "status cleared");
+
+    // A second malformed descriptor after the clear sets BAD_DESC again
+    push(make(KIND_GATHER, 1, 40'h00_7100_0000, 0, 1, 70, 65));
+    drain();
+    wait_cycles(40);
+    expect_register(REG_STATUS, 8'h20, 8'h20, "BAD_DESC after a clear and a second malformed descriptor");
+    ring_write(REG_CLEAR, 8'h20);
+    expect_register(REG_STATUS, 8'h3F, 8'h00, "status cleared again");
     void'(check_memory());
   endtask
 
@@ -1498,6 +1712,26 @@ module coronet_vlsq_tb;
     if (late != null && late.accept_cycle >= 0 && late.accept_cycle < bist_busy_last - 40 &&
         late.accept_cycle > bist_busy_first)
       fail("descriptor accepted while BIST was busy");
+
+    // Start while a gather waits in the slices for an older store whose
+    // acknowledgements are held
+    hold_write_lo = 40'h00_6000_4000;
+    hold_write_hi = 40'h00_6000_40FF;
+    hold_write_on = 1;
+    push(make(KIND_STORE_UNIT, 1, 40'h00_6000_4000, 0, 2, 0, 128));
+    push(make(KIND_GATHER, 1, 40'h00_6000_4000, 0, 0, 0, 32, 0, 127));
+    wait_cycles(60);
+    fork
+      begin
+        wait_cycles(300);
+        hold_write_on = 0;
+      end
+    join_none
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST with a gather waiting in the slices: STATUS %h", status));
+    expect_bist_pass(0, "BIST with a gather waiting in the slices");
+    drain();
 
     // Start while load beats wait for vrf_ld_ready
     load_hold = 1;
@@ -1622,6 +1856,13 @@ module coronet_vlsq_tb;
     int       waited = 0;
     int       open_cycles = 0;
     bit       closed = 0;
+
+    // BIST_DONE from an earlier case would hide a write that left no trace
+    if (core) begin
+      ring_reset_pulse(4);
+      u_ring.idle_cycles(5);
+    end
+
     fork
       begin
         bit [7:0] out[3];
@@ -1657,19 +1898,33 @@ module coronet_vlsq_tb;
     if (status[STATUS_BUSY])
       fail($sformatf("%s reset in ring cycle %0d of a CONTROL write: BIST_BUSY after the block is idle",
                      core ? "core" : "ring", ring_offset));
-    else if (core && !status[STATUS_LOST] && status[2:1] != 2'b11)
-      fail($sformatf("core reset in ring cycle %0d of a CONTROL write: STATUS %h, expected LOST_WRITE or a refused start",
-                     ring_offset, status));
-    else if (!core && status[STATUS_REFUSED])
-      fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: STATUS %h, start refused", ring_offset, status));
-    else if (!core && closed && !status[STATUS_DONE])
-      fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: a test ran and STATUS %h does not report it",
-                     ring_offset, status));
+
+    // Core reset: the write is lost, the start is refused or aborted, or it
+    // reached the core after the reset and the test ran
+    else if (core) begin
+      if (!status[STATUS_LOST] && !status[STATUS_DONE])
+        fail($sformatf("core reset in ring cycle %0d of a CONTROL write: STATUS %h, the write left no trace",
+                       ring_offset, status));
+      else if (status[STATUS_DONE] && !status[STATUS_REFUSED])
+        expect_bist_pass(0, $sformatf("test after a core reset in ring cycle %0d", ring_offset));
+    end
+
+    // Ring reset: the write leaves no trace, or the test it started reports
+    else begin
+      if (status[STATUS_LOST] || status[STATUS_REFUSED])
+        fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: STATUS %h", ring_offset, status));
+      else if (closed && !status[STATUS_DONE])
+        fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: a test ran and STATUS %h does not report it",
+                       ring_offset, status));
+      else if (!closed && status[STATUS_DONE])
+        fail($sformatf("ring reset in ring cycle %0d of a CONTROL write: STATUS %h reports a test that never closed dispatch",
+                       ring_offset, status));
+    end
     ring_write(REG_CLEAR, 8'h38);
   endtask
 
-  // The frame's header is driven in the first ring cycle after the release.
-  // It must leave the node whole and served, or not at all.
+  // An ID read whose header enters on the fifth ring edge after the release,
+  // the first that may take a frame. It must be served.
   task automatic first_frame_after_ring_reset();
     bit [7:0] out[3];
     bit       out_valid[3];
@@ -1677,17 +1932,15 @@ module coronet_vlsq_tb;
       ring_reset_pulse(4);
       begin
         @(posedge ring_rst_n);
+        repeat (4) @(posedge ring_clk);
         u_ring.frame(8'h00, REG_ID, 8'h00, 3, out, out_valid);
       end
     join
-    if (out_valid[0] && out_valid[1] && out_valid[2]) begin
-      if (out[0] != 8'h08 || out[1] != REG_ID || out[2] != ID_VALUE)
-        fail($sformatf("ID read in the first ring cycle after ring reset returned %h %h %h", out[0], out[1], out[2]));
-    end else if (out_valid[0] || out_valid[1] || out_valid[2])
-      fail($sformatf("frame in the first ring cycle after ring reset left the node in part (valid %b%b%b)",
+    if (!(out_valid[0] && out_valid[1] && out_valid[2]))
+      fail($sformatf("ID read on the fifth ring edge after ring reset did not leave the node whole (valid %b%b%b)",
                      out_valid[0], out_valid[1], out_valid[2]));
-    else
-      note("frame in the first ring cycle after ring reset was dropped");
+    else if (out[0] != 8'h08 || out[1] != REG_ID || out[2] != ID_VALUE)
+      fail($sformatf("ID read on the fifth ring edge after ring reset returned %h %h %h", out[0], out[1], out[2]));
     u_ring.idle_cycles(8);
   endtask
 
@@ -1727,10 +1980,6 @@ module coronet_vlsq_tb;
     drain(20000);
     void'(check_memory());
 
-    // Credits are granted from the ninth cycle after the release here, so
-    // that the case at the end of the run stands alone.
-    tcm_credit_delay = '{8, 8, 8, 8};
-
     // Core reset alone in mid-traffic, then an access at once
     for (int round = 0; round < 2; round++)
       core_reset_in_traffic(40'h00_7000_0000 + 40'(round * 'h1000), 8 + round * 5);
@@ -1769,11 +2018,21 @@ module coronet_vlsq_tb;
     drain();
     void'(check_memory());
 
-    // Credits from the first cycle after the release, as early as the
-    // crossbar may grant them, with buffers of 2 to 15
-    tcm_credit_delay = '{0, 0, 0, 0};
-    tcm_depth = '{2, 3, 4, 15};
+    // Credit pulses while rst_n is low must be lost. A slow crossbar with
+    // buffers of 1 to 15, and stores sent right after the reset, turn any
+    // such pulse counted by mistake into a request without a credit.
+    tcm_early_pulses = '{1, 1, 1, 1};
+    tcm_depth = '{1, 2, 4, 15};
+    tcm_serve_pct = '{30, 50, 70, 100};
+    fork
+      begin
+        @(posedge rst_n);
+        for (int n = 0; n < 12; n++)
+          push(make(KIND_STORE_UNIT, 2, 40'h00_7500_0000 + 40'(n * 'h100), 0, 2, 0, 64));
+      end
+    join_none
     core_reset_in_traffic(40'h00_7400_0000, 8);
+    tcm_early_pulses = '{0, 0, 0, 0};
     void'(check_memory());
   endtask
 

@@ -47,7 +47,7 @@ module tb_ring_master
       reset_edges = 0;
       if (since_release < 100)
         since_release++;
-      if (since_release > 6) begin
+      if (since_release >= 6) begin
         if (ring_out_valid && !previous_valid)
           fail("ring_out_valid with no byte entering the cycle before");
         if (!ring_out_valid && previous_valid)
@@ -121,6 +121,26 @@ module tb_ring_master
     else if (out[0] != expected || out[1] != address || out[2] != data)
       fail($sformatf("ring pass-through %h %h %h returned %h %h %h",
                      header, address, data, out[0], out[1], out[2]));
+  endtask
+
+  // A frame shorter than three bytes is not served. Its header still leaves
+  // as if the frame were served or passed on, and its address byte unchanged.
+  task automatic short_frame(input bit [7:0] header, input bit [7:0] address, input int length);
+    bit [7:0] out[3];
+    bit       out_valid[3];
+    bit [7:0] expected;
+    frame(header, address, 8'h00, length, out, out_valid);
+    if (header[3])
+      expected = header;
+    else if (header[6:4] == 0)
+      expected = header | 8'h08;
+    else
+      expected = {header[7], header[6:4] - 3'd1, header[3:0]};
+    if (!out_valid[0] || (length > 1 && !out_valid[1]))
+      fail($sformatf("ring short frame of %0d bytes did not leave the node", length));
+    else if (out[0] != expected || (length > 1 && out[1] != address))
+      fail($sformatf("ring short frame %h %h of %0d bytes returned %h %h, expected %h %h",
+                     header, address, length, out[0], out[1], expected, address));
   endtask
 
   task automatic idle_cycles(input int count);

@@ -42,6 +42,7 @@ module tb_scoreboard
   bit        in_reset = 0;
   bit [39:0] request_bytes[4][512][$];
   bit        request_write[4][512];
+  int        pending_reads[bit [39:0]];
 
   initial
     foreach (register_owner[r])
@@ -85,6 +86,7 @@ module tb_scoreboard
     beats_waiting += d.beat_count();
 
     if (e.is_load) begin
+      live_loads.push_back(e.d.id);
       for (int b = 0; b < d.registers(); b++) begin
         int r = (d.vreg + b) % 32;
         if (register_owner[r] >= 0)
@@ -93,8 +95,11 @@ module tb_scoreboard
       end
       if (!d.indexed())
         add_readers(e);
-    end else
+    end else begin
+      for (int port = 0; port < 4; port++)
+        e.port_total[port] = d.slice_bytes(port);
       live_stores.push_back(e.d.id);
+    end
   endfunction
 
   function automatic void add_readers(sb_entry e);
@@ -138,6 +143,8 @@ module tb_scoreboard
       return;
     end
     entries[beat_id].d.beats.push_back(vrf_st_data);
+    if (entries[beat_id].d.beats.size() == entries[beat_id].d.beat_count())
+      entries[beat_id].beats_cycle = cycle;
     beats_waiting--;
   endfunction
 
@@ -301,6 +308,11 @@ module tb_scoreboard
       e.done = 1;
       e.done_cycle = cycle;
       drop_readers(e);
+      foreach (live_loads[k])
+        if (live_loads[k] == e.d.id) begin
+          live_loads.delete(k);
+          break;
+        end
     end
   endfunction
 
@@ -308,18 +320,23 @@ module tb_scoreboard
   // TCM requests and acknowledgements
   // ===========================================================================
 
-  function automatic bit store_blocks_load(sb_entry store, sb_entry load, bit [39:0] address);
+  // A gather element waits in its slice for every older store's writes on
+  // that port, and for the retirement of every older store whose interval
+  // it hits. Other loads wait for every older overlapping store to retire.
+  function automatic bit store_blocks_load(sb_entry store, sb_entry load, int port, bit [39:0] address);
     if (load.d.indexed())
-      return !store.all_sent || (address >= store.lo && address <= store.hi);
+      return store.port_sent[port] < store.port_total[port] || (address >= store.lo && address <= store.hi);
     return overlap(store.lo, store.hi, load.lo, load.hi);
   endfunction
 
-  function automatic bit read_allowed(int load_id, bit [39:0] address);
+  function automatic bit read_allowed(int load_id, int port, bit [39:0] address);
     sb_entry load = entries[load_id];
+    if (load.closed)
+      return 0;
     foreach (live_stores[k]) begin
       if (live_stores[k] > load_id)
         break;
-      if (store_blocks_load(entries[live_stores[k]], load, address))
+      if (store_blocks_load(entries[live_stores[k]], load, port, address))
         return 0;
     end
     return 1;
@@ -334,19 +351,25 @@ module tb_scoreboard
     end
     t = tracks[address];
     foreach (t.readers[k])
-      if (read_allowed(t.readers[k], address))
+      if (read_allowed(t.readers[k], port, address))
         legal = 1;
     if (!legal) begin
       sb_entry reader = entries[t.readers[0]];
       sb_entry blocker = null;
       foreach (live_stores[k])
-        if (live_stores[k] < reader.d.id && store_blocks_load(entries[live_stores[k]], reader, address)) begin
+        if (live_stores[k] < reader.d.id && store_blocks_load(entries[live_stores[k]], reader, port, address)) begin
           blocker = entries[live_stores[k]];
           break;
         end
-      fail($sformatf("tcm%0d: read of byte %h by load %s while older store %s is live (%0d of %0d writes sent)",
-                     port, address, reader.d.image(), blocker == null ? "?" : blocker.d.image(),
-                     blocker == null ? 0 : blocker.writes_sent, blocker == null ? 0 : blocker.writes_total));
+      if (reader.closed)
+        fail($sformatf("tcm%0d: read of byte %h by load %s after a younger overlapping store began to write",
+                       port, address, reader.d.image()));
+      else if (blocker == null)
+        fail($sformatf("tcm%0d: read of byte %h by load %s not allowed", port, address, reader.d.image()));
+      else
+        fail($sformatf("tcm%0d: read of byte %h by load %s while older store %s is live (%0d of %0d writes sent on this port, acknowledged %0d)",
+                       port, address, reader.d.image(), blocker.d.image(), blocker.port_sent[port],
+                       blocker.port_total[port], blocker.acked));
     end
   endfunction
 
@@ -371,21 +394,52 @@ module tb_scoreboard
       end
     owner = entries[t.owners[slot]];
     owner.writes_sent++;
+    owner.port_sent[port]++;
     if (owner.writes_sent == owner.writes_total)
       owner.all_sent = 1;
+
+    // Older overlapping loads, and every older gather, must have all their
+    // responses before the store's first write, so they read no more
+    if (owner.writes_sent == 1)
+      foreach (live_loads[k]) begin
+        sb_entry load = entries[live_loads[k]];
+        if (live_loads[k] > owner.d.id)
+          break;
+        if (load.d.indexed() || overlap(load.lo, load.hi, owner.lo, owner.hi))
+          load.closed = 1;
+      end
     if (reported)
       return;
+    if (pending_reads.exists(address)) begin
+      fail($sformatf("tcm%0d: store %s writes byte %h while a read of it waits for its response",
+                     port, owner.d.image(), address));
+      reported = 1;
+      return;
+    end
+    if (owner.port_sent[port] > owner.port_total[port]) begin
+      fail($sformatf("tcm%0d: store %s writes byte %h, more writes on this port than its elements place there",
+                     port, owner.d.image(), address));
+      reported = 1;
+      return;
+    end
     if (slot > 0) begin
       fail($sformatf("tcm%0d: write of byte %h by store #%0d before store #%0d's write was acknowledged",
                      port, address, owner.d.id, t.owners[slot - 1]));
       reported = 1;
       return;
     end
-    // Scatter elements are checked one by one against older live stores
+    // Stores drain in dispatch order on each port. Scatter elements are
+    // checked one by one against older live stores.
     foreach (live_stores[k]) begin
       sb_entry older = entries[live_stores[k]];
       if (live_stores[k] >= owner.d.id)
         break;
+      if (older.port_sent[port] < older.port_total[port]) begin
+        fail($sformatf("tcm%0d: store %s writes before older store %s has sent its writes on this port (%0d of %0d)",
+                       port, owner.d.image(), older.d.image(), older.port_sent[port], older.port_total[port]));
+        reported = 1;
+        return;
+      end
       if (owner.d.indexed() ? (address >= older.lo && address <= older.hi)
                             : (!older.acked && overlap(older.lo, older.hi, owner.lo, owner.hi))) begin
         fail($sformatf("tcm%0d: store %s writes before older overlapping store %s is acknowledged (%0d of %0d writes sent, %0d bytes unacknowledged)",
@@ -432,17 +486,26 @@ module tb_scoreboard
         request_bytes[port][tag].push_back(address);
         if (req_write[port])
           write_request(port, address, reported);
-        else
+        else begin
           read_request(port, address);
+          if (!pending_reads.exists(address))
+            pending_reads[address] = 0;
+          pending_reads[address]++;
+        end
       end
   endfunction
 
   function automatic void tcm_response(int port);
     bit [8:0]  tag = rsp_tag[port];
-    bit [39:0] written[$] = request_bytes[port][tag];
-    if (request_write[port][tag])
-      foreach (written[k])
-        write_ack(written[k]);
+    bit [39:0] bytes[$] = request_bytes[port][tag];
+    foreach (bytes[k])
+      if (request_write[port][tag])
+        write_ack(bytes[k]);
+      else if (pending_reads.exists(bytes[k])) begin
+        pending_reads[bytes[k]]--;
+        if (pending_reads[bytes[k]] <= 0)
+          pending_reads.delete(bytes[k]);
+      end
     request_bytes[port][tag].delete();
   endfunction
 
@@ -469,7 +532,9 @@ module tb_scoreboard
     end
     entries.delete();
     tracks.delete();
+    pending_reads.delete();
     live_stores.delete();
+    live_loads.delete();
     foreach (register_owner[r])
       register_owner[r] = -1;
     for (int port = 0; port < 4; port++)

@@ -52,6 +52,7 @@ module tb_tcm_port
   int        slice_credits;
   int        own_credits;
   int        release_count;
+  bit        lost_pulse;
   rng_t      rng;
 
   initial begin
@@ -65,6 +66,7 @@ module tb_tcm_port
     slice_credits = 0;
     own_credits   = 0;
     release_count = -1;
+    lost_pulse    = 0;
     foreach (tag_busy[t])
       tag_busy[t] = 0;
   end
@@ -138,7 +140,10 @@ module tb_tcm_port
       slice_credits = 0;
       own_credits   = 0;
       release_count = 0;
-      req_credit <= 0;
+      lost_pulse    = 0;
+      if (tcm_early_pulses[PORT])
+        lost_pulse = rng.chance(50);
+      req_credit <= lost_pulse;
       rsp_valid  <= 0;
       tcm_outstanding[PORT] = 0;
     end else begin
@@ -170,7 +175,7 @@ module tb_tcm_port
       end
 
       // Credit pulse of the cycle that ends here
-      if (req_credit)
+      if (req_credit && !lost_pulse)
         slice_credits++;
 
       // Response credits from the slice
@@ -210,9 +215,10 @@ module tb_tcm_port
         end
       end
 
-      // Request credits, first in the cycle after reset is released
+      // Request credits. The pulse driven here is seen on the next edge.
       req_credit <= 0;
-      if (release_count >= tcm_credit_delay[PORT] && credits_owed > 0 && !tcm_withhold[PORT] &&
+      lost_pulse  = 0;
+      if (release_count + 1 >= tcm_credit_delay[PORT] && credits_owed > 0 && !tcm_withhold[PORT] &&
           credit_draw) begin
         req_credit <= 1;
         credits_owed--;

@@ -36,6 +36,10 @@ package vlsq_tb_pkg;
 
   localparam int MACROS = 22;
 
+  // Cycles from acceptance to the issue of a forwarding load that waits
+  // for nothing
+  localparam int FORWARD_DEPTH = 8;
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -228,6 +232,16 @@ package vlsq_tb_pkg;
       return mask;
     endfunction
 
+    // Port N carries bytes 16N to 16N + 15 of every register
+    function int slice_bytes(int port);
+      int count = 0;
+      for (int element = vstart; element < vend; element++)
+        for (int b = 0; b < esize(); b++)
+          if (((element % per_register()) * esize() + b) / 16 == port)
+            count++;
+      return count;
+    endfunction
+
     function desc_t copy_as(int new_kind, int new_vreg);
       desc_t other = new();
       other.kind   = new_kind;
@@ -310,7 +324,12 @@ package vlsq_tb_pkg;
   int  tcm_credit_pct[4]     = '{100, 100, 100, 100};
   bit  tcm_reorder[4]        = '{1, 1, 1, 1};
   bit  tcm_withhold[4]       = '{0, 0, 0, 0};
-  int  tcm_credit_delay[4]   = '{0, 0, 0, 0};
+
+  // The design sees the first credit pulse on the first edge 8 cycles or
+  // more after rst_n rises, the earliest allowed. Early pulses go out while
+  // rst_n is low and are not counted, since the design must lose them.
+  int  tcm_credit_delay[4]   = '{8, 8, 8, 8};
+  bit  tcm_early_pulses[4]   = '{0, 0, 0, 0};
 
   // Responses to requests that touch a hold window wait while it is on
   bit        hold_write_on = 0;
@@ -369,15 +388,19 @@ package vlsq_tb_pkg;
     bit [63:0]  stash_be[4];
     bit         stash_err[4];
     bit [7:0]   seen[bit [39:0]];
+    bit         closed;
 
-    // Store side
+    // Store side, with the writes that each port carries
     int         writes_total;
     int         writes_sent;
+    int         port_total[4];
+    int         port_sent[4];
     int         unacked_bytes;
     bit         all_sent;
     bit         acked;
     bit         retired;
     longint     acked_cycle = -1;
+    longint     beats_cycle = -1;
   endclass
 
   class byte_track;
@@ -391,6 +414,7 @@ package vlsq_tb_pkg;
 
   sb_entry    entries[int];
   int         live_stores[$];
+  int         live_loads[$];
   byte_track  tracks[bit [39:0]];
   bit [7:0]   shadow_value[bit [39:0]];
   bit [255:0] shadow_set[bit [39:0]];

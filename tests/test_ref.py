@@ -195,6 +195,14 @@ def test_scatter_wraps_to_low_memory():
     assert memory.allowed(0x103) == {0xDD}
 
 
+def test_scatter_repeated_indices_leave_any_value():
+    data = sum((0xA0 + k) << (16 * k) for k in range(4))
+    store = D(ref.SCATTER, 1, 0x400, 0, 0, 0, 4, indices=[3, 1, 3, 3], data=[data])
+    memory, _, _ = ref.execute([store])
+    assert memory.allowed(0x406) == {0xA0, 0xA2, 0xA3}
+    assert memory.allowed(0x402) == {0xA1}
+
+
 def test_malformed_sets_bad_descriptor():
     _, results, bad = ref.execute([D(3, 0, 0, 0, 0, 0, 8)])
     assert bad and results == [None]
@@ -203,6 +211,14 @@ def test_malformed_sets_bad_descriptor():
 # -----------------------------------------------------------------------------
 # Requests and rates
 # -----------------------------------------------------------------------------
+
+def test_bytes_per_slice():
+    assert ref.slice_bytes(D(ref.STORE_UNIT, 0, 0, 0, 0, 0, 64)) == [16, 16, 16, 16]
+    assert ref.slice_bytes(D(ref.STORE_UNIT, 2, 0, 0, 0, 0, 4)) == [16, 0, 0, 0]
+    assert ref.slice_bytes(D(ref.SCATTER, 1, 0, 0, 2, 0, 128)) == [64, 64, 64, 64]
+    # 16-bit elements 30 to 33: the top of register 0 and the bottom of register 1
+    assert ref.slice_bytes(D(ref.STORE_STRIDED, 1, 0, 0, 1, 30, 34)) == [4, 0, 0, 4]
+
 
 def test_requests_per_slice():
     assert ref.slice_requests(D(ref.LOAD_UNIT, 0, 0, 0, 0, 0, 64), 0) == [1, 1, 1, 1]
@@ -239,9 +255,32 @@ def test_ring_node():
     assert ref.ring_node((0x80, 0x01, 0x01), registers) == (0x88, 0x01, 0x01)
 
 
+def test_ring_short_frames():
+    # The header leaves as if served or passed on, and nothing is read
+    registers = {ref.REG_ID: ref.ID_VALUE}
+    assert ref.ring_node((0x80, 0x01), registers) == (0x88, 0x01)
+    assert ref.ring_node((0x00,), registers) == (0x08,)
+    assert ref.ring_node((0x20, 0x00), registers) == (0x10, 0x00)
+    assert ref.ring_node((0x88, 0x01), registers) == (0x88, 0x01)
+
+
 # -----------------------------------------------------------------------------
 # Generated vectors
 # -----------------------------------------------------------------------------
 
+def cases_current(path):
+    return path.read_text() == gen_cases.render()
+
+
 def test_committed_cases_are_current():
-    assert gen_cases.OUTPUT.read_text() == gen_cases.render()
+    assert cases_current(gen_cases.OUTPUT)
+
+
+def test_altered_vector_is_caught(tmp_path):
+    # Flip the overlap verdict (bit 354) of one record in a copy
+    lines = gen_cases.OUTPUT.read_text().splitlines(keepends=True)
+    record = lines[7].strip()
+    lines[7] = f"{int(record, 16) ^ (1 << 354):0{len(record)}x}\n"
+    copy = tmp_path / "ref_cases.hex"
+    copy.write_text("".join(lines))
+    assert not cases_current(copy)
