@@ -116,9 +116,20 @@ ci-tests:
 
 # What CI runs, step by step; scripts/ci_steps.sh counts the steps
 CI_STEPS := bench-vlsq_slice bench-coronet_vlsq ci-tests synth-slice synth-top \
-            flow-slice flow-top early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+            flow-slice flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
+
+# Routed setup at SS, hold at FF and router markers of both levels, held to
+# signoff/pending
+.PHONY: check-flow
+check-flow:
+	$(MAKE) --no-print-directory vlsq_slice-timing STAGE=routed
+	$(MAKE) --no-print-directory coronet_vlsq-timing STAGE=routed
+	python3 scripts/check_flow_results.py --pending signoff/pending \
+	  $(foreach level,$(LEVELS),--level $(level) build/$(level)/layout/routed_slow_max.rpt \
+	    build/$(level)/layout/routed_fast_min.rpt \
+	    build/$(level)/pnr/reports/asap7/$(level)/base/5_route_drc.rpt)
 
 # Flat timing of the top with its four slices, from each level's sign-off
 # netlist and extracted wires, in every mode at SS and FF. Any negative
