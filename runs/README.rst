@@ -156,3 +156,14 @@ figure that the stage does not give.
      - 2
      - -
      - `Top spine repeaters and scan hold <top_spine.rst>`__
+   * - top-832652e
+     - 3360ee5
+     - coronet_vlsq
+     - detailed route
+     - -37.3
+     - -2,316
+     - +6.4
+     - 550 (last report)
+     - 0
+     - -
+     - `Top layout on the restructured RTL <top_restructured.rst>`__

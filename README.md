@@ -26,9 +26,9 @@ power estimates are estimates.
 |---|---|---|---|---|
 | Slice setup at SS, routed | >= 0 ps | +1.3 ps | slice-strip-b, 3ea19cf | met in the flow; sign-off finds -74.6 ps on scan ports in func |
 | Slice hold at FF, routed | >= 0 ps | +7.8 ps (sign-off +6.2 ps) | slice-strip-b, 3ea19cf | met |
-| Top setup at SS, routed | >= 0 ps | -37.7 ps | top-spine-a, 3ea19cf (top RTL of 175c9d2) | open |
-| Top hold at FF, routed | >= 0 ps | +7.6 ps | top-spine-a, 3ea19cf | met |
-| Router DRC, both levels | 0 | 0 and 0 | slice-strip-b, top-spine-a | met |
+| Top setup at SS, routed | >= 0 ps | -37.3 ps | top-832652e, 3360ee5 | open |
+| Top hold at FF, routed | >= 0 ps | +6.4 ps | top-832652e, 3360ee5 | met |
+| Router DRC, both levels | 0 | 0 and 0 | slice-strip-b, top-832652e | met |
 | Slice utilization | 62% | 62.5% placed | slice-strip-b | met |
 | Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a | met |
 | SLVT share | <= 28% | slice 4.9%, top 7.1% | slice-strip-b, top-s22-b | met |
@@ -56,9 +56,7 @@ clock structure, and routing of both levels with no violation.
 Open, each with its figure in `signoff/pending`: the top's setup after
 routing and its whole sign-off; the slice's IR drop, scan-port slack in
 func, clock-pin slew at TT, gate-level simulation and mutants; the gather
-rate; flat timing and the top's IR drop, which have not been run. The
-top's restructured RTL (commit 832652e) has not yet been through layout
-at the time of the figures above.
+rate; flat timing and the top's IR drop, which have not been run.
 
 ## Using the repository
 
