@@ -44,6 +44,7 @@ power estimates are estimates.
 | Mutants, top | 26 of 30, 14 of 20 | passed | sign-off mutants, 832652e | met |
 | Mutants, slice | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | sign-off mutants, 38e2733 | open |
 | Coverage, both levels | 90% lines and branches | passed | sign-off coverage, 832652e | met |
+| Equivalence, routed netlist to RTL | proved | slice proved; top no answer (exit 2) | CI steps, 3360ee5 | open |
 | Flat timing across both levels | no negative slack | not run | | open |
 
 ## What is closed and what is open
@@ -56,7 +57,10 @@ clock structure, and routing of both levels with no violation.
 Open, each with its figure in `signoff/pending`: the top's setup after
 routing and its whole sign-off; the slice's IR drop, scan-port slack in
 func, clock-pin slew at TT, gate-level simulation and mutants; the gather
-rate; flat timing and the top's IR drop, which have not been run.
+rate; the top's equivalence proof, which ends without an answer; flat
+timing and the top's IR drop, which have not been run. A CI step that
+stands in the pending list (as `ci-step-NAME`) is reported as OPEN
+and does not fail CI.
 
 ## Using the repository
 
