@@ -169,7 +169,7 @@ Specification.
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
 and a watchdog ends it with ``BENCH FAIL`` otherwise. The eleven runs take
-about 17 s together in Verilator. They are listed below with the findings
+about 18 s together in Verilator. They are listed below with the findings
 of the Design Review Table that they cover.
 
 ======================================== ========================================================== ==========
@@ -189,14 +189,15 @@ Plusargs                                 Content                                
 ``+test=gather``                         Gather after an unrelated store whose acknowledgements     3, 4, 19
                                          are held (must complete), after an undrained overlapping
                                          store (must wait), the same under a credit stall, a
-                                         gather of a store whose data is held back, four rounds
+                                         gather of a store whose data is held back, six rounds
                                          of 8 to 12 held strided stores whose intervals cross
-                                         1 MB boundaries with 32-bit gathers or scatters that hit
-                                         none or some of them, 8-bit gathers, scatters and
-                                         strided accesses with more than 8 elements in a slice,
-                                         and a 16-bit gather stream through a 20-cycle credit
-                                         stall, which must settle back to the rate it had before
-                                         the stall
+                                         1 MB boundaries, placed at chosen store entries so that
+                                         some rounds wrap around the queue, with 32-bit gathers
+                                         or scatters that hit none or some of them, 8-bit
+                                         gathers, scatters and strided accesses with more than 8
+                                         elements in a slice, and a 16-bit gather stream through
+                                         a 20-cycle credit stall, which must settle back to the
+                                         rate it had before the stall
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
                                          stride 0 and 2 with 32-bit elements (must stall), the      10, 17
                                          unit-stride store across the top of the space (must
@@ -207,8 +208,9 @@ Plusargs                                 Content                                
                                          and forwards with one slice's credits withheld
 ``+test=intervals``                      Scatter at 0xFF_0000_0000 with 32-bit indices reaching low 12
                                          memory, a negative stride below address 0, each with an
-                                         older and a younger load, and accesses at both ends of
-                                         the space
+                                         older and a younger load, gathers whose elements pass the
+                                         top of the space behind a held store at either end (must
+                                         wait), and accesses at both ends of the space
 ``+test=errors``                         Error responses on loads and stores, also on one port at   14
                                          a time, ``ST_ERR`` and ``ST_ERR_ENTRY`` across a clear,
                                          malformed descriptors and ``BAD_DESC`` across a clear,
@@ -312,8 +314,7 @@ width, group and range: element addresses modulo 2^40, byte intervals with
 41 bits and saturation to the whole space, the overlap test, the
 forwarding rule of section 4.2 with the true first and last bytes,
 malformed descriptors, byte enables, the bytes and requests of each slice,
-the first edge on which a request credit counts, the ring node with short
-frames, and the BIST index map. ``tests/test_ref.py`` checks it on
+the ring node with short frames, and the BIST index map. ``tests/test_ref.py`` checks it on
 hand-worked cases from the specification.
 
 ``model/gen_cases.py`` writes ``tests/cases/ref_cases.hex``: 252 pairs of
@@ -345,19 +346,44 @@ outputs is effective. Every run passes there as well.
 7 Coverage and mutants
 ======================
 
-Sign-off measures coverage and draws mutants over all eleven runs. The
-results on the RTL at the time of writing are below.
+Sign-off measures coverage and draws mutants over all eleven runs, for the
+block and for the slice through the four slice instances. The results on
+the RTL at the time of writing are below.
 
 ========================= ===================== =====================
 Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
 ========================= ===================== =====================
-Line coverage             RESULT                RESULT
-Branch coverage           RESULT                RESULT
-Mutants caught, all       RESULT                RESULT
-Mutants caught, control   RESULT                RESULT
+Line coverage             99.7% (2215 of 2222)  99.6% (907 of 911)
+Branch coverage           98.9% (719 of 727)    98.7% (314 of 318)
+Mutants caught, all       26 of 30              21 of 30
+Mutants caught, control   16 of 20              19 of 20
 ========================= ===================== =====================
 
-No coverage exclusion is in use.
+No coverage exclusion is in use. The lines and branches not reached are
+the test-mode arms of the reset synchronizers and the clock multiplexer,
+the BIST compare of the single-port IDX and descriptor-table collars when
+they fail, and two states of the BIST controller (a start written during
+its report, and the default state).
+
+The survivors fall into the groups below.
+
+* Test-mode logic: the reset synchronizer bypass and the ring domain's
+  test clock. The bench holds ``test_mode`` at 0, and the Interface
+  Specification gives no function in test mode that the ports could show.
+* BIST collars and controller: a background or read enable that changes
+  which pattern a March element writes, or the compare of one macro. The
+  memory models fail by one bit stuck at 0, which every background finds,
+  and the defect run covers one macro. A defect run on
+  ``u_slice3.u_sdb.u_ram_low.u_macro`` catches the read-enable survivor of
+  that collar, and is not among the eleven runs.
+* Element checker of the slice: single compare bits of one store entry and
+  one lane, and the age test when the store queue wraps. The gather and
+  intervals runs reach the checker with hits, misses and wrapping queues,
+  but no run has met these exact combinations.
+* The IDX holding registers' head pointer moving while empty, which
+  changes only the cycles in which index beats are spilled and read.
+* A load entry's group register and a dispatch hold at the top, which the
+  ordering run catches in some draws and not in others.
 
 8 Limits
 ========

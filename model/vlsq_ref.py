@@ -26,9 +26,6 @@ SLICE_BYTES = 16
 SLICES = 4
 LANES = 8
 
-# First clk edge after the release of rst_n on which a request credit counts
-CREDIT_START = 8
-
 # Ring register addresses and STATUS bits
 REG_ID = 0x00
 REG_CONTROL = 0x01

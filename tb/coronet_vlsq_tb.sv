@@ -1089,13 +1089,20 @@ module coronet_vlsq_tb;
   // boundaries, are held unacknowledged. Gathers (or scatters) of 32-bit
   // indices then reach elements that hit none of them, or some that hit one.
   // A gather that hits none must complete while the stores are held. The
-  // read and write checks judge the rest once the stores are let go.
-  task automatic element_check_round(input int round, input bit scatters);
+  // read and write checks judge the rest once the stores are let go. Short
+  // stores first move the store queue to a chosen position, so that the
+  // held stores take chosen entries and some rounds wrap around the queue.
+  task automatic element_check_round(input int round, input bit scatters, input int position);
     bit [39:0] area = 40'h10_0000_0000 + 40'(round) * 40'h4_0000_0000;
     int        count = rng.range(8, 12);
+    int        padding = (position - stores_since_reset % STORE_ENTRIES + STORE_ENTRIES) % STORE_ENTRIES;
     bit [39:0] store_lo[$];
     bit [39:0] store_hi[$];
     desc_t     clear[$];
+
+    for (int n = 0; n < padding; n++)
+      push(make(KIND_STORE_UNIT, 2, area - 40'h1000 + 40'(n * 'h40), 0, 0, 0, 16));
+    drain();
 
     hold_write_lo = area;
     hold_write_hi = area + 40'h3_FFFF_FFFF;
@@ -1210,8 +1217,11 @@ module coronet_vlsq_tb;
     wait_done(gather, 500, "gather of a store whose data was held back");
     drain();
 
-    for (int round = 0; round < 6; round++)
-      element_check_round(round, round == 2 || round == 5);
+    begin
+      int positions[6] = '{16, 6, 12, 18, 10, 14};
+      for (int round = 0; round < 6; round++)
+        element_check_round(round, round == 2 || round == 5, positions[round]);
+    end
 
     // More than 8 elements in a slice: 8-bit gathers, scatters and strided
     for (int n = 0; n < 24; n++) begin

@@ -99,6 +99,7 @@ module tb_scoreboard
       for (int port = 0; port < 4; port++)
         e.port_total[port] = d.slice_bytes(port);
       live_stores.push_back(e.d.id);
+      stores_since_reset++;
     end
   endfunction
 
@@ -543,6 +544,7 @@ module tb_scoreboard
     process_id = next_id;
     beat_id = next_id;
     beats_waiting = 0;
+    stores_since_reset = 0;
   endfunction
 
   // ===========================================================================

@@ -35,6 +35,7 @@ package vlsq_tb_pkg;
   localparam int STATUS_BAD     = 5;
 
   localparam int MACROS = 22;
+  localparam int STORE_ENTRIES = 22;
 
   // Cycles from acceptance to the issue of a forwarding load that waits
   // for nothing
@@ -420,6 +421,7 @@ package vlsq_tb_pkg;
   bit [255:0] shadow_set[bit [39:0]];
   int         malformed_count = 0;
   int         dispatched_total = 0;
+  int         stores_since_reset = 0;
   int         beats_waiting = 0;
   int         beats_checked = 0;
   int         requests_seen = 0;
