@@ -184,9 +184,10 @@ Credits. A slice may send a request only while it holds a request credit,
 and the crossbar may send a response only while it holds a response
 credit. Both counts are zero after reset. The crossbar returns its request
 credits (its buffer depth, at most 15) by pulses on ``tcmN_req_credit``,
-beginning no earlier than 8 cycles after ``rst_n`` is released, when the
-core has left reset (section 9.1), and one more for each request that it
-frees. A credit pulse earlier than that is lost. The slice grants 4 response
+beginning no earlier than the first cycle after ``rst_n`` is released,
+and one more for each request that it frees. Pulses from that cycle on are
+counted and passed to the slices once the core leaves reset (section 9.1).
+Pulses while ``rst_n`` is low are not counted. The slice grants 4 response
 credits the same way after reset, and one more for each response it has
 taken. A response is taken in the cycle in which it is valid.
 

@@ -41,9 +41,9 @@ power estimates are estimates.
 | Forward latency | <= 8 cycles | 8 | bench workload, 8bb6f15 | met |
 | BIST defect reported by its index | pass | index 10 reported, all others pass | bench bist, 8bb6f15 | met |
 | Bench, top | all runs pass | 11 of 11 | sign-off bench, 8bb6f15 | met |
-| Mutants, top | 26 of 30, 14 of 20 | passed | sign-off mutants, 832652e | met |
-| Mutants, slice | 26 of 30, 14 of 20 | 23 of 30, 19 of 20 | sign-off mutants, 38e2733 | open |
-| Coverage, both levels | 90% lines and branches | passed | sign-off coverage, 832652e | met |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, after 6362eec | met |
+| Mutants, slice | 26 of 30, 14 of 20 | 21 of 30, 19 of 20 | sign-off mutants, after 6362eec | open |
+| Coverage, both levels | 90% lines and branches | top 99.7% and 98.9%, slice 99.6% and 98.7% | sign-off coverage, after 6362eec | met |
 | Equivalence, routed netlist to RTL | proved | slice proved; top no answer (exit 2) | CI steps, 3360ee5 | open |
 | Flat timing across both levels | no negative slack | not run | | open |
 
