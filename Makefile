@@ -77,7 +77,8 @@ include tools/Makefile.inc
         $(foreach level,$(LEVELS),equiv-$(level))
 
 help:
-	@echo "make model | bench | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
+	@echo "make model | bench | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
+	@echo "     scan-sim-LEVEL | scan-sim-selftest"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
 # Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
@@ -115,7 +116,7 @@ ci-tests:
 	python3 -m pytest -q tests/
 
 # What CI runs, step by step; scripts/ci_steps.sh counts the steps
-CI_STEPS := bench-vlsq_slice bench-coronet_vlsq ci-tests synth-slice synth-top \
+CI_STEPS := bench-vlsq_slice bench-coronet_vlsq xsim ci-tests synth-slice synth-top \
             flow-slice flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
