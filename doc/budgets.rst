@@ -106,7 +106,10 @@ The parts are made up as follows.
   plus skew. These pins lie directly above their slice.
 * ``vrf_ld_err`` and ``vrf_ld_ready``: section 5.
 * ``tcm_*``: the top's 380 ps, then a port buffer and 2 um of wire in the 4 um
-  band under the slice (29), derated, plus skew.
+  band under the slice (29), derated, plus skew. The request registers hold
+  the request inverted, so that the kit's flop, whose only output is
+  inverted, drives the pin through the port buffer alone. The inside part of
+  184 ps was routed with an inverter between the flop and the buffer.
 
 Three budgets depart from the even split:
 
@@ -115,7 +118,9 @@ Three budgets depart from the even split:
   keeps 28 ps of margin outside and 49 ps inside.
 * ``vrf_ld_data``, ``vrf_ld_be`` and ``vrf_ld_err`` leave the output queue
   through its head mux, which takes 215 ps with an RVT register. Their
-  delays give the margin to the slice.
+  delays give the margin to the slice. The selects and the error flag of
+  the head pass a 2-to-1 pick after their registers (section 5), which the
+  215 ps, routed with the earlier queue, do not include.
 * ``vrf_ld_err`` has 18 ps of margin in all. Its delay is its outside part
   rounded down, and the slice's inside part must stay within 207 ps.
 
@@ -129,10 +134,14 @@ Every input of the slice has 3700 ps and every output 3650 ps in these modes.
 
 ``vrf_ld_ready`` and ``vrf_ld_err`` join the centre pin row to the slice's
 pins 132.3 um from its outer end. Both take SLVT repeaters on the spine.
-``vrf_ld_ready`` loads the output queues' read pointers and valid flags
-beside that pin, and also the registered selects of the head mux, whose
-fanout takes the inside part to 197 ps in the routed slice. Its cycle is
-shared as below.
+In each slice ``vrf_ld_ready`` loads ten registers without reset, each a
+copy of the pin, and meets no gate on the way. In the next cycle they pick
+the output queue's pointer state, head-mux selects and head error flag
+from values registered for both outcomes. Eight of them serve one eighth
+of the data each, one the pointer state and one the error flag. The
+inside part below was routed with the earlier queue, in which the pin
+loaded 53 registers through four buffer levels, and is to be measured
+again on the next layout. Its cycle is shared as below.
 
 =========================================== =========
 Part                                         Time (ps)

@@ -97,9 +97,11 @@ its queue after a fixed latency of 3 cycles. Forward reads take priority
 over drain reads at the SDB read port, and forward output commands go
 ahead of LRB rows. A forwarded load issues only when the schedule can take
 all its beats, so the last beat of a 4-register load leaves within 8 cycles
-of issue while ``vrf_ld_ready`` is high. ``vrf_ld_ready`` loads only the
-queues' read pointers and valid flags beside each slice's ready pin, and
-the data leaves through a head mux with a registered select.
+of issue while ``vrf_ld_ready`` is high. The queue registers its pointer
+state, head-mux selects and head error flag both as after a pop and as
+after none, and registered copies of ``vrf_ld_ready`` pick one of them in
+the next cycle. The ready pin therefore loads only those copies, and the
+data leaves through the head mux one 2-to-1 pick after its registers.
 
 3 Units
 =======

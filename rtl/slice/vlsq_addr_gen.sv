@@ -444,8 +444,17 @@ module vlsq_addr_gen
   // Checks
   // ===========================================================================
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       pair_is_wide_index: assert (!(cmd_valid && cmd_pair) || (d_indexed && cmd_width == WIDTH_32));
       pair_completed: assert (!(g_valid && g_pair && pair_pending));
       merged_alike: assert (g_merged == (g_valid && pair_pending && !g_pair));

@@ -378,9 +378,18 @@ module vlsq_ctl_rx
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   // The top holds one issue credit per command in the slice
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       queue_in_range: assert (!(iss_valid_q && !head_take && count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
         else $error("issue command queue overflow");
       pop_of_head: assert (!(cmd_pop && !head_valid))

@@ -316,8 +316,17 @@ module vlsq_elem_check
   assign next_enable1 = d_enable1;
   assign busy          = c_valid | d_valid | b_valid;
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       hold_matches_hits: assert (b_hold_q == (|b_hit));
     end
   end

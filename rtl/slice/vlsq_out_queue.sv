@@ -140,14 +140,18 @@ module vlsq_out_queue
   end
 
   // ---------------------------------------------------------------------------
-  // Head: the ready pin only picks between two prepared values
+  // Head: both outcomes of the ready pin are registered
   // ---------------------------------------------------------------------------
 
   // The head is shown from a slot, or from the capture flops of the SDB or
-  // LRB read while the queue is empty. The read pointer is kept one-hot and
-  // the source selects are registered, in one copy for each quarter of the
-  // data, so that the data leaves through a shallow AND-OR.
-  localparam int COPIES = 4;
+  // LRB read while the queue is empty. The read pointer is kept one-hot. Each
+  // cycle the pointer state, the head-mux selects and the head's error flag
+  // are registered twice, as they are after a pop and after none, and
+  // registered copies of vrf_ld_ready pick one, so the ready pin loads only
+  // those copies.
+  localparam int COPIES     = 8;
+  localparam int DATA_SHARE = 128 / COPIES;
+  localparam int BE_SHARE   = 16 / COPIES;
 
   logic [DEPTH-1:0]      head_slot;
   logic [POINTER_BITS:0] stored;
@@ -171,35 +175,88 @@ module vlsq_out_queue
   // Selects: slots, then SDB capture, then LRB capture
   localparam int SOURCES = DEPTH + 2;
 
-  logic [SOURCES-1:0]              select_hold;
-  logic [SOURCES-1:0]              select_pop;
-  logic [COPIES-1:0][SOURCES-1:0]  select;
+  logic [SOURCES-1:0] select_hold;
+  logic [SOURCES-1:0] select_pop;
 
   assign select_hold = {empty_hold & ~read_fwd_q, empty_hold & read_fwd_q, head_slot & {DEPTH{~empty_hold}}};
   assign select_pop  = {empty_pop & ~read_fwd_q, empty_pop & read_fwd_q, head_slot_pop & {DEPTH{~empty_pop}}};
 
+  // Both outcomes
+  logic [COPIES+1:0]     taken;
+  logic [DEPTH-1:0]      head_slot_popped;
+  logic [DEPTH-1:0]      head_slot_held;
+  logic [POINTER_BITS:0] stored_popped;
+  logic [POINTER_BITS:0] stored_held;
+  logic                  empty_popped;
+  logic                  empty_held;
+  logic [SOURCES-1:0]    select_popped;
+  logic [SOURCES-1:0]    select_held;
+  logic                  error_popped;
+  logic                  error_held;
+
+  // Slot error flags as they stand after this cycle's write
+  logic [DEPTH-1:0] slot_err_next;
+
+  always_comb begin
+    slot_err_next = slot_err;
+    if (beat_valid) begin
+      slot_err_next[write_pointer] = ~beat_fwd & lrb_read_err;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      head_slot     <= DEPTH'(1);
-      stored        <= '0;
-      stored_empty  <= 1'b1;
-      select        <= {COPIES{SOURCES'(1) << (DEPTH + 1)}};
+      write_pointer    <= '0;
+      head_slot_popped <= DEPTH'(1);
+      head_slot_held   <= DEPTH'(1);
+      stored_popped    <= '0;
+      stored_held      <= '0;
+      empty_popped     <= 1'b1;
+      empty_held       <= 1'b1;
+      select_popped    <= SOURCES'(1) << (DEPTH + 1);
+      select_held      <= SOURCES'(1) << (DEPTH + 1);
+      error_popped     <= 1'b0;
+      error_held       <= 1'b0;
     end else begin
       if (beat_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      head_slot    <= vrf_ld_ready ? head_slot_pop : head_slot;
-      stored       <= vrf_ld_ready ? stored_pop : stored_hold;
-      stored_empty <= vrf_ld_ready ? empty_pop : empty_hold;
-      for (int copy = 0; copy < COPIES; copy++) begin
-        select[copy] <= vrf_ld_ready ? select_pop : select_hold;
-      end
+      head_slot_popped <= head_slot_pop;
+      head_slot_held   <= head_slot;
+      stored_popped    <= stored_pop;
+      stored_held      <= stored_hold;
+      empty_popped     <= empty_pop;
+      empty_held       <= empty_hold;
+      select_popped    <= select_pop;
+      select_held      <= select_hold;
+      error_popped     <= |(select_pop[DEPTH-1:0] & slot_err_next);
+      error_held       <= |(select_hold[DEPTH-1:0] & slot_err_next);
+    end
+  end
+
+  // The copies of the ready pin have no reset, so that the pin meets no gate
+  // before them. Both outcomes hold the same values through reset and in the
+  // first cycle after it, where the pick therefore makes no difference.
+  always_ff @(posedge clk) begin
+    taken <= {(COPIES+2){vrf_ld_ready}};
+  end
+
+  // Pointer state
+  assign head_slot    = taken[COPIES] ? head_slot_popped : head_slot_held;
+  assign stored       = taken[COPIES] ? stored_popped : stored_held;
+  assign stored_empty = taken[COPIES] ? empty_popped : empty_held;
+
+  // One copy of the selects for each eighth of the data
+  logic [COPIES-1:0][SOURCES-1:0] select;
+
+  always_comb begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      select[copy] = taken[copy] ? select_popped : select_held;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Head mux, AND-OR from flops
+  // Head mux, AND-OR after the pick
   // ---------------------------------------------------------------------------
 
   always_comb begin
@@ -207,24 +264,42 @@ module vlsq_out_queue
     vrf_ld_be   = '0;
     for (int copy = 0; copy < COPIES; copy++) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        vrf_ld_data[32*copy +: 32] |= {32{select[copy][slot]}} & slot_data[slot][32*copy +: 32];
-        vrf_ld_be[4*copy +: 4]     |= {4{select[copy][slot]}} & slot_enable[slot][4*copy +: 4];
+        vrf_ld_data[DATA_SHARE*copy +: DATA_SHARE] |= {DATA_SHARE{select[copy][slot]}}
+                                                    & slot_data[slot][DATA_SHARE*copy +: DATA_SHARE];
+        vrf_ld_be[BE_SHARE*copy +: BE_SHARE]       |= {BE_SHARE{select[copy][slot]}}
+                                                    & slot_enable[slot][BE_SHARE*copy +: BE_SHARE];
       end
-      vrf_ld_data[32*copy +: 32] |= ({32{select[copy][DEPTH]}} & sdb_read_data[32*copy +: 32])
-                                  | ({32{select[copy][DEPTH+1]}} & lrb_read_data[32*copy +: 32]);
-      vrf_ld_be[4*copy +: 4]     |= ({4{select[copy][DEPTH]}} & beat_enable[4*copy +: 4])
-                                  | ({4{select[copy][DEPTH+1]}} & beat_enable[4*copy +: 4]);
+      vrf_ld_data[DATA_SHARE*copy +: DATA_SHARE] |= ({DATA_SHARE{select[copy][DEPTH]}} & sdb_read_data[DATA_SHARE*copy +: DATA_SHARE])
+                                                  | ({DATA_SHARE{select[copy][DEPTH+1]}} & lrb_read_data[DATA_SHARE*copy +: DATA_SHARE]);
+      vrf_ld_be[BE_SHARE*copy +: BE_SHARE]       |= ({BE_SHARE{select[copy][DEPTH]}} & beat_enable[BE_SHARE*copy +: BE_SHARE])
+                                                  | ({BE_SHARE{select[copy][DEPTH+1]}} & beat_enable[BE_SHARE*copy +: BE_SHARE]);
     end
   end
 
-  assign vrf_ld_err = (|(select[0][DEPTH-1:0] & slot_err)) | (select[0][DEPTH+1] & lrb_read_err);
+  // The error flag has a copy of its own, as its path to the pin is the
+  // slice's tightest. The LRB capture's flag is live, so only its select is
+  // picked.
+  logic error_lrb_select;
+
+  assign error_lrb_select = taken[COPIES+1] ? select_popped[DEPTH+1] : select_held[DEPTH+1];
+  assign vrf_ld_err       = (taken[COPIES+1] ? error_popped : error_held) | (error_lrb_select & lrb_read_err);
 
   assign idle = ~out_valid & ~read_valid_q & ~beat_valid & stored_empty;
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       never_overfilled: assert (stored_hold <= (POINTER_BITS+1)'(DEPTH));
       one_source: assert ($onehot(select[0]));
+      error_of_head: assert (vrf_ld_err == ((|(select[0][DEPTH-1:0] & slot_err)) | (select[0][DEPTH+1] & lrb_read_err)));
       head_one_hot: assert ($onehot(head_slot));
     end
   end

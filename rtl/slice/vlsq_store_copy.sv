@@ -121,8 +121,17 @@ module vlsq_store_copy
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       retire_in_order: assert (!sret_valid || sret_entry == head_entry);
       retire_live: assert (!sret_valid || store_valid[$clog2(S)'(sret_entry)]);
     end
@@ -130,7 +139,7 @@ module vlsq_store_copy
 
   if (S < 32) begin : g_range_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_cycles == 2'd3) begin
         allocate_in_range: assert (!salloc_valid || salloc_entry <= LAST_ENTRY);
       end
     end

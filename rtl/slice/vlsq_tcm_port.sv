@@ -219,24 +219,40 @@ module vlsq_tcm_port
   // Request register at the pins
   // ===========================================================================
 
+  // The request is registered inverted. The kit's flops have an inverted
+  // output only, which then drives the pin with no gate after the flop.
+  logic         pin_valid_n;
+  logic         pin_write_n;
+  logic [8:0]   pin_tag_n;
+  logic [15:0]  pin_be_n;
+  logic [319:0] pin_addr_n;
+  logic [127:0] pin_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tcm_req_valid <= 1'b0;
-      tcm_req_write <= 1'b0;
-      tcm_req_tag   <= '0;
-      tcm_req_be    <= '0;
+      pin_valid_n <= 1'b1;
+      pin_write_n <= 1'b1;
+      pin_tag_n   <= '1;
+      pin_be_n    <= '1;
     end else begin
-      tcm_req_valid <= t2_valid;
-      tcm_req_write <= t2_valid & t2_write;
-      tcm_req_tag   <= t2_valid ? t2_tag : '0;
-      tcm_req_be    <= t2_valid ? t2_enable : '0;
+      pin_valid_n <= ~t2_valid;
+      pin_write_n <= ~(t2_valid & t2_write);
+      pin_tag_n   <= t2_valid ? ~t2_tag : '1;
+      pin_be_n    <= t2_valid ? ~t2_enable : '1;
     end
   end
 
   always_ff @(posedge clk) begin
-    tcm_req_addr <= pin_addr;
-    tcm_req_data <= t2_data;
+    pin_addr_n <= ~pin_addr;
+    pin_data_n <= ~t2_data;
   end
+
+  assign tcm_req_valid = ~pin_valid_n;
+  assign tcm_req_write = ~pin_write_n;
+  assign tcm_req_tag   = ~pin_tag_n;
+  assign tcm_req_be    = ~pin_be_n;
+  assign tcm_req_addr  = ~pin_addr_n;
+  assign tcm_req_data  = ~pin_data_n;
 
   // Request credits
   logic credit_in_q;
@@ -473,8 +489,17 @@ module vlsq_tcm_port
               & ~credit_pulse & (load_count == '0) & (load_last == '0) & (load_pending == '0)
               & (store_count == '0) & (store_last == '0);
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       credit_range: assert (!(credit_in_q && credits == 5'd31));
       credit_held: assert (!send || credits != '0);
       credit_flag: assert (has_credit_q == (credits != '0));
@@ -486,7 +511,7 @@ module vlsq_tcm_port
 
   if (S < 32) begin : g_range_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_cycles == 2'd3) begin
         store_entry_range: assert (!(b_valid && b_store) || b_entry <= 5'(S - 1));
       end
     end

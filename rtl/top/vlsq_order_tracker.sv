@@ -815,8 +815,17 @@ module vlsq_order_tracker
   // Checks
   // ===========================================================================
 
+  // The checks start after the first reset of 3 cycles or more. From a
+  // random start the reset pipeline can show a shorter pulse before the
+  // pin's reset reaches it, while the other registers hold any value.
+  logic [1:0] reset_cycles = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= 2'd0;
+    end else begin
       assert (!(store_go && !st_valid[drain_entry]))
         else $error("drain of an empty store entry");
       assert (!(row_valid && row_is_store && st_valid[row_entry]
