@@ -78,7 +78,7 @@ include tools/Makefile.inc
 
 help:
 	@echo "make model | bench | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
-	@echo "     scan-sim-LEVEL | scan-sim-selftest"
+	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
 # Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
@@ -132,41 +132,204 @@ check-flow:
 	    build/$(level)/layout/routed_fast_min.rpt \
 	    build/$(level)/pnr/reports/asap7/$(level)/base/5_route_drc.rpt)
 
-# Flat timing of the top with its four slices, from each level's sign-off
-# netlist and extracted wires, in every mode at SS and FF. Any negative
-# slack fails.
-FLAT_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
-FLAT_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
-FLAT_MODES            := func mbist shift capture
-FLAT_CORNERS          := slow fast
-FLAT_SPEF_slow        := SS
-FLAT_SPEF_fast        := FF
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Each level's sign-off writes its final netlist, parasitics and report under
+# its own folder, and the checks below read them from there
+SIGNOFF_JOBS             ?= 2
+SIGNOFF_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
+SIGNOFF_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
+SIGNOFF_CHECKS_OUT       ?= build/signoff/checks
+SLICE_OUT                 = $(SIGNOFF_OUT_vlsq_slice)
+TOP_OUT                   = $(SIGNOFF_OUT_coronet_vlsq)
+
+SIGNOFF_MODES   := func mbist shift capture
+SIGNOFF_STEPS   := flat-timing slice-budgets slvt-share final-floorplan ir-share \
+                   scan-sim-vlsq_slice scan-sim-coronet_vlsq
+FLAT_MACRO_LIBS := $(MACRO_LIBS_vlsq_slice) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# $(call need_files,STEP,FILES) stops a step that lacks an input
+need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$file is missing"; exit 1; }; done
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+
+# Every level from a clean build to GDS, sign-off of each, then the project's
+# own checks. Every step runs, and the summary fails unless each level gives
+# SIGNOFF PASS and each check passes. A miss listed in signoff/pending as
+# signoff-step-NAME shows as OPEN, and a listed step that passes fails.
+.PHONY: signoff signoff-checks
+signoff:
+	$(MAKE) --no-print-directory vlsq_slice-final
+	signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_OUT) || true
+	$(MAKE) --no-print-directory coronet_vlsq-final
+	signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS) --out $(TOP_OUT) || true
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	mkdir -p $(SIGNOFF_CHECKS_OUT)
+	: > $(SIGNOFF_CHECKS_OUT)/summary.txt
+	for out in $(SLICE_OUT) $(TOP_OUT); do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$out/report.json 2>/dev/null); \
+	  printf '%-4s %-22s SIGNOFF %s\n' $$( [ "$$verdict" = PASS ] && echo PASS || echo FAIL) \
+	    $$(basename $$out) "$${verdict:-not run}" | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \
+	done
+	for step in $(SIGNOFF_STEPS); do \
+	  listed=$$(grep -m1 "^signoff-step-$$step " signoff/pending 2>/dev/null); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_CHECKS_OUT)/$$step.log 2>&1; then \
+	    verdict=$$( [ -n "$$listed" ] && echo FAIL || echo PASS ); \
+	  else \
+	    verdict=$$( [ -n "$$listed" ] && echo OPEN || echo FAIL ); \
+	  fi; \
+	  printf '%-4s %-22s %s\n' $$verdict $$step $(SIGNOFF_CHECKS_OUT)/$$step.log | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \
+	  grep -h -e "^FAIL" -e "^FLAT" -e "cannot run" $(SIGNOFF_CHECKS_OUT)/$$step.log | head -n 20 | sed 's/^/      /'; \
+	done
+	! grep -qv "^PASS" $(SIGNOFF_CHECKS_OUT)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# The top with its four slices, each slice's netlist and extracted wires read
+# for its instance, in every mode at SS and FF. Any negative slack fails.
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
 
 .PHONY: flat-timing
 flat-timing:
-	mkdir -p build/flat_timing
+	@$(call need_files,flat-timing,$(SLICE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v \
+	  $(foreach corner,$(FLAT_SPEF_slow) $(FLAT_SPEF_fast),$(SLICE_OUT)/parasitics/$(corner).spef $(TOP_OUT)/parasitics/$(corner).spef))
+	mkdir -p $(SIGNOFF_CHECKS_OUT)/flat
 	failed=0; \
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
+	for mode in $(SIGNOFF_MODES); do \
+	  for corner in slow fast; do \
 	    spef=$$( [ $$corner = slow ] && echo $(FLAT_SPEF_slow) || echo $(FLAT_SPEF_fast) ); \
+	    log=$(SIGNOFF_CHECKS_OUT)/flat/$$mode-$$corner.log; \
 	    PROJECT_ROOT=$(PROJECT_ROOT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MACRO_LIBS_vlsq_slice)" \
-	    FLAT_SLICE_NETLIST=$(FLAT_OUT_vlsq_slice)/layout/final.v \
-	    FLAT_TOP_NETLIST=$(FLAT_OUT_coronet_vlsq)/layout/final.v \
-	    FLAT_SLICE_SPEF=$(FLAT_OUT_vlsq_slice)/parasitics/$$spef.spef \
-	    FLAT_TOP_SPEF=$(FLAT_OUT_coronet_vlsq)/parasitics/$$spef.spef \
-	    $(PNR) -exit -threads $(THREADS) scripts/flat_timing.tcl \
-	      > build/flat_timing/$$mode-$$corner.log 2>&1 || failed=1; \
-	    grep -h "^FLAT " build/flat_timing/$$mode-$$corner.log \
-	      || { echo "flat timing $$mode $$corner did not run"; tail -5 build/flat_timing/$$mode-$$corner.log; failed=1; }; \
+	    FLAT_SDC_DIR=$(PROJECT_ROOT)/constraints/coronet_vlsq FLAT_WORK=$(SIGNOFF_CHECKS_OUT)/flat/liberty \
+	    FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	    FLAT_SLICE_NETLIST=$(SLICE_OUT)/layout/final.v FLAT_TOP_NETLIST=$(TOP_OUT)/layout/final.v \
+	    FLAT_SLICE_SPEF=$(SLICE_OUT)/parasitics/$$spef.spef FLAT_TOP_SPEF=$(TOP_OUT)/parasitics/$$spef.spef \
+	    $(PNR) -exit -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -h "^FLAT " $$log || { echo "flat timing $$mode $$corner did not run"; tail -5 $$log; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed
 
-# The whole sign-off from a clean build, one level at a time, outside CI
-signoff:
-	$(MAKE) vlsq_slice-final
-	signoff run signoff/vlsq_slice.toml -j $(THREADS)
-	$(MAKE) coronet_vlsq-final
-	signoff run signoff/coronet_vlsq.toml -j $(THREADS)
-	$(MAKE) flat-timing
+# -----------------------------------------------------------------------------
+# Slice port budgets
+# -----------------------------------------------------------------------------
+
+# The top's timing at SS with the slice's view, at each pin of each slice,
+# against the slice's own port delays as its sign-off read them
+.PHONY: slice-budgets
+slice-budgets:
+	@$(call need_files,slice-budgets,$(TOP_OUT)/layout/final.v $(TOP_OUT)/parasitics/SS.spef \
+	  $(SLICE_VIEWS)/vlsq_slice_slow.lib $(SLICE_VIEWS)/vlsq_slice_slow.latency \
+	  $(foreach mode,$(SIGNOFF_MODES),$(SLICE_OUT)/timing/$(mode)/SS/effective.sdc))
+	mkdir -p $(SIGNOFF_CHECKS_OUT)/budgets
+	for mode in $(SIGNOFF_MODES); do \
+	  PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=$$mode BUDGET_WORK=$(SIGNOFF_CHECKS_OUT)/budgets/liberty \
+	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_slow.lib" \
+	  BUDGET_TOP_NETLIST=$(TOP_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
+	  BUDGET_OUT=$(SIGNOFF_CHECKS_OUT)/budgets/$$mode.tsv \
+	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl > $(SIGNOFF_CHECKS_OUT)/budgets/$$mode.log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/budgets/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_slice_budgets.py --latency $(SLICE_VIEWS)/vlsq_slice_slow.latency \
+	  $(foreach mode,$(SIGNOFF_MODES),--mode $(mode) $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).tsv \
+	    $(SLICE_OUT)/timing/$(mode)/SS/effective.sdc)
+
+# -----------------------------------------------------------------------------
+# SLVT share, final floorplan and static drop
+# -----------------------------------------------------------------------------
+
+.PHONY: slvt-share final-floorplan ir-share
+slvt-share:
+	python3 scripts/check_slvt.py --level vlsq_slice $(SLICE_OUT)/layout/final.v \
+	  --level coronet_vlsq $(TOP_OUT)/layout/final.v
+
+# Utilization, channels and the rest of the floorplan targets on the final
+# layouts that sign-off read
+final-floorplan:
+	failed=0; \
+	python3 scripts/check_floorplan.py --level vlsq_slice --def build/vlsq_slice/layout/final.def \
+	  --config flow/vlsq_slice/config.mk --chains build/vlsq_slice/layout/scan_chains.txt || failed=1; \
+	python3 scripts/check_floorplan.py --level coronet_vlsq --def build/coronet_vlsq/layout/final.def \
+	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
+	  --lef $(SLICE_VIEWS)/vlsq_slice.lef || failed=1; \
+	exit $$failed
+
+ir-share:
+	python3 scripts/check_ir_share.py --slice $(SLICE_OUT)/report.json --top $(TOP_OUT)/report.json
+
+# -----------------------------------------------------------------------------
+# Self-tests
+# -----------------------------------------------------------------------------
+
+# Each check above must fail on a spoiled copy of the results it reads: a
+# slice netlist of SLVT cells alone, the slice's drop report given for the
+# top, vrf_ld_ready of u_slice2 9999 ps after its registers' clock, the
+# top's clock cut to 600 ps, the slice's netlist given for the top's, and
+# u_slice1 moved 3 um east, which widens its channel past 10 um.
+SELFTEST_OUT := build/signoff/selftest
+
+.PHONY: signoff-selftest selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan
+signoff-selftest: selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan
+
+selftest-slvt:
+	mkdir -p $(SELFTEST_OUT)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /; s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SLICE_OUT)/layout/final.v \
+	  > $(SELFTEST_OUT)/slvt.v
+	! python3 scripts/check_slvt.py --level vlsq_slice $(SELFTEST_OUT)/slvt.v > $(SELFTEST_OUT)/slvt.log
+	grep "^FAIL vlsq_slice: SLVT" $(SELFTEST_OUT)/slvt.log
+
+selftest-ir:
+	mkdir -p $(SELFTEST_OUT)
+	! python3 scripts/check_ir_share.py --slice $(SLICE_OUT)/report.json --top $(SLICE_OUT)/report.json \
+	  > $(SELFTEST_OUT)/ir.log
+	grep "^FAIL .*held the top to 1.0%" $(SELFTEST_OUT)/ir.log
+
+selftest-budgets:
+	mkdir -p $(SELFTEST_OUT)
+	awk -F '\t' -v OFS='\t' -v latency=$$(cat $(SLICE_VIEWS)/vlsq_slice_slow.latency) \
+	  '$$1 == "clock" && $$2 == "u_slice2" { clock = $$3 } \
+	   $$1 == "in" && $$2 == "u_slice2" && $$3 == "vrf_ld_ready" { $$4 = clock + latency + 9999 } { print }' \
+	  $(SIGNOFF_CHECKS_OUT)/budgets/func.tsv > $(SELFTEST_OUT)/func.tsv
+	! python3 scripts/check_slice_budgets.py --latency $(SLICE_VIEWS)/vlsq_slice_slow.latency \
+	  --mode func $(SELFTEST_OUT)/func.tsv $(SLICE_OUT)/timing/func/SS/effective.sdc > $(SELFTEST_OUT)/budgets.log
+	grep "^FAIL func u_slice2 vrf_ld_ready (in): vrf_ld_ready takes 9999.0 ps outside against a budget of 600.0 ps, 9399.0 ps over" $(SELFTEST_OUT)/budgets.log
+	! PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=func BUDGET_WORK=$(SELFTEST_OUT)/liberty \
+	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_slow.lib" \
+	  BUDGET_TOP_NETLIST=$(SLICE_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
+	  BUDGET_OUT=$(SELFTEST_OUT)/wrong.tsv \
+	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl > $(SELFTEST_OUT)/budgets_wrong.log 2>&1
+	grep "^BUDGET ERROR func" $(SELFTEST_OUT)/budgets_wrong.log
+
+selftest-flat:
+	mkdir -p $(SELFTEST_OUT)/sdc
+	cp constraints/coronet_vlsq/func.sdc $(SELFTEST_OUT)/sdc/
+	sed 's/set clk_period 841.75/set clk_period 600.0/' constraints/coronet_vlsq/common.sdc \
+	  > $(SELFTEST_OUT)/sdc/common.sdc
+	for netlist in $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v; do \
+	  PROJECT_ROOT=$(PROJECT_ROOT) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_DIR=$(PROJECT_ROOT)/$(SELFTEST_OUT)/sdc \
+	  FLAT_WORK=$(SELFTEST_OUT)/liberty FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	  FLAT_SLICE_NETLIST=$(SLICE_OUT)/layout/final.v FLAT_TOP_NETLIST=$$netlist \
+	  FLAT_SLICE_SPEF=$(SLICE_OUT)/parasitics/SS.spef FLAT_TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
+	  $(PNR) -exit -threads $(THREADS) scripts/flat_timing.tcl >> $(SELFTEST_OUT)/flat.log 2>&1 \
+	    && { echo "flat timing passed a spoiled run"; exit 1; }; \
+	done; true
+	grep "^FLAT FAIL func .* setup *-[0-9]" $(SELFTEST_OUT)/flat.log
+	grep "^FLAT ERROR func slow" $(SELFTEST_OUT)/flat.log
+
+selftest-floorplan:
+	mkdir -p $(SELFTEST_OUT)
+	awk '$$1 == "-" && $$2 == "u_slice1" && $$3 == "vlsq_slice" { $$7 += 3000 } { print }' \
+	  build/coronet_vlsq/layout/final.def > $(SELFTEST_OUT)/final.def
+	! python3 scripts/check_floorplan.py --level coronet_vlsq --def $(SELFTEST_OUT)/final.def \
+	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
+	  --lef $(SLICE_VIEWS)/vlsq_slice.lef > $(SELFTEST_OUT)/floorplan.log
+	grep "^FAIL channels: u_slice0 to u_slice1: 10.992 um" $(SELFTEST_OUT)/floorplan.log
