@@ -73,11 +73,12 @@ include tools/Makefile.inc
 # -----------------------------------------------------------------------------
 
 .PHONY: help model bench synth-slice synth-top flow-slice flow-top flat-timing early early-vlsq_slice \
-        early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq \
+        early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq mutants \
+        mutants-vlsq_slice mutants-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
 
 help:
-	@echo "make model | bench | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
+	@echo "make model | bench | mutants | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
 	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
@@ -101,6 +102,9 @@ define level_checks
 bench-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench -j $$(THREADS) --out build/signoff/$(1).bench
 
+mutants-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $$(THREADS) --out build/signoff/$(1).mutants
+
 early-$(1): build/$(1)/synth/synth.v
 	input=$$(PLACED_DEF_$(1)); test -f "$$$$input" || input=build/$(1)/synth/synth.v; \
 	echo "early $(1): $$$$input"; \
@@ -110,13 +114,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 bench: bench-vlsq_slice bench-coronet_vlsq
+mutants: mutants-vlsq_slice mutants-coronet_vlsq
 early: early-vlsq_slice early-coronet_vlsq
 
 ci-tests:
 	python3 -m pytest -q tests/
 
 # What CI runs, step by step; scripts/ci_steps.sh counts the steps
-CI_STEPS := bench-vlsq_slice bench-coronet_vlsq xsim ci-tests synth-slice synth-top \
+CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice synth-top \
             flow-slice flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -108,6 +108,14 @@ Specification.
        those stores are held unacknowledged
      - 4.1 rule 5
      - Gather run
+   * - A gather whose elements all end one byte below a held store, or all
+       start one byte above it, completes within 400 cycles. One with a
+       single element in each slice that ends exactly at the store's first
+       byte, or starts exactly at its last, is not complete 24 cycles after
+       it is queued
+     - 4.1 rule 5
+     - Gather run, each store entry and each slot of the checker, 8-, 16-
+       and 32-bit elements
    * - A load reads nothing after a younger store that overlaps it has begun
        to write (for a younger store, a live gather overlaps every address),
        and no byte is written while a read of it waits for its response
@@ -159,6 +167,10 @@ Specification.
    * - ``BAD_DESC`` and ``ST_ERR`` set again by a new event after a clear
      - 8
      - Errors run
+   * - ``BIST_FAIL0`` to ``BIST_FAIL2`` name exactly the macros given a
+       defect by plusarg
+     - 7
+     - Defect runs
    * - Arithmetic of the bench against the reference model
      - 3, 4.2
      - At time 0 of every run
@@ -168,8 +180,9 @@ Specification.
 
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
-and a watchdog ends it with ``BENCH FAIL`` otherwise. The eleven runs take
-about 18 s together in Verilator. They are listed below with the findings
+and a watchdog ends it with ``BENCH FAIL`` otherwise. The twelve runs take
+about 25 s together in Verilator built as in section 6, and 17 s in the
+sign-off build. They are listed below with the findings
 of the Design Review Table that they cover.
 
 ======================================== ========================================================== ==========
@@ -181,9 +194,11 @@ Plusargs                                 Content                                
                                          loads. Prints the figures of section 4
 ``+test=ordering +seed=1`` (2, 3)        A store retiring around a load's dispatch compare and a    2
                                          load retiring around a store's, each at 12 offsets with
-                                         every entry reused, 28 loads of random kinds, widths,
-                                         ranges and registers waiting together behind a store
-                                         whose acknowledgements are held, then 260 random
+                                         every entry reused, two or three sets of 28 loads of
+                                         random kinds, widths, ranges and registers, every
+                                         seventh with elements in two registers, waiting
+                                         together behind a store whose acknowledgements are
+                                         held, then 260 random
                                          descriptors on a 512-byte window with reordering,
                                          credit stalls and back-pressure
 ``+test=gather``                         Gather after an unrelated store whose acknowledgements     3, 4, 19
@@ -195,9 +210,10 @@ Plusargs                                 Content                                
                                          some rounds wrap around the queue, with 32-bit gathers
                                          or scatters that hit none or some of them, 8-bit
                                          gathers, scatters and strided accesses with more than 8
-                                         elements in a slice, and a 16-bit gather stream through
-                                         a 20-cycle credit stall, which must settle back to the
-                                         rate it had before the stall
+                                         elements in a slice, the bound rounds, wrapped queue
+                                         rounds and index backlog rounds below, and a 16-bit
+                                         gather stream through a 20-cycle credit stall, which
+                                         must settle back to the rate it had before the stall
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
                                          stride 0 and 2 with 32-bit elements (must stall), the      10, 17
                                          unit-stride store across the top of the space (must
@@ -231,6 +247,10 @@ Plusargs                                 Content                                
                                          ``CONTROL`` write, and last a core reset with credit
                                          pulses during it that must be lost, a slow crossbar with
                                          buffers of 1 to 15 and 12 stores at once after it
+``+test=bist +sram_defect=``\            Two BIST runs with a stuck bit in one SDB macro and a      (BIST
+``u_slice3.u_sdb.u_ram_low.u_macro``     bridge in one IDX macro, reported by their two indices     map)
+``+sram_bridge=``\                       alone
+``u_slice2.u_idx.u_ram.u_macro``
 ======================================== ========================================================== ==========
 
 The tests that the Ordering Model document requires of the testbench
@@ -251,9 +271,38 @@ Test  Where
 8     ``test=forward``, store retiring at 12 offsets after an exact-match load
 ===== ========================================================================
 
-A defective macro is chosen by ``+sram_defect`` with the instance path
-from section 7 of the Interface Specification, and the bench expects
-exactly that index in ``BIST_FAIL0`` to ``BIST_FAIL2``.
+The gather run checks the element checker of the slices in three kinds of
+round. In each of 176 bound rounds one store is held, and the rounds take
+the store entries in turn, so that every entry holds such a store eight
+times. The store reaches the top of the space from just below its last
+1 MB boundary, or its bottom from just above its first. One end of the
+store therefore crosses a boundary where the upper 20 address bits change
+in every bit (0xFFFFE to 0xFFFFF) or in one (0 to 1), and 16- and 32-bit
+elements at the other end wrap around the space. In the first 88 rounds
+two gathers whose elements all lie one byte outside the store, below and
+above it, must complete. Every round then sends a gather in which each
+slice has one element that ends exactly at the store's first byte or
+starts exactly at its last, with its other elements 8 or more elements
+away, and that gather must wait. The element takes the slots of the
+checker in turn, so that across the four slices every entry meets every
+slot on both sides.
+
+The 22 wrapped queue rounds fill the queue with 22 stores, the oldest held
+in entry 21 and the others acknowledged but unable to retire before it. The
+older stores of a gather then lie on both sides of the end of the queue.
+One element in each slice hits a single store, and over the 22 rounds
+every slice hits every entry once. The 16 index backlog rounds hold a gather in every
+slice and queue ten gathers with 15 index beats behind it, after the IDX
+holding registers were idle for a number of cycles that grows by one from
+round to round.
+
+The SRAM models take two defects by plusarg, each naming a macro by its
+instance path from section 7 of the Interface Specification.
+``+sram_defect`` holds bit 5 of row 3 at 0 on every read, which both March
+backgrounds find. ``+sram_bridge`` shorts bits 8 and 9 of row 6, which then
+read as their AND. The solid background writes the two bits alike, so only
+the checkerboard background finds the bridge. The bench expects exactly
+the indices of the named macros in ``BIST_FAIL0`` to ``BIST_FAIL2``.
 
 4 Figures
 =========
@@ -346,44 +395,55 @@ outputs is effective. Every run passes there as well.
 7 Coverage and mutants
 ======================
 
-Sign-off measures coverage and draws mutants over all eleven runs, for the
-block and for the slice through the four slice instances. The results on
-the RTL at the time of writing are below.
+Sign-off measures coverage and draws mutants over all twelve runs, for the
+block and for the slice through its four instances. The results below were
+measured on the RTL of commit cb60061 by the sign-off command with
+``--only lock,design,bench,mutants`` and ``--only lock,design,coverage``.
 
 ========================= ===================== =====================
 Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
 ========================= ===================== =====================
-Line coverage             99.7% (2215 of 2222)  99.6% (907 of 911)
-Branch coverage           98.9% (719 of 727)    98.7% (314 of 318)
-Mutants caught, all       26 of 30              21 of 30
-Mutants caught, control   16 of 20              19 of 20
+Line coverage             99.8% (2217 of 2222)  99.8% (909 of 911)
+Branch coverage           99.0% (720 of 727)    99.1% (315 of 318)
+Mutants caught, all       27 of 30              28 of 30
+Mutants caught, control   19 of 20              19 of 20
 ========================= ===================== =====================
 
-No coverage exclusion is in use. The lines and branches not reached are
-the test-mode arms of the reset synchronizers and the clock multiplexer,
-the BIST compare of the single-port IDX and descriptor-table collars when
-they fail, and two states of the BIST controller (a start written during
-its report, and the default state).
+No coverage exclusion is in use. The lines and branches not reached are the test-mode
+arms of the reset synchronizers and the clock multiplexer, the BIST compare
+of the descriptor-table collars when they fail, and three arms of the BIST
+controller (a start written while it reports, the report's wait for the
+ring side and the default state).
 
-The survivors fall into the groups below.
+The mutants that survive, and the reason that no run catches each, are
+listed below.
 
-* Test-mode logic: the reset synchronizer bypass and the ring domain's
-  test clock. The bench holds ``test_mode`` at 0, and the Interface
-  Specification gives no function in test mode that the ports could show.
-* BIST collars and controller: a background or read enable that changes
-  which pattern a March element writes, or the compare of one macro. The
-  memory models fail by one bit stuck at 0, which every background finds,
-  and the defect run covers one macro. A defect run on
-  ``u_slice3.u_sdb.u_ram_low.u_macro`` catches the read-enable survivor of
-  that collar, and is not among the eleven runs.
-* Element checker of the slice: single compare bits of one store entry and
-  one lane, and the age test when the store queue wraps. The gather and
-  intervals runs reach the checker with hits, misses and wrapping queues,
-  but no run has met these exact combinations.
-* The IDX holding registers' head pointer moving while empty, which
-  changes only the cycles in which index beats are spilled and read.
-* A load entry's group register and a dispatch hold at the top, which the
-  ordering run catches in some draws and not in others.
+=================================== ======= ===================================================
+Mutant                              Level   Reason
+=================================== ======= ===================================================
+Reset synchronizer bypass in the    Top     The bench holds ``test_mode`` at 0, and the
+ring node, stuck at 0                       Interface Specification gives the ports no function
+                                            in test mode
+Test clock of the ring domain,      Top     As above
+stuck at 0
+Solid-zero pattern of one bit in    Top     Write and expected data change alike. The
+the descriptor table's low collar           checkerboard pass still writes and reads both
+                                            values in every cell, so no defect of one cell
+                                            can show it
+Load entry 24's group register      Top     The register is wrong only while entry 24 holds a
+written in every cycle but its              two-register load and the last load dispatched
+own allocation                              before it issues has one register. The ordering
+                                            runs have not met that case in entry 24
+Checkerboard value of one data bit  Slice   Write and expected data change alike, so only a
+in the IDX collar inverted                  bridge on that bit shows it, and the models
+                                            place their bridge on bits 8 and 9
+``check_busy`` left out of          Slice   A pass is in the checker only while its entry is
+``sts_idle``                                live at the top, so the top's own idle condition
+                                            covers every such cycle
+Read enable of the high LRB macro   Slice   The extra reads come in cycles whose read data no
+stuck at 1                                  output uses, since the LRB and the collar take read
+                                            data only in the cycle after their own read
+=================================== ======= ===================================================
 
 8 Limits
 ========

@@ -17,6 +17,7 @@ module coronet_vlsq_tb;
   longint seed           = 1;
   string  test_name      = "workload";
   string  defect_path    = "";
+  string  bridge_path    = "";
   longint watchdog_cycles = 400000;
   bit     clocks_on      = 0;
 
@@ -29,6 +30,7 @@ module coronet_vlsq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sram_defect=%s", defect_path));
+    void'($value$plusargs("sram_bridge=%s", bridge_path));
     void'($value$plusargs("period_ns=%f", period_ns));
     clocks_on = 1;
   end
@@ -828,14 +830,19 @@ module coronet_vlsq_tb;
   // ranges and registers, all waiting behind a store whose acknowledgements
   // are held. Two more stores are dispatched while they wait, so that every
   // entry's own fields must last until it issues.
-  task automatic every_load_entry_live();
+  task automatic every_load_entry_live(input int phase);
     bit [39:0] area = 40'h00_2200_0000 + 40'(seed * 'h1000);
     int        pairs[$];
     int        singles[$];
+    int        pairs_used = 0;
+    int        singles_used = 0;
     desc_t     store;
 
-    // Four aligned register pairs for the two-register loads, the other 24
-    // registers one each, in random order
+    // Four aligned register pairs for the two-register loads, every seventh
+    // from the phase on, and the other 24 registers one each, in random
+    // order. A two-register load has elements in both registers and is
+    // followed by one-register loads, so that a group written into the wrong
+    // entry loses a register.
     for (int pair = 0; pair < 16; pair++)
       pairs.push_back(pair);
     shuffle(pairs);
@@ -850,16 +857,22 @@ module coronet_vlsq_tb;
     store = make(KIND_STORE_UNIT, 2, area, 0, 2, 0, 64);
     push(store);
     for (int n = 0; n < 28; n++) begin
-      int    group  = n < 24 ? 0 : 1;
+      int    group  = n % 7 == phase ? 1 : 0;
       int    width  = rng.range(0, 2);
       int    total  = full(width, group);
-      int    vstart = rng.range(0, total - 1);
-      int    vend   = rng.range(vstart + 1, total);
+      int    vstart = rng.range(0, group ? total / 2 - 1 : total - 1);
+      int    vend   = rng.range(group ? total / 2 + 1 : vstart + 1, total);
       int    kind   = rng.range(0, 2);
       desc_t load;
       load = make(kind, width, area + 40'(rng.range(0, 255)), (1 << width) * rng.range(-4, 4), group,
                   vstart, vend, 0, 255 >> width);
-      load.vreg = n < 24 ? singles[n] : 2 * pairs[n - 24];
+      if (group) begin
+        load.vreg = 2 * pairs[pairs_used];
+        pairs_used++;
+      end else begin
+        load.vreg = singles[singles_used];
+        singles_used++;
+      end
       push(load);
     end
     wait_queue(0);
@@ -1054,7 +1067,8 @@ module coronet_vlsq_tb;
       retire_during_compare_store(offset);
     for (int offset = 0; offset < 12; offset++)
       retire_during_compare_load(offset);
-    every_load_entry_live();
+    for (int phase = int'((seed - 1) % 3); phase < 7; phase += 3)
+      every_load_entry_live(phase);
     void'(check_memory());
 
     randomize_models();
@@ -1161,6 +1175,159 @@ module coronet_vlsq_tb;
     drain();
   endtask
 
+  // Element in a checker position of a slice. 8-bit elements take 16
+  // positions in two passes, and positions 4 to 7 of a 32-bit pair belong
+  // to its second register.
+  function automatic int checked_element(int width, int slice, int position);
+    case (width)
+      0:       return 16 * slice + position;
+      1:       return 8 * slice + position;
+      default: return position < 4 ? 4 * slice + position : 16 + 4 * slice + position - 4;
+    endcase
+  endfunction
+
+  function automatic void set_index(desc_t d, int element, bit [39:0] address);
+    int        size   = d.esize();
+    bit [39:0] index  = (address - d.base) / 40'(size);
+    int        beat   = element / d.per_register();
+    int        offset = (element % d.per_register()) * size;
+    if ((address - d.base) % 40'(size) != 0 || index >= (40'(1) << (8 * size)))
+      fail($sformatf("bench: element address %h out of reach of base %h", address, d.base));
+    for (int b = 0; b < size; b++)
+      d.beats[beat][8 * (offset + b) +: 8] = index[8 * b +: 8];
+  endfunction
+
+  // Gather anchored at one address, in every position or in one chosen
+  // position for each slice
+  function automatic desc_t anchored_gather(int width, bit [39:0] anchor, bit others_below, int chosen[4]);
+    int        size      = 1 << width;
+    int        group     = width == 2 ? 1 : 0;
+    int        positions = width == 0 ? 16 : 8;
+    bit [39:0] base      = others_below ? anchor - 40'(48 * size) : anchor - 40'(8 * size);
+    desc_t     d         = make(KIND_GATHER, width, base, 0, group, 0, full(width, group), 0, 0);
+    for (int slice = 0; slice < 4; slice++)
+      for (int position = 0; position < positions; position++) begin
+        bit [39:0] address = anchor;
+        if (chosen[slice] >= 0 && position != chosen[slice])
+          address = others_below ? anchor - 40'((8 + position) * size) : anchor + 40'((8 + position) * size);
+        set_index(d, checked_element(width, slice, position), address);
+      end
+    return d;
+  endfunction
+
+  // One held store per round, at each store entry in turn. It crosses the
+  // last or first 1 MB boundary of the space, where the upper address
+  // halves differ in every bit or in one, and 16- and 32-bit elements wrap
+  // around the space at its other end.
+  task automatic bound_round(input int round);
+    int        pass      = round / STORE_ENTRIES;
+    bit        at_top    = pass % 2 == 0;
+    bit        high_side = (pass / 2) % 2 == 1;
+    bit        wrapping  = at_top == high_side;
+    int        width     = wrapping ? 1 + round % 2 : round % 3;
+    int        size      = 1 << width;
+    int        positions = width == 0 ? 16 : 8;
+    bit [39:0] lo, hi;
+    int        chosen[4];
+    int        spread[4] = '{-1, -1, -1, -1};
+    desc_t     store, below, above, hit;
+
+    if (at_top) begin
+      hi = SPACE_TOP;
+      lo = 40'hFF_FFF0_0000 - 40'(rng.range(1, 'h3FFF));
+    end else begin
+      lo = 0;
+      hi = 40'h10_0000 + 40'(rng.range(0, 'h3FFF));
+    end
+
+    hold_write_lo = lo;
+    hold_write_hi = hi;
+    hold_write_on = 1;
+    store = make(KIND_STORE_STRIDED, 0, lo, longint'(hi - lo), 0, 0, 2);
+    push(store);
+    wait_all_sent(store, 300);
+
+    if (pass < 4) begin
+      below = anchored_gather(width, lo - 40'(size), 1, spread);
+      above = anchored_gather(width, hi + 1, 0, spread);
+      push(below);
+      push(above);
+      wait_done(below, 400, $sformatf("bound round %0d: gather ending one byte below a held store", round));
+      wait_done(above, 400, $sformatf("bound round %0d: gather starting one byte above a held store", round));
+    end
+
+    for (int slice = 0; slice < 4; slice++)
+      chosen[slice] = (2 * slice + pass / 4 + 8 * (round % 2)) % positions;
+    hit = high_side ? anchored_gather(width, hi, 0, chosen) : anchored_gather(width, lo - 40'(size - 1), 1, chosen);
+    push(hit);
+    wait_cycles(24);
+    if (entry_done(hit))
+      fail($sformatf("bound round %0d: gather touching a held store's %s byte completed", round,
+                     high_side ? "last" : "first"));
+    hold_write_on = 0;
+    wait_done(hit, 400, $sformatf("bound round %0d: gather after its store retired", round));
+  endtask
+
+  // Queue full across its end, oldest store held in entry 21. Over 22 rounds
+  // every slice hits every entry once.
+  task automatic wrapped_queue_round(input int round);
+    bit [39:0] area    = 40'h30_0000_0000 + 40'(round) * 40'h10_0000;
+    int        padding = (STORE_ENTRIES - 1 - stores_since_reset % STORE_ENTRIES + STORE_ENTRIES) % STORE_ENTRIES;
+    int        chosen[4];
+    bit [39:0] targets[4];
+    desc_t     gather;
+
+    for (int n = 0; n < padding; n++)
+      push(make(KIND_STORE_UNIT, 2, area - 40'h1000 + 40'(n * 'h40), 0, 0, 0, 16));
+    drain();
+
+    hold_write_lo = area;
+    hold_write_hi = area + 40'h3F;
+    hold_write_on = 1;
+    for (int n = 0; n < STORE_ENTRIES; n++)
+      push(make(KIND_STORE_UNIT, 2, area + 40'(n * 'h1000), 0, 0, 0, 16));
+    wait_queue(0);
+    wait_cycles(40);
+
+    // Store n in entry n - 1, the held one in entry 21
+    gather = make(KIND_GATHER, 1, area, 0, 0, 0, 32, 0, 0);
+    for (int slice = 0; slice < 4; slice++) begin
+      int store_number = (round + 5 * slice) % STORE_ENTRIES + 1;
+      chosen[slice] = (round + 3 * slice) % 8;
+      targets[slice] = area + 40'((store_number % STORE_ENTRIES) * 'h1000 + 2 * rng.range(0, 31));
+      for (int position = 0; position < 8; position++)
+        set_index(gather, checked_element(1, slice, position),
+                  position == chosen[slice] ? targets[slice] : area + 40'h800 + 40'(2 * position));
+    end
+    push(gather);
+    wait_cycles(40);
+    if (entry_done(gather))
+      fail($sformatf("wrapped queue round %0d: gather completed before the stores it hits retired", round));
+    hold_write_on = 0;
+    drain();
+  endtask
+
+  // Index beats behind a gather held in every slice, after the holding
+  // registers were empty for a different number of cycles in each round
+  task automatic index_backlog_round(input int gap);
+    bit [39:0] area = 40'h38_0000_0000 + 40'(gap) * 40'h10_0000;
+    desc_t     store;
+
+    hold_write_lo = area;
+    hold_write_hi = area + 40'h3F;
+    hold_write_on = 1;
+    store = make(KIND_STORE_UNIT, 2, area, 0, 0, 0, 16);
+    push(store);
+    wait_all_sent(store, 300);
+    wait_cycles(gap);
+    push(make(KIND_GATHER, 1, area, 0, 0, 0, 32, 0, 31));
+    for (int n = 0; n < 10; n++)
+      push(make(KIND_GATHER, 1 + n % 2, area + 40'h1000, 0, n % 2, 0, 32, 0, 255));
+    wait_cycles(60);
+    hold_write_on = 0;
+    drain();
+  endtask
+
   task automatic run_gather();
     bit [39:0] area = 40'h00_3000_0000;
     desc_t store, load, gather;
@@ -1222,6 +1389,14 @@ module coronet_vlsq_tb;
       for (int round = 0; round < 6; round++)
         element_check_round(round, round == 2 || round == 5, positions[round]);
     end
+
+    for (int round = 0; round < 8 * STORE_ENTRIES; round++)
+      bound_round(round);
+    drain();
+    for (int round = 0; round < STORE_ENTRIES; round++)
+      wrapped_queue_round(round);
+    for (int gap = 0; gap < 16; gap++)
+      index_backlog_round(gap);
 
     // More than 8 elements in a slice: 8-bit gathers, scatters and strided
     for (int n = 0; n < 24; n++) begin
@@ -1671,19 +1846,31 @@ module coronet_vlsq_tb;
       fail($sformatf("%s: BIST fail bits %h, expected %h", what, bits, expected));
   endtask
 
+  // A bridge shows only under the checkerboard backgrounds, so a test that
+  // leaves them out passes its macro
   task automatic run_bist_defect();
-    bit [7:0] status;
-    int index = defect_index(defect_path);
-    if (index < 0) begin
-      fail($sformatf("+sram_defect=%s names no macro of the index map", defect_path));
-      return;
+    bit [7:0]  status;
+    bit [21:0] expected = 0;
+    string     paths[$];
+    if (defect_path != "")
+      paths.push_back(defect_path);
+    if (bridge_path != "")
+      paths.push_back(bridge_path);
+    foreach (paths[n]) begin
+      int index = defect_index(paths[n]);
+      if (index < 0)
+        fail($sformatf("%s names no macro of the index map", paths[n]));
+      else
+        expected[index] = 1'b1;
     end
+    if (expected == 0)
+      return;
     expect_register(REG_ID, 8'hFF, ID_VALUE, "ID");
     for (int pass = 0; pass < 2; pass++) begin
       bist_run(status);
       if (!status[STATUS_DONE] || status[STATUS_REFUSED])
-        fail($sformatf("BIST with a defect: STATUS %h", status));
-      expect_bist_pass(22'(1) << index, $sformatf("defect in %s (index %0d)", defect_path, index));
+        fail($sformatf("BIST with defects: STATUS %h", status));
+      expect_bist_pass(expected, $sformatf("defects in %s %s", defect_path, bridge_path));
     end
   endtask
 
@@ -2073,7 +2260,7 @@ module coronet_vlsq_tb;
       "errors":    begin watchdog_cycles = 60000;  run_errors();    end
       "bist":      begin
         watchdog_cycles = 120000;
-        if (defect_path != "")
+        if (defect_path != "" || bridge_path != "")
           run_bist_defect();
         else
           run_bist();
@@ -2085,7 +2272,7 @@ module coronet_vlsq_tb;
     wait_cycles(4);
     note($sformatf("%0d descriptors dispatched, %0d load beats checked, %0d TCM requests",
                    dispatched_total, beats_checked, requests_seen));
-    if (dispatched_total == 0 && defect_path == "")
+    if (dispatched_total == 0 && defect_path == "" && bridge_path == "")
       fail("no descriptor was dispatched");
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
