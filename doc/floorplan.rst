@@ -110,7 +110,7 @@ spine must be free to sit beside their pins.
 --------
 
 Every signal pin is on M5 at the north or south edge. Pins keep clear of
-the M5 supply pairs, which take 0.31 um in every 10.8 um, and are spread
+the M5 supply pairs, which take 0.31 um in every 5.4 um, and are spread
 evenly over the free tracks of their range. The rows are listed below.
 
 =================================== ====== ============== ===== ================
@@ -133,41 +133,117 @@ one abstract, every copy has the same pin positions in its own frame.
 2.5 Supply grid
 ---------------
 
-The slice's grid ends on M6, whose straps are the slice's supply pins. The
-layers are listed below.
+The slice's grid ends on M6, whose straps are the slice's supply pins. It
+is sized from the current that it carries at the typical corner in the
+power workload. The standard cells draw 31 mW, which is 44 mA on each
+supply net or 2.3 uA per um2 of rows on average, and the densest rows (the
+clock leaves and the port registers) draw about three times that. Each
+register file draws 11.5 mW (16.4 mA) from its own 8.36 by 33.6 um, which
+is its Liberty power with the specification's estimate of 5 mW on top, and
+the index buffer draws 7.3 mW. The SRAM figures are estimates.
+
+The resistances that set the grid are listed below, with the kit's sheet
+resistances that sign-off uses.
+
+=============================== ============== ======================================
+Element                         Resistance     Consequence
+=============================== ============== ======================================
+M1 and M2 rails, in parallel    28 ohm/um      A rail may run at most a few um from
+                                               an M5 strap
+M5 strap, 0.12 um               3.9 ohm/um     M6 straps cross it every 10.8 um
+V5 cut                          11.8 ohm       A register file needs dozens of cuts
+                                               to M6
+M6 strap, 0.288 um              1.3 ohm/um     Fed from the top's M7 (section 3.4)
+=============================== ============== ======================================
+
+A rail between two M5 pairs 10.8 um apart drops about 1.5 mV in the
+densest rows. Beside a macro the rows end at the macro's keep-out, and a
+rail that ends there is fed from one side only. At a pitch of 10.8 um such
+a rail runs up to 10 um from its strap, and the first layout dropped
+15.6 mV (2.2%) there beside a clock leaf buffer. The M5 pairs are
+therefore 5.4 um apart, and their offset of 3.95 um leaves every row end
+beside a macro within 2.9 um of a pair (0.4 mV in the densest rows). Over
+a register file, seven pairs of 0.216 um straps every 1.08 um meet each M6
+strap with four cuts a net, so that the file's via resistance to M6 is
+0.14 ohm, against 0.49 ohm with four pairs of 0.12 um straps. The first and
+last M6 pairs lie within 1.5 um of the core's edges, so that no band of
+rows hangs on M5 alone. The layers are listed below.
 
 ======= ============ ============= ========= ====================================
 Layer   Width (um)   Pitch (um)    Offset    Role
 ======= ============ ============= ========= ====================================
 M1, M2  0.018        0.54          rows      Rails along every row
-M5      0.12         10.8 (pair)   5.4       Straps, VDD and VSS 0.072 um apart
-M6      0.288        10.8 (pair)   2.7       Straps and supply pins for the top
-M5      0.12         2.16 (pair)   0.6       Over each SRAM, joined to its M4 pins
+M5      0.12         5.4 (pair)    3.95      Straps, VDD and VSS 0.072 um apart
+M6      0.288        10.8 (pair)   0.7       Straps and supply pins for the top
+M5      0.216        1.08 (pair)   0.7       Over each SRAM, joined to its M4 pins
 ======= ============ ============= ========= ====================================
+
+The grid takes 5.8% of the M5 tracks and 6.2% of the M6 tracks outside the
+macros. Over the macros, where no signal needs M5, the pairs take 47% of it.
 
 The slice's share of the static drop is 1.0%. It is measured by sign-off
 with the SRAM power estimates of 5 mW for each 1R1W macro and 4 mW for the
-IDX.
+IDX, and with every M6 pin as an ideal feed.
+
+2.5.1 Feed from the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In the strip, current reaches an M6 strap only where a pair of the top's
+M7 straps crosses it. A register file's 16.4 mA cannot run sideways along
+M6 to a distant M7 pair: with the feed 10 to 18 um away, the two SDB files
+drop about 66 mV, and no width of M6 that fits the slice mends that. The
+top's grid must therefore put an M7 pair over every SRAM column of every
+slice, within its width. The columns are listed below in the slice's own
+frame. In a mirrored copy, x counts west from the copy's east edge.
+
+=================== ================= ============ ============
+Column              x range (um)      Current (mA) Macros
+=================== ================= ============ ============
+IDX                 0.6 to 17.3       10.5         1
+LRB                 170.4 to 178.8    32.8         2
+SDB                 213.8 to 222.2    32.8         2
+=================== ================= ============ ============
+
+With an M7 pair over each column, and every 21.6 um elsewhere, the
+estimated drop in the slice is 4.6 mV (0.65%). The M7 pairs at 21.6 um of
+section 3.4 miss the LRB and SDB columns of ``u_slice2`` and the IDX
+column of ``u_slice0``, and ``u_slice2`` then drops about 66 mV. These
+estimates come from the layout tool's static solver with the resistances
+and instance powers of sign-off, on the layout of the record "Slice supply
+grid, SRAM clocks and scan budgets", with the feed spread over 5.4 um of
+each M6 strap around each M7 crossing.
 
 2.6 Clock
 ---------
 
 The slice's clock tree is built from the ``clk`` pin over the registers
 alone. The SRAM clock pins are taken off the clock net before the tree is
-built and are then joined to the leaf net of the nearest register that
-the clock reaches without a clock gate. Left on the net, they would get a
-macro tree of their own, clocked ahead of the registers around them, which
-costs hold buffers on every SRAM input. The tree's figures at placement
-are listed below (SS, estimated wires).
+built. Left on the net, they would get a macro tree of their own, clocked
+ahead of the registers around them, which costs hold buffers on every SRAM
+input.
+
+After the tree is built, each SRAM gets a clock buffer of its own, because
+an SRAM clock pin loads 25 fF, as much as 40 register clock pins, and a
+register file has two. Hung on a register leaf, they tripled its load, and
+the 120 registers on the four leaves that held them in the first layout saw
+73 ps of clock slew at TT against the limit of 60 ps. The buffer has the
+size of the leaf buffer of the nearest register that the clock reaches
+without a clock gate, and it is fed from the net that feeds that leaf
+buffer, so that it arrives with the registers around it. It is placed
+3.5 um from the SRAM's pin edge, beside the first M5 pair past the keep-out
+(section 2.5), because its 48 uA dropped 6.5 mV at the end of a rail fed
+from one side, 1.5 um from the edge. The tree's figures at placement are
+listed below (SS, estimated wires).
 
 =============================== ================
 Item                            Value
 =============================== ================
 Registers on the tree           13,181
-Levels                          5
-Latency                         294 to 324 ps
-Skew                            30 ps
-Largest slew at a register      40 ps
+SRAM clock buffers              5
+Levels                          6
+Latency                         317 to 333 ps
+Skew                            17 ps
+Largest slew at a register      37 ps
 =============================== ================
 
 3 Top

@@ -167,3 +167,25 @@ figure that the stage does not give.
      - 0
      - -
      - `Top layout on the restructured RTL <top_restructured.rst>`__
+   * - slice-grid-a
+     - after cb60061
+     - vlsq_slice
+     - sign-off (ir, slack, electrical, clocks)
+     - +2.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 11,917
+     - `Slice supply grid, SRAM clocks and scan budgets <slice_grid_clock.rst>`__
+   * - slice-grid-b
+     - after cb60061
+     - vlsq_slice
+     - sign-off (ir, slack, electrical, clocks)
+     - +4.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 11,902
+     - `Slice supply grid, SRAM clocks and scan budgets <slice_grid_clock.rst>`__

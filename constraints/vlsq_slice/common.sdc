@@ -147,18 +147,18 @@ if {$test_clocked} {
 }
 
 # -----------------------------------------------------------------------------
-# Scan paths in the flow
+# Scan enable in the flow
 # -----------------------------------------------------------------------------
 
 if {$sdc_mode eq "flow"} {
-  # scan_en and the scan ports switch only in shift, at 5 ns, and are held
-  # in every mission mode. Their setup is bounded with the shift budgets so
-  # that repair does not buffer the scan_en tree for the core clock, and
-  # their hold check stays so that shift paths get hold repair.
+  # scan_en switches only in shift, at 5 ns, and is held in every mission
+  # mode. Its setup is bounded with the shift budget so that repair does not
+  # buffer the scan_en tree for the core clock, and its hold check stays so
+  # that shift paths get hold repair. The scan data ports keep the mission
+  # budgets above, which sign-off times in func and mbist and which are
+  # tighter than those of shift.
   set shift_period 5000.0
-  set scan_in_ports [get_ports {scan_en scan_in*}]
-  set_input_delay  {*}$core_clock -max 3700.0 $scan_in_ports
-  set_output_delay {*}$core_clock -max 3650.0 $test_out_ports
-  set_max_delay $shift_period -from $scan_in_ports
-  set_max_delay $shift_period -to   $test_out_ports
+  set scan_enable_port [get_ports scan_en]
+  set_input_delay {*}$core_clock -max 3700.0 $scan_enable_port
+  set_max_delay $shift_period -from $scan_enable_port
 }

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set sram_leaves [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   set box [$iterm getBBox]
@@ -63,9 +64,76 @@ foreach entry $::sram_clock_pins {
   if { $leaf eq {} } {
     utl::error FLW 511 "no ungated leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $leaf
-  utl::info FLW 512 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  dict lappend sram_leaves [[$iterm getInst] getName] [list $iterm $leaf $pin_x $pin_y]
 }
+
+# ------------------------------------------------------------------------------
+# SRAM clock buffers
+# ------------------------------------------------------------------------------
+
+# An SRAM clock pin loads 25 fF, as much as 40 register clock pins, and a
+# register file has two. Hung on a leaf, they tripled its load and its slew
+# at the registers. With SRAM_CLOCK_BUFFERS set, each SRAM gets a buffer of
+# the leaf's own size beside its pins, fed from the net that feeds the leaf
+# buffer, so that it arrives with the leaf.
+set own_buffers [expr { [info exists ::env(SRAM_CLOCK_BUFFERS)] && $::env(SRAM_CLOCK_BUFFERS) }]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {name pins} $sram_leaves {
+  lassign [lindex $pins 0] iterm leaf pin_x pin_y
+  set leaf_buffer {}
+  foreach leaf_pin [$leaf getITerms] {
+    if { [$leaf_pin isOutputSignal] } {
+      set leaf_buffer [$leaf_pin getInst]
+    }
+  }
+  set feed {}
+  if { $own_buffers && $leaf_buffer ne {} && [regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
+    foreach buffer_pin [$leaf_buffer getITerms] {
+      if { [$buffer_pin isInputSignal] && [$buffer_pin getNet] ne "NULL" } {
+        set feed [$buffer_pin getNet]
+      }
+    }
+  }
+  if { $feed eq {} } {
+    foreach pin $pins {
+      lassign $pin iterm leaf
+      $iterm connect $leaf
+      utl::info FLW 512 "$name/[[$iterm getMTerm] getName] on [$leaf getName]"
+    }
+    continue
+  }
+
+  set master [$leaf_buffer getMaster]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if { [$buffer_pin isInputSignal] } {
+      $buffer_pin connect $feed
+    } elseif { [$buffer_pin isOutputSignal] } {
+      $buffer_pin connect $net
+    }
+  }
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+
+  # Beside the pin edge, 3.5 um out, where the slice's grid has its first M5
+  # pair beyond the row halo; legalized below
+  set macro_box [[$iterm getInst] getBBox]
+  set clearance [expr { round(3.5 * $dbu) }]
+  if { abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin]) } {
+    set x [expr { [$macro_box xMax] + $clearance }]
+  } else {
+    set x [expr { [$macro_box xMin] - $clearance - [$master getWidth] }]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 513 "$name clocked by [$buffer getName] ([$master getName]) from [$feed getName], beside [$leaf getName]"
+  incr index
+}
+global_connect
 
 # ------------------------------------------------------------------------------
 # Port budgets against the built tree, then repair

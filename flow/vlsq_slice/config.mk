@@ -47,9 +47,10 @@ export MACRO_PLACE_HALO  = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 
-# M5 supply pairs, which the pin rows keep clear of
-export STRAP_PITCH     = 10.8
-export STRAP_M5_OFFSET = 5.4
+# M5 supply pairs, which the pin rows keep clear of. The offset puts a pair
+# at the row ends beside each macro (floorplan, 2.5).
+export STRAP_PITCH     = 5.4
+export STRAP_M5_OFFSET = 3.95
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -88,6 +89,7 @@ export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASA
 export PRE_CTS_TCL              = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL             = $(HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
+export SRAM_CLOCK_BUFFERS       = 1
 export FAST_LAUNCH_PORTS        = vrf_ld_err
 export SKIP_REPORT_METRICS      = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
