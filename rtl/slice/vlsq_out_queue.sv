@@ -277,12 +277,14 @@ module vlsq_out_queue
   end
 
   // The error flag has a copy of its own, as its path to the pin is the
-  // slice's tightest. The LRB capture's flag is live, so only its select is
-  // picked.
-  logic error_lrb_select;
+  // slice's tightest. Both outcomes are formed from registers first, so the
+  // ready copy passes a single mux on its way to the pin.
+  logic error_if_popped;
+  logic error_if_held;
 
-  assign error_lrb_select = taken[COPIES+1] ? select_popped[DEPTH+1] : select_held[DEPTH+1];
-  assign vrf_ld_err       = (taken[COPIES+1] ? error_popped : error_held) | (error_lrb_select & lrb_read_err);
+  assign error_if_popped = error_popped | (select_popped[DEPTH+1] & lrb_read_err);
+  assign error_if_held   = error_held | (select_held[DEPTH+1] & lrb_read_err);
+  assign vrf_ld_err      = taken[COPIES+1] ? error_if_popped : error_if_held;
 
   assign idle = ~out_valid & ~read_valid_q & ~beat_valid & stored_empty;
 
