@@ -356,8 +356,10 @@ enables). The centre row holds ``disp_*``, ``vrf_st_valid``,
 3.4 Supply grid
 ---------------
 
-The top's grid reaches the slices' M6 pins from M7 and is fed from M9. The
-layers are listed below.
+The top's grid reaches the slices' M6 pins from M7 and is fed from M9. A
+slice takes current only where an M7 pair crosses its M6 pins, so besides
+the regular pairs every SRAM column of every slice copy has a pair of its
+own (section 3.4.1). The layers are listed below.
 
 ======= ============ ============= ========= ====================================
 Layer   Width (um)   Pitch (um)    Offset    Role
@@ -366,13 +368,84 @@ M1, M2  0.018        0.54          rows      Rails along every row
 M5      0.12         10.8 (pair)   5.4       Straps in the top's own rows
 M6      0.288        10.8 (pair)   2.7       Straps in the top's own rows
 M7      0.544        21.6 (pair)   3.0       Straps over the whole strip, joined to slice M6 pins
+M7      0.544        one pair      centred   Over each SRAM column of each slice copy
 M8      1.6          21.6 (pair)   4.0       Straps
 M9      1.6          43.2 (pair)   10.0      Straps, fed at the bumps
 ======= ============ ============= ========= ====================================
 
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
-one of 0.114 um, because the default cut spacing breaks the kit's rules
-there. The top's share of the static drop is 1.5%.
+Every M7 pair is a VSS strap and a VDD strap 0.256 um apart (1.344 um in
+all), and runs between the outer M8 pairs like the regular ones. The vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
+0.114 um, because the default cut spacing breaks the kit's rules there.
+The top's share of the static drop is 1.5%.
+
+3.4.1 Pairs over the SRAM columns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid script finds the slice copies by their master and takes each
+copy's outline and orientation from the database. It maps the three
+columns of section 2.5.1, taken as the macros' x extents of section 2.3,
+into the die (mirrored for ``u_slice2`` and ``u_slice3``) and centres a
+pair on each. A regular pair stands in for it only when its centre is
+within 1 um of the column's centre. At a column's edge a regular pair
+leaves the far part of the macros fed through M6 alone, and the LRB and
+SDB files of ``u_slice1`` then dropped an estimated 10.3 mV against
+4.0 mV with a centred pair. An added strap keeps at least 1 um (about 15
+M7 tracks) from every regular strap, and the script stops with an error if
+a column has no such room. Nine pairs are added. The pairs over the
+columns are listed below in die coordinates.
+
+============ ======= ====================== ====================== ==========
+Copy         Column  Column x (um)          Pair x (um)            Pair
+============ ======= ====================== ====================== ==========
+u_slice0     IDX     6.632 to 23.352        14.320 to 15.664       added
+u_slice0     LRB     176.464 to 184.824     179.972 to 181.316     added
+u_slice0     SDB     219.840 to 228.200     223.348 to 224.692     added
+u_slice1     IDX     237.320 to 254.040     245.008 to 246.352     added
+u_slice1     LRB     407.152 to 415.512     410.660 to 412.004     added
+u_slice1     SDB     450.528 to 458.888     454.036 to 455.380     added
+u_slice2     SDB     589.984 to 598.344     593.492 to 594.836     added
+u_slice2     LRB     633.360 to 641.720     636.868 to 638.212     added
+u_slice2     IDX     794.832 to 811.552     802.468 to 803.812     regular
+u_slice3     SDB     820.672 to 829.032     824.068 to 825.412     regular
+u_slice3     LRB     864.048 to 872.408     867.268 to 868.612     regular
+u_slice3     IDX     1025.520 to 1042.240   1033.208 to 1034.552   added
+============ ======= ====================== ====================== ==========
+
+Each pair meets all ten M6 pins of each net with a via of 28 cuts. At the
+floorplan stage both supply nets pass the layout tool's connectivity check,
+and its design rule check finds no violation in the grid. Both checks use
+the layout tool's rules, and the sign-off deck has not yet seen the added
+vias.
+
+The drop in each copy was estimated on the routed slice of the record
+"Slice supply grid, SRAM clocks and scan budgets" with the instance powers
+and resistances of its sign-off run. The copy's M7 straps over it were
+added to the slice's grid with the same cut arrays, and the slice was fed
+along those straps alone. The solver is the one that sign-off runs, which
+gives the slice's own 3.7 mV when every M6 pin is fed. The worst drop of
+each copy on either net is listed below, with the regular pairs alone and
+with the added ones. All figures are estimates, since they rest on the
+specification's SRAM power estimates and on a feed at 0.7 V without the
+top's own drop.
+
+============ ====================== ====================== ==================
+Copy         Before (mV)            After (mV)             After (% of 0.7 V)
+============ ====================== ====================== ==================
+u_slice0     18.4 (SDB)             6.3 (clock buffer)     0.91
+u_slice1     10.3 (LRB)             6.3 (clock buffer)     0.90
+u_slice2     80.5 (SDB)             5.5 (clock buffer)     0.79
+u_slice3     7.7 (clock buffer)     7.7 (clock buffer)     1.09
+============ ====================== ====================== ==================
+
+After the change every SRAM drops at most 5.9 mV. The worst drop of every
+copy is at the clock leaf buffer at (180.3, 39.7) in the slice's frame, in
+the rows just east of the LRB column. In ``u_slice3`` the nearest M7 pairs
+stand 5 um west and 16 um east of it, and its drop exceeds the slice's
+share of 1.0%. With the feed spread over 5.4 um of each M6 strap, as in
+section 2.5.1, the worst copy drops 5.1 mV. The layout tool's own solver
+reads about a third higher than sign-off's on the same grids (4.9 mV
+against 3.7 mV with every M6 pin fed).
 
 3.5 Slice views
 ---------------

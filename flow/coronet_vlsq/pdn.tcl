@@ -24,9 +24,121 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $::env(STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 3.0
+
+set m7_width   0.544
+set m7_spacing 0.256
+set m7_pitch   21.6
+set m7_offset  3.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.0
+
+# ------------------------------------------------------------------------------
+# M7 pairs over the slices' SRAM columns
+# ------------------------------------------------------------------------------
+
+# Current enters a slice only where an M7 pair crosses its M6 pins, and a
+# register file's 16 mA dropped about 66 mV running along M6 to a pair 10 to
+# 18 um away. Every SRAM column of every copy therefore gets a pair over its
+# centre. The columns are the macros' x extents in the slice's own frame.
+set sram_columns {
+  IDX    0.584   17.304
+  LRB  170.416  178.776
+  SDB  213.792  222.152
+}
+
+# A regular pair at a column's edge still left its register files 10 mV
+# down, so it stands in for an added pair only within 1 um of the centre.
+# Added straps keep 1 um from the regular ones, about 15 M7 tracks.
+set centre_tolerance 1.0
+set m7_clearance     1.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr { double([[$block getCoreArea] xMin]) / $dbu }]
+set core_x1 [expr { double([[$block getCoreArea] xMax]) / $dbu }]
+
+# A pair is the ground strap at its offset and the power strap one step east
+set pair_step [expr { $m7_width + $m7_spacing }]
+set pair_width [expr { $pair_step + $m7_width }]
+set regular_pairs {}
+for { set x [expr { $core_x0 + $m7_offset - $m7_width / 2 }] } { $x + $pair_width <= $core_x1 } \
+  { set x [expr { $x + $m7_pitch }] } {
+  lappend regular_pairs $x
+}
+
+proc pair_gap { x0 regular_pairs pair_width } {
+  set gap 1e9
+  foreach x $regular_pairs {
+    set apart [expr { max($x - ($x0 + $pair_width), $x0 - ($x + $pair_width)) }]
+    set gap [expr { min($gap, $apart) }]
+  }
+  return $gap
+}
+
+set added_pairs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] ne "vlsq_slice" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set mirrored [expr { [$inst getOrient] in {MY R180} }]
+
+  foreach { column lo hi } $sram_columns {
+    if { $mirrored } {
+      set west [expr { double([$box xMax]) / $dbu - $hi }]
+      set east [expr { double([$box xMax]) / $dbu - $lo }]
+    } else {
+      set west [expr { double([$box xMin]) / $dbu + $lo }]
+      set east [expr { double([$box xMin]) / $dbu + $hi }]
+    }
+
+    set centred [expr { ($west + $east - $pair_width) / 2 }]
+    set covered 0
+    foreach x $regular_pairs {
+      if { abs($x - $centred) <= $centre_tolerance } {
+        set covered 1
+      }
+    }
+    if { $covered } {
+      continue
+    }
+
+    # Centred, or moved aside in 64 nm steps until it clears the regular
+    # straps
+    set chosen {}
+    for { set step 0 } { $step * 0.064 <= ($east - $west) / 2 } { incr step } {
+      foreach x0 [list [expr { $centred - $step * 0.064 }] [expr { $centred + $step * 0.064 }]] {
+        set x0 [expr { round($x0 * $dbu) / double($dbu) }]
+        if { $x0 >= $west && $x0 + $pair_width <= $east
+             && [pair_gap $x0 $regular_pairs $pair_width] >= $m7_clearance } {
+          set chosen $x0
+          break
+        }
+      }
+      if { $chosen ne {} } {
+        break
+      }
+    }
+    if { $chosen eq {} } {
+      utl::error FLW 221 "no room for an M7 pair over [$inst getName] $column ($west to $east um)"
+    }
+
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+      -pitch $m7_pitch -offset [expr { $chosen + $m7_width / 2 - $core_x0 }] -number_of_straps 1
+    utl::info FLW 222 [format "M7 pair over %s %s at %.3f to %.3f um" \
+      [$inst getName] $column $chosen [expr { $chosen + $pair_width }]]
+    incr added_pairs
+  }
+}
+utl::info FLW 223 "$added_pairs M7 pairs added over SRAM columns"
+
+# ------------------------------------------------------------------------------
+# Connections of the core grid
+# ------------------------------------------------------------------------------
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
