@@ -255,9 +255,10 @@ Largest slew at a register      37 ps
 The strip's height is the south band, one slice and the spine, and its
 width is the row of slices, channels and bands. The top logic was sized
 at 45,970 cells (14,502 flops) and 9,671 um2 of cells at placement. At
-S = 22 it has 40,030 cells (12,461 registers). The centre is
-made 130 um wide, wider than the plan's 110 um for 32,000 cells, so that
-the centre column (130 by 130.7 um, the descriptor table aside) holds the
+S = 22, with the dispatch compare split into registered halves, it has
+50,291 cells (15,405 registers). The centre is made 130 um wide, wider
+than the plan's 110 um for 32,000 cells, so that the centre column (130
+by 130.7 um, the descriptor table aside) held the first estimate of the
 top logic at about 58%. The pieces are listed below from west to east.
 
 =================== =========== ============ =======================================
@@ -298,10 +299,15 @@ Core           0.54 0.54 1048.356 131.22  0.54 um margin, 484 rows
 ----------
 
 Every cell of the top's netlist is held to the centre column by an
-inclusive region. Left free in the first placement, the top logic spread
-along the spine, and its nets back to the centre had to cross the spine
-beside ``u_slice2`` on 1,302 wires against 1,144 tracks. Port, repair and
-clock buffers join no region, so they still go beside their pins.
+inclusive region during global placement. Left free in the first
+placement, the top logic spread along the spine, and its nets back to the
+centre had to cross the spine beside ``u_slice2`` on 1,302 wires against
+1,144 tracks. The region is dropped once global placement is done,
+because the legalizer keeps every cell of no group out of a group's
+region. Port buffers, spine repeaters and repair buffers that belonged in
+the column were otherwise pushed to its edges, and so many of their nets
+crossed the column's edge twice that global routing found 1,352 nets for
+1,265 tracks at its east edge. Without the region 445 nets cross there.
 
 The two descriptor table macros (fakeregfile_64x64) stand on the centre's
 south edge, where there are no pins, at y = 0.576 um on the M4 track grid.
@@ -326,6 +332,17 @@ and the table, with 149 violations there after 8 passes of detailed
 routing. With the band kept for the port buffers the top routed without a
 violation.
 
+The request credit nets of each TCM port also run along the band. The
+port's credit pin (``tcmN_req_credit``) and slice N's credit input lie on
+the south edge under slice N, and the credit registers at the centre, up
+to 430 um away. Placement's repair strung small buffers on these nets
+between the spine and the band, and they missed setup by up to 630 ps at
+placement. Each of the eight nets gets a chain of LVT BUFx12f repeaters
+every 100 um at most along the middle of the band, and the repeaters join
+the band's group. With the registers themselves moved into the band, the
+top's tree had to reach them and its latency rose from 434 to 666 ps, so
+the registers stay at the centre.
+
 3.3 Pins
 --------
 
@@ -349,9 +366,20 @@ The register-file bits of slice N are ``vrf_st_data``, ``vrf_ld_data``
 and ``vrf_ld_be`` bits 128N to 128N + 127 (16N to 16N + 15 for the byte
 enables). The centre row holds ``disp_*``, ``vrf_st_valid``,
 ``vrf_st_ready``, ``vrf_ld_valid``, ``vrf_ld_ready``, ``vrf_ld_vreg``,
-``vrf_ld_err``, ``clk`` and ``rst_n``. The west edge holds ``ring_in_*``,
-``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out``.
+``vrf_ld_err``, ``clk`` and ``rst_n``. ``vrf_ld_ready``, ``clk`` and
+``vrf_ld_err``, which reach all four slices, stand in the middle of the
+row at x = 523.6 to 526.0 um, halfway between the outer slices' pins. At
+the row's east end, as first placed, ``vrf_ld_ready`` was 57 um further
+from ``u_slice0`` than the port budgets assume.
+
+The west edge holds, from north to south, ``ring_clk``, ``ring_rst_n``,
+``scan_out``, ``scan_in``, ``test_mode``, ``scan_en``, ``ring_in_data``
+and ``ring_in_valid``. The ring clock and reset stand at the north end
+beside the spine, the only way east. At the south end, placement strung
+the reset's buffers over the rows under ``u_slice0`` and it missed its
+bound by 396 ps. The scan pins stay in the north half, because from the
+south end their straight way to the centre runs along the band under the
+slices, where global routing could not fit them.
 
 3.4 Supply grid
 ---------------
@@ -447,6 +475,16 @@ section 2.5.1, the worst copy drops 5.1 mV. The layout tool's own solver
 reads about a third higher than sign-off's on the same grids (4.9 mV
 against 3.7 mV with every M6 pin fed).
 
+The grid is fed from 16 um bumps on the M9 straps, in two rows at
+y = 33.0 and 98.76 um (a quarter and three quarters of the height). In
+each row the bumps alternate between the rails from one strap pair to the
+next, and the second row is shifted by one pair, so that each rail has a
+bump every 43.2 um along the strip and the bumps of one rail are 77 um
+apart at most. The straps of a pair lie at x = 10.54 + 43.2k (VSS) and
+13.14 + 43.2k um (VDD). Sign-off takes each bump as five feed points
+4 um apart along its strap, since a single point per bump overstates the
+drop in the thin M9.
+
 3.5 Slice views
 ---------------
 
@@ -463,9 +501,9 @@ latencies are listed below.
 =========== ======================
 Corner      Mean arrival (ps)
 =========== ======================
-SS          251
-TT          178
-FF          137
+SS          256
+TT          182
+FF          141
 =========== ======================
 
 3.6 Clock
@@ -481,23 +519,28 @@ repeaters every 100 um at most along the middle of the spine, ending just
 above its clock pin. The SRAM pins are joined to the register tree as in
 the slice (section 2.6).
 
+The trunks take LVT BUFx12f repeaters. With the tree's own RVT buffer the
+trunk to an outer slice took 356 ps, and every other branch had to be
+padded to it.
+
 The branches are then balanced at SS. A slice's arrival is the arrival at
 its clock pin plus the slice's own mean latency (section 3.5). Every
 branch that arrives early is delayed to the latest by small buffers ahead
-of its last trunk buffer, or ahead of the register tree's root. The
-figures of the built tree are listed below.
+of its last trunk buffer, or ahead of the register tree's root. Each round
+of pads is legalized before it is measured, because a round measured with
+its pads stacked on one spot read 100 ps short once they were spread over
+the rows. The tree is then held as built through the repair that follows,
+and a third round pads what the repair moved. The figures of the built
+tree are listed below.
 
 ===================================== ==================================
 Item                                  Value
 ===================================== ==================================
-Registers on the top's tree           12,379, 7 levels, 357 to 378 ps
-Skew of the top's tree                21 ps
-Trunk repeaters (u_slice0 to 3)       5, 2, 1, 4
-Padding buffers                       53
-Arrivals before balancing             core 432, slices 413 to 650 ps
-Arrivals after balancing              740 to 762 ps
+Clock pins on the top's tree          15,323, 6 levels
+Trunk repeaters (u_slice0 to 3)       4, 2, 2, 4
+Arrivals before balancing             core 408, slices 422 to 511 ps
+Arrivals after balancing              584 to 592 ps
 ===================================== ==================================
-
 
 3.7 Spine repeaters
 -------------------
@@ -513,9 +556,32 @@ top's loads. ``vrf_ld_ready`` and ``vrf_ld_err`` take SLVT repeaters and
 the rest LVT. The chains are spread over the spine's rows, one row a net,
 and repair leaves them as they are.
 
+Timing-driven global placement has already strung buffers of its own on
+these nets by then, and a chain built from the last of them started
+wherever placement had left it. The buffers between a driver and its
+slice pins are therefore taken out first (about 2,100 on 311 nets), so
+that each chain starts at the real driver. Port buffers stay. The port
+buffer of ``vrf_ld_ready`` drives both of its chains and is put beside
+its pin as an SLVT BUFx12f.
+
+``ring_rst_n`` gets a chain of its own from its pin on the west edge to
+its synchronizers at the centre (five LVT repeaters over 460 um), after
+the buffers that placement put on it, its port buffer included, are
+taken out.
+
 ``scan_en`` is left to the placement's repair, which buffers it for slew
 and load. A tree of its own was tried and cost setup and hold (record
 "Top spine repeaters and scan hold").
+
+3.8 Placement repair
+--------------------
+
+Placement itself buffers only for slew and load, and the first placed
+layouts of the restructured top missed setup by 150 to 630 ps on the
+dispatch inputs and the credit nets, so that the placed figures said
+little about the tree stage's starting point. Setup is therefore repaired
+once more after detailed placement, against the ideal clock, which the
+balanced tree of section 3.6 reproduces. Hold is left to the tree stage.
 
 4 Scan
 ======
@@ -542,7 +608,7 @@ net). The chains found at placement are listed below.
 Level         Chains  Scan flops   Chain length   Spread
 ============= ======= ============ ============== ===========
 vlsq_slice    16      13,181       823 to 824     0.1%
-coronet_vlsq  8       12,453       1556 to 1557   0.1%
+coronet_vlsq  8       15,397       1924 to 1925   0.1%
 ============= ======= ============ ============== ===========
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` at each level.

@@ -189,3 +189,58 @@ figure that the stage does not give.
      - 0
      - 11,902
      - `Slice supply grid, SRAM clocks and scan budgets <slice_grid_clock.rst>`__
+   * - top-base
+     - after cb60061
+     - coronet_vlsq
+     - clock tree, stopped
+     - -292.8 (tree)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top timing closure at placement <top_closure.rst>`__
+   * - top-close-a
+     - after cb60061
+     - coronet_vlsq
+     - detailed route, stopped
+     - -168.3 (global route)
+     - -
+     - -
+     - 4,018
+     - 36 (stopped)
+     - -
+     - `Top timing closure at placement <top_closure.rst>`__
+   * - top-close-b
+     - after cb60061
+     - coronet_vlsq
+     - clock tree, dropped
+     - -85.5 (placed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top timing closure at placement <top_closure.rst>`__
+   * - top-close-c
+     - after cb60061
+     - coronet_vlsq
+     - global route, failed
+     - -95.6 (tree)
+     - -
+     - -
+     - 12,618
+     - -
+     - -
+     - `Top timing closure at placement <top_closure.rst>`__
+   * - top-close-d
+     - after cb60061
+     - coronet_vlsq
+     - final
+     - +3.8
+     - 0
+     - +4.5
+     - 385
+     - 0
+     - -
+     - `Top timing closure at placement <top_closure.rst>`__

@@ -31,8 +31,9 @@ set_clock_uncertainty -hold  8.0  [all_clocks]
 # while test_mode holds the mux on ring_clk. Timed that way, the ring ports
 # met the core clock's bound on their crossings and missed by 5.25 ns. clk
 # is stopped at the mux output, so that the ring registers run on ring_clk
-# alone. The mux is the first cell after the ring_clk port that is not a
-# buffer of its tree, and there must be exactly one.
+# alone. Without -type clock the sign-off timer still let clk through. The
+# mux is the first cell after the ring_clk port that is not a buffer of its
+# tree, and there must be exactly one.
 if {!$test_clocked} {
   set ring_clock_net [get_nets ring_clk]
   while {1} {
@@ -47,7 +48,7 @@ if {!$test_clocked} {
     set ring_clock_net [get_nets -of_objects \
       [get_pins -of_objects $ring_clock_mux -filter "direction == output"]]
   }
-  set_sense -stop_propagation -clocks [get_clocks clk] \
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
     [get_pins -of_objects $ring_clock_mux -filter "direction == output"]
 }
 
@@ -190,8 +191,10 @@ if {$sdc_mode eq "flow"} {
 
 if {!$test_clocked} {
   # rst_n and ring_rst_n are asynchronous and meet only the reset synchronizers.
-  # Bound them to one core cycle and leave hold to the synchronizers.
-  set_max_delay $clk_period -from $reset_ports
+  # Bound them to one core cycle and leave hold to the synchronizers. The
+  # bound ignores the capture clock's latency, which would otherwise add the
+  # built tree's 600 ps to it after placement.
+  set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
   set_false_path -hold -from $reset_ports
 
   # ring_clk is asynchronous to clk. Register writes and status cross by a

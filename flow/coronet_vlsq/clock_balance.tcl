@@ -5,7 +5,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set ::trunk_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+# The trunks take LVT repeaters. With the tree's RVT buffer the trunk to an
+# outer slice took 356 ps, and every other branch was padded to it.
+set ::trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set ::pad_master [$db findMaster BUFx2_ASAP7_75t_R]
 set clock_net [$block findNet clk]
 
@@ -107,7 +109,7 @@ proc pad_clock_pin { iterm count round } {
     set inst [odb::dbInst_create $block $::pad_master ${base}_$step]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${base}_$step]
+    set net [odb::dbNet_create $block ${base}_${step}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $driver_net
     [$inst findITerm Y] connect $net
@@ -155,35 +157,43 @@ utl::info FLW 532 "clock arrivals before balancing (ps): [arrival_summary $arriv
 
 # Branches that arrive early are delayed to the latest, so that every port
 # path between the top and a slice sees one clock at both ends. A pad is
-# taken as 16 ps at first, and a second round pads what is left with the
-# delay that the first round showed. A branch takes at most 16 pads a
+# taken as 16 ps at first, and a later round pads what is left with the
+# delay that the round before showed. A branch takes at most 16 pads a
 # round, since a larger gap is a fault of the trunk and not of its length.
-set pad_delay 16.0
-set pad_limit 16
-for { set round 1 } { $round <= 2 } { incr round } {
+set ::pad_delay 16.0
+proc balance_round { round slice_latency core_root } {
+  set arrivals [branch_arrivals $slice_latency $core_root]
   set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]]
   set added 0
-  set gained 0.0
-  set before $arrivals
   foreach entry $arrivals {
     lassign $entry name pin arrival
-    set count [expr { min($pad_limit, int(round(($latest - $arrival) / $pad_delay))) }]
+    set count [expr { min(16, int(round(($latest - $arrival) / $::pad_delay))) }]
     if { $count > 0 } {
       pad_clock_pin $pin $count $round
       incr added $count
     }
   }
   if { $added == 0 } {
-    break
+    return 0
   }
+  detailed_placement
   estimate_parasitics -placement
-  set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
-  foreach old $before new $arrivals {
+  set gained 0.0
+  foreach old $arrivals new [branch_arrivals $slice_latency $core_root] {
     set gained [expr { $gained + [lindex $new 2] - [lindex $old 2] }]
   }
-  set pad_delay [expr { max(4.0, $gained / $added) }]
-  utl::info FLW 533 [format "round %d: %d pads of %.1f ps, arrivals (ps): %s" $round $added $pad_delay [arrival_summary $arrivals]]
+  set ::pad_delay [expr { max(4.0, $gained / $added) }]
+  utl::info FLW 533 [format "round %d: %d pads of %.1f ps, arrivals (ps): %s" $round $added $::pad_delay \
+    [arrival_summary [branch_arrivals $slice_latency $core_root]]]
+  return $added
 }
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [balance_round $round $slice_latency [lindex $core_roots 0]] == 0 } {
+    break
+  }
+}
+set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
 
 global_connect
 
@@ -193,4 +203,72 @@ if { $spread > 30.0 } {
   utl::warn FLW 534 [format "clock arrivals still spread over %.0f ps" $spread]
 }
 
+# The repair after the tree may resize its buffers, which left the core's
+# registers 100 ps behind the slices' after balancing. The tree, trunks
+# and pads are held as built.
+set clock_cells {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend clock_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+utl::info FLW 535 "[llength $clock_cells] clock buffers held as built"
+
 source $::env(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+
+# The repair left the core's registers about 100 ps behind the slices'
+# even with the tree held, so one more round is padded after it
+estimate_parasitics -placement
+utl::info FLW 536 "clock arrivals after repair (ps): [arrival_summary [branch_arrivals $slice_latency [lindex $core_roots 0]]]"
+unset_dont_touch [get_cells $clock_cells]
+balance_round 3 $slice_latency [lindex $core_roots 0]
+
+# ------------------------------------------------------------------------------
+# Repair buffers of the TCM ports
+# ------------------------------------------------------------------------------
+
+# Hold buffers between a TCM port and its slice's pin belong to no group,
+# so the legalizer put them beside the band's mouths at the column's
+# corners, and their nets crossed the mouth twice (97 nets under u_slice1
+# alone, where global routing overflowed). Every buffer that touches the
+# band's cells or a slice's TCM pin joins the band, until none is left.
+set band_group [$block findGroup south_band]
+set joined 0
+set found 1
+while { $found } {
+  set found 0
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set near_band 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if { ($group ne "NULL" && [$group getName] eq "south_band") ||
+             ([[[$other getInst] getMaster] isBlock] && [string match tcm_* [[$other getMTerm] getName]]) } {
+          set near_band 1
+          break
+        }
+      }
+    }
+    if { $near_band } {
+      $band_group addInst $inst
+      incr joined
+      set found 1
+    }
+  }
+}
+detailed_placement
+global_connect
+utl::info FLW 537 "$joined buffers of the TCM ports joined the band"

@@ -88,6 +88,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
+export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing

@@ -92,8 +92,8 @@ foreach { west east } [list [lindex $slices 0] [lindex $slices 1] [lindex $slice
 
 # Left free, the top logic spread along the spine, and its nets to the
 # centre crossed the spine beside u_slice2 on more wires than it has tracks.
-# The logic of synthesis is held to the centre column. Port, repair and
-# clock buffers join no group, so they still go beside their pins.
+# The logic of synthesis is held to the centre column in global placement,
+# and south_band.tcl drops the region before legalizing.
 set region [odb::dbRegion_create $block top_logic]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$slice1_box xMax] [$core yMin] [$slice2_box xMin] [$core yMax]

@@ -65,17 +65,26 @@ set origins $::env(SLICE_ORIGINS)
 set centre_start [expr { [lindex $origins 1] + $slice_width + 1.0 }]
 set centre_end [expr { [lindex $origins 2] - 1.0 }]
 
-set centre [ports_of disp_valid disp_ready disp_kind disp_width disp_base disp_stride \
+# The clock and the load handshake, which reach all four slices, take the
+# middle of the row, halfway between the outer slices' pins
+set others [ports_of disp_valid disp_ready disp_kind disp_width disp_base disp_stride \
   disp_group disp_vstart disp_vend disp_vreg vrf_st_valid vrf_st_ready]
-lappend centre clk rst_n
-lappend centre {*}[ports_of vrf_ld_valid vrf_ld_ready vrf_ld_vreg vrf_ld_err]
+lappend others rst_n
+lappend others {*}[ports_of vrf_ld_valid vrf_ld_vreg]
+set half [expr { ([llength $others] - 1) / 2 }]
+set centre [concat [lrange $others 0 $half] vrf_ld_ready clk vrf_ld_err [lrange $others [expr { $half + 1 }] end]]
 place_row $centre north $layer $centre_start $centre_end
 
 # ------------------------------------------------------------------------------
 # Ring and test on the west edge, ring out on the east edge
 # ------------------------------------------------------------------------------
 
-set west [ports_of ring_clk ring_rst_n ring_in_valid ring_in_data scan_en test_mode scan_in scan_out]
+# The column fills from the south, so the ring clock and reset end up at
+# its north end beside the spine, the only way east. At the south end the
+# reset was strung through the rows under u_slice0 and missed its bound.
+# The scan pins stay in the north half: at the south end their straight
+# way to the centre ran along the band, which global routing could not fit.
+set west [ports_of ring_in_valid ring_in_data scan_en test_mode scan_in scan_out ring_rst_n ring_clk]
 place_column $west west $::env(PIN_LAYER_EW) 2.0 [expr { $height - 2.0 }]
 
 place_column [ports_of ring_out_valid ring_out_data] east $::env(PIN_LAYER_EW) \

@@ -40,3 +40,20 @@ utl::info FLW 214 "$members TCM port buffers held to the band under the slices"
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/coronet_vlsq/spine_repeaters.tcl
+
+# ------------------------------------------------------------------------------
+# Centre column released
+# ------------------------------------------------------------------------------
+
+# The column's region holds the top logic together in global placement.
+# The legalizer keeps every cell of no group out of a group's region, so
+# port buffers, repeaters and every later repair buffer that wanted to
+# stand in the column were pushed to its edges, and their nets crossed the
+# edge twice (1,352 nets against 1,265 tracks at the east edge, where
+# global routing gave up). From here on the cells keep the places that
+# global placement gave them, and the region is dropped.
+set top_group [$block findGroup top_logic]
+set column [$top_group getRegion]
+odb::dbGroup_destroy $top_group
+odb::dbRegion_destroy $column
+utl::info FLW 217 "centre column region released after global placement"
