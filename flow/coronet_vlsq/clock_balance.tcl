@@ -46,6 +46,29 @@ if { [llength $core_roots] == 0 } {
   utl::error FLW 530 "the clock port drives no tree"
 }
 
+# The pads go in front of one root. Where the tree builder left several
+# roots on the port net, the others kept the core's gated branches about
+# 300 ps early, so the roots are first joined behind one buffer at their
+# centre.
+if { [llength $core_roots] > 1 } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $core_roots {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set count [llength $core_roots]
+  set root_net [trunk_buffer clk_core_root [expr { $sum_x / $count }] [expr { $sum_y / $count }] \
+    $clock_net clk_core_root_net]
+  foreach iterm $core_roots {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  utl::info FLW 529 "$count roots of the core's tree joined behind clk_core_root"
+  set core_roots [list [[$block findInst clk_core_root] findITerm A]]
+}
+
 # ------------------------------------------------------------------------------
 # A trunk to each slice
 # ------------------------------------------------------------------------------
