@@ -387,7 +387,10 @@ slices, where global routing could not fit them.
 The top's grid reaches the slices' M6 pins from M7 and is fed from M9. A
 slice takes current only where an M7 pair crosses its M6 pins, so besides
 the regular pairs every SRAM column of every slice copy has a pair of its
-own (section 3.4.1). The layers are listed below.
+own (section 3.4.1). The top's own cells and the descriptor table draw
+46.2 mW in the power workload, with the specification's SRAM estimate.
+Nine tenths of it is drawn in the centre column, which has a denser grid
+(section 3.4.2). The layers are listed below.
 
 ======= ============ ============= ========= ====================================
 Layer   Width (um)   Pitch (um)    Offset    Role
@@ -397,15 +400,27 @@ M5      0.12         10.8 (pair)   5.4       Straps in the top's own rows
 M6      0.288        10.8 (pair)   2.7       Straps in the top's own rows
 M7      0.544        21.6 (pair)   3.0       Straps over the whole strip, joined to slice M6 pins
 M7      0.544        one pair      centred   Over each SRAM column of each slice copy
-M8      1.6          21.6 (pair)   4.0       Straps
-M9      1.6          43.2 (pair)   10.0      Straps, fed at the bumps
+M7      0.544        21.6 (pair)   13.8      Centre column only, midway between the regular pairs
+M8      1.6          5.4 (pair)    4.0       Mesh over the whole strip
+M9      1.6          5.4 (pair)    10.0      Mesh over the whole strip, every eighth pair at a bump
 ======= ============ ============= ========= ====================================
 
 Every M7 pair is a VSS strap and a VDD strap 0.256 um apart (1.344 um in
-all), and runs between the outer M8 pairs like the regular ones. The vias
-from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
-0.114 um, because the default cut spacing breaks the kit's rules there.
-The top's share of the static drop is 1.5%.
+all), and runs between the outer M8 pairs like the regular ones. M8 and M9
+carry no signals, so they are made as dense as straps of 1.6 um with 1 um
+between them allow. The vias from M6 to M7 use a cut pitch of 0.078 um and
+those from M8 to M9 one of 0.114 um, because the default cut spacing
+breaks the kit's rules there. The top's share of the static drop is 1.5%.
+
+The grid is fed from 16 um bumps on the M9 straps, in two rows at
+y = 33.0 and 98.76 um (a quarter and three quarters of the height). In
+each row the bumps alternate between the rails from one pair of bump
+straps to the next, and the second row is shifted by one pair, so that
+each rail has a bump every 43.2 um along the strip and the bumps of one
+rail are 77 um apart at most. The bump straps lie at x = 10.54 + 43.2k
+(VSS) and 13.14 + 43.2k um (VDD), which the 5.4 um mesh keeps. Sign-off
+takes each bump as five feed points 4 um apart along its strap, since a
+single point per bump overstates the drop in the thin M9.
 
 3.4.1 Pairs over the SRAM columns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -475,15 +490,83 @@ section 2.5.1, the worst copy drops 5.1 mV. The layout tool's own solver
 reads about a third higher than sign-off's on the same grids (4.9 mV
 against 3.7 mV with every M6 pin fed).
 
-The grid is fed from 16 um bumps on the M9 straps, in two rows at
-y = 33.0 and 98.76 um (a quarter and three quarters of the height). In
-each row the bumps alternate between the rails from one strap pair to the
-next, and the second row is shifted by one pair, so that each rail has a
-bump every 43.2 um along the strip and the bumps of one rail are 77 um
-apart at most. The straps of a pair lie at x = 10.54 + 43.2k (VSS) and
-13.14 + 43.2k um (VDD). Sign-off takes each bump as five feed points
-4 um apart along its strap, since a single point per bump overstates the
-drop in the thin M9.
+3.4.2 Centre column and descriptor table
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first grid of the top had M7 pairs every 21.6 um and M8 and M9 at
+21.6 and 43.2 um, and sign-off measured a drop of 90.6 mV (12.9%) on VDD
+and 81.4 mV (11.6%) on VSS, both at ``u_desc_table.u_ram_low.u_macro``.
+Each descriptor table macro draws 11.5 mW (16.4 mA a net) from its 8.36
+by 28 um, which is its Liberty power with the specification's estimate of
+5 mW on top. Its grid ended on M5, with no M7 strap over the macro, so the
+current ran along the core's M6 straps to the nearest M7 pair about 10 um
+away. The cells of the centre column reached 6.3% through M7 and M8 straps
+21.6 um apart and M9 straps 43.2 um apart.
+
+Each table now has a grid of its own up to M7, joined to the M8 mesh
+above it. The macro's M4 supply pins are crossed by M5 pairs every
+1.08 um, as over the slice's register files (section 2.5), and these meet
+M6 pairs every 1.08 um and four M7 pairs across the macro's width. In the
+centre column a second M7 pair stands midway between the regular ones, so
+that no point of an M6 strap there is more than 5.4 um from an M7 pair.
+The table grid is listed below, with offsets from the macro's lower left
+corner.
+
+======= ============ ============= ========= ====================================
+Layer   Width (um)   Pitch (um)    Offset    Role
+======= ============ ============= ========= ====================================
+M5      0.216        1.08 (pair)   0.6       Joined to the M4 supply pins
+M6      0.288        1.08 (pair)   0.9       Joined to M5 and M7
+M7      0.544        2.09 (pair)   0.5       Four pairs, joined to M6 and to the M8 mesh
+======= ============ ============= ========= ====================================
+
+In the centre column the M7 pairs take 12% of the M7 tracks, against 6%
+elsewhere. Pairs every 5.4 um in the centre lowered the worst drop there by
+only 0.7 mV, so they were not kept.
+
+At the floorplan stage both supply nets pass the layout tool's
+connectivity check with this grid, and its design rule check finds no
+violation in the layout. Each table has four M7 straps and 25 or 26 M6
+straps of each net over it. Both checks use the layout tool's rules, and the
+sign-off deck has not yet seen the table grid or the denser M8 and M9.
+
+The drop of the new grid was estimated on the routed layout of the last
+top sign-off run. The grid was built afresh on that layout by the grid
+script, and the layout tool's static solver was run with the instance
+powers, layer resistances and bump feeds of that sign-off run. On the
+first grid the same solver gives 88.1 mV on VDD, against sign-off's
+90.6 mV. The worst drop of each region is listed below in mV, as
+sign-off measured it on the first grid and as estimated for the new one.
+The rows over a slice copy are the top's own cells in the band and the
+spine above it. The slices' own current is not part of this analysis, as
+in sign-off, and the drop inside each copy is that of section 3.4.1, since
+the M7 pairs over the slices are unchanged. All figures are estimates,
+because they rest on the specification's SRAM power estimates and on a
+layout that was routed with the first grid.
+
+============================== ========== ========== ========== ==========
+Region                         First VDD  First VSS  New VDD    New VSS
+============================== ========== ========== ========== ==========
+Centre column cells            65.5       54.0       14.2       12.4
+``u_ram_low`` macro            90.6       81.4       11.0       10.8
+``u_ram_high`` macro           61.8       45.0       12.0       9.3
+Top rows over ``u_slice0``     2.9        2.8        2.4        2.3
+Top rows over ``u_slice1``     36.5       30.4       12.7       12.2
+Top rows over ``u_slice2``     35.0       27.7       13.1       11.4
+Top rows over ``u_slice3``     3.0        2.6        2.5        1.9
+Worst, % of 0.7 V              12.9       11.6       2.03       1.77
+============================== ========== ========== ========== ==========
+
+The new grid is estimated to drop 14.2 mV (2.03%) on VDD and 12.4 mV
+(1.77%) on VSS, still above the top's share of 1.5%. The worst points lie
+in the south corners of the centre column beside the tables (11 to
+14 mV), near the edges of ``u_slice1`` and ``u_slice2``, and in the spine
+above the middle of the column (11 mV). Elsewhere the column drops 6 to
+9 mV. More M7 pairs did not lower that part, so it is set by the spread of
+each bump's current through M8 and M9, with one bump of each rail for
+every 43.2 um of the strip. A further gain needs bumps closer together
+over the centre column, or wider M8 and M9 straps, which the kit allows up
+to 2.0 um and which the sign-off deck has not yet seen.
 
 3.5 Slice views
 ---------------

@@ -32,8 +32,10 @@ set m7_offset  3.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset $m7_offset
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.0
+# M8 and M9 carry no signals, so both are a dense mesh that spreads each
+# bump's current over the strip. Every eighth M9 pair holds the bumps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 10.0
 
 # ------------------------------------------------------------------------------
 # M7 pairs over the slices' SRAM columns
@@ -137,6 +139,42 @@ foreach inst [$block getInsts] {
 utl::info FLW 223 "$added_pairs M7 pairs added over SRAM columns"
 
 # ------------------------------------------------------------------------------
+# M7 pairs between the regular ones over the centre column
+# ------------------------------------------------------------------------------
+
+# Nine tenths of the top's power is drawn in the 130 um between u_slice1
+# and u_slice2, so a second pair stands midway between the regular ones
+# there
+set middle [expr { ($core_x0 + $core_x1) / 2 }]
+set centre_x0 $core_x0
+set centre_x1 $core_x1
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "vlsq_slice" } {
+    continue
+  }
+  set west [expr { double([[$inst getBBox] xMin]) / $dbu }]
+  set east [expr { double([[$inst getBBox] xMax]) / $dbu }]
+  if { $east <= $middle } {
+    set centre_x0 [expr { max($centre_x0, $east) }]
+  } else {
+    set centre_x1 [expr { min($centre_x1, $west) }]
+  }
+}
+
+set centre_pairs 0
+foreach x $regular_pairs {
+  set x0 [expr { $x + $m7_pitch / 2 }]
+  if { $x0 < $centre_x0 || $x0 + $pair_width > $centre_x1 } {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset [expr { $x0 + $m7_width / 2 - $core_x0 }] -number_of_straps 1
+  incr centre_pairs
+}
+utl::info FLW 224 [format "%d M7 pairs added over the centre column (%.3f to %.3f um)" \
+  $centre_pairs $centre_x0 $centre_x1]
+
+# ------------------------------------------------------------------------------
 # Connections of the core grid
 # ------------------------------------------------------------------------------
 
@@ -164,6 +202,15 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.6
+
+# Each table draws about 16 mA a net. Fed along M6 from the nearest core M7
+# pairs, 10 um away, it dropped 90 mV, so the table has M6 and four M7 pairs
+# of its own, joined to the M8 mesh over it.
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.9
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $m7_spacing -pitch 2.09 -offset 0.5
+
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
