@@ -185,3 +185,41 @@ With an RVT launch register the head mux takes 215 ps and the path misses
 by 21 ps, so the layout gives the registers that launch ``vrf_ld_err`` the
 SLVT flop of the same size. With LVT repeaters on the spine it misses by
 another 23 ps.
+
+6 Scan ports in the mission modes
+=================================
+
+Sign-off holds ``scan_in`` and ``scan_out`` to 40% of the clock in every
+mode, which is 336.7 ps outside the block in ``func`` and ``mbist``. The
+scan pins stand on the west edge, and chain ``8 + 16s + c`` runs from
+there to ``scan_in[c]`` of slice ``s`` (section 3). The slice's own part
+of such a path, from its pin to the setup of its first chain flop and
+counted from its mean register arrival, is 126 to 221 ps in its slow
+view (the pins' setup at 40 ps slews plus its mean latency of 255.6 ps).
+The top's part is the input buffer and the repeated spine of section 2,
+derated. The paths then add up as below, against 816.75 ps.
+
+========== ============ ========== ================ ============== ==============
+Chains     Route (um)   Repeaters  Top part (ps)    Slack, slice   Slack, slice
+                                                    at 126 ps      at 221 ps
+========== ============ ========== ================ ============== ==============
+0 to 7     589.4        LVT        344.0            +106 (flop)    +106 (flop)
+8 to 23    148.7        LVT        108.0            +246           +151
+24 to 39   379.4        LVT        231.5            +123           +28
+40 to 55   679.3        SLVT       349.3            +5             -90
+56 to 71   909.9        SLVT       458.3            -104           -199
+========== ============ ========== ================ ============== ==============
+
+The top's own chains end at a flop in the top core, whose setup (30 ps,
+derated) stands in for the slice's part. ``scan_out[0]`` to
+``scan_out[7]`` leave the top core from an LVT chain flop (83 ps), its
+driver (33 ps) and 589.4 um of LVT spine, 437.4 ps derated, with 42.6 ps
+to spare.
+
+The chains of ``u_slice3`` cannot meet the budget. The spine alone takes
+the path to 795.0 ps, which leaves 21.7 ps for the slice, and the slice
+would miss by 54 ps even at the 72 ps of section 4. The slice's port
+delay of 580 ps leaves the top 243.3 ps, which the routes to ``u_slice2``
+and ``u_slice3`` exceed. The chains of
+``u_slice2`` meet only where the slice's part is 130 ps or less. The
+other chains and the top's scan outputs can meet their budgets.

@@ -625,6 +625,58 @@ Arrivals before balancing             core 408, slices 422 to 511 ps
 Arrivals after balancing              584 to 592 ps
 ===================================== ==================================
 
+3.6.1 Ring clock
+^^^^^^^^^^^^^^^^
+
+The ring node's 84 registers are clocked from the test clock mux, an
+OA222x2 that passes ``ring_clk`` in the mission modes and ``clk`` in
+``shift`` and ``capture``. The tree builder stops at the mux, which then
+drove every ring register itself, with a clock slew of 503 ps at SS. After
+the core tree is built, the mux drives one BUFx6f beside it, and that
+buffer drives two BUFx12f leaves. The registers are split in two by x,
+and each leaf is placed at the middle of its half.
+
+In ``shift`` and ``capture`` the ring registers share ``clk`` with the
+core, so they must arrive with the core's registers. The flow's
+constraints stop ``clk`` at the mux, so the delay through the mux and the
+leaves is measured on ``ring_clk`` and added to the ``clk`` arrival at the
+mux's clock pins. Those pins are moved up the core tree one level at a
+time while the ring arrives more than 10 ps after the core's mean, and
+are then padded with BUFx2 cells while it arrives more than 12 ps before
+it. A pad that moves the ring further from the mean is taken out again.
+
+Sign-off's timing of the routed top in ``shift`` is listed below, before
+and after the ring tree, for the same placement. The figures for
+``capture`` are the same. The slews after the change were measured with
+the layout's own extraction, and sign-off finds no ring clock pin over the
+320 ps limit at any corner.
+
+========================================================= ============ ============
+Item                                                      Before (ps)  After (ps)
+========================================================= ============ ============
+Ring clock pin slew, SS                                   503.4        62.7
+Ring clock pin slew, TT                                   354.4        51.4
+Ring clock pin slew, FF                                   -            47.1
+Removal, ``rst_n`` to ``u_core_in_ring_sync``, SS         -420.4       -117.5
+Removal, ``rst_n`` to ``u_core_in_ring_sync``, FF         -190.2       -64.1
+Removal, ``ring_rst_n`` to ``u_ring_reset_sync``, SS      -162.1       +104.9
+Hold, ``rst_n`` to ``core_in_ring_pipe_n``, SS            -340.5       -51.0
+Hold, ``rst_n`` to ``core_in_ring_pipe_n``, FF            -148.4       -27.0
+Hold, core registers to ring registers, SS                -314.8       +6.4
+Hold, core registers to ring registers, FF                -154.1       -7.1
+Core to ring endpoints that miss hold, FF                 34           20
+========================================================= ============ ============
+
+The remaining misses have two causes. The ring registers still arrive
+about 40 ps after the core's mean in ``shift``, because the mux's clock
+arc under ``test_mode`` high is slower than its ``ring_clk`` arc, by
+which the flow measures it. The paths from ``rst_n`` are also shorter
+than the removal and hold times with the 5% derates on the unshared
+part of the tree, and the flow does not repair them, because its
+constraints give the reset ports no hold check. The core's own reset
+synchronizer misses removal in ``shift`` for the same reason (-73.6 ps
+at SS).
+
 3.7 Spine repeaters
 -------------------
 

@@ -218,6 +218,155 @@ for { set round 1 } { $round <= 2 } { incr round } {
 }
 set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
 
+# ------------------------------------------------------------------------------
+# Ring registers behind the test clock mux
+# ------------------------------------------------------------------------------
+
+# The tree builder stops at the test clock mux, which drove the ring node's
+# registers with no tree (a clock slew of 503 ps at SS). The mux's output
+# is split into two leaf buffers by x, each placed at the middle of its
+# registers.
+set ring_net [$block findNet ring_clk]
+set ring_mux {}
+while { $ring_mux eq {} } {
+  set loads [lmap iterm [$ring_net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
+  set loads [lsort -unique $loads]
+  if { [llength $loads] != 1 } {
+    utl::error FLW 550 "ring_clk reaches [llength $loads] cells, the test clock mux alone expected"
+  }
+  set cell [lindex $loads 0]
+  if { ![string match BUF* [[$cell getMaster] getName]] } {
+    set ring_mux $cell
+    break
+  }
+  set ring_net [[$cell findITerm Y] getNet]
+}
+
+# The mux is mapped as an OA222 with ring_clk on B2 and C2 and clk on A2
+# and C1. Any other mapping stops the flow, since the pins below are named.
+if { [[$ring_mux findITerm B2] getNet] ne $ring_net || [[$ring_mux findITerm C2] getNet] ne $ring_net ||
+     [[$ring_mux findITerm A2] getNet] ne [[$ring_mux findITerm C1] getNet] } {
+  utl::error FLW 551 "[$ring_mux getName] is not the OA222 test clock mux that this step expects"
+}
+set ring_mux_net [[$ring_mux findITerm Y] getNet]
+set ring_sinks [lmap iterm [$ring_mux_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+set ring_sinks [lsort -command { apply { { a b } {
+  expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] } } } } $ring_sinks]
+set half [expr { [llength $ring_sinks] / 2 }]
+set ring_leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set ring_leaves {}
+foreach part [list [lrange $ring_sinks 0 [expr { $half - 1 }]] [lrange $ring_sinks $half end]] {
+  set name ring_clk_leaf_[llength $ring_leaves]
+  set xs [lmap iterm $part { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $part { lindex [[$iterm getInst] getLocation] 1 }]
+  set inst [odb::dbInst_create $block $ring_leaf_master $name]
+  $inst setLocation [expr { int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2) }] \
+    [expr { int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2) }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $part {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $ring_mux_net
+  [$inst findITerm Y] connect $net
+  lappend ring_leaves $inst
+}
+$ring_mux_net setSigType CLOCK
+
+# The mux is an OA222x2, which took 148 ps at SS into the two leaves and
+# their wire, so one buffer beside it drives the leaves
+set ring_root [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ring_clk_root]
+$ring_root setLocation {*}[$ring_mux getLocation]
+$ring_root setPlacementStatus PLACED
+set ring_root_net [odb::dbNet_create $block ring_clk_root_net]
+$ring_root_net setSigType CLOCK
+foreach leaf $ring_leaves {
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $ring_root_net
+}
+[$ring_root findITerm A] connect $ring_mux_net
+[$ring_root findITerm Y] connect $ring_root_net
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 552 "[llength $ring_sinks] ring registers behind [$ring_mux getName] on [llength $ring_leaves] leaf buffers"
+
+# In shift and capture the ring registers run on clk through the mux, and
+# their paths from rst_n and the core registers are held against the core's
+# mean arrival. The flow's constraints stop clk at the mux, so the delay
+# through mux and leaves is taken from ring_clk, and the mux's clk pins are
+# moved up the core tree and then padded until the ring registers arrive
+# with the core's registers.
+proc ring_arrival { mux leaves } {
+  set through 0.0
+  foreach leaf $leaves {
+    set through [expr { $through + [clock_arrival_of ring_clk [$leaf getName]/Y] }]
+  }
+  set through [expr { $through / [llength $leaves] - [clock_arrival_of ring_clk [$mux getName]/B2] }]
+  return [expr { [clock_arrival_of clk [$mux getName]/A2] + $through }]
+}
+proc clock_arrival_of { clock pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    utl::error FLW 553 "no $clock arrival at $pin"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+proc move_ring_clock_pins { mux net } {
+  foreach pin {A2 C1} {
+    [$mux findITerm $pin] disconnect
+    [$mux findITerm $pin] connect $net
+  }
+}
+
+set core_arrival [mean_clock_arrival clk slow]
+set ring_before [ring_arrival $ring_mux $ring_leaves]
+while { [ring_arrival $ring_mux $ring_leaves] > $core_arrival + 10.0 } {
+  set tap [[$ring_mux findITerm A2] getNet]
+  set driver {}
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq {} || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+    break
+  }
+  move_ring_clock_pins $ring_mux [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+}
+set ring_pads 0
+while { [ring_arrival $ring_mux $ring_leaves] < $core_arrival - 12.0 && $ring_pads < 16 } {
+  set tap [[$ring_mux findITerm A2] getNet]
+  set ring_gap [expr { abs([ring_arrival $ring_mux $ring_leaves] - $core_arrival) }]
+  incr ring_pads
+  set inst [odb::dbInst_create $block $::pad_master ring_clk_pad_$ring_pads]
+  $inst setLocation {*}[$ring_mux getLocation]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ring_clk_pad_${ring_pads}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $tap
+  [$inst findITerm Y] connect $net
+  move_ring_clock_pins $ring_mux $net
+  detailed_placement
+  estimate_parasitics -placement
+
+  # A pad that takes the ring further from the core than before comes out
+  if { abs([ring_arrival $ring_mux $ring_leaves] - $core_arrival) > $ring_gap } {
+    move_ring_clock_pins $ring_mux $tap
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ring_pads -1
+    estimate_parasitics -placement
+    break
+  }
+}
+utl::info FLW 554 [format "ring registers on clk at %.0f ps (%.0f before), core at %.0f ps, %d pads" \
+  [ring_arrival $ring_mux $ring_leaves] $ring_before $core_arrival $ring_pads]
+
 global_connect
 
 set spread [expr { [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]] - \
