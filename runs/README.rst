@@ -244,3 +244,47 @@ figure that the stage does not give.
      - 0
      - -
      - `Top timing closure at placement <top_closure.rst>`__
+   * - slice-final
+     - 006523e
+     - vlsq_slice
+     - final, whole sign-off
+     - +0.4 (sign-off +14.2)
+     - 0
+     - +7.1 (sign-off +2.7)
+     - -
+     - 0
+     - 11,840
+     - `First full pass on the frozen RTL <final_pass.rst>`__
+   * - top-final-a
+     - b0b2154
+     - coronet_vlsq
+     - final
+     - -2.5
+     - -12
+     - +10.0
+     - -
+     - 0
+     - -
+     - `First full pass on the frozen RTL <final_pass.rst>`__
+   * - top-final-b
+     - 78a20e4
+     - coronet_vlsq
+     - final
+     - -11.4
+     - -90
+     - +10.2
+     - -
+     - 0
+     - -
+     - `First full pass on the frozen RTL <final_pass.rst>`__
+   * - top-final-c
+     - 21a14bc
+     - coronet_vlsq
+     - final
+     - -25.0
+     - -1,043
+     - +10.0
+     - -
+     - 0
+     - -
+     - `First full pass on the frozen RTL <final_pass.rst>`__

@@ -11,67 +11,77 @@ and an 8-bit register ring on its own clock.
 
 ![Routed top level: four slices, the top core at the centre and the spine along the north edge](runs/coronet_vlsq.png)
 
-**The design is not signed off.** Both levels route with no router
-violation; the slice has had one whole sign-off run (SIGNOFF FAIL, its
-misses listed in `signoff/pending`), and the top has not yet reached a
-whole sign-off run.
+**The design is not signed off.** RTL freeze is declared at commit
+65fa53a: from there on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit message. The slice has passed every
+group of a whole sign-off run on the frozen RTL but the record, whose row a
+run with `--record` writes. The top reaches GDS with its routed setup 25 ps
+short at one slice's inputs, and its sign-off has open items, each listed
+in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are described in
-`runs/README.rst`. Figures that rest on the SRAMs' typical-only views or
-power estimates are estimates.
+`runs/README.rst`, the last pass in `runs/final_pass.rst`. Figures that
+rest on the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice setup at SS, routed | >= 0 ps | +1.3 ps | slice-strip-b, 3ea19cf | met in the flow; sign-off finds -74.6 ps on scan ports in func |
-| Slice hold at FF, routed | >= 0 ps | +7.8 ps (sign-off +6.2 ps) | slice-strip-b, 3ea19cf | met |
-| Top setup at SS, routed | >= 0 ps | -37.3 ps | top-832652e, 3360ee5 | open |
-| Top hold at FF, routed | >= 0 ps | +6.4 ps | top-832652e, 3360ee5 | met |
-| Router DRC, both levels | 0 | 0 and 0 | slice-strip-b, top-832652e | met |
-| Slice utilization | 62% | 62.5% placed | slice-strip-b | met |
+| Slice setup at SS | >= 0 ps | +0.4 ps routed; sign-off +14.2 ps | final pass, 006523e | met |
+| Slice hold | >= 0 ps | +7.1 ps routed at FF; sign-off +2.7 ps | final pass, 006523e | met |
+| Slice whole sign-off | SIGNOFF PASS | 26 groups pass; record open | final pass, 006523e | open (record) |
+| Top setup at SS, routed | >= 0 ps | -25.0 ps (TNS -1.0 ns) | final pass, 21a14bc | open |
+| Top hold at FF, routed | >= 0 ps | +10.0 ps | final pass, 21a14bc | met |
+| Top placed setup at SS | >= -42 ps | +8.1 ps (reg-to-reg +8.1, ports +29.5) | top-close-d, 4ee27ad | met |
+| Router DRC, both levels | 0 | 0 and 0 | final pass | met |
+| Slice utilization | 62% | 63.4% placed | slice-grid-b | met |
 | Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a | met |
 | SLVT share | <= 28% | slice 4.9%, top 7.1% | slice-strip-b, top-s22-b | met |
-| Static IR drop, slice share | <= 1.0% | 2.22% VDD, 2.21% VSS (estimate) | slice sign-off, 3ea19cf | open |
-| Static IR drop, top share | <= 1.5% | not run | | open |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 761-762; 8 x 1556-1557 | slice-strip-b, top-spine-a | met |
-| Store queue depth | 12 to 32 | 22 (slice 66,736 cells) | sizing-s22, 049ef6c | set |
-| Access rate | >= 1.0 | 1.000 | bench workload, 8bb6f15 | met |
-| Gather rate | >= 1.0 | 0.865 | bench workload, 8bb6f15 | open |
-| Forward latency | <= 8 cycles | 8 | bench workload, 8bb6f15 | met |
-| BIST defect reported by its index | pass | index 10 reported, all others pass | bench bist, 8bb6f15 | met |
-| Bench, top | all runs pass | 11 of 11 | sign-off bench, 8bb6f15 | met |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants, after 6362eec | met |
-| Mutants, slice | 26 of 30, 14 of 20 | 21 of 30, 19 of 20 | sign-off mutants, after 6362eec | open |
-| Coverage, both levels | 90% lines and branches | top 99.7% and 98.9%, slice 99.6% and 98.7% | sign-off coverage, after 6362eec | met |
-| Equivalence, routed netlist to RTL | proved | slice proved; top no answer (exit 2) | CI steps, 3360ee5 | open |
-| Flat timing across both levels | no negative slack | not run | | open |
+| Static IR drop, slice share | <= 1.0% | 0.52% VDD, 0.48% VSS (estimate) | slice-grid-b | met |
+| Static IR drop, top share | <= 1.5% | 2.03% VDD, 1.77% VSS (solver estimate); 12.9% before | top grid, 78a20e4 | open |
+| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | final pass | met |
+| Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | final pass | set |
+| Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
+| Gather rate | >= 1.0 | 0.865 | bench workload, 2b192a5 | open |
+| Forward latency | <= 8 cycles | 8 | bench workload, 2b192a5 | met |
+| BIST defect reported by its index | pass | both defect runs pass | bench bist, 2b192a5 | met |
+| Bench, top | all runs pass | 12 of 12, also in four states | sign-off bench, 2b192a5 | met |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants, 2b192a5 | met |
+| Mutants, slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, 2b192a5 | met |
+| Coverage, both levels | 90% lines and branches | top 99.8% and 99.0%, slice 99.8% and 99.1% | sign-off coverage, 2b192a5 | met |
+| Equivalence, routed netlist to RTL | proved | both levels proved | CI steps, 39932f6 | met |
+| Gate-level simulation, slice | all runs pass | 24 of 24 | slice sign-off, 006523e | met |
+| Flat timing across both levels | no negative slack | not run on the final pass | | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the ordering protocol's models,
-the reference model, the RTL of both levels at full size (S = 22), the
-testbench (all runs pass), synthesis, the floorplan, power grid, scan and
-clock structure, and routing of both levels with no violation.
+the reference model, the RTL of both levels at full size (S = 22, frozen),
+the testbench with mutants and coverage in CI, synthesis, the floorplan,
+both supply grids, scan and clock structure, the slice's layout and its
+sign-off groups, and the proof of both routed netlists against the RTL.
 
-Open, each with its figure in `signoff/pending`: the top's setup after
-routing and its whole sign-off; the slice's IR drop, scan-port slack in
-func, clock-pin slew at TT, gate-level simulation and mutants; the gather
-rate; the top's equivalence proof, which ends without an answer; flat
-timing and the top's IR drop, which have not been run. A CI step that
-stands in the pending list (as `ci-step-NAME`) is reported as OPEN
-and does not fail CI.
+Open, each with its figure and cause in `signoff/pending`: the top's routed
+setup at `u_slice0`'s inputs, the top's sign-off items (IR drop, the scan
+ports' mission-mode budgets to the far slices, reset paths of the ring in
+shift, and its design rule check, which could not finish in the time
+available), the gather rate, which 32 registers and a 37-cycle load round
+trip bound at 0.865, and the slice's record. A CI step that stands in the
+pending list (as `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-sign-off command's lock, design and bench checks on both levels, the
-reference model's tests, synthesis and the layout of both levels through
+sign-off command's lock, design, bench and mutants checks on both levels,
+every bench run in four states, the reference model's tests, synthesis and the layout of both levels through
 detailed routing, the routed slack and DRC check, early sign-off, the
 floorplan check and the equivalence check of the routed netlists against
 the RTL. `make model` runs the protocol models (outside CI), and
-`make signoff` rebuilds every level and runs the whole sign-off and flat
-timing.
+`make signoff` rebuilds every level, runs the whole sign-off on each and
+then the project's own checks (`make signoff-checks`): flat timing across
+both levels, the slice's port budgets in all four positions, the SLVT
+share, the final floorplan, the combined drop and the scan shift of every
+chain.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
