@@ -103,7 +103,7 @@ bench-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench -j $$(THREADS) --out build/signoff/$(1).bench
 
 mutants-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $$(THREADS) --out build/signoff/$(1).mutants
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $$(THREADS) --out build/signoff/$(1).mutants
 
 early-$(1): build/$(1)/synth/synth.v
 	input=$$(PLACED_DEF_$(1)); test -f "$$$$input" || input=build/$(1)/synth/synth.v; \

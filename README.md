@@ -72,7 +72,7 @@ pending list (as `ci-step-NAME`) is reported as OPEN and does not fail CI.
 ## Using the repository
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-sign-off command's lock, design, bench and mutants checks on both levels,
+sign-off command's lock, design, bench, coverage and mutants checks on both levels,
 every bench run in four states, the reference model's tests, synthesis and the layout of both levels through
 detailed routing, the routed slack and DRC check, early sign-off, the
 floorplan check and the equivalence check of the routed netlists against
