@@ -38,7 +38,7 @@ rest on the SRAMs' typical-only views or power estimates are estimates.
 | Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a | met |
 | SLVT share | <= 28% | slice 4.9%, top 7.1% | slice-strip-b, top-s22-b | met |
 | Static IR drop, slice share | <= 1.0% | 0.52% VDD, 0.48% VSS (estimate) | slice-grid-b | met |
-| Static IR drop, top share | <= 1.5% | 2.03% VDD, 1.77% VSS (solver estimate); 12.9% before | top grid, 78a20e4 | open |
+| Static IR drop, top share | <= 1.5% | 12.35% VDD, 13.12% VSS (estimate), worst inside the slice copies | top sign-off, 21a14bc | open |
 | Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | final pass | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | final pass | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
@@ -51,7 +51,8 @@ rest on the SRAMs' typical-only views or power estimates are estimates.
 | Coverage, both levels | 90% lines and branches | top 99.8% and 99.0%, slice 99.8% and 99.1% | sign-off coverage, 2b192a5 | met |
 | Equivalence, routed netlist to RTL | proved | both levels proved | CI steps, 39932f6 | met |
 | Gate-level simulation, slice | all runs pass | 24 of 24 | slice sign-off, 006523e | met |
-| Flat timing across both levels | no negative slack | not run on the final pass | | open |
+| Flat timing across both levels | no negative slack | func SS: top -8.9 ps, u_slice0 -21.9 ps, scan inputs -1601.8 ps; shift hold -2249 ps at the test clock mux | make flat-timing on the final pass, 21a14bc | open |
+| Top sign-off, without design rules | SIGNOFF PASS | fails slack (scan ports, ring resets in shift), crossings, IR; passes bench, gatesim, equiv, LVS, electrical, routing, corners | top sign-off, 21a14bc | open |
 
 ## What is closed and what is open
 
