@@ -14,8 +14,8 @@ and an 8-bit register ring on its own clock.
 **The design is not signed off.** RTL freeze is declared at commit
 65fa53a: from there on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message. The slice has passed every
-group of a whole sign-off run on the frozen RTL but the record, whose row a
-run with `--record` writes. The top reaches GDS with its routed setup 25 ps
+group of a whole sign-off run on the frozen RTL, and the run that wrote its
+record failed only on the pending row for that record, since removed. The top reaches GDS with its routed setup 25 ps
 short at one slice's inputs, and its sign-off has open items, each listed
 in `signoff/pending`.
 
@@ -29,7 +29,7 @@ rest on the SRAMs' typical-only views or power estimates are estimates.
 |---|---|---|---|---|
 | Slice setup at SS | >= 0 ps | +0.4 ps routed; sign-off +14.2 ps | final pass, 006523e | met |
 | Slice hold | >= 0 ps | +7.1 ps routed at FF; sign-off +2.7 ps | final pass, 006523e | met |
-| Slice whole sign-off | SIGNOFF PASS | 26 groups pass; record open | final pass, 006523e | open (record) |
+| Slice whole sign-off | SIGNOFF PASS | 27 groups pass; the run with `--record` wrote runs/signoff.csv and failed only on the pending row for the record, now removed | final pass, 7321202 | a run on the renewed pending list was not finished at hand-off |
 | Top setup at SS, routed | >= 0 ps | -25.0 ps (TNS -1.0 ns) | final pass, 21a14bc | open |
 | Top hold at FF, routed | >= 0 ps | +10.0 ps | final pass, 21a14bc | met |
 | Top placed setup at SS | >= -42 ps | +8.1 ps (reg-to-reg +8.1, ports +29.5) | top-close-d, 4ee27ad | met |
@@ -67,7 +67,7 @@ setup at `u_slice0`'s inputs, the top's sign-off items (IR drop, the scan
 ports' mission-mode budgets to the far slices, reset paths of the ring in
 shift, and its design rule check, which could not finish in the time
 available), the gather rate, which 32 registers and a 37-cycle load round
-trip bound at 0.865, and the slice's record. A CI step that stands in the
+trip bound at 0.865, and a slice sign-off run on the renewed pending list. A CI step that stands in the
 pending list (as `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
