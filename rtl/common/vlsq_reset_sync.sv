@@ -23,6 +23,34 @@ module vlsq_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_q;
+  // Test bypass built from kit gates, so that test_mode low blocks rst_in_n
+  // at an AND gate. Synthesis mapped a plain mux with a consensus term, which
+  // kept rst_in_n on the path to the reset's users in every mode.
+  logic select_sync;
+  logic bypass_term;
+  logic sync_term;
+
+  INVx1_ASAP7_75t_R u_select_invert (
+    .A (test_mode),
+    .Y (select_sync)
+  );
+
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A (test_mode),
+    .B (rst_in_n),
+    .Y (bypass_term)
+  );
+
+  AND2x2_ASAP7_75t_R u_sync_gate (
+    .A (select_sync),
+    .B (sync_q),
+    .Y (sync_term)
+  );
+
+  OR2x2_ASAP7_75t_R u_join (
+    .A (bypass_term),
+    .B (sync_term),
+    .Y (rst_out_n)
+  );
 
 endmodule

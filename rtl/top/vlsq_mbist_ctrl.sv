@@ -231,6 +231,7 @@ module vlsq_mbist_ctrl
       hold_dispatch    <= 1'b0;
       hold_beats       <= 1'b0;
       result_request   <= 1'b0;
+      busy             <= 1'b0;
     end else begin
       ctl_bist_en      <= selected;
       ctl_bist_clear   <= (state == STATE_SELECT) & (wait_count == 4'd0);
@@ -242,9 +243,11 @@ module vlsq_mbist_ctrl
                         | (state == STATE_IDLE) & start;
       hold_beats       <= (state >= STATE_QUIESCE) & (state <= STATE_RELEASE);
       result_request   <= (state == STATE_REPORT_HOLD) & ~result_acknowledge;
+
+      // busy crosses to the ring clock, so it leaves a register and not the
+      // state decode, whose bits may glitch on a transition
+      busy             <= (state >= STATE_BEATS) & (state <= STATE_RELEASE);
     end
   end
-
-  assign busy = (state >= STATE_BEATS) & (state <= STATE_RELEASE);
 
 endmodule
