@@ -113,6 +113,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' test bypass stays gate for gate, so that
+# test_mode blocks the bypassed input at one AND gate
+set bypass_gates [get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7* || ref_name =~ OR2x2_ASAP7* || ref_name =~ INVx1_ASAP7*"]
+if {[llength $bypass_gates]} {
+  set_dont_touch $bypass_gates
+}
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
