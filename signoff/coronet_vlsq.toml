@@ -89,6 +89,34 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on clk"
 
+# Ring node and core: level handshakes, each signal leaving a register and
+# entering a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.result_request", "u_mbist_ctrl.busy", "u_ring_node.control_toggle",
+          "u_ring_node.control_acknowledge", "u_ring_node.result_acknowledge",
+          "u_ring_node.u_store_error.request", "u_ring_node.u_store_error.acknowledge",
+          "u_ring_node.u_bad_desc.request", "u_ring_node.u_bad_desc.acknowledge"]
+reason = "request and acknowledge levels of the ring node's handshakes and the BIST busy flag, two flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.result_fail"]
+to     = ["u_ring_node.fail"]
+reason = "the fail flags are held from the result request to its acknowledge, and the ring side loads them only in the cycle the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_store_error.request_data"]
+to     = ["u_ring_node.u_store_error.arrived_data"]
+reason = "the error entry is held while the request is up, and the ring side loads it only in the first cycle of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.control_start"]
+to     = ["u_ring_node.bist_start"]
+reason = "the start bit is written with the control toggle and held until the acknowledge, and the core samples it only while the synchronized toggle differs from the acknowledge"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
