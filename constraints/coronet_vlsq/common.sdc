@@ -153,11 +153,12 @@ if {$test_clocked} {
   set_output_delay {*}$core_clock -min 0.0   $tcm_out_ports
   set_output_delay {*}$core_clock -max 380.0 $tcm_out_ports
 
-  # Register ring
-  set_input_delay  -clock ring_clk -min 0.0    $ring_in_ports
-  set_input_delay  -clock ring_clk -max 5000.0 $ring_in_ports
-  set_output_delay -clock ring_clk -min 0.0    $ring_out_ports
-  set_output_delay -clock ring_clk -max 5000.0 $ring_out_ports
+  # Register ring, against the ring registers' own mean arrival
+  set ring_clock [at_mean_arrival ring_clk]
+  set_input_delay  {*}$ring_clock -min 0.0    $ring_in_ports
+  set_input_delay  {*}$ring_clock -max 5000.0 $ring_in_ports
+  set_output_delay {*}$ring_clock -min 0.0    $ring_out_ports
+  set_output_delay {*}$ring_clock -max 5000.0 $ring_out_ports
 
   # Test ports, 40% of the clock
   set test_delay [expr {0.4 * $clk_period}]
