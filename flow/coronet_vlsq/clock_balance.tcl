@@ -375,6 +375,45 @@ if { $spread > 30.0 } {
   utl::warn FLW 534 [format "clock arrivals still spread over %.0f ps" $spread]
 }
 
+# ------------------------------------------------------------------------------
+# rst_n delay for the test modes
+# ------------------------------------------------------------------------------
+
+# In shift and capture rst_n is timed against clk, and it reached the
+# reset synchronizers of the core and of the ring 33 ps after the port,
+# 59 ps too early for removal at FF (101 ps at SS). The flow's constraints
+# leave the reset ports without hold checks, so repair never pads them.
+# Three delay cells (about 105 ps at FF) go between the port and its
+# buffer, and are held through the later repairs.
+set reset_port_net [$block findNet rst_n]
+set reset_loads [lmap iterm [$reset_port_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+if { ![llength $reset_loads] } {
+  utl::error FLW 556 "rst_n drives no cell"
+}
+set reset_delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
+set reset_delay_cells {}
+set reset_tap $reset_port_net
+set reset_location [[[lindex $reset_loads 0] getInst] getLocation]
+for { set step 1 } { $step <= 3 } { incr step } {
+  set inst [odb::dbInst_create $block $reset_delay_master rst_n_delay_$step]
+  $inst setLocation {*}$reset_location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block rst_n_delay_${step}_net]
+  [$inst findITerm A] connect $reset_tap
+  [$inst findITerm Y] connect $net
+  set reset_tap $net
+  lappend reset_delay_cells rst_n_delay_$step
+}
+foreach iterm $reset_loads {
+  $iterm disconnect
+  $iterm connect $reset_tap
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set_dont_touch [get_cells $reset_delay_cells]
+utl::info FLW 555 "[llength $reset_delay_cells] delay cells between rst_n and its [llength $reset_loads] loads"
+
 # The repair after the tree may resize its buffers, which left the core's
 # registers 100 ps behind the slices' after balancing. The tree, trunks
 # and pads are held as built.

@@ -95,6 +95,11 @@ export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
 # ------------------------------------------------------------------------------
 
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# Leaves of 32 registers spread over 26 um gave 73.6 ps of clock-pin slew
+# at TT, where sign-off allows 60 ps
+export CTS_CLUSTER_SIZE         = 20
+export CTS_CLUSTER_DIAMETER     = 18
 export PRE_CTS_TCL              = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL             = $(LEVEL_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1

@@ -51,6 +51,12 @@ set sram_columns {
   SDB  213.792  222.152
 }
 
+# The drop analysis takes a slice's whole current from the middle of each
+# of its M6 pins, where the nearest pair stood 5 um away, so that 0.288 um
+# of M6 carried 9 mA a strap and the top read 12% of drop. Each copy gets
+# a pair over its middle as well.
+lappend sram_columns MIDDLE 107.348 115.348
+
 # A regular pair at a column's edge still left its register files 10 mV
 # down, so it stands in for an added pair only within 1 um of the centre.
 # Added straps keep 1 um from the regular ones, about 15 M7 tracks.
@@ -136,7 +142,7 @@ foreach inst [$block getInsts] {
     incr added_pairs
   }
 }
-utl::info FLW 223 "$added_pairs M7 pairs added over SRAM columns"
+utl::info FLW 223 "$added_pairs M7 pairs added over SRAM columns and slice middles"
 
 # ------------------------------------------------------------------------------
 # M7 pairs between the regular ones over the centre column
