@@ -94,7 +94,7 @@ synth-top: build/coronet_vlsq/synth/synth.v
 
 # Layout of each level as far as detailed routing
 flow-slice: vlsq_slice-route
-flow-top: coronet_vlsq-route
+flow-top: coronet_vlsq-eco
 
 # Sign-off's testbench check on the RTL, and constraints and taps on each
 # level's placed DEF, or on its netlist before placement
@@ -126,15 +126,18 @@ CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice sy
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
-# Routed setup at SS, hold at FF and router markers of both levels, held to
-# signoff/pending
+# Setup at SS, hold at FF and router markers of both levels after routing
+# (the top after its ECO), held to signoff/pending
+LAST_STAGE_vlsq_slice   := routed
+LAST_STAGE_coronet_vlsq := eco
+
 .PHONY: check-flow
 check-flow:
 	$(MAKE) --no-print-directory vlsq_slice-timing STAGE=routed
-	$(MAKE) --no-print-directory coronet_vlsq-timing STAGE=routed
+	$(MAKE) --no-print-directory coronet_vlsq-timing STAGE=eco
 	python3 scripts/check_flow_results.py --pending signoff/pending \
-	  $(foreach level,$(LEVELS),--level $(level) build/$(level)/layout/routed_slow_max.rpt \
-	    build/$(level)/layout/routed_fast_min.rpt \
+	  $(foreach level,$(LEVELS),--level $(level) build/$(level)/layout/$(LAST_STAGE_$(level))_slow_max.rpt \
+	    build/$(level)/layout/$(LAST_STAGE_$(level))_fast_min.rpt \
 	    build/$(level)/pnr/reports/asap7/$(level)/base/5_route_drc.rpt)
 
 # =============================================================================

@@ -1,0 +1,272 @@
+# ==============================================================================
+# eco.tcl : setup ECO on the routed top
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/kit_libs.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Slack aimed for at SS, and the least hold slack left at either corner (ps).
+# Sign-off's parasitics read hold at FF on the inputs of u_slice0 15 ps
+# lower than this extraction, so the floor is twice the flow's hold margin.
+set setup_target 10.0
+set hold_floor   20.0
+
+# ------------------------------------------------------------------------------
+# Design and timing
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [kit_libs [dict get {slow SS fast FF} $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $::env(EXTRA_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# The kit has one set of extraction rules, so both corners take the same
+# parasitics
+proc annotate_parasitics { platform spef } {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+source $platform/setRC.tcl
+set spef [file rootname $::env(OUT_DB)].spef
+annotate_parasitics $platform $spef
+
+# With both corners loaded the port delays count from one reference register
+# for both, which reads setup at SS up to 1 ps below the figure of a session
+# with the slow corner alone
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Worst slack, negative sum and failing endpoints of setup at SS and hold at
+# FF, in ps
+proc report_figures { stage } {
+  foreach {corner check label} {slow max setup fast min hold} {
+    set worst [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack] 0]
+    set total 0.0
+    set count 0
+    foreach end [find_timing_paths -path_delay $check -scenes $corner -slack_max 0 \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set total [expr { $total + [get_property $end slack] }]
+      incr count
+    }
+    utl::info FLW 601 [format "%-6s %-5s at %-4s WNS %7.1f ps, TNS %9.1f ps, %4d endpoints failing" \
+      $stage $label $corner [get_property $worst slack] $total $count]
+  }
+}
+
+report_figures before
+
+# ------------------------------------------------------------------------------
+# Faster buffers on the late paths
+# ------------------------------------------------------------------------------
+
+# The late ends are store-data and TCM response inputs of u_slice0, each
+# behind up to six hold buffers, and FF hold on them has at least 40 ps to
+# spare. A buffer on such a path takes the next faster threshold (R, L, SL)
+# of the same footprint, so every pin stays where it was and the routing
+# still fits. The largest delay on the path goes first, and a swap that
+# leaves less than the hold floor on any path through the buffer is taken
+# back.
+proc faster_twin { master } {
+  if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt] } {
+    return $base[dict get {R L L SL} $vt]
+  }
+  return ""
+}
+
+# Fillers come out before the edits and go back after routing, from the
+# same masters
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    dict set filler_masters [$master getName] 1
+  }
+}
+remove_fillers
+
+set late_ends {}
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  lappend late_ends [get_full_name [get_property $end endpoint]]
+}
+utl::info FLW 602 "[llength $late_ends] endpoints under $setup_target ps of setup slack at SS"
+
+set swapped {}
+set refused {}
+foreach endpoint $late_ends {
+  while { 1 } {
+    set end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+    if { [get_property $end slack] >= $setup_target } {
+      break
+    }
+
+    # Slowest buffer on the path that has a faster twin
+    set choice ""
+    set longest 0.0
+    set previous 0.0
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr { $arrival - $previous }]
+      set previous $arrival
+      if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [$inst liberty_cell]
+      if { [dict exists $refused $name] || ![get_property $cell is_buffer] } {
+        continue
+      }
+      set twin [faster_twin [get_name $cell]]
+      if { $twin eq "" || [get_lib_cells -quiet */$twin] eq "" } {
+        continue
+      }
+      if { $delay > $longest } {
+        set longest $delay
+        set choice [list $name [get_name $cell] $twin [get_name [$pin port]]]
+      }
+    }
+    if { $choice eq "" } {
+      break
+    }
+
+    lassign $choice name master twin output
+    replace_cell $name $twin
+    if { [get_property [get_pins $name/$output] slack_min] < $hold_floor } {
+      replace_cell $name $master
+      dict set refused $name 1
+      continue
+    }
+    if { ![dict exists $swapped $name] } {
+      dict set swapped $name $master
+    }
+  }
+}
+
+set short [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+                      -group_path_count 100000 -endpoint_path_count 1]]
+utl::info FLW 603 "[dict size $swapped] buffers on faster thresholds,\
+  [dict size $refused] refused for hold, $short endpoints still under $setup_target ps"
+
+# Changed cells, one a line, and a count of each change in the log
+set kinds {}
+set stream [open [file rootname $::env(OUT_DB)]_cells.txt w]
+dict for {name master} $swapped {
+  set twin [get_property [get_cells $name] ref_name]
+  puts $stream "$name $master $twin"
+  dict incr kinds "$master to $twin"
+}
+close $stream
+dict for {kind count} $kinds {
+  utl::info FLW 604 "$kind: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Legalizing and routing the changed cells
+# ------------------------------------------------------------------------------
+
+# The incremental session opens after the swaps, which keep every pin in
+# place. Opened before them, it took the wires off all 743 nets of the
+# swapped buffers, and detailed routing laid them again.
+global_route -start_incremental
+
+# Every other cell is locked, so that only the changed cells can move
+set locked {}
+set positions {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $swapped $name] } {
+    dict set positions $name [$inst getLocation]
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the nets on a cell that moved
+set touched {}
+dict for {name location} $positions {
+  set inst [$block findInst $name]
+  if { [$inst getLocation] eq $location } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 605 "[dict size $touched] nets routed again"
+
+global_route -end_incremental
+set drc_report [file rootname $::env(OUT_DB)]_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if { [file size $drc_report] > 0 } {
+  utl::error FLW 608 "detailed routing left violations, listed in $drc_report"
+}
+
+filler_placement [dict keys $filler_masters]
+global_connect
+
+# Every signal net with two pins or more must have its wire
+set open_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2 } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" } {
+    incr open_nets
+  }
+}
+if { $open_nets > 0 } {
+  utl::error FLW 606 "$open_nets nets have no wire after routing"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+annotate_parasitics $platform $spef
+report_figures after
+
+# Hold left on the paths through the changed cells
+set least_hold ""
+dict for {name master} $swapped {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if { $least_hold eq "" || $slack < $least_hold } {
+      set least_hold $slack
+    }
+  }
+}
+if { $least_hold ne "" } {
+  utl::info FLW 607 [format "least hold slack through a changed cell %.1f ps" $least_hold]
+}
+
+write_db $::env(OUT_DB)
