@@ -63,14 +63,17 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift: ring domain on clk, chains shifting
+    # Scan shift: ring domain on clk, chains shifting, ring_clk held low
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports ring_clk]
   }
   capture {
-    # Scan capture: ring domain on clk, functional paths capture
+    # Scan capture: ring domain on clk, functional paths capture, ring_clk
+    # held low
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports ring_clk]
   }
   flow {
     # Synthesis and layout: scan_en stays free so that shift paths get hold repair
