@@ -203,9 +203,19 @@ if {!$test_clocked} {
 
   # ring_clk is asynchronous to clk. Register writes and status cross by a
   # request and acknowledge handshake with the data held stable, so every
-  # crossing path is bounded to one core cycle and has no hold check.
+  # crossing path is bounded to one core cycle and has no hold check in the
+  # mission modes.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  if {$sdc_mode eq "flow"} {
+    # In shift and capture both halves run on clk, and the crossing paths
+    # missed hold there by up to 16 ps at FF, since the ring registers'
+    # clock passes the test clock mux. Layout pads each crossing path to
+    # 80 ps at least, which covers that skew and the hold time.
+    set_min_delay 80.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_min_delay 80.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  } else {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  }
 }

@@ -88,6 +88,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
+
+# Two port buffers of scan_out reached 350 ps of slew at SS after routing,
+# against the library's 320 ps, so repair aims 20% below the limit
+export SLEW_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
