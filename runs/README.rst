@@ -288,3 +288,58 @@ figure that the stage does not give.
      - 0
      - -
      - `First full pass on the frozen RTL <final_pass.rst>`__
+   * - top-eco-dev
+     - 21a14bc
+     - coronet_vlsq
+     - ECO
+     - +6.0
+     - 0
+     - +10.0
+     - -
+     - 0
+     - -
+     - `Setup ECO on the routed top <top_eco.rst>`__
+   * - top-fix-a
+     - d5c60e9
+     - coronet_vlsq
+     - ECO
+     - +5.3 (routed -20.1)
+     - 0
+     - +11.2
+     - -
+     - 0
+     - -
+     - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
+   * - top-fix-b
+     - 57e37c9
+     - coronet_vlsq
+     - ECO
+     - +7.7 (routed -7.9)
+     - 0
+     - +10.1
+     - -
+     - 0
+     - -
+     - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
+   * - top-fix-c
+     - 54c5c9c
+     - coronet_vlsq
+     - ECO, sign-off
+     - +2.9 (routed -5.0)
+     - 0
+     - +11.2
+     - -
+     - 0
+     - -
+     - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
+   * - slice-signoff-b
+     - 57e37c9
+     - vlsq_slice
+     - sign-off
+     - +14.2
+     - 0
+     - +6.7
+     - -
+     - 0
+     - -
+     - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__

@@ -7,8 +7,10 @@ frozen RTL") left crossings, IR drop, clock-pin slew, the ring ports'
 delays and the ring resets in shift open. This record covers the two
 layouts that followed. Run top-fix-a (commit d5c60e9) was built with eight
 threads and its sign-off run was stopped after the IR group, once its
-results had been read. Run top-fix-b (commit 57e37c9) is the layout that
-the repository now builds, with four threads as in CI.
+results had been read. Run top-fix-b (commit 57e37c9) was built with four threads, as CI builds,
+and a CI run on a clean clone of that commit gave the same routed DEF.
+Its sign-off run found 16 scan_out ports without a port buffer, and
+top-fix-c (commit 54c5c9c) is the layout that the repository now builds.
 
 1 Crossings
 ===========
@@ -91,16 +93,60 @@ Flat hold at the test clock     -2249 ps                 ``ring_clk`` held low i
 mux, shift and capture                                   capture
 =============================== ======================== ==========================================
 
+Setup repair at placement takes out buffers, port buffers among them.
+In top-fix-a the final repair had put a buffer in front of every scan_out
+port by chance, and in top-fix-b 16 ports were left on the AND gates that
+mask them with ``test_mode`` (electrical, port_buffers). Top-fix-c gives
+every output port that is not driven by a buffer one again after the
+placement repair (64 ports).
+
 4 Routed setup and the ECO
 ==========================
 
 The routed setup of top-fix-a was -20.1 ps at SS, again on inputs of
 ``u_slice0`` behind hold buffers, and the ECO stage (record "Setup ECO on
-the routed top") took it to +5.3 ps. Top-fix-b routed at -7.9 ps (15
-endpoints) and the ECO took it to +7.7 ps with 63 buffers on faster
-thresholds. Hold at FF stayed at +10.1 ps.
+the routed top") took it to +5.3 ps. The table below gives the flow's
+figures of the three layouts, read one corner a session on extracted
+wires.
 
-5 Sign-off of top-fix-b
+=========== =========== ========== ============= =================
+Run         Routed WNS  ECO WNS    Hold at FF    Buffers swapped
+=========== =========== ========== ============= =================
+top-fix-a   -20.1 ps    +5.3 ps    +11.2 ps      453
+top-fix-b   -7.9 ps     +7.7 ps    +10.1 ps      63
+top-fix-c   -5.0 ps     +2.9 ps    +11.2 ps      40
+=========== =========== ========== ============= =================
+
+5 Sign-off of top-fix-c
 =======================
 
-RESULTS
+The run covered every group but drc, mutants and coverage (the last two
+run in CI, where both passed on top-fix-b). It passed design, bench,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, lvs, corners, parasitics and electrical. Slack failed only
+on the scan ports in func and mbist.
+
+::
+
+  setup/func/SS: -1.4895 ns, scan_in[42] to u_slice2/scan_in[2]; 64 of 33114 endpoints miss
+  output_setup/func/SS: -0.36438 ns, u_vrf_ctrl.vrf_ld_vreg[3]$_SDFF_PP0_/QN to scan_out[7]; 8 of 2506
+  drop/VDD: 5.1234 % (at most 1.5), 35.9 mV at u_slice3 (931.476, 54.544)
+  drop/VSS: 4.9507 % (at most 1.5), 34.7 mV at u_slice0 (117.396, 54.16)
+
+All 64 failing setup endpoints start at a scan_in port and all 8 output
+ones end at a scan_out port. The limits give every port outside the
+register-file, TCM and ring groups 40% of the 841.75 ps clock in func and
+mbist, scan ports included, while the requirements time scan only in
+shift, and ``scan_en`` is 0 in the mission modes. The rows stand in
+signoff/pending as a limit that misstates the requirements.
+
+The project's own checks ran on the same layout (make signoff-checks,
+step by step). Flat timing failed in func and mbist on the same scan
+inputs (-1497.2 ps at SS) and passed in shift and capture. A diagnostic
+run of the same script with the scan ports set false gave +0.3 ps at SS
+and +5.8 ps of hold at FF in func. The SLVT share (slice 5.3%, top 9.4%)
+and the scan shift of all 72 chains passed, the latter once the top's
+chain file was renewed from this layout. The slice's port budgets and the
+slice's final utilization (65.6%) failed and are listed.
+
+CLOCKS

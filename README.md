@@ -13,46 +13,49 @@ and an 8-bit register ring on its own clock.
 
 **The design is not signed off.** RTL freeze is declared at commit
 65fa53a: from there on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. The slice has passed every
-group of a whole sign-off run on the frozen RTL, and the run that wrote its
-record failed only on the pending row for that record, since removed. The top reaches GDS with its routed setup 25 ps
-short at one slice's inputs, and its sign-off has open items, each listed
-in `signoff/pending`.
+or a failing test, named in its commit message. Two such changes followed,
+both for the top's crossing report (commit 35bf928). The slice gives
+SIGNOFF PASS in a whole sign-off run on the final RTL. The top reaches GDS
+with its routed setup met after an ECO stage, and its sign-off fails on
+the scan ports' mission-mode budgets (a limit that misstates the
+requirements) and on IR drop. Its design rule check was not run. Each open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are described in
-`runs/README.rst`, the last pass in `runs/final_pass.rst`. Figures that
-rest on the SRAMs' typical-only views or power estimates are estimates.
+`runs/README.rst`, the latest in `runs/top_signoff_fixes.rst`. Figures
+that rest on the SRAMs' typical-only views or power estimates are
+estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice setup at SS | >= 0 ps | +0.4 ps routed; sign-off +14.2 ps | final pass, 006523e | met |
-| Slice hold | >= 0 ps | +7.1 ps routed at FF; sign-off +2.7 ps | final pass, 006523e | met |
-| Slice whole sign-off | SIGNOFF PASS | 27 groups pass; the run with `--record` wrote runs/signoff.csv and failed only on the pending row for the record, now removed | final pass, 7321202 | a run on the renewed pending list was not finished at hand-off |
-| Top setup at SS, routed | >= 0 ps | -25.0 ps (TNS -1.0 ns) | final pass, 21a14bc | open |
-| Top hold at FF, routed | >= 0 ps | +10.0 ps | final pass, 21a14bc | met |
-| Top placed setup at SS | >= -42 ps | +8.1 ps (reg-to-reg +8.1, ports +29.5) | top-close-d, 4ee27ad | met |
-| Router DRC, both levels | 0 | 0 and 0 | final pass | met |
-| Slice utilization | 62% | 63.4% placed | slice-grid-b | met |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups (lock checked in a run from the project checkout, 2 of 2) | slice-signoff-b, 57e37c9 | met |
+| Slice setup and hold, sign-off | >= 0 ps | setup +14.2 ps at SS, hold +2.7 ps | slice-signoff-b, 57e37c9 | met |
+| Slice DRC and LVS | clean | 0 violations (24,920 markers of the stock kind), LVS pass | slice-signoff-b, 57e37c9 | met |
+| Top setup at SS, flow | >= 0 ps | routed -5.0 ps, +2.9 ps after the ECO stage | top-fix-c, 54c5c9c | met |
+| Top hold at FF, flow | >= 0 ps | +11.2 ps | top-fix-c, 54c5c9c | met |
+| Top sign-off slack | >= 0 ps in every mode | fails only on scan_in and scan_out in func and mbist (-1489.5 ps at SS); every other path meets | top-fix-c, 54c5c9c | open (limit) |
+| Top crossings, clock pins, SDC, electrical | pass | crossings, electrical pass; CLOCKSROW | top-fix-c, 54c5c9c | CLOCKSSTATE |
+| Router DRC, both levels | 0 | 0 and 0 | top-fix-c; slice final pass | met |
+| Top design rule check | 0 | not run (294 windows of about 10 minutes) | - | open |
+| Slice utilization | 62% | 63.4% placed, 65.6% routed | slice-grid-b; make signoff-checks on top-fix-c | open |
 | Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a | met |
-| SLVT share | <= 28% | slice 4.9%, top 7.1% | slice-strip-b, top-s22-b | met |
-| Static IR drop, slice share | <= 1.0% | 0.52% VDD, 0.48% VSS (estimate) | slice-grid-b | met |
-| Static IR drop, top share | <= 1.5% | 12.35% VDD, 13.12% VSS (estimate), worst inside the slice copies | top sign-off, 21a14bc | open |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | final pass | met |
+| SLVT share | <= 28% | slice 5.3%, top 9.4% | make signoff-checks on top-fix-c | met |
+| Static IR drop, slice share | <= 1.0% | 0.55% (estimate) | slice-signoff-b, 57e37c9 | met |
+| Static IR drop, top share | <= 1.5% | 5.12% VDD, 4.95% VSS (estimate), at the point where the analysis draws each slice's current | top-fix-c, 54c5c9c | open |
+| Slice port budgets in all four positions | held | up to 47.5 ps over at u_slice0's store-data inputs; flat timing meets on these paths | make signoff-checks on top-fix-c | open |
+| Flat timing across both levels | no negative slack | func -1497.2 ps at the scan inputs only; shift and capture pass | make signoff-checks on top-fix-c | open (limit) |
+| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on top-fix-c | met |
+| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | top-fix-c | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | final pass | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
 | Gather rate | >= 1.0 | 0.865 | bench workload, 2b192a5 | open |
 | Forward latency | <= 8 cycles | 8 | bench workload, 2b192a5 | met |
-| BIST defect reported by its index | pass | both defect runs pass | bench bist, 2b192a5 | met |
-| Bench, top | all runs pass | 12 of 12, also in four states | sign-off bench, 2b192a5 | met |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants, 2b192a5 | met |
-| Mutants, slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, 2b192a5 | met |
-| Coverage, both levels | 90% lines and branches | top 99.8% and 99.0%, slice 99.8% and 99.1% | sign-off coverage, 2b192a5 | met |
-| Equivalence, routed netlist to RTL | proved | both levels proved | CI steps, 39932f6 | met |
-| Gate-level simulation, slice | all runs pass | 24 of 24 | slice sign-off, 006523e | met |
-| Flat timing across both levels | no negative slack | func SS: top -8.9 ps, u_slice0 -21.9 ps, scan inputs -1601.8 ps; shift hold -2249 ps at the test clock mux | make flat-timing on the final pass, 21a14bc | open |
-| Top sign-off, without design rules | SIGNOFF PASS | fails slack (scan ports, ring resets in shift), crossings, IR; passes bench, gatesim, equiv, LVS, electrical, routing, corners | top sign-off, 21a14bc | open |
+| BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
+| Bench and gate-level simulation, top | all runs pass | bench 16 of 16, gatesim 24 of 24 | top-fix-c, 54c5c9c | met |
+| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 98.0% lines, 96.7% branches; top passes in CI | slice-signoff-b; CI on 57e37c9 | met |
+| Equivalence, last netlist to RTL | proved | both levels proved (the top's after the ECO) | CI on 57e37c9 | met |
 
 ## What is closed and what is open
 
@@ -60,22 +63,25 @@ Closed: the specification and interface, the ordering protocol's models,
 the reference model, the RTL of both levels at full size (S = 22, frozen),
 the testbench with mutants and coverage in CI, synthesis, the floorplan,
 both supply grids, scan and clock structure, the slice's layout and its
-sign-off groups, and the proof of both routed netlists against the RTL.
+sign-off, the top's routed timing with its ECO stage, the top's crossings,
+clock and electrical checks, and the proof of both last netlists against
+the RTL.
 
-Open, each with its figure and cause in `signoff/pending`: the top's routed
-setup at `u_slice0`'s inputs, the top's sign-off items (IR drop, the scan
-ports' mission-mode budgets to the far slices, reset paths of the ring in
-shift, and its design rule check, which could not finish in the time
-available), the gather rate, which 32 registers and a 37-cycle load round
-trip bound at 0.865, and a slice sign-off run on the renewed pending list. A CI step that stands in the
-pending list (as `ci-step-NAME`) is reported as OPEN and does not fail CI.
+Open, each with its figure and cause in `signoff/pending`: the scan ports'
+mission-mode budgets, which the limits set at 40% of the core clock
+although the requirements time scan only in shift (the top's slack rows
+and flat timing); the top's IR drop; the top's design rule check, which
+was not run; the slice's port budgets at the top and its routed
+utilization; and the gather rate, which 32 registers and a 37-cycle load
+round trip bound at 0.865. A CI step that stands in the pending list (as
+`ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 sign-off command's lock, design, bench, coverage and mutants checks on both levels,
 every bench run in four states, the reference model's tests, synthesis and the layout of both levels through
-detailed routing, the routed slack and DRC check, early sign-off, the
+detailed routing and the top's ECO stage, the slack and DRC check of their last stage, early sign-off, the
 floorplan check and the equivalence check of the routed netlists against
 the RTL. `make model` runs the protocol models (outside CI), and
 `make signoff` rebuilds every level, runs the whole sign-off on each and
