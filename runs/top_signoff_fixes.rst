@@ -149,4 +149,26 @@ and the scan shift of all 72 chains passed, the latter once the top's
 chain file was renewed from this layout. The slice's port budgets and the
 slice's final utilization (65.6%) failed and are listed.
 
-CLOCKS
+The groups that ran last (sdc, constrained, exceptions, 5,500 s into the
+run) passed, and the ring port delays now hold against the ring
+registers' mean arrival. Clock-pin slew did not.
+
+::
+
+  slew/func/TT: 90.729 ps (at most 60), u_dispatch.c_key[38]$_DFFE_PP_/CLK; 40 of 15406 pins over
+
+The pins hang on one leaf, a BUFx8 that drives 22 registers spread over
+26 um in y at the south end of the centre column. The cluster limits of
+20 sinks within 18 um cut the pins over the limit from 64 to 40, but the
+worst pin is 17 ps slower than the 73.65 ps of the final pass, and this
+leaf does not keep the diameter. An upsizing of such leaves in the ECO
+stage, or a limit on sink slew for the tree builder, was not tried in the
+time left, and the item stays listed.
+
+6 Not run
+=========
+
+The top's design rule check was started on top-fix-b and filled the disk
+with its window files within minutes, which also broke that sign-off
+run's power and IR groups; both were run again on top-fix-c. It was not
+run again. Mutants and coverage of the top ran in CI only.

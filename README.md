@@ -18,7 +18,7 @@ both for the top's crossing report (commit 35bf928). The slice gives
 SIGNOFF PASS in a whole sign-off run on the final RTL. The top reaches GDS
 with its routed setup met after an ECO stage, and its sign-off fails on
 the scan ports' mission-mode budgets (a limit that misstates the
-requirements) and on IR drop. Its design rule check was not run. Each open
+requirements), on IR drop and on the clock-pin slew of one leaf buffer. Its design rule check was not run. Each open
 item stands in `signoff/pending`.
 
 ## Targets and results
@@ -36,7 +36,8 @@ estimates.
 | Top setup at SS, flow | >= 0 ps | routed -5.0 ps, +2.9 ps after the ECO stage | top-fix-c, 54c5c9c | met |
 | Top hold at FF, flow | >= 0 ps | +11.2 ps | top-fix-c, 54c5c9c | met |
 | Top sign-off slack | >= 0 ps in every mode | fails only on scan_in and scan_out in func and mbist (-1489.5 ps at SS); every other path meets | top-fix-c, 54c5c9c | open (limit) |
-| Top crossings, clock pins, SDC, electrical | pass | crossings, electrical pass; CLOCKSROW | top-fix-c, 54c5c9c | CLOCKSSTATE |
+| Top crossings, SDC, electrical | pass | crossings, sdc, constrained, exceptions and electrical pass | top-fix-c, 54c5c9c | met |
+| Top clock-pin slew at TT | <= 60 ps | 90.7 ps at 40 of 15,406 pins, one leaf buffer's registers | top-fix-c, 54c5c9c | open |
 | Router DRC, both levels | 0 | 0 and 0 | top-fix-c; slice final pass | met |
 | Top design rule check | 0 | not run (294 windows of about 10 minutes) | - | open |
 | Slice utilization | 62% | 63.4% placed, 65.6% routed | slice-grid-b; make signoff-checks on top-fix-c | open |
@@ -70,7 +71,8 @@ the RTL.
 Open, each with its figure and cause in `signoff/pending`: the scan ports'
 mission-mode budgets, which the limits set at 40% of the core clock
 although the requirements time scan only in shift (the top's slack rows
-and flat timing); the top's IR drop; the top's design rule check, which
+and flat timing); the top's IR drop and the clock-pin slew of one of its
+leaf buffers; the top's design rule check, which
 was not run; the slice's port budgets at the top and its routed
 utilization; and the gather rate, which 32 registers and a 37-cycle load
 round trip bound at 0.865. A CI step that stands in the pending list (as
