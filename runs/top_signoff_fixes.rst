@@ -147,7 +147,21 @@ run of the same script with the scan ports set false gave +0.3 ps at SS
 and +5.8 ps of hold at FF in func. The SLVT share (slice 5.3%, top 9.4%)
 and the scan shift of all 72 chains passed, the latter once the top's
 chain file was renewed from this layout. The slice's port budgets and the
-slice's final utilization (65.6%) failed and are listed.
+slice's final utilization (65.6%) failed and are listed. The summary of
+``make signoff-checks`` on these results, with the listed misses shown as
+OPEN, is given below.
+
+::
+
+  PASS vlsq_slice             SIGNOFF PASS
+  FAIL coronet_vlsq           SIGNOFF FAIL
+  OPEN flat-timing
+  OPEN slice-budgets
+  PASS slvt-share
+  OPEN final-floorplan
+  OPEN ir-share
+  PASS scan-sim-vlsq_slice
+  PASS scan-sim-coronet_vlsq
 
 The groups that ran last (sdc, constrained, exceptions, 5,500 s into the
 run) passed, and the ring port delays now hold against the ring
