@@ -133,8 +133,7 @@ LAST_STAGE_coronet_vlsq := eco
 
 .PHONY: check-flow
 check-flow:
-	$(MAKE) --no-print-directory vlsq_slice-timing STAGE=routed
-	$(MAKE) --no-print-directory coronet_vlsq-timing STAGE=eco
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-timing STAGE=$(LAST_STAGE_$(level)) &&) true
 	python3 scripts/check_flow_results.py --pending signoff/pending \
 	  $(foreach level,$(LEVELS),--level $(level) build/$(level)/layout/$(LAST_STAGE_$(level))_slow_max.rpt \
 	    build/$(level)/layout/$(LAST_STAGE_$(level))_fast_min.rpt \
