@@ -332,6 +332,17 @@ figure that the stage does not give.
      - 0
      - -
      - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
+   * - slice-signoff-a
+     - 603540c
+     - vlsq_slice
+     - sign-off
+     - +14.2
+     - 0
+     - +6.7
+     - -
+     - 0
+     - -
+     - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
    * - slice-signoff-b
      - 57e37c9
      - vlsq_slice

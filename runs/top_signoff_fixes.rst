@@ -179,7 +179,17 @@ leaf does not keep the diameter. An upsizing of such leaves in the ECO
 stage, or a limit on sink slew for the tree builder, was not tried in the
 time left, and the item stays listed.
 
-6 Not run
+6 The slice
+===========
+
+A whole sign-off run of the slice on the layout of the final pass gave
+SIGNOFF PASS twice: first from the project checkout on commit 603540c
+(slice-signoff-a, 28 groups), then on 57e37c9 (slice-signoff-b, 27
+groups, the lock check not applicable in that checkout and run
+separately, 2 of 2). The slice's figures did not change between them:
+setup +14.2 ps at SS, hold +2.7 ps, drop 0.55%.
+
+7 Not run
 =========
 
 The top's design rule check was started on top-fix-b and filled the disk

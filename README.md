@@ -38,18 +38,18 @@ estimates.
 | Top sign-off slack | >= 0 ps in every mode | fails only on scan_in and scan_out in func and mbist (-1489.5 ps at SS); every other path meets | top-fix-c, 54c5c9c | open (limit) |
 | Top crossings, SDC, electrical | pass | crossings, sdc, constrained, exceptions and electrical pass | top-fix-c, 54c5c9c | met |
 | Top clock-pin slew at TT | <= 60 ps | 90.7 ps at 40 of 15,406 pins, one leaf buffer's registers | top-fix-c, 54c5c9c | open |
-| Router DRC, both levels | 0 | 0 and 0 | top-fix-c; slice final pass | met |
+| Router DRC, both levels | 0 | 0 and 0 | top-fix-c, 54c5c9c; slice-final, 006523e | met |
 | Top design rule check | 0 | not run (294 windows of about 10 minutes) | - | open |
-| Slice utilization | 62% | 63.4% placed, 65.6% routed | slice-grid-b; make signoff-checks on top-fix-c | open |
-| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a | met |
-| SLVT share | <= 28% | slice 5.3%, top 9.4% | make signoff-checks on top-fix-c | met |
+| Slice utilization | 62% | 63.4% placed, 65.6% routed | slice-grid-b, after cb60061; make signoff-checks on top-fix-c, 54c5c9c | open |
+| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a, after 175c9d2 | met |
+| SLVT share | <= 28% | slice 5.3%, top 9.4% | make signoff-checks on top-fix-c, 54c5c9c | met |
 | Static IR drop, slice share | <= 1.0% | 0.55% (estimate) | slice-signoff-b, 57e37c9 | met |
 | Static IR drop, top share | <= 1.5% | 5.12% VDD, 4.95% VSS (estimate), at the point where the analysis draws each slice's current | top-fix-c, 54c5c9c | open |
-| Slice port budgets in all four positions | held | up to 47.5 ps over at u_slice0's store-data inputs; flat timing meets on these paths | make signoff-checks on top-fix-c | open |
-| Flat timing across both levels | no negative slack | func -1497.2 ps at the scan inputs only; shift and capture pass | make signoff-checks on top-fix-c | open (limit) |
-| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on top-fix-c | met |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | top-fix-c | met |
-| Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | final pass | set |
+| Slice port budgets in all four positions | held | up to 47.5 ps over at u_slice0's store-data inputs; flat timing meets on these paths | make signoff-checks on top-fix-c, 54c5c9c | open |
+| Flat timing across both levels | no negative slack | func -1497.2 ps at the scan inputs only; shift and capture pass | make signoff-checks on top-fix-c, 54c5c9c | open (limit) |
+| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on top-fix-c, 54c5c9c | met |
+| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | slice-final, 006523e; top-fix-c, 54c5c9c | met |
+| Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
 | Gather rate | >= 1.0 | 0.865 | bench workload, 2b192a5 | open |
 | Forward latency | <= 8 cycles | 8 | bench workload, 2b192a5 | met |
