@@ -82,9 +82,18 @@ figure = "bench_access_rate"
 min    = 1.0
 
 [[goal]]
+figure = "bench_load_rate"
+min    = 1.0
+
+[[goal]]
 figure = "bench_gather_rate"
 min    = 1.0
 
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max    = 8
+
+# Outline at RTL freeze: the strip that holds four slices at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 147000

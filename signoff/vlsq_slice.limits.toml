@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: the core at 62% utilization of the routed cells and macros
+[[goal]]
+figure = "die_area_um2"
+max    = 24100
