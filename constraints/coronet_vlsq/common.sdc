@@ -172,17 +172,24 @@ if {$test_clocked} {
 }
 
 # -----------------------------------------------------------------------------
-# Scan paths in the flow
+# Scan paths outside shift
 # -----------------------------------------------------------------------------
 
-if {$sdc_mode eq "flow"} {
-  # scan_en and the scan ports switch only in shift, at 5 ns, and are held
-  # in every mission mode. Their setup is bounded as in shift (2 ns outside,
-  # 5 ns in all) so that repair does not buffer the scan_en tree for the core
-  # clock, and their hold check stays so that shift paths get hold repair.
+if {$sdc_mode in {flow func mbist}} {
+  # The scan ports switch only in shift, at 5 ns. In func and mbist scan_en
+  # is held at 0, so a scan input is never selected and a scan output only
+  # repeats a chain flop. Their setup is bounded as in shift (2 ns outside,
+  # 5 ns in all) and their hold check stays. A gate-level bench run toggles
+  # scan_in in every cycle with scan_en at 0 and still passes. In the flow,
+  # scan_en is free and gets the same bound, so that repair does not buffer
+  # its tree for the core clock while shift paths get hold repair.
   set shift_period 5000.0
   set shift_delay  [expr {0.4 * $shift_period}]
-  set scan_in_ports [get_ports {scan_en scan_in*}]
+  if {$sdc_mode eq "flow"} {
+    set scan_in_ports [get_ports {scan_en scan_in*}]
+  } else {
+    set scan_in_ports [get_ports {scan_in*}]
+  }
   set_input_delay  {*}$core_clock -max $shift_delay $scan_in_ports
   set_output_delay {*}$core_clock -max $shift_delay $test_out_ports
   set_max_delay $shift_period -from $scan_in_ports
