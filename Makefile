@@ -80,6 +80,7 @@ include tools/Makefile.inc
 help:
 	@echo "make model | bench | mutants | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
 	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest"
+	@echo "     doc-tables | doc-tables-check | doc-tables-selftest"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
 # Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
@@ -138,6 +139,58 @@ check-flow:
 	  $(foreach level,$(LEVELS),--level $(level) build/$(level)/layout/$(LAST_STAGE_$(level))_slow_max.rpt \
 	    build/$(level)/layout/$(LAST_STAGE_$(level))_fast_min.rpt \
 	    build/$(level)/pnr/reports/asap7/$(level)/base/5_route_drc.rpt)
+
+# =============================================================================
+# Generated documents
+# =============================================================================
+
+# The BIST index map in doc/ is written from the RTL and the placed layouts.
+# DOC_TOP_RUN and DOC_SLICE_RUN name the runs that made those layouts in the
+# document's text.
+DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
+DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
+DOC_TOP_RUN    ?= top-fix-c (commit 54c5c9c)
+DOC_SLICE_RUN  ?= slice-final, signed off as slice-signoff-b (commit 57e37c9)
+DOC_MACRO_LEFS := $(MACRO_LEFS_vlsq_slice) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefix --lef ,$(DOC_MACRO_LEFS)) \
+                --top-run "$(DOC_TOP_RUN)" --slice-run "$(DOC_SLICE_RUN)"
+
+.PHONY: doc-tables doc-tables-check doc-tables-selftest
+doc-tables:
+	@$(call need_files,doc-tables,$(DOC_TOP_DEF) $(DOC_SLICE_DEF))
+	python3 scripts/bist_map.py write $(BIST_MAP_ARGS) --out doc/bist_map.rst
+
+# The committed map against a fresh one and against the bench's defect runs
+# in the logs of make xsim
+doc-tables-check:
+	@$(call need_files,doc-tables-check,$(DOC_TOP_DEF) $(DOC_SLICE_DEF) build/xsim/runs.txt)
+	python3 scripts/bist_map.py check $(BIST_MAP_ARGS) --doc doc/bist_map.rst --runs build/xsim/runs.txt
+
+# Each check must fail on a spoiled input: the slice's fail flags with the SDB
+# and LRB pairs swapped, and defect logs in which a model spoiled the wrong
+# macro or the bench did not pass
+DOC_SELFTEST := build/doc-selftest
+
+doc-tables-selftest:
+	rm -rf $(DOC_SELFTEST)
+	mkdir -p $(DOC_SELFTEST)/xsim
+	cp -r rtl $(DOC_SELFTEST)/rtl
+	sed -i 's/{idx_fail, lrb_fail, sdb_fail}/{idx_fail, sdb_fail, lrb_fail}/' $(DOC_SELFTEST)/rtl/slice/vlsq_slice.sv
+	! python3 scripts/bist_map.py check --rtl $(DOC_SELFTEST)/rtl > $(DOC_SELFTEST)/swapped.log
+	grep "^FAIL u_slice1.u_lrb.u_ram_high.u_macro: the RTL reports it as index 8, the bench expects 10" \
+	  $(DOC_SELFTEST)/swapped.log
+	printf '%s\n' '+test=bist +sram_defect=u_slice1.u_lrb.u_ram_high.u_macro' \
+	  '+test=bist +sram_defect=u_slice3.u_sdb.u_ram_low.u_macro +sram_bridge=u_slice2.u_idx.u_ram.u_macro' \
+	  > $(DOC_SELFTEST)/xsim/runs.txt
+	printf '%s\n' 'tb.dut.u_slice1.u_lrb.u_ram_low.u_macro: bit 5 of row 3 stuck at 0' 'BENCH PASS' \
+	  > $(DOC_SELFTEST)/xsim/run1.log
+	printf '%s\n' 'tb.dut.u_slice3.u_sdb.u_ram_low.u_macro: bit 5 of row 3 stuck at 0' \
+	  'tb.dut.u_slice2.u_idx.u_ram.u_macro: bits 8 and 9 of row 6 bridged' 'BENCH FAIL' > $(DOC_SELFTEST)/xsim/run2.log
+	! python3 scripts/bist_map.py check --runs $(DOC_SELFTEST)/xsim/runs.txt > $(DOC_SELFTEST)/logs.log
+	grep "^FAIL run .*: the models spoiled \['u_slice1.u_lrb.u_ram_low.u_macro'\]" $(DOC_SELFTEST)/logs.log
+	grep "^FAIL run .*run2.log ends with 'BENCH FAIL'" $(DOC_SELFTEST)/logs.log
+	@echo "the document checks rejected every spoiled input"
 
 # =============================================================================
 # Sign-off
