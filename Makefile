@@ -144,9 +144,9 @@ check-flow:
 # Generated documents
 # =============================================================================
 
-# The BIST index map in doc/ is written from the RTL and the placed layouts.
-# DOC_TOP_RUN and DOC_SLICE_RUN name the runs that made those layouts in the
-# document's text.
+# The BIST index map and the scan chain definitions in doc/ are written from
+# the RTL, the chain files and the placed layouts. DOC_TOP_RUN and
+# DOC_SLICE_RUN name the runs that made those layouts in the documents' text.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
 DOC_TOP_RUN    ?= top-fix-c (commit 54c5c9c)
@@ -155,21 +155,26 @@ DOC_MACRO_LEFS := $(MACRO_LEFS_vlsq_slice) $(PLATFORM_DIR)/lef/fakeregfile_64x64
 
 BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefix --lef ,$(DOC_MACRO_LEFS)) \
                 --top-run "$(DOC_TOP_RUN)" --slice-run "$(DOC_SLICE_RUN)"
+SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 
 .PHONY: doc-tables doc-tables-check doc-tables-selftest
 doc-tables:
 	@$(call need_files,doc-tables,$(DOC_TOP_DEF) $(DOC_SLICE_DEF))
 	python3 scripts/bist_map.py write $(BIST_MAP_ARGS) --out doc/bist_map.rst
+	python3 scripts/scan_chains.py $(SCAN_DOC_ARGS) --out doc/scan_chains.rst
 
-# The committed map against a fresh one and against the bench's defect runs
-# in the logs of make xsim
+# The committed documents against fresh ones, and the map against the bench's
+# defect runs in the logs of make xsim
 doc-tables-check:
 	@$(call need_files,doc-tables-check,$(DOC_TOP_DEF) $(DOC_SLICE_DEF) build/xsim/runs.txt)
-	python3 scripts/bist_map.py check $(BIST_MAP_ARGS) --doc doc/bist_map.rst --runs build/xsim/runs.txt
+	failed=0; \
+	python3 scripts/bist_map.py check $(BIST_MAP_ARGS) --doc doc/bist_map.rst --runs build/xsim/runs.txt || failed=1; \
+	python3 scripts/scan_chains.py $(SCAN_DOC_ARGS) --check doc/scan_chains.rst || failed=1; \
+	exit $$failed
 
 # Each check must fail on a spoiled input: the slice's fail flags with the SDB
-# and LRB pairs swapped, and defect logs in which a model spoiled the wrong
-# macro or the bench did not pass
+# and LRB pairs swapped, defect logs in which a model spoiled the wrong macro
+# or the bench did not pass, and a slice chain file with one flop missing
 DOC_SELFTEST := build/doc-selftest
 
 doc-tables-selftest:
@@ -190,6 +195,10 @@ doc-tables-selftest:
 	! python3 scripts/bist_map.py check --runs $(DOC_SELFTEST)/xsim/runs.txt > $(DOC_SELFTEST)/logs.log
 	grep "^FAIL run .*: the models spoiled \['u_slice1.u_lrb.u_ram_low.u_macro'\]" $(DOC_SELFTEST)/logs.log
 	grep "^FAIL run .*run2.log ends with 'BENCH FAIL'" $(DOC_SELFTEST)/logs.log
+	awk '$$1 != 5 || $$2 != 400' flow/vlsq_slice/scan_chains.txt > $(DOC_SELFTEST)/scan_chains.txt
+	! python3 scripts/scan_chains.py --slice-chains $(DOC_SELFTEST)/scan_chains.txt --top-def none \
+	  > $(DOC_SELFTEST)/scan.log
+	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to 822" $(DOC_SELFTEST)/scan.log
 	@echo "the document checks rejected every spoiled input"
 
 # =============================================================================
