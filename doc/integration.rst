@@ -8,71 +8,336 @@ Coronet-VLSQ Integration Notes
 Coronet-VLSQ sits between the vector register file of one DSP core
 (north) and that core's TCM bank crossbar (south). The SoC holds two DSP
 cores and therefore two instances of the block, each on its own ``clk``
-and each a node of the SoC's register ring. The block is delivered as
-GDS, LEF and Liberty views of ``coronet_vlsq``, with the hardened
-``vlsq_slice`` inside it, and the netlist, SPEF and SDC of both levels.
+and each a node of the SoC's register ring. The block is a strip of
+1048.896 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
+listed in section 10, with the four hardened ``vlsq_slice`` instances
+inside it.
 
-2 Clocks and resets
-===================
+Every figure below names the run and commit that produced it. The top's
+figures come from run top-fix-c (commit 54c5c9c) and the slice's from the
+slice layout of slice-final, signed off as slice-signoff-b (commit
+57e37c9). Figures that rest on the SRAM estimates are marked as estimates
+(section 9).
 
-``clk`` is the core clock at 1.188 GHz, twice the pixel clock.
-``ring_clk`` runs the ring at 100 MHz and is asynchronous to ``clk``.
-``clk`` is in the middle of the north edge, and ``ring_clk`` and
-``ring_rst_n`` are at the north end of the west edge.
+2 Clocks
+========
+
+The block has two clocks, asynchronous to each other. Their pins and the
+mean clock arrival at the block's registers (the clock latency inside the
+block, from the sign-off run of top-fix-c) are listed below.
+
+============= ============ =================== ================================ ========= ========= =========
+Clock         Frequency    Modes               Pin                              SS (ps)   TT (ps)   FF (ps)
+============= ============ =================== ================================ ========= ========= =========
+``clk``       1.188 GHz    ``func``, ``mbist`` North edge, x = 525.276 um, M5   586.3     396.9     290.1
+``clk``       200 MHz      ``shift``,          as above                         586.4     397.0     290.2
+                           ``capture``
+``ring_clk``  100 MHz      ``func``, ``mbist`` West edge, y = 129.372 um, M4    397.4     299.8     242.0
+============= ============ =================== ================================ ========= ========= =========
+
+``clk`` is twice the pixel clock. ``ring_clk`` runs the ring and is not
+used in the test modes, where it must be held low (section 4). Setup is
+timed at SS (0.63 V, 100 C) with 25 ps of uncertainty, and hold at SS and
+FF with 8 ps, both with 5% on-chip variation. The clock-pin slew at TT exceeds the
+specification's 60 ps at 40 of 15,406 clock pins (90.7 ps, top-fix-c),
+all on one leaf buffer of the top's tree.
+
+3 Resets
+========
 
 Each clock has its own reset, asserted asynchronously and released
-synchronously inside the block. The minimum lengths and the behaviour of
-each reset alone are in the Interface Specification, section 9. The TCM
-crossbar port must be reset with ``rst_n``, so that credits restart
-together on both sides. Credits returned while ``rst_n`` is low are not
-counted.
+synchronously inside the block. The resets and their minimum lengths are
+listed below. Their full behaviour, including a reset of one domain alone,
+is given in section 9 of the Interface Specification.
 
-3 Port timing
-=============
+============== ============ ============================ ===========================================
+Reset          Clock        Minimum assertion            After release
+============== ============ ============================ ===========================================
+``rst_n``      ``clk``      8 ``clk`` cycles, with       Every ``clk`` flop leaves reset 4 cycles
+                            ``clk`` running              after the pin rises
+``ring_rst_n`` ``ring_clk`` 4 ``ring_clk`` cycles, with  A frame may enter from the fifth
+                            ``ring_clk`` running         ``ring_clk`` edge after the pin rises
+Both           Both         Any order and overlap        Idle after both have been released for 8
+                                                         cycles of the slower clock
+============== ============ ============================ ===========================================
+
+While the core is in reset, ``disp_ready``, ``vrf_st_ready``,
+``vrf_ld_valid`` and every ``tcmN_req_valid`` and ``tcmN_rsp_credit`` are
+low. The TCM crossbar ports must be reset with ``rst_n``, so that credits
+restart together on both sides. Credits returned while ``rst_n`` is low
+are not counted. ``rst_n`` alone does not clear the ring registers or the
+BIST results, and ``ring_rst_n`` alone does not stop the core or a BIST
+test. The testbench applies both resets at these lengths, alone and
+together, in traffic and in each cycle of a ring transfer.
+
+4 Modes
+=======
+
+The block has four modes, held by the pins below. Sign-off times each of
+them with its own constraints.
+
+=========== ============= =========== ============= ============== ============================================
+Mode        ``test_mode`` ``scan_en`` ``clk``       ``ring_clk``   Entered by
+=========== ============= =========== ============= ============== ============================================
+``func``    0             0           841.75 ps     10 ns          Releasing both resets
+``mbist``   0             0           841.75 ps     10 ns          Writing ``BIST_START`` over the ring
+``shift``   1             1           5 ns          held low       ``test_mode`` and ``scan_en`` at 1
+``capture`` 1             0           5 ns          held low       ``scan_en`` at 0 with ``test_mode`` at 1
+=========== ============= =========== ============= ============== ============================================
+
+``mbist`` is entered from ``func`` and left by the block itself. The
+BIST controller stops taking descriptors, waits until the block is idle,
+tests all 22 macros and returns to ``func``, which takes about 5,200
+``clk`` cycles. The procedure and the index of each macro are in the
+Coronet-VLSQ BIST Index Map.
+
+In the test modes the ring domain runs on ``clk`` through the block's test
+clock mux, and the reset synchronizers are bypassed, so ``rst_n`` and
+``ring_rst_n`` reach the reset flops unsynchronized and are driven by the
+tester on ``clk``. ``ring_clk`` must be held low while ``test_mode`` is 1,
+because the mux as synthesized still has ``ring_clk`` on an input, and it
+is timed that way in ``shift`` and ``capture``. The flops hold scan data
+when ``test_mode`` returns to 0, so both resets must be applied at their
+minimum lengths before functional use. The chains, their lengths and their
+pins are in the Coronet-VLSQ Scan Chains document.
+
+5 Pins
+======
+
+5.1 Pin map
+-----------
+
+Every signal pin is on M5 at the north and south edges and on M4 at the
+west and east edges. The pins are listed below by edge, with their places
+in the placed layout of top-fix-c.
+
+======= ================================================ ===== ==============================================
+Edge    Pins                                             Count Place (um)
+======= ================================================ ===== ==============================================
+North   ``vrf_st_data``, ``vrf_ld_data``, ``vrf_ld_be``  1088  Above slice N for bits 128N to 128N + 127
+        bits of slice N                                        (16N to 16N + 15 of ``vrf_ld_be``), 272 each,
+                                                               x = 7.4 to 138.1, 238.0 to 368.8, 680.1 to
+                                                               810.8 and 910.8 to 1041.5
+North   ``disp_*``, ``vrf_st_valid``, ``vrf_st_ready``,  108   Centre row, x = 461.0 to 587.9, with
+        ``vrf_ld_valid``, ``vrf_ld_ready``,                    ``vrf_ld_ready``, ``clk`` and ``vrf_ld_err``
+        ``vrf_ld_vreg``, ``vrf_ld_err``, ``clk``,              at x = 523.6 to 526.4
+        ``rst_n``
+South   ``tcmN_*``                                       2464  Under slice N, 616 each, x = 25.5 to 227.6,
+                                                               256.2 to 458.3, 590.6 to 792.7 and 821.3 to
+                                                               1023.4
+West    ``ring_clk``, ``ring_rst_n``                     2     North end, y = 129.4 and 128.6
+West    ``scan_out[71:0]``, ``scan_in[71:0]``            144   y = 69.9 to 127.7 and 11.3 to 69.1, bit 0
+                                                               at the south end of each
+West    ``test_mode``, ``scan_en``, ``ring_in_data``,    11    South end, y = 2.4 to 10.6
+        ``ring_in_valid``
+East    ``ring_out_data``, ``ring_out_valid``            9     y = 61.5 to 70.3
+======= ================================================ ===== ==============================================
+
+``VDD`` and ``VSS`` are pins on the M9 straps, pairs of 1.6 um straps
+every 5.4 um over the whole strip.
+
+5.2 Port timing
+---------------
 
 The ports are timed against the mean clock arrival at the block's
-registers, with the budgets below for the logic outside. Each port is
-driven by, or drives, a BUFx4 equivalent with a 10 fF load.
+registers of their own clock, with the budgets below for the logic
+outside. Each input is driven by a BUFx4 equivalent, and each output
+drives 10 fF.
 
-========================== ================== =================================
-Ports                      Budget outside     Edge
-========================== ================== =================================
-``disp_*``, ``vrf_*``      340 ps             North
-``tcmN_*``                 380 ps             South, under slice N
-``ring_in*``               5 ns               West
-``ring_out*``              5 ns               East
-``scan_*``, ``test_mode``  40% of the period  West
-========================== ================== =================================
+=========================== ================== =========================================
+Ports                       Budget outside     Modes
+=========================== ================== =========================================
+``disp_*``, ``vrf_*``       340 ps             ``func``, ``mbist``
+``tcmN_*``                  380 ps             ``func``, ``mbist``
+``ring_in*``, ``ring_out*`` 5 ns               ``func``, ``mbist``, against ``ring_clk``
+Every port                  2 ns (40% of 5 ns) ``shift``, ``capture``
+``scan_*``, ``test_mode``   static             ``func``, ``mbist``
+=========================== ================== =========================================
 
 ``vrf_ld_ready`` is the tightest input, because it loads the output queue
 pointers in all four slices in the same cycle. Its pin is at the north
-centre and must be driven from a flop close to it.
+centre and must be driven from a flop close to it. ``rst_n`` and
+``ring_rst_n`` meet only the reset synchronizers and are bounded to one
+``clk`` cycle.
 
-4 Test
-======
+6 Timing model
+==============
 
-``test_mode`` and ``scan_en`` must be 0 in functional use. In test mode
-the ring domain runs on ``clk`` through the block's test clock mux and the
-reset synchronizers are bypassed. ``ring_clk`` must be held low while
-``test_mode`` is 1, because the mux as synthesized still has ``ring_clk``
-on an input, and it is timed that way in shift and capture. The block has 72 scan chains, listed in
-``flow/vlsq_slice/scan_chains.txt`` and ``flow/coronet_vlsq/scan_chains.txt``
-(generated by the layout's stitch script). Chains 0 to 7 are the top's
-own, and chain ``8 + 16s + c`` is chain ``c`` of slice ``s``.
+The block's timing at the chip is given by its Liberty views, one for
+each corner (section 10). A view written with the clock tree propagated,
+as the slice's views are, counts each arc from the ``clk`` or
+``ring_clk`` pin and includes the latency of section 2. A chip register
+that feeds the block should be clocked at the block's pin plus that
+latency, because the port budgets count from the mean arrival at the
+block's registers.
 
-BIST is started and read through the ring. The fail bit of each macro is
-listed by index in the Interface Specification, section 7. A test takes
-about 5,200 ``clk`` cycles, and the block accepts no descriptor from the
-start until the results are written.
+The SDC of each mode holds the block's own constraints. In ``func`` and
+``mbist`` it also sets the collar select registers of the descriptor
+table by case analysis, functional or selected. A chip-level analysis of
+those modes must keep these settings and the slices' own, on ``select_q``
+of the SDB, LRB and IDX collars in each slice.
 
-5 Power
+For sign-off across the boundary the block is timed flat: the top's
+netlist and parasitics, with the slice's netlist and parasitics read once
+for each of ``u_slice0`` to ``u_slice3`` under its instance path. The
+project's flat timing does this in every mode at SS and FF. The results
+on top-fix-c are listed below.
+
+=========== ================= ================= =================================================
+Mode        Setup at SS (ps)  Hold at FF (ps)   Note
+=========== ================= ================= =================================================
+``func``    -1497.2           +5.8              Only the ``scan_in`` ports miss, against 40% of
+                                                841.75 ps. A diagnostic run with them set false
+                                                gave +0.3 ps
+``mbist``   -1497.2           +5.8              As ``func``
+``shift``   +868.8            +6.4
+``capture`` +868.8            +6.4
+=========== ================= ================= =================================================
+
+The sign-off timing of the top alone on the same layout misses only on the
+same scan ports in ``func`` and ``mbist`` (-1489.5 ps at SS), and its hold
+is +8.7 ps at FF. The specification times scan only in ``shift``, and the
+scan ports are static in the mission modes, so these misses are listed as
+a limit that misstates the requirements.
+
+7 Slice budgets
+===============
+
+Every signal between the top and a slice crosses in one ``clk`` cycle,
+flop to flop, and the slice's port delays are derived in the Coronet-VLSQ
+Slice Port Budgets document. They hold in the slice's own sign-off
+(slice-signoff-b, setup +14.2 ps at SS, hold +2.7 ps). Measured at the
+top on top-fix-c, some ports of every copy take more than their budgets
+outside, up to 47.5 ps more at ``vrf_st_data`` of ``u_slice0``, while the
+flat timing of these paths meets (section 6), because the slice was closed
+with margin inside.
+
+8 Power
 =======
 
-The block has one supply pair, VDD and VSS. The slices carry their grid on
-M5 and M6, and the top continues it on M7 to M9, where the SoC grid must
-connect. The static drop budget of 2.5% per rail is shared as 1.0% in the
-slice and 1.5% at the top. The top's figure assumes 16 um bumps on the M9
-straps, with a bump of each rail every 43.2 um along the strip in two
-rows (Floorplan, section 3.4). A sparser bump pattern must be checked
-again. Power figures that rest on the SRAM estimates (5 mW for each 1R1W
-macro and 4 mW for the single-port macro) are estimates.
+8.1 Current
+-----------
+
+The power below is sign-off's analysis in ``func`` at TT (0.7 V) with the
+activity of the bench workload. The current per rail is the power over
+0.7 V, and ``VSS`` returns what ``VDD`` draws. All figures are estimates,
+because they include the SRAM power estimates of section 9.
+
+============================== ============ =============== ==========================
+Part                           Power (mW)   Per rail (mA)   Run, commit
+============================== ============ =============== ==========================
+Block                          383.0        547             top-fix-c, 54c5c9c
+Each slice                     84.1         120             slice-signoff-b, 57e37c9
+Slice SRAMs, of that           53.5         76              slice-signoff-b, 57e37c9
+Descriptor table, two macros   23.0         33              top-fix-c, 54c5c9c
+Top's own cells                23.5         34              top-fix-c, 54c5c9c
+============================== ============ =============== ==========================
+
+8.2 Supply feed
+---------------
+
+The drop analysis of the top feeds the grid from 16 um bumps on the M9
+straps, as set in the top's sign-off configuration (``[power] sources``).
+Each bump is taken as five points 4 um apart along its strap, and each
+rail has a bump every 43.2 um along the strip, in two rows that swap
+between the rails. The bumps are listed below.
+
+====== ========================= ========================= ========= ==================
+Rail   x (um)                    Row y (um)                Bumps     Points
+====== ========================= ========================= ========= ==================
+VDD    13.14 + 86.4k             33.0 (25.0 to 41.0)       12        60
+VDD    56.34 + 86.4k             98.76 (90.76 to 106.76)   12        60
+VSS    10.54 + 86.4k             98.76 (90.76 to 106.76)   12        60
+VSS    53.74 + 86.4k             33.0 (25.0 to 41.0)       12        60
+====== ========================= ========================= ========= ==================
+
+Here k runs from 0 to 11. The SoC's bumps must feed the M9 straps at these
+points or more densely. A sparser pattern must be analyzed again.
+
+8.3 Static drop
+---------------
+
+The specification's 2.5% per rail is shared as 1.0% in the slice and 1.5%
+at the top, because the drops of the two levels add. The slice is analyzed
+with every M6 supply pin as an ideal feed, and the top with the feed of
+section 8.2 and each slice's current drawn at the middle of each of its
+M6 pins. The drops are listed below. All are estimates.
+
+============== ========== ==================== ==================== =========== ============================
+Level          Share      VDD                  VSS                  State       Run, commit
+============== ========== ==================== ==================== =========== ============================
+Slice          1.0%       0.55% (3.9 mV)       0.50% (3.5 mV)       met         slice-signoff-b, 57e37c9
+Top            1.5%       5.12% (35.9 mV)      4.95% (34.7 mV)      open        top-fix-c, 54c5c9c
+Both           2.5%       5.68%                5.45%                open        the two runs above
+============== ========== ==================== ==================== =========== ============================
+
+The top's worst points are at the middles of ``u_slice3`` (VDD) and
+``u_slice0`` (VSS), where the analysis draws a whole slice's current from
+one point of each M6 pin. A slice draws its current over its whole width,
+but no analysis with the current spread was run.
+
+9 SRAM figures
+==============
+
+The SRAMs are the kit's fakeregfile and fakeram macros. Their timing views
+are typical only, and sign-off times them with a 10% derate at every
+corner. Their power is the Liberty power plus the specification's estimate
+of 5 mW for each 1R1W macro and 4 mW for the single-port macro, so a
+register file counts 11.5 mW and the index buffer 7.3 mW. Every timing
+figure on an SRAM path and every power and drop figure is therefore an
+estimate. The macros have no layout of their own and stand in the GDS as
+empty cells, so the SoC's GDS must take the real macros in their place.
+
+10 Hand-off views
+=================
+
+The hand-off views are written by ``make handoff``, which another change
+adds. The table below keeps a row for each view, and its file column is
+filled in when that target lands.
+
+============ ================================ ============== =================================
+View         Level                            Corner or mode File
+============ ================================ ============== =================================
+GDS          ``coronet_vlsq`` with the slices -              (to be added by ``make handoff``)
+LEF abstract ``coronet_vlsq``                 -              (to be added by ``make handoff``)
+Liberty      ``coronet_vlsq``                 SS             (to be added by ``make handoff``)
+Liberty      ``coronet_vlsq``                 TT             (to be added by ``make handoff``)
+Liberty      ``coronet_vlsq``                 FF             (to be added by ``make handoff``)
+Netlist      ``coronet_vlsq``                 -              (to be added by ``make handoff``)
+Netlist      ``vlsq_slice``                   -              (to be added by ``make handoff``)
+SPEF         ``coronet_vlsq``                 SS             (to be added by ``make handoff``)
+SPEF         ``coronet_vlsq``                 TT             (to be added by ``make handoff``)
+SPEF         ``coronet_vlsq``                 FF             (to be added by ``make handoff``)
+SPEF         ``vlsq_slice``                   SS             (to be added by ``make handoff``)
+SPEF         ``vlsq_slice``                   TT             (to be added by ``make handoff``)
+SPEF         ``vlsq_slice``                   FF             (to be added by ``make handoff``)
+SDC          ``coronet_vlsq``                 ``func``       (to be added by ``make handoff``)
+SDC          ``coronet_vlsq``                 ``mbist``      (to be added by ``make handoff``)
+SDC          ``coronet_vlsq``                 ``shift``      (to be added by ``make handoff``)
+SDC          ``coronet_vlsq``                 ``capture``    (to be added by ``make handoff``)
+============ ================================ ============== =================================
+
+11 What is not checked
+======================
+
+The block is not signed off. The items below are open or were not run on
+the hand-off layout, and each open one stands with its figure in
+``signoff/pending``.
+
+* The top's design rule check was not run. The router's checker and
+  sign-off's routing check find no violation at either level.
+* The kit has no antenna rules, so antennas are not checked at either
+  level.
+* The top's static drop (section 8.3) and its clock-pin slew (section 2)
+  miss their limits.
+* The scan ports miss the 40% budget in ``func`` and ``mbist``
+  (section 6), which the specification does not ask for.
+* The slice's port budgets miss at the top by up to 47.5 ps (section 7),
+  and the slice's routed utilization is 65.6% against 62% within 2
+  points.
+* The bench workload sustains gathers at 0.865 of one register a cycle
+  (sign-off bench of top-fix-c), because the sequencer may not reuse one
+  of its 32 registers before a load's last beat, about 37 cycles after
+  acceptance.
+* No dynamic drop, electromigration or crosstalk check was run.
+* The SRAM figures are estimates (section 9).
