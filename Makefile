@@ -79,7 +79,7 @@ include tools/Makefile.inc
 
 help:
 	@echo "make model | bench | mutants | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
-	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest"
+	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest | handoff"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
 # Protocol models, outside CI; model/murphi/Makefile.inc gives the recipe
@@ -340,3 +340,100 @@ selftest-floorplan:
 	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
 	  --lef $(SLICE_VIEWS)/vlsq_slice.lef > $(SELFTEST_OUT)/floorplan.log
 	grep "^FAIL channels: u_slice0 to u_slice1: 10.992 um" $(SELFTEST_OUT)/floorplan.log
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Each level's views for chip integration, written from its final database
+# into build/handoff/LEVEL, with logs and the layout facts for the check in
+# build/handoff/work/LEVEL. The top's views take the slice's of the same
+# corner. CORNER stands for slow, typical or fast.
+HANDOFF      := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := slow typical fast
+
+HANDOFF_MACRO_LIBS_vlsq_slice   := $(MACRO_LIBS_vlsq_slice)
+HANDOFF_MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                                   $(HANDOFF)/vlsq_slice/vlsq_slice_CORNER.lib
+HANDOFF_SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vlsq_slice/vlsq_slice_$(corner).lib)
+
+handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+                $(foreach mode,$(SIGNOFF_MODES),$(1)_$(mode).sdc)
+
+# Ports whose arcs in the slice's view are compared with flat timing of the
+# same paths, at SS and FF: registered inputs of the control, store data,
+# TCM response and ready interfaces, and registered outputs of status, TCM
+# request, load data and the error flag
+HANDOFF_ARC_INPUTS  := ctl_iss_valid vrf_st_data[5] tcm_rsp_data[17] vrf_ld_ready
+HANDOFF_ARC_OUTPUTS := sts_idle tcm_req_valid vrf_ld_data[9] vrf_ld_err
+HANDOFF_ARCS := $(foreach side,view flat,$(foreach corner,slow fast,$(HANDOFF_WORK)/vlsq_slice/arcs_$(side)_$(corner).tsv))
+
+define handoff_level
+$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) &: $$($(1)_LAYOUT)/final.def \
+  flow/scripts/handoff_abstract.tcl flow/scripts/handoff_views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/kit_libs.tcl \
+  $(wildcard constraints/$(1)/*.sdc) $(if $(filter coronet_vlsq,$(1)),$(HANDOFF_SLICE_LIBS))
+	$$(need_tools)
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $$($(1)_LAYOUT)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $$($(1)_LAYOUT)/final.v $(HANDOFF)/$(1)/$(1).v
+	VIEW_LEVEL=$(1) IN_DB=$$($(1)_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF)/$(1) LAYOUT_FACTS=$(HANDOFF_WORK)/$(1)/layout.tsv \
+	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner IN_DB=$$($(1)_RESULTS)/6_final.odb \
+	  OUT_DIR=$(HANDOFF)/$(1) MACRO_LIBS="$$(subst CORNER,$$$$corner,$(HANDOFF_MACRO_LIBS_$(1)))" \
+	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$$$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/$$$$corner.log; exit 1; }; \
+	done
+	for mode in $(SIGNOFF_MODES); do \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_MODE=$$$$mode IN_DB=$$($(1)_RESULTS)/6_final.odb \
+	  IN_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef OUT_SDC=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
+	  MACRO_LIBS="$$(subst CORNER,slow,$(HANDOFF_MACRO_LIBS_$(1)))" \
+	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/$$$$mode.log; exit 1; }; \
+	done
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) $(if $(filter vlsq_slice,$(1)),$(HANDOFF_ARCS))
+	python3 scripts/check_handoff.py --level $(1) --views $(HANDOFF)/$(1) --layout $(HANDOFF_WORK)/$(1)/layout.tsv \
+	  $(if $(filter vlsq_slice,$(1)),--arcs $(HANDOFF_ARCS)) | tee $(HANDOFF_WORK)/$(1)/check.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Slice arcs, through its view or flat, at one corner
+$(HANDOFF_WORK)/vlsq_slice/arcs_%.tsv: $(addprefix $(HANDOFF)/vlsq_slice/,$(call handoff_views,vlsq_slice)) \
+  scripts/handoff_timing.tcl
+	side=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	PROJECT_ROOT=$(PROJECT_ROOT) ARC_SIDE=$$side ARC_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/vlsq_slice \
+	  ARC_WORK=$(HANDOFF_WORK)/vlsq_slice MACRO_LIBS="$(MACRO_LIBS_vlsq_slice)" \
+	  ARC_INPUTS="$(HANDOFF_ARC_INPUTS)" ARC_OUTPUTS="$(HANDOFF_ARC_OUTPUTS)" ARC_OUT=$@.tmp \
+	  $(PNR) -exit -threads $(THREADS) scripts/handoff_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -20 $(@:.tsv=.log); exit 1; }
+	mv $@.tmp $@
+
+.PHONY: handoff
+handoff: handoff-vlsq_slice handoff-coronet_vlsq
+
+# The slice's LEF without vrf_ld_err, and a flat arc 12.5 ps later than the
+# view's, must each fail the check
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+.PHONY: handoff-selftest
+handoff-selftest: handoff-vlsq_slice
+	mkdir -p $(HANDOFF_SELFTEST)
+	awk '/^  PIN vrf_ld_err$$/ { skip = 1 } !skip { print } skip && /^  END vrf_ld_err$$/ { skip = 0 }' \
+	  $(HANDOFF)/vlsq_slice/vlsq_slice.lef > $(HANDOFF_SELFTEST)/no_pin.lef
+	! python3 scripts/check_handoff.py --level vlsq_slice --views $(HANDOFF)/vlsq_slice \
+	  --layout $(HANDOFF_WORK)/vlsq_slice/layout.tsv --lef $(HANDOFF_SELFTEST)/no_pin.lef > $(HANDOFF_SELFTEST)/no_pin.log
+	grep "^FAIL lef: pin vrf_ld_err of the layout is missing" $(HANDOFF_SELFTEST)/no_pin.log
+	grep -c "^FAIL liberty .*: pin vrf_ld_err is not in the LEF" $(HANDOFF_SELFTEST)/no_pin.log | grep -qx 3
+	awk -F '\t' -v OFS='\t' '$$3 == "vrf_ld_ready" && $$4 == "setup" { $$5 += 12.5 } { print }' \
+	  $(HANDOFF_WORK)/vlsq_slice/arcs_flat_slow.tsv > $(HANDOFF_SELFTEST)/arcs_flat_slow.tsv
+	! python3 scripts/check_handoff.py --level vlsq_slice --views $(HANDOFF)/vlsq_slice \
+	  --layout $(HANDOFF_WORK)/vlsq_slice/layout.tsv \
+	  --arcs $(HANDOFF_WORK)/vlsq_slice/arcs_view_slow.tsv $(HANDOFF_SELFTEST)/arcs_flat_slow.tsv > $(HANDOFF_SELFTEST)/arcs.log
+	grep "^FAIL arcs: slow vrf_ld_ready setup" $(HANDOFF_SELFTEST)/arcs.log
+	@echo "the hand-off check rejected both spoiled inputs"
