@@ -90,7 +90,10 @@ the RTL. `make model` runs the protocol models (outside CI), and
 then the project's own checks (`make signoff-checks`): flat timing across
 both levels, the slice's port budgets in all four positions, the SLVT
 share, the final floorplan, the combined drop and the scan shift of every
-chain.
+chain. `make handoff` writes the views for chip integration of both built
+levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of
+each mode) into `build/handoff/` and holds them to the layout, as the
+integration notes describe in section 6.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
