@@ -291,31 +291,84 @@ empty cells, so the SoC's GDS must take the real macros in their place.
 10 Hand-off views
 =================
 
-The hand-off views are written by ``make handoff``, which another change
-adds. The table below keeps a row for each view, and its file column is
-filled in when that target lands.
+10.1 Views and where they are written
+-------------------------------------
 
-============ ================================ ============== =================================
-View         Level                            Corner or mode File
-============ ================================ ============== =================================
-GDS          ``coronet_vlsq`` with the slices -              (to be added by ``make handoff``)
-LEF abstract ``coronet_vlsq``                 -              (to be added by ``make handoff``)
-Liberty      ``coronet_vlsq``                 SS             (to be added by ``make handoff``)
-Liberty      ``coronet_vlsq``                 TT             (to be added by ``make handoff``)
-Liberty      ``coronet_vlsq``                 FF             (to be added by ``make handoff``)
-Netlist      ``coronet_vlsq``                 -              (to be added by ``make handoff``)
-Netlist      ``vlsq_slice``                   -              (to be added by ``make handoff``)
-SPEF         ``coronet_vlsq``                 SS             (to be added by ``make handoff``)
-SPEF         ``coronet_vlsq``                 TT             (to be added by ``make handoff``)
-SPEF         ``coronet_vlsq``                 FF             (to be added by ``make handoff``)
-SPEF         ``vlsq_slice``                   SS             (to be added by ``make handoff``)
-SPEF         ``vlsq_slice``                   TT             (to be added by ``make handoff``)
-SPEF         ``vlsq_slice``                   FF             (to be added by ``make handoff``)
-SDC          ``coronet_vlsq``                 ``func``       (to be added by ``make handoff``)
-SDC          ``coronet_vlsq``                 ``mbist``      (to be added by ``make handoff``)
-SDC          ``coronet_vlsq``                 ``shift``      (to be added by ``make handoff``)
-SDC          ``coronet_vlsq``                 ``capture``    (to be added by ``make handoff``)
-============ ================================ ============== =================================
+``make handoff`` writes the views of both levels from their final
+databases, the top's after its ECO stage, into ``build/handoff/vlsq_slice/``
+and ``build/handoff/coronet_vlsq/``. It needs both levels built, and it
+rebuilds a level only when that level's inputs have changed. Every file is
+named after its level, written ``LEVEL`` below.
+
+The views of each level are listed below with the way each is written.
+
+=========================== ==================================================== ==========================================================
+File                        Contents                                             Written from
+=========================== ==================================================== ==========================================================
+``LEVEL.gds``               Layout. The top contains the four slices, and the    The final layout's stream, copied
+                            SRAM macros are empty cells
+``LEVEL.lef``               Size, signal and supply pins, and an obstruction     The final database
+                            over the die on each layer in use (M1 to M6 in
+                            the slice, M1 to M9 at the top)
+``LEVEL.v``                 Netlist without filler, tap and decap cells. The     The final netlist, copied
+                            top instantiates ``vlsq_slice`` as a cell
+``LEVEL_CORNER.lib``        Timing model at SS (0.63 V, 100 C), TT (0.70 V,      One session a corner, from the SPEF of that corner and the
+                            25 C) and FF (0.77 V, 0 C), with the routed clock    functional constraints without driving cells, clocks
+                            tree's latency                                       propagated
+``LEVEL_CORNER.spef``       Extracted parasitics                                 The final database, with the flow's extraction rules
+``LEVEL_MODE.sdc``          Constraints of ``func``, ``mbist``, ``shift`` and    The committed mode file, read at SS on the final database
+                            ``capture``, as they resolve on the layout           and its SPEF with clocks propagated, then written out
+=========================== ==================================================== ==========================================================
+
+``CORNER`` is ``slow``, ``typical`` or ``fast``. The kit has one set of
+extraction rules, so the three SPEF files hold the same values.
+
+10.2 How the timing views are written
+-------------------------------------
+
+Each Liberty view is written in a session that holds only the libraries of
+its own corner, because with several corners loaded the fast view takes
+the slow corner's clock-to-output and hides hold misses at the top. The
+top's views read the slice's view of the same corner.
+
+The views are written from the functional mode file with its
+``set_driving_cell`` lines left out, which the mode files do when
+``sdc_without_drivers`` is set, because a driving cell on the clock port
+would count into every arc of the view. The mode SDC files keep their
+driving cells.
+
+A view must be timed with the same 5% early and late derates on cells and
+nets as the block's own constraints. Its clock-to-output arcs carry no
+derate, and its setup and hold arcs already include it.
+
+The mode SDC files hold resolved objects and values, and the reasons for
+their exceptions stand in the committed constraints. Port delays count
+from the register whose clock arrives nearest the mean at SS, which is
+named with ``-reference_pin``.
+
+10.3 Check of the views
+-----------------------
+
+``make handoff`` checks each level's views after writing them and fails on
+any of the following:
+
+* a view that is missing or empty, or not of its kind and design,
+* a LEF whose size, pin names, directions, pin shapes (layers and sides)
+  or obstructed layers differ from the final database, or whose
+  obstructions leave part of a used layer open,
+* a Liberty view whose pins, directions or supply pins differ from the
+  LEF,
+* in the slice, a port arc of the view more than 5 ps from flat timing of
+  the netlist and SPEF at SS or FF.
+
+The arcs compared are the setup and hold of ``ctl_iss_valid``,
+``vrf_st_data[5]``, ``tcm_rsp_data[17]`` and ``vrf_ld_ready``, and the
+latest and earliest clock to output of ``sts_idle``, ``tcm_req_valid``,
+``vrf_ld_data[9]`` and ``vrf_ld_err``. Both sides are timed with a 30 ps
+input slew, a 10 fF load and no clock uncertainty. The 5 ps limit is half
+the hold margin that the top's layout keeps at the slice pins.
+``make handoff-selftest`` shows the check failing on a LEF without
+``vrf_ld_err`` and on a flat arc 12.5 ps away from the view.
 
 11 What is not checked
 ======================
