@@ -33,15 +33,20 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Sized for 62% from the first synthesis and placement (floorplan, 2.1)
-export DIE_AREA  = 0 0 222.696 100.44
-export CORE_AREA = 0.54 0.54 222.156 99.9
+# Sized for 62% of the core from the routed area of 65.6% on the first
+# outline (floorplan, 2.1)
+export DIE_AREA  = 0 0 235.656 100.44
+export CORE_AREA = 0.54 0.54 235.116 99.9
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL         = $(HOOKS)/tapcell.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/supply_pins.tcl
+
+# Supply pin shapes along each M6 strap, each under an M7 pair of the top
+export SUPPLY_PIN_SEGMENTS = 20
 
 export MACRO_PLACE_HALO  = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
