@@ -223,3 +223,104 @@ delay of 580 ps leaves the top 243.3 ps, which the routes to ``u_slice2``
 and ``u_slice3`` exceed. The chains of
 ``u_slice2`` meet only where the slice's part is 130 ps or less. The
 other chains and the top's scan outputs can meet their budgets.
+
+7 Load latency
+==============
+
+7.1 Cycle by cycle
+------------------
+
+A load holds its destination registers from the cycle in which it is
+offered until its last beat is taken, so with 32 vector registers a stream
+of one-register loads is bound to 32 loads per round trip. The round trip
+of a one-register load with no hazard is listed below, counted in cycles
+from its acceptance (cycle 0) for a crossbar that answers in X cycles
+(0 to 3). A step is listed in the cycle in which its logic runs, and its
+registers load at the end of that cycle. The cycles were read from the RTL
+and confirmed by the workload run of the testbench (``+test=workload``,
+seed 1), with every stage's valid flag traced in ``u_slice0``. Unit-stride,
+strided and 16-bit gather loads take the same cycles, and the run gave 37
+cycles from acceptance to last beat for each of them at X = 3 (35 at
+X = 0).
+
+=================================================== ===================== =========
+Step                                                Unit                  Cycle
+=================================================== ===================== =========
+Offer on ``disp_valid``                             Sequencer             0 or less
+Acceptance, ``disp_valid`` and ``disp_ready``       Dispatch port         0
+Stage P: decode, entry allocation, partial products Dispatch              1
+Stage O: offsets                                    Dispatch              2
+Stage M: interval with the extra bit                Dispatch              3
+Stage C: compare halves, interval array write       Dispatch              4
+Stage D: hits joined, youngest older store          Dispatch              5
+Stage H: retirement mask, row write                 Dispatch              6
+Issue select                                        Order tracker         7
+Emit, descriptor table read                         Order tracker         8
+Table read data captured                            Descriptor table      9
+Issue command built into ``ctl_iss_*``              Issue generator       10
+Control crossing, slice input register              Slice                 11
+Command queue head                                  Slice                 12
+Decode, index beat from a holding register or IDX   Address generator     13
+Base of the pass                                    Address generator     14
+Index words and element offsets                     Address generator     15
+Element address adds                                Address generator     16
+Compare halves against the store copy               Element checker       17
+OR over the store entries                           Element checker       18
+Request credit, SDB drain read (stores)             TCM port (B)          19
+Drain read in flight (T1)                           TCM port              20
+Lane placement (T2)                                 TCM port              21
+Request at the TCM pins                             TCM port              22
+Crossbar                                            Outside               23 to 22 + X
+Response at the TCM pins                            TCM port              23 + X
+Response register, LRB write, response count        TCM port              24 + X
+Completion waiting for its report                   TCM port              25 + X
+``sts_load_done`` at the slice pin                  TCM port              26 + X
+Status register at the top                          Top                   27 + X
+Release from the dependence bits                    Order tracker         28 + X
+Output pending, scheduler takes the load            Output scheduler      29 + X
+Output command built into ``ctl_out_*``             Output scheduler      30 + X
+Control crossing, slice input register              Slice                 31 + X
+LRB read                                            LRB                   32 + X
+LRB read data captured                              LRB                   33 + X
+Last beat at the head, taken on ``vrf_ld_ready``    Output queue          34 + X
+=================================================== ===================== =========
+
+A gather's index beat is accepted on the store-data port from cycle 2 and
+reaches the slice's holding registers in cycle 4, well ahead of the
+address generator, so it adds no cycle. The round trip is 34 + X cycles,
+37 at the crossbar latency of 3 that the rates of the Interface
+Specification are stated for, against the 32 that a stream of
+one-register loads needs for one load a cycle.
+
+7.2 Cycles removed
+------------------
+
+Seven cycles carry no timing path of their own. They are removed as listed
+below, each where the logic on both sides of the removed register is
+shallow, so that none of the deep stages (the dispatch compare, the element
+check and the issue select) is joined to another.
+
+=============================================== ================= =======
+Change                                          Unit              Cycles
+=============================================== ================= =======
+Issue from stage D                              Order tracker     2
+Index offsets and element adds in one stage     Address generator 1
+Load requests pass T1 when it is empty          TCM port          1
+Report from the response register cycle         TCM port          1
+Release and output pending in one cycle         Order tracker     1
+Beat 0 sent in the cycle the load is taken      Output scheduler  1
+=============================================== ================= =======
+
+A load with no store hit in stage D, or a gather whose index beats have
+arrived and whose older stores have sent their requests, issues from stage
+D when the tracker has no other candidate and the sequencer is free. Its
+row is written in the next cycle already marked issued. A load request
+reads no SDB row, so it goes from B straight to T2 whenever T1 holds no
+request, and requests still leave in order. The slice reports the lowest
+of its pending and newly finished loads in the cycle of the last response,
+and the tracker marks a load as pending output in the cycle in which it
+releases it.
+
+The round trip then becomes 27 + X cycles, 30 at X = 3. The forward path
+keeps its cycles, so a forwarding load still issues 8 cycles after its
+acceptance (Interface Specification, section 4.2).
