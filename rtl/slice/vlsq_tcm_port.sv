@@ -346,10 +346,14 @@ module vlsq_tcm_port
   logic [L-1:0]      load_last;
   logic [L-1:0]      load_pending;
   logic [L-1:0]      load_finished;
+  logic [L-1:0]      load_waiting;
   logic [L-1:0]      load_report;
 
-  // Lowest pending entry, found in groups of eight
+  // Lowest waiting entry, found in groups of eight. A load that finishes in
+  // this cycle is a candidate at once, beside those not yet reported.
   localparam int GROUPS = L / 8;
+
+  assign load_waiting = load_pending | load_finished;
 
   logic [GROUPS-1:0]         group_pending;
   logic [$clog2(GROUPS)-1:0] first_group;
@@ -359,7 +363,7 @@ module vlsq_tcm_port
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_pending[group] = |load_pending[8*group +: 8];
+      group_pending[group] = |load_waiting[8*group +: 8];
     end
     first_group = '0;
     for (int group = GROUPS - 1; group >= 0; group--) begin
@@ -367,7 +371,7 @@ module vlsq_tcm_port
         first_group = $clog2(GROUPS)'(group);
       end
     end
-    group_bits     = load_pending[8*first_group +: 8];
+    group_bits     = load_waiting[8*first_group +: 8];
     first_in_group = '0;
     for (int position = 7; position >= 0; position--) begin
       if (group_bits[position]) begin
@@ -416,7 +420,7 @@ module vlsq_tcm_port
     end else begin
       load_count   <= load_count_next;
       load_last    <= load_last_next & ~load_finished;
-      load_pending <= (load_pending & ~load_report) | load_finished;
+      load_pending <= load_waiting & ~load_report;
     end
   end
 
