@@ -773,7 +773,7 @@ module vlsq_order_tracker
       for (int load = 0; load < L; load++) begin
         ld_released[load] <= ~load_row[load] & (ld_released[load] | release_q[load]);
         ld_pending[load]  <= ~load_row[load] & ~take_onehot[load]
-                           & (ld_pending[load] | (release_q[load] & ~ld_forward[load]));
+                           & (ld_pending[load] | (release_next[load] & ~ld_forward[load]));
         lrb_free_q[load]     <= output_done & ~output_done_forward & (output_done_entry == 5'(load));
         forward_free_q[load] <= output_done & output_done_forward & (output_done_entry == 5'(load));
 

@@ -418,9 +418,18 @@ module vlsq_vrf_ctrl
   logic [1:0] lrb_beat;
   logic [1:0] lrb_last;
 
+  logic         lrb_free;
+  logic         take;
+  logic [L-1:0] pick_onehot;
+  logic [4:0]   pick_entry;
+  logic [1:0]   pick_group;
+
   logic       pop;
   logic [3:0] committed;
   logic       send_forward;
+  logic       lrb_open;
+  logic       lrb_start;
+  logic       lrb_final;
   logic       send_lrb;
   logic       send;
   logic [4:0] send_load;
@@ -436,12 +445,15 @@ module vlsq_vrf_ctrl
 
   // Forward beats go first: a new start sends beat 0 in its own cycle. LRB
   // beats also wait while a forward is ready, so that the queues drain until
-  // its beats fit. The LRB side reads its own copy of the forward start.
+  // its beats fit. The LRB side reads its own copy of the forward start. A
+  // load taken while no LRB load is being sent sends its beat 0 at once.
   assign start_last   = (2'd1 << forward_group) - 2'd1;
   assign send_forward = forward_start | forward_active;
-  assign send_lrb     = ~forward_start_control & ~forward_active & ~forward_waiting & lrb_active
-                      & (committed < 4'd8);
-  assign send         = send_forward | send_lrb;
+  assign lrb_open     = ~forward_start_control & ~forward_active & ~forward_waiting & (committed < 4'd8);
+  assign lrb_start    = lrb_open & ~lrb_active & (|output_pending);
+  assign lrb_final    = (lrb_beat == lrb_last);
+  assign send_lrb     = lrb_open & lrb_active;
+  assign send         = send_forward | send_lrb | lrb_start;
 
   always_comb begin
     if (forward_start) begin
@@ -454,11 +466,16 @@ module vlsq_vrf_ctrl
       send_row_entry = forward_row_entry;
       send_beat      = forward_beat;
       send_last      = (forward_beat == forward_last);
-    end else begin
+    end else if (lrb_active) begin
       send_load      = lrb_entry;
       send_row_entry = lrb_entry;
       send_beat      = lrb_beat;
-      send_last      = (lrb_beat == lrb_last);
+      send_last      = lrb_final;
+    end else begin
+      send_load      = pick_entry;
+      send_row_entry = pick_entry;
+      send_beat      = 2'd0;
+      send_last      = (pick_group == 2'd0);
     end
   end
 
@@ -470,13 +487,7 @@ module vlsq_vrf_ctrl
   // LRB load selection, lowest entry first
   // ---------------------------------------------------------------------------
 
-  logic         lrb_free;
-  logic         take;
-  logic [L-1:0] pick_onehot;
-  logic [4:0]   pick_entry;
-  logic [1:0]   pick_group;
-
-  assign lrb_free = ~lrb_active | (send_lrb & send_last);
+  assign lrb_free = ~lrb_active | (send_lrb & lrb_final);
 
   // The lowest pending entry picks its shape by an AND-OR over one-hot bits
   always_comb begin
@@ -527,12 +538,12 @@ module vlsq_vrf_ctrl
       end
 
       if (take) begin
-        lrb_active <= 1'b1;
+        lrb_active <= ~lrb_start | (pick_group != 2'd0);
         lrb_entry  <= pick_entry;
-        lrb_beat   <= 2'd0;
+        lrb_beat   <= {1'b0, lrb_start};
         lrb_last   <= (2'd1 << pick_group) - 2'd1;
       end else if (send_lrb) begin
-        lrb_active <= ~send_last;
+        lrb_active <= ~lrb_final;
         lrb_beat   <= lrb_beat + 2'd1;
       end
     end
@@ -551,27 +562,29 @@ module vlsq_vrf_ctrl
   // Command registers
   // ---------------------------------------------------------------------------
 
-  // Beat 0 of a new forward starts at element 0, so its range is the load's
-  // own range clamped to one register. Later beats and LRB beats take their
-  // shape from registers. The three ranges are worked out side by side and
-  // chosen last.
-  logic [8:0]  start_count;
+  // Beat 0 of a new load starts at element 0, so its range is the load's
+  // own range clamped to one register. Later beats take their shape from
+  // registers. The four ranges are worked out side by side and chosen last.
+  function automatic logic [13:0] first_range(input shape_t shape);
+    logic [8:0] count;
+    logic [6:0] start;
+    logic [6:0] stop;
+    count = 9'd64 >> shape.width;
+    start = (shape.vstart >= count) ? count[6:0] : shape.vstart[6:0];
+    stop  = (shape.vend >= count) ? count[6:0] : shape.vend[6:0];
+    return {start, stop};
+  endfunction
+
   logic [13:0] start_range;
   logic [13:0] forward_range;
+  logic [13:0] pick_range;
   logic [13:0] lrb_range;
   logic [13:0] send_range;
   logic [4:0]  send_vreg;
   logic [1:0]  send_width;
 
-  assign start_count = 9'd64 >> forward_load_shape.width;
-
-  always_comb begin
-    start_range[13:7] = (forward_load_shape.vstart >= start_count) ? start_count[6:0]
-                                                                   : forward_load_shape.vstart[6:0];
-    start_range[6:0]  = (forward_load_shape.vend >= start_count) ? start_count[6:0]
-                                                                 : forward_load_shape.vend[6:0];
-  end
-
+  assign start_range   = first_range(forward_load_shape);
+  assign pick_range    = first_range(pick_shape);
   assign forward_range = beat_range(forward_shape.width, forward_shape.vstart, forward_shape.vend,
                                      forward_beat);
   assign lrb_range     = beat_range(lrb_shape.width, lrb_shape.vstart, lrb_shape.vend, lrb_beat);
@@ -586,10 +599,14 @@ module vlsq_vrf_ctrl
       send_range = forward_range;
       send_vreg  = forward_shape.vreg + {3'd0, forward_beat};
       send_width = forward_shape.width;
-    end else begin
+    end else if (lrb_active) begin
       send_range = lrb_range;
       send_vreg  = lrb_shape.vreg + {3'd0, lrb_beat};
       send_width = lrb_shape.width;
+    end else begin
+      send_range = pick_range;
+      send_vreg  = pick_shape.vreg;
+      send_width = pick_shape.width;
     end
   end
 
