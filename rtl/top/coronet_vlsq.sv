@@ -963,6 +963,7 @@ module coronet_vlsq
   logic              bist_result_acknowledge;
   logic              beats_done;
   logic              core_idle;
+  logic              ring_running;
 
   assign beats_done = beats_idle & dispatch_idle & ~beat_push;
   assign core_idle  = dispatch_idle & tracker_idle & issue_idle & vrf_idle & (&sts_idle);
@@ -973,6 +974,7 @@ module coronet_vlsq
     .start              (bist_start),
     .beats_done         (beats_done),
     .core_idle          (core_idle),
+    .ring_running       (ring_running),
     .top_fail           (table_fail),
     .slice_fail         (sts_bist_fail),
     .hold_dispatch      (hold_dispatch),
@@ -1005,6 +1007,7 @@ module coronet_vlsq
     .bist_result_request     (bist_result_request),
     .bist_result_fail        (bist_result_fail),
     .bist_result_acknowledge (bist_result_acknowledge),
+    .ring_running            (ring_running),
     .store_error             (store_error),
     .store_error_entry       (store_error_entry),
     .bad_desc                (bad_desc)

@@ -14,6 +14,7 @@ module vlsq_mbist_ctrl
   // Quiet conditions
   input  logic                beats_done,
   input  logic                core_idle,
+  input  logic                ring_running,
 
   // Sticky fail flags
   input  logic [1:0]          top_fail,
@@ -217,8 +218,13 @@ module vlsq_mbist_ctrl
   // ===========================================================================
 
   logic selected;
+  logic reporting;
 
   assign selected = (state == STATE_SELECT) | (state == STATE_MARCH) | (state == STATE_DRAIN);
+
+  // The ports stay closed until the ring side has taken the result and
+  // cleared BIST_BUSY, but not through a ring reset, which stops no traffic
+  assign reporting = ((state == STATE_REPORT_WAIT) | (state == STATE_REPORT_HOLD)) & ring_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,9 +245,9 @@ module vlsq_mbist_ctrl
       ctl_bist_read    <= march_step & op_read;
       ctl_bist_addr    <= row;
       ctl_bist_pattern <= {background, op_value};
-      hold_dispatch    <= (state >= STATE_BEATS) & (state <= STATE_RELEASE)
+      hold_dispatch    <= (state >= STATE_BEATS) & (state <= STATE_RELEASE) | reporting
                         | (state == STATE_IDLE) & start;
-      hold_beats       <= (state >= STATE_QUIESCE) & (state <= STATE_RELEASE);
+      hold_beats       <= (state >= STATE_QUIESCE) & (state <= STATE_RELEASE) | reporting;
       result_request   <= (state == STATE_REPORT_HOLD) & ~result_acknowledge;
 
       // busy crosses to the ring clock, so it leaves a register and not the

@@ -25,6 +25,7 @@ module vlsq_ring_node
   input  logic              bist_result_request,
   input  logic [MACROS-1:0] bist_result_fail,
   output logic              bist_result_acknowledge,
+  output logic              ring_running,
 
   // Status events, core side
   input  logic              store_error,
@@ -89,6 +90,8 @@ module vlsq_ring_node
     ring_in_core_pipe_n <= ring_in_core_sync_n;
     ring_in_core_n      <= ring_in_core_pipe_n;
   end
+
+  assign ring_running = ring_in_core_n;
 
   // ===========================================================================
   // Frame handling
