@@ -642,6 +642,11 @@ module coronet_vlsq
   logic [L-1:0]                  row_store_on_load;
   logic                          row_forward;
   logic [S-1:0]                  row_forward_hits;
+  logic                          early_valid;
+  logic                          early_gather;
+  logic [4:0]                    early_entry;
+  logic [1:0]                    early_group;
+  logic [5:0]                    early_tail;
 
   logic                          bad_desc;
   logic                          dispatch_idle;
@@ -710,6 +715,11 @@ module coronet_vlsq
     .row_store_on_load  (row_store_on_load),
     .row_forward        (row_forward),
     .row_forward_hits   (row_forward_hits),
+    .early_valid        (early_valid),
+    .early_gather       (early_gather),
+    .early_entry        (early_entry),
+    .early_group        (early_group),
+    .early_tail         (early_tail),
     .ctl_salloc_valid   (ctl_salloc_valid),
     .ctl_salloc_entry   (ctl_salloc_entry),
     .ctl_salloc_lo      (ctl_salloc_lo),
@@ -804,6 +814,11 @@ module coronet_vlsq
     .row_store_on_load   (row_store_on_load),
     .row_forward         (row_forward),
     .row_forward_hits    (row_forward_hits),
+    .early_valid         (early_valid),
+    .early_gather        (early_gather),
+    .early_entry         (early_entry),
+    .early_group         (early_group),
+    .early_tail          (early_tail),
     .store_valid         (store_valid),
     .load_live           (load_live),
     .load_releasing      (load_releasing),

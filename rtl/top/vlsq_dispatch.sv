@@ -86,6 +86,13 @@ module vlsq_dispatch
   output logic                          row_forward,
   output logic [S-1:0]                  row_forward_hits,
 
+  // Load in stage D that may issue at once
+  output logic                          early_valid,
+  output logic                          early_gather,
+  output logic [4:0]                    early_entry,
+  output logic [1:0]                    early_group,
+  output logic [5:0]                    early_tail,
+
   // Store interval to the slices
   output logic                          ctl_salloc_valid,
   output logic [4:0]                    ctl_salloc_entry,
@@ -825,6 +832,15 @@ module vlsq_dispatch
   assign d_youngest_entry = d_any_below ? entry_below : entry_above;
   assign d_forward        = ~d_is_store & (d_kind != KIND_GATHER) & d_key_capable
                           & (d_any_below ? (|(youngest_below & d_key_hit)) : (|(youngest_above & d_key_hit)));
+
+  // A load with no store hit, or a gather, which takes no store bits, is
+  // offered to the issue select a cycle ahead of its row write. The tracker
+  // adds the gather's own conditions.
+  assign early_valid  = d_valid & ~d_is_store & ((d_kind == KIND_GATHER) | ~(|d_store_hit));
+  assign early_gather = (d_kind == KIND_GATHER);
+  assign early_entry  = d_entry;
+  assign early_group  = d_group;
+  assign early_tail   = d_tail;
 
   // ===========================================================================
   // Stage H: mask, forward choice and row write

@@ -27,6 +27,13 @@ module vlsq_order_tracker
   input  logic                row_forward,
   input  logic [S-1:0]        row_forward_hits,
 
+  // Load in dispatch stage D, one cycle ahead of its row
+  input  logic                early_valid,
+  input  logic                early_gather,
+  input  logic [4:0]          early_entry,
+  input  logic [1:0]          early_group,
+  input  logic [5:0]          early_tail,
+
   // Entry state for dispatch
   output logic [S-1:0]        store_valid,
   output logic [L-1:0]        load_live,
@@ -226,6 +233,9 @@ module vlsq_order_tracker
   logic         issue_free;
   logic         store_go;
   logic         load_go;
+  logic         early_ready;
+  logic         early_go;
+  logic         early_q;
   logic         forward_go;
 
   // Oldest first: a candidate wins when no older one is a candidate
@@ -283,7 +293,9 @@ module vlsq_order_tracker
       seq_beat     <= '0;
       seq_last     <= '0;
       prefer_store <= 1'b0;
+      early_q      <= 1'b0;
     end else begin
+      early_q <= early_go;
       if (store_go) begin
         seq_valid    <= 1'b1;
         seq_is_store <= 1'b1;
@@ -296,6 +308,12 @@ module vlsq_order_tracker
         seq_entry    <= tcm_entry;
         seq_beat     <= '0;
         seq_last     <= (2'd1 << tcm_group) - 2'd1;
+      end else if (early_go) begin
+        seq_valid    <= 1'b1;
+        seq_is_store <= 1'b0;
+        seq_entry    <= early_entry;
+        seq_beat     <= '0;
+        seq_last     <= (2'd1 << early_group) - 2'd1;
       end else if (emit) begin
         seq_valid <= (seq_beat != seq_last);
         seq_beat  <= seq_beat + 2'd1;
@@ -429,6 +447,18 @@ module vlsq_order_tracker
       sent_queue[sent_write] <= emit_count;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Issue from dispatch stage D
+  // ---------------------------------------------------------------------------
+
+  // The load in dispatch stage D issues when nothing in the tracker competes.
+  // Its row, written in the next cycle, is then marked issued. A gather also
+  // needs its index beats and every older store sent, as in the tracker.
+  assign early_ready = early_valid
+                     & (~early_gather | ((ld_index[early_entry] | index_arrives[early_entry])
+                                         & (sent_position_copy[0] == early_tail)));
+  assign early_go    = early_ready & issue_free & ~any_tcm & ~store_candidate_q;
 
   // ===========================================================================
   // Forward start
@@ -683,9 +713,9 @@ module vlsq_order_tracker
       ld_valid_next[load]   = (ld_valid[load] & ~free_now[load]) | load_row[load];
       ld_forward_next[load] = load_row[load] ? row_forward : ld_forward[load];
       ld_gather_next[load]  = load_row[load] ? (row_kind == KIND_GATHER) : ld_gather[load];
-      ld_issued_next[load]  = ~load_row[load]
-                            & (ld_issued[load] | (tcm_select[load] & load_go)
-                                               | (forward_select[load] & forward_go));
+      ld_issued_next[load]  = load_row[load] ? early_q
+                                             : (ld_issued[load] | (tcm_select[load] & load_go)
+                                                                | (forward_select[load] & forward_go));
       ld_index_next[load]   = (ld_index[load] & ~free_now[load]) | index_arrives[load];
 
       // The youngest older overlapping store, or the forward source
@@ -833,6 +863,8 @@ module vlsq_order_tracker
         else $error("store row written over a live entry");
       assert (!(row_valid && !row_is_store && ld_valid[row_entry] && !free_now[row_entry]))
         else $error("load row written over a live entry");
+      assert (!early_q || (row_valid && !row_is_store && row_entry == seq_entry && !seq_is_store))
+        else $error("load issued from stage D has no row written after it");
       assert (!(retire_q && forward_count[retire_entry_q] != 6'd0))
         else $error("store retired with a forward still to be read");
       assert (sent_level <= 5'd9)
