@@ -153,31 +153,45 @@ module vlsq_tcm_port
   logic [7:0]       t2_carry;
   logic             t2_byte_lanes;
 
+  // A load reads no SDB row, so its request goes from B straight to T2
+  // whenever T1 is empty. Requests still reach the pins in order.
+  logic skip_t1;
+
+  assign skip_t1 = send & ~b_store & ~t1_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
     end else begin
-      t1_valid <= send;
-      t2_valid <= t1_valid;
+      t1_valid <= send & ~skip_t1;
+      t2_valid <= t1_valid | skip_t1;
     end
   end
 
   // The odd lane of a 32-bit element addresses its upper half, 2 bytes up.
   // The lower 20 bits are stepped here and the carry is added to the upper
   // 20 bits on the way into the pins register.
-  logic [7:0][39:0] t1_addr;
-  logic [7:0]       t1_carry;
-
-  always_comb begin
+  function automatic logic [327:0] place_lanes(input logic [7:0][39:0] base, input logic wide);
+    logic [7:0][39:0] addr;
+    logic [7:0]       carry;
     for (int lane = 0; lane < 8; lane++) begin
-      t1_addr[lane]  = t1_lane_base[lane];
-      t1_carry[lane] = 1'b0;
-      if (t1_wide && lane[0]) begin
-        {t1_carry[lane], t1_addr[lane][19:1]} = {1'b0, t1_lane_base[lane][19:1]} + 20'd1;
+      addr[lane]  = base[lane];
+      carry[lane] = 1'b0;
+      if (wide && lane[0]) begin
+        {carry[lane], addr[lane][19:1]} = {1'b0, base[lane][19:1]} + 20'd1;
       end
     end
-  end
+    return {carry, addr};
+  endfunction
+
+  logic [7:0][39:0] t1_addr;
+  logic [7:0]       t1_carry;
+  logic [7:0][39:0] b_addr;
+  logic [7:0]       b_carry;
+
+  assign {t1_carry, t1_addr} = place_lanes(t1_lane_base, t1_wide);
+  assign {b_carry, b_addr}   = place_lanes(lane_base, wide_elements);
 
   always_ff @(posedge clk) begin
     t1_write      <= b_store;
@@ -186,12 +200,21 @@ module vlsq_tcm_port
     t1_lane_base  <= lane_base;
     t1_wide       <= wide_elements;
     t1_byte_lanes <= b_byte_lanes;
-    t2_write      <= t1_write;
-    t2_tag        <= t1_tag;
-    t2_enable     <= t1_enable;
-    t2_addr       <= t1_addr;
-    t2_carry      <= t1_carry;
-    t2_byte_lanes <= t1_byte_lanes;
+    if (t1_valid) begin
+      t2_write      <= t1_write;
+      t2_tag        <= t1_tag;
+      t2_enable     <= t1_enable;
+      t2_addr       <= t1_addr;
+      t2_carry      <= t1_carry;
+      t2_byte_lanes <= t1_byte_lanes;
+    end else begin
+      t2_write      <= b_store;
+      t2_tag        <= {b_store, b_entry, current_beat, b_part};
+      t2_enable     <= current_enable;
+      t2_addr       <= b_addr;
+      t2_carry      <= b_carry;
+      t2_byte_lanes <= b_byte_lanes;
+    end
   end
 
   logic [319:0] pin_addr;
