@@ -34,7 +34,7 @@ module vlsq_addr_gen
   output logic                consume,
   input  logic [127:0]        read_data,
 
-  // Element ranges, registered, to the checker
+  // Element ranges to the checker
   output logic                out_valid,
   output logic [7:0][39:0]    out_lo,
   output logic [7:0][39:0]    out_hi,
@@ -235,7 +235,7 @@ module vlsq_addr_gen
   end
 
   // ===========================================================================
-  // G: index words and element offsets
+  // G: index words, element offsets and element byte ranges
   // ===========================================================================
 
   logic                    g_valid;
@@ -251,7 +251,7 @@ module vlsq_addr_gen
   logic                    g_last;
   logic                    g_pair;
   logic                    g_part;
-  logic [39:0]             g_base;
+  logic [1:0][39:0]        g_base;
   logic signed [7:0][27:0] g_lane_low;
   logic [7:0]              g_slot_active;
   logic [15:0]             g_enable;
@@ -323,7 +323,7 @@ module vlsq_addr_gen
       g_last        <= m_last;
       g_pair        <= m_pair;
       g_part        <= m_part;
-      g_base        <= m_base;
+      g_base        <= {2{m_base}};
       g_lane_low    <= m_lane_low;
       g_slot_active <= m_slot_active;
       g_enable      <= m_enable;
@@ -378,67 +378,42 @@ module vlsq_addr_gen
   end
 
   // The last byte of an element is its first plus the size less one, for
-  // strided and indexed elements alike
-  logic [39:0] g_base_high;
+  // strided and indexed elements alike. The base is held twice, one copy
+  // for each half of the slots, to keep the load on its flops small.
+  logic [39:0] g_size_less_one;
 
   always_comb begin
     unique case (g_width)
-      WIDTH_16: g_base_high = g_base + 40'd1;
-      WIDTH_32: g_base_high = g_base + 40'd3;
-      default:  g_base_high = g_base;
+      WIDTH_16: g_size_less_one = 40'd1;
+      WIDTH_32: g_size_less_one = 40'd3;
+      default:  g_size_less_one = 40'd0;
     endcase
   end
 
-  // ===========================================================================
-  // E: element byte ranges, offsets registered ahead of the adds
-  // ===========================================================================
-
-  // The bases are held twice, one copy for each half of the slots, to keep
-  // the load on their flops small
-  logic             e_valid;
-  logic [7:0][39:0] e_offset;
-  logic [1:0][39:0] e_base_low;
-  logic [1:0][39:0] e_base_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e_valid <= 1'b0;
-    end else if (!stall) begin
-      e_valid <= g_valid & ~g_pair;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      e_offset        <= g_offset;
-      e_base_low      <= {2{g_base}};
-      e_base_high     <= {2{g_base_high}};
-      out_merged      <= g_merged;
-      out_slot_active <= g_merged ? {g_slot_active[3:0], pair_slot_active} : g_slot_active;
-      out_enable0     <= g_merged ? pair_enable : g_enable;
-      out_enable1     <= g_enable;
-      out_indexed     <= g_indexed;
-      out_unit        <= g_unit;
-      out_store       <= g_store;
-      out_width       <= g_width;
-      out_entry       <= g_entry;
-      out_beat0       <= g_merged ? pair_beat : g_beat;
-      out_beat1       <= g_beat;
-      out_last        <= g_last;
-      out_part        <= g_part;
-      out_byte_lanes  <= g_two_parts;
-      out_tail        <= g_tail;
-    end
-  end
-
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    assign out_lo[slot] = e_base_low[slot/4] + e_offset[slot];
-    assign out_hi[slot] = e_base_high[slot/4] + e_offset[slot];
+    assign out_lo[slot] = g_base[slot/4] + g_offset[slot];
+    assign out_hi[slot] = g_base[slot/4] + g_offset[slot] + g_size_less_one;
   end
 
-  assign out_valid = e_valid;
+  // The pass leaves for the checker, the first beat of a pair with the second
+  assign out_valid       = g_valid & ~g_pair;
+  assign out_merged      = g_merged;
+  assign out_slot_active = g_merged ? {g_slot_active[3:0], pair_slot_active} : g_slot_active;
+  assign out_enable0     = g_merged ? pair_enable : g_enable;
+  assign out_enable1     = g_enable;
+  assign out_indexed     = g_indexed;
+  assign out_unit        = g_unit;
+  assign out_store       = g_store;
+  assign out_width       = g_width;
+  assign out_entry       = g_entry;
+  assign out_beat0       = g_merged ? pair_beat : g_beat;
+  assign out_beat1       = g_beat;
+  assign out_last        = g_last;
+  assign out_part        = g_part;
+  assign out_byte_lanes  = g_two_parts;
+  assign out_tail        = g_tail;
 
-  assign busy = m_valid | g_valid | e_valid | pair_pending | part_q;
+  assign busy = m_valid | g_valid | pair_pending | part_q;
 
   // ===========================================================================
   // Checks
