@@ -28,7 +28,7 @@ Model               Stores   Loads   Other sizes            States       Time
 ==================  =======  ======  =====================  ===========  ======
 Messages            2        1       2 ports, 2 addresses   3,292,761    32 s
 Messages            1        2       2 ports, 2 addresses   3,363,521    28 s
-Issue pipeline      2        2       4-byte space           1,538,855    73 s
+Issue pipeline      2        2       4-byte space           1,525,199    73 s
 ==================  =======  ======  =====================  ===========  ======
 
 The message model with two stores and two loads was stopped after five
@@ -106,7 +106,10 @@ retires in the write cycle.
 
 In each cycle the issue select takes the oldest load whose dependence mask
 is clear, or whose youngest dependence is an exact match with its data in.
-A gather needs no bits and waits until every older store has drained. The
+A gather needs no bits and waits until every older store has drained. When
+the select has no load, a load in the compare stage whose new bits are all
+clear issues in that cycle, as does a gather there whose older stores have
+all drained, and its row is written as issued in the next cycle. The
 drain select takes the oldest undrained store when its data is in and its
 bits are clear. A store retires in the first cycle in which it is
 acknowledged, has no forward still to be read and is the oldest store, and
@@ -171,6 +174,9 @@ Switch                  Rule brought back                Failure
                         cycle only
 ``FORWARD_RETIRING``    Forward chosen from a store      Ownership
                         that retires in that cycle
+``EARLY_NO_BYPASS``     Load issued from the compare     Order
+                        stage ignores its hit on the
+                        store in the write stage
 ======================  ===============================  ==========
 
 Each counterexample is found within a few seconds.
@@ -202,6 +208,10 @@ The counterexamples run as follows.
 - ``FORWARD_RETIRING``: a store is acknowledged, and in the cycle in which
   it retires a younger exact-match load selects it as its forward source.
   The store's rows are free in the next cycle, before the forward is read.
+- ``EARLY_NO_BYPASS``: a store is in the write stage and a load of its
+  bytes is in the compare stage. Its only hit is on the store, which is not
+  yet a row, and without that hit the load issues before the store has
+  even drained.
 
 5 Decisions
 ===========
@@ -239,6 +249,9 @@ as below, and the RTL must do the same.
     check.
 11. Drain commands leave the tracker in store order. A younger store can be
     sent before an older one is acknowledged when the two do not overlap.
+12. A load issues from the compare stage only when the select takes no
+    load in that cycle, so the oldest-first order of the select is kept.
+    Its hits include the entry in the write stage, as for its row.
 
 6 Limits
 ========
@@ -288,3 +301,8 @@ Each counterexample of section 4 gives one directed test.
 8. Deliver a store's last acknowledgement so that it retires in the cycle
    in which a younger exact-match load first becomes ready. The load must
    return the store's data.
+9. Dispatch a store and, in the next cycle, a load of the same bytes. The
+   load must read the TCM only after the store is acknowledged. The ordering
+   runs dispatch such pairs, and an RTL in which the issue from the compare
+   stage leaves out the hit on the store in the write stage failed all three
+   of them (469, 385 and 479 errors).

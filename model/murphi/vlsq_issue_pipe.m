@@ -20,6 +20,7 @@ const
   NO_RETIRE_MASK    : false;
   FORWARD_NO_HOLD   : false;
   FORWARD_RETIRING  : false;
+  EARLY_NO_BYPASS   : false;
 
 type
   EntryId : 0..ENTRIES-1;
@@ -63,6 +64,7 @@ type
     access : Access;
     dep    : Bits;
     match  : Bits;
+    issued : boolean;
   end;
 
 -- ----------------------------------------------------------------------
@@ -349,6 +351,23 @@ begin
   endfor;
 end;
 
+-- The load in the compare stage is older than every entry allocated after
+-- it, and its row is not written yet.
+procedure check_early_issue(a : Access; rank : Rank);
+begin
+  if a.kind = LOAD then
+    for s : EntryId do
+      if is_store(s) & valid[s] & row[s].rank < rank & !row[s].acked &
+         share(row[s].access, a) then
+        error "load issued past an older store to its bytes";
+      endif;
+    endfor;
+    if write.busy & is_store(write.id) & share(write.access, a) then
+      error "load issued past an older store to its bytes";
+    endif;
+  endif;
+end;
+
 -- ----------------------------------------------------------------------
 -- Dispatch compare
 -- ----------------------------------------------------------------------
@@ -384,6 +403,24 @@ begin
     next.dep[write.id] := hit(compare.access, write.access, write.id);
     next.match[write.id] := exact(write.access, compare.access);
   endif;
+  next.issued := false;
+end;
+
+-- A load with no store hit, or a gather whose older stores have all
+-- drained, may issue from the compare stage, a cycle ahead of its row.
+function early_ready(next : Stage) : boolean;
+begin
+  if compare.access.kind = LOAD then
+    return !exists d : EntryId do
+      next.dep[d] & !(EARLY_NO_BYPASS & write.busy & d = write.id)
+    endexists;
+  elsif compare.access.kind = GATHER then
+    return !(write.busy & is_store(write.id)) &
+           forall s : EntryId do
+             (is_store(s) & valid[s] & row[s].rank < compare.rank) -> row[s].drained
+           endforall;
+  endif;
+  return false;
 end;
 
 -- ----------------------------------------------------------------------
@@ -454,10 +491,14 @@ begin
     endif;
   endfor;
 
-  -- compare stage
+  -- compare stage, which issues its load when the select has none
   next_write.busy := false;
   if compare.busy then
     run_compare(next_write);
+    if !issue_any & early_ready(next_write) then
+      check_early_issue(compare.access, compare.rank);
+      next_write.issued := true;
+    endif;
   else
     undefine next_write;
     next_write.busy := false;
@@ -544,7 +585,7 @@ begin
       row[write.id].acked := false;
       row[write.id].forwards := 0;
     else
-      row[write.id].issued := false;
+      row[write.id].issued := write.issued;
       row[write.id].back := false;
       row[write.id].released := false;
       row[write.id].forward := false;
