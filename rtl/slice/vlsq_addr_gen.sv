@@ -239,7 +239,7 @@ module vlsq_addr_gen
   // ===========================================================================
 
   logic                    g_valid;
-  logic                    g_use_fresh;
+  logic [3:0]              g_use_fresh;
   logic [127:0]            g_saved;
   logic                    g_unit;
   logic                    g_indexed;
@@ -288,7 +288,7 @@ module vlsq_addr_gen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g_valid          <= 1'b0;
-      g_use_fresh      <= 1'b0;
+      g_use_fresh      <= '0;
       g_merged         <= 1'b0;
       select_stride    <= '0;
       select_byte_low  <= '0;
@@ -298,7 +298,7 @@ module vlsq_addr_gen
       select_pair      <= '0;
     end else if (!stall) begin
       g_valid          <= m_valid;
-      g_use_fresh      <= m_wait_read & m_first_cycle;
+      g_use_fresh      <= {4{m_wait_read & m_first_cycle}};
       g_merged         <= m_valid & ~m_pair & pair_pending_next;
       select_stride    <= {8{~m_indexed}};
       select_byte_low  <= {8{m_indexed & (m_width == WIDTH_8) & ~m_part}};
@@ -307,7 +307,7 @@ module vlsq_addr_gen
       select_word      <= {8{m_indexed & (m_width == WIDTH_32) & ~(~m_pair & pair_pending_next)}};
       select_pair      <= {8{m_indexed & (m_width == WIDTH_32) & ~m_pair & pair_pending_next}};
     end else begin
-      g_use_fresh <= 1'b0;
+      g_use_fresh <= '0;
     end
   end
 
@@ -340,14 +340,18 @@ module vlsq_addr_gen
       end else if (!m_wait_read) begin
         g_saved <= m_index;
       end
-    end else if (g_use_fresh) begin
+    end else if (g_use_fresh[0]) begin
       g_saved <= read_data;
     end
   end
 
   logic [127:0] g_index;
 
-  assign g_index = g_use_fresh ? read_data : g_saved;
+  // The fresh-read flag is held once for each word of the index beat, since
+  // the element adds follow the pick in this stage
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    assign g_index[32*word +: 32] = g_use_fresh[word] ? read_data[32*word +: 32] : g_saved[32*word +: 32];
+  end
 
   always_ff @(posedge clk) begin
     if (!stall && g_valid && g_pair) begin
