@@ -10,6 +10,7 @@ module vlsq_elem_check
   input  logic               clk,
   input  logic               rst_n,
   input  logic               stall,
+  output logic               stall_up,
 
   // Element addresses from the generator
   input  logic               in_valid,
@@ -65,6 +66,13 @@ module vlsq_elem_check
   // C: addresses registered ahead of the compare
   // ===========================================================================
 
+  // A pass held in B stops the stages before it only when D has a pass to
+  // give it, so that the gap after a 32-bit pair closes while its second
+  // request is sent
+  logic d_valid;
+
+  assign stall_up = stall & d_valid;
+
   logic             c_valid;
   logic [7:0][39:0] c_lo;
   logic [7:0][39:0] c_hi;
@@ -87,13 +95,13 @@ module vlsq_elem_check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_up) begin
       c_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_up) begin
       c_lo          <= in_lo;
       c_hi          <= in_hi;
       c_slot_active <= in_slot_active;
@@ -173,7 +181,6 @@ module vlsq_elem_check
   // A store that retires while the pass waits here is dropped by the valid
   // bit below. A store allocated meanwhile is younger than the pass, so its
   // stale compare result is masked by the age test.
-  logic                 d_valid;
   logic                 d_check;
   halves_t [S-1:0][7:0] d_low_below_end;
   halves_t [S-1:0][7:0] d_high_above_start;
@@ -198,14 +205,14 @@ module vlsq_elem_check
     if (!rst_n) begin
       d_valid <= 1'b0;
       d_check <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_up) begin
       d_valid <= c_valid;
       d_check <= c_valid & c_indexed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_up) begin
       d_low_below_end    <= low_below_end;
       d_high_above_start <= high_above_start;
       d_wraps            <= element_wraps;

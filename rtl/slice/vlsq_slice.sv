@@ -230,6 +230,7 @@ module vlsq_slice
   // ===========================================================================
 
   logic             stall;
+  logic             stall_up;
   logic             lookup_valid;
   logic [7:0]       lookup_row;
   logic             hold_hit;
@@ -262,7 +263,7 @@ module vlsq_slice
   vlsq_addr_gen u_addr_gen (
     .clk             (clk),
     .rst_n           (rst_n),
-    .stall           (stall),
+    .stall           (stall_up),
     .cmd_valid       (cmd_valid),
     .cmd_kind        (cmd_kind),
     .cmd_width       (cmd_width),
@@ -334,6 +335,7 @@ module vlsq_slice
     .clk              (clk),
     .rst_n            (rst_n),
     .stall            (stall),
+    .stall_up         (stall_up),
     .in_valid         (gen_valid),
     .in_lo            (gen_lo),
     .in_hi            (gen_hi),
