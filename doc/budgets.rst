@@ -231,74 +231,73 @@ other chains and the top's scan outputs can meet their budgets.
 ------------------
 
 A load holds its destination registers from the cycle in which it is
-offered until its last beat is taken, so with 32 vector registers a stream
-of one-register loads is bound to 32 loads per round trip. The round trip
-of a one-register load with no hazard is listed below, counted in cycles
-from its acceptance (cycle 0) for a crossbar that answers in X cycles
-(0 to 3). A step is listed in the cycle in which its logic runs, and its
-registers load at the end of that cycle. The cycles were read from the RTL
-and confirmed by the workload run of the testbench (``+test=workload``,
-seed 1), with every stage's valid flag traced in ``u_slice0``. Unit-stride,
-strided and 16-bit gather loads take the same cycles, and the run gave 37
-cycles from acceptance to last beat for each of them at X = 3 (35 at
-X = 0).
+offered until its beats are taken, so with 32 vector registers a stream of
+one-register loads takes one load a cycle only while its round trip, plus
+the cycle in which a freed register is offered again, stays within 32
+cycles. The round trip of a one-register load with no hazard is listed
+below, counted in cycles from its acceptance (cycle 0) for a crossbar that
+answers in X cycles (0 for an answer in the cycle after the request). A step
+is listed in the cycle in which its logic runs, and its registers load at
+the end of that cycle. The earlier design is given beside it.
 
-=================================================== ===================== =========
-Step                                                Unit                  Cycle
-=================================================== ===================== =========
-Offer on ``disp_valid``                             Sequencer             0 or less
-Acceptance, ``disp_valid`` and ``disp_ready``       Dispatch port         0
-Stage P: decode, entry allocation, partial products Dispatch              1
-Stage O: offsets                                    Dispatch              2
-Stage M: interval with the extra bit                Dispatch              3
-Stage C: compare halves, interval array write       Dispatch              4
-Stage D: hits joined, youngest older store          Dispatch              5
-Stage H: retirement mask, row write                 Dispatch              6
-Issue select                                        Order tracker         7
-Emit, descriptor table read                         Order tracker         8
-Table read data captured                            Descriptor table      9
-Issue command built into ``ctl_iss_*``              Issue generator       10
-Control crossing, slice input register              Slice                 11
-Command queue head                                  Slice                 12
-Decode, index beat from a holding register or IDX   Address generator     13
-Base of the pass                                    Address generator     14
-Index words and element offsets                     Address generator     15
-Element address adds                                Address generator     16
-Compare halves against the store copy               Element checker       17
-OR over the store entries                           Element checker       18
-Request credit, SDB drain read (stores)             TCM port (B)          19
-Drain read in flight (T1)                           TCM port              20
-Lane placement (T2)                                 TCM port              21
-Request at the TCM pins                             TCM port              22
-Crossbar                                            Outside               23 to 22 + X
-Response at the TCM pins                            TCM port              23 + X
-Response register, LRB write, response count        TCM port              24 + X
-Completion waiting for its report                   TCM port              25 + X
-``sts_load_done`` at the slice pin                  TCM port              26 + X
-Status register at the top                          Top                   27 + X
-Release from the dependence bits                    Order tracker         28 + X
-Output pending, scheduler takes the load            Output scheduler      29 + X
-Output command built into ``ctl_out_*``             Output scheduler      30 + X
-Control crossing, slice input register              Slice                 31 + X
-LRB read                                            LRB                   32 + X
-LRB read data captured                              LRB                   33 + X
-Last beat at the head, taken on ``vrf_ld_ready``    Output queue          34 + X
-=================================================== ===================== =========
+=================================================== ================= ========= =========
+Step                                                Unit              Cycle     Earlier
+=================================================== ================= ========= =========
+Offer on ``disp_valid``                             Sequencer         0 or less 0 or less
+Acceptance, ``disp_valid`` and ``disp_ready``       Dispatch port     0         0
+Stage P: decode, entry allocation, partial products Dispatch          1         1
+Stage O: offsets                                    Dispatch          2         2
+Stage M: interval with the extra bit                Dispatch          3         3
+Stage C: compare halves, interval array write       Dispatch          4         4
+Stage D: hits joined, issue select of a clean load  Dispatch          5         5
+Stage H: retirement mask, row write                 Dispatch          6         6
+Issue select in the tracker                         Order tracker     -         7
+Emit, descriptor table read                         Order tracker     6         8
+Table read data captured                            Descriptor table  7         9
+Issue command built into ``ctl_iss_*``              Issue generator   8         10
+Control crossing, slice input register              Slice             9         11
+Command queue head                                  Slice             10        12
+Decode, index beat from a holding register or IDX   Address generator 11        13
+Base of the pass                                    Address generator 12        14
+Index words, element offsets, element adds          Address generator 13        15, 16
+Compare halves against the store copy               Element checker   14        17
+OR over the store entries                           Element checker   15        18
+Request credit, SDB drain read (stores)             TCM port (B)      16        19
+Drain read in flight (T1, stores)                   TCM port          -         20
+Lane placement (T2)                                 TCM port          17        21
+Request at the TCM pins                             TCM port          18        22
+Response at the TCM pins                            TCM port          19 + X    23 + X
+Response register, LRB write, completion, report    TCM port          20 + X    24 + X, 25 + X
+``sts_load_done`` at the slice pin                  TCM port          21 + X    26 + X
+Status register, release, output pending            Top               22 + X    27 + X to 29 + X
+Scheduler takes the load, beat 0 in ``ctl_out_*``   Output scheduler  23 + X    29 + X, 30 + X
+Control crossing, slice input register              Slice             24 + X    31 + X
+LRB read                                            LRB               25 + X    32 + X
+LRB read data captured                              LRB               26 + X    33 + X
+Last beat at the head, taken on ``vrf_ld_ready``    Output queue      27 + X    34 + X
+=================================================== ================= ========= =========
 
 A gather's index beat is accepted on the store-data port from cycle 2 and
-reaches the slice's holding registers in cycle 4, well ahead of the
-address generator, so it adds no cycle. The round trip is 34 + X cycles,
-37 at the crossbar latency of 3 that the rates of the Interface
-Specification are stated for, against the 32 that a stream of
-one-register loads needs for one load a cycle.
+reaches the slice's holding registers in cycle 4, ahead of the address
+generator, so a one-register gather takes the same cycles. The round trip
+is 27 + X cycles, 30 at X = 3, against 34 + X before. Each further register
+of a load adds a request cycle and an output beat, so a load of G registers
+returns in 27 + X + 2(G - 1) cycles, and a 32-bit gather of two registers
+takes one cycle more for the second index beat.
+
+The cycles were read from the RTL and confirmed in the workload run of the
+testbench (``+test=workload``, seed 1) with the valid flag of every stage
+traced in ``u_slice0``. At X = 3 the run gave 30 cycles from acceptance to
+last beat for unit-stride, strided and 16-bit gather loads (37 before) and
+32 for two-register unit-stride loads.
 
 7.2 Cycles removed
 ------------------
 
-Seven cycles carry no timing path of their own. They are removed as listed
-below, each where the logic on both sides of the removed register is
-shallow, so that none of the deep stages (the dispatch compare, the element
-check and the issue select) is joined to another.
+Seven cycles carried no timing path of their own and were removed as listed
+below. Each removed register had shallow logic on both sides, and none of
+the deep stages (the dispatch compare, the element check and the issue
+select) was joined to another.
 
 =============================================== ================= =======
 Change                                          Unit              Cycles
@@ -316,11 +315,38 @@ arrived and whose older stores have sent their requests, issues from stage
 D when the tracker has no other candidate and the sequencer is free. Its
 row is written in the next cycle already marked issued. A load request
 reads no SDB row, so it goes from B straight to T2 whenever T1 holds no
-request, and requests still leave in order. The slice reports the lowest
-of its pending and newly finished loads in the cycle of the last response,
+request, and requests still leave in order. The slice reports the lowest of
+its waiting and newly finished loads in the cycle after the last response,
 and the tracker marks a load as pending output in the cycle in which it
-releases it.
+releases it. The forward path keeps its cycles, so a forwarding load still
+issues 8 cycles after its acceptance (Interface Specification, section 4.2).
 
-The round trip then becomes 27 + X cycles, 30 at X = 3. The forward path
-keeps its cycles, so a forwarding load still issues 8 cycles after its
-acceptance (Interface Specification, section 4.2).
+7.3 Paths that changed
+----------------------
+
+The registers removed above put more logic on the paths below. Synthesis
+meets 841.75 ps on both levels with them, the slice with 1 ps and the top
+with 44 ps to spare by its estimate of the layout (11 ps and 45 ps before),
+the top at its aim of 95% of the period. The slack in the table is that of
+each synthesized netlist with pin loads alone, before wires, to the same
+registers in both designs, so it shows the logic that each path gained. The
+paths are to be checked again after placement.
+
+==================================================================== ====== ========
+Path                                                                 Slack  Earlier
+==================================================================== ====== ========
+Slice: IDX capture, index pick, offsets, 3-input add, ``c_hi``       69     99
+Slice: IDX capture, index pick, offsets, add, ``c_lo``               87     96
+Slice: pass in B, completion, lowest report, ``sts_load_*``          136    157
+Slice: pass in B, completion, ``load_pending``                       105    128
+Slice: lane step and pick into T2                                    145    134
+Top: stage D entry, gather index flag, early issue, ``seq_*``        159    203
+Top: forward select, release, ``ld_pending``                         186    217
+Top: output pending, lowest pick, shape, range, ``ctl_out_*``        125    168
+Top: issue select into ``ld_issued``                                 204    239
+==================================================================== ====== ========
+
+Slack is in ps. The element checker's stages before B now stop only while
+its D stage holds a pass, which puts one AND gate in front of the enables
+that the request stage's stall drives in the address generator and the
+checker.

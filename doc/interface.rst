@@ -323,8 +323,13 @@ BIST start while descriptors are queued              Queued work finishes first 
 5 Rates
 =======
 
-Without hazards the block sustains the following rates. Unit-stride and
-strided accesses take one issue slot per register of the group.
+5.1 Access rates
+----------------
+
+Without hazards the block takes accesses at the following rates. Unit-stride
+and strided accesses take one issue slot per register of the group. Stores
+and scatters hold no vector register, so these are also their sustained
+rates.
 
 ================================ =================================================
 Access                           Rate
@@ -333,12 +338,41 @@ Unit-stride, any width           One register per cycle
 Strided, 16 or 32 bits           One register per cycle
 Strided, 8 bits                  One register per two cycles
 Gather or scatter, 16 bits       One register (32 elements) per cycle
-Gather or scatter, 32 bits       32 elements (two registers) checked per cycle, sent in two cycles
+Gather or scatter, 32 bits       32 elements (two registers) per two cycles
 Gather or scatter, 8 bits        One register per two cycles
 ================================ =================================================
 
 Each slice generates and checks eight element addresses per cycle and sends
-one TCM request per cycle.
+one TCM request per cycle. A gather or scatter also takes one store-data
+beat per register for its indices.
+
+5.2 Load latency
+----------------
+
+A load without hazards returns its last beat 27 + X + 2(G - 1) cycles after
+its acceptance while ``vrf_ld_ready`` is high. Here X is the latency of the
+slowest TCM port that the load uses, counted from its request to its
+response (0 for an answer in the next cycle), and G is its number of
+registers. A 32-bit gather of two registers takes one cycle more. With X at
+3 a one-register load returns in 30 cycles.
+
+The sequencer holds a load's registers from its offer until their beats are
+taken, so a stream of loads is also bound by the 32 registers. A register is
+free for the next offer one cycle after its beat. A load stream therefore
+sustains the rates below, the lower of section 5.1 and this bound.
+
+=================================== ========================== ==========
+Load stream                         Rate with X at 3           Holds to
+=================================== ========================== ==========
+One register, or 16-bit gathers     One register per cycle     X = 4
+Two registers                       0.97 register per cycle    X = 2
+Four registers                      0.86 register per cycle    -
+32-bit gathers of two registers     0.45 gather per cycle      -
+=================================== ========================== ==========
+
+The last column gives the highest X at which the stream still takes one
+register per cycle. The workload run of the testbench measures the first
+and last rows (1.000 and 0.446 with X from 0 to 3).
 
 6 Register ring
 ===============

@@ -55,6 +55,12 @@ either goes to the slices as one issue command per register, or forwards
 from the store data buffer (SDB) when the youngest older overlapping store
 matches it exactly (Interface Specification, section 4.2).
 
+A load need not wait for its row. In the dispatch stage that joins the
+compare results, a load with no store hit issues at once when the tracker
+has no load candidate and no store ready to drain, and its row is written
+as issued in the next cycle. A gather issues there when its index beats
+have arrived and every older store has sent its requests.
+
 Stores drain in dispatch order once their data beats have arrived and no
 dependence bit on an older load or store is set. A store retires in order
 when all four slices have reported every write acknowledged, and not
@@ -76,11 +82,16 @@ retires, which needs only acknowledgements that return on the response
 path, so the hold cannot deadlock.
 
 The TCM port builds one request a cycle, with a tag of entry, beat and
-part, and sends it while it holds a request credit. Load responses are
+part, and sends it while it holds a request credit. A store request reads
+its data from the SDB in the two cycles after it takes the credit. A load
+request reads nothing, so it reaches the pins a cycle sooner whenever no
+store request is ahead of it. A pass that waits for a credit, a hit or the
+second request of a 32-bit pair stops the stages before it only while the
+checker has a pass to give it, so the gap that a pair leaves closes. Load responses are
 written into the load return buffer (LRB) with bit masks, so the two
-requests of an 8-bit beat fill one row. Each slice reports a load once
-all its responses are back, and stores in issue order once every write is
-acknowledged.
+requests of an 8-bit beat fill one row. Each slice reports a load in
+the cycle after its last response, and stores in issue order once every
+write is acknowledged.
 
 2.4 Data path
 -------------
