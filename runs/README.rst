@@ -354,3 +354,25 @@ figure that the stage does not give.
      - 0
      - -
      - `Top sign-off misses after the freeze <top_signoff_fixes.rst>`__
+   * - lat-synth
+     - 5e999f9
+     - vlsq_slice
+     - synthesis
+     - +1 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 12,009
+     - `Load round trip after RTL freeze <load_latency.rst>`__
+   * - lat-synth
+     - 5e999f9
+     - coronet_vlsq
+     - synthesis
+     - +44 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 8,559
+     - `Load round trip after RTL freeze <load_latency.rst>`__

@@ -14,7 +14,11 @@ and an 8-bit register ring on its own clock.
 **The design is not signed off.** RTL freeze is declared at commit
 65fa53a: from there on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message. Two such changes followed,
-both for the top's crossing report (commit 35bf928). The slice gives
+both for the top's crossing report (commit 35bf928). A later series cut the
+load round trip from 34 + X to 27 + X cycles for the gather-rate goal
+(commits fd0a560 to 5e999f9, Budgets, section 7). The layout, sign-off and
+gate-level figures below were made on the RTL before that series and have
+not been run again on it. The slice gives
 SIGNOFF PASS in a whole sign-off run on the final RTL. The top reaches GDS
 with its routed setup met after an ECO stage, and its sign-off fails on
 the scan ports' mission-mode budgets (a limit that misstates the
@@ -50,9 +54,11 @@ estimates.
 | Scan shift of every chain | pass | 72 chains pass | make signoff-checks on top-fix-c, 54c5c9c | met |
 | Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | slice-final, 006523e; top-fix-c, 54c5c9c | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
-| Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
-| Gather rate | >= 1.0 | 0.865 | bench workload, 2b192a5 | open |
-| Forward latency | <= 8 cycles | 8 | bench workload, 2b192a5 | met |
+| Access rate | >= 1.0 | 1.000 | bench workload, 5e999f9 | met |
+| Gather rate | >= 1.0 | 1.000 (0.865 before the latency cut) | bench workload, 5e999f9 | met |
+| 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, 5e999f9 | open |
+| Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
+| Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
 | Bench and gate-level simulation, top | all runs pass | bench 16 of 16, gatesim 24 of 24 | top-fix-c, 54c5c9c | met |
 | Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 98.0% lines, 96.7% branches; top passes in CI | slice-signoff-b; CI on 57e37c9 | met |
@@ -74,8 +80,8 @@ although the requirements time scan only in shift (the top's slack rows
 and flat timing); the top's IR drop and the clock-pin slew of one of its
 leaf buffers; the top's design rule check, which
 was not run; the slice's port budgets at the top and its routed
-utilization; and the gather rate, which 32 registers and a 37-cycle load
-round trip bound at 0.865. A CI step that stands in the pending list (as
+utilization; and the 32-bit gather rate, which 32 registers and a round trip
+of 33 to 35 cycles for a two-register gather bind at 0.446. A CI step that stands in the pending list (as
 `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
