@@ -61,7 +61,7 @@ estimates.
 | Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
 | Bench and gate-level simulation, top | all runs pass | bench 16 of 16, gatesim 24 of 24 | top-fix-c, 54c5c9c | met |
-| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 98.0% lines, 96.7% branches; top passes in CI | slice-signoff-b; CI on 57e37c9 | met |
+| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 97.9% lines, 96.6% branches; top 28 of 30 (93.3%), 98.7% lines, 97.6% branches | make mutants, 5e999f9 | met |
 | Equivalence, last netlist to RTL | proved | both levels proved (the top's after the ECO) | CI on 57e37c9 | met |
 
 ## What is closed and what is open
