@@ -92,8 +92,9 @@ module vlsq_tcm_port
   assign need_request   = second_half ? need_second_q : need_first_q;
   assign final_half     = ~b_merged | half_q;
 
-  // The credit is taken here, three cycles ahead of the pins, so that the
-  // drain read and the stages after it never stall
+  // The credit is taken here, three cycles ahead of the pins for a store
+  // and two or three for a load, so that the drain read and the stages after
+  // it never stall
   assign go        = b_valid & ~b_hold & (~need_request | (has_credit_q & (~b_store | drain_grant)));
   assign send      = go & need_request;
   assign pass_done = go & final_half;
