@@ -125,58 +125,193 @@ reason = "the start bit is written with the control toggle and held until the ac
 mode = "func"
 
 # Bumps of 16 um on the M9 straps, in two rows at a quarter and three
-# quarters of the height, each rail on every other strap pair and the rows
-# swapped, so that a rail has a bump every 43.2 um along the strip. Each
-# bump feeds its strap at five points across its width.
+# quarters of the height, each rail on every other bump column and the rows
+# swapped, so that a rail has a bump every 43.2 um along the strip. The
+# centre column, where nine tenths of the top's own power is drawn, has a
+# middle row as well. Each bump feeds the three straps of its rail under
+# it at five points along each.
+# Feed points below are written by scripts/bump_plan.py
+# (16 um bumps over three M9 straps of their rail, five points along each)
 sources.VDD = [
-  ["M9", 13.14, 25.00], ["M9", 13.14, 29.00], ["M9", 13.14, 33.00], ["M9", 13.14, 37.00], ["M9", 13.14, 41.00],
-  ["M9", 56.34, 90.76], ["M9", 56.34, 94.76], ["M9", 56.34, 98.76], ["M9", 56.34, 102.76], ["M9", 56.34, 106.76],
-  ["M9", 99.54, 25.00], ["M9", 99.54, 29.00], ["M9", 99.54, 33.00], ["M9", 99.54, 37.00], ["M9", 99.54, 41.00],
-  ["M9", 142.74, 90.76], ["M9", 142.74, 94.76], ["M9", 142.74, 98.76], ["M9", 142.74, 102.76], ["M9", 142.74, 106.76],
-  ["M9", 185.94, 25.00], ["M9", 185.94, 29.00], ["M9", 185.94, 33.00], ["M9", 185.94, 37.00], ["M9", 185.94, 41.00],
-  ["M9", 229.14, 90.76], ["M9", 229.14, 94.76], ["M9", 229.14, 98.76], ["M9", 229.14, 102.76], ["M9", 229.14, 106.76],
-  ["M9", 272.34, 25.00], ["M9", 272.34, 29.00], ["M9", 272.34, 33.00], ["M9", 272.34, 37.00], ["M9", 272.34, 41.00],
-  ["M9", 315.54, 90.76], ["M9", 315.54, 94.76], ["M9", 315.54, 98.76], ["M9", 315.54, 102.76], ["M9", 315.54, 106.76],
-  ["M9", 358.74, 25.00], ["M9", 358.74, 29.00], ["M9", 358.74, 33.00], ["M9", 358.74, 37.00], ["M9", 358.74, 41.00],
-  ["M9", 401.94, 90.76], ["M9", 401.94, 94.76], ["M9", 401.94, 98.76], ["M9", 401.94, 102.76], ["M9", 401.94, 106.76],
-  ["M9", 445.14, 25.00], ["M9", 445.14, 29.00], ["M9", 445.14, 33.00], ["M9", 445.14, 37.00], ["M9", 445.14, 41.00],
-  ["M9", 488.34, 90.76], ["M9", 488.34, 94.76], ["M9", 488.34, 98.76], ["M9", 488.34, 102.76], ["M9", 488.34, 106.76],
-  ["M9", 531.54, 25.00], ["M9", 531.54, 29.00], ["M9", 531.54, 33.00], ["M9", 531.54, 37.00], ["M9", 531.54, 41.00],
-  ["M9", 574.74, 90.76], ["M9", 574.74, 94.76], ["M9", 574.74, 98.76], ["M9", 574.74, 102.76], ["M9", 574.74, 106.76],
-  ["M9", 617.94, 25.00], ["M9", 617.94, 29.00], ["M9", 617.94, 33.00], ["M9", 617.94, 37.00], ["M9", 617.94, 41.00],
-  ["M9", 661.14, 90.76], ["M9", 661.14, 94.76], ["M9", 661.14, 98.76], ["M9", 661.14, 102.76], ["M9", 661.14, 106.76],
-  ["M9", 704.34, 25.00], ["M9", 704.34, 29.00], ["M9", 704.34, 33.00], ["M9", 704.34, 37.00], ["M9", 704.34, 41.00],
-  ["M9", 747.54, 90.76], ["M9", 747.54, 94.76], ["M9", 747.54, 98.76], ["M9", 747.54, 102.76], ["M9", 747.54, 106.76],
-  ["M9", 790.74, 25.00], ["M9", 790.74, 29.00], ["M9", 790.74, 33.00], ["M9", 790.74, 37.00], ["M9", 790.74, 41.00],
-  ["M9", 833.94, 90.76], ["M9", 833.94, 94.76], ["M9", 833.94, 98.76], ["M9", 833.94, 102.76], ["M9", 833.94, 106.76],
-  ["M9", 877.14, 25.00], ["M9", 877.14, 29.00], ["M9", 877.14, 33.00], ["M9", 877.14, 37.00], ["M9", 877.14, 41.00],
-  ["M9", 920.34, 90.76], ["M9", 920.34, 94.76], ["M9", 920.34, 98.76], ["M9", 920.34, 102.76], ["M9", 920.34, 106.76],
-  ["M9", 963.54, 25.00], ["M9", 963.54, 29.00], ["M9", 963.54, 33.00], ["M9", 963.54, 37.00], ["M9", 963.54, 41.00],
-  ["M9", 1006.74, 90.76], ["M9", 1006.74, 94.76], ["M9", 1006.74, 98.76], ["M9", 1006.74, 102.76], ["M9", 1006.74, 106.76],
+  ["M9", 14.09, 25.00], ["M9", 14.09, 29.00], ["M9", 14.09, 33.00], ["M9", 14.09, 37.00], ["M9", 14.09, 41.00],
+  ["M9", 19.49, 25.00], ["M9", 19.49, 29.00], ["M9", 19.49, 33.00], ["M9", 19.49, 37.00], ["M9", 19.49, 41.00],
+  ["M9", 51.89, 90.76], ["M9", 51.89, 94.76], ["M9", 51.89, 98.76], ["M9", 51.89, 102.76], ["M9", 51.89, 106.76],
+  ["M9", 57.29, 90.76], ["M9", 57.29, 94.76], ["M9", 57.29, 98.76], ["M9", 57.29, 102.76], ["M9", 57.29, 106.76],
+  ["M9", 62.69, 90.76], ["M9", 62.69, 94.76], ["M9", 62.69, 98.76], ["M9", 62.69, 102.76], ["M9", 62.69, 106.76],
+  ["M9", 95.09, 25.00], ["M9", 95.09, 29.00], ["M9", 95.09, 33.00], ["M9", 95.09, 37.00], ["M9", 95.09, 41.00],
+  ["M9", 100.49, 25.00], ["M9", 100.49, 29.00], ["M9", 100.49, 33.00], ["M9", 100.49, 37.00], ["M9", 100.49, 41.00],
+  ["M9", 105.89, 25.00], ["M9", 105.89, 29.00], ["M9", 105.89, 33.00], ["M9", 105.89, 37.00], ["M9", 105.89, 41.00],
+  ["M9", 138.29, 90.76], ["M9", 138.29, 94.76], ["M9", 138.29, 98.76], ["M9", 138.29, 102.76], ["M9", 138.29, 106.76],
+  ["M9", 143.69, 90.76], ["M9", 143.69, 94.76], ["M9", 143.69, 98.76], ["M9", 143.69, 102.76], ["M9", 143.69, 106.76],
+  ["M9", 149.09, 90.76], ["M9", 149.09, 94.76], ["M9", 149.09, 98.76], ["M9", 149.09, 102.76], ["M9", 149.09, 106.76],
+  ["M9", 181.49, 25.00], ["M9", 181.49, 29.00], ["M9", 181.49, 33.00], ["M9", 181.49, 37.00], ["M9", 181.49, 41.00],
+  ["M9", 186.89, 25.00], ["M9", 186.89, 29.00], ["M9", 186.89, 33.00], ["M9", 186.89, 37.00], ["M9", 186.89, 41.00],
+  ["M9", 192.29, 25.00], ["M9", 192.29, 29.00], ["M9", 192.29, 33.00], ["M9", 192.29, 37.00], ["M9", 192.29, 41.00],
+  ["M9", 224.69, 90.76], ["M9", 224.69, 94.76], ["M9", 224.69, 98.76], ["M9", 224.69, 102.76], ["M9", 224.69, 106.76],
+  ["M9", 230.09, 90.76], ["M9", 230.09, 94.76], ["M9", 230.09, 98.76], ["M9", 230.09, 102.76], ["M9", 230.09, 106.76],
+  ["M9", 235.49, 90.76], ["M9", 235.49, 94.76], ["M9", 235.49, 98.76], ["M9", 235.49, 102.76], ["M9", 235.49, 106.76],
+  ["M9", 267.89, 25.00], ["M9", 267.89, 29.00], ["M9", 267.89, 33.00], ["M9", 267.89, 37.00], ["M9", 267.89, 41.00],
+  ["M9", 273.29, 25.00], ["M9", 273.29, 29.00], ["M9", 273.29, 33.00], ["M9", 273.29, 37.00], ["M9", 273.29, 41.00],
+  ["M9", 278.69, 25.00], ["M9", 278.69, 29.00], ["M9", 278.69, 33.00], ["M9", 278.69, 37.00], ["M9", 278.69, 41.00],
+  ["M9", 311.09, 90.76], ["M9", 311.09, 94.76], ["M9", 311.09, 98.76], ["M9", 311.09, 102.76], ["M9", 311.09, 106.76],
+  ["M9", 316.49, 90.76], ["M9", 316.49, 94.76], ["M9", 316.49, 98.76], ["M9", 316.49, 102.76], ["M9", 316.49, 106.76],
+  ["M9", 321.89, 90.76], ["M9", 321.89, 94.76], ["M9", 321.89, 98.76], ["M9", 321.89, 102.76], ["M9", 321.89, 106.76],
+  ["M9", 354.29, 25.00], ["M9", 354.29, 29.00], ["M9", 354.29, 33.00], ["M9", 354.29, 37.00], ["M9", 354.29, 41.00],
+  ["M9", 359.69, 25.00], ["M9", 359.69, 29.00], ["M9", 359.69, 33.00], ["M9", 359.69, 37.00], ["M9", 359.69, 41.00],
+  ["M9", 365.09, 25.00], ["M9", 365.09, 29.00], ["M9", 365.09, 33.00], ["M9", 365.09, 37.00], ["M9", 365.09, 41.00],
+  ["M9", 397.49, 90.76], ["M9", 397.49, 94.76], ["M9", 397.49, 98.76], ["M9", 397.49, 102.76], ["M9", 397.49, 106.76],
+  ["M9", 402.89, 90.76], ["M9", 402.89, 94.76], ["M9", 402.89, 98.76], ["M9", 402.89, 102.76], ["M9", 402.89, 106.76],
+  ["M9", 408.29, 90.76], ["M9", 408.29, 94.76], ["M9", 408.29, 98.76], ["M9", 408.29, 102.76], ["M9", 408.29, 106.76],
+  ["M9", 440.69, 25.00], ["M9", 440.69, 29.00], ["M9", 440.69, 33.00], ["M9", 440.69, 37.00], ["M9", 440.69, 41.00],
+  ["M9", 446.09, 25.00], ["M9", 446.09, 29.00], ["M9", 446.09, 33.00], ["M9", 446.09, 37.00], ["M9", 446.09, 41.00],
+  ["M9", 451.49, 25.00], ["M9", 451.49, 29.00], ["M9", 451.49, 33.00], ["M9", 451.49, 37.00], ["M9", 451.49, 41.00],
+  ["M9", 483.89, 57.88], ["M9", 483.89, 61.88], ["M9", 483.89, 65.88], ["M9", 483.89, 69.88], ["M9", 483.89, 73.88],
+  ["M9", 483.89, 90.76], ["M9", 483.89, 94.76], ["M9", 483.89, 98.76], ["M9", 483.89, 102.76], ["M9", 483.89, 106.76],
+  ["M9", 489.29, 57.88], ["M9", 489.29, 61.88], ["M9", 489.29, 65.88], ["M9", 489.29, 69.88], ["M9", 489.29, 73.88],
+  ["M9", 489.29, 90.76], ["M9", 489.29, 94.76], ["M9", 489.29, 98.76], ["M9", 489.29, 102.76], ["M9", 489.29, 106.76],
+  ["M9", 494.69, 57.88], ["M9", 494.69, 61.88], ["M9", 494.69, 65.88], ["M9", 494.69, 69.88], ["M9", 494.69, 73.88],
+  ["M9", 494.69, 90.76], ["M9", 494.69, 94.76], ["M9", 494.69, 98.76], ["M9", 494.69, 102.76], ["M9", 494.69, 106.76],
+  ["M9", 505.49, 25.00], ["M9", 505.49, 29.00], ["M9", 505.49, 33.00], ["M9", 505.49, 37.00], ["M9", 505.49, 41.00],
+  ["M9", 510.89, 25.00], ["M9", 510.89, 29.00], ["M9", 510.89, 33.00], ["M9", 510.89, 37.00], ["M9", 510.89, 41.00],
+  ["M9", 516.29, 25.00], ["M9", 516.29, 29.00], ["M9", 516.29, 33.00], ["M9", 516.29, 37.00], ["M9", 516.29, 41.00],
+  ["M9", 527.09, 25.00], ["M9", 527.09, 29.00], ["M9", 527.09, 33.00], ["M9", 527.09, 37.00], ["M9", 527.09, 41.00],
+  ["M9", 532.49, 25.00], ["M9", 532.49, 29.00], ["M9", 532.49, 33.00], ["M9", 532.49, 37.00], ["M9", 532.49, 41.00],
+  ["M9", 537.89, 25.00], ["M9", 537.89, 29.00], ["M9", 537.89, 33.00], ["M9", 537.89, 37.00], ["M9", 537.89, 41.00],
+  ["M9", 548.69, 25.00], ["M9", 548.69, 29.00], ["M9", 548.69, 33.00], ["M9", 548.69, 37.00], ["M9", 548.69, 41.00],
+  ["M9", 554.09, 25.00], ["M9", 554.09, 29.00], ["M9", 554.09, 33.00], ["M9", 554.09, 37.00], ["M9", 554.09, 41.00],
+  ["M9", 559.49, 25.00], ["M9", 559.49, 29.00], ["M9", 559.49, 33.00], ["M9", 559.49, 37.00], ["M9", 559.49, 41.00],
+  ["M9", 570.29, 57.88], ["M9", 570.29, 61.88], ["M9", 570.29, 65.88], ["M9", 570.29, 69.88], ["M9", 570.29, 73.88],
+  ["M9", 570.29, 90.76], ["M9", 570.29, 94.76], ["M9", 570.29, 98.76], ["M9", 570.29, 102.76], ["M9", 570.29, 106.76],
+  ["M9", 575.69, 57.88], ["M9", 575.69, 61.88], ["M9", 575.69, 65.88], ["M9", 575.69, 69.88], ["M9", 575.69, 73.88],
+  ["M9", 575.69, 90.76], ["M9", 575.69, 94.76], ["M9", 575.69, 98.76], ["M9", 575.69, 102.76], ["M9", 575.69, 106.76],
+  ["M9", 581.09, 57.88], ["M9", 581.09, 61.88], ["M9", 581.09, 65.88], ["M9", 581.09, 69.88], ["M9", 581.09, 73.88],
+  ["M9", 581.09, 90.76], ["M9", 581.09, 94.76], ["M9", 581.09, 98.76], ["M9", 581.09, 102.76], ["M9", 581.09, 106.76],
+  ["M9", 591.89, 25.00], ["M9", 591.89, 29.00], ["M9", 591.89, 33.00], ["M9", 591.89, 37.00], ["M9", 591.89, 41.00],
+  ["M9", 597.29, 25.00], ["M9", 597.29, 29.00], ["M9", 597.29, 33.00], ["M9", 597.29, 37.00], ["M9", 597.29, 41.00],
+  ["M9", 602.69, 25.00], ["M9", 602.69, 29.00], ["M9", 602.69, 33.00], ["M9", 602.69, 37.00], ["M9", 602.69, 41.00],
+  ["M9", 613.49, 25.00], ["M9", 613.49, 29.00], ["M9", 613.49, 33.00], ["M9", 613.49, 37.00], ["M9", 613.49, 41.00],
+  ["M9", 618.89, 25.00], ["M9", 618.89, 29.00], ["M9", 618.89, 33.00], ["M9", 618.89, 37.00], ["M9", 618.89, 41.00],
+  ["M9", 624.29, 25.00], ["M9", 624.29, 29.00], ["M9", 624.29, 33.00], ["M9", 624.29, 37.00], ["M9", 624.29, 41.00],
+  ["M9", 656.69, 90.76], ["M9", 656.69, 94.76], ["M9", 656.69, 98.76], ["M9", 656.69, 102.76], ["M9", 656.69, 106.76],
+  ["M9", 662.09, 90.76], ["M9", 662.09, 94.76], ["M9", 662.09, 98.76], ["M9", 662.09, 102.76], ["M9", 662.09, 106.76],
+  ["M9", 667.49, 90.76], ["M9", 667.49, 94.76], ["M9", 667.49, 98.76], ["M9", 667.49, 102.76], ["M9", 667.49, 106.76],
+  ["M9", 699.89, 25.00], ["M9", 699.89, 29.00], ["M9", 699.89, 33.00], ["M9", 699.89, 37.00], ["M9", 699.89, 41.00],
+  ["M9", 705.29, 25.00], ["M9", 705.29, 29.00], ["M9", 705.29, 33.00], ["M9", 705.29, 37.00], ["M9", 705.29, 41.00],
+  ["M9", 710.69, 25.00], ["M9", 710.69, 29.00], ["M9", 710.69, 33.00], ["M9", 710.69, 37.00], ["M9", 710.69, 41.00],
+  ["M9", 743.09, 90.76], ["M9", 743.09, 94.76], ["M9", 743.09, 98.76], ["M9", 743.09, 102.76], ["M9", 743.09, 106.76],
+  ["M9", 748.49, 90.76], ["M9", 748.49, 94.76], ["M9", 748.49, 98.76], ["M9", 748.49, 102.76], ["M9", 748.49, 106.76],
+  ["M9", 753.89, 90.76], ["M9", 753.89, 94.76], ["M9", 753.89, 98.76], ["M9", 753.89, 102.76], ["M9", 753.89, 106.76],
+  ["M9", 786.29, 25.00], ["M9", 786.29, 29.00], ["M9", 786.29, 33.00], ["M9", 786.29, 37.00], ["M9", 786.29, 41.00],
+  ["M9", 791.69, 25.00], ["M9", 791.69, 29.00], ["M9", 791.69, 33.00], ["M9", 791.69, 37.00], ["M9", 791.69, 41.00],
+  ["M9", 797.09, 25.00], ["M9", 797.09, 29.00], ["M9", 797.09, 33.00], ["M9", 797.09, 37.00], ["M9", 797.09, 41.00],
+  ["M9", 829.49, 90.76], ["M9", 829.49, 94.76], ["M9", 829.49, 98.76], ["M9", 829.49, 102.76], ["M9", 829.49, 106.76],
+  ["M9", 834.89, 90.76], ["M9", 834.89, 94.76], ["M9", 834.89, 98.76], ["M9", 834.89, 102.76], ["M9", 834.89, 106.76],
+  ["M9", 840.29, 90.76], ["M9", 840.29, 94.76], ["M9", 840.29, 98.76], ["M9", 840.29, 102.76], ["M9", 840.29, 106.76],
+  ["M9", 872.69, 25.00], ["M9", 872.69, 29.00], ["M9", 872.69, 33.00], ["M9", 872.69, 37.00], ["M9", 872.69, 41.00],
+  ["M9", 878.09, 25.00], ["M9", 878.09, 29.00], ["M9", 878.09, 33.00], ["M9", 878.09, 37.00], ["M9", 878.09, 41.00],
+  ["M9", 883.49, 25.00], ["M9", 883.49, 29.00], ["M9", 883.49, 33.00], ["M9", 883.49, 37.00], ["M9", 883.49, 41.00],
+  ["M9", 915.89, 90.76], ["M9", 915.89, 94.76], ["M9", 915.89, 98.76], ["M9", 915.89, 102.76], ["M9", 915.89, 106.76],
+  ["M9", 921.29, 90.76], ["M9", 921.29, 94.76], ["M9", 921.29, 98.76], ["M9", 921.29, 102.76], ["M9", 921.29, 106.76],
+  ["M9", 926.69, 90.76], ["M9", 926.69, 94.76], ["M9", 926.69, 98.76], ["M9", 926.69, 102.76], ["M9", 926.69, 106.76],
+  ["M9", 959.09, 25.00], ["M9", 959.09, 29.00], ["M9", 959.09, 33.00], ["M9", 959.09, 37.00], ["M9", 959.09, 41.00],
+  ["M9", 964.49, 25.00], ["M9", 964.49, 29.00], ["M9", 964.49, 33.00], ["M9", 964.49, 37.00], ["M9", 964.49, 41.00],
+  ["M9", 969.89, 25.00], ["M9", 969.89, 29.00], ["M9", 969.89, 33.00], ["M9", 969.89, 37.00], ["M9", 969.89, 41.00],
+  ["M9", 1002.29, 90.76], ["M9", 1002.29, 94.76], ["M9", 1002.29, 98.76], ["M9", 1002.29, 102.76], ["M9", 1002.29, 106.76],
+  ["M9", 1007.69, 90.76], ["M9", 1007.69, 94.76], ["M9", 1007.69, 98.76], ["M9", 1007.69, 102.76], ["M9", 1007.69, 106.76],
+  ["M9", 1013.09, 90.76], ["M9", 1013.09, 94.76], ["M9", 1013.09, 98.76], ["M9", 1013.09, 102.76], ["M9", 1013.09, 106.76],
+  ["M9", 1045.49, 25.00], ["M9", 1045.49, 29.00], ["M9", 1045.49, 33.00], ["M9", 1045.49, 37.00], ["M9", 1045.49, 41.00],
+  ["M9", 1050.89, 25.00], ["M9", 1050.89, 29.00], ["M9", 1050.89, 33.00], ["M9", 1050.89, 37.00], ["M9", 1050.89, 41.00],
+  ["M9", 1056.29, 25.00], ["M9", 1056.29, 29.00], ["M9", 1056.29, 33.00], ["M9", 1056.29, 37.00], ["M9", 1056.29, 41.00],
 ]
 sources.VSS = [
-  ["M9", 10.54, 90.76], ["M9", 10.54, 94.76], ["M9", 10.54, 98.76], ["M9", 10.54, 102.76], ["M9", 10.54, 106.76],
-  ["M9", 53.74, 25.00], ["M9", 53.74, 29.00], ["M9", 53.74, 33.00], ["M9", 53.74, 37.00], ["M9", 53.74, 41.00],
-  ["M9", 96.94, 90.76], ["M9", 96.94, 94.76], ["M9", 96.94, 98.76], ["M9", 96.94, 102.76], ["M9", 96.94, 106.76],
-  ["M9", 140.14, 25.00], ["M9", 140.14, 29.00], ["M9", 140.14, 33.00], ["M9", 140.14, 37.00], ["M9", 140.14, 41.00],
-  ["M9", 183.34, 90.76], ["M9", 183.34, 94.76], ["M9", 183.34, 98.76], ["M9", 183.34, 102.76], ["M9", 183.34, 106.76],
-  ["M9", 226.54, 25.00], ["M9", 226.54, 29.00], ["M9", 226.54, 33.00], ["M9", 226.54, 37.00], ["M9", 226.54, 41.00],
-  ["M9", 269.74, 90.76], ["M9", 269.74, 94.76], ["M9", 269.74, 98.76], ["M9", 269.74, 102.76], ["M9", 269.74, 106.76],
-  ["M9", 312.94, 25.00], ["M9", 312.94, 29.00], ["M9", 312.94, 33.00], ["M9", 312.94, 37.00], ["M9", 312.94, 41.00],
-  ["M9", 356.14, 90.76], ["M9", 356.14, 94.76], ["M9", 356.14, 98.76], ["M9", 356.14, 102.76], ["M9", 356.14, 106.76],
-  ["M9", 399.34, 25.00], ["M9", 399.34, 29.00], ["M9", 399.34, 33.00], ["M9", 399.34, 37.00], ["M9", 399.34, 41.00],
-  ["M9", 442.54, 90.76], ["M9", 442.54, 94.76], ["M9", 442.54, 98.76], ["M9", 442.54, 102.76], ["M9", 442.54, 106.76],
-  ["M9", 485.74, 25.00], ["M9", 485.74, 29.00], ["M9", 485.74, 33.00], ["M9", 485.74, 37.00], ["M9", 485.74, 41.00],
-  ["M9", 528.94, 90.76], ["M9", 528.94, 94.76], ["M9", 528.94, 98.76], ["M9", 528.94, 102.76], ["M9", 528.94, 106.76],
-  ["M9", 572.14, 25.00], ["M9", 572.14, 29.00], ["M9", 572.14, 33.00], ["M9", 572.14, 37.00], ["M9", 572.14, 41.00],
-  ["M9", 615.34, 90.76], ["M9", 615.34, 94.76], ["M9", 615.34, 98.76], ["M9", 615.34, 102.76], ["M9", 615.34, 106.76],
-  ["M9", 658.54, 25.00], ["M9", 658.54, 29.00], ["M9", 658.54, 33.00], ["M9", 658.54, 37.00], ["M9", 658.54, 41.00],
-  ["M9", 701.74, 90.76], ["M9", 701.74, 94.76], ["M9", 701.74, 98.76], ["M9", 701.74, 102.76], ["M9", 701.74, 106.76],
-  ["M9", 744.94, 25.00], ["M9", 744.94, 29.00], ["M9", 744.94, 33.00], ["M9", 744.94, 37.00], ["M9", 744.94, 41.00],
-  ["M9", 788.14, 90.76], ["M9", 788.14, 94.76], ["M9", 788.14, 98.76], ["M9", 788.14, 102.76], ["M9", 788.14, 106.76],
-  ["M9", 831.34, 25.00], ["M9", 831.34, 29.00], ["M9", 831.34, 33.00], ["M9", 831.34, 37.00], ["M9", 831.34, 41.00],
-  ["M9", 874.54, 90.76], ["M9", 874.54, 94.76], ["M9", 874.54, 98.76], ["M9", 874.54, 102.76], ["M9", 874.54, 106.76],
-  ["M9", 917.74, 25.00], ["M9", 917.74, 29.00], ["M9", 917.74, 33.00], ["M9", 917.74, 37.00], ["M9", 917.74, 41.00],
-  ["M9", 960.94, 90.76], ["M9", 960.94, 94.76], ["M9", 960.94, 98.76], ["M9", 960.94, 102.76], ["M9", 960.94, 106.76],
-  ["M9", 1004.14, 25.00], ["M9", 1004.14, 29.00], ["M9", 1004.14, 33.00], ["M9", 1004.14, 37.00], ["M9", 1004.14, 41.00],
+  ["M9", 11.39, 90.76], ["M9", 11.39, 94.76], ["M9", 11.39, 98.76], ["M9", 11.39, 102.76], ["M9", 11.39, 106.76],
+  ["M9", 16.79, 90.76], ["M9", 16.79, 94.76], ["M9", 16.79, 98.76], ["M9", 16.79, 102.76], ["M9", 16.79, 106.76],
+  ["M9", 49.19, 25.00], ["M9", 49.19, 29.00], ["M9", 49.19, 33.00], ["M9", 49.19, 37.00], ["M9", 49.19, 41.00],
+  ["M9", 54.59, 25.00], ["M9", 54.59, 29.00], ["M9", 54.59, 33.00], ["M9", 54.59, 37.00], ["M9", 54.59, 41.00],
+  ["M9", 59.99, 25.00], ["M9", 59.99, 29.00], ["M9", 59.99, 33.00], ["M9", 59.99, 37.00], ["M9", 59.99, 41.00],
+  ["M9", 92.39, 90.76], ["M9", 92.39, 94.76], ["M9", 92.39, 98.76], ["M9", 92.39, 102.76], ["M9", 92.39, 106.76],
+  ["M9", 97.79, 90.76], ["M9", 97.79, 94.76], ["M9", 97.79, 98.76], ["M9", 97.79, 102.76], ["M9", 97.79, 106.76],
+  ["M9", 103.19, 90.76], ["M9", 103.19, 94.76], ["M9", 103.19, 98.76], ["M9", 103.19, 102.76], ["M9", 103.19, 106.76],
+  ["M9", 135.59, 25.00], ["M9", 135.59, 29.00], ["M9", 135.59, 33.00], ["M9", 135.59, 37.00], ["M9", 135.59, 41.00],
+  ["M9", 140.99, 25.00], ["M9", 140.99, 29.00], ["M9", 140.99, 33.00], ["M9", 140.99, 37.00], ["M9", 140.99, 41.00],
+  ["M9", 146.39, 25.00], ["M9", 146.39, 29.00], ["M9", 146.39, 33.00], ["M9", 146.39, 37.00], ["M9", 146.39, 41.00],
+  ["M9", 178.79, 90.76], ["M9", 178.79, 94.76], ["M9", 178.79, 98.76], ["M9", 178.79, 102.76], ["M9", 178.79, 106.76],
+  ["M9", 184.19, 90.76], ["M9", 184.19, 94.76], ["M9", 184.19, 98.76], ["M9", 184.19, 102.76], ["M9", 184.19, 106.76],
+  ["M9", 189.59, 90.76], ["M9", 189.59, 94.76], ["M9", 189.59, 98.76], ["M9", 189.59, 102.76], ["M9", 189.59, 106.76],
+  ["M9", 221.99, 25.00], ["M9", 221.99, 29.00], ["M9", 221.99, 33.00], ["M9", 221.99, 37.00], ["M9", 221.99, 41.00],
+  ["M9", 227.39, 25.00], ["M9", 227.39, 29.00], ["M9", 227.39, 33.00], ["M9", 227.39, 37.00], ["M9", 227.39, 41.00],
+  ["M9", 232.79, 25.00], ["M9", 232.79, 29.00], ["M9", 232.79, 33.00], ["M9", 232.79, 37.00], ["M9", 232.79, 41.00],
+  ["M9", 265.19, 90.76], ["M9", 265.19, 94.76], ["M9", 265.19, 98.76], ["M9", 265.19, 102.76], ["M9", 265.19, 106.76],
+  ["M9", 270.59, 90.76], ["M9", 270.59, 94.76], ["M9", 270.59, 98.76], ["M9", 270.59, 102.76], ["M9", 270.59, 106.76],
+  ["M9", 275.99, 90.76], ["M9", 275.99, 94.76], ["M9", 275.99, 98.76], ["M9", 275.99, 102.76], ["M9", 275.99, 106.76],
+  ["M9", 308.39, 25.00], ["M9", 308.39, 29.00], ["M9", 308.39, 33.00], ["M9", 308.39, 37.00], ["M9", 308.39, 41.00],
+  ["M9", 313.79, 25.00], ["M9", 313.79, 29.00], ["M9", 313.79, 33.00], ["M9", 313.79, 37.00], ["M9", 313.79, 41.00],
+  ["M9", 319.19, 25.00], ["M9", 319.19, 29.00], ["M9", 319.19, 33.00], ["M9", 319.19, 37.00], ["M9", 319.19, 41.00],
+  ["M9", 351.59, 90.76], ["M9", 351.59, 94.76], ["M9", 351.59, 98.76], ["M9", 351.59, 102.76], ["M9", 351.59, 106.76],
+  ["M9", 356.99, 90.76], ["M9", 356.99, 94.76], ["M9", 356.99, 98.76], ["M9", 356.99, 102.76], ["M9", 356.99, 106.76],
+  ["M9", 362.39, 90.76], ["M9", 362.39, 94.76], ["M9", 362.39, 98.76], ["M9", 362.39, 102.76], ["M9", 362.39, 106.76],
+  ["M9", 394.79, 25.00], ["M9", 394.79, 29.00], ["M9", 394.79, 33.00], ["M9", 394.79, 37.00], ["M9", 394.79, 41.00],
+  ["M9", 400.19, 25.00], ["M9", 400.19, 29.00], ["M9", 400.19, 33.00], ["M9", 400.19, 37.00], ["M9", 400.19, 41.00],
+  ["M9", 405.59, 25.00], ["M9", 405.59, 29.00], ["M9", 405.59, 33.00], ["M9", 405.59, 37.00], ["M9", 405.59, 41.00],
+  ["M9", 437.99, 90.76], ["M9", 437.99, 94.76], ["M9", 437.99, 98.76], ["M9", 437.99, 102.76], ["M9", 437.99, 106.76],
+  ["M9", 443.39, 90.76], ["M9", 443.39, 94.76], ["M9", 443.39, 98.76], ["M9", 443.39, 102.76], ["M9", 443.39, 106.76],
+  ["M9", 448.79, 90.76], ["M9", 448.79, 94.76], ["M9", 448.79, 98.76], ["M9", 448.79, 102.76], ["M9", 448.79, 106.76],
+  ["M9", 481.19, 25.00], ["M9", 481.19, 29.00], ["M9", 481.19, 33.00], ["M9", 481.19, 37.00], ["M9", 481.19, 41.00],
+  ["M9", 486.59, 25.00], ["M9", 486.59, 29.00], ["M9", 486.59, 33.00], ["M9", 486.59, 37.00], ["M9", 486.59, 41.00],
+  ["M9", 491.99, 25.00], ["M9", 491.99, 29.00], ["M9", 491.99, 33.00], ["M9", 491.99, 37.00], ["M9", 491.99, 41.00],
+  ["M9", 502.79, 90.76], ["M9", 502.79, 94.76], ["M9", 502.79, 98.76], ["M9", 502.79, 102.76], ["M9", 502.79, 106.76],
+  ["M9", 508.19, 90.76], ["M9", 508.19, 94.76], ["M9", 508.19, 98.76], ["M9", 508.19, 102.76], ["M9", 508.19, 106.76],
+  ["M9", 513.59, 90.76], ["M9", 513.59, 94.76], ["M9", 513.59, 98.76], ["M9", 513.59, 102.76], ["M9", 513.59, 106.76],
+  ["M9", 524.39, 57.88], ["M9", 524.39, 61.88], ["M9", 524.39, 65.88], ["M9", 524.39, 69.88], ["M9", 524.39, 73.88],
+  ["M9", 524.39, 90.76], ["M9", 524.39, 94.76], ["M9", 524.39, 98.76], ["M9", 524.39, 102.76], ["M9", 524.39, 106.76],
+  ["M9", 529.79, 57.88], ["M9", 529.79, 61.88], ["M9", 529.79, 65.88], ["M9", 529.79, 69.88], ["M9", 529.79, 73.88],
+  ["M9", 529.79, 90.76], ["M9", 529.79, 94.76], ["M9", 529.79, 98.76], ["M9", 529.79, 102.76], ["M9", 529.79, 106.76],
+  ["M9", 535.19, 57.88], ["M9", 535.19, 61.88], ["M9", 535.19, 65.88], ["M9", 535.19, 69.88], ["M9", 535.19, 73.88],
+  ["M9", 535.19, 90.76], ["M9", 535.19, 94.76], ["M9", 535.19, 98.76], ["M9", 535.19, 102.76], ["M9", 535.19, 106.76],
+  ["M9", 545.99, 90.76], ["M9", 545.99, 94.76], ["M9", 545.99, 98.76], ["M9", 545.99, 102.76], ["M9", 545.99, 106.76],
+  ["M9", 551.39, 90.76], ["M9", 551.39, 94.76], ["M9", 551.39, 98.76], ["M9", 551.39, 102.76], ["M9", 551.39, 106.76],
+  ["M9", 556.79, 90.76], ["M9", 556.79, 94.76], ["M9", 556.79, 98.76], ["M9", 556.79, 102.76], ["M9", 556.79, 106.76],
+  ["M9", 567.59, 25.00], ["M9", 567.59, 29.00], ["M9", 567.59, 33.00], ["M9", 567.59, 37.00], ["M9", 567.59, 41.00],
+  ["M9", 572.99, 25.00], ["M9", 572.99, 29.00], ["M9", 572.99, 33.00], ["M9", 572.99, 37.00], ["M9", 572.99, 41.00],
+  ["M9", 578.39, 25.00], ["M9", 578.39, 29.00], ["M9", 578.39, 33.00], ["M9", 578.39, 37.00], ["M9", 578.39, 41.00],
+  ["M9", 589.19, 90.76], ["M9", 589.19, 94.76], ["M9", 589.19, 98.76], ["M9", 589.19, 102.76], ["M9", 589.19, 106.76],
+  ["M9", 594.59, 90.76], ["M9", 594.59, 94.76], ["M9", 594.59, 98.76], ["M9", 594.59, 102.76], ["M9", 594.59, 106.76],
+  ["M9", 599.99, 90.76], ["M9", 599.99, 94.76], ["M9", 599.99, 98.76], ["M9", 599.99, 102.76], ["M9", 599.99, 106.76],
+  ["M9", 610.79, 57.88], ["M9", 610.79, 61.88], ["M9", 610.79, 65.88], ["M9", 610.79, 69.88], ["M9", 610.79, 73.88],
+  ["M9", 610.79, 90.76], ["M9", 610.79, 94.76], ["M9", 610.79, 98.76], ["M9", 610.79, 102.76], ["M9", 610.79, 106.76],
+  ["M9", 616.19, 57.88], ["M9", 616.19, 61.88], ["M9", 616.19, 65.88], ["M9", 616.19, 69.88], ["M9", 616.19, 73.88],
+  ["M9", 616.19, 90.76], ["M9", 616.19, 94.76], ["M9", 616.19, 98.76], ["M9", 616.19, 102.76], ["M9", 616.19, 106.76],
+  ["M9", 621.59, 57.88], ["M9", 621.59, 61.88], ["M9", 621.59, 65.88], ["M9", 621.59, 69.88], ["M9", 621.59, 73.88],
+  ["M9", 621.59, 90.76], ["M9", 621.59, 94.76], ["M9", 621.59, 98.76], ["M9", 621.59, 102.76], ["M9", 621.59, 106.76],
+  ["M9", 653.99, 25.00], ["M9", 653.99, 29.00], ["M9", 653.99, 33.00], ["M9", 653.99, 37.00], ["M9", 653.99, 41.00],
+  ["M9", 659.39, 25.00], ["M9", 659.39, 29.00], ["M9", 659.39, 33.00], ["M9", 659.39, 37.00], ["M9", 659.39, 41.00],
+  ["M9", 664.79, 25.00], ["M9", 664.79, 29.00], ["M9", 664.79, 33.00], ["M9", 664.79, 37.00], ["M9", 664.79, 41.00],
+  ["M9", 697.19, 90.76], ["M9", 697.19, 94.76], ["M9", 697.19, 98.76], ["M9", 697.19, 102.76], ["M9", 697.19, 106.76],
+  ["M9", 702.59, 90.76], ["M9", 702.59, 94.76], ["M9", 702.59, 98.76], ["M9", 702.59, 102.76], ["M9", 702.59, 106.76],
+  ["M9", 707.99, 90.76], ["M9", 707.99, 94.76], ["M9", 707.99, 98.76], ["M9", 707.99, 102.76], ["M9", 707.99, 106.76],
+  ["M9", 740.39, 25.00], ["M9", 740.39, 29.00], ["M9", 740.39, 33.00], ["M9", 740.39, 37.00], ["M9", 740.39, 41.00],
+  ["M9", 745.79, 25.00], ["M9", 745.79, 29.00], ["M9", 745.79, 33.00], ["M9", 745.79, 37.00], ["M9", 745.79, 41.00],
+  ["M9", 751.19, 25.00], ["M9", 751.19, 29.00], ["M9", 751.19, 33.00], ["M9", 751.19, 37.00], ["M9", 751.19, 41.00],
+  ["M9", 783.59, 90.76], ["M9", 783.59, 94.76], ["M9", 783.59, 98.76], ["M9", 783.59, 102.76], ["M9", 783.59, 106.76],
+  ["M9", 788.99, 90.76], ["M9", 788.99, 94.76], ["M9", 788.99, 98.76], ["M9", 788.99, 102.76], ["M9", 788.99, 106.76],
+  ["M9", 794.39, 90.76], ["M9", 794.39, 94.76], ["M9", 794.39, 98.76], ["M9", 794.39, 102.76], ["M9", 794.39, 106.76],
+  ["M9", 826.79, 25.00], ["M9", 826.79, 29.00], ["M9", 826.79, 33.00], ["M9", 826.79, 37.00], ["M9", 826.79, 41.00],
+  ["M9", 832.19, 25.00], ["M9", 832.19, 29.00], ["M9", 832.19, 33.00], ["M9", 832.19, 37.00], ["M9", 832.19, 41.00],
+  ["M9", 837.59, 25.00], ["M9", 837.59, 29.00], ["M9", 837.59, 33.00], ["M9", 837.59, 37.00], ["M9", 837.59, 41.00],
+  ["M9", 869.99, 90.76], ["M9", 869.99, 94.76], ["M9", 869.99, 98.76], ["M9", 869.99, 102.76], ["M9", 869.99, 106.76],
+  ["M9", 875.39, 90.76], ["M9", 875.39, 94.76], ["M9", 875.39, 98.76], ["M9", 875.39, 102.76], ["M9", 875.39, 106.76],
+  ["M9", 880.79, 90.76], ["M9", 880.79, 94.76], ["M9", 880.79, 98.76], ["M9", 880.79, 102.76], ["M9", 880.79, 106.76],
+  ["M9", 913.19, 25.00], ["M9", 913.19, 29.00], ["M9", 913.19, 33.00], ["M9", 913.19, 37.00], ["M9", 913.19, 41.00],
+  ["M9", 918.59, 25.00], ["M9", 918.59, 29.00], ["M9", 918.59, 33.00], ["M9", 918.59, 37.00], ["M9", 918.59, 41.00],
+  ["M9", 923.99, 25.00], ["M9", 923.99, 29.00], ["M9", 923.99, 33.00], ["M9", 923.99, 37.00], ["M9", 923.99, 41.00],
+  ["M9", 956.39, 90.76], ["M9", 956.39, 94.76], ["M9", 956.39, 98.76], ["M9", 956.39, 102.76], ["M9", 956.39, 106.76],
+  ["M9", 961.79, 90.76], ["M9", 961.79, 94.76], ["M9", 961.79, 98.76], ["M9", 961.79, 102.76], ["M9", 961.79, 106.76],
+  ["M9", 967.19, 90.76], ["M9", 967.19, 94.76], ["M9", 967.19, 98.76], ["M9", 967.19, 102.76], ["M9", 967.19, 106.76],
+  ["M9", 999.59, 25.00], ["M9", 999.59, 29.00], ["M9", 999.59, 33.00], ["M9", 999.59, 37.00], ["M9", 999.59, 41.00],
+  ["M9", 1004.99, 25.00], ["M9", 1004.99, 29.00], ["M9", 1004.99, 33.00], ["M9", 1004.99, 37.00], ["M9", 1004.99, 41.00],
+  ["M9", 1010.39, 25.00], ["M9", 1010.39, 29.00], ["M9", 1010.39, 33.00], ["M9", 1010.39, 37.00], ["M9", 1010.39, 41.00],
+  ["M9", 1042.79, 90.76], ["M9", 1042.79, 94.76], ["M9", 1042.79, 98.76], ["M9", 1042.79, 102.76], ["M9", 1042.79, 106.76],
+  ["M9", 1048.19, 90.76], ["M9", 1048.19, 94.76], ["M9", 1048.19, 98.76], ["M9", 1048.19, 102.76], ["M9", 1048.19, 106.76],
+  ["M9", 1053.59, 90.76], ["M9", 1053.59, 94.76], ["M9", 1053.59, 98.76], ["M9", 1053.59, 102.76], ["M9", 1053.59, 106.76],
 ]
+# End of the feed points written by scripts/bump_plan.py

@@ -32,34 +32,41 @@ set m7_offset  3.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset $m7_offset
 
-# M8 and M9 carry no signals, so both are a dense mesh that spreads each
-# bump's current over the strip. Every eighth M9 pair holds the bumps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 10.0
+# M8 and M9 carry no signals, so both are a mesh as dense as the kit's
+# spacing of 1 um between wide straps allows, which spreads each bump's
+# current over the strip. M8 takes the widest strap, 2 um. M9 keeps the
+# 5.4 um pitch of the bump columns, and every eighth M9 pair holds bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 10.0
 
 # ------------------------------------------------------------------------------
-# M7 pairs over the slices' SRAM columns
+# M7 pairs over the slices' supply pin shapes
 # ------------------------------------------------------------------------------
 
-# Current enters a slice only where an M7 pair crosses its M6 pins, and a
-# register file's 16 mA dropped about 66 mV running along M6 to a pair 10 to
-# 18 um away. Every SRAM column of every copy therefore gets a pair over its
-# centre. The columns are the macros' x extents in the slice's own frame.
-set sram_columns {
-  IDX    0.584   17.304
-  LRB  170.416  178.776
-  SDB  213.792  222.152
+# A slice's M6 supply pins are cut into equal shapes along each strap, and
+# the drop analysis draws the slice's current from the middle of each
+# shape. With one shape a strap, the whole current entered on the centre
+# line and the top read 5.12% of drop. Every shape column gets a pair over
+# its middle. The columns are the shapes' x extents in the slice's own frame.
+set db [ord::get_db]
+set slice_master [$db findMaster vlsq_slice]
+set master_dbu [[$db getTech] getDbUnitsPerMicron]
+set pin_columns {}
+foreach mpin [[$slice_master findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if { [[$box getTechLayer] getName] eq "M6" } {
+      lappend pin_columns [list [expr { double([$box xMin]) / $master_dbu }] \
+        [expr { double([$box xMax]) / $master_dbu }]]
+    }
+  }
 }
-
-# The drop analysis takes a slice's whole current from the middle of each
-# of its M6 pins, where the nearest pair stood 5 um away, so that 0.288 um
-# of M6 carried 9 mA a strap and the top read 12% of drop. Each copy gets
-# a pair over its middle as well.
-lappend sram_columns MIDDLE 107.348 115.348
-
-# A regular pair at a column's edge still left its register files 10 mV
-# down, so it stands in for an added pair only within 1 um of the centre.
-# Added straps keep 1 um from the regular ones, about 15 M7 tracks.
+set pin_columns [lsort -unique -real -index 0 $pin_columns]
+if { [llength $pin_columns] < 2 } {
+  utl::error FLW 225 "the slice abstract has [llength $pin_columns] VDD pin columns on M6"
+}
+# A regular pair stands in for an added one only within 1 um of the
+# column's middle. Added straps keep 1 um from the regular ones, about 15 M7
+# tracks.
 set centre_tolerance 1.0
 set m7_clearance     1.0
 
@@ -95,7 +102,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set mirrored [expr { [$inst getOrient] in {MY R180} }]
 
-  foreach { column lo hi } $sram_columns {
+  foreach column $pin_columns {
+    lassign $column lo hi
     if { $mirrored } {
       set west [expr { double([$box xMax]) / $dbu - $hi }]
       set east [expr { double([$box xMax]) / $dbu - $lo }]
@@ -132,7 +140,7 @@ foreach inst [$block getInsts] {
       }
     }
     if { $chosen eq {} } {
-      utl::error FLW 221 "no room for an M7 pair over [$inst getName] $column ($west to $east um)"
+      utl::error FLW 221 "no room for an M7 pair over [$inst getName] pin column ($west to $east um)"
     }
 
     add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
@@ -142,7 +150,7 @@ foreach inst [$block getInsts] {
     incr added_pairs
   }
 }
-utl::info FLW 223 "$added_pairs M7 pairs added over SRAM columns and slice middles"
+utl::info FLW 223 "$added_pairs M7 pairs added over the slices' supply pin shapes"
 
 # ------------------------------------------------------------------------------
 # M7 pairs between the regular ones over the centre column
@@ -179,6 +187,62 @@ foreach x $regular_pairs {
 }
 utl::info FLW 224 [format "%d M7 pairs added over the centre column (%.3f to %.3f um)" \
   $centre_pairs $centre_x0 $centre_x1]
+
+# ------------------------------------------------------------------------------
+# M5 pairs beside the macros' inner edges
+# ------------------------------------------------------------------------------
+
+# A row that ends at a slice or a table is fed by its rails from one side
+# only. With an ideal feed at every M9 strap, the cells in the last 10 um
+# of the centre column beside u_slice2 still dropped 9 mV. An M5 pair
+# therefore stands 0.5 um beside each macro edge that faces the top's own
+# rows, that is, wherever the next macro or the core's edge is more than a
+# channel away.
+set m5_width   0.12
+set m5_spacing 0.072
+set m5_pair    [expr { 2 * $m5_width + $m5_spacing }]
+set channel    10.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr { double($edge) / $dbu }
+    }]
+  }
+}
+
+# Another macro closes an edge when it lies within a channel of it along
+# at least half of the edge's length
+proc edge_closed { x0 x1 y0 y1 macro_boxes } {
+  foreach box $macro_boxes {
+    lassign $box west south east north
+    set overlap [expr { min($y1, $north) - max($y0, $south) }]
+    if { $x1 > $west && $x0 < $east && $overlap >= ($y1 - $y0) / 2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set edge_pairs 0
+foreach box $macro_boxes {
+  lassign $box west south east north
+  foreach x0 [list [expr { $west - 0.5 - $m5_pair }] [expr { $east + 0.5 }]] \
+          probe [list [expr { $west - $channel }] [expr { $east + $channel }]] {
+    if { $probe <= $core_x0 || $probe >= $core_x1 } {
+      continue
+    }
+    if { [edge_closed [expr { min($x0, $probe) }] [expr { max($x0 + $m5_pair, $probe) }] \
+          $south $north $macro_boxes] } {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+      -pitch $::env(STRAP_PITCH) -offset [expr { $x0 + $m5_width / 2 - $core_x0 }] -number_of_straps 1
+    incr edge_pairs
+  }
+}
+utl::info FLW 226 "$edge_pairs M5 pairs beside macro edges that face the top's rows"
 
 # ------------------------------------------------------------------------------
 # Connections of the core grid
