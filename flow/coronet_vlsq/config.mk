@@ -37,11 +37,11 @@ export ADDITIONAL_GDS  = $(BUILD_ROOT)/vlsq_slice/layout/final.gds
 # ------------------------------------------------------------------------------
 
 # Band, slices, channels and centre as in the floorplan, 3.1
-export DIE_AREA  = 0 0 1048.896 131.76
-export CORE_AREA = 0.54 0.54 1048.356 131.22
+export DIE_AREA  = 0 0 1100.736 131.76
+export CORE_AREA = 0.54 0.54 1100.196 131.22
 
 # Slices west to east: lower left corners (um) and orientations
-export SLICE_ORIGINS = 6.048 236.736 589.44 820.128
+export SLICE_ORIGINS = 6.048 249.696 615.36 859.008
 export SLICE_Y       = 4.32
 export SLICE_ORIENTS = R0 R0 MY MY
 
@@ -104,6 +104,11 @@ export CTS_BUF_LIST             = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASA
 # at TT, where sign-off allows 60 ps
 export CTS_CLUSTER_SIZE         = 20
 export CTS_CLUSTER_DIAMETER     = 18
+
+# Both clock pins of a descriptor table macro take 50 fF, as much as 80
+# registers. Hung on a leaf of 20 registers they saw 90.7 ps of slew at TT,
+# so each macro gets a buffer of the leaf's size of its own.
+export SRAM_CLOCK_BUFFERS       = 1
 export PRE_CTS_TCL              = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL             = $(LEVEL_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
