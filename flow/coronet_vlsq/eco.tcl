@@ -72,13 +72,13 @@ report_figures before
 # Faster buffers on the late paths
 # ------------------------------------------------------------------------------
 
-# The late ends are store-data and TCM response inputs of u_slice0, each
-# behind up to six hold buffers, and FF hold on them has at least 40 ps to
-# spare. A buffer on such a path takes the next faster threshold (R, L, SL)
-# of the same footprint, so every pin stays where it was and the routing
-# still fits. The largest delay on the path goes first, and a swap that
-# leaves less than the hold floor on any path through the buffer is taken
-# back.
+# The late ends were store-data and TCM response inputs of u_slice0, each
+# behind up to six hold buffers, and later the output scheduler's paths from
+# vrf_ld_ready, through logic alone. A cell on such a path takes the next
+# faster threshold (R, L, SL) of the same footprint, so every pin stays
+# where it was and the routing still fits. The largest delay on the path
+# goes first, and a swap that leaves less than the hold floor on any path
+# through the cell is taken back.
 proc faster_twin { master } {
   if { [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt] } {
     return $base[dict get {R L L SL} $vt]
@@ -113,7 +113,7 @@ foreach endpoint $late_ends {
       break
     }
 
-    # Slowest buffer on the path that has a faster twin
+    # Slowest cell on the path that has a faster twin
     set choice ""
     set longest 0.0
     set previous 0.0
@@ -128,7 +128,7 @@ foreach endpoint $late_ends {
       set inst [$pin instance]
       set name [get_full_name $inst]
       set cell [$inst liberty_cell]
-      if { [dict exists $refused $name] || ![get_property $cell is_buffer] } {
+      if { [dict exists $refused $name] } {
         continue
       }
       set twin [faster_twin [get_name $cell]]
@@ -159,7 +159,7 @@ foreach endpoint $late_ends {
 
 set short [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
                       -group_path_count 100000 -endpoint_path_count 1]]
-utl::info FLW 603 "[dict size $swapped] buffers on faster thresholds,\
+utl::info FLW 603 "[dict size $swapped] cells on faster thresholds,\
   [dict size $refused] refused for hold, $short endpoints still under $setup_target ps"
 
 # Changed cells, one a line, and a count of each change in the log
