@@ -930,6 +930,7 @@ module coronet_vlsq_tb;
   task automatic measure_start();
     for (int port = 0; port < 4; port++)
       request_cycles[port].delete();
+    measured.delete();
     measure_on = 1;
   endtask
 
@@ -938,7 +939,7 @@ module coronet_vlsq_tb;
   // ===========================================================================
 
   task automatic run_workload();
-    real    access_rate, gather_rate, gather32_rate, strided8_rate;
+    real    access_rate, load_rate, gather_rate, gather32_rate, strided8_rate;
     longint worst_latency = 0;
     desc_t  loads[$];
     desc_t  forwarded[$];
@@ -1048,8 +1049,24 @@ module coronet_vlsq_tb;
         worst_latency = latency;
     end
 
+    // Unit-stride single-register loads of mixed widths, queued so that one
+    // can be offered in every cycle. The sequencer holds each register from
+    // offer to last beat, so the 32 registers and the load round trip bound
+    // this rate.
+    measure_start();
+    for (int n = 0; n < 256; n++) begin
+      int width = rng.range(0, 2);
+      push(make(KIND_LOAD_UNIT, width, read_area + 40'(n * 'h40), 0, 0, 0, full(width, 0)));
+      wait_queue(8);
+    end
+    drain();
+    measure_on = 0;
+    load_rate = port_rate(1, 32);
+    note_latency("unit-stride loads");
+
     void'(check_memory());
     $display("FIGURE access_rate %0.3f", access_rate);
+    $display("FIGURE load_rate %0.3f", load_rate);
     $display("FIGURE gather_rate %0.3f", gather_rate);
     $display("FIGURE gather32_rate %0.3f", gather32_rate);
     $display("FIGURE forward_latency_cycles %0d", worst_latency);
