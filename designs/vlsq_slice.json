@@ -46,7 +46,7 @@
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",
-      "+test=ordering +seed=3",
+      "+test=ordering +seed=3 +scan_noise=1",
       "+test=gather",
       "+test=forward",
       "+test=intervals",

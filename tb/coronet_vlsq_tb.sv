@@ -19,6 +19,8 @@ module coronet_vlsq_tb;
   string  defect_path    = "";
   string  bridge_path    = "";
   longint watchdog_cycles = 400000;
+  bit     scan_noise     = 0;
+  bit     scan_shift     = 0;
   bit     clocks_on      = 0;
 
   logic clk        = 0;
@@ -32,6 +34,8 @@ module coronet_vlsq_tb;
     void'($value$plusargs("sram_defect=%s", defect_path));
     void'($value$plusargs("sram_bridge=%s", bridge_path));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("scan_noise=%d", scan_noise));
+    void'($value$plusargs("scan_en=%d", scan_shift));
     clocks_on = 1;
   end
 
@@ -70,7 +74,8 @@ module coronet_vlsq_tb;
   logic         vrf_ld_err;
   logic         ring_in_valid, ring_out_valid;
   logic [7:0]   ring_in_data, ring_out_data;
-  logic [71:0]  scan_out;
+  logic         scan_en, test_mode;
+  logic [71:0]  scan_in, scan_out;
 
   logic [3:0]   req_valid, req_write, req_credit, rsp_valid, rsp_err, rsp_credit;
   logic [8:0]   req_tag[4];
@@ -83,9 +88,9 @@ module coronet_vlsq_tb;
   coronet_vlsq dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
-    .scan_in         (72'b0),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
     .scan_out        (scan_out),
     .disp_valid      (disp_valid),
     .disp_ready      (disp_ready),
@@ -212,6 +217,25 @@ module coronet_vlsq_tb;
       rsp_tag[port]  <= model_rsp_tag[port];
       rsp_data[port] <= model_rsp_data[port];
     end
+  end
+
+  // Scan inputs in the mission modes. The noise has a generator of its own,
+  // so that a run draws the same traffic with and without it. +scan_en=1 is
+  // the wrong setting, and a run with it must fail on a netlist with chains.
+  rng_t scan_rng;
+
+  initial begin
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = '0;
+    wait (clocks_on);
+    scan_rng = new(seed * 23 + 19);
+  end
+
+  always @(negedge clk) begin
+    scan_en <= scan_shift;
+    if (scan_noise)
+      scan_in <= 72'({scan_rng.next(), scan_rng.next(), scan_rng.next()});
   end
 
   tb_sequencer u_sequencer (
@@ -2267,6 +2291,11 @@ module coronet_vlsq_tb;
     rng = new(seed * 31 + 11);
     check_reference_cases();
     power_on();
+
+    if (scan_noise)
+      note("scan inputs take a random value in every cycle");
+    if (scan_shift)
+      note("scan_en held at 1");
 
     case (test_name)
       "workload":  begin watchdog_cycles = 60000;  run_workload();  end
