@@ -51,6 +51,7 @@ estimates.
 | Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | slice-final, 006523e; top-fix-c, 54c5c9c | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 2b192a5 | met |
+| Load rate | >= 1.0 | 0.861 | bench workload, f3b9395 | open |
 | Gather rate | >= 1.0 | 0.865 | bench workload, 2b192a5 | open |
 | Forward latency | <= 8 cycles | 8 | bench workload, 2b192a5 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
@@ -74,8 +75,8 @@ although the requirements time scan only in shift (the top's slack rows
 and flat timing); the top's IR drop and the clock-pin slew of one of its
 leaf buffers; the top's design rule check, which
 was not run; the slice's port budgets at the top and its routed
-utilization; and the gather rate, which 32 registers and a 37-cycle load
-round trip bound at 0.865. A CI step that stands in the pending list (as
+utilization; and the gather and load rates, which 32 registers and a
+37-cycle load round trip bound at 0.865. A CI step that stands in the pending list (as
 `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
