@@ -376,3 +376,102 @@ figure that the stage does not give.
      - -
      - 8,559
      - `Load round trip after RTL freeze <load_latency.rst>`__
+   * - top-drc-a
+     - a3a67f1
+     - coronet_vlsq
+     - design rule check
+     - -
+     - -
+     - -
+     - -
+     - 994 (M4.W.3)
+     - -
+     - `Top design rule check <top_drc.rst>`__
+   * - top-ir-a to j
+     - 54c5c9c, d2d2cdf
+     - coronet_vlsq
+     - static drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top static drop with the slice spread <top_supply_spread.rst>`__
+   * - slice-outline-a
+     - d6760d8
+     - vlsq_slice
+     - detailed route
+     - +3.0
+     - 0
+     - +4.4
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-outline-a
+     - before d2d2cdf
+     - coronet_vlsq
+     - ECO
+     - -18.2 (routed -26.4)
+     - -75.3
+     - +10.0
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-outline-b
+     - before d2d2cdf
+     - coronet_vlsq
+     - ECO
+     - +4.1 (routed -21.5)
+     - 0
+     - +11.3
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-outline-c
+     - before d2d2cdf
+     - coronet_vlsq
+     - ECO, stopped
+     - routed -32.6
+     - -896.9
+     - +4.0
+     - -
+     - 449 (ECO)
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-outline-d
+     - d2d2cdf, frozen RTL
+     - coronet_vlsq
+     - ECO
+     - +10.1 (routed +2.8)
+     - 0
+     - +11.9
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - slice-lat-a
+     - f90b0c3
+     - vlsq_slice
+     - detailed route
+     - +3.2
+     - 0
+     - +9.8
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-lat-a
+     - f90b0c3
+     - coronet_vlsq
+     - ECO
+     - +10.1 (routed -11.4)
+     - 0
+     - +9.7
+     - -
+     - 0
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__

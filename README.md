@@ -55,7 +55,7 @@ estimates.
 | Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | slice-final, 006523e; top-fix-c, 54c5c9c | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 5e999f9 | met |
-| Load rate | >= 1.0 | (measured below) | bench workload | open |
+| Load rate | >= 1.0 | 1.000 (0.861 before the latency cut) | bench workload, f90b0c3 | met |
 | Gather rate | >= 1.0 | 1.000 (0.865 before the latency cut) | bench workload, 5e999f9 | met |
 | 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, 5e999f9 | open |
 | Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
