@@ -17,13 +17,13 @@ that the routed area of the first outline (14,444 um2) fills 62% of the
 new core (23,307 um2). Macros stay on their edges and the pin rows are
 placed relative to the width, so no other script changed.
 
-============== ======== ========= ========== =========== ============
-Run            RTL      Setup SS  Hold FF    Utilization Chains
-============== ======== ========= ========== =========== ============
-slice-final    frozen   +14.2     +2.7       65.6%       824 to 825
-slice-outline-a frozen  +3.0      +4.4       62.1%       824 to 825
-slice-lat-a    f90b0c3  +3.2      +9.8       60.9%       792 to 793
-============== ======== ========= ========== =========== ============
+=============== ======== ========= ========== =========== ============
+Run             RTL      Setup SS  Hold FF    Utilization Chains
+=============== ======== ========= ========== =========== ============
+slice-final     frozen   +14.2     +2.7       65.6%       824 to 825
+slice-outline-a frozen   +3.0      +4.4       62.1%       824 to 825
+slice-lat-a     f90b0c3  +3.2      +9.8       60.9%       792 to 793
+=============== ======== ========= ========== =========== ============
 
 Slack is the flow's routed figure in ps (slice-final's is sign-off's).
 The latency series removed 502 registers from the slice.
