@@ -149,8 +149,8 @@ check-flow:
 # DOC_SLICE_RUN name the runs that made those layouts in the documents' text.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
-DOC_TOP_RUN    ?= top-fix-c (commit 54c5c9c)
-DOC_SLICE_RUN  ?= slice-final, signed off as slice-signoff-b (commit 57e37c9)
+DOC_TOP_RUN    ?= top-lat-a (commit f90b0c3)
+DOC_SLICE_RUN  ?= slice-lat-a (commit f90b0c3)
 DOC_MACRO_LEFS := $(MACRO_LEFS_vlsq_slice) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefix --lef ,$(DOC_MACRO_LEFS)) \
@@ -198,7 +198,7 @@ doc-tables-selftest:
 	awk '$$1 != 5 || $$2 != 400' flow/vlsq_slice/scan_chains.txt > $(DOC_SELFTEST)/scan_chains.txt
 	! python3 scripts/scan_chains.py --slice-chains $(DOC_SELFTEST)/scan_chains.txt --top-def none \
 	  > $(DOC_SELFTEST)/scan.log
-	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to 822" $(DOC_SELFTEST)/scan.log
+	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to 791" $(DOC_SELFTEST)/scan.log
 	@echo "the document checks rejected every spoiled input"
 
 # =============================================================================
