@@ -5,7 +5,7 @@ Coronet-VLSQ Floorplan
 1 Design
 ========
 
-Coronet-VLSQ is laid out as a strip of 1048.9 by 131.8 um (8.0 to 1)
+Coronet-VLSQ is laid out as a strip of 1100.7 by 131.8 um (8.4 to 1)
 between the register file on the north side and the TCM crossbar on the
 south side. Four copies of the hardened slice, ``vlsq_slice``, stand in a
 row on a 4.3 um band above the south edge. ``u_slice0`` and ``u_slice1``
@@ -16,12 +16,12 @@ channel along the north edge, the spine, is the only east to west path for
 top-level wiring, because a slice blocks M1 to M6 and the top's M7 runs
 north to south.
 
-Every size below is derived from the macros' LEF views, the cell area of
-the first full synthesis (store queue depth S = 32), a first placement of
-each level, and the pin counts and track pitches of each edge. The outline
-was held when the depth was set to S = 22, because the pipelined slice
-then came to nearly the same area. All
-positions are in um from the lower left corner of the level's die.
+Every size below is derived from the macros' LEF views, the routed area
+of the slice, a first placement of each level, and the pin counts and
+track pitches of each edge. All positions are in um from the lower left
+corner of the level's die. The layouts named in this document are
+``slice-lat-a`` and ``top-lat-a``, both built at commit f90b0c3, unless
+another run is named.
 
 2 Slice
 =======
@@ -29,32 +29,36 @@ positions are in um from the lower left corner of the level's die.
 2.1 Area
 --------
 
-The slice's area is counted as below for the pipelined slice at S = 22.
-The scan flops replace plain ones after the floorplan, and the placement
-adds port buffers and repair buffers, so both are counted ahead of sizing.
+The slice is sized from the area of its routed layout, which counts the
+standard cells after the scan flops replace plain ones, the well taps,
+the port, repair, clock and hold buffers, and the 2,528 um2 of the five
+macros. The first outline was sized for 62% from the first synthesis and
+placement, and its core was 221.616 by 99.36 um (22,020 um2). The routing
+stages then added buffers, and slice-final routed at 65.6% of that core
+(14,444 um2), outside the 2 points that the floorplan check allows.
 
-======================================== ============ ==================================
-Item                                     Area (um2)   Source
-======================================== ============ ==================================
-Standard cells at synthesis              9,709        66,731 cells, 13,181 of them flops
-Scan flops in place of plain flops       +961         13,181 x 0.0729 um2, SDFHx1 over DFFHQNx1
-Well taps and end caps                   76           2,614 cells
-Port and repair buffers at placement     +629         placement in this outline
-SRAM macros                              2,528        1 x 16.72 x 84, 4 x 8.36 x 33.6
-Total                                    13,903
-======================================== ============ ==================================
+The core is therefore sized for 62% of the routed area. 14,444 um2 over
+0.62 gives 23,297 um2, which at the core height of 99.36 um is 234.47 um
+wide, and the width grid of section 2.2 rounds it up to 234.576 um
+(23,307 um2). The routed utilization on the new outline is listed below.
 
-At the specification's 62% utilization the core needs 22,424 um2. The
-core is 221.616 by 99.36 um (22,020 um2), and the placement holds 63.1%,
-within the 2 points that the floorplan check allows. The sizes at S = 32
-(9,546 um2 of cells and 12,188 flops) set the outline, and it was kept for
-S = 22 because the difference is 1.2 points of utilization.
+=============================================== ============= =========== ============
+Layout                                          Routed (um2)  Core (um2)  Utilization
+=============================================== ============= =========== ============
+slice-final, first outline                      14,444        22,020      65.6%
+RTL of slice-final, new outline                 14,464        23,307      62.1%
+slice-lat-a, load round trip cut, new outline   14,199        23,307      60.9%
+=============================================== ============= =========== ============
+
+The die is 23,669 um2, within the specification's outline goal of
+24,100 um2.
 
 2.2 Outline
 -----------
 
-The slice's height and width are chosen together so that the strip keeps
-a ratio of about 8 to 1 (section 3.1). Two grids fix the exact values:
+The slice keeps the height of the first outline, so the strip stays at
+about 8 to 1 (section 3.1) and the slice grows in width alone. Two grids
+fix the exact values:
 
 * The core height is a whole number of 0.27 um rows (368 rows).
 * The die width is 0.054 um times a number of the form 8m + 4, which makes
@@ -66,8 +70,8 @@ The outline is listed below.
 ============== ======================= =============================
 Item           Value (um)              Note
 ============== ======================= =============================
-Die            222.696 x 100.44        0.054 x 4124 wide
-Core           0.54 0.54 222.156 99.9  0.54 um margin, 368 rows
+Die            235.656 x 100.44        0.054 x 4364 wide
+Core           0.54 0.54 235.116 99.9  0.54 um margin, 368 rows
 ============== ======================= =============================
 
 2.3 Macros
@@ -84,10 +88,10 @@ are listed below.
 Instance                     Macro               x         y           Orientation  Pins face
 ============================ =================== ========= =========== ============ =========
 ``u_idx.u_ram.u_macro``      fakeram_256x128     0.584     4.8         MY           east
-``u_lrb.u_ram_high.u_macro`` fakeregfile_128x64  170.416   4.8         MY           east
-``u_lrb.u_ram_low.u_macro``  fakeregfile_128x64  170.416   38.4        MY           east
-``u_sdb.u_ram_high.u_macro`` fakeregfile_128x64  213.792   4.8         R0           west
-``u_sdb.u_ram_low.u_macro``  fakeregfile_128x64  213.792   38.4        R0           west
+``u_lrb.u_ram_high.u_macro`` fakeregfile_128x64  183.376   4.8         MY           east
+``u_lrb.u_ram_low.u_macro``  fakeregfile_128x64  183.376   38.4        MY           east
+``u_sdb.u_ram_high.u_macro`` fakeregfile_128x64  226.752   4.8         R0           west
+``u_sdb.u_ram_low.u_macro``  fakeregfile_128x64  226.752   38.4        R0           west
 ============================ =================== ========= =========== ============ =========
 
 A macro's pins are 24 nm wide on M4 along one edge, and they are reached
@@ -111,19 +115,22 @@ spine must be free to sit beside their pins.
 
 Every signal pin is on M5 at the north or south edge. Pins keep clear of
 the M5 supply pairs, which take 0.31 um in every 5.4 um, and are spread
-evenly over the free tracks of their range. The rows are listed below.
+evenly over the free tracks of their range. The rows are set from the die
+width, so that the control and load rows keep their length at the inner
+end and the store data row takes the rest of the edge. The rows are listed
+below.
 
-=================================== ====== ============== ===== ================
-Group                               Edge   x range        Pins  Mean pitch (um)
-=================================== ====== ============== ===== ================
-``vrf_st_data``                     north  1.0 to 92.7    128   0.72
-``vrf_ld_*``                        north  92.7 to 132.7  146   0.27
-``ctl_*``, ``sts_*``, clock, test   north  132.7 to 221.7 293   0.30
-``tcm_*``                           south  19.3 to 221.7  616   0.33
-=================================== ====== ============== ===== ================
+=================================== ====== =============== ===== ================
+Group                               Edge   x range         Pins  Mean pitch (um)
+=================================== ====== =============== ===== ================
+``vrf_st_data``                     north  1.0 to 105.7    128   0.82
+``vrf_ld_*``                        north  105.7 to 145.7  146   0.27
+``ctl_*``, ``sts_*``, clock, test   north  145.7 to 234.7  293   0.30
+``tcm_*``                           south  19.3 to 234.7   616   0.35
+=================================== ====== =============== ===== ================
 
-The control row also holds ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out``, with the clock in its middle. It takes the
+The control row also holds ``clk`` (at x = 160.6 um), ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. It takes the
 inner 90 um of the edge, because the top's control wires turn down from
 the spine into it (section 3.1).
 
@@ -174,7 +181,7 @@ Layer   Width (um)   Pitch (um)    Offset    Role
 ======= ============ ============= ========= ====================================
 M1, M2  0.018        0.54          rows      Rails along every row
 M5      0.12         5.4 (pair)    3.95      Straps, VDD and VSS 0.072 um apart
-M6      0.288        10.8 (pair)   0.7       Straps and supply pins for the top
+M6      0.288        10.8 (pair)   0.7       Straps, each pin cut into 20 shapes
 M5      0.216        1.08 (pair)   0.7       Over each SRAM, joined to its M4 pins
 ======= ============ ============= ========= ====================================
 
@@ -183,7 +190,7 @@ macros. Over the macros, where no signal needs M5, the pairs take 47% of it.
 
 The slice's share of the static drop is 1.0%. It is measured by sign-off
 with the SRAM power estimates of 5 mW for each 1R1W macro and 4 mW for the
-IDX, and with every M6 pin as an ideal feed.
+IDX, and with every M6 pin shape as an ideal feed.
 
 2.5.1 Feed from the top
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -191,27 +198,36 @@ IDX, and with every M6 pin as an ideal feed.
 In the strip, current reaches an M6 strap only where a pair of the top's
 M7 straps crosses it. A register file's 16.4 mA cannot run sideways along
 M6 to a distant M7 pair: with the feed 10 to 18 um away, the two SDB files
-drop about 66 mV, and no width of M6 that fits the slice mends that. The
-top's grid must therefore put an M7 pair over every SRAM column of every
-slice, within its width. The columns are listed below in the slice's own
-frame. In a mirrored copy, x counts west from the copy's east edge.
+drop about 66 mV, and no width of M6 that fits the slice mends that.
 
-=================== ================= ============ ============
-Column              x range (um)      Current (mA) Macros
-=================== ================= ============ ============
-IDX                 0.6 to 17.3       10.5         1
-LRB                 170.4 to 178.8    32.8         2
-SDB                 213.8 to 222.2    32.8         2
-=================== ================= ============ ============
+After the grid is built, the pin on each M6 strap is cut into 20 equal
+shapes of 11.728 um along it, and the strap itself stays whole. The top's
+drop analysis draws a hardened block's current from the middle of each of
+its pin shapes. With one shape a strap, all of a slice's current entered
+on its centre line, and the sign-off of top-fix-c read 5.12% of drop on
+VDD and 4.95% on VSS there. The top puts an M7 pair over the middle of
+every shape column (section 3.4.1), so that a slice is fed every
+11.728 um across its width and the analysis draws its current where it is
+fed. The abstract holds 400 shapes, 20 on each of the ten M6 straps of
+each net.
 
-With an M7 pair over each column, and every 21.6 um elsewhere, the
-estimated drop in the slice is 4.6 mV (0.65%). The M7 pairs at 21.6 um of
-section 3.4 miss the LRB and SDB columns of ``u_slice2`` and the IDX
-column of ``u_slice0``, and ``u_slice2`` then drops about 66 mV. These
-estimates come from the layout tool's static solver with the resistances
-and instance powers of sign-off, on the layout of the record "Slice supply
-grid, SRAM clocks and scan budgets", with the feed spread over 5.4 um of
-each M6 strap around each M7 crossing.
+The SRAM columns and the middles of the shape columns nearest to them are
+listed below in the slice's own frame. In a mirrored copy, x counts west
+from the copy's east edge.
+
+=================== ================= ============ ======= ======================
+Column              x range (um)      Current (mA) Macros  Shape middles (um)
+=================== ================= ============ ======= ======================
+IDX                 0.6 to 17.3       10.5         1       6.4, 18.1
+LRB                 183.4 to 191.7    32.8         2       182.3, 194.1
+SDB                 226.8 to 235.1    32.8         2       229.3
+=================== ================= ============ ======= ======================
+
+The IDX and SDB have a pair over them. The LRB stands between two pairs,
+about 1.0 um west and 2.3 um east of its edges. The drop inside a
+copy with this feed has not been estimated, because sign-off measures the
+slice with every pin shape as an ideal feed, and the top's analysis takes
+a slice by its pins.
 
 2.6 Clock
 ---------
@@ -238,12 +254,12 @@ listed below (SS, estimated wires).
 =============================== ================
 Item                            Value
 =============================== ================
-Registers on the tree           13,181
+Registers on the tree           12,684
 SRAM clock buffers              5
 Levels                          6
-Latency                         317 to 333 ps
-Skew                            17 ps
-Largest slew at a register      37 ps
+Latency                         304 to 332 ps
+Skew                            28 ps
+Largest slew at a register      40 ps
 =============================== ================
 
 3 Top
@@ -255,24 +271,24 @@ Largest slew at a register      37 ps
 The strip's height is the south band, one slice and the spine, and its
 width is the row of slices, channels and bands. The top logic was sized
 at 45,970 cells (14,502 flops) and 9,671 um2 of cells at placement. At
-S = 22, with the dispatch compare split into registered halves, it has
-50,291 cells (15,405 registers). The centre is made 130 um wide, wider
-than the plan's 110 um for 32,000 cells, so that the centre column (130
-by 130.7 um, the descriptor table aside) held the first estimate of the
-top logic at about 58%. The pieces are listed below from west to east.
+commit f90b0c3 it has 50,811 cells (15,407 registers). The centre is made
+130 um wide, wider than the plan's 110 um for 32,000 cells, so that the
+centre column (130 by 130.7 um, the descriptor table aside) held the first
+estimate of the top logic at about 58%. The pieces are listed below from
+west to east.
 
 =================== =========== ============ =======================================
 Piece               x (um)      Width (um)   Note
 =================== =========== ============ =======================================
 West port band      0           6.048        ring in, scan and test pins
-``u_slice0`` (R0)   6.048       222.696
-Channel             228.744     7.992        no cells, no rows
-``u_slice1`` (R0)   236.736     222.696
-Top core            459.432     130.008      logic and the descriptor table
-``u_slice2`` (MY)   589.440     222.696
-Channel             812.136     7.992        no cells, no rows
-``u_slice3`` (MY)   820.128     222.696
-East port band      1042.824    6.072        ring out pins
+``u_slice0`` (R0)   6.048       235.656
+Channel             241.704     7.992        no cells, no rows
+``u_slice1`` (R0)   249.696     235.656
+Top core            485.352     130.008      logic and the descriptor table
+``u_slice2`` (MY)   615.360     235.656
+Channel             851.016     7.992        no cells, no rows
+``u_slice3`` (MY)   859.008     235.656
+East port band      1094.664    6.072        ring out pins
 =================== =========== ============ =======================================
 
 Every slice's lower left corner is on the 48 nm M5 grid. With the slice's
@@ -286,13 +302,14 @@ of two slices, about 600 horizontal wires, against about 370 M4 and 280
 M6 tracks in the plan's 18 um. The first global route of the top, with an
 18.09 um spine, failed with 199% demand at the inner ends of ``u_slice1``
 and ``u_slice2``. The spine is therefore 27 um high, which keeps the strip
-at 8 to 1. The outline is listed below.
+at about 8 to 1. The outline is listed below. The die is 145,033 um2,
+within the specification's outline goal of 147,000 um2.
 
 ============== ========================== =============================
 Item           Value (um)                 Note
 ============== ========================== =============================
-Die            1048.896 x 131.76          7.96 to 1
-Core           0.54 0.54 1048.356 131.22  0.54 um margin, 484 rows
+Die            1100.736 x 131.76          8.35 to 1
+Core           0.54 0.54 1100.196 131.22  0.54 um margin, 484 rows
 ============== ========================== =============================
 
 3.2 Macros
@@ -312,9 +329,9 @@ crossed the column's edge twice that global routing found 1,352 nets for
 The two descriptor table macros (fakeregfile_64x64) stand on the centre's
 south edge, where there are no pins, at y = 0.576 um on the M4 track grid.
 Each stands 1 um from the inner end of a slice with its pins facing the
-centre. ``u_desc_table.u_ram_low.u_macro`` is mirrored at x = 460.432 with
+centre. ``u_desc_table.u_ram_low.u_macro`` is mirrored at x = 486.352 with
 its pins facing east, and ``u_desc_table.u_ram_high.u_macro`` is unturned
-at x = 580.080 with its pins facing west. A hard placement blockage covers
+at x = 606.000 with its pins facing west. A hard placement blockage covers
 each channel between neighbouring slices.
 
 The band under the slices is kept for the TCM port buffers. After global
@@ -368,7 +385,7 @@ enables). The centre row holds ``disp_*``, ``vrf_st_valid``,
 ``vrf_st_ready``, ``vrf_ld_valid``, ``vrf_ld_ready``, ``vrf_ld_vreg``,
 ``vrf_ld_err``, ``clk`` and ``rst_n``. ``vrf_ld_ready``, ``clk`` and
 ``vrf_ld_err``, which reach all four slices, stand in the middle of the
-row at x = 523.6 to 526.0 um, halfway between the outer slices' pins. At
+row at x = 549.8 to 552.1 um, halfway between the outer slices' pins. At
 the row's east end, as first placed, ``vrf_ld_ready`` was 57 um further
 from ``u_slice0`` than the port budgets assume.
 
@@ -385,110 +402,64 @@ slices, where global routing could not fit them.
 ---------------
 
 The top's grid reaches the slices' M6 pins from M7 and is fed from M9. A
-slice takes current only where an M7 pair crosses its M6 pins, so besides
-the regular pairs every SRAM column of every slice copy has a pair of its
-own (section 3.4.1). The top's own cells and the descriptor table draw
-46.2 mW in the power workload, with the specification's SRAM estimate.
-Nine tenths of it is drawn in the centre column, which has a denser grid
-(section 3.4.2). The layers are listed below.
+slice takes current only where an M7 pair crosses its M6 pin shapes, so
+besides the regular pairs every pin shape column of every slice copy has a
+pair of its own (section 3.4.1). The top's own cells and the descriptor
+table draw 46.2 mW in the power workload, with the specification's SRAM
+estimate. Nine tenths of it is drawn in the centre column, which has a
+denser grid (section 3.4.2). The layers are listed below.
 
-======= ============ ============= ========= ====================================
+======= ============ ============= ========= ========================================
 Layer   Width (um)   Pitch (um)    Offset    Role
-======= ============ ============= ========= ====================================
+======= ============ ============= ========= ========================================
 M1, M2  0.018        0.54          rows      Rails along every row
 M5      0.12         10.8 (pair)   5.4       Straps in the top's own rows
+M5      0.12         one pair      0.5 out   Beside each macro edge that faces the
+                                             top's rows (section 3.4.3)
 M6      0.288        10.8 (pair)   2.7       Straps in the top's own rows
-M7      0.544        21.6 (pair)   3.0       Straps over the whole strip, joined to slice M6 pins
-M7      0.544        one pair      centred   Over each SRAM column of each slice copy
-M7      0.544        21.6 (pair)   13.8      Centre column only, midway between the regular pairs
-M8      1.6          5.4 (pair)    4.0       Mesh over the whole strip
-M9      1.6          5.4 (pair)    10.0      Mesh over the whole strip, every eighth pair at a bump
-======= ============ ============= ========= ====================================
+M7      0.544        21.6 (pair)   3.0       Straps over the whole strip, joined to
+                                             slice M6 pins
+M7      0.544        one pair      centred   Over each slice pin shape column
+M7      0.544        21.6 (pair)   13.8      Centre column only, midway between the
+                                             regular pairs
+M8      2.0          6.0 (pair)    4.0       Mesh over the whole strip
+M9      1.7          5.4 (pair)    10.0      Mesh over the whole strip, bumps over
+                                             every eighth pair (section 3.4.4)
+======= ============ ============= ========= ========================================
 
 Every M7 pair is a VSS strap and a VDD strap 0.256 um apart (1.344 um in
-all), and runs between the outer M8 pairs like the regular ones. M8 and M9
-carry no signals, so they are made as dense as straps of 1.6 um with 1 um
-between them allow. The vias from M6 to M7 use a cut pitch of 0.078 um and
-those from M8 to M9 one of 0.114 um, because the default cut spacing
-breaks the kit's rules there. The top's share of the static drop is 1.5%.
+all), and runs between the outer M8 pairs like the regular ones. M8 and
+M9 carry no signals, so they are made as dense as the kit allows. Its
+rules ask for 1 um between straps of 1 um and wider, so M8 takes 2.0 um
+straps at 6.0 um, and M9 1.7 um straps at the 5.4 um pitch of the bump
+columns. The vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
+0.114 um, because the default cut spacing breaks the kit's rules there.
+The top's share of the static drop is 1.5%.
 
-The grid is fed from 16 um bumps on the M9 straps, in two rows at
-y = 33.0 and 98.76 um (a quarter and three quarters of the height). In
-each row the bumps alternate between the rails from one pair of bump
-straps to the next, and the second row is shifted by one pair, so that
-each rail has a bump every 43.2 um along the strip and the bumps of one
-rail are 77 um apart at most. The bump straps lie at x = 10.54 + 43.2k
-(VSS) and 13.14 + 43.2k um (VDD), which the 5.4 um mesh keeps. Sign-off
-takes each bump as five feed points 4 um apart along its strap, since a
-single point per bump overstates the drop in the thin M9.
+The router's check of top-lat-a finds no violation with this grid. The
+sign-off deck has not yet seen the wider M8 and M9 or the added M5 and M7
+pairs.
 
-3.4.1 Pairs over the SRAM columns
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+3.4.1 Pairs over the slice pin shapes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The grid script finds the slice copies by their master and takes each
-copy's outline and orientation from the database. It maps the three
-columns of section 2.5.1, taken as the macros' x extents of section 2.3,
-into the die (mirrored for ``u_slice2`` and ``u_slice3``) and centres a
-pair on each. A regular pair stands in for it only when its centre is
-within 1 um of the column's centre. At a column's edge a regular pair
-leaves the far part of the macros fed through M6 alone, and the LRB and
-SDB files of ``u_slice1`` then dropped an estimated 10.3 mV against
-4.0 mV with a centred pair. An added strap keeps at least 1 um (about 15
-M7 tracks) from every regular strap, and the script stops with an error if
-a column has no such room. Nine pairs are added. The pairs over the
-columns are listed below in die coordinates.
+The grid script reads the M6 shapes of the VDD pin from the slice
+abstract, which gives the 20 shape columns of section 2.5.1 in the
+slice's frame. It finds the slice copies by their master, maps every
+column into the die with the copy's outline and orientation (mirrored for
+``u_slice2`` and ``u_slice3``), and centres a pair on the column's middle.
+A regular pair stands in for it when its centre is within 1 um of that
+middle. An added strap keeps at least 1 um (about 15 M7 tracks) from every
+regular strap, and the script stops with an error if a column has no such
+room, or if the abstract holds fewer than two columns. Of the 80 columns
+of the four copies, 73 get a pair of their own and 7 are covered by
+regular pairs. Each pair meets the ten shapes of each net in its column.
 
-============ ======= ====================== ====================== ==========
-Copy         Column  Column x (um)          Pair x (um)            Pair
-============ ======= ====================== ====================== ==========
-u_slice0     IDX     6.632 to 23.352        14.320 to 15.664       added
-u_slice0     LRB     176.464 to 184.824     179.972 to 181.316     added
-u_slice0     SDB     219.840 to 228.200     223.348 to 224.692     added
-u_slice1     IDX     237.320 to 254.040     245.008 to 246.352     added
-u_slice1     LRB     407.152 to 415.512     410.660 to 412.004     added
-u_slice1     SDB     450.528 to 458.888     454.036 to 455.380     added
-u_slice2     SDB     589.984 to 598.344     593.492 to 594.836     added
-u_slice2     LRB     633.360 to 641.720     636.868 to 638.212     added
-u_slice2     IDX     794.832 to 811.552     802.468 to 803.812     regular
-u_slice3     SDB     820.672 to 829.032     824.068 to 825.412     regular
-u_slice3     LRB     864.048 to 872.408     867.268 to 868.612     regular
-u_slice3     IDX     1025.520 to 1042.240   1033.208 to 1034.552   added
-============ ======= ====================== ====================== ==========
-
-Each pair meets all ten M6 pins of each net with a via of 28 cuts. At the
-floorplan stage both supply nets pass the layout tool's connectivity check,
-and its design rule check finds no violation in the grid. Both checks use
-the layout tool's rules, and the sign-off deck has not yet seen the added
-vias.
-
-The drop in each copy was estimated on the routed slice of the record
-"Slice supply grid, SRAM clocks and scan budgets" with the instance powers
-and resistances of its sign-off run. The copy's M7 straps over it were
-added to the slice's grid with the same cut arrays, and the slice was fed
-along those straps alone. The solver is the one that sign-off runs, which
-gives the slice's own 3.7 mV when every M6 pin is fed. The worst drop of
-each copy on either net is listed below, with the regular pairs alone and
-with the added ones. All figures are estimates, since they rest on the
-specification's SRAM power estimates and on a feed at 0.7 V without the
-top's own drop.
-
-============ ====================== ====================== ==================
-Copy         Before (mV)            After (mV)             After (% of 0.7 V)
-============ ====================== ====================== ==================
-u_slice0     18.4 (SDB)             6.3 (clock buffer)     0.91
-u_slice1     10.3 (LRB)             6.3 (clock buffer)     0.90
-u_slice2     80.5 (SDB)             5.5 (clock buffer)     0.79
-u_slice3     7.7 (clock buffer)     7.7 (clock buffer)     1.09
-============ ====================== ====================== ==================
-
-After the change every SRAM drops at most 5.9 mV. The worst drop of every
-copy is at the clock leaf buffer at (180.3, 39.7) in the slice's frame, in
-the rows just east of the LRB column. In ``u_slice3`` the nearest M7 pairs
-stand 5 um west and 16 um east of it, and its drop exceeds the slice's
-share of 1.0%. With the feed spread over 5.4 um of each M6 strap, as in
-section 2.5.1, the worst copy drops 5.1 mV. The layout tool's own solver
-reads about a third higher than sign-off's on the same grids (4.9 mV
-against 3.7 mV with every M6 pin fed).
+These pairs replace the earlier pairs over each SRAM column and over the
+middle of each copy. Every SRAM column now has a pair over it, or one
+within 2.4 um of each of its edges (section 2.5.1), and the slice's
+current is drawn where it is fed.
 
 3.4.2 Centre column and descriptor table
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -509,8 +480,8 @@ above it. The macro's M4 supply pins are crossed by M5 pairs every
 M6 pairs every 1.08 um and four M7 pairs across the macro's width. In the
 centre column a second M7 pair stands midway between the regular ones, so
 that no point of an M6 strap there is more than 5.4 um from an M7 pair.
-The table grid is listed below, with offsets from the macro's lower left
-corner.
+Six such pairs fit between 485.352 and 615.360 um. The table grid is
+listed below, with offsets from the macro's lower left corner.
 
 ======= ============ ============= ========= ====================================
 Layer   Width (um)   Pitch (um)    Offset    Role
@@ -524,49 +495,95 @@ In the centre column the M7 pairs take 12% of the M7 tracks, against 6%
 elsewhere. Pairs every 5.4 um in the centre lowered the worst drop there by
 only 0.7 mV, so they were not kept.
 
-At the floorplan stage both supply nets pass the layout tool's
-connectivity check with this grid, and its design rule check finds no
-violation in the layout. Each table has four M7 straps and 25 or 26 M6
-straps of each net over it. Both checks use the layout tool's rules, and the
-sign-off deck has not yet seen the table grid or the denser M8 and M9.
+3.4.3 Pairs beside the macro edges
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The drop of the new grid was estimated on the routed layout of the last
-top sign-off run. The grid was built afresh on that layout by the grid
-script, and the layout tool's static solver was run with the instance
-powers, layer resistances and bump feeds of that sign-off run. On the
-first grid the same solver gives 88.1 mV on VDD, against sign-off's
-90.6 mV. The worst drop of each region is listed below in mV, as
-sign-off measured it on the first grid and as estimated for the new one.
-The rows over a slice copy are the top's own cells in the band and the
-spine above it. The slices' own current is not part of this analysis, as
-in sign-off, and the drop inside each copy is that of section 3.4.1, since
-the M7 pairs over the slices are unchanged. All figures are estimates,
-because they rest on the specification's SRAM power estimates and on a
-layout that was routed with the first grid.
+A row of the top that ends at a slice or a table is fed by its rails from
+one side only. With an ideal feed at every M9 strap, the cells in the last
+10 um of the centre column beside ``u_slice2`` and in its south corners
+beside the tables still dropped 9 to 11 mV. An M5 pair therefore stands
+0.5 um beside each macro edge that faces the top's own rows, which is
+wherever the next macro or the core's edge lies more than a channel
+(10 um) away. Another macro closes an edge when it lies within a channel
+of it along at least half of the edge's length. Four edges qualify: the
+inner edges of the two tables and the centre-facing edges of ``u_slice1``
+and ``u_slice2``. The channels between neighbouring slices and the port
+bands get no pair.
 
-============================== ========== ========== ========== ==========
-Region                         First VDD  First VSS  New VDD    New VSS
-============================== ========== ========== ========== ==========
-Centre column cells            65.5       54.0       14.2       12.4
-``u_ram_low`` macro            90.6       81.4       11.0       10.8
-``u_ram_high`` macro           61.8       45.0       12.0       9.3
-Top rows over ``u_slice0``     2.9        2.8        2.4        2.3
-Top rows over ``u_slice1``     36.5       30.4       12.7       12.2
-Top rows over ``u_slice2``     35.0       27.7       13.1       11.4
-Top rows over ``u_slice3``     3.0        2.6        2.5        1.9
-Worst, % of 0.7 V              12.9       11.6       2.03       1.77
-============================== ========== ========== ========== ==========
+3.4.4 Bumps and feed points
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The new grid is estimated to drop 14.2 mV (2.03%) on VDD and 12.4 mV
-(1.77%) on VSS, still above the top's share of 1.5%. The worst points lie
-in the south corners of the centre column beside the tables (11 to
-14 mV), near the edges of ``u_slice1`` and ``u_slice2``, and in the spine
-above the middle of the column (11 mV). Elsewhere the column drops 6 to
-9 mV. More M7 pairs did not lower that part, so it is set by the spread of
-each bump's current through M8 and M9, with one bump of each rail for
-every 43.2 um of the strip. A further gain needs bumps closer together
-over the centre column, or wider M8 and M9 straps, which the kit allows up
-to 2.0 um and which the sign-off deck has not yet seen.
+The grid is fed from 16 um bumps on the M9 straps. A bump covers three
+straps of its rail, the one under its centre and one on each side, and
+the drop analysis takes it as five feed points 4 um apart along each of
+them. A single point a bump overstated the drop in M9. Bump columns lie
+over every eighth M9 pair, 43.2 um apart, in two rows along the strip at
+y = 33.0 and 98.76 um (a quarter and three quarters of the height). In
+each row the bumps alternate between the rails from one column to the
+next, and the north row is the opposite of the south row, so that each
+rail has a bump in every column.
+
+The centre column draws nine tenths of the top's own power, and with the
+slices' pins cut its drop became the largest of the strip. With an ideal
+feed at every M9 strap it read 1.07%, and most of the rest was the spread
+of each bump's current through M9 and M8. Over the centre column and half
+a column beyond it (four columns), a middle row at y = 65.88 um therefore
+takes the rail that the south row lacks in each column, and between these
+columns the south row gets a VDD bump and the north row a VSS bump at half
+the pitch. The bumps are listed below by rail, with the M9 strap under
+each bump's centre.
+
+====== ======= ================== ======================================== =======
+Rail   Row     Row y (um)         Strap x (um)                             Bumps
+====== ======= ================== ======================================== =======
+VDD    south   33.0 (25 to 41)    14.09 + 86.4k, k = 0 to 12               13
+VDD    south   33.0               510.89, 554.09, 597.29 (half pitch)      3
+VDD    north   98.76 (90.76 to    57.29 + 86.4k, k = 0 to 11               12
+               106.76)
+VDD    middle  65.88 (57.88 to    489.29, 575.69                           2
+               73.88)
+VSS    north   98.76              11.39 + 86.4k, k = 0 to 12               13
+VSS    north   98.76              508.19, 551.39, 594.59 (half pitch)      3
+VSS    south   33.0               54.59 + 86.4k, k = 0 to 11               12
+VSS    middle  65.88              529.79, 616.19                           2
+====== ======= ================== ======================================== =======
+
+Each rail has 30 bumps and 445 feed points. The westmost bumps of the
+south and north rows have no strap of their rail on the west side, so
+each feeds two straps.
+``scripts/bump_plan.py`` computes the plan from the outlines in the flow
+settings and writes the feed points into the top's sign-off configuration
+(``[power] sources``). With ``--check`` it only compares them and fails on
+a difference.
+
+3.4.5 Estimated drop
+^^^^^^^^^^^^^^^^^^^^
+
+Each change above was estimated with the layout tool's static solver on
+the routed layout of top-fix-c, with its grid rebuilt by the grid script
+and with the instance powers, layer resistances and feed points of that
+run's sign-off. With the unchanged grid the solver reproduces sign-off's
+5.12% on VDD. The last row was estimated on a routed layout of the new
+outline, with the same instance powers. The figures are estimates,
+because they rest on the specification's SRAM power estimates and on the
+instance powers of the earlier netlist. The worst drop after each change
+is listed below in % of 0.7 V.
+
+================================================================ ==================
+Grid and feed                                                    Drop (%)
+================================================================ ==================
+Grid of top-fix-c, one pin shape a slice strap                   5.12 VDD, 4.95 VSS
+Slice pins cut into 10 shapes along each strap                   2.65
+An M7 pair over the middle of every shape column                 2.24
+Each bump fed over three M9 straps of its rail                   1.84
+20 shapes, M5 pairs beside the macro edges                       1.72
+As above, fed at every M9 strap of the rail (ideal feed)         1.07
+Centre bumps, M8 2.0 um and M9 1.7 um, new outline               1.26 VDD, 1.37 VSS
+================================================================ ==================
+
+The intermediate rows give VDD. The last row is within the top's share of
+1.5% on both rails. The figure of record is sign-off's on the final
+layout of top-lat-a, which has not yet been run.
 
 3.5 Slice views
 ---------------
@@ -584,9 +601,9 @@ latencies are listed below.
 =========== ======================
 Corner      Mean arrival (ps)
 =========== ======================
-SS          256
-TT          182
-FF          141
+SS          262
+TT          187
+FF          145
 =========== ======================
 
 3.6 Clock
@@ -599,8 +616,11 @@ with a leaf of 1.7 ns to the slices. The slice and SRAM clock pins are therefore
 off the clock net before the tree is built, the tree is built over the
 top's registers in the centre column, and each slice then gets a trunk of
 repeaters every 100 um at most along the middle of the spine, ending just
-above its clock pin. The SRAM pins are joined to the register tree as in
-the slice (section 2.6).
+above its clock pin. Each descriptor table macro then gets a clock buffer
+of its own, placed and fed as in the slice (section 2.6). Its two clock
+pins take 50 fF, as much as 80 registers, and hung on a leaf of 20
+registers in top-fix-c they saw 90.7 ps of slew at TT against the limit of
+60 ps.
 
 The trunks take LVT BUFx12f repeaters. With the tree's own RVT buffer the
 trunk to an outer slice took 356 ps, and every other branch had to be
@@ -619,10 +639,11 @@ tree are listed below.
 ===================================== ==================================
 Item                                  Value
 ===================================== ==================================
-Clock pins on the top's tree          15,323, 6 levels
+Clock pins on the top's tree          15,325, 6 levels
+SRAM clock buffers                    2 (BUFx4 and BUFx8)
 Trunk repeaters (u_slice0 to 3)       4, 2, 2, 4
-Arrivals before balancing             core 408, slices 422 to 511 ps
-Arrivals after balancing              584 to 592 ps
+Arrivals before balancing             core 411, slices 433 to 525 ps
+Arrivals after balancing              578 to 586 ps
 ===================================== ==================================
 
 3.6.1 Ring clock
@@ -737,13 +758,14 @@ the gated branches arrive about 58 ps after the free ones at FF. Chains
 that hopped between them by location needed hold buffers on most hops. A chain
 never ends on the first stage of a synchronizer (a register named
 ``meta_q``, or one whose D comes straight from a flop on another clock
-net). The chains found at placement are listed below.
+net). The chains found at placement in slice-lat-a and top-lat-a are
+listed below.
 
 ============= ======= ============ ============== ===========
 Level         Chains  Scan flops   Chain length   Spread
 ============= ======= ============ ============== ===========
-vlsq_slice    16      13,181       823 to 824     0.1%
-coronet_vlsq  8       15,397       1924 to 1925   0.1%
+vlsq_slice    16      12,684       792 to 793     0.1%
+coronet_vlsq  8       15,399       1924 to 1925   0.1%
 ============= ======= ============ ============== ===========
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]`` at each level.
