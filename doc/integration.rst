@@ -9,15 +9,17 @@ Coronet-VLSQ sits between the vector register file of one DSP core
 (north) and that core's TCM bank crossbar (south). The SoC holds two DSP
 cores and therefore two instances of the block, each on its own ``clk``
 and each a node of the SoC's register ring. The block is a strip of
-1048.896 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
+1100.736 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
 listed in section 10, with the four hardened ``vlsq_slice`` instances
-inside it.
+inside it. Each slice is 235.656 by 100.44 um.
 
-Every figure below names the run and commit that produced it. The top's
-figures come from run top-fix-c (commit 54c5c9c) and the slice's from the
-slice layout of slice-final, signed off as slice-signoff-b (commit
-57e37c9). Figures that rest on the SRAM estimates are marked as estimates
-(section 9).
+Every figure below names the run and commit that produced it. The
+outline, the pin places and the supply feed are those of the layouts
+top-lat-a and slice-lat-a (commit f90b0c3), whose sign-off has not yet
+run. The timing and power figures are still those of the earlier layout,
+run top-fix-c (commit 54c5c9c) for the top and slice-final, signed off as
+slice-signoff-b (commit 57e37c9), for the slice. Figures that rest on the
+SRAM estimates are marked as estimates (section 9).
 
 2 Clocks
 ========
@@ -29,7 +31,7 @@ block, from the sign-off run of top-fix-c) are listed below.
 ============= ============ =================== ================================ ========= ========= =========
 Clock         Frequency    Modes               Pin                              SS (ps)   TT (ps)   FF (ps)
 ============= ============ =================== ================================ ========= ========= =========
-``clk``       1.188 GHz    ``func``, ``mbist`` North edge, x = 525.276 um, M5   586.3     396.9     290.1
+``clk``       1.188 GHz    ``func``, ``mbist`` North edge, x = 550.908 um, M5   586.3     396.9     290.1
 ``clk``       200 MHz      ``shift``,          as above                         586.4     397.0     290.2
                            ``capture``
 ``ring_clk``  100 MHz      ``func``, ``mbist`` West edge, y = 129.372 um, M4    397.4     299.8     242.0
@@ -38,9 +40,12 @@ Clock         Frequency    Modes               Pin                              
 ``clk`` is twice the pixel clock. ``ring_clk`` runs the ring and is not
 used in the test modes, where it must be held low (section 4). Setup is
 timed at SS (0.63 V, 100 C) with 25 ps of uncertainty, and hold at SS and
-FF with 8 ps, both with 5% on-chip variation. The clock-pin slew at TT exceeds the
-specification's 60 ps at 40 of 15,406 clock pins (90.7 ps, top-fix-c),
-all on one leaf buffer of the top's tree.
+FF with 8 ps, both with 5% on-chip variation. The latencies are those of
+top-fix-c. In that run the clock-pin slew at TT exceeded the
+specification's 60 ps at 40 of 15,406 clock pins (90.7 ps), all on one
+leaf buffer of the top's tree that also drove a descriptor table macro.
+In top-lat-a each table macro has a clock buffer of its own, and its slew
+awaits sign-off.
 
 3 Resets
 ========
@@ -109,22 +114,22 @@ pins are in the Coronet-VLSQ Scan Chains document.
 
 Every signal pin is on M5 at the north and south edges and on M4 at the
 west and east edges. The pins are listed below by edge, with their places
-in the placed layout of top-fix-c.
+in the placed layout of top-lat-a.
 
 ======= ================================================ ===== ==============================================
 Edge    Pins                                             Count Place (um)
 ======= ================================================ ===== ==============================================
 North   ``vrf_st_data``, ``vrf_ld_data``, ``vrf_ld_be``  1088  Above slice N for bits 128N to 128N + 127
         bits of slice N                                        (16N to 16N + 15 of ``vrf_ld_be``), 272 each,
-                                                               x = 7.4 to 138.1, 238.0 to 368.8, 680.1 to
-                                                               810.8 and 910.8 to 1041.5
-North   ``disp_*``, ``vrf_st_valid``, ``vrf_st_ready``,  108   Centre row, x = 461.0 to 587.9, with
+                                                               x = 7.4 to 150.6, 251.1 to 394.3, 706.4 to
+                                                               849.7 and 950.1 to 1093.3
+North   ``disp_*``, ``vrf_st_valid``, ``vrf_st_ready``,  108   Centre row, x = 486.9 to 613.8, with
         ``vrf_ld_valid``, ``vrf_ld_ready``,                    ``vrf_ld_ready``, ``clk`` and ``vrf_ld_err``
-        ``vrf_ld_vreg``, ``vrf_ld_err``, ``clk``,              at x = 523.6 to 526.4
+        ``vrf_ld_vreg``, ``vrf_ld_err``, ``clk``,              at x = 549.8 to 552.1
         ``rst_n``
-South   ``tcmN_*``                                       2464  Under slice N, 616 each, x = 25.5 to 227.6,
-                                                               256.2 to 458.3, 590.6 to 792.7 and 821.3 to
-                                                               1023.4
+South   ``tcmN_*``                                       2464  Under slice N, 616 each, x = 25.5 to 240.5,
+                                                               269.1 to 484.2, 616.5 to 831.6 and 860.2 to
+                                                               1075.6
 West    ``ring_clk``, ``ring_rst_n``                     2     North end, y = 129.4 and 128.6
 West    ``scan_out[71:0]``, ``scan_in[71:0]``            144   y = 69.9 to 127.7 and 11.3 to 69.1, bit 0
                                                                at the south end of each
@@ -133,8 +138,8 @@ West    ``test_mode``, ``scan_en``, ``ring_in_data``,    11    South end, y = 2.
 East    ``ring_out_data``, ``ring_out_valid``            9     y = 61.5 to 70.3
 ======= ================================================ ===== ==============================================
 
-``VDD`` and ``VSS`` are pins on the M9 straps, pairs of 1.6 um straps
-every 5.4 um over the whole strip.
+``VDD`` and ``VSS`` are pins on the M9 straps, pairs of 1.7 um straps
+1 um apart every 5.4 um over the whole strip.
 
 5.2 Port timing
 ---------------
@@ -221,7 +226,9 @@ with margin inside.
 The power below is sign-off's analysis in ``func`` at TT (0.7 V) with the
 activity of the bench workload. The current per rail is the power over
 0.7 V, and ``VSS`` returns what ``VDD`` draws. All figures are estimates,
-because they include the SRAM power estimates of section 9.
+because they include the SRAM power estimates of section 9, and they are
+those of the earlier layout (top-fix-c and slice-signoff-b) until the
+sign-off of top-lat-a and slice-lat-a has run.
 
 ============================== ============ =============== ==========================
 Part                           Power (mW)   Per rail (mA)   Run, commit
@@ -237,44 +244,71 @@ Top's own cells                23.5         34              top-fix-c, 54c5c9c
 ---------------
 
 The drop analysis of the top feeds the grid from 16 um bumps on the M9
-straps, as set in the top's sign-off configuration (``[power] sources``).
-Each bump is taken as five points 4 um apart along its strap, and each
-rail has a bump every 43.2 um along the strip, in two rows that swap
-between the rails. The bumps are listed below.
+straps, as set in the top's sign-off configuration (``[power] sources``),
+which ``scripts/bump_plan.py`` writes from the outlines. A bump covers
+three M9 straps of its rail and is taken as five points 4 um apart along
+each of them. The bump columns are 43.2 um apart, in a south row at
+y = 33.0 um and a north row at y = 98.76 um, and the rails alternate
+between the rows from one column to the next, so that each rail has a
+bump in every column. Over the centre column, where the top draws nine
+tenths of its own power, a middle row at y = 65.88 um adds the rail that
+the south row lacks in four columns, and three bumps of each rail stand
+at half the pitch between them. The bumps are listed below, with the x of
+the M9 strap under each bump's centre.
 
-====== ========================= ========================= ========= ==================
-Rail   x (um)                    Row y (um)                Bumps     Points
-====== ========================= ========================= ========= ==================
-VDD    13.14 + 86.4k             33.0 (25.0 to 41.0)       12        60
-VDD    56.34 + 86.4k             98.76 (90.76 to 106.76)   12        60
-VSS    10.54 + 86.4k             98.76 (90.76 to 106.76)   12        60
-VSS    53.74 + 86.4k             33.0 (25.0 to 41.0)       12        60
-====== ========================= ========================= ========= ==================
+====== ======= ============== ============================================ ======
+Rail   Row     y (um)         Strap x (um)                                 Bumps
+====== ======= ============== ============================================ ======
+VDD    south   33.0           14.09 + 86.4k, k = 0 to 12                   13
+VDD    south   33.0           510.89, 554.09, 597.29                       3
+VDD    north   98.76          57.29 + 86.4k, k = 0 to 11                   12
+VDD    middle  65.88          489.29, 575.69                               2
+VSS    north   98.76          11.39 + 86.4k, k = 0 to 12                   13
+VSS    north   98.76          508.19, 551.39, 594.59                       3
+VSS    south   33.0           54.59 + 86.4k, k = 0 to 11                   12
+VSS    middle  65.88          529.79, 616.19                               2
+====== ======= ============== ============================================ ======
 
-Here k runs from 0 to 11. The SoC's bumps must feed the M9 straps at these
-points or more densely. A sparser pattern must be analyzed again.
+Each rail has 30 bumps and 445 feed points, and its 547 mA (section 8.1,
+an estimate of the earlier layout) comes to about 18 mA a bump. The
+feed points of a bump span 16 um around its row. The SoC's bumps must feed
+the M9 straps at these points or more densely. A sparser pattern must be
+analyzed again.
 
 8.3 Static drop
 ---------------
 
 The specification's 2.5% per rail is shared as 1.0% in the slice and 1.5%
 at the top, because the drops of the two levels add. The slice is analyzed
-with every M6 supply pin as an ideal feed, and the top with the feed of
-section 8.2 and each slice's current drawn at the middle of each of its
-M6 pins. The drops are listed below. All are estimates.
+with every M6 supply pin shape as an ideal feed, and the top with the feed
+of section 8.2 and each slice's current drawn at the middle of each of
+its pin shapes. The slice's M6 pins are cut into 20 shapes along each
+strap, with an M7 pair of the top over each column of shapes, so that a
+slice's current is drawn across its width.
+
+The top's drop on the grid of top-lat-a has not yet been measured by
+sign-off. It was estimated with the layout tool's static solver, with the
+instance powers, layer resistances and feed of the sign-off run of
+top-fix-c, on a routed layout of the new outline. The drops are listed
+below. All are estimates.
 
 ============== ========== ==================== ==================== =========== ============================
 Level          Share      VDD                  VSS                  State       Run, commit
 ============== ========== ==================== ==================== =========== ============================
 Slice          1.0%       0.55% (3.9 mV)       0.50% (3.5 mV)       met         slice-signoff-b, 57e37c9
-Top            1.5%       5.12% (35.9 mV)      4.95% (34.7 mV)      open        top-fix-c, 54c5c9c
-Both           2.5%       5.68%                5.45%                open        the two runs above
+Top, measured  1.5%       5.12% (35.9 mV)      4.95% (34.7 mV)      missed      top-fix-c, 54c5c9c
+Top, estimate  1.5%       1.26% (8.8 mV)       1.37% (9.6 mV)       estimated   grid of f90b0c3
+Both           2.5%       1.81%                1.87%                estimated   slice-signoff-b and the
+                                                                                estimate above
 ============== ========== ==================== ==================== =========== ============================
 
-The top's worst points are at the middles of ``u_slice3`` (VDD) and
-``u_slice0`` (VSS), where the analysis draws a whole slice's current from
-one point of each M6 pin. A slice draws its current over its whole width,
-but no analysis with the current spread was run.
+In top-fix-c the top's worst points were at the middles of ``u_slice3``
+(VDD) and ``u_slice0`` (VSS), where the analysis drew a whole slice's
+current from one point of each M6 pin. The estimates
+of each step of the grid change are given in section 3.4.5 of the
+Coronet-VLSQ Floorplan. The slice's own drop has not been measured on
+slice-lat-a, and the drop inside a slice copy with the top's feed has not
+been estimated.
 
 9 SRAM figures
 ==============
@@ -382,12 +416,15 @@ the hand-off layout, and each open one stands with its figure in
 * The kit has no antenna rules, so antennas are not checked at either
   level.
 * The top's static drop (section 8.3) and its clock-pin slew (section 2)
-  miss their limits.
+  missed their limits in top-fix-c. Top-lat-a has the new grid, bumps and
+  table clock buffers, and its drop is estimated at 1.26% on VDD and
+  1.37% on VSS, but neither figure has been measured by sign-off.
 * The scan ports miss the 40% budget in ``func`` and ``mbist``
   (section 6), which the specification does not ask for.
-* The slice's port budgets miss at the top by up to 47.5 ps (section 7),
-  and the slice's routed utilization is 65.6% against 62% within 2
-  points.
+* The slice's port budgets miss at the top by up to 47.5 ps (section 7,
+  top-fix-c). The slice's routed utilization was 65.6% in slice-final
+  against 62% within 2 points, and it is 60.9% in slice-lat-a, which has
+  not been signed off.
 * The bench workload sustains gathers at 0.865 of one register a cycle
   (sign-off bench of top-fix-c), because the sequencer may not reuse one
   of its 32 registers before a load's last beat, about 37 cycles after
