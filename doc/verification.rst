@@ -31,6 +31,14 @@ Module                 Role
                        acknowledgement
 ====================== =============================================================
 
+The bench holds ``test_mode`` and ``scan_en`` at 0, as in the mission
+modes, and ``scan_in`` at 0 unless ``+scan_noise=1`` gives every scan input
+a new random value on every falling edge of ``clk``. The noise is drawn
+from a generator of its own, so a run draws the same traffic with and
+without it. ``+scan_en=1`` drives ``scan_en`` to 1 from the first cycle on,
+which the mission modes forbid. No listed run uses it, because such a
+run must fail (section 3).
+
 The models decide on the rising edge of their clock and drive the design
 on the falling edge, because flops behind the design's clock gates and
 clock multiplexers load a delta after the bench sees the edge. Outputs of
@@ -180,10 +188,10 @@ Specification.
 
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
-and a watchdog ends it with ``BENCH FAIL`` otherwise. The twelve runs take
-about 25 s together in Verilator built as in section 6, and 17 s in the
-sign-off build. They are listed below with the findings
-of the Design Review Table that they cover.
+and a watchdog ends it with ``BENCH FAIL`` otherwise. Sign-off allows
+twelve runs, and all twelve are used. They take about 26 s together in
+Verilator built as in section 6, and 19 s in the sign-off build. They are
+listed below with the findings of the Design Review Table that they cover.
 
 ======================================== ========================================================== ==========
 Plusargs                                 Content                                                    Findings
@@ -191,8 +199,9 @@ Plusargs                                 Content                                
 ``+test=workload``                       Steady hazard-free unit-stride and 16- and 32-bit strided  4, 5, 9
                                          accesses, 16-bit and 32-bit gather streams, 8-bit
                                          strided loads, forwarded 4-register loads among TCM
-                                         loads. Prints the figures of section 4
-``+test=ordering +seed=1`` (2, 3)        A store retiring around a load's dispatch compare and a    2
+                                         loads, a stream of unit-stride loads of mixed widths.
+                                         Prints the figures of section 4
+``+test=ordering +seed=1`` (2)           A store retiring around a load's dispatch compare and a    2
                                          load retiring around a store's, each at 12 offsets with
                                          every entry reused, two or three sets of 28 loads of
                                          random kinds, widths, ranges and registers, every
@@ -201,6 +210,10 @@ Plusargs                                 Content                                
                                          held, then 260 random
                                          descriptors on a 512-byte window with reordering,
                                          credit stalls and back-pressure
+``+test=ordering +seed=3 +scan_noise=1`` The ordering run of seed 3 with random scan inputs in      2 (scan)
+                                         every cycle and ``scan_en`` and ``test_mode`` at 0. On
+                                         the netlists, the scan input of the first flop of
+                                         every chain changes in every cycle
 ``+test=gather``                         Gather after an unrelated store whose acknowledgements     3, 4, 19
                                          are held (must complete), after an undrained overlapping
                                          store (must wait), the same under a credit stall, a
@@ -304,6 +317,22 @@ read as their AND. The solid background writes the two bits alike, so only
 the checkerboard background finds the bridge. The bench expects exactly
 the indices of the named macros in ``BIST_FAIL0`` to ``BIST_FAIL2``.
 
+The scan inputs have no function in the RTL, so the scan noise run
+matters on the netlists of sign-off's gate-level group. The top's routed
+netlist holds the scan flops of chains 0 to 7 with the slices as RTL, and
+the slice's netlist holds its own 16 chains in each of the four copies.
+The run passes at RTL and on the synthesized and routed netlists of both
+levels. The same run with ``+scan_en=1`` added must fail on a netlist
+with chains, and it was run once by hand on each routed netlist. Both
+failed in the first cycles with the simulator's exit code 1, because the
+flops shifted instead of taking their reset. On the top's netlist
+``disp_ready``, ``vrf_st_ready`` and ``rsp_credit`` were high during core
+reset, and the retirement-order assertion of the store copy in
+``u_slice0`` failed. On the slice's netlist ``tcmN_req_valid`` and
+``tcmN_rsp_credit`` were high during core reset, and the order tracker's
+assertion on issue credits failed. At RTL and on the synthesized
+netlists, which have no scan flops, that variant passes.
+
 4 Figures
 =========
 
@@ -324,6 +353,9 @@ Figure                         Measured                                         
                                port each
 ``gather32_rate``              128 gathers of 32 32-bit elements in two registers,     0.5 at
                                two requests per port each                              the ports
+``load_rate``                  256 unit-stride single-register loads of 8-, 16- and    1.0
+                               32-bit elements, widths drawn at random, one request
+                               per port each
 ``forward_latency_cycles``     24 forwarded 4-register loads among TCM loads, from     8
                                the load's issue (below) to the cycle of its last
                                beat, ``vrf_ld_ready`` high
@@ -343,7 +375,11 @@ against its goal, not by this run.
 A load holds its registers and its load entry until its last beat, so no
 rate of loads can exceed 32 divided by the latency from acceptance to last
 beat. The workload run logs that latency for each phase, and
-``gather_rate`` stays below that bound.
+``gather_rate`` and ``load_rate`` stay below that bound. The sequencer
+model holds each register from the offer of its load to the last beat,
+so the load stream is offered in every cycle in which the next register
+is free. The access stream alternates loads and stores, so its loads
+alone never reach the bound.
 
 The ports cannot show when a gather is checked. The specification checks
 the 32 elements of a 32-bit gather in one cycle and sends them in two, so
