@@ -26,19 +26,30 @@ structure that implements them.
 2.1 Dispatch and intervals
 --------------------------
 
-A descriptor is registered at the dispatch pins. The next stage computes
-its byte interval with 41 bits (Interface Specification, section 3) and
-its malformed flag. The stage after it compares the interval with every
-queued store and load entry, including the entry written in the cycle
-before, and the last stage writes the entry: the interval into the
-interval arrays, the descriptor into the descriptor table, and the
-dependence bits into the order tracker.
+A descriptor is registered at the dispatch pins with its malformed flag
+and passes six stages. Stage P decodes it, allocates its entry and starts
+the products of a strided interval. It also writes the descriptor into the
+descriptor table through a register at the table, so the macro row is
+written in the following cycle. Stage O adds the offsets, and stage M forms
+the interval with 41 bits (Interface Specification, section 3). Stage C
+compares the halves of the interval with every store and load interval in
+the interval arrays, and writes its own interval into the arrays at the end
+of the cycle, so that the next descriptor compares against it. Stage D
+joins the halves into hits on live entries and sends a store's interval to
+the slices' copies. Stage H applies the retirement mask to the hits and the
+forward choice, and writes the row of dependence bits into the order
+tracker.
 
-A hit is counted only on an entry that is valid and not retiring in any
-cycle from the compare to the row write, because a bit set on a retiring
-entry would never clear once the entry is reused. The dependence bits are
-kept as three matrices: load on older store, store on older load and
-store on older store. A bit clears when the older entry retires.
+An entry is live for the compare from the cycle in which its own
+descriptor is in stage H, through a flag beside the row write, and then
+through its row in the tracker until it retires (a store) or leaves the
+dependence bits (a load). A hit is counted only on an entry that is live in
+stage D and does not retire or leave the dependence bits while the
+descriptor is in stage D or H, so no bit is set on an entry that goes in
+any cycle from stage C to the row write. Such a bit would
+never clear once the entry is reused. The dependence bits are kept as three
+matrices: load on older store, store on older load and store on older
+store. A bit clears when the older entry retires.
 
 Gathers and scatters take no dependence bits on older stores, because
 their elements are checked in the slices. For younger stores a live
@@ -51,21 +62,46 @@ its whole index range.
 The issue verdict is a one-cycle loop at the top: the dependence mask of
 each load, a 32-way OR, and an oldest-first select. It holds no
 comparator, because every compare was made at dispatch. A selected load
-either goes to the slices as one issue command per register, or forwards
-from the store data buffer (SDB) when the youngest older overlapping store
-matches it exactly (Interface Specification, section 4.2).
+either goes to the slices through the issue sequencer, or forwards from the
+store data buffer (SDB) when the youngest older overlapping store matches
+it exactly (Interface Specification, section 4.2).
 
-A load need not wait for its row. In the dispatch stage that joins the
-compare results, a load with no store hit issues at once when the tracker
-has no load candidate and no store ready to drain, and its row is written
-as issued in the next cycle. A gather issues there when its index beats
-have arrived and every older store has sent its requests.
+The issue sequencer holds one access at a time, a load to issue or a store
+to drain. It emits one issue command per register, in each cycle in which
+every slice holds an issue credit. Each emit reads the access's row of the
+descriptor table, and the issue generator builds the command into
+``ctl_iss_*`` two cycles later. When a load and a store are both waiting,
+the sequencer takes them in turn.
 
-Stores drain in dispatch order once their data beats have arrived and no
-dependence bit on an older load or store is set. A store retires in order
-when all four slices have reported every write acknowledged, and not
-while a forward from it is still to be read. A gather goes to the slices
-only once every older store has sent all its TCM requests.
+A load need not wait for its row. A load in stage D with no hit on a live
+store issues from there when, in that cycle, no load in the tracker is a
+candidate for TCM issue, no store is ready to drain, and the sequencer is
+empty or emits the last register of its access, which needs an issue
+credit in every slice. A gather in stage D takes no store hits, and issues
+from there when the same three hold, its last index beat was accepted in
+an earlier cycle and every older store has been sent. A load waiting to
+forward does not hold back an issue from stage D, because forwards leave
+through the output scheduler. The row is written in the next cycle already
+marked issued. The sequencer reads the descriptor in cycle 6 after
+acceptance at the earliest, four cycles after its table row was written.
+
+A store has been sent once every slice has returned the issue credit of
+its last command (Interface Specification, section 10.3). The top keeps the
+position of the oldest store not yet sent, with a wrap bit, and a gather
+has every older store sent when that position equals the store queue tail
+that the gather took in stage P. The position is compared a cycle late,
+which can only delay a gather. A gather goes to the slices only once every
+older store has been sent, whether it issues from stage D or from its row.
+
+The tracker marks a store ready to drain, through a register, when it is
+the oldest store not yet drained, its row has been written, all its data
+beats have been accepted and its dependence bits on older stores and older
+loads are clear. The mark is set no earlier than the second cycle after the
+row write. Data beats can be accepted from the second cycle after the
+store's acceptance, before its row exists, so their arrival is kept against
+the entry and counts once the row is written. Stores drain in dispatch
+order. A store retires in order when all four slices have reported every
+write acknowledged, and not while a forward from it is still to be read.
 
 2.3 Slices
 ----------
@@ -84,10 +120,13 @@ path, so the hold cannot deadlock.
 The TCM port builds one request a cycle, with a tag of entry, beat and
 part, and sends it while it holds a request credit. A store request reads
 its data from the SDB in the two cycles after it takes the credit. A load
-request reads nothing, so it reaches the pins a cycle sooner whenever no
-store request is ahead of it. A pass that waits for a credit, a hit or the
-second request of a 32-bit pair stops the stages before it only while the
-checker has a pass to give it, so the gap that a pair leaves closes. Load responses are
+request reads nothing, so it skips the first of those cycles (stage T1)
+when T1 holds no request, and reaches the pins a cycle sooner. Requests
+still leave in order, so a load request behind one in T1 passes through T1,
+as does every request that follows it without a gap. A pass that waits for
+a credit, a hit or the second request of a 32-bit pair stops the stages
+before it only while the checker has a pass to give it, so the gap that a
+pair leaves closes. Load responses are
 written into the load return buffer (LRB) with bit masks, so the two
 requests of an 8-bit beat fill one row. Each slice reports a load in
 the cycle after its last response, and stores in issue order once every
