@@ -349,17 +349,37 @@ beat per register for its indices.
 5.2 Load latency
 ----------------
 
-A load without hazards returns its last beat 27 + X + 2(G - 1) cycles after
-its acceptance while ``vrf_ld_ready`` is high. Here X is the latency of the
-slowest TCM port that the load uses, counted from its request to its
-response (0 for an answer in the next cycle), and G is its number of
-registers. A 32-bit gather of two registers takes one cycle more. With X at
-3 a one-register load returns in 30 cycles.
+A load returns its last beat no earlier than 27 + X + 2(G - 1) cycles
+after its acceptance. Here X is the latency of the slowest TCM port that
+the load uses, counted from its request to its response (0 for an answer in
+the next cycle), and G is its number of registers. Each further register
+adds a request cycle and an output beat. With X at 3 a one-register load
+returns in 30 cycles at the earliest.
+
+A load reaches that figure only when all of the following hold:
+
+* It issues from dispatch stage D, under the condition of the Coronet-VLSQ
+  Specification, section 2.2. A load that misses that cycle issues from its
+  row two cycles later at the earliest, so a one-register load then takes
+  29 + X cycles.
+* In each slice its requests find a request credit, and no request is in
+  the stage in which store requests read their data. A load request behind
+  such a request takes one cycle more (28 + X for one register), and so do
+  the load requests that follow it without a gap.
+* No beat has more than eight active elements in a slice. Such a beat takes
+  two requests in that slice (section 2.5), so a strided or indexed load of
+  full 8-bit registers returns in 28 + X + 3(G - 1) cycles at the earliest.
+* A gather's last index beat is accepted no later than the fourth cycle
+  after the gather's acceptance. A 32-bit gather of two registers takes one
+  cycle more than the formula, 30 + X.
+* ``vrf_ld_ready`` is high, and no beats of other loads wait in the output
+  queues.
 
 The sequencer holds a load's registers from its offer until their beats are
 taken, so a stream of loads is also bound by the 32 registers. A register is
 free for the next offer one cycle after its beat. A load stream therefore
-sustains the rates below, the lower of section 5.1 and this bound.
+sustains the rates below, the lower of section 5.1 and this bound, with the
+least latency of each load.
 
 =================================== ========================== ==========
 Load stream                         Rate with X at 3           Holds to
@@ -367,12 +387,19 @@ Load stream                         Rate with X at 3           Holds to
 One register, or 16-bit gathers     One register per cycle     X = 4
 Two registers                       0.97 register per cycle    X = 2
 Four registers                      0.86 register per cycle    -
-32-bit gathers of two registers     0.45 gather per cycle      -
+32-bit gathers of two registers     0.47 gather per cycle      X = 1
 =================================== ========================== ==========
 
 The last column gives the highest X at which the stream still takes one
-register per cycle. The workload run of the testbench measures the first
-and last rows (1.000 and 0.446 with X from 0 to 3).
+register per cycle. A 32-bit gather of two registers returns in 30 + X
+cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
+gathers per cycle. Its two index beats also fill the store-data port at
+exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
+
+The workload run of the testbench measures the first and last rows with X
+from 0 to 3, at 1.000 and 0.446. In that run each 32-bit gather held its
+register pair for 34 to 36 cycles, and the run's log gives 35 cycles on
+average from acceptance to last beat, against the least of 33.
 
 6 Register ring
 ===============
@@ -637,3 +664,10 @@ Port                       Width Description
 
 A store or load that has no active element in a slice is still reported
 by that slice, once its last beat has been processed.
+
+The slice keeps the order of its issue commands from the command queue to
+the TCM pins. Once ``sts_iss_credit`` has returned the credit of a store's
+last command, every request of that store therefore reaches the pins ahead
+of the requests of any later command. The top relies on this to send a
+gather after the older stores, because no status marks the requests at the
+pins and ``sts_store_done`` comes only after the acknowledgements.
