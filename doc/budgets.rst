@@ -234,11 +234,12 @@ A load holds its destination registers from the cycle in which it is
 offered until its beats are taken, so with 32 vector registers a stream of
 one-register loads takes one load a cycle only while its round trip, plus
 the cycle in which a freed register is offered again, stays within 32
-cycles. The round trip of a one-register load with no hazard is listed
-below, counted in cycles from its acceptance (cycle 0) for a crossbar that
-answers in X cycles (0 for an answer in the cycle after the request). A step
-is listed in the cycle in which its logic runs, and its registers load at
-the end of that cycle. The earlier design is given beside it.
+cycles. The least round trip of a one-register load, which issues from
+stage D, is listed below, counted in cycles from its acceptance (cycle 0)
+for a crossbar that answers in X cycles (0 for an answer in the cycle after
+the request). A step is listed in the cycle in which its logic runs, and
+its registers load at the end of that cycle. The earlier design is given
+beside it.
 
 =================================================== ================= ========= =========
 Step                                                Unit              Cycle     Earlier
@@ -279,25 +280,30 @@ Last beat at the head, taken on ``vrf_ld_ready``    Output queue      27 + X    
 
 A gather's index beat is accepted on the store-data port from cycle 2 and
 reaches the slice's holding registers in cycle 4, ahead of the address
-generator, so a one-register gather takes the same cycles. The round trip
-is 27 + X cycles, 30 at X = 3, against 34 + X before. Each further register
-of a load adds a request cycle and an output beat, so a load of G registers
-returns in 27 + X + 2(G - 1) cycles, and a 32-bit gather of two registers
-takes one cycle more for the second index beat.
+generator, so a one-register gather takes the same cycles. The least round
+trip is 27 + X cycles, 30 at X = 3, against 34 + X before. The Interface
+Specification, section 5.2, gives the conditions under which a load reaches
+it and the figures for more registers and for 8-bit elements.
 
 The cycles were read from the RTL and confirmed in the workload run of the
 testbench (``+test=workload``, seed 1) with the valid flag of every stage
 traced in ``u_slice0``. At X = 3 the run gave 30 cycles from acceptance to
 last beat for unit-stride, strided and 16-bit gather loads (37 before) and
-32 for two-register unit-stride loads.
+32 for two-register unit-stride loads. Its log, with X drawn from 0 to 3,
+gives 30 cycles on average for the phases of unit-stride loads and of
+16-bit gathers, 33 for the loads of the access phase, which alternate with
+stores, and 35 for the 32-bit gathers of two registers.
 
 7.2 Cycles removed
 ------------------
 
 Seven cycles carried no timing path of their own and were removed as listed
-below. Each removed register had shallow logic on both sides, and none of
-the deep stages (the dispatch compare, the element check and the issue
-select) was joined to another.
+below. Each removed register had shallow logic on both sides, with one
+exception. The issue from stage D joins the end of the dispatch compare to
+the issue select in one cycle. The stage's store hits, qualified by the
+live entries and joined by an OR, and the OR over the tracker's TCM
+candidates, which tells that the select takes no load, both gate the
+sequencer's registers. Both paths are listed in section 7.3.
 
 =============================================== ================= =======
 Change                                          Unit              Cycles
@@ -310,12 +316,11 @@ Release and output pending in one cycle         Order tracker     1
 Beat 0 sent in the cycle the load is taken      Output scheduler  1
 =============================================== ================= =======
 
-A load with no store hit in stage D, or a gather whose index beats have
-arrived and whose older stores have sent their requests, issues from stage
-D when the tracker has no other candidate and the sequencer is free. Its
-row is written in the next cycle already marked issued. A load request
-reads no SDB row, so it goes from B straight to T2 whenever T1 holds no
-request, and requests still leave in order. The slice reports the lowest of
+A load issues from stage D under the condition of the Coronet-VLSQ
+Specification, section 2.2, and its row is written in the next cycle
+already marked issued. A load request reads no SDB row, so it goes from B
+straight to T2 whenever T1 holds no request, and requests still leave in
+order. The slice reports the lowest of
 its waiting and newly finished loads in the cycle after the last response,
 and the tracker marks a load as pending output in the cycle in which it
 releases it. The forward path keeps its cycles, so a forwarding load still
@@ -324,13 +329,16 @@ issues 8 cycles after its acceptance (Interface Specification, section 4.2).
 7.3 Paths that changed
 ----------------------
 
-The registers removed above put more logic on the paths below. Synthesis
-meets 841.75 ps on both levels with them, the slice with 1 ps and the top
-with 44 ps to spare by its estimate of the layout (11 ps and 45 ps before),
-the top at its aim of 95% of the period. The slack in the table is that of
-each synthesized netlist with pin loads alone, before wires, to the same
-registers in both designs, so it shows the logic that each path gained. The
-paths are to be checked again after placement.
+The registers removed above put more logic on the paths below. Every
+slack in this section is taken against the period less the setup
+uncertainty, 816.75 ps, and the setup of the capturing register. By its
+estimate of the layout, synthesis meets it on both levels with them, the
+slice with 1 ps and the top with 44 ps to spare (11 ps and 45 ps before).
+The top is synthesized to an aim of 95% of the period, against which its
+estimate leaves 2 ps. The slack in the table is that of each synthesized
+netlist with pin loads alone, before wires, to the same registers in both
+designs, so it shows the logic that each path gained. The last two rows are
+the two paths of section 7.2, which the earlier design did not have.
 
 ==================================================================== ====== ========
 Path                                                                 Slack  Earlier
@@ -344,9 +352,18 @@ Top: stage D entry, gather index flag, early issue, ``seq_*``        159    203
 Top: forward select, release, ``ld_pending``                         186    217
 Top: output pending, lowest pick, shape, range, ``ctl_out_*``        125    168
 Top: issue select into ``ld_issued``                                 204    239
+Top: stage D live mask, store-hit OR, early issue, ``seq_*``         246    -
+Top: OR over the TCM candidates, early issue, ``seq_*``              329    -
 ==================================================================== ====== ========
 
 Slack is in ps. The element checker's stages before B now stop only while
 its D stage holds a pass, which puts one AND gate in front of the enables
 that the request stage's stall drives in the address generator and the
 checker.
+
+The layouts of this RTL (slice-lat-a and top-lat-a, run record "Layouts on
+the new outline and the new RTL") found none of these paths late, after
+the clock tree or after routing. After routing the only late paths of the
+top ran from ``vrf_ld_ready`` to the output scheduler's registers, and the
+ECO stage closed them. The routed slack of each path in the table was not
+recorded.
