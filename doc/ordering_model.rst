@@ -104,12 +104,24 @@ only on an entry that is valid and neither retires nor retires from the
 bits in the compare cycle. The row write clears again every bit whose entry
 retires in the write cycle.
 
+The compare stage stands for dispatch stages C and D of the RTL together,
+and the write stage for stage H (Coronet-VLSQ Specification, section 2.1).
+The RTL compares the interval halves in C and joins them into hits on live
+entries in D, so a retirement in either cycle drops the hit, as one in the
+model's compare cycle does. The bypass stands for two things in the RTL.
+The interval array is written at the end of stage C, so the next
+descriptor compares against it, and the entry in stage H counts as live in
+stage D through a flag beside the row write. Stages P, O and M read no
+state of the order tracker apart from the free entries, and the model
+allocates the entry at acceptance instead of in stage P.
+
 In each cycle the issue select takes the oldest load whose dependence mask
 is clear, or whose youngest dependence is an exact match with its data in.
 A gather needs no bits and waits until every older store has drained. When
-the select has no load, a load in the compare stage whose new bits are all
-clear issues in that cycle, as does a gather there whose older stores have
-all drained, and its row is written as issued in the next cycle. The
+the select takes no load, neither to issue nor to forward, a load in the
+compare stage whose new bits are all clear issues in that cycle, as does a
+gather there whose older stores have all drained and with no store in the
+write stage, and its row is written as issued in the next cycle. The
 drain select takes the oldest undrained store when its data is in and its
 bits are clear. A store retires in the first cycle in which it is
 acknowledged, has no forward still to be read and is the oldest store, and
@@ -241,7 +253,10 @@ as below, and the RTL must do the same.
    acknowledged, because the write to the same address can come from
    another slice. Scatter elements follow the same rule.
 8. A gather is sent once every older store has sent all its requests in
-   every slice, which the slices report through their status.
+   every slice. The RTL takes a store as sent once every slice has
+   returned the issue credit of its last command, because a slice keeps
+   the order of its commands from the command queue to the TCM pins
+   (Coronet-VLSQ Interface Specification, section 10.3).
 9. Store retirement reaches the slice copies on its own wires and is never
    queued behind issue commands.
 10. A unit-stride exact match compares the base and the true end address
@@ -249,9 +264,15 @@ as below, and the RTL must do the same.
     check.
 11. Drain commands leave the tracker in store order. A younger store can be
     sent before an older one is acknowledged when the two do not overlap.
-12. A load issues from the compare stage only when the select takes no
-    load in that cycle, so the oldest-first order of the select is kept.
-    Its hits include the entry in the write stage, as for its row.
+12. A load issues from the compare stage only when no load is ready to
+    issue to the TCM from its row, so it never passes an older ready load
+    and the oldest-first order of the select is kept. The RTL's condition
+    is that of the Coronet-VLSQ Specification, section 2.2. The load's
+    hits include the entry in the write stage, as for its row. A gather
+    there needs every older store sent, which the RTL tests by comparing
+    the position of the oldest store not yet sent with the store queue
+    tail that the gather took in dispatch stage P, so a store still in the
+    write stage counts as not sent.
 
 6 Limits
 ========
@@ -268,7 +289,17 @@ The models leave out the following.
 - In the issue pipeline model, store-data beats before the row is written,
   strided accesses and their forward rule, the element checks of gathers and
   scatters, and more than one issue or drain in a cycle. The TCM and the
-  slices are reduced to the outside events of section 3.1.
+  slices are reduced to the outside events of section 3.1. Dispatch stages
+  P to M, the descriptor table, the issue sequencer and its credits are
+  left out, and one compare stage stands for stages C and D.
+- The issue pipeline model issues from the compare stage only in a cycle in
+  which its one select takes no load. The RTL waits instead for no TCM
+  candidate, no store ready to drain and a free sequencer, and lets a
+  forward start in the same cycle. An issue from stage D beside a forward is
+  one of the cycles with more than one issue that the model leaves out.
+- In the issue pipeline model a gather goes once every older store has
+  drained. The RTL waits until each such store has been sent (decision 8),
+  which is later, and the message model follows that rule.
 - Both models check that some transition can always change the state. They
   do not check that every access eventually completes under a stream of new
   work.
