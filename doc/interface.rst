@@ -65,16 +65,16 @@ Port             Dir   Width Description
 The kinds are encoded as follows. Bit 2 is set for every kind that writes
 memory.
 
-====== ==================== ==========================================
-Code   Kind                 Element address
-====== ==================== ==========================================
-0      Unit-stride load     ``base + i * E``
-1      Strided load         ``base + i * stride``
-2      Gather (indexed load) ``base + index[i] * E``
-4      Unit-stride store    ``base + i * E``
-5      Strided store        ``base + i * stride``
+====== ======================= ==========================================
+Code   Kind                    Element address
+====== ======================= ==========================================
+0      Unit-stride load        ``base + i * E``
+1      Strided load            ``base + i * stride``
+2      Gather (indexed load)   ``base + index[i] * E``
+4      Unit-stride store       ``base + i * E``
+5      Strided store           ``base + i * stride``
 6      Scatter (indexed store) ``base + index[i] * E``
-====== ==================== ==========================================
+====== ======================= ==========================================
 
 Here ``E`` is the element size in bytes (1, 2 or 4) and ``i`` the element
 number within the group. A register holds ``N = 64 / E`` elements, so
@@ -437,19 +437,19 @@ served or forwarded, and its other bytes pass unchanged.
 The registers are listed below. Addresses not listed read as zero and
 ignore writes.
 
-======= ============= ====== ==================================================
-Address Name          Access Contents
-======= ============= ====== ==================================================
-0x00    ``ID``        R      0xC5
-0x01    ``CONTROL``   W      Bit 0 ``BIST_START``: write 1 to start BIST
-0x02    ``STATUS``    R      Bit 0 ``BIST_BUSY``, bit 1 ``BIST_DONE``, bit 2 ``BIST_REFUSED``,
-                             bit 3 ``LOST_WRITE``, bit 4 ``ST_ERR``, bit 5 ``BAD_DESC``
-0x03    ``ST_ERR_ENTRY`` R   Store entry of the first store error since the last clear
-0x04    ``BIST_FAIL0`` R     Fail bits of macros 0 to 7
-0x05    ``BIST_FAIL1`` R     Fail bits of macros 8 to 15
-0x06    ``BIST_FAIL2`` R     Fail bits of macros 16 to 21
-0x07    ``CLEAR``     W      Bit 3 clears ``LOST_WRITE``, bit 4 ``ST_ERR``, bit 5 ``BAD_DESC``
-======= ============= ====== ==================================================
+======= ================ ====== ==================================================
+Address Name             Access Contents
+======= ================ ====== ==================================================
+0x00    ``ID``           R      0xC5
+0x01    ``CONTROL``      W      Bit 0 ``BIST_START``: write 1 to start BIST
+0x02    ``STATUS``       R      Bit 0 ``BIST_BUSY``, bit 1 ``BIST_DONE``, bit 2 ``BIST_REFUSED``,
+                                bit 3 ``LOST_WRITE``, bit 4 ``ST_ERR``, bit 5 ``BAD_DESC``
+0x03    ``ST_ERR_ENTRY`` R      Store entry of the first store error since the last clear
+0x04    ``BIST_FAIL0``   R      Fail bits of macros 0 to 7
+0x05    ``BIST_FAIL1``   R      Fail bits of macros 8 to 15
+0x06    ``BIST_FAIL2``   R      Fail bits of macros 16 to 21
+0x07    ``CLEAR``        W      Bit 3 clears ``LOST_WRITE``, bit 4 ``ST_ERR``, bit 5 ``BAD_DESC``
+======= ================ ====== ==================================================
 
 A write to ``CONTROL`` is carried to the ``clk`` domain by a request and
 acknowledge handshake. A second ``CONTROL`` write that arrives before the
