@@ -1,6 +1,6 @@
-===============================
+================================
 Coronet-VLSQ Design Review Table
-===============================
+================================
 
 1 Findings
 ==========
@@ -9,7 +9,10 @@ The architecture was reviewed against the requirements by working
 concrete cases through it. Each finding below was shown by a failing case.
 The table gives the case, its severity, the change made, and the test or
 run that covers it. Tests are named by their bench run (``test=NAME``),
-described in the verification plan.
+described in the verification plan. Findings 21 to 28 come from a review
+of the load round-trip cut, made on the requirements and the plan alone.
+Findings 21 and 22 were then tested with directed runs on the RTL, which
+passed, so only the plan's wording changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +198,65 @@ described in the verification plan.
        domains on ``clk`` at 5 ns is timed for setup and hold at both
        corners.
      - Sign-off timing in mode ``capture``.
+   * - 21
+     - A load issued early from dispatch stage D reads its descriptor
+       table row in the cycle that the row is written, so a reused entry
+       or the first load after reset would take the older descriptor.
+       Found on the plan of the load round-trip cut.
+     - high
+     - None needed in the RTL: the directed runs show every early-issued
+       load, the first after each reset and on every reused entry, with
+       its own address, byte enables and register. The plan's stage
+       names were corrected.
+     - ``test=resets`` (early-issue part), 180 reused entries.
+   * - 22
+     - A store whose data beat arrives two cycles after its acceptance
+       drains before its own dependence row on an older overlapping load
+       is written, so the load reads the store's data.
+     - high
+     - None needed in the RTL: the load returns the old data at every
+       beat timing from 2 to 8 cycles, and after a gather too. The store
+       data port takes no beat earlier than two cycles after the store.
+     - ``test=forward`` (beat-timing part).
+   * - 23
+     - The round trip 27 + X + 2(G - 1) was stated for every hazard-free
+       load, but 8-bit strided loads, loads that do not issue early and
+       loads behind a store request take a cycle or two more.
+     - medium
+     - The interface states the figure as the least latency with its
+       conditions, and gives the slower cases and the 8-bit formula.
+     - Interface Specification, section 5.2. ``test=load_stream``.
+   * - 25
+     - The 32-bit gather row of the rate table (0.45, no crossbar latency
+       given) does not follow from its own latency formula (0.47, up to
+       X = 1), and the measured 0.446 is bound by the store-data port
+       that the index beats fill at 0.5.
+     - medium
+     - The rate table gives 0.47 at X = 3 from the formula, up to X = 1
+       for 0.5, and names the port bound with the measured 0.446. The
+       project's own goal of 0.5 stands open.
+     - ``test=workload`` (``gather32_rate``).
+   * - 26
+     - The early-issue condition was stated three different ways, one of
+       which lets a second load emit over a four-register load.
+     - low
+     - One condition in all documents: no candidate, sequencer free,
+       credits in every slice.
+     - ``test=ordering`` seeds, the issue pipeline model.
+   * - 27
+     - The plan did not say in which stage an interval becomes valid for
+       the compare, nor that the pipeline model's one compare stage
+       stands for two.
+     - low
+     - The specification names the stage, and the ordering model says
+       what its stage stands for.
+     - Issue pipeline model, ``test=forward`` (beat-timing part).
+   * - 28
+     - The slack of the merged stages was given without saying what it is
+       measured against, and two paths through the early-issue gate were
+       not listed.
+     - low
+     - Slack is stated against the period less the setup uncertainty, and
+       both paths are listed (246 and 329 ps after synthesis). Neither was
+       late in the routed layout of the new RTL.
+     - Run record "Layouts on the new outline and the new RTL".
