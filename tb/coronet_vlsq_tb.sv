@@ -2234,6 +2234,444 @@ module coronet_vlsq_tb;
   endtask
 
   // ===========================================================================
+  // Runs: early issue, beat timing and load streams
+  // ===========================================================================
+
+  typedef struct {
+    longint     cycle;
+    bit [4:0]   vreg;
+    bit [511:0] data;
+    bit [63:0]  be;
+    bit         err;
+  } taken_beat_t;
+
+  typedef struct {
+    longint     cycle;
+    int         port;
+    bit [39:0]  address;
+  } read_byte_t;
+
+  class expectation;
+    desc_t      d;
+    bit [511:0] data[4];
+    string      what;
+  endclass
+
+  taken_beat_t taken_beats[$];
+  read_byte_t  read_bytes[$];
+  longint      store_beat_cycles[bit [511:0]];
+  bit          capture_on = 0;
+
+  // Slowest read response of each 64-byte block, counted as X
+  longint      read_sent[4][512];
+  bit [33:0]   read_block[4][512];
+  bit          read_open[4][512];
+  int          slowest_read[bit [33:0]];
+
+  // Load beats, store-data beats and TCM reads at the ports
+  always @(posedge clk)
+    if (capture_on && rst_n) begin
+      if (vrf_ld_valid && vrf_ld_ready)
+        taken_beats.push_back('{cycle, vrf_ld_vreg, vrf_ld_data, vrf_ld_be, vrf_ld_err});
+      if (vrf_st_valid && vrf_st_ready && !store_beat_cycles.exists(vrf_st_data))
+        store_beat_cycles[vrf_st_data] = cycle;
+
+      for (int port = 0; port < 4; port++) begin
+        if (rsp_valid[port] && read_open[port][rsp_tag[port]]) begin
+          int        latency;
+          bit [33:0] block;
+          latency = int'(cycle - read_sent[port][rsp_tag[port]] - 1);
+          block   = read_block[port][rsp_tag[port]];
+          if (!slowest_read.exists(block) || slowest_read[block] < latency)
+            slowest_read[block] = latency;
+          read_open[port][rsp_tag[port]] = 0;
+        end
+
+        if (req_valid[port] && !req_write[port]) begin
+          read_open[port][req_tag[port]] = 1;
+          read_sent[port][req_tag[port]] = cycle;
+          for (int position = 15; position >= 0; position--)
+            if (req_be[port][position])
+              read_block[port][req_tag[port]] = req_addr[port][40 * (position / 2) + 6 +: 34];
+          for (int position = 0; position < 16; position++)
+            if (req_be[port][position])
+              read_bytes.push_back('{cycle, port, req_addr[port][40 * (position / 2) +: 40] + 40'(position % 2)});
+        end
+      end
+    end
+
+  // Byte value once the given stores have written, in program order
+  function automatic bit [7:0] byte_after(bit [39:0] address, desc_t stores[$]);
+    bit [7:0] value = memory_read(address);
+    foreach (stores[s])
+      for (int element = stores[s].vstart; element < stores[s].vend; element++)
+        for (int b = 0; b < stores[s].esize(); b++)
+          if (stores[s].element_address(element) + 40'(b) == address)
+            value = stores[s].data_byte(element, b);
+    return value;
+  endfunction
+
+  // Taken before any of the stores is pushed, while the queue is quiet
+  function automatic expectation expect_load(desc_t load, desc_t stores[$], string what);
+    expectation e = new();
+    e.d    = load;
+    e.what = what;
+    for (int r = 0; r < 4; r++)
+      e.data[r] = '0;
+    for (int element = load.vstart; element < load.vend; element++) begin
+      int r = element / load.per_register();
+      for (int b = 0; b < load.esize(); b++) begin
+        int position = (element % load.per_register()) * load.esize() + b;
+        e.data[r][8 * position +: 8] = byte_after(load.element_address(element) + 40'(b), stores);
+      end
+    end
+    return e;
+  endfunction
+
+  // The first G beats to the load's registers after its acceptance must be
+  // its own, in register order, with its enables and the expected bytes.
+  function automatic bit check_returned(expectation e);
+    desc_t d = e.d;
+    int    beat = 0;
+    foreach (taken_beats[k]) begin
+      taken_beat_t taken = taken_beats[k];
+      int offset = (int'(taken.vreg) - d.vreg + 32) % 32;
+      if (taken.cycle <= d.accept_cycle || offset >= d.registers())
+        continue;
+      if (offset != beat) begin
+        fail($sformatf("%s: %s beat %0d came back as register %0d at cycle %0d (+%0d)", e.what, d.image(),
+                       beat, taken.vreg, taken.cycle, taken.cycle - d.accept_cycle));
+        return 0;
+      end
+      if (taken.be != d.beat_enables(beat)) begin
+        fail($sformatf("%s: %s beat %0d at cycle %0d (+%0d): enables %h, expected %h", e.what, d.image(), beat,
+                       taken.cycle, taken.cycle - d.accept_cycle, taken.be, d.beat_enables(beat)));
+        return 0;
+      end
+      if (taken.err) begin
+        fail($sformatf("%s: %s beat %0d at cycle %0d: error flag", e.what, d.image(), beat, taken.cycle));
+        return 0;
+      end
+      for (int position = 0; position < 64; position++)
+        if (taken.be[position] && taken.data[8 * position +: 8] !== e.data[beat][8 * position +: 8]) begin
+          fail($sformatf("%s: %s beat %0d at cycle %0d (+%0d) byte %0d: %h, expected %h", e.what, d.image(), beat,
+                         taken.cycle, taken.cycle - d.accept_cycle, position, taken.data[8 * position +: 8],
+                         e.data[beat][8 * position +: 8]));
+          return 0;
+        end
+      beat++;
+      if (beat == d.registers())
+        return 1;
+    end
+    fail($sformatf("%s: %s returned %0d of %0d beats", e.what, d.image(), beat, d.registers()));
+    return 0;
+  endfunction
+
+  // While the load is alone, every byte read on a port must be one of its
+  // bytes on that port, and each of its bytes must be read.
+  function automatic bit check_reads(desc_t d, longint last_cycle, string what);
+    bit wanted[bit [41:0]];
+    bit found[bit [41:0]];
+    for (int element = d.vstart; element < d.vend; element++)
+      for (int b = 0; b < d.esize(); b++) begin
+        int position = (element % d.per_register()) * d.esize() + b;
+        wanted[{2'(position / 16), d.element_address(element) + 40'(b)}] = 1;
+      end
+    foreach (read_bytes[k]) begin
+      read_byte_t read = read_bytes[k];
+      bit [41:0]  key = {2'(read.port), read.address};
+      if (read.cycle <= d.accept_cycle || read.cycle > last_cycle)
+        continue;
+      if (!wanted.exists(key)) begin
+        fail($sformatf("%s: %s read byte %h on tcm%0d at cycle %0d (+%0d), not one of its bytes there", what,
+                       d.image(), read.address, read.port, read.cycle, read.cycle - d.accept_cycle));
+        return 0;
+      end
+      found[key] = 1;
+    end
+    foreach (wanted[key])
+      if (!found.exists(key)) begin
+        fail($sformatf("%s: %s never read byte %h on tcm%0d", what, d.image(), key[39:0], key[41:40]));
+        return 0;
+      end
+    return 1;
+  endfunction
+
+  function automatic int hazard_free_latency(desc_t d, int latency);
+    int cycles = 27 + latency + 2 * (d.registers() - 1);
+    if (d.kind == KIND_GATHER && d.width == 2 && d.registers() == 2)
+      cycles++;
+    return cycles;
+  endfunction
+
+  // One load with the block otherwise idle, so it issues from stage D
+  task automatic lone_load(desc_t d, string what, input bit settle = 1);
+    expectation e;
+    desc_t      none[$];
+    int         latency;
+    if (settle)
+      drain();
+    e = expect_load(d, none, what);
+    push(d);
+    wait_done(d, 300, what);
+    if (!entry_done(d))
+      return;
+    latency = int'(entries[d.id].done_cycle - d.accept_cycle);
+    if (check_returned(e))
+      void'(check_reads(d, entries[d.id].done_cycle, what));
+    if (latency > hazard_free_latency(d, tcm_latency_max[0]))
+      fail($sformatf("%s: %s took %0d cycles, the hazard-free latency is %0d", what, d.image(), latency,
+                     hazard_free_latency(d, tcm_latency_max[0])));
+  endtask
+
+  // Loads whose widths, kinds, groups, ranges, bases and registers differ
+  // from the load before, so a row read before its write shows
+  function automatic desc_t unlike_load(bit [39:0] area, int n);
+    int kind   = n % 3;
+    int width  = kind == KIND_LOAD_UNIT ? (n / 3) % 3 : 1 + (n / 3) % 2;
+    int group  = kind == KIND_GATHER ? 0 : (n / 2) % 3;
+    int total  = full(width, group);
+    int vstart = rng.range(0, total / 2);
+    int vend   = rng.range(total / 2 + 1, total);
+    return make(kind, width, area + 40'(n * 'h1000 + rng.range(0, 15) * 4), (1 << width) * rng.range(1, 3),
+                group, vstart, vend, 0, 255 >> width);
+  endfunction
+
+  task automatic run_early_issue();
+    bit [39:0] area = 40'h00_7A00_0000;
+    desc_t     d;
+    settle_models();
+    tcm_latency_min = '{3, 3, 3, 3};
+    tcm_reorder     = '{0, 0, 0, 0};
+    capture_on = 1;
+
+    // First load after power-on
+    lone_load(make(KIND_LOAD_UNIT, 1, area + 40'h46, 0, 1, 5, 57), "first load after power-on");
+
+    // First load after a core reset, with every load entry used before it
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 40; n++) begin
+        push(unlike_load(area + 40'h10_0000, n + 40 * round));
+        wait_queue(8);
+      end
+      drain();
+      d = make(round == 2 ? KIND_GATHER : KIND_LOAD_UNIT, round, area + 40'h20_0000 + 40'(round * 'h100), 0,
+               round == 2 ? 0 : round, 1, round == 2 ? 15 : full(round, round) - 1, 0, 63);
+      core_reset_pulse(8);
+      lone_load(d, $sformatf("first load after core reset %0d", round), 0);
+    end
+
+    // Entry reuse, each load after the last one is done
+    for (int n = 0; n < 90; n++)
+      lone_load(unlike_load(area + 40'h40_0000, n), $sformatf("reuse %0d", n));
+
+    // Entry reuse, each load offered as the one before returns its last beat
+    for (int n = 0; n < 90; n++) begin
+      expectation e;
+      desc_t      none[$];
+      d = unlike_load(area + 40'h80_0000, n);
+      e = expect_load(d, none, $sformatf("back-to-back reuse %0d", n));
+      push(d);
+      wait_done(d, 300, e.what);
+      if (entry_done(d) && check_returned(e))
+        void'(check_reads(d, entries[d.id].done_cycle, e.what));
+    end
+    drain();
+    capture_on = 0;
+    void'(check_memory());
+  endtask
+
+  // Store-data beat timing around a pair in consecutive cycles
+
+  int beat_offsets_seen[string][int];
+
+  // The store's data beat is held until offset cycles after the store's
+  // acceptance, and offset 1 leaves it unheld. An index beat of an older
+  // gather goes first.
+  task automatic release_beat(desc_t store, desc_t gather, input int offset);
+    if (gather != null) begin
+      while (vrf_st_valid !== 1'b1)
+        @(negedge clk);
+      if (offset > 1)
+        store_hold = 1;
+    end
+    while (store.accept_cycle < 0)
+      @(negedge clk);
+    while (cycle < store.accept_cycle + offset - 1)
+      @(negedge clk);
+    store_hold = 0;
+  endtask
+
+  task automatic timed_pair(desc_t first, desc_t second, input int offset, string what);
+    desc_t      store  = first.is_store() ? first : second;
+    desc_t      load   = first.is_store() ? second : first;
+    desc_t      gather = first.kind == KIND_GATHER ? first : null;
+    desc_t      older[$];
+    expectation e;
+    int         achieved;
+    drain();
+    if (first.is_store())
+      older.push_back(first);
+    e = expect_load(load, older, what);
+    early_beats = 1;
+    store_hold  = gather == null && offset > 1;
+    push(first);
+    push(second);
+    release_beat(store, gather, offset);
+    wait_done(load, 600, what);
+    wait_done(store, 600, what);
+    early_beats = 0;
+    if (!entry_done(load) || !entry_done(store))
+      return;
+    if (second.accept_cycle != first.accept_cycle + 1)
+      fail($sformatf("%s: accepted at cycles %0d and %0d, not consecutive", what, first.accept_cycle,
+                     second.accept_cycle));
+    if (!store_beat_cycles.exists(store.beats[0])) begin
+      fail($sformatf("%s: the store's first data beat was not seen", what));
+      return;
+    end
+    achieved = int'(store_beat_cycles[store.beats[0]] - store.accept_cycle);
+    beat_offsets_seen[what][achieved] = 1;
+    if (!check_returned(e))
+      note($sformatf("%s: load accepted at %0d, store at %0d, its first beat at %0d, load done at %0d, store done at %0d",
+                     what, load.accept_cycle, store.accept_cycle, store_beat_cycles[store.beats[0]],
+                     entries[load.id].done_cycle, entries[store.id].acked_cycle));
+  endtask
+
+  task automatic run_beat_timing();
+    bit [39:0] area = 40'h00_7B00_0000;
+    string     kinds[$] = '{"load then store", "load then wider store", "store then load",
+                            "store then overlapping load", "gather then store", "store then gather"};
+    settle_models();
+    capture_on = 1;
+    for (int round = 0; round < 2; round++)
+      for (int offset = 1; offset <= 8; offset++)
+        foreach (kinds[k]) begin
+          bit [39:0] base = area + 40'(((round * 8 + offset) * 8 + k) * 'h400);
+          desc_t     first, second;
+          case (k)
+            0: begin
+              first  = make(KIND_LOAD_UNIT, 0, base, 0, 0, 0, 64);
+              second = make(KIND_STORE_UNIT, 0, base, 0, 0, 0, 64);
+            end
+            1: begin
+              first  = make(KIND_LOAD_UNIT, 1, base + 40'h20, 0, 0, 0, 32);
+              second = make(KIND_STORE_UNIT, 2, base, 0, 1, 0, 32);
+            end
+            2: begin
+              first  = make(KIND_STORE_UNIT, 0, base, 0, 0, 0, 64);
+              second = make(KIND_LOAD_UNIT, 0, base, 0, 0, 0, 64);
+            end
+            3: begin
+              first  = make(KIND_STORE_UNIT, 2, base, 0, 0, 0, 16);
+              second = make(KIND_LOAD_UNIT, 1, base + 40'h10, 0, 0, 0, 32);
+            end
+            4: begin
+              first  = make(KIND_GATHER, 1, base, 0, 0, 0, 32, 0, 31);
+              second = make(KIND_STORE_UNIT, 0, base, 0, 0, 0, 64);
+            end
+            default: begin
+              first  = make(KIND_STORE_UNIT, 0, base, 0, 0, 0, 64);
+              second = make(KIND_GATHER, 1, base, 0, 0, 0, 32, 0, 31);
+            end
+          endcase
+          if (round == 1) begin
+            tcm_latency_min = '{0, 0, 0, 0};
+            tcm_latency_max = '{0, 0, 0, 0};
+          end
+          timed_pair(first, second, offset, kinds[k]);
+        end
+    drain();
+    capture_on = 0;
+    void'(check_memory());
+
+    // Every offset from 2 to 8 must be reached. The port need not take a
+    // beat in the cycle after its descriptor, so offset 1 is only noted.
+    foreach (kinds[k]) begin
+      string reached = "";
+      for (int offset = 1; offset <= 9; offset++)
+        if (beat_offsets_seen[kinds[k]].exists(offset))
+          reached = {reached, $sformatf(" %0d", offset)};
+      note($sformatf("%s: data beat taken at offsets%s after the store's acceptance", kinds[k], reached));
+      for (int offset = 2; offset <= 8; offset++)
+        if (!beat_offsets_seen[kinds[k]].exists(offset))
+          fail($sformatf("%s: no case had its data beat %0d cycles after the store's acceptance", kinds[k], offset));
+    end
+  endtask
+
+  // One-register load streams
+
+  // A slice reports one finished load a cycle, and the output side takes
+  // one load a cycle, so each can hold a load for one cycle behind another
+  // that finished with it. The margin over the hazard-free latency is those
+  // two cycles, and a load held longer is being withheld. X is the slowest
+  // read response of the whole stream, because with a reordering crossbar
+  // the output can be busy with older loads whose responses came late.
+  localparam int STREAM_MARGIN = 2;
+
+  task automatic load_stream(input int latency_low, input int latency_high, input bit reorder, string what);
+    bit [39:0] area = 40'h00_7D00_0000 + 40'(latency_low * 'h10_0000 + latency_high * 'h1_0000);
+    int        ranges[5][2] = '{'{0, 64}, '{0, 48}, '{48, 64}, '{0, 16}, '{16, 48}};
+    desc_t     stream[$];
+    int        worst_x = 0;
+    int        bound;
+    int        worst = 0;
+    int        late  = 0;
+    longint    first_accept, last_accept;
+    drain();
+    tcm_latency_min = '{latency_low, latency_low, latency_low, latency_low};
+    tcm_latency_max = '{latency_high, latency_high, latency_high, latency_high};
+    tcm_reorder     = '{reorder, reorder, reorder, reorder};
+
+    // Full loads next to loads with no element in some slices
+    for (int n = 0; n < 400; n++) begin
+      int    pick = n % 2 == 0 ? 0 : rng.range(1, 4);
+      desc_t d = make(KIND_LOAD_UNIT, 0, area + 40'(n * 'h40), 0, 0, ranges[pick][0], ranges[pick][1]);
+      push(d);
+      stream.push_back(d);
+      wait_queue(8);
+    end
+    drain();
+
+    foreach (stream[n])
+      if (slowest_read.exists(stream[n].base[39:6]) && slowest_read[stream[n].base[39:6]] > worst_x)
+        worst_x = slowest_read[stream[n].base[39:6]];
+    bound = 27 + worst_x + STREAM_MARGIN;
+
+    foreach (stream[n]) begin
+      int taken;
+      if (!entry_done(stream[n]))
+        continue;
+      taken = int'(entries[stream[n].id].done_cycle - stream[n].accept_cycle);
+      if (taken > worst)
+        worst = taken;
+      if (taken > bound) begin
+        int overtaken = 0;
+        foreach (stream[m])
+          if (m > n && entry_done(stream[m]) && entries[stream[m].id].done_cycle < entries[stream[n].id].done_cycle)
+            overtaken++;
+        late++;
+        fail($sformatf("%s: load %0d (%s) accepted at %0d, last beat at %0d, %0d cycles against %0d, %0d younger loads done before it",
+                       what, n, stream[n].image(), stream[n].accept_cycle, entries[stream[n].id].done_cycle, taken,
+                       bound, overtaken));
+      end
+    end
+    first_accept = stream[0].accept_cycle;
+    last_accept  = stream[$].accept_cycle;
+    note($sformatf("%s: %0d loads accepted in %0d cycles, X at most %0d, latency at worst %0d against %0d, %0d over",
+                   what, stream.size(), last_accept - first_accept + 1, worst_x, worst, bound, late));
+  endtask
+
+  task automatic run_load_stream();
+    settle_models();
+    capture_on = 1;
+    for (int latency = 0; latency <= 4; latency++)
+      load_stream(latency, latency, 0, $sformatf("stream at X = %0d", latency));
+    load_stream(0, 3, 1, "stream at X from 0 to 3, reordered");
+    void'(check_memory());
+  endtask
+
+  // ===========================================================================
   // Run selection, watchdog and verdict
   // ===========================================================================
 
@@ -2266,6 +2704,9 @@ module coronet_vlsq_tb;
           run_bist();
       end
       "resets":    begin watchdog_cycles = 150000; run_resets();    end
+      "early_issue": begin watchdog_cycles = 60000; run_early_issue(); end
+      "beat_timing": begin watchdog_cycles = 60000; run_beat_timing(); end
+      "load_stream": begin watchdog_cycles = 60000; run_load_stream(); end
       default:     fail($sformatf("unknown run +test=%s", test_name));
     endcase
 
