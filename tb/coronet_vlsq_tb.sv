@@ -2445,8 +2445,9 @@ module coronet_vlsq_tb;
     tcm_reorder     = '{0, 0, 0, 0};
     capture_on = 1;
 
-    // First load after power-on
-    lone_load(make(KIND_LOAD_UNIT, 1, area + 40'h46, 0, 1, 5, 57), "first load after power-on");
+    // First load after power-on, or a lone load later in a run
+    lone_load(make(KIND_LOAD_UNIT, 1, area + 40'h46, 0, 1, 5, 57),
+              dispatched_total == 0 ? "first load after power-on" : "lone load");
 
     // First load after a core reset, with every load entry used before it
     for (int round = 0; round < 3; round++) begin
@@ -2693,7 +2694,7 @@ module coronet_vlsq_tb;
       "workload":  begin watchdog_cycles = 60000;  run_workload();  end
       "ordering":  begin watchdog_cycles = 120000; run_ordering();  end
       "gather":    begin watchdog_cycles = 60000;  run_gather();    end
-      "forward":   begin watchdog_cycles = 60000;  run_forward();   end
+      "forward":   begin watchdog_cycles = 60000;  run_forward();   run_beat_timing(); end
       "intervals": begin watchdog_cycles = 40000;  run_intervals(); end
       "errors":    begin watchdog_cycles = 60000;  run_errors();    end
       "bist":      begin
@@ -2703,7 +2704,7 @@ module coronet_vlsq_tb;
         else
           run_bist();
       end
-      "resets":    begin watchdog_cycles = 150000; run_resets();    end
+      "resets":    begin watchdog_cycles = 150000; run_early_issue(); run_resets(); end
       "early_issue": begin watchdog_cycles = 60000; run_early_issue(); end
       "beat_timing": begin watchdog_cycles = 60000; run_beat_timing(); end
       "load_stream": begin watchdog_cycles = 60000; run_load_stream(); end
