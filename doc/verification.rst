@@ -253,6 +253,31 @@ Plusargs                                 Content                                
 ``u_slice2.u_idx.u_ram.u_macro``
 ======================================== ========================================================== ==========
 
+Two more parts cover the load round trip, and each also runs alone under
+its own plusargs. ``+test=resets`` begins with ``+test=early_issue``,
+loads that issue from dispatch stage D in an idle block. These are a lone
+load, the first load after three core resets that follow loads in every
+entry, and 180 loads whose kind, width, group, range, base and register
+change from one to the next, each alone or offered as the one before
+returns. Every beat's register, enables and bytes, the bytes read on each
+port and the hazard-free latency at X = 3 are checked. ``+test=forward``
+ends with ``+test=beat_timing``, a load and an overlapping store accepted
+in consecutive cycles, in both orders, a gather then a store and a store
+then a gather, with the store's data beat 2 to 8 cycles after its
+acceptance, at X from 0 to 3 with reordering and at X = 0. A load ahead of
+the store must return the old bytes, and one behind it the store's. Run
+alone, ``+test=early_issue`` begins with the first load after power-on.
+The two parts add about 1.5 s to the runs in the sign-off build.
+
+The run ``+test=load_stream`` sends streams of 400 one-register loads at
+one a cycle, full loads beside loads with no element in one to three
+slices, at X from 0 to 4 and at X from 0 to 3 with reordering. Every load
+must return within 29 + X cycles, where X is the slowest read response of
+the stream. The two cycles over the hazard-free latency of the Interface
+Specification (section 5.2) allow one cycle in a slice's report and one at
+the output for loads that finish together. The run fails on the present
+RTL, so it is kept out of the list of bench runs until it passes.
+
 The tests that the Ordering Model document requires of the testbench
 (its section 7) are placed as follows.
 
