@@ -371,41 +371,64 @@ module vlsq_tcm_port
   logic [L-1:0]      load_pending;
   logic [L-1:0]      load_finished;
   logic [L-1:0]      load_waiting;
+  logic [L-1:0]      load_candidate;
   logic [L-1:0]      load_report;
-
-  // Lowest waiting entry, found in groups of eight. A load that finishes in
-  // this cycle is a candidate at once, beside those not yet reported.
-  localparam int GROUPS = L / 8;
+  logic [L-1:0]      load_passed;
+  logic [L-1:0]      load_live;
+  logic [L-1:0][L-1:0] load_older;
 
   assign load_waiting = load_pending | load_finished;
+  assign load_live    = load_last | load_pending;
 
-  logic [GROUPS-1:0]         group_pending;
-  logic [$clog2(GROUPS)-1:0] first_group;
-  logic [7:0]                group_bits;
-  logic [2:0]                first_in_group;
-  logic [4:0]                report_entry;
+  // Load age, by the cycle of the last pass through B. One flop per pair:
+  // bit (l, j) with j < l is set when j passed before l.
+  always_comb begin
+    for (int entry = 0; entry < L; entry++) begin
+      load_passed[entry] = pass_done & b_last & ~b_store & (b_entry == 5'(entry));
+    end
+  end
+
+  for (genvar load = 0; load < L; load++) begin : g_age_row
+    assign load_older[load][load] = 1'b0;
+    for (genvar other = 0; other < load; other++) begin : g_age_pair
+      logic other_older;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          other_older <= 1'b0;
+        end else if (load_passed[load]) begin
+          other_older <= load_live[other];
+        end else if (load_passed[other]) begin
+          other_older <= ~load_live[load];
+        end
+      end
+
+      assign load_older[load][other] = other_older;
+      assign load_older[other][load] = ~other_older;
+    end
+  end
+
+  // Oldest waiting load first. A lowest-entry pick lets new finishers hold
+  // an old load back without bound, and a load with no request in this
+  // slice, finished at its pass, would take the report cycles of older loads
+  // that the other slices finish with. A load that passes and finishes in
+  // one cycle has no age yet, so it is reported from the next cycle.
+  assign load_candidate = load_pending | (load_finished & load_last);
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_pending[group] = |load_waiting[8*group +: 8];
+    for (int entry = 0; entry < L; entry++) begin
+      load_report[entry] = load_candidate[entry] & ~(|(load_candidate & load_older[entry]));
     end
-    first_group = '0;
-    for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_pending[group]) begin
-        first_group = $clog2(GROUPS)'(group);
+  end
+
+  logic [4:0] report_entry;
+
+  always_comb begin
+    report_entry = '0;
+    for (int entry = 0; entry < L; entry++) begin
+      if (load_report[entry]) begin
+        report_entry = report_entry | 5'(entry);
       end
-    end
-    group_bits     = load_waiting[8*first_group +: 8];
-    first_in_group = '0;
-    for (int position = 7; position >= 0; position--) begin
-      if (group_bits[position]) begin
-        first_in_group = 3'(position);
-      end
-    end
-    report_entry = 5'({first_group, first_in_group});
-    load_report  = '0;
-    if (|group_pending) begin
-      load_report[report_entry] = 1'b1;
     end
   end
 
@@ -453,7 +476,7 @@ module vlsq_tcm_port
       sts_load_done  <= 1'b0;
       sts_load_entry <= '0;
     end else begin
-      sts_load_done  <= |group_pending;
+      sts_load_done  <= |load_candidate;
       sts_load_entry <= report_entry;
     end
   end
@@ -534,6 +557,7 @@ module vlsq_tcm_port
       need_flags: assert (!b_valid || (need_first_q == |b_enable0 && need_second_q == |b_enable1));
       load_response_expected: assert (!(rsp_valid_q && !rsp_write) || load_count[rsp_entry] != '0);
       store_response_expected: assert (!(rsp_valid_q && rsp_write) || store_count[rsp_entry] != '0);
+      report_single: assert ((load_candidate == '0) || $onehot(load_report));
     end
   end
 
