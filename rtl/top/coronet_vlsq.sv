@@ -776,6 +776,7 @@ module coronet_vlsq
   logic [1:0]   forward_group;
   logic         forward_waiting;
   logic [L-1:0] output_pending;
+  logic [L-1:0] output_first;
   logic [L-1:0] output_take;
   logic         output_done;
   logic [4:0]   output_done_entry;
@@ -837,6 +838,7 @@ module coronet_vlsq
     .forward_group       (forward_group),
     .forward_waiting     (forward_waiting),
     .output_pending      (output_pending),
+    .output_first        (output_first),
     .output_take         (output_take),
     .output_done         (output_done),
     .output_done_entry   (output_done_entry),
@@ -942,6 +944,7 @@ module coronet_vlsq
     .forward_group       (forward_group),
     .forward_waiting     (forward_waiting),
     .output_pending      (output_pending),
+    .output_first        (output_first),
     .output_take         (output_take),
     .output_done         (output_done),
     .output_done_entry   (output_done_entry),

@@ -57,6 +57,7 @@ module vlsq_order_tracker
   output logic [1:0]          forward_group,
   output logic                forward_waiting,
   output logic [L-1:0]        output_pending,
+  output logic [L-1:0]        output_first,
   input  logic [L-1:0]        output_take,
   input  logic                output_done,
   input  logic [4:0]          output_done_entry,
@@ -838,6 +839,13 @@ module vlsq_order_tracker
   assign output_pending  = ld_pending;
   assign forward_waiting = |forward_candidate_q;
 
+  // Oldest load pending output
+  always_comb begin
+    for (int load = 0; load < L; load++) begin
+      output_first[load] = ld_pending[load] & ~(|(ld_pending & load_older[load]));
+    end
+  end
+
   assign idle = ~(|st_valid) & ~(|ld_valid) & ~seq_valid & ~retire_q & ~forward_start
               & (credit == {4{4'(ISSUE_CREDITS)}});
 
@@ -869,6 +877,8 @@ module vlsq_order_tracker
         else $error("store retired with a forward still to be read");
       assert (sent_level <= 5'd9)
         else $error("more stores waiting to be sent than commands in a queue");
+      assert ((ld_pending == '0) || $onehot(output_first))
+        else $error("output pick is not exactly one pending load");
       for (int slice = 0; slice < 4; slice++) begin
         assert (credit[slice] <= 4'(ISSUE_CREDITS))
           else $error("issue credit above its start value");

@@ -50,6 +50,7 @@ module vlsq_vrf_ctrl
   input  logic [1:0]          forward_group,
   input  logic                forward_waiting,
   input  logic [L-1:0]        output_pending,
+  input  logic [L-1:0]        output_first,
   output logic [L-1:0]        output_take,
   output logic                output_done,
   output logic [4:0]          output_done_entry,
@@ -484,22 +485,20 @@ module vlsq_vrf_ctrl
   assign forward_busy = forward_start_control | forward_active;
 
   // ---------------------------------------------------------------------------
-  // LRB load selection, lowest entry first
+  // LRB load selection, oldest first
   // ---------------------------------------------------------------------------
 
   assign lrb_free = ~lrb_active | (send_lrb & lrb_final);
 
-  // The lowest pending entry picks its shape by an AND-OR over one-hot bits
+  // The oldest pending load picks its shape by an AND-OR over one-hot bits.
+  // A lowest-entry pick would let younger loads in low entries hold it back
+  // without bound.
   always_comb begin
-    logic below;
-    below       = 1'b0;
-    pick_onehot = '0;
+    pick_onehot = output_first;
     pick_entry  = '0;
     pick_group  = '0;
     pick_shape  = '0;
     for (int index = 0; index < L; index++) begin
-      pick_onehot[index] = output_pending[index] & ~below;
-      below              = below | output_pending[index];
       if (pick_onehot[index]) begin
         pick_entry = pick_entry | 5'(index);
         pick_group = pick_group | load_group[index];
