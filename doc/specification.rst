@@ -89,9 +89,11 @@ store request is ahead of it. A pass that waits for a credit, a hit or the
 second request of a 32-bit pair stops the stages before it only while the
 checker has a pass to give it, so the gap that a pair leaves closes. Load responses are
 written into the load return buffer (LRB) with bit masks, so the two
-requests of an 8-bit beat fill one row. Each slice reports a load in
-the cycle after its last response, and stores in issue order once every
-write is acknowledged.
+requests of an 8-bit beat fill one row. Each slice reports one load a
+cycle, in the cycle after its last response unless an older load is still
+to be reported. Loads are reported oldest first by the cycle of their last
+pass through the request stage, and stores in issue order once every write
+is acknowledged.
 
 2.4 Data path
 -------------
@@ -106,7 +108,8 @@ of the valid flags and register numbers at the top. The top issues every
 output command to all four slices in one order, and each command reaches
 its queue after a fixed latency of 3 cycles. Forward reads take priority
 over drain reads at the SDB read port, and forward output commands go
-ahead of LRB rows. A forwarded load issues only when the schedule can take
+ahead of LRB rows. Of the loads whose rows are in the LRB, the oldest by
+dispatch is sent first. A forwarded load issues only when the schedule can take
 all its beats, so the last beat of a 4-register load leaves within 8 cycles
 of issue while ``vrf_ld_ready`` is high. The queue registers its pointer
 state, head-mux selects and head error flag both as after a pop and as

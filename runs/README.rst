@@ -475,3 +475,25 @@ figure that the stage does not give.
      - 0
      - -
      - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - order-synth
+     - 5e46790
+     - vlsq_slice
+     - synthesis
+     - +4 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 12,443
+     - `Load report and output order <load_order.rst>`__
+   * - order-synth
+     - 5e46790
+     - coronet_vlsq
+     - synthesis
+     - +44 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 8,650
+     - `Load report and output order <load_order.rst>`__

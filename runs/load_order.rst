@@ -1,0 +1,73 @@
+===================================
+Load report and output order
+===================================
+
+The bench run ``+test=load_stream`` offers one-register loads in every
+cycle, full loads beside loads with no element in one to three slices, and
+bounds each at 29 + X cycles. It failed at every X. The first late load
+at X = 0, the 25th of the stream, was accepted in cycle 204 and left its
+last beat in cycle 253, 49 cycles later, with 21 younger loads done before
+it.
+
+.. code-block:: text
+
+   ERROR cycle 755: stream at X = 0: load 24 (... range [0,64) vreg 24) accepted at 204,
+         last beat at 253, 49 cycles against 29, 21 younger loads done before it
+
+1 Cause and fix
+===============
+
+Both the slice's report and the output scheduler took the lowest entry.
+A load with no request in a slice finishes there at its pass, four or more
+cycles before the slices that serve it, and took the report cycle of an
+older load that those slices were finishing. Each such load left one more
+load waiting, and the backlog grew until the 32 registers ran out.
+
+The slice now reports the oldest waiting load by the cycle of its last
+pass, with one age flop per pair of load entries, and the output scheduler
+takes the oldest load pending output by the tracker's load age (commits
+3a6c051 and 5e46790). The slice's change alone left four loads of the
+reordered stream over the bound. The design is described in the Slice Port
+Budgets document, section 7.4.
+
+2 Figures
+=========
+
+The run's figures before and after the change are listed below.
+
+============================== ================== ==================
+Stream                         Before             After
+============================== ================== ==================
+X = 0                          52 (533 cycles)    27 (400 cycles)
+X = 1                          59 (553 cycles)    28 (400 cycles)
+X = 2                          60 (557 cycles)    29 (400 cycles)
+X = 3                          56 (544 cycles)    30 (400 cycles)
+X = 4                          60 (565 cycles)    31 (400 cycles)
+X from 0 to 3, reordered       60 (527 cycles)    38 (424 cycles)
+============================== ================== ==================
+
+Each entry is the worst latency from acceptance to last beat, with the
+cycles taken by the 400 loads in parentheses. The bound of the reordered
+stream is 29 plus its slowest response (7 before, 11 after, so 36 and 40).
+The ordering run of seed 2 now ends with the same streams and passes with
+them, where the earlier RTL failed 213 checks.
+
+Synthesis reported these lines.
+
+.. code-block:: text
+
+   vlsq_slice:   68881 cells, 13180 of them registers, area 12442.7; the clock of 842 ps
+                 is met with 4 ps to spare, by an estimate of the layout
+   coronet_vlsq: 50826 cells, 15407 of them registers, area 8650.0; the clock of 842 ps
+                 is met with 44 ps to spare, by an estimate of the layout
+
+Before the change they were 66013 cells and 1 ps at the slice, and 50088
+cells and 44 ps at the top.
+
+3 Open
+======
+
+The layouts, the sign-off checks and the gate-level runs were not repeated
+on this RTL. The slice's report pick lost 22 ps and the top's issue select
+32 ps before wires (Slice Port Budgets, section 7.4), to be checked at the
+next placement.
