@@ -368,67 +368,62 @@ module vlsq_tcm_port
 
   logic [L-1:0][3:0] load_count;
   logic [L-1:0]      load_last;
-  logic [L-1:0]      load_pending;
   logic [L-1:0]      load_finished;
-  logic [L-1:0]      load_waiting;
-  logic [L-1:0]      load_candidate;
-  logic [L-1:0]      load_report;
-  logic [L-1:0]      load_passed;
-  logic [L-1:0]      load_live;
-  logic [L-1:0][L-1:0] load_older;
+  logic              finish_response;
+  logic              finish_pass;
 
-  assign load_waiting = load_pending | load_finished;
-  assign load_live    = load_last | load_pending;
+  // At most one load finishes on a response, after its last pass, and at
+  // most one at its pass, with no request left outstanding
+  assign finish_response = |(load_finished & load_last);
+  assign finish_pass     = |(load_finished & ~load_last);
 
-  // Load age, by the cycle of the last pass through B. One flop per pair:
-  // bit (l, j) with j < l is set when j passed before l.
+  // A load that finishes on a response is reported at once. One that
+  // finishes at its last pass sent no request in it, and the slices that
+  // serve that pass finish 4 + X cycles later, so it queues in pass order
+  // for a cycle with no response finish. Its own pass left such a cycle,
+  // so the wait stays within the crossbar's latency. A lowest-entry pick
+  // over both kinds lets waiting loads take the cycles of finished ones and
+  // hold them back without bound.
+  logic [L-1:0][4:0] wait_entry;
+  logic [4:0]        wait_head;
+  logic [4:0]        wait_tail;
+  logic [5:0]        wait_count;
+  logic              wait_any;
+  logic              wait_push;
+  logic              wait_pop;
+  logic              report_valid;
+  logic [4:0]        report_entry;
+
+  assign wait_any     = (wait_count != '0);
+  assign wait_pop     = wait_any & ~finish_response;
+  assign wait_push    = finish_pass & (wait_any | finish_response);
+  assign report_valid = finish_response | wait_any | finish_pass;
+
   always_comb begin
-    for (int entry = 0; entry < L; entry++) begin
-      load_passed[entry] = pass_done & b_last & ~b_store & (b_entry == 5'(entry));
+    if (finish_response) begin
+      report_entry = rsp_entry;
+    end else if (wait_any) begin
+      report_entry = wait_entry[wait_head];
+    end else begin
+      report_entry = b_entry;
     end
   end
 
-  for (genvar load = 0; load < L; load++) begin : g_age_row
-    assign load_older[load][load] = 1'b0;
-    for (genvar other = 0; other < load; other++) begin : g_age_pair
-      logic other_older;
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          other_older <= 1'b0;
-        end else if (load_passed[load]) begin
-          other_older <= load_live[other];
-        end else if (load_passed[other]) begin
-          other_older <= ~load_live[load];
-        end
-      end
-
-      assign load_older[load][other] = other_older;
-      assign load_older[other][load] = ~other_older;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_head  <= '0;
+      wait_tail  <= '0;
+      wait_count <= '0;
+    end else begin
+      wait_head  <= wait_head + 5'(wait_pop);
+      wait_tail  <= wait_tail + 5'(wait_push);
+      wait_count <= wait_count + 6'(wait_push) - 6'(wait_pop);
     end
   end
 
-  // Oldest waiting load first. A lowest-entry pick lets new finishers hold
-  // an old load back without bound, and a load with no request in this
-  // slice, finished at its pass, would take the report cycles of older loads
-  // that the other slices finish with. A load that passes and finishes in
-  // one cycle has no age yet, so it is reported from the next cycle.
-  assign load_candidate = load_pending | (load_finished & load_last);
-
-  always_comb begin
-    for (int entry = 0; entry < L; entry++) begin
-      load_report[entry] = load_candidate[entry] & ~(|(load_candidate & load_older[entry]));
-    end
-  end
-
-  logic [4:0] report_entry;
-
-  always_comb begin
-    report_entry = '0;
-    for (int entry = 0; entry < L; entry++) begin
-      if (load_report[entry]) begin
-        report_entry = report_entry | 5'(entry);
-      end
+  always_ff @(posedge clk) begin
+    if (wait_push) begin
+      wait_entry[wait_tail] <= b_entry;
     end
   end
 
@@ -461,13 +456,11 @@ module vlsq_tcm_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_count   <= '0;
-      load_last    <= '0;
-      load_pending <= '0;
+      load_count <= '0;
+      load_last  <= '0;
     end else begin
-      load_count   <= load_count_next;
-      load_last    <= load_last_next & ~load_finished;
-      load_pending <= load_waiting & ~load_report;
+      load_count <= load_count_next;
+      load_last  <= load_last_next & ~load_finished;
     end
   end
 
@@ -476,8 +469,10 @@ module vlsq_tcm_port
       sts_load_done  <= 1'b0;
       sts_load_entry <= '0;
     end else begin
-      sts_load_done  <= |load_candidate;
-      sts_load_entry <= report_entry;
+      sts_load_done <= report_valid;
+      if (report_valid) begin
+        sts_load_entry <= report_entry;
+      end
     end
   end
 
@@ -537,7 +532,7 @@ module vlsq_tcm_port
   // ===========================================================================
 
   assign idle = ~b_valid & ~t1_valid & ~t2_valid & ~tcm_req_valid & ~rsp_valid_q
-              & ~credit_pulse & (load_count == '0) & (load_last == '0) & (load_pending == '0)
+              & ~credit_pulse & (load_count == '0) & (load_last == '0) & ~wait_any
               & (store_count == '0) & (store_last == '0);
 
   // The checks start after the first reset of 3 cycles or more. From a
@@ -557,7 +552,8 @@ module vlsq_tcm_port
       need_flags: assert (!b_valid || (need_first_q == |b_enable0 && need_second_q == |b_enable1));
       load_response_expected: assert (!(rsp_valid_q && !rsp_write) || load_count[rsp_entry] != '0);
       store_response_expected: assert (!(rsp_valid_q && rsp_write) || store_count[rsp_entry] != '0);
-      report_single: assert ((load_candidate == '0) || $onehot(load_report));
+      finish_single: assert ($countones({finish_response, finish_pass}) == $countones(load_finished));
+      wait_room: assert (!(wait_push && !wait_pop && wait_count == 6'(L)));
     end
   end
 
