@@ -373,9 +373,17 @@ module vlsq_tcm_port
   logic              finish_pass;
 
   // At most one load finishes on a response, after its last pass, and at
-  // most one at its pass, with no request left outstanding
-  assign finish_response = |(load_finished & load_last);
-  assign finish_pass     = |(load_finished & ~load_last);
+  // most one at a last pass that sends nothing. Both are decoded from the
+  // response register and the pass's entry, ahead of the late pass_done.
+  logic rsp_load;
+  logic rsp_ends_load;
+  logic pass_count_clear;
+
+  assign rsp_load         = rsp_valid_q & ~rsp_write;
+  assign rsp_ends_load    = rsp_load & (load_count[rsp_entry] == 4'd1);
+  assign pass_count_clear = (load_count[b_entry] == '0) | (rsp_ends_load & (rsp_entry == b_entry));
+  assign finish_response  = rsp_ends_load & load_last[rsp_entry];
+  assign finish_pass      = pass_done & b_last & ~b_store & ~send & pass_count_clear;
 
   // A load that finishes on a response is reported at once. One that
   // finishes at its last pass sent no request in it, and the slices that
@@ -552,7 +560,8 @@ module vlsq_tcm_port
       need_flags: assert (!b_valid || (need_first_q == |b_enable0 && need_second_q == |b_enable1));
       load_response_expected: assert (!(rsp_valid_q && !rsp_write) || load_count[rsp_entry] != '0);
       store_response_expected: assert (!(rsp_valid_q && rsp_write) || store_count[rsp_entry] != '0);
-      finish_single: assert ($countones({finish_response, finish_pass}) == $countones(load_finished));
+      finish_entries: assert (load_finished == ((finish_response ? (L'(1) << rsp_entry) : L'(0))
+                                              | (finish_pass ? (L'(1) << b_entry) : L'(0))));
       wait_room: assert (!(wait_push && !wait_pop && wait_count == 6'(L)));
     end
   end
