@@ -316,8 +316,7 @@ D when the tracker has no other candidate and the sequencer is free. Its
 row is written in the next cycle already marked issued. A load request
 reads no SDB row, so it goes from B straight to T2 whenever T1 holds no
 request, and requests still leave in order. The slice reports a load in
-the cycle after its last response when no older load waits to be reported
-(section 7.4), and the tracker marks a load as pending output in the cycle
+the cycle after its last response (section 7.4), and the tracker marks a load as pending output in the cycle
 in which it releases it. The forward path keeps its cycles, so a forwarding load still
 issues 8 cycles after its acceptance (Interface Specification, section 4.2).
 
@@ -356,13 +355,14 @@ checker.
 
 Loads that finish together wait for each other twice, once for the slice's
 report and once for the output scheduler, and each of the two takes one
-load a cycle. Both take the oldest load first. A slice orders its loads by
-the cycle of their last pass through B and keeps that order in one flop for
-each pair of load entries (496 flops). The output scheduler uses the
-tracker's load age, which is kept the same way from allocation. A load that
-passes B and finishes in one cycle, because it has no request in the slice,
-is reported from the next cycle. That costs no latency, because the slices
-that serve it finish at least 4 + X cycles later.
+load a cycle. A slice receives at most one load response a cycle, so at
+most one load finishes on a response, and it is reported in the next cycle.
+A load whose last pass sends no request in the slice finishes at that pass,
+while the slices that serve the pass finish at least 4 + X cycles later.
+It waits in a 32-entry queue in pass order and is reported in the next
+cycle with no response finish. Its own pass left a request cycle empty, so
+that cycle comes within the crossbar's latency. The output scheduler takes
+the oldest load pending output by the tracker's load age.
 
 A lowest-entry pick in either place lets younger loads in lower entries
 hold a finished load back without bound. In a stream of one-register loads
@@ -370,8 +370,8 @@ offered every cycle, with every other load missing from one to three
 slices, a load that finished at its pass in one slice took the report cycle
 of an older load that the other slices were finishing, and the backlog grew
 from there. Such a stream returned each load within 52 to 60 cycles at
-X from 0 to 4 and took 400 loads in 527 to 565 cycles. With the oldest
-first it returns every load within 27 + X cycles and takes one a cycle.
+X from 0 to 4 and took 400 loads in 527 to 565 cycles. With the new
+order it returns every load within 27 + X cycles and takes one a cycle.
 With a reordering crossbar a load can still wait one cycle in the slice and
 one at the output, so the testbench bounds the stream at 29 + X.
 
@@ -383,15 +383,18 @@ runs from the load age through the output pick after.
 ==================================================================== ====== ======
 Path                                                                 Before After
 ==================================================================== ====== ======
-Slice: pass in B, completion, report pick, ``sts_load_entry``        136    114
-Slice: pass in B, completion, ``load_pending``                       105    139
+Slice: worst path into ``sts_load_entry``                            136    122
+Slice: pass in B, completion, ``load_pending``                       105    -
+Slice: response register, finish decode, queue pointers              -      126
 Top: output pending, pick, shape, range, ``ctl_out_*``               125    162
 Top: worst path into ``ld_pending``                                  186    167
 Top: issue select into ``ld_issued``                                 204    172
 ==================================================================== ====== ======
 
-Slack is in ps. The issue select shares the age flops with the output
-pick, so their fan-out moved 32 ps onto it. By its estimate of the layout,
-synthesis meets 841.75 ps on the slice with 4 ps to spare (1 ps before)
-and on the top with 44 ps (44 ps before). The slice grew from 66,013 to
-68,881 cells and the top from 50,088 to 50,826.
+Slack is in ps. The worst path into ``sts_load_entry`` ran from the pass in
+B through the lowest-entry pick before, and runs from the response register
+after. The issue select shares the age flops with the output pick, so their
+fan-out moved 32 ps onto it. By its estimate of the layout, synthesis meets
+841.75 ps on the slice with 3 ps to spare (1 ps before) and on the top
+with 44 ps (44 ps before). The slice grew from 66,013 to 66,782 cells and
+the top from 50,088 to 50,826.

@@ -637,6 +637,7 @@ Port                       Width Description
 
 A store or load that has no active element in a slice is still reported
 by that slice, once its last beat has been processed. Loads are reported one a
-cycle, the oldest first by the cycle in which their last beat was
-processed. A load that finishes with that beat, because the beat has no
-active element in the slice, is reported from the next cycle.
+cycle. A load is reported in the cycle after its last response. A load
+whose last beat has no active element in the slice is reported after that
+beat, in the order of those beats, in a cycle in which no load has its
+last response.

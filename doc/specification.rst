@@ -90,10 +90,10 @@ second request of a 32-bit pair stops the stages before it only while the
 checker has a pass to give it, so the gap that a pair leaves closes. Load responses are
 written into the load return buffer (LRB) with bit masks, so the two
 requests of an 8-bit beat fill one row. Each slice reports one load a
-cycle, in the cycle after its last response unless an older load is still
-to be reported. Loads are reported oldest first by the cycle of their last
-pass through the request stage, and stores in issue order once every write
-is acknowledged.
+cycle, normally in the cycle after its last response. A load whose last
+pass sends no request in the slice finishes at that pass, and it waits in
+pass order for a cycle in which no load finishes on a response. Stores are
+reported in issue order once every write is acknowledged.
 
 2.4 Data path
 -------------

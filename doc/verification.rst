@@ -292,7 +292,7 @@ Specification (section 5.2) allow one cycle in a slice's report and one at
 the output for loads that finish together. The ordering run of seed 2 ends
 with this part, and it also runs alone under ``+test=load_stream``. It
 failed on the lowest-entry report and output order, with loads returned in
-up to 60 cycles, and passes on the oldest-first order (Coronet-VLSQ Slice
+up to 60 cycles, and passes on the order that replaced it (Coronet-VLSQ Slice
 Port Budgets, section 7.4).
 
 The tests that the Ordering Model document requires of the testbench

@@ -476,15 +476,15 @@ figure that the stage does not give.
      - -
      - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
    * - order-synth
-     - 5e46790
+     - 9b0c5a0
      - vlsq_slice
      - synthesis
-     - +4 (estimate)
+     - +3 (estimate)
      - -
      - -
      - -
      - -
-     - 12,443
+     - 12,140
      - `Load report and output order <load_order.rst>`__
    * - order-synth
      - 5e46790

@@ -23,12 +23,20 @@ cycles before the slices that serve it, and took the report cycle of an
 older load that those slices were finishing. Each such load left one more
 load waiting, and the backlog grew until the 32 registers ran out.
 
-The slice now reports the oldest waiting load by the cycle of its last
-pass, with one age flop per pair of load entries, and the output scheduler
-takes the oldest load pending output by the tracker's load age (commits
-3a6c051 and 5e46790). The slice's change alone left four loads of the
-reordered stream over the bound. The design is described in the Slice Port
-Budgets document, section 7.4.
+The slice now reports a load that finishes on a response at once, and
+queues one that finishes at its pass, in pass order, for a cycle with no
+response finish. The output scheduler takes the oldest load pending output
+by the tracker's load age (commits 9da302e, 9b0c5a0 and 5e46790). The
+slice's change alone left four loads of the reordered stream over the
+bound. The order is described in the Slice Port Budgets document, section
+7.4.
+
+A first version of the slice ordered every waiting load by an age flop for
+each pair of load entries (commit 3a6c051). It passed the same runs, but it
+added 2,868 cells, and three of the 30 mutants that sign-off drew fell in
+its pair flops and survived, since only two given entries waiting together
+could show them. The slice's mutant check then failed at 25 of 30. The
+queue replaced it.
 
 2 Figures
 =========
@@ -43,21 +51,22 @@ X = 1                          59 (553 cycles)    28 (400 cycles)
 X = 2                          60 (557 cycles)    29 (400 cycles)
 X = 3                          56 (544 cycles)    30 (400 cycles)
 X = 4                          60 (565 cycles)    31 (400 cycles)
-X from 0 to 3, reordered       60 (527 cycles)    38 (424 cycles)
+X from 0 to 3, reordered       60 (527 cycles)    38 (430 cycles)
 ============================== ================== ==================
 
 Each entry is the worst latency from acceptance to last beat, with the
 cycles taken by the 400 loads in parentheses. The bound of the reordered
-stream is 29 plus its slowest response (7 before, 11 after, so 36 and 40).
-The ordering run of seed 2 now ends with the same streams and passes with
-them, where the earlier RTL failed 213 checks.
+stream is 29 plus its slowest response (7 before, 9 after, so 36 and 38),
+so the reordered stream meets it with no cycle to spare. The ordering run
+of seed 2 now ends with the same streams and passes with them (36 against
+38 on the reordered one), where the earlier RTL failed 213 checks.
 
 Synthesis reported these lines.
 
 .. code-block:: text
 
-   vlsq_slice:   68881 cells, 13180 of them registers, area 12442.7; the clock of 842 ps
-                 is met with 4 ps to spare, by an estimate of the layout
+   vlsq_slice:   66782 cells, 12828 of them registers, area 12139.7; the clock of 842 ps
+                 is met with 3 ps to spare, by an estimate of the layout
    coronet_vlsq: 50826 cells, 15407 of them registers, area 8650.0; the clock of 842 ps
                  is met with 44 ps to spare, by an estimate of the layout
 
@@ -68,6 +77,6 @@ cells and 44 ps at the top.
 ======
 
 The layouts, the sign-off checks and the gate-level runs were not repeated
-on this RTL. The slice's report pick lost 22 ps and the top's issue select
-32 ps before wires (Slice Port Budgets, section 7.4), to be checked at the
+on this RTL. The slice's report lost 14 ps and the top's issue select 32 ps
+before wires (Slice Port Budgets, section 7.4), to be checked at the
 next placement.
