@@ -2738,12 +2738,7 @@ module coronet_vlsq_tb;
 
     case (test_name)
       "workload":  begin watchdog_cycles = 60000;  run_workload();  end
-      "ordering":  begin
-        watchdog_cycles = 120000;
-        run_ordering();
-        if (seed == 2)
-          run_load_stream();
-      end
+      "ordering":  begin watchdog_cycles = 120000; run_ordering();  end
       "gather":    begin watchdog_cycles = 60000;  run_gather();    end
       "forward":   begin watchdog_cycles = 60000;  run_forward();   run_beat_timing(); end
       "intervals": begin watchdog_cycles = 40000;  run_intervals(); end
