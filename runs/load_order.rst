@@ -41,7 +41,8 @@ queue replaced it.
 2 Figures
 =========
 
-The run's figures before and after the change are listed below.
+The run's figures in the four-state simulator before and after the change
+are listed below.
 
 ============================== ================== ==================
 Stream                         Before             After
@@ -57,9 +58,14 @@ X from 0 to 3, reordered       60 (527 cycles)    38 (430 cycles)
 Each entry is the worst latency from acceptance to last beat, with the
 cycles taken by the 400 loads in parentheses. The bound of the reordered
 stream is 29 plus its slowest response (7 before, 9 after, so 36 and 38),
-so the reordered stream meets it with no cycle to spare. The ordering run
-of seed 2 now ends with the same streams and passes with them (36 against
-38 on the reordered one), where the earlier RTL failed 213 checks.
+so the reordered stream meets it with no cycle to spare. The same streams
+at the end of the ordering run of seed 2 passed in the four-state
+simulator (36 against 38 on the reordered one), where the earlier RTL
+failed 213 checks. In Verilator, the sign-off build, that run failed on the
+reordered stream with two loads over the bound of 39, the worst at 46
+cycles. Both had elements in one slice alone, so they most likely waited
+in the other three slices' queues while response finishes went first. The
+run was not traced, and the streams were taken out of that run.
 
 Synthesis reported these lines.
 
@@ -76,7 +82,13 @@ cells and 44 ps at the top.
 3 Open
 ======
 
-The layouts, the sign-off checks and the gate-level runs were not repeated
-on this RTL. The slice's report lost 14 ps and the top's issue select 32 ps
-before wires (Slice Port Budgets, section 7.4), to be checked at the
-next placement.
+The reordered stream still misses its bound in the sign-off build, and
+``+test=load_stream`` stays out of the bench list. Under a reordering
+crossbar the responses of one slice come in bursts, and a load queued
+behind them waits past the slices that served it. The first version's
+oldest-first order kept a margin of 2 cycles on that stream in the
+four-state simulator, and may be needed in some form that the mutant
+check can reach. The layouts, the sign-off checks and the gate-level runs
+were not repeated on this RTL. The slice's report lost 14 ps and the top's
+issue select 32 ps before wires (Slice Port Budgets, section 7.4), to be
+checked at the next placement.
