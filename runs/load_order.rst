@@ -67,17 +67,17 @@ cycles. Both had elements in one slice alone, so they most likely waited
 in the other three slices' queues while response finishes went first. The
 run was not traced, and the streams were taken out of that run.
 
-Synthesis reported these lines.
+Synthesis gave the figures below, with slack by its estimate of the layout.
 
-.. code-block:: text
+============== ============ ============ ========= =========
+Level          Cells before Cells after  Slack     Slack
+                                         before    after
+============== ============ ============ ========= =========
+vlsq_slice     66,013       66,782       1 ps      3 ps
+coronet_vlsq   50,088       50,826       44 ps     44 ps
+============== ============ ============ ========= =========
 
-   vlsq_slice:   66782 cells, 12828 of them registers, area 12139.7; the clock of 842 ps
-                 is met with 3 ps to spare, by an estimate of the layout
-   coronet_vlsq: 50826 cells, 15407 of them registers, area 8650.0; the clock of 842 ps
-                 is met with 44 ps to spare, by an estimate of the layout
-
-Before the change they were 66013 cells and 1 ps at the slice, and 50088
-cells and 44 ps at the top.
+The slice has 12,828 registers after the change, 144 more than before.
 
 3 Open
 ======
