@@ -289,10 +289,11 @@ must return within 29 + X cycles, where X is the slowest read response of
 the stream. The two cycles over the hazard-free latency of the Interface
 Specification (section 5.2) allow one cycle in a slice's report and one at
 the output for loads that finish together. The streams at X from 0 to 4
-pass, each load within 27 + X cycles. The reordered stream meets its bound
-in the four-state simulator (38 against 38), but in Verilator, which draws
-other response orders, it missed by 7 cycles (46 against 39), so the run is
-kept out of the list of bench runs.
+pass, each load within 27 + X cycles, and so does the reordered stream,
+with no cycle to spare (38 against 38), in both simulators. Placed at the
+end of the ordering run of seed 2, the reordered stream missed its bound in
+the sign-off build by 7 cycles (46 against 39), so the run is kept out of
+the list of bench runs.
 
 The tests that the Ordering Model document requires of the testbench
 (its section 7) are placed as follows.

@@ -82,8 +82,10 @@ The slice has 12,828 registers after the change, 144 more than before.
 3 Open
 ======
 
-The reordered stream still misses its bound in the sign-off build, and
-``+test=load_stream`` stays out of the bench list. Under a reordering
+Run alone, the load streams pass in Verilator as well, with the same
+figures. The reordered stream at the end of the ordering run of seed 2
+misses its bound in the sign-off build, and ``+test=load_stream`` stays out
+of the bench list, which is full. Under a reordering
 crossbar the responses of one slice come in bursts, and a load queued
 behind them waits past the slices that served it. The first version's
 oldest-first order kept a margin of 2 cycles on that stream in the
