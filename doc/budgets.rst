@@ -372,8 +372,11 @@ of an older load that the other slices were finishing, and the backlog grew
 from there. Such a stream returned each load within 52 to 60 cycles at
 X from 0 to 4 and took 400 loads in 527 to 565 cycles. With the new
 order it returns every load within 27 + X cycles and takes one a cycle.
-With a reordering crossbar a load can still wait one cycle in the slice and
-one at the output, so the testbench bounds the stream at 29 + X.
+With a reordering crossbar the responses of one slice can come in bursts,
+and a load queued behind them can wait for several cycles. The testbench
+bounds such a stream at 29 plus its slowest response, which one stream met
+with no cycle to spare and another missed by 7 cycles (Coronet-VLSQ
+Verification Plan, section 3).
 
 The changed paths are listed below with their slack before and after the
 change, each in its synthesized netlist with pin loads alone, before wires.
