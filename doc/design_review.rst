@@ -226,6 +226,19 @@ passed, so only the plan's wording changed for them.
      - The interface states the figure as the least latency with its
        conditions, and gives the slower cases and the 8-bit formula.
      - Interface Specification, section 5.2. ``test=load_stream``.
+   * - 24
+     - A stream of one-register loads, some with no element in a slice,
+       is withheld lowest entry first by the slice's completion report
+       and the top's output pick: loads returned up to 60 cycles after
+       acceptance and the stream ran at 400 loads in 527 to 565 cycles.
+     - medium
+     - A load that finishes on a response is reported at once, one that
+       finishes at a pass with no request waits in a queue in pass order,
+       and the output scheduler takes the oldest load by the tracker's age.
+       Fixed-latency streams now return every load within 27 + X. A stream
+       with a reordering crossbar still missed its bound by 7 cycles in
+       one simulator, so this stays open.
+     - ``test=load_stream`` (not in the run list while it can miss).
    * - 25
      - The 32-bit gather row of the rate table (0.45, no crossbar latency
        given) does not follow from its own latency formula (0.47, up to

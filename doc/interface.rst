@@ -663,7 +663,11 @@ Port                       Width Description
 ========================== ===== ================================================
 
 A store or load that has no active element in a slice is still reported
-by that slice, once its last beat has been processed.
+by that slice, once its last beat has been processed. Loads are reported one a
+cycle. A load is reported in the cycle after its last response. A load
+whose last beat has no active element in the slice is reported after that
+beat, in the order of those beats, in a cycle in which no load has its
+last response.
 
 The slice keeps the order of its issue commands from the command queue to
 the TCM pins. Once ``sts_iss_credit`` has returned the credit of a store's

@@ -368,44 +368,70 @@ module vlsq_tcm_port
 
   logic [L-1:0][3:0] load_count;
   logic [L-1:0]      load_last;
-  logic [L-1:0]      load_pending;
   logic [L-1:0]      load_finished;
-  logic [L-1:0]      load_waiting;
-  logic [L-1:0]      load_report;
+  logic              finish_response;
+  logic              finish_pass;
 
-  // Lowest waiting entry, found in groups of eight. A load that finishes in
-  // this cycle is a candidate at once, beside those not yet reported.
-  localparam int GROUPS = L / 8;
+  // At most one load finishes on a response, after its last pass, and at
+  // most one at a last pass that sends nothing. Both are decoded from the
+  // response register and the pass's entry, ahead of the late pass_done.
+  logic rsp_load;
+  logic rsp_ends_load;
+  logic pass_count_clear;
 
-  assign load_waiting = load_pending | load_finished;
+  assign rsp_load         = rsp_valid_q & ~rsp_write;
+  assign rsp_ends_load    = rsp_load & (load_count[rsp_entry] == 4'd1);
+  assign pass_count_clear = (load_count[b_entry] == '0) | (rsp_ends_load & (rsp_entry == b_entry));
+  assign finish_response  = rsp_ends_load & load_last[rsp_entry];
+  assign finish_pass      = pass_done & b_last & ~b_store & ~send & pass_count_clear;
 
-  logic [GROUPS-1:0]         group_pending;
-  logic [$clog2(GROUPS)-1:0] first_group;
-  logic [7:0]                group_bits;
-  logic [2:0]                first_in_group;
-  logic [4:0]                report_entry;
+  // A load that finishes on a response is reported at once. One that
+  // finishes at its last pass sent no request in it, and the slices that
+  // serve that pass finish 4 + X cycles later, so it queues in pass order
+  // for a cycle with no response finish. Its own pass left such a cycle,
+  // so the wait stays within the crossbar's latency. A lowest-entry pick
+  // over both kinds lets waiting loads take the cycles of finished ones and
+  // hold them back without bound.
+  logic [L-1:0][4:0] wait_entry;
+  logic [4:0]        wait_head;
+  logic [4:0]        wait_tail;
+  logic [5:0]        wait_count;
+  logic              wait_any;
+  logic              wait_push;
+  logic              wait_pop;
+  logic              report_valid;
+  logic [4:0]        report_entry;
+
+  assign wait_any     = (wait_count != '0);
+  assign wait_pop     = wait_any & ~finish_response;
+  assign wait_push    = finish_pass & (wait_any | finish_response);
+  assign report_valid = finish_response | wait_any | finish_pass;
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_pending[group] = |load_waiting[8*group +: 8];
+    if (finish_response) begin
+      report_entry = rsp_entry;
+    end else if (wait_any) begin
+      report_entry = wait_entry[wait_head];
+    end else begin
+      report_entry = b_entry;
     end
-    first_group = '0;
-    for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_pending[group]) begin
-        first_group = $clog2(GROUPS)'(group);
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_head  <= '0;
+      wait_tail  <= '0;
+      wait_count <= '0;
+    end else begin
+      wait_head  <= wait_head + 5'(wait_pop);
+      wait_tail  <= wait_tail + 5'(wait_push);
+      wait_count <= wait_count + 6'(wait_push) - 6'(wait_pop);
     end
-    group_bits     = load_waiting[8*first_group +: 8];
-    first_in_group = '0;
-    for (int position = 7; position >= 0; position--) begin
-      if (group_bits[position]) begin
-        first_in_group = 3'(position);
-      end
-    end
-    report_entry = 5'({first_group, first_in_group});
-    load_report  = '0;
-    if (|group_pending) begin
-      load_report[report_entry] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_push) begin
+      wait_entry[wait_tail] <= b_entry;
     end
   end
 
@@ -438,13 +464,11 @@ module vlsq_tcm_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_count   <= '0;
-      load_last    <= '0;
-      load_pending <= '0;
+      load_count <= '0;
+      load_last  <= '0;
     end else begin
-      load_count   <= load_count_next;
-      load_last    <= load_last_next & ~load_finished;
-      load_pending <= load_waiting & ~load_report;
+      load_count <= load_count_next;
+      load_last  <= load_last_next & ~load_finished;
     end
   end
 
@@ -453,8 +477,10 @@ module vlsq_tcm_port
       sts_load_done  <= 1'b0;
       sts_load_entry <= '0;
     end else begin
-      sts_load_done  <= |group_pending;
-      sts_load_entry <= report_entry;
+      sts_load_done <= report_valid;
+      if (report_valid) begin
+        sts_load_entry <= report_entry;
+      end
     end
   end
 
@@ -514,7 +540,7 @@ module vlsq_tcm_port
   // ===========================================================================
 
   assign idle = ~b_valid & ~t1_valid & ~t2_valid & ~tcm_req_valid & ~rsp_valid_q
-              & ~credit_pulse & (load_count == '0) & (load_last == '0) & (load_pending == '0)
+              & ~credit_pulse & (load_count == '0) & (load_last == '0) & ~wait_any
               & (store_count == '0) & (store_last == '0);
 
   // The checks start after the first reset of 3 cycles or more. From a
@@ -534,6 +560,9 @@ module vlsq_tcm_port
       need_flags: assert (!b_valid || (need_first_q == |b_enable0 && need_second_q == |b_enable1));
       load_response_expected: assert (!(rsp_valid_q && !rsp_write) || load_count[rsp_entry] != '0);
       store_response_expected: assert (!(rsp_valid_q && rsp_write) || store_count[rsp_entry] != '0);
+      finish_entries: assert (load_finished == ((finish_response ? (L'(1) << rsp_entry) : L'(0))
+                                              | (finish_pass ? (L'(1) << b_entry) : L'(0))));
+      wait_room: assert (!(wait_push && !wait_pop && wait_count == 6'(L)));
     end
   end
 
