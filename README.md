@@ -13,17 +13,19 @@ and an 8-bit register ring on its own clock.
 
 **The design is not signed off.** RTL freeze is declared at commit
 65fa53a: from there on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. Two such changes followed,
-both for the top's crossing report (commit 35bf928). A later series cut the
-load round trip from 34 + X to 27 + X cycles for the gather-rate goal
-(commits fd0a560 to 5e999f9, Budgets, section 7). The layout, sign-off and
-gate-level figures below were made on the RTL before that series and have
-not been run again on it. The slice gives
-SIGNOFF PASS in a whole sign-off run on the final RTL. The top reaches GDS
-with its routed setup met after an ECO stage, and its sign-off fails on
-the scan ports' mission-mode budgets (a limit that misstates the
-requirements), on IR drop and on the clock-pin slew of one leaf buffer. Its design rule check was not run. Each open
-item stands in `signoff/pending`.
+or a failing test, named in its commit message. After the crossing fixes
+(35bf928), a series cut the load round trip from 34 + X to 27 + X cycles
+for the load and gather rate goals (Budgets, section 7), and an independent
+review of it led to an oldest-first load report and output order (64a1377).
+Both levels were laid out again on a wider slice outline (62% utilization)
+and a new top supply grid. On the RTL and layouts of f90b0c3, the slice's
+sign-off passes every group but its record of figures, which a run with
+`--record` renews, and the top's sign-off passes every group it ran but its
+design rule check, whose only failing rule is a fault of the tool (see
+`signoff/pending`); its mutants and coverage run in CI. The report and
+output order change of 64a1377 came after those runs: CI lays both levels
+out on it, and its sign-off has not been run. Each open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -34,30 +36,31 @@ estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 groups (lock checked in a run from the project checkout, 2 of 2) | slice-signoff-b, 57e37c9 | met |
-| Slice setup and hold, sign-off | >= 0 ps | setup +14.2 ps at SS, hold +2.7 ps | slice-signoff-b, 57e37c9 | met |
-| Slice DRC and LVS | clean | 0 violations (24,920 markers of the stock kind), LVS pass | slice-signoff-b, 57e37c9 | met |
-| Top setup at SS, flow | >= 0 ps | routed -5.0 ps, +2.9 ps after the ECO stage | top-fix-c, 54c5c9c | met |
-| Top hold at FF, flow | >= 0 ps | +11.2 ps | top-fix-c, 54c5c9c | met |
-| Top sign-off slack | >= 0 ps in every mode | fails only on scan_in and scan_out in func and mbist (-1489.5 ps at SS); every other path meets | top-fix-c, 54c5c9c | open (limit) |
-| Top crossings, SDC, electrical | pass | crossings, sdc, constrained, exceptions and electrical pass | top-fix-c, 54c5c9c | met |
-| Top clock-pin slew at TT | <= 60 ps | 90.7 ps at 40 of 15,406 pins, one leaf buffer's registers | top-fix-c, 54c5c9c | open |
-| Router DRC, both levels | 0 | 0 and 0 | top-fix-c, 54c5c9c; slice-final, 006523e | met |
-| Top design rule check | 0 | not run (294 windows of about 10 minutes) | - | open |
-| Slice utilization | 62% | 63.4% placed, 65.6% routed | slice-grid-b, after cb60061; make signoff-checks on top-fix-c, 54c5c9c | open |
-| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-spine-a, after 175c9d2 | met |
-| SLVT share | <= 28% | slice 5.3%, top 9.4% | make signoff-checks on top-fix-c, 54c5c9c | met |
-| Static IR drop, slice share | <= 1.0% | 0.55% (estimate) | slice-signoff-b, 57e37c9 | met |
-| Static IR drop, top share | <= 1.5% | 5.12% VDD, 4.95% VSS (estimate), at the point where the analysis draws each slice's current | top-fix-c, 54c5c9c | open |
-| Slice port budgets in all four positions | held | up to 47.5 ps over at u_slice0's store-data inputs; flat timing meets on these paths | make signoff-checks on top-fix-c, 54c5c9c | open |
-| Flat timing across both levels | no negative slack | func -1497.2 ps at the scan inputs only; shift and capture pass | make signoff-checks on top-fix-c, 54c5c9c | open (limit) |
-| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on top-fix-c, 54c5c9c | met |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 823-824; 8 x 1924-1925 | slice-final, 006523e; top-fix-c, 54c5c9c | met |
+| Slice whole sign-off | SIGNOFF PASS | 28 groups pass, record not yet renewed (slice-signoff-c); renewed in slice-signoff-d | slice-signoff-c, f90b0c3 | open |
+| Slice setup and hold, sign-off | >= 0 ps | setup +2.7 ps at SS, hold +9.8 ps | slice-signoff-c, f90b0c3 | met |
+| Slice DRC and LVS | clean | 0 violations (28,031 markers of the stock kind), LVS pass | slice-signoff-c, f90b0c3 | met |
+| Top sign-off slack | >= 0 ps in every mode | setup +18.9 ps at SS, hold +11.1 ps at FF | top-signoff-a, f90b0c3 | met |
+| Top setup at SS, flow | >= 0 ps | routed -11.4 ps, +10.1 ps after the ECO stage | top-lat-a, f90b0c3 | met |
+| Top crossings, SDC, electrical | pass | crossings 13 of 13 (top-cross-a, ce31b1a); sdc, constrained, exceptions, electrical pass | top-signoff-a, f90b0c3 | met |
+| Top clock-pin slew at TT | <= 60 ps | 55.5 ps, 0 of 15,407 pins over | top-signoff-a, f90b0c3 | met |
+| Router DRC, both levels | 0 | 0 and 0 | top-signoff-a, slice-signoff-c, f90b0c3 | met |
+| Top design rule check | 0 | only M4.W.3 fails: 1,343 markers on SRAM supply pads inside the slices, a fault of the tool | top-drc-b, f90b0c3 | open (tool) |
+| Slice utilization | 62 +/- 2% | 60.9% routed | slice-lat-a, f90b0c3 | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 23,669 and 145,033 um2 | slice-signoff-c, top-signoff-a | met |
+| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-lat-a, f90b0c3 | met |
+| SLVT share | <= 28% | pass | make signoff-checks on f90b0c3 | met |
+| Static IR drop, slice share | <= 1.0% | 0.71% (estimate) | slice-signoff-c, f90b0c3 | met |
+| Static IR drop, top share | <= 1.5% | 1.32% VDD, 1.28% VSS (estimate); 2.01% and 1.99% with the slice | top-signoff-a, f90b0c3 | met |
+| Slice port budgets in all four positions | held | TCM response inputs of the outer copies up to 44 ps over, scan_in in the mission modes | make signoff-checks on f90b0c3 | open |
+| Flat timing across both levels | no negative slack | setup -0.3 ps at SS (inside u_slice0), hold -4.1 ps at FF (descriptor table BIST registers) | make signoff-checks on f90b0c3 | open |
+| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on f90b0c3 | met |
+| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 792-793; 8 x 1924-1925 | slice-lat-a, top-lat-a, f90b0c3 | met |
 | Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
 | Access rate | >= 1.0 | 1.000 | bench workload, 5e999f9 | met |
 | Load rate | >= 1.0 | 1.000 (0.861 before the latency cut) | bench workload, f90b0c3 | met |
 | Gather rate | >= 1.0 | 1.000 (0.865 before the latency cut) | bench workload, 5e999f9 | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, 5e999f9 | open |
+| 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, f90b0c3 | open |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | met at fixed crossbar latency, missed by 7 cycles with reordering | test=load_stream, 64a1377 | open |
 | Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
 | Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
@@ -68,21 +71,21 @@ estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface, the ordering protocol's models,
-the reference model, the RTL of both levels at full size (S = 22, frozen),
-the testbench with mutants and coverage in CI, synthesis, the floorplan,
-both supply grids, scan and clock structure, the slice's layout and its
-sign-off, the top's routed timing with its ECO stage, the top's crossings,
-clock and electrical checks, and the proof of both last netlists against
+the reference model, the RTL of both levels at full size (S = 22), the
+testbench with mutants and coverage in CI, synthesis, the floorplan at 62%
+slice utilization within the outline goals, both supply grids and the bump
+plan, scan and clock structure, both layouts with the top's ECO stage, the
+top's slack, static drop, clock slew, crossings and electrical checks, the
+load, gather and access rates, and the proof of both last netlists against
 the RTL.
 
-Open, each with its figure and cause in `signoff/pending`: the scan ports'
-mission-mode budgets, which the limits set at 40% of the core clock
-although the requirements time scan only in shift (the top's slack rows
-and flat timing); the top's IR drop and the clock-pin slew of one of its
-leaf buffers; the top's design rule check, which
-was not run; the slice's port budgets at the top and its routed
-utilization; and the 32-bit gather rate, which 32 registers and a round trip
-of 33 to 35 cycles for a two-register gather bind at 0.446. A CI step that stands in the pending list (as
+Open, each with its figure and cause in `signoff/pending`: the top's design
+rule check, whose one failing rule marks SRAM supply pads that the check
+draws without the SRAM pins inside a hardened block; flat timing across
+the levels by a few ps of setup and hold; the slice's port budgets at the
+outer copies and for the scan inputs; the 32-bit gather rate against its
+own goal; and the load stream with a reordering crossbar. Sign-off of the
+last RTL change (64a1377) has not been run. A CI step that stands in the pending list (as
 `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
