@@ -497,3 +497,47 @@ figure that the stage does not give.
      - -
      - 8,650
      - `Load report and output order <load_order.rst>`__
+   * - slice-signoff-c
+     - f90b0c3
+     - vlsq_slice
+     - sign-off
+     - +2.7
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 11,594
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-signoff-a
+     - f90b0c3
+     - coronet_vlsq
+     - sign-off, no drc
+     - +18.9
+     - 0
+     - +11.1
+     - -
+     - 0
+     - 11,205
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - top-drc-b
+     - f90b0c3
+     - coronet_vlsq
+     - design rule check
+     - -
+     - -
+     - -
+     - -
+     - 1,343 (M4.W.3)
+     - -
+     - `Top design rule check <top_drc.rst>`__
+   * - top-cross-a
+     - ce31b1a
+     - coronet_vlsq
+     - crossings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__

@@ -88,8 +88,33 @@ paths that the round-trip cut changed was late at that stage. After
 routing, the only late paths were those from ``vrf_ld_ready`` above, which
 the ECO stage closed.
 
-4 Not checked here
-==================
+4 Sign-off
+==========
 
-Sign-off of slice-lat-a and top-lat-a is a run of its own, listed in the
-run table.
+Sign-off of both layouts (slice-signoff-c, top-signoff-a, on f90b0c3)
+passed every group it ran but these:
+
+.. code-block:: text
+
+   slice  FAIL record   bench_gather_rate: 1, recorded as 0.865 ... (figures moved)
+   top    FAIL crossings  64 crossings with no [[crossing]] entry: scan_in[71]
+                          (asynchronous) to u_slice3.scan_in[15] (clk)
+   top    FAIL slack, ir, clocks  nothing fails under the pending row ...: remove the row
+   top    FAIL levels   vlsq_slice: no run of its own has judged this GDS
+   top    ERROR record  runs/signoff.csv has no row for coronet_vlsq
+
+The scan inputs became asynchronous inputs for the crossing check once the
+top's constraints bounded them with a maximum delay in func and mbist.
+They are listed as such with their reason, and the crossing check then
+passed 13 of 13 (top-cross-a, ce31b1a). The rows of the passing slack,
+drop and slew items were removed. The top read setup +18.9 ps at SS, hold
++11.1 ps at FF, 1.32% and 1.28% of static drop and 55.5 ps of clock-pin
+slew. The slice read +2.7 ps, +9.8 ps and 0.71%. Its record is renewed by a
+run with ``--record`` (slice-signoff-d); the top has not been recorded.
+The top's design rule check (top-drc-b, 4,496 s on 311 windows) failed
+only M4.W.3, as in top-drc-a (record "Top design rule check").
+
+Flat timing across both levels read -0.3 ps of setup inside ``u_slice0``
+and -4.1 ps of hold at FF on the descriptor table's BIST compare
+registers, and the slice port budgets still miss at the outer copies and
+for the scan inputs (``signoff/pending``).
