@@ -541,3 +541,14 @@ figure that the stage does not give.
      - -
      - -
      - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - slice-signoff-d
+     - ce31b1a
+     - vlsq_slice
+     - sign-off, recorded
+     - +2.7
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 11,594
+     - `Layouts on the new outline and the new RTL <outline_layout.rst>`__

@@ -109,8 +109,10 @@ They are listed as such with their reason, and the crossing check then
 passed 13 of 13 (top-cross-a, ce31b1a). The rows of the passing slack,
 drop and slew items were removed. The top read setup +18.9 ps at SS, hold
 +11.1 ps at FF, 1.32% and 1.28% of static drop and 55.5 ps of clock-pin
-slew. The slice read +2.7 ps, +9.8 ps and 0.71%. Its record is renewed by a
-run with ``--record`` (slice-signoff-d); the top has not been recorded.
+slew. The slice read +2.7 ps, +9.8 ps and 0.71%. A second whole run with ``--record``
+(slice-signoff-d, ce31b1a, same RTL and layout) gave SIGNOFF PASS with 28
+groups and renewed the slice's figures in ``runs/signoff.csv``; the top
+has not been recorded.
 The top's design rule check (top-drc-b, 4,496 s on 311 windows) failed
 only M4.W.3, as in top-drc-a (record "Top design rule check").
 

@@ -18,9 +18,8 @@ or a failing test, named in its commit message. After the crossing fixes
 for the load and gather rate goals (Budgets, section 7), and an independent
 review of it led to an oldest-first load report and output order (64a1377).
 Both levels were laid out again on a wider slice outline (62% utilization)
-and a new top supply grid. On the RTL and layouts of f90b0c3, the slice's
-sign-off passes every group but its record of figures, which a run with
-`--record` renews, and the top's sign-off passes every group it ran but its
+and a new top supply grid. On the RTL and layouts of f90b0c3, the slice gives SIGNOFF PASS in a
+whole sign-off run (slice-signoff-d), and the top's sign-off passes every group it ran but its
 design rule check, whose only failing rule is a fault of the tool (see
 `signoff/pending`); its mutants and coverage run in CI. The report and
 output order change of 64a1377 came after those runs: CI lays both levels
@@ -36,7 +35,7 @@ estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice whole sign-off | SIGNOFF PASS | 28 groups pass, record not yet renewed (slice-signoff-c); renewed in slice-signoff-d | slice-signoff-c, f90b0c3 | open |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, figures recorded | slice-signoff-d, ce31b1a (layout of f90b0c3) | met |
 | Slice setup and hold, sign-off | >= 0 ps | setup +2.7 ps at SS, hold +9.8 ps | slice-signoff-c, f90b0c3 | met |
 | Slice DRC and LVS | clean | 0 violations (28,031 markers of the stock kind), LVS pass | slice-signoff-c, f90b0c3 | met |
 | Top sign-off slack | >= 0 ps in every mode | setup +18.9 ps at SS, hold +11.1 ps at FF | top-signoff-a, f90b0c3 | met |
