@@ -6,8 +6,9 @@
 import argparse
 import re
 import sys
-import textwrap
 from pathlib import Path
+
+from rst_tables import heading, prose, table
 
 CHAINS = {"vlsq_slice": 16, "coronet_vlsq": 8}
 SPREAD = 0.10
@@ -92,23 +93,6 @@ def pin_places(path):
 # -----------------------------------------------------------------------------
 # Document
 # -----------------------------------------------------------------------------
-
-def prose(text):
-    return textwrap.wrap(text, 100, break_on_hyphens=False) + [""]
-
-
-def heading(text, rule="="):
-    return [text, rule * len(text), ""]
-
-
-def table(introduction, header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = " ".join("=" * width for width in widths)
-    lines = prose(introduction) + [rule, " ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(),
-                                   rule]
-    lines += [" ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
 
 def plain(name):
     return re.sub(r"\\(.)", r"\1", name)
