@@ -29,20 +29,17 @@ BEGIN = "# Feed points below are written by scripts/bump_plan.py"
 END = "# End of the feed points written by scripts/bump_plan.py"
 
 
-def core_x1(config):
-    text = open(config).read()
+def core_x1(text, config):
     match = re.search(r"^export CORE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", text, re.M)
     if not match:
         sys.exit(f"bump_plan: no CORE_AREA in {config}")
     return float(match.group(3))
 
 
-def centre_column(config):
-    text = open(config).read()
+def centre_column(text, config):
     origins = re.search(r"^export SLICE_ORIGINS\s*=\s*(.+)$", text, re.M)
-    die = re.search(r"^export DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)", text, re.M)
-    if not origins or not die:
-        sys.exit(f"bump_plan: no SLICE_ORIGINS or DIE_AREA in {config}")
+    if not origins:
+        sys.exit(f"bump_plan: no SLICE_ORIGINS in {config}")
     starts = [float(value) for value in origins.group(1).split()]
     if len(starts) != 4:
         sys.exit("bump_plan: four slice origins expected")
@@ -129,8 +126,9 @@ def main():
                           open(args.slice_config).read(), re.M)
     if not slice_die:
         sys.exit(f"bump_plan: no DIE_AREA in {args.slice_config}")
-    x1 = core_x1(args.config)
-    placed = bumps(x1, float(slice_die.group(3)), centre_column(args.config))
+    config = open(args.config).read()
+    x1 = core_x1(config, args.config)
+    placed = bumps(x1, float(slice_die.group(3)), centre_column(config, args.config))
     points = feed_points(placed, x1)
     text = open(args.toml).read()
     if BEGIN not in text or END not in text:
