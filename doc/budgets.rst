@@ -129,11 +129,14 @@ In ``shift`` and ``capture`` the clock is 5 ns, and the top gives 40% of it
 up to 909.9 um from the west edge (464 ps), so the outside part is 2517 ps.
 Every input of the slice has 3700 ps and every output 3650 ps in these modes.
 
-The layout's own constraints time ``scan_in`` and ``scan_out`` with the
-budgets of ``func`` and ``mbist`` above, which are tighter than those of
-``shift``, so that repair meets both. Only ``scan_en`` is bounded by the
-shift budget there, because it is held in every mission mode and its tree
-would otherwise be buffered for the core clock.
+In ``func`` and ``mbist`` ``scan_en`` is held at 0, so a scan input is
+never selected and a scan output only repeats a chain flop. Both levels
+therefore give ``scan_in`` and ``scan_out`` the shift budgets in those
+modes too, with their setup bounded at the shift period and their hold
+checks kept. The layout's own constraints time ``scan_in`` and
+``scan_out`` with the tighter budgets of ``func`` and ``mbist`` above, and
+bound only ``scan_en`` by the shift budget, because its tree would
+otherwise be buffered for the core clock.
 
 5 Load handshake and error flag
 ===============================

@@ -78,6 +78,12 @@ reason = "plain flops are swapped for scan flops after the floorplan and stitche
 # -----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan_en is held at 0 in the mission modes, so the scan inputs reach only the unselected leg of each scan flop's input mux; their setup is bounded at the shift period and a gate-level run toggles them in every cycle"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func", "mbist"]

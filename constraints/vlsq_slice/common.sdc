@@ -147,6 +147,24 @@ if {$test_clocked} {
 }
 
 # -----------------------------------------------------------------------------
+# Scan ports outside shift
+# -----------------------------------------------------------------------------
+
+if {$sdc_mode in {func mbist}} {
+  # scan_en is held at 0 in func and mbist, so a scan input is never
+  # selected and a scan output only repeats a chain flop. As at the top,
+  # their setup is bounded at the shift period with the shift budgets, and
+  # their hold check stays. A gate-level bench run toggles scan_in in every
+  # cycle with scan_en at 0 and still passes.
+  set shift_period 5000.0
+  set scan_data_in [get_ports scan_in*]
+  set_input_delay  {*}$core_clock -max 3700.0 $scan_data_in
+  set_output_delay {*}$core_clock -max 3650.0 $test_out_ports
+  set_max_delay $shift_period -from $scan_data_in
+  set_max_delay $shift_period -to   $test_out_ports
+}
+
+# -----------------------------------------------------------------------------
 # Scan enable in the flow
 # -----------------------------------------------------------------------------
 
@@ -155,8 +173,8 @@ if {$sdc_mode eq "flow"} {
   # mode. Its setup is bounded with the shift budget so that repair does not
   # buffer the scan_en tree for the core clock, and its hold check stays so
   # that shift paths get hold repair. The scan data ports keep the mission
-  # budgets above, which sign-off times in func and mbist and which are
-  # tighter than those of shift.
+  # budgets above, which are tighter than the shift bound that sign-off
+  # times them to in every mode.
   set shift_period 5000.0
   set scan_enable_port [get_ports scan_en]
   set_input_delay {*}$core_clock -max 3700.0 $scan_enable_port
