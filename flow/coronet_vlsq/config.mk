@@ -37,11 +37,11 @@ export ADDITIONAL_GDS  = $(BUILD_ROOT)/vlsq_slice/layout/final.gds
 # ------------------------------------------------------------------------------
 
 # Band, slices, channels and centre as in the floorplan, 3.1
-export DIE_AREA  = 0 0 1100.736 131.76
-export CORE_AREA = 0.54 0.54 1100.196 131.22
+export DIE_AREA  = 0 0 1073.088 131.76
+export CORE_AREA = 0.54 0.54 1072.548 131.22
 
 # Slices west to east: lower left corners (um) and orientations
-export SLICE_ORIGINS = 6.048 249.696 615.36 859.008
+export SLICE_ORIGINS = 6.048 242.784 601.536 838.272
 export SLICE_Y       = 4.32
 export SLICE_ORIENTS = R0 R0 MY MY
 

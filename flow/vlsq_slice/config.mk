@@ -33,10 +33,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Sized for 62% of the core from the routed area of 65.6% on the first
-# outline (floorplan, 2.1)
-export DIE_AREA  = 0 0 235.656 100.44
-export CORE_AREA = 0.54 0.54 235.116 99.9
+# Sized for 62% of the core from the placed area of the report-order RTL
+# (floorplan, 2.1)
+export DIE_AREA  = 0 0 228.744 100.44
+export CORE_AREA = 0.54 0.54 228.204 99.9
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(HOOKS)/scan_swap.tcl
@@ -83,8 +83,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-# Hold inside a block reads a few ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a block reads a few ps worse in flat timing than alone, and
+# setup inside u_slice0 read 3 ps worse (-0.3 ps flat against +2.7 alone)
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing
