@@ -207,7 +207,8 @@ doc-tables-selftest:
 
 # Each level's sign-off writes its final netlist, parasitics and report under
 # its own folder, and the checks below read them from there
-SIGNOFF_JOBS             ?= 2
+SIGNOFF_JOBS_vlsq_slice   ?= 4
+SIGNOFF_JOBS_coronet_vlsq ?= 8
 SIGNOFF_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
 SIGNOFF_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
 SIGNOFF_CHECKS_OUT       ?= build/signoff/checks
@@ -227,15 +228,24 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 # -----------------------------------------------------------------------------
 
 # Every level from a clean build to GDS, sign-off of each, then the project's
-# own checks. Every step runs, and the summary fails unless each level gives
-# SIGNOFF PASS and each check passes. A miss listed in signoff/pending as
-# signoff-step-NAME shows as OPEN, and a listed step that passes fails.
+# own checks. The slice's sign-off runs beside the top's layout and sign-off,
+# since the top needs only the slice's routed views. Every step runs, and the
+# summary fails unless each level gives SIGNOFF PASS and each check passes. A
+# miss listed in signoff/pending as signoff-step-NAME shows as OPEN, and a
+# listed step that passes fails. SIGNOFF_FLAGS passes --release or --record
+# to both runs; each run's console output goes to build/signoff/NAME.log.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory vlsq_slice-final
-	signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_OUT) || true
-	$(MAKE) --no-print-directory coronet_vlsq-final
-	signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS) --out $(TOP_OUT) || true
+	mkdir -p build/signoff
+	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
+	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
+	{ $(MAKE) --no-print-directory coronet_vlsq-final && \
+	  signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
+	    > build/signoff/coronet_vlsq.log 2>&1 || true; } ; \
+	wait
+	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
