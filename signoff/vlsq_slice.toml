@@ -126,16 +126,6 @@ stage  = "layout"
 reason = "plain flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-modes  = ["func", "mbist"]
-reason = "scan_en is held at 0 in the mission modes, so the scan inputs reach only the unselected leg of each scan flop's input mux; their setup is bounded at the shift period and a gate-level run toggles them in every cycle"
-
-# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
