@@ -70,29 +70,74 @@ if { [llength $core_roots] > 1 } {
 }
 
 # ------------------------------------------------------------------------------
-# A trunk to each slice
+# Trunks of one length
 # ------------------------------------------------------------------------------
 
-# Repeaters every 100 um at most along the middle of the spine, from the
-# clock pin to a last one just above the slice's clock pin
+# Every branch, the core's included, gets a trunk of the same repeaters and
+# the same length along the middle of the spine. With trunks only to the
+# slices and R pads in front of the core, the branches met at SS but the
+# core's registers were 70 ps early at FF, since a wire-led trunk slows by
+# a third from FF to SS and a small buffer by 2.4 times; the top's hold
+# repair then padded every port path into the outer slices past their
+# budgets. A branch shorter than the longest goes beyond its end along the
+# spine and back, and the core's trunk goes east and back to its root.
 set slice_top [expr { double([[[[lindex $::slice_clock_pins 0] getInst] getBBox] yMax]) / $dbu }]
 set core_top [expr { double([[$block getCoreArea] yMax]) / $dbu }]
 set spine_y [expr { ($slice_top + $core_top) / 2.0 }]
 lassign [centre_of [[lindex [$clock_net getBTerms] 0] getBBox]] root_x root_y
 set repeater_pitch 100.0
 
+set branch_ends {}
 foreach iterm $::slice_clock_pins {
-  set slice_name [[$iterm getInst] getName]
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  set count [expr { max(1, int(ceil(abs($pin_x - $root_x) / $repeater_pitch))) }]
-  set net $clock_net
-  for { set step 1 } { $step <= $count } { incr step } {
-    set x [expr { $root_x + ($pin_x - $root_x) * $step / $count }]
-    set y [expr { $step == $count ? $slice_top + 1.0 : $spine_y }]
-    set net [trunk_buffer ${slice_name}_clk_trunk_$step $x $y $net ${slice_name}_clk_$step]
+  lappend branch_ends [list [[$iterm getInst] getName] $iterm $pin_x [expr { $slice_top + 1.0 }]]
+}
+set core_root_iterm [lindex $core_roots 0]
+lassign [centre_of [[$core_root_iterm getInst] getBBox]] core_x core_y
+lappend branch_ends [list core $core_root_iterm $core_x $core_y]
+
+set trunk_length 0.0
+foreach end $branch_ends {
+  set trunk_length [expr { max($trunk_length, abs([lindex $end 2] - $root_x)) }]
+}
+set trunk_count [expr { max(1, int(ceil($trunk_length / $repeater_pitch))) }]
+
+# One buffer beside the clock pin drives the five trunks, so that the
+# port's driver sees one load and not five wires
+set trunk_root_net [trunk_buffer clk_trunk_root $root_x [expr { $core_top - 2.0 }] $clock_net clk_trunk_root_net]
+
+# Point at distance s along a path from x0 on the spine that turns at xt
+# and ends at x1
+proc folded_x { x0 xt x1 s } {
+  set out [expr { abs($xt - $x0) }]
+  if { $s <= $out } {
+    return [expr { $x0 + ($xt > $x0 ? $s : -$s) }]
   }
+  set s [expr { $s - $out }]
+  return [expr { $xt + ($x1 > $xt ? $s : -$s) }]
+}
+
+foreach end $branch_ends {
+  lassign $end name iterm end_x end_y
+  set direct [expr { abs($end_x - $root_x) }]
+  set extra [expr { ($trunk_length - $direct) / 2.0 }]
+  if { $name eq "core" } {
+    set turn_x [expr { $root_x + $trunk_length / 2.0 }]
+  } elseif { $end_x >= $root_x } {
+    set turn_x [expr { $end_x + $extra }]
+  } else {
+    set turn_x [expr { $end_x - $extra }]
+  }
+  set net $trunk_root_net
+  for { set step 1 } { $step <= $trunk_count } { incr step } {
+    set x [folded_x $root_x $turn_x $end_x [expr { $trunk_length * $step / $trunk_count }]]
+    set y [expr { $step == $trunk_count ? $end_y : $spine_y }]
+    set net [trunk_buffer ${name}_clk_trunk_$step $x $y $net ${name}_clk_$step]
+  }
+  $iterm disconnect
   $iterm connect $net
-  utl::info FLW 523 "$slice_name clock trunk: $count repeaters over [format %.0f [expr { abs($pin_x - $root_x) }]] um"
+  utl::info FLW 523 [format "%s clock trunk: %d repeaters over %.0f um, %.0f um direct" \
+    $name $trunk_count $trunk_length $direct]
 }
 
 # ------------------------------------------------------------------------------
@@ -111,8 +156,8 @@ set slice_latency [string trim [read $stream]]
 close $stream
 
 # Clock arrival at one pin at the slow corner, midway between early and late
-proc clock_arrival_at { pin } {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+proc clock_arrival_at { pin { scene slow } } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set head "(clk ^) r "
   set at [string first $head $text]
   if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
@@ -148,9 +193,9 @@ proc pad_clock_pin { iterm count round } {
 # Core registers first, then the registers of each slice: its pin's
 # arrival plus the slice's own latency. Each branch is padded at the input
 # of its last trunk buffer, because the slice's clock pin is a heavy load.
-proc branch_arrivals { slice_latency core_root } {
+proc branch_arrivals { slice_latency core_root { scene slow } } {
   set block [ord::get_db_block]
-  set arrivals [list [list core $core_root [mean_clock_arrival clk slow]]]
+  set arrivals [list [list core $core_root [mean_clock_arrival clk $scene]]]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne "vlsq_slice" } {
       continue
@@ -162,7 +207,7 @@ proc branch_arrivals { slice_latency core_root } {
       }
     }
     lappend arrivals [list [$inst getName] $last_buffer \
-      [expr { [clock_arrival_at [$inst getName]/clk] + $slice_latency }]]
+      [expr { [clock_arrival_at [$inst getName]/clk $scene] + $slice_latency }]]
   }
   return $arrivals
 }
@@ -431,6 +476,45 @@ foreach net [$block getNets] {
 set_dont_touch [get_cells $clock_cells]
 utl::info FLW 535 "[llength $clock_cells] clock buffers held as built"
 
+# The TCM inputs run from a south-edge pin through the port buffer to the
+# slice's pin above it. The repairs read the input delay against a
+# reference register chosen for both corners at once, up to 28 ps before
+# the mean arrival at FF, so they padded hold on paths that meet it at FF
+# alone. The band under a slice had no room for the pads near its pins, so
+# the legalizer put them up to 40 um away, and u_slice3's TCM data inputs
+# then missed setup by up to 101 ps. These nets are held as they stand
+# through every later repair, up to the first that has another load (the
+# TCM credit inputs also reach the top's own registers). Sign-off's hold at
+# FF, one corner at a time, judges them, and the ECO stage pads any that
+# misses.
+set held 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "vlsq_slice" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match tcm_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { $net ne "NULL" && [llength [lmap other [$net getITerms] { expr { [$other isInputSignal] ? 1 : [continue] } }]] == 1 } {
+      $net setDoNotTouch 1
+      incr held
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 540 "$held nets of the slices' TCM inputs held through the repairs"
+
 source $::env(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 
 # The repair left the core's registers about 100 ps behind the slices'
@@ -439,6 +523,12 @@ estimate_parasitics -placement
 utl::info FLW 536 "clock arrivals after repair (ps): [arrival_summary [branch_arrivals $slice_latency [lindex $core_roots 0]]]"
 unset_dont_touch [get_cells $clock_cells]
 balance_round 3 $slice_latency [lindex $core_roots 0]
+
+# The branches at FF, with the slice's fast view's latency
+set stream [open $::env(SLICE_ABSTRACT)/vlsq_slice_fast.latency]
+set fast_latency [string trim [read $stream]]
+close $stream
+utl::info FLW 538 "clock arrivals at FF (ps): [arrival_summary [branch_arrivals $fast_latency [lindex $core_roots 0] fast]]"
 
 # ------------------------------------------------------------------------------
 # Repair buffers of the TCM ports

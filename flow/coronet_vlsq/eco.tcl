@@ -184,11 +184,37 @@ dict for {kind count} $kinds {
 # swapped buffers, and detailed routing laid them again.
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Hold misses
+# ------------------------------------------------------------------------------
+
+# tcm1_req_credit reached credit_seen[1] 1.5 ps short of hold at FF in
+# sign-off, because that register sits on a leaf about 50 ps after the mean
+# arrival that the port delay counts from. Each end that misses hold in this
+# session gets hold cells, and every cell that the repair adds or resizes is
+# placed and routed again with its nets.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin 2.0 -hold_missed_only -skip_cell_moves -max_buffer_percent 1
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    dict set repaired $name [$inst getLocation]
+  }
+}
+utl::info FLW 609 "[dict size $repaired] cells added or resized for hold"
+
 # Every other cell is locked, so that only the changed cells can move
 set locked {}
 set positions {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { [dict exists $repaired $name] } {
+    continue
+  }
   if { [dict exists $swapped $name] } {
     dict set positions $name [$inst getLocation]
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
@@ -210,6 +236,14 @@ dict for {name location} $positions {
     continue
   }
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name location} $repaired {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net

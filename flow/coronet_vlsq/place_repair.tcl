@@ -50,8 +50,39 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr port_buffers
 }
-global_connect
 utl::info FLW 562 "$port_buffers output ports given a buffer again"
+
+# The repair also rebuilt disp_valid's input buffer into the logic behind
+# it, so every input port whose net reaches a cell other than a buffer gets
+# one again, at its pin, in front of all its loads. The clock ports are
+# left to the tree.
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk} } {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { ![llength $loads] || ![llength [lmap iterm $loads {
+         expr { [string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm } }]] } {
+    continue
+  }
+  set name input_buffer_$input_buffers
+  set inst [odb::dbInst_create $block $port_buffer_master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  incr input_buffers
+}
+global_connect
+utl::info FLW 563 "$input_buffers input ports given a buffer again"
 
 detailed_placement
 utl::info FLW 561 "placement violations after setup repair: [check_placement -verbose]"
