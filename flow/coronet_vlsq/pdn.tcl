@@ -195,9 +195,11 @@ utl::info FLW 224 [format "%d M7 pairs added over the centre column (%.3f to %.3
 # A row that ends at a slice or a table is fed by its rails from one side
 # only. With an ideal feed at every M9 strap, the cells in the last 10 um
 # of the centre column beside u_slice2 still dropped 9 mV. An M5 pair
-# therefore stands 0.5 um beside each macro edge that faces the top's own
+# therefore stands 1.0 um beside each macro edge that faces the top's own
 # rows, that is, wherever the next macro or the core's edge is more than a
-# channel away.
+# channel away. At 0.5 um the descriptor table's half-micron halo cut the
+# pair's VSS strap beside the table, and the table's collar logic there
+# dropped 14 mV on VSS.
 set m5_width   0.12
 set m5_spacing 0.072
 set m5_pair    [expr { 2 * $m5_width + $m5_spacing }]
@@ -228,7 +230,7 @@ proc edge_closed { x0 x1 y0 y1 macro_boxes } {
 set edge_pairs 0
 foreach box $macro_boxes {
   lassign $box west south east north
-  foreach x0 [list [expr { $west - 0.5 - $m5_pair }] [expr { $east + 0.5 }]] \
+  foreach x0 [list [expr { $west - 1.0 - $m5_pair }] [expr { $east + 1.0 }]] \
           probe [list [expr { $west - $channel }] [expr { $east + $channel }]] {
     if { $probe <= $core_x0 || $probe >= $core_x1 } {
       continue
