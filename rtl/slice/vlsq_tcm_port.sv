@@ -385,37 +385,31 @@ module vlsq_tcm_port
   assign finish_response  = rsp_ends_load & load_last[rsp_entry];
   assign finish_pass      = pass_done & b_last & ~b_store & ~send & pass_count_clear;
 
-  // A load that finishes on a response is reported at once. One that
-  // finishes at its last pass sent no request in it, and the slices that
-  // serve that pass finish 4 + X cycles later, so it queues in pass order
-  // for a cycle with no response finish. Its own pass left such a cycle,
-  // so the wait stays within the crossbar's latency. A lowest-entry pick
-  // over both kinds lets waiting loads take the cycles of finished ones and
-  // hold them back without bound.
+  // Loads are reported in the order of their last passes, each in the
+  // cycle in which it has finished and every older load has gone. A load
+  // then waits at most for the slowest response of the loads before it.
+  // Any pick that puts finished loads first lets a run of responses hold a
+  // load that finished at its pass beyond the slices that serve it.
   logic [L-1:0][4:0] wait_entry;
   logic [4:0]        wait_head;
   logic [4:0]        wait_tail;
   logic [5:0]        wait_count;
+  logic [4:0]        head_entry;
   logic              wait_any;
+  logic              head_done;
   logic              wait_push;
   logic              wait_pop;
   logic              report_valid;
   logic [4:0]        report_entry;
 
+  // The head finished earlier, which cleared its last-pass flag, or its
+  // final response is in the response register now
   assign wait_any     = (wait_count != '0);
-  assign wait_pop     = wait_any & ~finish_response;
-  assign wait_push    = finish_pass & (wait_any | finish_response);
-  assign report_valid = finish_response | wait_any | finish_pass;
-
-  always_comb begin
-    if (finish_response) begin
-      report_entry = rsp_entry;
-    end else if (wait_any) begin
-      report_entry = wait_entry[wait_head];
-    end else begin
-      report_entry = b_entry;
-    end
-  end
+  assign head_done    = ~load_last[head_entry] | (rsp_ends_load & (rsp_entry == head_entry));
+  assign wait_pop     = wait_any & head_done;
+  assign wait_push    = pass_done & b_last & ~b_store & (wait_any | ~finish_pass);
+  assign report_valid = wait_pop | (finish_pass & ~wait_any);
+  assign report_entry = wait_any ? head_entry : b_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,6 +426,17 @@ module vlsq_tcm_port
   always_ff @(posedge clk) begin
     if (wait_push) begin
       wait_entry[wait_tail] <= b_entry;
+    end
+  end
+
+  // Head entry in a register of its own, so that its flag is read through
+  // one multiplexer. A pass that finds the queue empty, or about to be,
+  // becomes the head.
+  always_ff @(posedge clk) begin
+    if (!wait_any || (wait_pop && wait_count == 6'd1)) begin
+      head_entry <= b_entry;
+    end else if (wait_pop) begin
+      head_entry <= wait_entry[wait_head + 5'd1];
     end
   end
 
