@@ -375,14 +375,14 @@ recorded.
 
 Loads that finish together wait for each other twice, once for the slice's
 report and once for the output scheduler, and each of the two takes one
-load a cycle. A slice receives at most one load response a cycle, so at
-most one load finishes on a response, and it is reported in the next cycle.
-A load whose last pass sends no request in the slice finishes at that pass,
-while the slices that serve the pass finish at least 4 + X cycles later.
-It waits in a 32-entry queue in pass order and is reported in the next
-cycle with no response finish. Its own pass left a request cycle empty, so
-that cycle comes within the crossbar's latency. The output scheduler takes
-the oldest load pending output by the tracker's load age.
+load a cycle. Each slice enters every load in a 32-entry queue at its last
+pass and reports the head of the queue in the cycle in which the head has
+finished, at the earliest in the cycle after its last response. A load
+whose last pass sends no request in the slice finishes at that pass. Passes
+leave one a cycle, so a load is reported no later than the slowest response
+of the loads ahead of it allows, and all four slices report in one order.
+The output scheduler takes the oldest load pending output by the tracker's
+load age.
 
 A lowest-entry pick in either place lets younger loads in lower entries
 hold a finished load back without bound. In a stream of one-register loads
@@ -392,11 +392,16 @@ of an older load that the other slices were finishing, and the backlog grew
 from there. Such a stream returned each load within 52 to 60 cycles at
 X from 0 to 4 and took 400 loads in 527 to 565 cycles. With the new
 order it returns every load within 27 + X cycles and takes one a cycle.
-With a reordering crossbar the responses of one slice can come in bursts,
-and a load queued behind them can wait for several cycles. The testbench
-bounds such a stream at 29 plus its slowest response, which one stream met
-with no cycle to spare and another missed by 7 cycles (Coronet-VLSQ
-Verification Plan, section 3).
+The slice's first queue held only loads that finished at their passes and
+reported them in cycles with no response finish. With a reordering
+crossbar the responses of one slice come in runs, since a late response
+fills the cycle that a pass without a request left empty. At the end of
+the ordering run of seed 2, ``u_slice2`` finished a load on a response in
+each of 23 cycles, while a load with elements in ``u_slice0`` alone waited
+in its queue, and that load returned in 46 cycles against a bound of 39.
+In pass order the wait is bounded by the responses themselves, and every
+load of a reordered stream returns within 27 + X cycles, with X the
+slowest response of the stream (Coronet-VLSQ Verification Plan, section 3).
 
 The changed paths are listed below with their slack before and after the
 change, each in its synthesized netlist with pin loads alone, before wires.
@@ -421,3 +426,29 @@ fan-out moved 32 ps onto it. By its estimate of the layout, synthesis meets
 841.75 ps on the slice with 3 ps to spare (1 ps before) and on the top
 with 44 ps (44 ps before). The slice grew from 66,013 to 66,782 cells and
 the top from 50,088 to 50,826.
+
+The report in pass order replaced the response-first pick, and the top is
+unchanged. The head of the queue is held in a register of its own, so the
+report reads its last-pass flag through one 32-to-1 multiplexer, in
+parallel with the decode of the response register. The slack of the
+slice's report paths before and after this change is listed below, each to
+the same registers in the synthesized netlist with its high fan-out nets
+not yet buffered, as synthesis reports it.
+
+==================================================================== ====== ======
+Path                                                                 Before After
+==================================================================== ====== ======
+Slice: pass in B, completion, ``wait_count``                         -15    4
+Slice: worst path into ``sts_load_entry``                            15     51
+Slice: pass in B, ``wait_entry`` write                               15     26
+Slice: pass in B, ``wait_tail``                                      30     48
+Slice: worst path into ``load_last``                                 39     46
+Slice: worst path into ``wait_head``                                 78     61
+Slice: response register, head finish, ``head_entry``                -      60
+Slice: worst path into ``sts_load_done``                             124    124
+==================================================================== ====== ======
+
+Slack is in ps. The latest paths of the slice stay in the address
+generator and the element checker. By its estimate of the layout,
+synthesis meets 841.75 ps on the slice with 6 ps to spare (3 ps before),
+with 66,619 cells (66,782 before) and 5 registers more.

@@ -232,13 +232,14 @@ passed, so only the plan's wording changed for them.
        and the top's output pick: loads returned up to 60 cycles after
        acceptance and the stream ran at 400 loads in 527 to 565 cycles.
      - medium
-     - A load that finishes on a response is reported at once, one that
-       finishes at a pass with no request waits in a queue in pass order,
-       and the output scheduler takes the oldest load by the tracker's age.
-       Fixed-latency streams now return every load within 27 + X. A stream
-       with a reordering crossbar still missed its bound by 7 cycles in
-       one simulator, so this stays open.
-     - ``test=load_stream`` (not in the run list while it can miss).
+     - Each slice reports its loads in the order of their last passes,
+       each once it has finished, and the output scheduler takes the
+       oldest load by the tracker's age. A first queue that put response
+       finishes ahead of loads finished at their passes missed the bound
+       of a reordered stream by 7 cycles. Every stream, fixed or
+       reordered, now returns each load within 27 + X.
+     - ``test=load_stream``, reordered at 24 seeds and after the ordering
+       run of seed 2 (not yet in the run list).
    * - 25
      - The 32-bit gather row of the rate table (0.45, no crossbar latency
        given) does not follow from its own latency formula (0.47, up to

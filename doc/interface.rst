@@ -372,6 +372,9 @@ A load reaches that figure only when all of the following hold:
 * A gather's last index beat is accepted no later than the fourth cycle
   after the gather's acceptance. A 32-bit gather of two registers takes one
   cycle more than the formula, 30 + X.
+* In each slice the loads ahead of it have had their last responses. A
+  slice reports loads in the order of their last beats, so a load behind
+  one with a slower response is reported no sooner than that load.
 * ``vrf_ld_ready`` is high, and no beats of other loads wait in the output
   queues.
 
@@ -664,10 +667,10 @@ Port                       Width Description
 
 A store or load that has no active element in a slice is still reported
 by that slice, once its last beat has been processed. Loads are reported one a
-cycle. A load is reported in the cycle after its last response. A load
-whose last beat has no active element in the slice is reported after that
-beat, in the order of those beats, in a cycle in which no load has its
-last response.
+cycle, in the order of their last beats in the slice. A load is reported
+once it has finished and every load before it has been reported, at the
+earliest in the cycle after its last response. A load whose last beat has
+no active element in the slice finishes at that beat.
 
 The slice keeps the order of its issue commands from the command queue to
 the TCM pins. Once ``sts_iss_credit`` has returned the credit of a store's

@@ -129,10 +129,10 @@ before it only while the checker has a pass to give it, so the gap that a
 pair leaves closes. Load responses are
 written into the load return buffer (LRB) with bit masks, so the two
 requests of an 8-bit beat fill one row. Each slice reports one load a
-cycle, normally in the cycle after its last response. A load whose last
-pass sends no request in the slice finishes at that pass, and it waits in
-pass order for a cycle in which no load finishes on a response. Stores are
-reported in issue order once every write is acknowledged.
+cycle, in the order of the loads' last passes, at the earliest in the
+cycle after the load's last response. A load whose last pass sends no
+request in the slice finishes at that pass. Stores are reported in issue
+order once every write is acknowledged.
 
 2.4 Data path
 -------------

@@ -552,3 +552,14 @@ figure that the stage does not give.
      - 0
      - 11,594
      - `Layouts on the new outline and the new RTL <outline_layout.rst>`__
+   * - pass-order-synth
+     - 25f9f53
+     - vlsq_slice
+     - synthesis
+     - +6 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 12,123
+     - `Load report and output order <load_order.rst>`__

@@ -94,3 +94,61 @@ check can reach. The layouts, the sign-off checks and the gate-level runs
 were not repeated on this RTL. The slice's report lost 14 ps and the top's
 issue select 32 ps before wires (Slice Port Budgets, section 7.4), to be
 checked at the next placement.
+
+4 Report in pass order
+======================
+
+The reordered stream was repeated in Verilator at the end of the ordering
+run of seed 2, with a copy of the bench that printed each slice's last
+passes, load responses, queue depth and reports in every cycle. It missed
+as before, with load 289 (range [0,16), entry 0) at 46 cycles against 39.
+The load passed in all four slices in cycle 19427. ``u_slice0`` sent its
+request and reported it in cycle 19434, and ``u_slice1`` and ``u_slice3``
+reported it within five cycles. In ``u_slice2`` a load finished on a
+response in every cycle from 19427 to 19449, each taking the report cycle
+ahead of the queue, and the queue grew to four loads. Entry 0 left in the
+first cycle without a response finish and was reported in cycle 19451.
+
+.. code-block:: text
+
+   T 19427 | P00s R11* q01 D13 | P00f R12* q00 D11 | P00f R13* q00     | P00f R13* q01 D09 |
+   T 19434 | P01s R19* q01 D00 | P01s R19* q00 D18 | P01s R16* q01 D14 | P01s      q01 D21 |
+   T 19450 | P13s R04* q00 D06 | P13s R05* q02 D04 | P13s      q04 D06 | P13s R06* q00 D12 |
+   T 19451 | P11s R28* q00 D04 | P11s R07* q02 D05 | P11s R08* q03 D00 | P11f      q00 D06 |
+
+Each column is one slice: a last pass with a request (``s``) or without
+(``f``), a load response that finishes its load (``*``), the queue depth
+and the entry reported on ``sts_load_entry``. In those 23 cycles the slice
+had 19 passes with a request and 23 response finishes. A late response
+fills the cycle that a pass without a request leaves empty, so under a
+reordering crossbar a cycle without a response finish can fail to come
+for as long as responses are late.
+
+The slice now enters every load in the queue at its last pass and reports
+the head once it has finished, in the cycle after its last response at the
+earliest. Since passes leave one a cycle and each load finishes within the
+crossbar's latency of its pass, no load waits longer than the slowest
+response ahead of it, and the four slices report in one order. The head
+entry is kept in a register, so the completion flag is read through one
+multiplexer. The top is unchanged.
+
+The reordered stream's figures in Verilator before and after the change
+are listed below, each as the worst latency against the bound, with the
+cycles taken by the 400 loads.
+
+=================================== ======================== ========================
+Stream                              Before                   After
+=================================== ======================== ========================
+X = 0 to 4, fixed                   27 + X (400 cycles)      27 + X (400 cycles)
+Reordered, seed 1                   38 against 38 (430)      38 against 40 (424)
+Reordered, seeds 1 to 24            13 seeds over, worst 46  none over, each 27 + X
+                                    against 36 (419 to 437)  (415 to 426)
+After the ordering run of seed 2    46 against 39 (446)      34 against 36 (417)
+=================================== ======================== ========================
+
+Synthesis meets 841.75 ps on the slice with 6 ps to spare by its estimate
+of the layout (3 ps before), with 66,619 cells (66,782 before). Every report
+path of the slice kept or gained slack except the worst path into the
+queue's head pointer, which runs from reset and kept 61 ps (Slice Port
+Budgets, section 7.4). The layouts, sign-off and gate-level runs were not
+repeated on this RTL.

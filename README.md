@@ -16,14 +16,15 @@ and an 8-bit register ring on its own clock.
 or a failing test, named in its commit message. After the crossing fixes
 (35bf928), a series cut the load round trip from 34 + X to 27 + X cycles
 for the load and gather rate goals (Budgets, section 7), and an independent
-review of it led to an oldest-first load report and output order (64a1377).
+review of it led to an oldest-first load report and output order (64a1377),
+after which each slice reports its loads in pass order (25f9f53).
 Both levels were laid out again on a wider slice outline (62% utilization)
 and a new top supply grid. On the RTL and layouts of f90b0c3, the slice gives SIGNOFF PASS in a
 whole sign-off run (slice-signoff-d), and the top's sign-off passes every group it ran but its
 design rule check, whose only failing rule is a fault of the tool (see
 `signoff/pending`); its mutants and coverage run in CI. The report and
-output order change of 64a1377 came after those runs: CI lays both levels
-out on it, and its sign-off has not been run. Each open item stands in
+output order changes of 64a1377 and 25f9f53 came after those runs: CI lays
+both levels out on them, and their sign-off has not been run. Each open item stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -59,7 +60,7 @@ estimates.
 | Load rate | >= 1.0 | 1.000 (0.861 before the latency cut) | bench workload, f90b0c3 | met |
 | Gather rate | >= 1.0 | 1.000 (0.865 before the latency cut) | bench workload, 5e999f9 | met |
 | 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, f90b0c3 | open |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | met at fixed crossbar latency, missed by 7 cycles with reordering | test=load_stream, 64a1377 | open |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X at fixed latency and with reordering at 24 seeds (46 against 39 on 64a1377) | test=load_stream, 25f9f53 | met, outside the bench list |
 | Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
 | Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
@@ -83,8 +84,9 @@ rule check, whose one failing rule marks SRAM supply pads that the check
 draws without the SRAM pins inside a hardened block; flat timing across
 the levels by a few ps of setup and hold; the slice's port budgets at the
 outer copies and for the scan inputs; the 32-bit gather rate against its
-own goal; and the load stream with a reordering crossbar. Sign-off of the
-last RTL change (64a1377) has not been run. A CI step that stands in the pending list (as
+own goal; and the load stream run, which passes but stands outside the
+full list of bench runs. Sign-off of the last RTL changes (64a1377 and
+25f9f53) has not been run. A CI step that stands in the pending list (as
 `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
