@@ -65,7 +65,7 @@ estimates.
 | Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
 | BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
 | Bench and gate-level simulation, top | all runs pass | bench 16 of 16, gatesim 24 of 24 | top-signoff-a, f90b0c3 | met |
-| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 97.9% lines, 96.6% branches (slice-signoff-d, ce31b1a); both levels pass on 64a1377 | make mutants and CI run on a clean clone of 64a1377 | met |
+| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 97.9% lines, 96.6% branches (slice-signoff-d, ce31b1a); both levels pass on 64a1377; slice 28 of 30, 97.9% lines, 96.7% branches on 25f9f53 | make mutants and CI run on a clean clone of 64a1377; make mutants-vlsq_slice on 25f9f53 | met |
 | Equivalence, last netlist to RTL | proved | both levels proved (the top's after the ECO) | CI run on a clean clone of 64a1377 | met |
 
 ## What is closed and what is open
