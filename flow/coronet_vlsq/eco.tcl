@@ -244,6 +244,70 @@ foreach inst [$block getInsts] {
 global_connect
 utl::info FLW 610 "$tcm_pads buffers before TCM inputs under $tcm_hold_target ps of hold"
 
+# The hold repair after global routing read the port delays against one
+# reference for both corners and padded the slices' output paths to the
+# ports far past need: tcm2_req_tag[5] kept 82 ps of hold at FF behind
+# seven buffers in sign-off, and its budget at SS was 114 ps over. Hold
+# buffers next to the port come out while the path keeps the target,
+# counting 13 ps a buffer at FF.
+set unpadded_nets {}
+set unpads 0
+set chains {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "vlsq_slice" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while { [$net getBTermCount] == 0 } {
+      set loads [lmap other [$net getITerms] { expr { [$other isInputSignal] ? $other : [continue] } }]
+      if { [llength $loads] != 1 } {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if { ![string match BUF* [[$buffer getMaster] getName]] } {
+        break
+      }
+      lappend chain $buffer
+      set net [[$buffer findITerm Y] getNet]
+    }
+    set holds [lmap buffer $chain { expr { [string match hold* [$buffer getName]] ? $buffer : [continue] } }]
+    if { [$net getBTermCount] == 0 || ![llength $holds] } {
+      continue
+    }
+    lappend chains [list $holds [get_property [get_pins [[lindex $chain end] getName]/Y] slack_min]]
+  }
+}
+
+# Slacks are read for every path first, since each edit makes the timer
+# start again
+foreach entry $chains {
+  lassign $entry holds slack
+  if { ![string is double -strict $slack] } {
+    continue
+  }
+  set count [expr { min([llength $holds], int(floor(($slack - $tcm_hold_target) / 13.0))) }]
+  foreach buffer [lrange [lreverse $holds] 0 [expr { $count - 1 }]] {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach other [$input_net getITerms] {
+      if { [$other getInst] ne $buffer } {
+        $other disconnect
+        $other connect $output_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $input_net
+    dict set unpadded_nets [$output_net getName] $output_net
+    incr unpads
+  }
+}
+utl::info FLW 611 "$unpads hold buffers taken out of slice output paths to the ports"
+
 repair_timing -hold -hold_margin 2.0 -hold_missed_only -skip_cell_moves -max_buffer_percent 1
 set repaired {}
 foreach inst [$block getInsts] {
@@ -288,6 +352,9 @@ dict for {name location} $positions {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $unpadded_nets {
+  dict set touched $name $net
 }
 dict for {name location} $repaired {
   foreach iterm [[$block findInst $name] getITerms] {
