@@ -57,10 +57,16 @@ def bumps(x1, slice_width, centre):
     """(net, row, pair) of every bump"""
     west = centre[0] + slice_width
     east = centre[1]
+
+    # The columns are set so that a half-pitch bump stands over the middle
+    # of the centre column, where the descriptor table and most of the
+    # top's logic draw their current
+    middle_pair = round(((west + east) / 2 - strap_centre("VDD", 0)) / M9_PITCH)
+    phase = (middle_pair - 4) % 8
     placed = []
     column = 0
     while True:
-        pair = column * 8
+        pair = column * 8 + phase
         if strap_centre("VDD", pair) + PAD / 2 > x1:
             break
         south = "VDD" if column % 2 == 0 else "VSS"
@@ -72,7 +78,7 @@ def bumps(x1, slice_width, centre):
         # it and half a column beyond, a middle row takes the rail that the
         # south row lacks, and between the columns the south row gets a VDD
         # bump and the north row a VSS bump.
-        x = column * COLUMN_PITCH
+        x = strap_centre("VDD", pair)
         if west - COLUMN_PITCH / 2 <= x <= east + COLUMN_PITCH / 2:
             placed.append((north if south == "VDD" else "VDD", "middle", pair))
         if west <= x + COLUMN_PITCH / 2 <= east:

@@ -139,185 +139,181 @@ mode = "func"
 # Feed points below are written by scripts/bump_plan.py
 # (16 um bumps over three M9 straps of their rail, five points along each)
 sources.VDD = [
-  ["M9", 14.09, 25.00], ["M9", 14.09, 29.00], ["M9", 14.09, 33.00], ["M9", 14.09, 37.00], ["M9", 14.09, 41.00],
-  ["M9", 19.49, 25.00], ["M9", 19.49, 29.00], ["M9", 19.49, 33.00], ["M9", 19.49, 37.00], ["M9", 19.49, 41.00],
-  ["M9", 51.89, 90.76], ["M9", 51.89, 94.76], ["M9", 51.89, 98.76], ["M9", 51.89, 102.76], ["M9", 51.89, 106.76],
-  ["M9", 57.29, 90.76], ["M9", 57.29, 94.76], ["M9", 57.29, 98.76], ["M9", 57.29, 102.76], ["M9", 57.29, 106.76],
-  ["M9", 62.69, 90.76], ["M9", 62.69, 94.76], ["M9", 62.69, 98.76], ["M9", 62.69, 102.76], ["M9", 62.69, 106.76],
-  ["M9", 95.09, 25.00], ["M9", 95.09, 29.00], ["M9", 95.09, 33.00], ["M9", 95.09, 37.00], ["M9", 95.09, 41.00],
-  ["M9", 100.49, 25.00], ["M9", 100.49, 29.00], ["M9", 100.49, 33.00], ["M9", 100.49, 37.00], ["M9", 100.49, 41.00],
-  ["M9", 105.89, 25.00], ["M9", 105.89, 29.00], ["M9", 105.89, 33.00], ["M9", 105.89, 37.00], ["M9", 105.89, 41.00],
-  ["M9", 138.29, 90.76], ["M9", 138.29, 94.76], ["M9", 138.29, 98.76], ["M9", 138.29, 102.76], ["M9", 138.29, 106.76],
-  ["M9", 143.69, 90.76], ["M9", 143.69, 94.76], ["M9", 143.69, 98.76], ["M9", 143.69, 102.76], ["M9", 143.69, 106.76],
-  ["M9", 149.09, 90.76], ["M9", 149.09, 94.76], ["M9", 149.09, 98.76], ["M9", 149.09, 102.76], ["M9", 149.09, 106.76],
-  ["M9", 181.49, 25.00], ["M9", 181.49, 29.00], ["M9", 181.49, 33.00], ["M9", 181.49, 37.00], ["M9", 181.49, 41.00],
-  ["M9", 186.89, 25.00], ["M9", 186.89, 29.00], ["M9", 186.89, 33.00], ["M9", 186.89, 37.00], ["M9", 186.89, 41.00],
-  ["M9", 192.29, 25.00], ["M9", 192.29, 29.00], ["M9", 192.29, 33.00], ["M9", 192.29, 37.00], ["M9", 192.29, 41.00],
-  ["M9", 224.69, 90.76], ["M9", 224.69, 94.76], ["M9", 224.69, 98.76], ["M9", 224.69, 102.76], ["M9", 224.69, 106.76],
-  ["M9", 230.09, 90.76], ["M9", 230.09, 94.76], ["M9", 230.09, 98.76], ["M9", 230.09, 102.76], ["M9", 230.09, 106.76],
-  ["M9", 235.49, 90.76], ["M9", 235.49, 94.76], ["M9", 235.49, 98.76], ["M9", 235.49, 102.76], ["M9", 235.49, 106.76],
-  ["M9", 267.89, 25.00], ["M9", 267.89, 29.00], ["M9", 267.89, 33.00], ["M9", 267.89, 37.00], ["M9", 267.89, 41.00],
-  ["M9", 273.29, 25.00], ["M9", 273.29, 29.00], ["M9", 273.29, 33.00], ["M9", 273.29, 37.00], ["M9", 273.29, 41.00],
-  ["M9", 278.69, 25.00], ["M9", 278.69, 29.00], ["M9", 278.69, 33.00], ["M9", 278.69, 37.00], ["M9", 278.69, 41.00],
-  ["M9", 311.09, 90.76], ["M9", 311.09, 94.76], ["M9", 311.09, 98.76], ["M9", 311.09, 102.76], ["M9", 311.09, 106.76],
-  ["M9", 316.49, 90.76], ["M9", 316.49, 94.76], ["M9", 316.49, 98.76], ["M9", 316.49, 102.76], ["M9", 316.49, 106.76],
-  ["M9", 321.89, 90.76], ["M9", 321.89, 94.76], ["M9", 321.89, 98.76], ["M9", 321.89, 102.76], ["M9", 321.89, 106.76],
-  ["M9", 354.29, 25.00], ["M9", 354.29, 29.00], ["M9", 354.29, 33.00], ["M9", 354.29, 37.00], ["M9", 354.29, 41.00],
-  ["M9", 359.69, 25.00], ["M9", 359.69, 29.00], ["M9", 359.69, 33.00], ["M9", 359.69, 37.00], ["M9", 359.69, 41.00],
-  ["M9", 365.09, 25.00], ["M9", 365.09, 29.00], ["M9", 365.09, 33.00], ["M9", 365.09, 37.00], ["M9", 365.09, 41.00],
-  ["M9", 397.49, 90.76], ["M9", 397.49, 94.76], ["M9", 397.49, 98.76], ["M9", 397.49, 102.76], ["M9", 397.49, 106.76],
-  ["M9", 402.89, 90.76], ["M9", 402.89, 94.76], ["M9", 402.89, 98.76], ["M9", 402.89, 102.76], ["M9", 402.89, 106.76],
-  ["M9", 408.29, 90.76], ["M9", 408.29, 94.76], ["M9", 408.29, 98.76], ["M9", 408.29, 102.76], ["M9", 408.29, 106.76],
-  ["M9", 440.69, 25.00], ["M9", 440.69, 29.00], ["M9", 440.69, 33.00], ["M9", 440.69, 37.00], ["M9", 440.69, 41.00],
-  ["M9", 446.09, 25.00], ["M9", 446.09, 29.00], ["M9", 446.09, 33.00], ["M9", 446.09, 37.00], ["M9", 446.09, 41.00],
-  ["M9", 451.49, 25.00], ["M9", 451.49, 29.00], ["M9", 451.49, 33.00], ["M9", 451.49, 37.00], ["M9", 451.49, 41.00],
-  ["M9", 483.89, 57.88], ["M9", 483.89, 61.88], ["M9", 483.89, 65.88], ["M9", 483.89, 69.88], ["M9", 483.89, 73.88],
-  ["M9", 483.89, 90.76], ["M9", 483.89, 94.76], ["M9", 483.89, 98.76], ["M9", 483.89, 102.76], ["M9", 483.89, 106.76],
-  ["M9", 489.29, 57.88], ["M9", 489.29, 61.88], ["M9", 489.29, 65.88], ["M9", 489.29, 69.88], ["M9", 489.29, 73.88],
-  ["M9", 489.29, 90.76], ["M9", 489.29, 94.76], ["M9", 489.29, 98.76], ["M9", 489.29, 102.76], ["M9", 489.29, 106.76],
-  ["M9", 494.69, 57.88], ["M9", 494.69, 61.88], ["M9", 494.69, 65.88], ["M9", 494.69, 69.88], ["M9", 494.69, 73.88],
-  ["M9", 494.69, 90.76], ["M9", 494.69, 94.76], ["M9", 494.69, 98.76], ["M9", 494.69, 102.76], ["M9", 494.69, 106.76],
-  ["M9", 505.49, 25.00], ["M9", 505.49, 29.00], ["M9", 505.49, 33.00], ["M9", 505.49, 37.00], ["M9", 505.49, 41.00],
-  ["M9", 510.89, 25.00], ["M9", 510.89, 29.00], ["M9", 510.89, 33.00], ["M9", 510.89, 37.00], ["M9", 510.89, 41.00],
-  ["M9", 516.29, 25.00], ["M9", 516.29, 29.00], ["M9", 516.29, 33.00], ["M9", 516.29, 37.00], ["M9", 516.29, 41.00],
-  ["M9", 527.09, 25.00], ["M9", 527.09, 29.00], ["M9", 527.09, 33.00], ["M9", 527.09, 37.00], ["M9", 527.09, 41.00],
+  ["M9", 35.69, 25.00], ["M9", 35.69, 29.00], ["M9", 35.69, 33.00], ["M9", 35.69, 37.00], ["M9", 35.69, 41.00],
+  ["M9", 41.09, 25.00], ["M9", 41.09, 29.00], ["M9", 41.09, 33.00], ["M9", 41.09, 37.00], ["M9", 41.09, 41.00],
+  ["M9", 46.49, 25.00], ["M9", 46.49, 29.00], ["M9", 46.49, 33.00], ["M9", 46.49, 37.00], ["M9", 46.49, 41.00],
+  ["M9", 78.89, 90.76], ["M9", 78.89, 94.76], ["M9", 78.89, 98.76], ["M9", 78.89, 102.76], ["M9", 78.89, 106.76],
+  ["M9", 84.29, 90.76], ["M9", 84.29, 94.76], ["M9", 84.29, 98.76], ["M9", 84.29, 102.76], ["M9", 84.29, 106.76],
+  ["M9", 89.69, 90.76], ["M9", 89.69, 94.76], ["M9", 89.69, 98.76], ["M9", 89.69, 102.76], ["M9", 89.69, 106.76],
+  ["M9", 122.09, 25.00], ["M9", 122.09, 29.00], ["M9", 122.09, 33.00], ["M9", 122.09, 37.00], ["M9", 122.09, 41.00],
+  ["M9", 127.49, 25.00], ["M9", 127.49, 29.00], ["M9", 127.49, 33.00], ["M9", 127.49, 37.00], ["M9", 127.49, 41.00],
+  ["M9", 132.89, 25.00], ["M9", 132.89, 29.00], ["M9", 132.89, 33.00], ["M9", 132.89, 37.00], ["M9", 132.89, 41.00],
+  ["M9", 165.29, 90.76], ["M9", 165.29, 94.76], ["M9", 165.29, 98.76], ["M9", 165.29, 102.76], ["M9", 165.29, 106.76],
+  ["M9", 170.69, 90.76], ["M9", 170.69, 94.76], ["M9", 170.69, 98.76], ["M9", 170.69, 102.76], ["M9", 170.69, 106.76],
+  ["M9", 176.09, 90.76], ["M9", 176.09, 94.76], ["M9", 176.09, 98.76], ["M9", 176.09, 102.76], ["M9", 176.09, 106.76],
+  ["M9", 208.49, 25.00], ["M9", 208.49, 29.00], ["M9", 208.49, 33.00], ["M9", 208.49, 37.00], ["M9", 208.49, 41.00],
+  ["M9", 213.89, 25.00], ["M9", 213.89, 29.00], ["M9", 213.89, 33.00], ["M9", 213.89, 37.00], ["M9", 213.89, 41.00],
+  ["M9", 219.29, 25.00], ["M9", 219.29, 29.00], ["M9", 219.29, 33.00], ["M9", 219.29, 37.00], ["M9", 219.29, 41.00],
+  ["M9", 251.69, 90.76], ["M9", 251.69, 94.76], ["M9", 251.69, 98.76], ["M9", 251.69, 102.76], ["M9", 251.69, 106.76],
+  ["M9", 257.09, 90.76], ["M9", 257.09, 94.76], ["M9", 257.09, 98.76], ["M9", 257.09, 102.76], ["M9", 257.09, 106.76],
+  ["M9", 262.49, 90.76], ["M9", 262.49, 94.76], ["M9", 262.49, 98.76], ["M9", 262.49, 102.76], ["M9", 262.49, 106.76],
+  ["M9", 294.89, 25.00], ["M9", 294.89, 29.00], ["M9", 294.89, 33.00], ["M9", 294.89, 37.00], ["M9", 294.89, 41.00],
+  ["M9", 300.29, 25.00], ["M9", 300.29, 29.00], ["M9", 300.29, 33.00], ["M9", 300.29, 37.00], ["M9", 300.29, 41.00],
+  ["M9", 305.69, 25.00], ["M9", 305.69, 29.00], ["M9", 305.69, 33.00], ["M9", 305.69, 37.00], ["M9", 305.69, 41.00],
+  ["M9", 338.09, 90.76], ["M9", 338.09, 94.76], ["M9", 338.09, 98.76], ["M9", 338.09, 102.76], ["M9", 338.09, 106.76],
+  ["M9", 343.49, 90.76], ["M9", 343.49, 94.76], ["M9", 343.49, 98.76], ["M9", 343.49, 102.76], ["M9", 343.49, 106.76],
+  ["M9", 348.89, 90.76], ["M9", 348.89, 94.76], ["M9", 348.89, 98.76], ["M9", 348.89, 102.76], ["M9", 348.89, 106.76],
+  ["M9", 381.29, 25.00], ["M9", 381.29, 29.00], ["M9", 381.29, 33.00], ["M9", 381.29, 37.00], ["M9", 381.29, 41.00],
+  ["M9", 386.69, 25.00], ["M9", 386.69, 29.00], ["M9", 386.69, 33.00], ["M9", 386.69, 37.00], ["M9", 386.69, 41.00],
+  ["M9", 392.09, 25.00], ["M9", 392.09, 29.00], ["M9", 392.09, 33.00], ["M9", 392.09, 37.00], ["M9", 392.09, 41.00],
+  ["M9", 424.49, 90.76], ["M9", 424.49, 94.76], ["M9", 424.49, 98.76], ["M9", 424.49, 102.76], ["M9", 424.49, 106.76],
+  ["M9", 429.89, 90.76], ["M9", 429.89, 94.76], ["M9", 429.89, 98.76], ["M9", 429.89, 102.76], ["M9", 429.89, 106.76],
+  ["M9", 435.29, 90.76], ["M9", 435.29, 94.76], ["M9", 435.29, 98.76], ["M9", 435.29, 102.76], ["M9", 435.29, 106.76],
+  ["M9", 467.69, 25.00], ["M9", 467.69, 29.00], ["M9", 467.69, 33.00], ["M9", 467.69, 37.00], ["M9", 467.69, 41.00],
+  ["M9", 473.09, 25.00], ["M9", 473.09, 29.00], ["M9", 473.09, 33.00], ["M9", 473.09, 37.00], ["M9", 473.09, 41.00],
+  ["M9", 478.49, 25.00], ["M9", 478.49, 29.00], ["M9", 478.49, 33.00], ["M9", 478.49, 37.00], ["M9", 478.49, 41.00],
+  ["M9", 489.29, 25.00], ["M9", 489.29, 29.00], ["M9", 489.29, 33.00], ["M9", 489.29, 37.00], ["M9", 489.29, 41.00],
+  ["M9", 494.69, 25.00], ["M9", 494.69, 29.00], ["M9", 494.69, 33.00], ["M9", 494.69, 37.00], ["M9", 494.69, 41.00],
+  ["M9", 500.09, 25.00], ["M9", 500.09, 29.00], ["M9", 500.09, 33.00], ["M9", 500.09, 37.00], ["M9", 500.09, 41.00],
+  ["M9", 510.89, 57.88], ["M9", 510.89, 61.88], ["M9", 510.89, 65.88], ["M9", 510.89, 69.88], ["M9", 510.89, 73.88],
+  ["M9", 510.89, 90.76], ["M9", 510.89, 94.76], ["M9", 510.89, 98.76], ["M9", 510.89, 102.76], ["M9", 510.89, 106.76],
+  ["M9", 516.29, 57.88], ["M9", 516.29, 61.88], ["M9", 516.29, 65.88], ["M9", 516.29, 69.88], ["M9", 516.29, 73.88],
+  ["M9", 516.29, 90.76], ["M9", 516.29, 94.76], ["M9", 516.29, 98.76], ["M9", 516.29, 102.76], ["M9", 516.29, 106.76],
+  ["M9", 521.69, 57.88], ["M9", 521.69, 61.88], ["M9", 521.69, 65.88], ["M9", 521.69, 69.88], ["M9", 521.69, 73.88],
+  ["M9", 521.69, 90.76], ["M9", 521.69, 94.76], ["M9", 521.69, 98.76], ["M9", 521.69, 102.76], ["M9", 521.69, 106.76],
   ["M9", 532.49, 25.00], ["M9", 532.49, 29.00], ["M9", 532.49, 33.00], ["M9", 532.49, 37.00], ["M9", 532.49, 41.00],
   ["M9", 537.89, 25.00], ["M9", 537.89, 29.00], ["M9", 537.89, 33.00], ["M9", 537.89, 37.00], ["M9", 537.89, 41.00],
-  ["M9", 548.69, 25.00], ["M9", 548.69, 29.00], ["M9", 548.69, 33.00], ["M9", 548.69, 37.00], ["M9", 548.69, 41.00],
+  ["M9", 543.29, 25.00], ["M9", 543.29, 29.00], ["M9", 543.29, 33.00], ["M9", 543.29, 37.00], ["M9", 543.29, 41.00],
   ["M9", 554.09, 25.00], ["M9", 554.09, 29.00], ["M9", 554.09, 33.00], ["M9", 554.09, 37.00], ["M9", 554.09, 41.00],
   ["M9", 559.49, 25.00], ["M9", 559.49, 29.00], ["M9", 559.49, 33.00], ["M9", 559.49, 37.00], ["M9", 559.49, 41.00],
-  ["M9", 570.29, 57.88], ["M9", 570.29, 61.88], ["M9", 570.29, 65.88], ["M9", 570.29, 69.88], ["M9", 570.29, 73.88],
-  ["M9", 570.29, 90.76], ["M9", 570.29, 94.76], ["M9", 570.29, 98.76], ["M9", 570.29, 102.76], ["M9", 570.29, 106.76],
-  ["M9", 575.69, 57.88], ["M9", 575.69, 61.88], ["M9", 575.69, 65.88], ["M9", 575.69, 69.88], ["M9", 575.69, 73.88],
-  ["M9", 575.69, 90.76], ["M9", 575.69, 94.76], ["M9", 575.69, 98.76], ["M9", 575.69, 102.76], ["M9", 575.69, 106.76],
-  ["M9", 581.09, 57.88], ["M9", 581.09, 61.88], ["M9", 581.09, 65.88], ["M9", 581.09, 69.88], ["M9", 581.09, 73.88],
-  ["M9", 581.09, 90.76], ["M9", 581.09, 94.76], ["M9", 581.09, 98.76], ["M9", 581.09, 102.76], ["M9", 581.09, 106.76],
-  ["M9", 591.89, 25.00], ["M9", 591.89, 29.00], ["M9", 591.89, 33.00], ["M9", 591.89, 37.00], ["M9", 591.89, 41.00],
-  ["M9", 597.29, 25.00], ["M9", 597.29, 29.00], ["M9", 597.29, 33.00], ["M9", 597.29, 37.00], ["M9", 597.29, 41.00],
-  ["M9", 602.69, 25.00], ["M9", 602.69, 29.00], ["M9", 602.69, 33.00], ["M9", 602.69, 37.00], ["M9", 602.69, 41.00],
-  ["M9", 613.49, 25.00], ["M9", 613.49, 29.00], ["M9", 613.49, 33.00], ["M9", 613.49, 37.00], ["M9", 613.49, 41.00],
-  ["M9", 618.89, 25.00], ["M9", 618.89, 29.00], ["M9", 618.89, 33.00], ["M9", 618.89, 37.00], ["M9", 618.89, 41.00],
-  ["M9", 624.29, 25.00], ["M9", 624.29, 29.00], ["M9", 624.29, 33.00], ["M9", 624.29, 37.00], ["M9", 624.29, 41.00],
-  ["M9", 656.69, 90.76], ["M9", 656.69, 94.76], ["M9", 656.69, 98.76], ["M9", 656.69, 102.76], ["M9", 656.69, 106.76],
-  ["M9", 662.09, 90.76], ["M9", 662.09, 94.76], ["M9", 662.09, 98.76], ["M9", 662.09, 102.76], ["M9", 662.09, 106.76],
-  ["M9", 667.49, 90.76], ["M9", 667.49, 94.76], ["M9", 667.49, 98.76], ["M9", 667.49, 102.76], ["M9", 667.49, 106.76],
-  ["M9", 699.89, 25.00], ["M9", 699.89, 29.00], ["M9", 699.89, 33.00], ["M9", 699.89, 37.00], ["M9", 699.89, 41.00],
-  ["M9", 705.29, 25.00], ["M9", 705.29, 29.00], ["M9", 705.29, 33.00], ["M9", 705.29, 37.00], ["M9", 705.29, 41.00],
-  ["M9", 710.69, 25.00], ["M9", 710.69, 29.00], ["M9", 710.69, 33.00], ["M9", 710.69, 37.00], ["M9", 710.69, 41.00],
-  ["M9", 743.09, 90.76], ["M9", 743.09, 94.76], ["M9", 743.09, 98.76], ["M9", 743.09, 102.76], ["M9", 743.09, 106.76],
-  ["M9", 748.49, 90.76], ["M9", 748.49, 94.76], ["M9", 748.49, 98.76], ["M9", 748.49, 102.76], ["M9", 748.49, 106.76],
-  ["M9", 753.89, 90.76], ["M9", 753.89, 94.76], ["M9", 753.89, 98.76], ["M9", 753.89, 102.76], ["M9", 753.89, 106.76],
-  ["M9", 786.29, 25.00], ["M9", 786.29, 29.00], ["M9", 786.29, 33.00], ["M9", 786.29, 37.00], ["M9", 786.29, 41.00],
-  ["M9", 791.69, 25.00], ["M9", 791.69, 29.00], ["M9", 791.69, 33.00], ["M9", 791.69, 37.00], ["M9", 791.69, 41.00],
-  ["M9", 797.09, 25.00], ["M9", 797.09, 29.00], ["M9", 797.09, 33.00], ["M9", 797.09, 37.00], ["M9", 797.09, 41.00],
-  ["M9", 829.49, 90.76], ["M9", 829.49, 94.76], ["M9", 829.49, 98.76], ["M9", 829.49, 102.76], ["M9", 829.49, 106.76],
-  ["M9", 834.89, 90.76], ["M9", 834.89, 94.76], ["M9", 834.89, 98.76], ["M9", 834.89, 102.76], ["M9", 834.89, 106.76],
-  ["M9", 840.29, 90.76], ["M9", 840.29, 94.76], ["M9", 840.29, 98.76], ["M9", 840.29, 102.76], ["M9", 840.29, 106.76],
-  ["M9", 872.69, 25.00], ["M9", 872.69, 29.00], ["M9", 872.69, 33.00], ["M9", 872.69, 37.00], ["M9", 872.69, 41.00],
-  ["M9", 878.09, 25.00], ["M9", 878.09, 29.00], ["M9", 878.09, 33.00], ["M9", 878.09, 37.00], ["M9", 878.09, 41.00],
-  ["M9", 883.49, 25.00], ["M9", 883.49, 29.00], ["M9", 883.49, 33.00], ["M9", 883.49, 37.00], ["M9", 883.49, 41.00],
-  ["M9", 915.89, 90.76], ["M9", 915.89, 94.76], ["M9", 915.89, 98.76], ["M9", 915.89, 102.76], ["M9", 915.89, 106.76],
-  ["M9", 921.29, 90.76], ["M9", 921.29, 94.76], ["M9", 921.29, 98.76], ["M9", 921.29, 102.76], ["M9", 921.29, 106.76],
-  ["M9", 926.69, 90.76], ["M9", 926.69, 94.76], ["M9", 926.69, 98.76], ["M9", 926.69, 102.76], ["M9", 926.69, 106.76],
-  ["M9", 959.09, 25.00], ["M9", 959.09, 29.00], ["M9", 959.09, 33.00], ["M9", 959.09, 37.00], ["M9", 959.09, 41.00],
-  ["M9", 964.49, 25.00], ["M9", 964.49, 29.00], ["M9", 964.49, 33.00], ["M9", 964.49, 37.00], ["M9", 964.49, 41.00],
-  ["M9", 969.89, 25.00], ["M9", 969.89, 29.00], ["M9", 969.89, 33.00], ["M9", 969.89, 37.00], ["M9", 969.89, 41.00],
-  ["M9", 1002.29, 90.76], ["M9", 1002.29, 94.76], ["M9", 1002.29, 98.76], ["M9", 1002.29, 102.76], ["M9", 1002.29, 106.76],
-  ["M9", 1007.69, 90.76], ["M9", 1007.69, 94.76], ["M9", 1007.69, 98.76], ["M9", 1007.69, 102.76], ["M9", 1007.69, 106.76],
-  ["M9", 1013.09, 90.76], ["M9", 1013.09, 94.76], ["M9", 1013.09, 98.76], ["M9", 1013.09, 102.76], ["M9", 1013.09, 106.76],
-  ["M9", 1045.49, 25.00], ["M9", 1045.49, 29.00], ["M9", 1045.49, 33.00], ["M9", 1045.49, 37.00], ["M9", 1045.49, 41.00],
-  ["M9", 1050.89, 25.00], ["M9", 1050.89, 29.00], ["M9", 1050.89, 33.00], ["M9", 1050.89, 37.00], ["M9", 1050.89, 41.00],
-  ["M9", 1056.29, 25.00], ["M9", 1056.29, 29.00], ["M9", 1056.29, 33.00], ["M9", 1056.29, 37.00], ["M9", 1056.29, 41.00],
+  ["M9", 564.89, 25.00], ["M9", 564.89, 29.00], ["M9", 564.89, 33.00], ["M9", 564.89, 37.00], ["M9", 564.89, 41.00],
+  ["M9", 575.69, 25.00], ["M9", 575.69, 29.00], ["M9", 575.69, 33.00], ["M9", 575.69, 37.00], ["M9", 575.69, 41.00],
+  ["M9", 581.09, 25.00], ["M9", 581.09, 29.00], ["M9", 581.09, 33.00], ["M9", 581.09, 37.00], ["M9", 581.09, 41.00],
+  ["M9", 586.49, 25.00], ["M9", 586.49, 29.00], ["M9", 586.49, 33.00], ["M9", 586.49, 37.00], ["M9", 586.49, 41.00],
+  ["M9", 597.29, 57.88], ["M9", 597.29, 61.88], ["M9", 597.29, 65.88], ["M9", 597.29, 69.88], ["M9", 597.29, 73.88],
+  ["M9", 597.29, 90.76], ["M9", 597.29, 94.76], ["M9", 597.29, 98.76], ["M9", 597.29, 102.76], ["M9", 597.29, 106.76],
+  ["M9", 602.69, 57.88], ["M9", 602.69, 61.88], ["M9", 602.69, 65.88], ["M9", 602.69, 69.88], ["M9", 602.69, 73.88],
+  ["M9", 602.69, 90.76], ["M9", 602.69, 94.76], ["M9", 602.69, 98.76], ["M9", 602.69, 102.76], ["M9", 602.69, 106.76],
+  ["M9", 608.09, 57.88], ["M9", 608.09, 61.88], ["M9", 608.09, 65.88], ["M9", 608.09, 69.88], ["M9", 608.09, 73.88],
+  ["M9", 608.09, 90.76], ["M9", 608.09, 94.76], ["M9", 608.09, 98.76], ["M9", 608.09, 102.76], ["M9", 608.09, 106.76],
+  ["M9", 640.49, 25.00], ["M9", 640.49, 29.00], ["M9", 640.49, 33.00], ["M9", 640.49, 37.00], ["M9", 640.49, 41.00],
+  ["M9", 645.89, 25.00], ["M9", 645.89, 29.00], ["M9", 645.89, 33.00], ["M9", 645.89, 37.00], ["M9", 645.89, 41.00],
+  ["M9", 651.29, 25.00], ["M9", 651.29, 29.00], ["M9", 651.29, 33.00], ["M9", 651.29, 37.00], ["M9", 651.29, 41.00],
+  ["M9", 683.69, 90.76], ["M9", 683.69, 94.76], ["M9", 683.69, 98.76], ["M9", 683.69, 102.76], ["M9", 683.69, 106.76],
+  ["M9", 689.09, 90.76], ["M9", 689.09, 94.76], ["M9", 689.09, 98.76], ["M9", 689.09, 102.76], ["M9", 689.09, 106.76],
+  ["M9", 694.49, 90.76], ["M9", 694.49, 94.76], ["M9", 694.49, 98.76], ["M9", 694.49, 102.76], ["M9", 694.49, 106.76],
+  ["M9", 726.89, 25.00], ["M9", 726.89, 29.00], ["M9", 726.89, 33.00], ["M9", 726.89, 37.00], ["M9", 726.89, 41.00],
+  ["M9", 732.29, 25.00], ["M9", 732.29, 29.00], ["M9", 732.29, 33.00], ["M9", 732.29, 37.00], ["M9", 732.29, 41.00],
+  ["M9", 737.69, 25.00], ["M9", 737.69, 29.00], ["M9", 737.69, 33.00], ["M9", 737.69, 37.00], ["M9", 737.69, 41.00],
+  ["M9", 770.09, 90.76], ["M9", 770.09, 94.76], ["M9", 770.09, 98.76], ["M9", 770.09, 102.76], ["M9", 770.09, 106.76],
+  ["M9", 775.49, 90.76], ["M9", 775.49, 94.76], ["M9", 775.49, 98.76], ["M9", 775.49, 102.76], ["M9", 775.49, 106.76],
+  ["M9", 780.89, 90.76], ["M9", 780.89, 94.76], ["M9", 780.89, 98.76], ["M9", 780.89, 102.76], ["M9", 780.89, 106.76],
+  ["M9", 813.29, 25.00], ["M9", 813.29, 29.00], ["M9", 813.29, 33.00], ["M9", 813.29, 37.00], ["M9", 813.29, 41.00],
+  ["M9", 818.69, 25.00], ["M9", 818.69, 29.00], ["M9", 818.69, 33.00], ["M9", 818.69, 37.00], ["M9", 818.69, 41.00],
+  ["M9", 824.09, 25.00], ["M9", 824.09, 29.00], ["M9", 824.09, 33.00], ["M9", 824.09, 37.00], ["M9", 824.09, 41.00],
+  ["M9", 856.49, 90.76], ["M9", 856.49, 94.76], ["M9", 856.49, 98.76], ["M9", 856.49, 102.76], ["M9", 856.49, 106.76],
+  ["M9", 861.89, 90.76], ["M9", 861.89, 94.76], ["M9", 861.89, 98.76], ["M9", 861.89, 102.76], ["M9", 861.89, 106.76],
+  ["M9", 867.29, 90.76], ["M9", 867.29, 94.76], ["M9", 867.29, 98.76], ["M9", 867.29, 102.76], ["M9", 867.29, 106.76],
+  ["M9", 899.69, 25.00], ["M9", 899.69, 29.00], ["M9", 899.69, 33.00], ["M9", 899.69, 37.00], ["M9", 899.69, 41.00],
+  ["M9", 905.09, 25.00], ["M9", 905.09, 29.00], ["M9", 905.09, 33.00], ["M9", 905.09, 37.00], ["M9", 905.09, 41.00],
+  ["M9", 910.49, 25.00], ["M9", 910.49, 29.00], ["M9", 910.49, 33.00], ["M9", 910.49, 37.00], ["M9", 910.49, 41.00],
+  ["M9", 942.89, 90.76], ["M9", 942.89, 94.76], ["M9", 942.89, 98.76], ["M9", 942.89, 102.76], ["M9", 942.89, 106.76],
+  ["M9", 948.29, 90.76], ["M9", 948.29, 94.76], ["M9", 948.29, 98.76], ["M9", 948.29, 102.76], ["M9", 948.29, 106.76],
+  ["M9", 953.69, 90.76], ["M9", 953.69, 94.76], ["M9", 953.69, 98.76], ["M9", 953.69, 102.76], ["M9", 953.69, 106.76],
+  ["M9", 986.09, 25.00], ["M9", 986.09, 29.00], ["M9", 986.09, 33.00], ["M9", 986.09, 37.00], ["M9", 986.09, 41.00],
+  ["M9", 991.49, 25.00], ["M9", 991.49, 29.00], ["M9", 991.49, 33.00], ["M9", 991.49, 37.00], ["M9", 991.49, 41.00],
+  ["M9", 996.89, 25.00], ["M9", 996.89, 29.00], ["M9", 996.89, 33.00], ["M9", 996.89, 37.00], ["M9", 996.89, 41.00],
+  ["M9", 1029.29, 90.76], ["M9", 1029.29, 94.76], ["M9", 1029.29, 98.76], ["M9", 1029.29, 102.76], ["M9", 1029.29, 106.76],
+  ["M9", 1034.69, 90.76], ["M9", 1034.69, 94.76], ["M9", 1034.69, 98.76], ["M9", 1034.69, 102.76], ["M9", 1034.69, 106.76],
+  ["M9", 1040.09, 90.76], ["M9", 1040.09, 94.76], ["M9", 1040.09, 98.76], ["M9", 1040.09, 102.76], ["M9", 1040.09, 106.76],
 ]
 sources.VSS = [
-  ["M9", 11.39, 90.76], ["M9", 11.39, 94.76], ["M9", 11.39, 98.76], ["M9", 11.39, 102.76], ["M9", 11.39, 106.76],
-  ["M9", 16.79, 90.76], ["M9", 16.79, 94.76], ["M9", 16.79, 98.76], ["M9", 16.79, 102.76], ["M9", 16.79, 106.76],
-  ["M9", 49.19, 25.00], ["M9", 49.19, 29.00], ["M9", 49.19, 33.00], ["M9", 49.19, 37.00], ["M9", 49.19, 41.00],
-  ["M9", 54.59, 25.00], ["M9", 54.59, 29.00], ["M9", 54.59, 33.00], ["M9", 54.59, 37.00], ["M9", 54.59, 41.00],
-  ["M9", 59.99, 25.00], ["M9", 59.99, 29.00], ["M9", 59.99, 33.00], ["M9", 59.99, 37.00], ["M9", 59.99, 41.00],
-  ["M9", 92.39, 90.76], ["M9", 92.39, 94.76], ["M9", 92.39, 98.76], ["M9", 92.39, 102.76], ["M9", 92.39, 106.76],
-  ["M9", 97.79, 90.76], ["M9", 97.79, 94.76], ["M9", 97.79, 98.76], ["M9", 97.79, 102.76], ["M9", 97.79, 106.76],
-  ["M9", 103.19, 90.76], ["M9", 103.19, 94.76], ["M9", 103.19, 98.76], ["M9", 103.19, 102.76], ["M9", 103.19, 106.76],
-  ["M9", 135.59, 25.00], ["M9", 135.59, 29.00], ["M9", 135.59, 33.00], ["M9", 135.59, 37.00], ["M9", 135.59, 41.00],
-  ["M9", 140.99, 25.00], ["M9", 140.99, 29.00], ["M9", 140.99, 33.00], ["M9", 140.99, 37.00], ["M9", 140.99, 41.00],
-  ["M9", 146.39, 25.00], ["M9", 146.39, 29.00], ["M9", 146.39, 33.00], ["M9", 146.39, 37.00], ["M9", 146.39, 41.00],
-  ["M9", 178.79, 90.76], ["M9", 178.79, 94.76], ["M9", 178.79, 98.76], ["M9", 178.79, 102.76], ["M9", 178.79, 106.76],
-  ["M9", 184.19, 90.76], ["M9", 184.19, 94.76], ["M9", 184.19, 98.76], ["M9", 184.19, 102.76], ["M9", 184.19, 106.76],
-  ["M9", 189.59, 90.76], ["M9", 189.59, 94.76], ["M9", 189.59, 98.76], ["M9", 189.59, 102.76], ["M9", 189.59, 106.76],
-  ["M9", 221.99, 25.00], ["M9", 221.99, 29.00], ["M9", 221.99, 33.00], ["M9", 221.99, 37.00], ["M9", 221.99, 41.00],
-  ["M9", 227.39, 25.00], ["M9", 227.39, 29.00], ["M9", 227.39, 33.00], ["M9", 227.39, 37.00], ["M9", 227.39, 41.00],
-  ["M9", 232.79, 25.00], ["M9", 232.79, 29.00], ["M9", 232.79, 33.00], ["M9", 232.79, 37.00], ["M9", 232.79, 41.00],
-  ["M9", 265.19, 90.76], ["M9", 265.19, 94.76], ["M9", 265.19, 98.76], ["M9", 265.19, 102.76], ["M9", 265.19, 106.76],
-  ["M9", 270.59, 90.76], ["M9", 270.59, 94.76], ["M9", 270.59, 98.76], ["M9", 270.59, 102.76], ["M9", 270.59, 106.76],
-  ["M9", 275.99, 90.76], ["M9", 275.99, 94.76], ["M9", 275.99, 98.76], ["M9", 275.99, 102.76], ["M9", 275.99, 106.76],
-  ["M9", 308.39, 25.00], ["M9", 308.39, 29.00], ["M9", 308.39, 33.00], ["M9", 308.39, 37.00], ["M9", 308.39, 41.00],
-  ["M9", 313.79, 25.00], ["M9", 313.79, 29.00], ["M9", 313.79, 33.00], ["M9", 313.79, 37.00], ["M9", 313.79, 41.00],
-  ["M9", 319.19, 25.00], ["M9", 319.19, 29.00], ["M9", 319.19, 33.00], ["M9", 319.19, 37.00], ["M9", 319.19, 41.00],
-  ["M9", 351.59, 90.76], ["M9", 351.59, 94.76], ["M9", 351.59, 98.76], ["M9", 351.59, 102.76], ["M9", 351.59, 106.76],
-  ["M9", 356.99, 90.76], ["M9", 356.99, 94.76], ["M9", 356.99, 98.76], ["M9", 356.99, 102.76], ["M9", 356.99, 106.76],
-  ["M9", 362.39, 90.76], ["M9", 362.39, 94.76], ["M9", 362.39, 98.76], ["M9", 362.39, 102.76], ["M9", 362.39, 106.76],
-  ["M9", 394.79, 25.00], ["M9", 394.79, 29.00], ["M9", 394.79, 33.00], ["M9", 394.79, 37.00], ["M9", 394.79, 41.00],
-  ["M9", 400.19, 25.00], ["M9", 400.19, 29.00], ["M9", 400.19, 33.00], ["M9", 400.19, 37.00], ["M9", 400.19, 41.00],
-  ["M9", 405.59, 25.00], ["M9", 405.59, 29.00], ["M9", 405.59, 33.00], ["M9", 405.59, 37.00], ["M9", 405.59, 41.00],
-  ["M9", 437.99, 90.76], ["M9", 437.99, 94.76], ["M9", 437.99, 98.76], ["M9", 437.99, 102.76], ["M9", 437.99, 106.76],
-  ["M9", 443.39, 90.76], ["M9", 443.39, 94.76], ["M9", 443.39, 98.76], ["M9", 443.39, 102.76], ["M9", 443.39, 106.76],
-  ["M9", 448.79, 90.76], ["M9", 448.79, 94.76], ["M9", 448.79, 98.76], ["M9", 448.79, 102.76], ["M9", 448.79, 106.76],
-  ["M9", 481.19, 25.00], ["M9", 481.19, 29.00], ["M9", 481.19, 33.00], ["M9", 481.19, 37.00], ["M9", 481.19, 41.00],
-  ["M9", 486.59, 25.00], ["M9", 486.59, 29.00], ["M9", 486.59, 33.00], ["M9", 486.59, 37.00], ["M9", 486.59, 41.00],
-  ["M9", 491.99, 25.00], ["M9", 491.99, 29.00], ["M9", 491.99, 33.00], ["M9", 491.99, 37.00], ["M9", 491.99, 41.00],
-  ["M9", 502.79, 90.76], ["M9", 502.79, 94.76], ["M9", 502.79, 98.76], ["M9", 502.79, 102.76], ["M9", 502.79, 106.76],
-  ["M9", 508.19, 90.76], ["M9", 508.19, 94.76], ["M9", 508.19, 98.76], ["M9", 508.19, 102.76], ["M9", 508.19, 106.76],
-  ["M9", 513.59, 90.76], ["M9", 513.59, 94.76], ["M9", 513.59, 98.76], ["M9", 513.59, 102.76], ["M9", 513.59, 106.76],
-  ["M9", 524.39, 57.88], ["M9", 524.39, 61.88], ["M9", 524.39, 65.88], ["M9", 524.39, 69.88], ["M9", 524.39, 73.88],
-  ["M9", 524.39, 90.76], ["M9", 524.39, 94.76], ["M9", 524.39, 98.76], ["M9", 524.39, 102.76], ["M9", 524.39, 106.76],
-  ["M9", 529.79, 57.88], ["M9", 529.79, 61.88], ["M9", 529.79, 65.88], ["M9", 529.79, 69.88], ["M9", 529.79, 73.88],
+  ["M9", 32.99, 90.76], ["M9", 32.99, 94.76], ["M9", 32.99, 98.76], ["M9", 32.99, 102.76], ["M9", 32.99, 106.76],
+  ["M9", 38.39, 90.76], ["M9", 38.39, 94.76], ["M9", 38.39, 98.76], ["M9", 38.39, 102.76], ["M9", 38.39, 106.76],
+  ["M9", 43.79, 90.76], ["M9", 43.79, 94.76], ["M9", 43.79, 98.76], ["M9", 43.79, 102.76], ["M9", 43.79, 106.76],
+  ["M9", 76.19, 25.00], ["M9", 76.19, 29.00], ["M9", 76.19, 33.00], ["M9", 76.19, 37.00], ["M9", 76.19, 41.00],
+  ["M9", 81.59, 25.00], ["M9", 81.59, 29.00], ["M9", 81.59, 33.00], ["M9", 81.59, 37.00], ["M9", 81.59, 41.00],
+  ["M9", 86.99, 25.00], ["M9", 86.99, 29.00], ["M9", 86.99, 33.00], ["M9", 86.99, 37.00], ["M9", 86.99, 41.00],
+  ["M9", 119.39, 90.76], ["M9", 119.39, 94.76], ["M9", 119.39, 98.76], ["M9", 119.39, 102.76], ["M9", 119.39, 106.76],
+  ["M9", 124.79, 90.76], ["M9", 124.79, 94.76], ["M9", 124.79, 98.76], ["M9", 124.79, 102.76], ["M9", 124.79, 106.76],
+  ["M9", 130.19, 90.76], ["M9", 130.19, 94.76], ["M9", 130.19, 98.76], ["M9", 130.19, 102.76], ["M9", 130.19, 106.76],
+  ["M9", 162.59, 25.00], ["M9", 162.59, 29.00], ["M9", 162.59, 33.00], ["M9", 162.59, 37.00], ["M9", 162.59, 41.00],
+  ["M9", 167.99, 25.00], ["M9", 167.99, 29.00], ["M9", 167.99, 33.00], ["M9", 167.99, 37.00], ["M9", 167.99, 41.00],
+  ["M9", 173.39, 25.00], ["M9", 173.39, 29.00], ["M9", 173.39, 33.00], ["M9", 173.39, 37.00], ["M9", 173.39, 41.00],
+  ["M9", 205.79, 90.76], ["M9", 205.79, 94.76], ["M9", 205.79, 98.76], ["M9", 205.79, 102.76], ["M9", 205.79, 106.76],
+  ["M9", 211.19, 90.76], ["M9", 211.19, 94.76], ["M9", 211.19, 98.76], ["M9", 211.19, 102.76], ["M9", 211.19, 106.76],
+  ["M9", 216.59, 90.76], ["M9", 216.59, 94.76], ["M9", 216.59, 98.76], ["M9", 216.59, 102.76], ["M9", 216.59, 106.76],
+  ["M9", 248.99, 25.00], ["M9", 248.99, 29.00], ["M9", 248.99, 33.00], ["M9", 248.99, 37.00], ["M9", 248.99, 41.00],
+  ["M9", 254.39, 25.00], ["M9", 254.39, 29.00], ["M9", 254.39, 33.00], ["M9", 254.39, 37.00], ["M9", 254.39, 41.00],
+  ["M9", 259.79, 25.00], ["M9", 259.79, 29.00], ["M9", 259.79, 33.00], ["M9", 259.79, 37.00], ["M9", 259.79, 41.00],
+  ["M9", 292.19, 90.76], ["M9", 292.19, 94.76], ["M9", 292.19, 98.76], ["M9", 292.19, 102.76], ["M9", 292.19, 106.76],
+  ["M9", 297.59, 90.76], ["M9", 297.59, 94.76], ["M9", 297.59, 98.76], ["M9", 297.59, 102.76], ["M9", 297.59, 106.76],
+  ["M9", 302.99, 90.76], ["M9", 302.99, 94.76], ["M9", 302.99, 98.76], ["M9", 302.99, 102.76], ["M9", 302.99, 106.76],
+  ["M9", 335.39, 25.00], ["M9", 335.39, 29.00], ["M9", 335.39, 33.00], ["M9", 335.39, 37.00], ["M9", 335.39, 41.00],
+  ["M9", 340.79, 25.00], ["M9", 340.79, 29.00], ["M9", 340.79, 33.00], ["M9", 340.79, 37.00], ["M9", 340.79, 41.00],
+  ["M9", 346.19, 25.00], ["M9", 346.19, 29.00], ["M9", 346.19, 33.00], ["M9", 346.19, 37.00], ["M9", 346.19, 41.00],
+  ["M9", 378.59, 90.76], ["M9", 378.59, 94.76], ["M9", 378.59, 98.76], ["M9", 378.59, 102.76], ["M9", 378.59, 106.76],
+  ["M9", 383.99, 90.76], ["M9", 383.99, 94.76], ["M9", 383.99, 98.76], ["M9", 383.99, 102.76], ["M9", 383.99, 106.76],
+  ["M9", 389.39, 90.76], ["M9", 389.39, 94.76], ["M9", 389.39, 98.76], ["M9", 389.39, 102.76], ["M9", 389.39, 106.76],
+  ["M9", 421.79, 25.00], ["M9", 421.79, 29.00], ["M9", 421.79, 33.00], ["M9", 421.79, 37.00], ["M9", 421.79, 41.00],
+  ["M9", 427.19, 25.00], ["M9", 427.19, 29.00], ["M9", 427.19, 33.00], ["M9", 427.19, 37.00], ["M9", 427.19, 41.00],
+  ["M9", 432.59, 25.00], ["M9", 432.59, 29.00], ["M9", 432.59, 33.00], ["M9", 432.59, 37.00], ["M9", 432.59, 41.00],
+  ["M9", 464.99, 57.88], ["M9", 464.99, 61.88], ["M9", 464.99, 65.88], ["M9", 464.99, 69.88], ["M9", 464.99, 73.88],
+  ["M9", 464.99, 90.76], ["M9", 464.99, 94.76], ["M9", 464.99, 98.76], ["M9", 464.99, 102.76], ["M9", 464.99, 106.76],
+  ["M9", 470.39, 57.88], ["M9", 470.39, 61.88], ["M9", 470.39, 65.88], ["M9", 470.39, 69.88], ["M9", 470.39, 73.88],
+  ["M9", 470.39, 90.76], ["M9", 470.39, 94.76], ["M9", 470.39, 98.76], ["M9", 470.39, 102.76], ["M9", 470.39, 106.76],
+  ["M9", 475.79, 57.88], ["M9", 475.79, 61.88], ["M9", 475.79, 65.88], ["M9", 475.79, 69.88], ["M9", 475.79, 73.88],
+  ["M9", 475.79, 90.76], ["M9", 475.79, 94.76], ["M9", 475.79, 98.76], ["M9", 475.79, 102.76], ["M9", 475.79, 106.76],
+  ["M9", 486.59, 90.76], ["M9", 486.59, 94.76], ["M9", 486.59, 98.76], ["M9", 486.59, 102.76], ["M9", 486.59, 106.76],
+  ["M9", 491.99, 90.76], ["M9", 491.99, 94.76], ["M9", 491.99, 98.76], ["M9", 491.99, 102.76], ["M9", 491.99, 106.76],
+  ["M9", 497.39, 90.76], ["M9", 497.39, 94.76], ["M9", 497.39, 98.76], ["M9", 497.39, 102.76], ["M9", 497.39, 106.76],
+  ["M9", 508.19, 25.00], ["M9", 508.19, 29.00], ["M9", 508.19, 33.00], ["M9", 508.19, 37.00], ["M9", 508.19, 41.00],
+  ["M9", 513.59, 25.00], ["M9", 513.59, 29.00], ["M9", 513.59, 33.00], ["M9", 513.59, 37.00], ["M9", 513.59, 41.00],
+  ["M9", 518.99, 25.00], ["M9", 518.99, 29.00], ["M9", 518.99, 33.00], ["M9", 518.99, 37.00], ["M9", 518.99, 41.00],
   ["M9", 529.79, 90.76], ["M9", 529.79, 94.76], ["M9", 529.79, 98.76], ["M9", 529.79, 102.76], ["M9", 529.79, 106.76],
-  ["M9", 535.19, 57.88], ["M9", 535.19, 61.88], ["M9", 535.19, 65.88], ["M9", 535.19, 69.88], ["M9", 535.19, 73.88],
   ["M9", 535.19, 90.76], ["M9", 535.19, 94.76], ["M9", 535.19, 98.76], ["M9", 535.19, 102.76], ["M9", 535.19, 106.76],
-  ["M9", 545.99, 90.76], ["M9", 545.99, 94.76], ["M9", 545.99, 98.76], ["M9", 545.99, 102.76], ["M9", 545.99, 106.76],
+  ["M9", 540.59, 90.76], ["M9", 540.59, 94.76], ["M9", 540.59, 98.76], ["M9", 540.59, 102.76], ["M9", 540.59, 106.76],
+  ["M9", 551.39, 57.88], ["M9", 551.39, 61.88], ["M9", 551.39, 65.88], ["M9", 551.39, 69.88], ["M9", 551.39, 73.88],
   ["M9", 551.39, 90.76], ["M9", 551.39, 94.76], ["M9", 551.39, 98.76], ["M9", 551.39, 102.76], ["M9", 551.39, 106.76],
+  ["M9", 556.79, 57.88], ["M9", 556.79, 61.88], ["M9", 556.79, 65.88], ["M9", 556.79, 69.88], ["M9", 556.79, 73.88],
   ["M9", 556.79, 90.76], ["M9", 556.79, 94.76], ["M9", 556.79, 98.76], ["M9", 556.79, 102.76], ["M9", 556.79, 106.76],
-  ["M9", 567.59, 25.00], ["M9", 567.59, 29.00], ["M9", 567.59, 33.00], ["M9", 567.59, 37.00], ["M9", 567.59, 41.00],
-  ["M9", 572.99, 25.00], ["M9", 572.99, 29.00], ["M9", 572.99, 33.00], ["M9", 572.99, 37.00], ["M9", 572.99, 41.00],
-  ["M9", 578.39, 25.00], ["M9", 578.39, 29.00], ["M9", 578.39, 33.00], ["M9", 578.39, 37.00], ["M9", 578.39, 41.00],
-  ["M9", 589.19, 90.76], ["M9", 589.19, 94.76], ["M9", 589.19, 98.76], ["M9", 589.19, 102.76], ["M9", 589.19, 106.76],
-  ["M9", 594.59, 90.76], ["M9", 594.59, 94.76], ["M9", 594.59, 98.76], ["M9", 594.59, 102.76], ["M9", 594.59, 106.76],
-  ["M9", 599.99, 90.76], ["M9", 599.99, 94.76], ["M9", 599.99, 98.76], ["M9", 599.99, 102.76], ["M9", 599.99, 106.76],
-  ["M9", 610.79, 57.88], ["M9", 610.79, 61.88], ["M9", 610.79, 65.88], ["M9", 610.79, 69.88], ["M9", 610.79, 73.88],
-  ["M9", 610.79, 90.76], ["M9", 610.79, 94.76], ["M9", 610.79, 98.76], ["M9", 610.79, 102.76], ["M9", 610.79, 106.76],
-  ["M9", 616.19, 57.88], ["M9", 616.19, 61.88], ["M9", 616.19, 65.88], ["M9", 616.19, 69.88], ["M9", 616.19, 73.88],
-  ["M9", 616.19, 90.76], ["M9", 616.19, 94.76], ["M9", 616.19, 98.76], ["M9", 616.19, 102.76], ["M9", 616.19, 106.76],
-  ["M9", 621.59, 57.88], ["M9", 621.59, 61.88], ["M9", 621.59, 65.88], ["M9", 621.59, 69.88], ["M9", 621.59, 73.88],
-  ["M9", 621.59, 90.76], ["M9", 621.59, 94.76], ["M9", 621.59, 98.76], ["M9", 621.59, 102.76], ["M9", 621.59, 106.76],
-  ["M9", 653.99, 25.00], ["M9", 653.99, 29.00], ["M9", 653.99, 33.00], ["M9", 653.99, 37.00], ["M9", 653.99, 41.00],
-  ["M9", 659.39, 25.00], ["M9", 659.39, 29.00], ["M9", 659.39, 33.00], ["M9", 659.39, 37.00], ["M9", 659.39, 41.00],
-  ["M9", 664.79, 25.00], ["M9", 664.79, 29.00], ["M9", 664.79, 33.00], ["M9", 664.79, 37.00], ["M9", 664.79, 41.00],
-  ["M9", 697.19, 90.76], ["M9", 697.19, 94.76], ["M9", 697.19, 98.76], ["M9", 697.19, 102.76], ["M9", 697.19, 106.76],
-  ["M9", 702.59, 90.76], ["M9", 702.59, 94.76], ["M9", 702.59, 98.76], ["M9", 702.59, 102.76], ["M9", 702.59, 106.76],
-  ["M9", 707.99, 90.76], ["M9", 707.99, 94.76], ["M9", 707.99, 98.76], ["M9", 707.99, 102.76], ["M9", 707.99, 106.76],
-  ["M9", 740.39, 25.00], ["M9", 740.39, 29.00], ["M9", 740.39, 33.00], ["M9", 740.39, 37.00], ["M9", 740.39, 41.00],
-  ["M9", 745.79, 25.00], ["M9", 745.79, 29.00], ["M9", 745.79, 33.00], ["M9", 745.79, 37.00], ["M9", 745.79, 41.00],
-  ["M9", 751.19, 25.00], ["M9", 751.19, 29.00], ["M9", 751.19, 33.00], ["M9", 751.19, 37.00], ["M9", 751.19, 41.00],
-  ["M9", 783.59, 90.76], ["M9", 783.59, 94.76], ["M9", 783.59, 98.76], ["M9", 783.59, 102.76], ["M9", 783.59, 106.76],
-  ["M9", 788.99, 90.76], ["M9", 788.99, 94.76], ["M9", 788.99, 98.76], ["M9", 788.99, 102.76], ["M9", 788.99, 106.76],
-  ["M9", 794.39, 90.76], ["M9", 794.39, 94.76], ["M9", 794.39, 98.76], ["M9", 794.39, 102.76], ["M9", 794.39, 106.76],
-  ["M9", 826.79, 25.00], ["M9", 826.79, 29.00], ["M9", 826.79, 33.00], ["M9", 826.79, 37.00], ["M9", 826.79, 41.00],
-  ["M9", 832.19, 25.00], ["M9", 832.19, 29.00], ["M9", 832.19, 33.00], ["M9", 832.19, 37.00], ["M9", 832.19, 41.00],
-  ["M9", 837.59, 25.00], ["M9", 837.59, 29.00], ["M9", 837.59, 33.00], ["M9", 837.59, 37.00], ["M9", 837.59, 41.00],
-  ["M9", 869.99, 90.76], ["M9", 869.99, 94.76], ["M9", 869.99, 98.76], ["M9", 869.99, 102.76], ["M9", 869.99, 106.76],
-  ["M9", 875.39, 90.76], ["M9", 875.39, 94.76], ["M9", 875.39, 98.76], ["M9", 875.39, 102.76], ["M9", 875.39, 106.76],
-  ["M9", 880.79, 90.76], ["M9", 880.79, 94.76], ["M9", 880.79, 98.76], ["M9", 880.79, 102.76], ["M9", 880.79, 106.76],
-  ["M9", 913.19, 25.00], ["M9", 913.19, 29.00], ["M9", 913.19, 33.00], ["M9", 913.19, 37.00], ["M9", 913.19, 41.00],
-  ["M9", 918.59, 25.00], ["M9", 918.59, 29.00], ["M9", 918.59, 33.00], ["M9", 918.59, 37.00], ["M9", 918.59, 41.00],
-  ["M9", 923.99, 25.00], ["M9", 923.99, 29.00], ["M9", 923.99, 33.00], ["M9", 923.99, 37.00], ["M9", 923.99, 41.00],
-  ["M9", 956.39, 90.76], ["M9", 956.39, 94.76], ["M9", 956.39, 98.76], ["M9", 956.39, 102.76], ["M9", 956.39, 106.76],
-  ["M9", 961.79, 90.76], ["M9", 961.79, 94.76], ["M9", 961.79, 98.76], ["M9", 961.79, 102.76], ["M9", 961.79, 106.76],
-  ["M9", 967.19, 90.76], ["M9", 967.19, 94.76], ["M9", 967.19, 98.76], ["M9", 967.19, 102.76], ["M9", 967.19, 106.76],
-  ["M9", 999.59, 25.00], ["M9", 999.59, 29.00], ["M9", 999.59, 33.00], ["M9", 999.59, 37.00], ["M9", 999.59, 41.00],
-  ["M9", 1004.99, 25.00], ["M9", 1004.99, 29.00], ["M9", 1004.99, 33.00], ["M9", 1004.99, 37.00], ["M9", 1004.99, 41.00],
-  ["M9", 1010.39, 25.00], ["M9", 1010.39, 29.00], ["M9", 1010.39, 33.00], ["M9", 1010.39, 37.00], ["M9", 1010.39, 41.00],
-  ["M9", 1042.79, 90.76], ["M9", 1042.79, 94.76], ["M9", 1042.79, 98.76], ["M9", 1042.79, 102.76], ["M9", 1042.79, 106.76],
-  ["M9", 1048.19, 90.76], ["M9", 1048.19, 94.76], ["M9", 1048.19, 98.76], ["M9", 1048.19, 102.76], ["M9", 1048.19, 106.76],
-  ["M9", 1053.59, 90.76], ["M9", 1053.59, 94.76], ["M9", 1053.59, 98.76], ["M9", 1053.59, 102.76], ["M9", 1053.59, 106.76],
+  ["M9", 562.19, 57.88], ["M9", 562.19, 61.88], ["M9", 562.19, 65.88], ["M9", 562.19, 69.88], ["M9", 562.19, 73.88],
+  ["M9", 562.19, 90.76], ["M9", 562.19, 94.76], ["M9", 562.19, 98.76], ["M9", 562.19, 102.76], ["M9", 562.19, 106.76],
+  ["M9", 572.99, 90.76], ["M9", 572.99, 94.76], ["M9", 572.99, 98.76], ["M9", 572.99, 102.76], ["M9", 572.99, 106.76],
+  ["M9", 578.39, 90.76], ["M9", 578.39, 94.76], ["M9", 578.39, 98.76], ["M9", 578.39, 102.76], ["M9", 578.39, 106.76],
+  ["M9", 583.79, 90.76], ["M9", 583.79, 94.76], ["M9", 583.79, 98.76], ["M9", 583.79, 102.76], ["M9", 583.79, 106.76],
+  ["M9", 594.59, 25.00], ["M9", 594.59, 29.00], ["M9", 594.59, 33.00], ["M9", 594.59, 37.00], ["M9", 594.59, 41.00],
+  ["M9", 599.99, 25.00], ["M9", 599.99, 29.00], ["M9", 599.99, 33.00], ["M9", 599.99, 37.00], ["M9", 599.99, 41.00],
+  ["M9", 605.39, 25.00], ["M9", 605.39, 29.00], ["M9", 605.39, 33.00], ["M9", 605.39, 37.00], ["M9", 605.39, 41.00],
+  ["M9", 637.79, 90.76], ["M9", 637.79, 94.76], ["M9", 637.79, 98.76], ["M9", 637.79, 102.76], ["M9", 637.79, 106.76],
+  ["M9", 643.19, 90.76], ["M9", 643.19, 94.76], ["M9", 643.19, 98.76], ["M9", 643.19, 102.76], ["M9", 643.19, 106.76],
+  ["M9", 648.59, 90.76], ["M9", 648.59, 94.76], ["M9", 648.59, 98.76], ["M9", 648.59, 102.76], ["M9", 648.59, 106.76],
+  ["M9", 680.99, 25.00], ["M9", 680.99, 29.00], ["M9", 680.99, 33.00], ["M9", 680.99, 37.00], ["M9", 680.99, 41.00],
+  ["M9", 686.39, 25.00], ["M9", 686.39, 29.00], ["M9", 686.39, 33.00], ["M9", 686.39, 37.00], ["M9", 686.39, 41.00],
+  ["M9", 691.79, 25.00], ["M9", 691.79, 29.00], ["M9", 691.79, 33.00], ["M9", 691.79, 37.00], ["M9", 691.79, 41.00],
+  ["M9", 724.19, 90.76], ["M9", 724.19, 94.76], ["M9", 724.19, 98.76], ["M9", 724.19, 102.76], ["M9", 724.19, 106.76],
+  ["M9", 729.59, 90.76], ["M9", 729.59, 94.76], ["M9", 729.59, 98.76], ["M9", 729.59, 102.76], ["M9", 729.59, 106.76],
+  ["M9", 734.99, 90.76], ["M9", 734.99, 94.76], ["M9", 734.99, 98.76], ["M9", 734.99, 102.76], ["M9", 734.99, 106.76],
+  ["M9", 767.39, 25.00], ["M9", 767.39, 29.00], ["M9", 767.39, 33.00], ["M9", 767.39, 37.00], ["M9", 767.39, 41.00],
+  ["M9", 772.79, 25.00], ["M9", 772.79, 29.00], ["M9", 772.79, 33.00], ["M9", 772.79, 37.00], ["M9", 772.79, 41.00],
+  ["M9", 778.19, 25.00], ["M9", 778.19, 29.00], ["M9", 778.19, 33.00], ["M9", 778.19, 37.00], ["M9", 778.19, 41.00],
+  ["M9", 810.59, 90.76], ["M9", 810.59, 94.76], ["M9", 810.59, 98.76], ["M9", 810.59, 102.76], ["M9", 810.59, 106.76],
+  ["M9", 815.99, 90.76], ["M9", 815.99, 94.76], ["M9", 815.99, 98.76], ["M9", 815.99, 102.76], ["M9", 815.99, 106.76],
+  ["M9", 821.39, 90.76], ["M9", 821.39, 94.76], ["M9", 821.39, 98.76], ["M9", 821.39, 102.76], ["M9", 821.39, 106.76],
+  ["M9", 853.79, 25.00], ["M9", 853.79, 29.00], ["M9", 853.79, 33.00], ["M9", 853.79, 37.00], ["M9", 853.79, 41.00],
+  ["M9", 859.19, 25.00], ["M9", 859.19, 29.00], ["M9", 859.19, 33.00], ["M9", 859.19, 37.00], ["M9", 859.19, 41.00],
+  ["M9", 864.59, 25.00], ["M9", 864.59, 29.00], ["M9", 864.59, 33.00], ["M9", 864.59, 37.00], ["M9", 864.59, 41.00],
+  ["M9", 896.99, 90.76], ["M9", 896.99, 94.76], ["M9", 896.99, 98.76], ["M9", 896.99, 102.76], ["M9", 896.99, 106.76],
+  ["M9", 902.39, 90.76], ["M9", 902.39, 94.76], ["M9", 902.39, 98.76], ["M9", 902.39, 102.76], ["M9", 902.39, 106.76],
+  ["M9", 907.79, 90.76], ["M9", 907.79, 94.76], ["M9", 907.79, 98.76], ["M9", 907.79, 102.76], ["M9", 907.79, 106.76],
+  ["M9", 940.19, 25.00], ["M9", 940.19, 29.00], ["M9", 940.19, 33.00], ["M9", 940.19, 37.00], ["M9", 940.19, 41.00],
+  ["M9", 945.59, 25.00], ["M9", 945.59, 29.00], ["M9", 945.59, 33.00], ["M9", 945.59, 37.00], ["M9", 945.59, 41.00],
+  ["M9", 950.99, 25.00], ["M9", 950.99, 29.00], ["M9", 950.99, 33.00], ["M9", 950.99, 37.00], ["M9", 950.99, 41.00],
+  ["M9", 983.39, 90.76], ["M9", 983.39, 94.76], ["M9", 983.39, 98.76], ["M9", 983.39, 102.76], ["M9", 983.39, 106.76],
+  ["M9", 988.79, 90.76], ["M9", 988.79, 94.76], ["M9", 988.79, 98.76], ["M9", 988.79, 102.76], ["M9", 988.79, 106.76],
+  ["M9", 994.19, 90.76], ["M9", 994.19, 94.76], ["M9", 994.19, 98.76], ["M9", 994.19, 102.76], ["M9", 994.19, 106.76],
+  ["M9", 1026.59, 25.00], ["M9", 1026.59, 29.00], ["M9", 1026.59, 33.00], ["M9", 1026.59, 37.00], ["M9", 1026.59, 41.00],
+  ["M9", 1031.99, 25.00], ["M9", 1031.99, 29.00], ["M9", 1031.99, 33.00], ["M9", 1031.99, 37.00], ["M9", 1031.99, 41.00],
+  ["M9", 1037.39, 25.00], ["M9", 1037.39, 29.00], ["M9", 1037.39, 33.00], ["M9", 1037.39, 37.00], ["M9", 1037.39, 41.00],
 ]
 # End of the feed points written by scripts/bump_plan.py
