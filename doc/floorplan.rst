@@ -5,7 +5,7 @@ Coronet-VLSQ Floorplan
 1 Design
 ========
 
-Coronet-VLSQ is laid out as a strip of 1100.7 by 131.8 um (8.4 to 1)
+Coronet-VLSQ is laid out as a strip of 1073.1 by 131.8 um (8.1 to 1)
 between the register file on the north side and the TCM crossbar on the
 south side. Four copies of the hardened slice, ``vlsq_slice``, stand in a
 row on a 4.3 um band above the south edge. ``u_slice0`` and ``u_slice1``
@@ -37,20 +37,30 @@ placement, and its core was 221.616 by 99.36 um (22,020 um2). The routing
 stages then added buffers, and slice-final routed at 65.6% of that core
 (14,444 um2), outside the 2 points that the floorplan check allows.
 
-The core is therefore sized for 62% of the routed area. 14,444 um2 over
-0.62 gives 23,297 um2, which at the core height of 99.36 um is 234.47 um
-wide, and the width grid of section 2.2 rounds it up to 234.576 um
-(23,307 um2). The routed utilization on the new outline is listed below.
+The core was then sized for 62% of the routed area. 14,444 um2 over 0.62
+gives 23,297 um2, which at the core height of 99.36 um is 234.47 um wide,
+and the width grid of section 2.2 rounded it up to 234.576 um (23,307
+um2). The load round-trip cut and the report queue then took registers
+out, and the RTL of 64a1377 placed at 59.3% of that core (13,829 um2),
+below the 60% that the floorplan check allows after placement.
 
-=============================================== ============= =========== ============
-Layout                                          Routed (um2)  Core (um2)  Utilization
-=============================================== ============= =========== ============
-slice-final, first outline                      14,444        22,020      65.6%
-RTL of slice-final, new outline                 14,464        23,307      62.1%
-slice-lat-a, load round trip cut, new outline   14,199        23,307      60.9%
-=============================================== ============= =========== ============
+The core is now sized for 61% of the placed area, which leaves the
+routing stages about 2 points before the upper bound: 13,829 um2 over
+0.61 gives 22,670 um2, or 228.16 um at 99.36 um, and the width grid gives
+227.664 um (22,621 um2), the step below. The utilization of each outline
+is listed below.
 
-The die is 23,669 um2, within the specification's outline goal of
+=============================================== ========== ============= =========== ============
+Layout                                          Placed     Routed (um2)  Core (um2)  Routed
+=============================================== ========== ============= =========== ============
+slice-final, first outline                      -          14,444        22,020      65.6%
+RTL of slice-final, second outline              -          14,464        23,307      62.1%
+slice-lat-a, load round trip cut                -          14,199        23,307      60.9%
+RTL of 64a1377, second outline (CI run)         59.3%      -             23,307      -
+slice-outline-b, third outline                  61.1%      14,324        22,621      63.3%
+=============================================== ========== ============= =========== ============
+
+The die is 22,975 um2, within the specification's outline goal of
 24,100 um2.
 
 2.2 Outline
@@ -70,8 +80,8 @@ The outline is listed below.
 ============== ======================= =============================
 Item           Value (um)              Note
 ============== ======================= =============================
-Die            235.656 x 100.44        0.054 x 4364 wide
-Core           0.54 0.54 235.116 99.9  0.54 um margin, 368 rows
+Die            228.744 x 100.44        0.054 x 4236 wide
+Core           0.54 0.54 228.204 99.9  0.54 um margin, 368 rows
 ============== ======================= =============================
 
 2.3 Macros
@@ -88,10 +98,10 @@ are listed below.
 Instance                     Macro               x         y           Orientation  Pins face
 ============================ =================== ========= =========== ============ =========
 ``u_idx.u_ram.u_macro``      fakeram_256x128     0.584     4.8         MY           east
-``u_lrb.u_ram_high.u_macro`` fakeregfile_128x64  183.376   4.8         MY           east
-``u_lrb.u_ram_low.u_macro``  fakeregfile_128x64  183.376   38.4        MY           east
-``u_sdb.u_ram_high.u_macro`` fakeregfile_128x64  226.752   4.8         R0           west
-``u_sdb.u_ram_low.u_macro``  fakeregfile_128x64  226.752   38.4        R0           west
+``u_lrb.u_ram_high.u_macro`` fakeregfile_128x64  176.464   4.8         MY           east
+``u_lrb.u_ram_low.u_macro``  fakeregfile_128x64  176.464   38.4        MY           east
+``u_sdb.u_ram_high.u_macro`` fakeregfile_128x64  219.840   4.8         R0           west
+``u_sdb.u_ram_low.u_macro``  fakeregfile_128x64  219.840   38.4        R0           west
 ============================ =================== ========= =========== ============ =========
 
 A macro's pins are 24 nm wide on M4 along one edge, and they are reached
@@ -281,14 +291,14 @@ west to east.
 Piece               x (um)      Width (um)   Note
 =================== =========== ============ =======================================
 West port band      0           6.048        ring in, scan and test pins
-``u_slice0`` (R0)   6.048       235.656
-Channel             241.704     7.992        no cells, no rows
-``u_slice1`` (R0)   249.696     235.656
-Top core            485.352     130.008      logic and the descriptor table
-``u_slice2`` (MY)   615.360     235.656
-Channel             851.016     7.992        no cells, no rows
-``u_slice3`` (MY)   859.008     235.656
-East port band      1094.664    6.072        ring out pins
+``u_slice0`` (R0)   6.048       228.744
+Channel             234.792     7.992        no cells, no rows
+``u_slice1`` (R0)   242.784     228.744
+Top core            471.528     130.008      logic and the descriptor table
+``u_slice2`` (MY)   601.536     228.744
+Channel             830.280     7.992        no cells, no rows
+``u_slice3`` (MY)   838.272     228.744
+East port band      1067.016    6.072        ring out pins
 =================== =========== ============ =======================================
 
 Every slice's lower left corner is on the 48 nm M5 grid. With the slice's
@@ -302,14 +312,14 @@ of two slices, about 600 horizontal wires, against about 370 M4 and 280
 M6 tracks in the plan's 18 um. The first global route of the top, with an
 18.09 um spine, failed with 199% demand at the inner ends of ``u_slice1``
 and ``u_slice2``. The spine is therefore 27 um high, which keeps the strip
-at about 8 to 1. The outline is listed below. The die is 145,033 um2,
+at about 8 to 1. The outline is listed below. The die is 141,390 um2,
 within the specification's outline goal of 147,000 um2.
 
 ============== ========================== =============================
 Item           Value (um)                 Note
 ============== ========================== =============================
-Die            1100.736 x 131.76          8.35 to 1
-Core           0.54 0.54 1100.196 131.22  0.54 um margin, 484 rows
+Die            1073.088 x 131.76          8.14 to 1
+Core           0.54 0.54 1072.548 131.22  0.54 um margin, 484 rows
 ============== ========================== =============================
 
 3.2 Macros
@@ -480,7 +490,7 @@ above it. The macro's M4 supply pins are crossed by M5 pairs every
 M6 pairs every 1.08 um and four M7 pairs across the macro's width. In the
 centre column a second M7 pair stands midway between the regular ones, so
 that no point of an M6 strap there is more than 5.4 um from an M7 pair.
-Six such pairs fit between 485.352 and 615.360 um. The table grid is
+Six such pairs fit between 471.528 and 601.536 um. The table grid is
 listed below, with offsets from the macro's lower left corner.
 
 ======= ============ ============= ========= ====================================
@@ -530,27 +540,29 @@ of each bump's current through M9 and M8. Over the centre column and half
 a column beyond it (four columns), a middle row at y = 65.88 um therefore
 takes the rail that the south row lacks in each column, and between these
 columns the south row gets a VDD bump and the north row a VSS bump at half
-the pitch. The bumps are listed below by rail, with the M9 strap under
-each bump's centre.
+the pitch. The columns are placed so that one of these half-pitch bumps
+stands over the middle of the centre column. On the earlier outline the
+columns started at the first M9 pair, and when the centre column moved
+13.8 um west with the narrower slices, the VDD bump nearest the west
+descriptor table moved from 25 to 38 um away. The bumps are listed below by
+rail, with the M9 strap under each bump's centre.
 
 ====== ======= ================== ======================================== =======
 Rail   Row     Row y (um)         Strap x (um)                             Bumps
 ====== ======= ================== ======================================== =======
-VDD    south   33.0 (25 to 41)    14.09 + 86.4k, k = 0 to 12               13
-VDD    south   33.0               510.89, 554.09, 597.29 (half pitch)      3
-VDD    north   98.76 (90.76 to    57.29 + 86.4k, k = 0 to 11               12
+VDD    south   33.0 (25 to 41)    41.09 + 86.4k, k = 0 to 11               12
+VDD    south   33.0               494.69, 537.89, 581.09 (half pitch)      3
+VDD    north   98.76 (90.76 to    84.29 + 86.4k, k = 0 to 11               12
                106.76)
-VDD    middle  65.88 (57.88 to    489.29, 575.69                           2
+VDD    middle  65.88 (57.88 to    516.29, 602.69                           2
                73.88)
-VSS    north   98.76              11.39 + 86.4k, k = 0 to 12               13
-VSS    north   98.76              508.19, 551.39, 594.59 (half pitch)      3
-VSS    south   33.0               54.59 + 86.4k, k = 0 to 11               12
-VSS    middle  65.88              529.79, 616.19                           2
+VSS    north   98.76              38.39 + 86.4k, k = 0 to 11               12
+VSS    north   98.76              491.99, 535.19, 578.39 (half pitch)      3
+VSS    south   33.0               81.59 + 86.4k, k = 0 to 11               12
+VSS    middle  65.88              470.39, 556.79                           2
 ====== ======= ================== ======================================== =======
 
-Each rail has 30 bumps and 445 feed points. The westmost bumps of the
-south and north rows have no strap of their rail on the west side, so
-each feeds two straps.
+Each rail has 29 bumps and 435 feed points.
 ``scripts/bump_plan.py`` computes the plan from the outlines in the flow
 settings and writes the feed points into the top's sign-off configuration
 (``[power] sources``). With ``--check`` it only compares them and fails on
@@ -596,14 +608,14 @@ propagated clock, so that the view carries the slice's clock latency. The
 same sessions write the mean clock arrival at the slice's registers, which
 the top's clock trunk is balanced against. The views are kept in
 ``build/vlsq_slice/abstract/``, where sign-off reads them too. The
-latencies are listed below.
+latencies of slice-order-a are listed below.
 
 =========== ======================
 Corner      Mean arrival (ps)
 =========== ======================
-SS          262
-TT          187
-FF          145
+SS          264.6
+TT          189.0
+FF          145.8
 =========== ======================
 
 3.6 Clock
@@ -626,6 +638,21 @@ The trunks take LVT BUFx12f repeaters. With the tree's own RVT buffer the
 trunk to an outer slice took 356 ps, and every other branch had to be
 padded to it.
 
+Every branch, the core's included, has a trunk of the same length and the
+same number of repeaters, that of the outer slices (377 um, four
+repeaters), behind one buffer beside the clock pin. An inner slice's trunk
+runs along the spine beyond its clock pin and back, and the core's runs
+east and back to the root of its tree. Up to top-lat-a only the slices had
+trunks, and the core's tree was padded to them with RVT BUFx2 cells. The
+branches then met at SS, but a wire-led trunk slows by about a third from
+FF to SS and a small RVT buffer by 2.4 times, so at FF the core's
+registers arrived about 70 ps before the outer slices' registers. The
+top's hold repair then padded the TCM and register-file inputs of the
+outer slices, and those pads cost up to 44 ps of their budgets at SS
+(``Coronet-VLSQ Slice Port Budgets``, section 4). With trunks of one
+kind the branches differ only in their last pads and in their own trees,
+which keep the same threshold.
+
 The branches are then balanced at SS. A slice's arrival is the arrival at
 its clock pin plus the slice's own mean latency (section 3.5). Every
 branch that arrives early is delayed to the latest by small buffers ahead
@@ -633,17 +660,18 @@ of its last trunk buffer, or ahead of the register tree's root. Each round
 of pads is legalized before it is measured, because a round measured with
 its pads stacked on one spot read 100 ps short once they were spread over
 the rows. The tree is then held as built through the repair that follows,
-and a third round pads what the repair moved. The figures of the built
-tree are listed below.
+and a third round pads what the repair moved. The arrivals at FF are
+logged after the last round, with the slice's fast latency. The figures
+of the built tree in top-clock-i are listed below (estimated wires).
 
 ===================================== ==================================
 Item                                  Value
 ===================================== ==================================
-Clock pins on the top's tree          15,325, 6 levels
-SRAM clock buffers                    2 (BUFx4 and BUFx8)
-Trunk repeaters (u_slice0 to 3)       4, 2, 2, 4
-Arrivals before balancing             core 411, slices 433 to 525 ps
-Arrivals after balancing              578 to 586 ps
+Trunk repeaters (every branch)        4 over 377 um, one root buffer
+Arrivals before balancing, SS         core 490, slices 465 to 480 ps
+Pads                                  6 on the slices, 1 on the core
+Arrivals after balancing, SS          core 518, slices 512 to 523 ps
+Arrivals after balancing, FF          core 305, slices 306 to 308 ps
 ===================================== ==================================
 
 3.6.1 Ring clock

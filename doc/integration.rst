@@ -9,9 +9,9 @@ Coronet-VLSQ sits between the vector register file of one DSP core
 (north) and that core's TCM bank crossbar (south). The SoC holds two DSP
 cores and therefore two instances of the block, each on its own ``clk``
 and each a node of the SoC's register ring. The block is a strip of
-1100.736 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
+1073.088 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
 listed in section 10, with the four hardened ``vlsq_slice`` instances
-inside it. Each slice is 235.656 by 100.44 um.
+inside it. Each slice is 228.744 by 100.44 um.
 
 Every figure below names the run and commit that produced it. The
 outline, the pin places and the supply feed are those of the layouts

@@ -563,3 +563,157 @@ figure that the stage does not give.
      - -
      - 12,123
      - `Load report and output order <load_order.rst>`__
+   * - slice-outline-b
+     - 4d67bda
+     - vlsq_slice
+     - routed
+     - +7.1
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 11,796
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - slice-signoff-e
+     - 4d67bda
+     - vlsq_slice
+     - sign-off, stopped
+     - pass
+     - 0
+     - pass
+     - -
+     - 0
+     - 11,796
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - slice-order-a
+     - 799c509
+     - vlsq_slice
+     - routed
+     - +5.3
+     - 0
+     - +6.5
+     - -
+     - -
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-b
+     - 4d67bda
+     - coronet_vlsq
+     - ECO
+     - -96.0 (routed -168.2)
+     - -
+     - -7.0
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-c
+     - 4d67bda
+     - coronet_vlsq
+     - ECO
+     - +13.4 (routed -20.0)
+     - 0
+     - -4.3
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-part-a
+     - 4d67bda
+     - coronet_vlsq
+     - sign-off groups
+     - pass
+     - 0
+     - -1.5
+     - -
+     - -
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-d
+     - 4d67bda
+     - coronet_vlsq
+     - ECO
+     - -100.3 (routed -243.3)
+     - -
+     - +11.6
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-e
+     - 28093eb
+     - coronet_vlsq
+     - ECO
+     - +10.0 (routed -2.5)
+     - 0
+     - +3.5
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-part-b
+     - 28093eb
+     - coronet_vlsq
+     - sign-off groups
+     - pass
+     - 0
+     - -3.2
+     - -
+     - -
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-ir-b
+     - 28093eb
+     - coronet_vlsq
+     - drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-f
+     - 28093eb
+     - coronet_vlsq
+     - ECO
+     - +10.0 (routed -2.5)
+     - 0
+     - +11.6
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-g
+     - 4b03c9b
+     - coronet_vlsq
+     - ECO
+     - +11.9
+     - 0
+     - +11.5
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-part-c
+     - 4b03c9b
+     - coronet_vlsq
+     - sign-off groups
+     - pass
+     - 0
+     - pass
+     - -
+     - -
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-i
+     - 8301c64
+     - coronet_vlsq
+     - ECO
+     - +12.9
+     - 0
+     - +11.4
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
