@@ -147,6 +147,10 @@ check-flow:
 # The BIST index map and the scan chain definitions in doc/ are written from
 # the RTL, the chain files and the placed layouts. DOC_TOP_RUN and
 # DOC_SLICE_RUN name the runs that made those layouts in the documents' text.
+# The flat timing and slice budget tables of the integration notes are
+# written from a folder of sign-off's own checks, with the slice's
+# constraints and latency that the budget check read, and DOC_CHECKS_RUN
+# and DOC_CHECKS_COMMIT name the run that made it.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
 DOC_TOP_RUN    ?= top-lat-a (commit f90b0c3)
@@ -157,24 +161,42 @@ BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefi
                 --top-run "$(DOC_TOP_RUN)" --slice-run "$(DOC_SLICE_RUN)"
 SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 
+DOC_CHECKS        ?= $(SIGNOFF_CHECKS_OUT)
+DOC_SLICE_TIMING  ?= $(SLICE_OUT)/timing
+DOC_SLICE_LATENCY ?= $(SLICE_VIEWS)/vlsq_slice_slow.latency
+DOC_CHECKS_RUN    ?= top-so-c
+DOC_CHECKS_COMMIT ?= e3af311
+TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) --latency $(DOC_SLICE_LATENCY) \
+                  --modes $(SIGNOFF_MODES) --run "$(DOC_CHECKS_RUN)" --commit "$(DOC_CHECKS_COMMIT)"
+
 .PHONY: doc-tables doc-tables-check doc-tables-selftest
 doc-tables:
+	python3 scripts/timing_tables.py --checks $(DOC_CHECKS) $(TIMING_DOC_ARGS) --doc doc/integration.rst
 	@$(call need_files,doc-tables,$(DOC_TOP_DEF) $(DOC_SLICE_DEF))
 	python3 scripts/bist_map.py write $(BIST_MAP_ARGS) --out doc/bist_map.rst
 	python3 scripts/scan_chains.py $(SCAN_DOC_ARGS) --out doc/scan_chains.rst
 
 # The committed documents against fresh ones, and the map against the bench's
-# defect runs in the logs of make xsim
+# defect runs in the logs of make xsim. Each part runs as far as its own
+# inputs allow, and the target fails if any part fails.
 doc-tables-check:
-	@$(call need_files,doc-tables-check,$(DOC_TOP_DEF) $(DOC_SLICE_DEF) build/xsim/runs.txt)
 	failed=0; \
-	python3 scripts/bist_map.py check $(BIST_MAP_ARGS) --doc doc/bist_map.rst --runs build/xsim/runs.txt || failed=1; \
-	python3 scripts/scan_chains.py $(SCAN_DOC_ARGS) --check doc/scan_chains.rst || failed=1; \
+	python3 scripts/timing_tables.py --checks $(DOC_CHECKS) $(TIMING_DOC_ARGS) --doc doc/integration.rst --check \
+	  || failed=1; \
+	if ( $(call need_files,doc-tables-check,$(DOC_TOP_DEF) $(DOC_SLICE_DEF) build/xsim/runs.txt) ); then \
+	  python3 scripts/bist_map.py check $(BIST_MAP_ARGS) --doc doc/bist_map.rst --runs build/xsim/runs.txt || failed=1; \
+	  python3 scripts/scan_chains.py $(SCAN_DOC_ARGS) --check doc/scan_chains.rst || failed=1; \
+	else \
+	  failed=1; \
+	fi; \
 	exit $$failed
 
 # Each check must fail on a spoiled input: the slice's fail flags with the SDB
 # and LRB pairs swapped, defect logs in which a model spoiled the wrong macro
-# or the bench did not pass, and a slice chain file with one flop missing
+# or the bench did not pass, a slice chain file with one flop missing, and
+# checks whose flat log of func at SS lacks the line of u_slice2, whose pin
+# times of func lack the last 700 lines or stop within a line. The timing
+# tables must then leave the document as it was.
 DOC_SELFTEST := build/doc-selftest
 
 doc-tables-selftest:
@@ -199,6 +221,23 @@ doc-tables-selftest:
 	! python3 scripts/scan_chains.py --slice-chains $(DOC_SELFTEST)/scan_chains.txt --top-def none \
 	  > $(DOC_SELFTEST)/scan.log
 	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to 791" $(DOC_SELFTEST)/scan.log
+	cp doc/integration.rst $(DOC_SELFTEST)/integration.rst
+	for spoil in region lines cut; do \
+	  mkdir -p $(DOC_SELFTEST)/$$spoil/flat $(DOC_SELFTEST)/$$spoil/budgets && \
+	  cp $(DOC_CHECKS)/flat/*.log $(DOC_SELFTEST)/$$spoil/flat/ && \
+	  cp $(DOC_CHECKS)/budgets/*.tsv $(DOC_SELFTEST)/$$spoil/budgets/ || exit 1; \
+	done
+	sed -i '/^REGION u_slice2 /d' $(DOC_SELFTEST)/region/flat/func-slow.log
+	head -n -700 $(DOC_CHECKS)/budgets/func.tsv > $(DOC_SELFTEST)/lines/budgets/func.tsv
+	head -c -3 $(DOC_CHECKS)/budgets/func.tsv > $(DOC_SELFTEST)/cut/budgets/func.tsv
+	for spoil in region lines cut; do \
+	  ! python3 scripts/timing_tables.py --checks $(DOC_SELFTEST)/$$spoil $(TIMING_DOC_ARGS) \
+	    --doc $(DOC_SELFTEST)/integration.rst > $(DOC_SELFTEST)/timing-$$spoil.log || exit 1; \
+	done
+	grep "^FAIL timing_tables: .*/func-slow.log reports no REGION u_slice2" $(DOC_SELFTEST)/timing-region.log
+	grep "^FAIL timing_tables: .*/func.tsv lacks .* pins of u_slice3" $(DOC_SELFTEST)/timing-lines.log
+	grep "^FAIL timing_tables: .*/func.tsv ends in the middle of a line" $(DOC_SELFTEST)/timing-cut.log
+	cmp doc/integration.rst $(DOC_SELFTEST)/integration.rst
 	@echo "the document checks rejected every spoiled input"
 
 # =============================================================================

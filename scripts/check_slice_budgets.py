@@ -71,6 +71,16 @@ def port_group(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
 
+def outside_time(direction, time, clock, latency, period, uncertainty):
+    """The time that the top uses outside a pin, counted from the mean clock
+    arrival at the slice's registers (its clk pin plus its own latency). At
+    an output it is what is left of the cycle after the top's required time."""
+    mean = clock + latency
+    if direction == "in":
+        return time - mean
+    return period - uncertainty - (time - mean)
+
+
 # ------------------------------------------------------------------------------
 # Check of one mode
 # ------------------------------------------------------------------------------
@@ -81,9 +91,6 @@ def check_mode(mode, times_path, budget_path, latency):
     if abs(top_period - period) > 0.01:
         raise Failure(f"the top runs clk at {top_period} ps, the slice's budgets at {period} ps")
 
-    # The time that the top uses outside each pin, counted from the mean clock
-    # arrival at the slice's registers (its clk pin plus its own latency). At
-    # an output it is what is left of the cycle after the top's required time.
     worst = {}
     untimed = defaultdict(set)
     failures = []
@@ -96,11 +103,7 @@ def check_mode(mode, times_path, budget_path, latency):
         if time is None:
             untimed[instance].add(port_group(pin))
             continue
-        mean = clocks[instance] + latency
-        if direction == "in":
-            used = time - mean
-        else:
-            used = period - uncertainty - (time - mean)
+        used = outside_time(direction, time, clocks[instance], latency, period, uncertainty)
         margin = budget - used
         key = (instance, direction, port_group(pin))
         if key not in worst or margin < worst[key][0]:
