@@ -451,27 +451,28 @@ between the rows from one column to the next, so that each rail has a
 bump in every column. Over the centre column, where the top draws nine
 tenths of its own power, a middle row at y = 65.88 um adds the rail that
 the south row lacks in four columns, and three bumps of each rail stand
-at half the pitch between them. The bumps are listed below, with the x of
-the M9 strap under each bump's centre.
+at half the pitch between them. The columns are placed so that one of
+these half-pitch bumps stands over the middle of the centre column. The
+bumps are listed below, with the x of the M9 strap under each bump's
+centre.
 
 ====== ======= ============== ============================================ ======
 Rail   Row     y (um)         Strap x (um)                                 Bumps
 ====== ======= ============== ============================================ ======
-VDD    south   33.0           14.09 + 86.4k, k = 0 to 12                   13
-VDD    south   33.0           510.89, 554.09, 597.29                       3
-VDD    north   98.76          57.29 + 86.4k, k = 0 to 11                   12
-VDD    middle  65.88          489.29, 575.69                               2
-VSS    north   98.76          11.39 + 86.4k, k = 0 to 12                   13
-VSS    north   98.76          508.19, 551.39, 594.59                       3
-VSS    south   33.0           54.59 + 86.4k, k = 0 to 11                   12
-VSS    middle  65.88          529.79, 616.19                               2
+VDD    south   33.0           41.09 + 86.4k, k = 0 to 11                   12
+VDD    south   33.0           494.69, 537.89, 581.09                       3
+VDD    north   98.76          84.29 + 86.4k, k = 0 to 11                   12
+VDD    middle  65.88          516.29, 602.69                               2
+VSS    north   98.76          38.39 + 86.4k, k = 0 to 11                   12
+VSS    north   98.76          491.99, 535.19, 578.39                       3
+VSS    south   33.0           81.59 + 86.4k, k = 0 to 11                   12
+VSS    middle  65.88          470.39, 556.79                               2
 ====== ======= ============== ============================================ ======
 
-Each rail has 30 bumps and 445 feed points, and its 547 mA (section 8.1,
-an estimate of the earlier layout) comes to about 18 mA a bump. The
-feed points of a bump span 16 um around its row. The SoC's bumps must feed
-the M9 straps at these points or more densely. A sparser pattern must be
-analyzed again.
+Each rail has 29 bumps and 435 feed points, and its current (section 8.1)
+comes to about 19 mA a bump. The feed points of a bump span 16 um around
+its row. The SoC's bumps must feed the M9 straps at these points or more
+densely. A sparser pattern must be analyzed again.
 
 8.3 Static drop
 ---------------
