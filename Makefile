@@ -269,7 +269,11 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 # Every level from a clean build to GDS, sign-off of each, then the project's
 # own checks. The slice's sign-off runs beside the top's layout and sign-off,
 # since the top needs only the slice's routed views. Every step runs, and the
-# summary fails unless each level gives SIGNOFF PASS and each check passes. A
+# summary fails unless each level gives SIGNOFF PASS and each check passes.
+# The slice's views are written before the top's make starts, because the
+# top's synthesis takes the slice's Liberty only if it exists when make reads
+# this file; from a clean checkout the top was otherwise synthesized without
+# it and built again by the checks that followed. A
 # miss listed in signoff/pending as signoff-step-NAME shows as OPEN, and a
 # listed step that passes fails. SIGNOFF_FLAGS passes --release or --record
 # to both runs; each run's console output goes to build/signoff/NAME.log.
@@ -277,6 +281,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory vlsq_slice-final
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/vlsq_slice.lef
 	mkdir -p build/signoff
 	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
 	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
