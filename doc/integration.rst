@@ -11,41 +11,78 @@ cores and therefore two instances of the block, each on its own ``clk``
 and each a node of the SoC's register ring. The block is a strip of
 1073.088 by 131.76 um in ASAP7, delivered as the views of ``coronet_vlsq``
 listed in section 10, with the four hardened ``vlsq_slice`` instances
-inside it. Each slice is 228.744 by 100.44 um.
+inside it. The block's die is 141,390 um2. Each slice is 228.744 by
+100.44 um (22,975 um2), and 63.3% of its 22,621 um2 core is used after
+routing. The slices stand at y = 4.32 um and x = 6.048 and 242.784 um
+(R0), and x = 601.536 and 838.272 um (mirrored, MY).
 
-Every figure below names the run and commit that produced it. The
-outline, the pin places and the supply feed are those of the layouts
-top-lat-a and slice-lat-a (commit f90b0c3), whose sign-off has not yet
-run. The timing and power figures are still those of the earlier layout,
-run top-fix-c (commit 54c5c9c) for the top and slice-final, signed off as
-slice-signoff-b (commit 57e37c9), for the slice. Figures that rest on the
-SRAM estimates are marked as estimates (section 9).
+Every figure below names the run and commit that produced it. The layouts
+are the clean build of commit e3af311, run slice-rel-a for the slice and
+top-rel-a for the top. Sign-off of that build was recorded in the runs
+rec-slice and rec-top, and the hand-off views were written from it at
+commit 3d0eed4 (section 10). Flat timing across both levels and the
+slice's port budgets at the top are given by the generated tables of
+sections 6 and 7. Figures that rest on the SRAM estimates are marked as
+estimates (section 9).
+
+The sign-off figures of the two levels are listed below. Setup and hold
+are the worst over the four modes, and power is that of ``func`` at TT
+(section 8.1).
+
+================ =============== ============== ============ ======================
+Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
+================ =============== ============== ============ ======================
+``vlsq_slice``   +5.4            +6.8           83.2         rec-slice, e3af311
+``coronet_vlsq`` +23.4           +9.8           45.7         rec-top, e3af311
+================ =============== ============== ============ ======================
+
+The top's power is that of its own cells and the descriptor table, without
+the four slices.
 
 2 Clocks
 ========
 
-The block has two clocks, asynchronous to each other. Their pins and the
-mean clock arrival at the block's registers (the clock latency inside the
-block, from the sign-off run of top-fix-c) are listed below.
+The block has two clocks, asynchronous to each other. Their pins in
+top-rel-a are listed below.
 
-============= ============ =================== ================================ ========= ========= =========
-Clock         Frequency    Modes               Pin                              SS (ps)   TT (ps)   FF (ps)
-============= ============ =================== ================================ ========= ========= =========
-``clk``       1.188 GHz    ``func``, ``mbist`` North edge, x = 550.908 um, M5   586.3     396.9     290.1
-``clk``       200 MHz      ``shift``,          as above                         586.4     397.0     290.2
+============= ============ =================== ================================
+Clock         Frequency    Modes               Pin
+============= ============ =================== ================================
+``clk``       1.188 GHz    ``func``, ``mbist`` North edge, x = 537.084 um, M5
+``clk``       200 MHz      ``shift``,          as above
                            ``capture``
-``ring_clk``  100 MHz      ``func``, ``mbist`` West edge, y = 129.372 um, M4    397.4     299.8     242.0
-============= ============ =================== ================================ ========= ========= =========
+``ring_clk``  100 MHz      ``func``, ``mbist`` West edge, y = 129.372 um, M4
+============= ============ =================== ================================
 
 ``clk`` is twice the pixel clock. ``ring_clk`` runs the ring and is not
 used in the test modes, where it must be held low (section 4). Setup is
 timed at SS (0.63 V, 100 C) with 25 ps of uncertainty, and hold at SS and
-FF with 8 ps, both with 5% on-chip variation. The latencies are those of
-top-fix-c. In that run the clock-pin slew at TT exceeded the
-specification's 60 ps at 40 of 15,406 clock pins (90.7 ps), all on one
-leaf buffer of the top's tree that also drove a descriptor table macro.
-In top-lat-a each table macro has a clock buffer of its own, and its slew
-awaits sign-off.
+FF with 8 ps, both with 5% on-chip variation.
+
+Inside the block, ``clk`` is split behind one root buffer into a branch
+for the top's own registers and one for each slice. Every branch has a
+trunk of the same length (377 um, four LVT BUFx12f repeaters), and the
+branches are balanced at SS (Coronet-VLSQ Floorplan, section 3.6). A
+slice's arrival is the arrival at its ``clk`` pin plus the slice's own
+latency, the mean arrival at its registers behind that pin. The mean
+arrival of each branch after balancing, as logged by the clock stage of
+top-rel-a with estimated wires, and the slice's own latency from the views
+of slice-rel-a (commit e3af311) are listed below.
+
+========= ================= =================== ====================
+Corner    Top core (ps)     Slices (ps)         Slice's own (ps)
+========= ================= =================== ====================
+SS        518               512 to 523          264.6
+TT        -                 -                   189.0
+FF        305               306 to 308          145.8
+========= ================= =================== ====================
+
+The clock stage logs the branches at SS and FF only. The Liberty views of
+both levels (section 10) carry the latency of the routed tree at every
+corner, that of ``ring_clk`` included. Every SRAM macro, in the slices
+and in the descriptor table, has a clock buffer of its own, because on a
+register leaf its clock pins took the leaf's clock-pin slew past the limit
+of 60 ps at TT (Coronet-VLSQ Floorplan, sections 2.6 and 3.6).
 
 3 Resets
 ========
@@ -114,22 +151,22 @@ pins are in the Coronet-VLSQ Scan Chains document.
 
 Every signal pin is on M5 at the north and south edges and on M4 at the
 west and east edges. The pins are listed below by edge, with their places
-in the placed layout of top-lat-a.
+in the layout of top-rel-a (commit e3af311).
 
 ======= ================================================ ===== ==============================================
 Edge    Pins                                             Count Place (um)
 ======= ================================================ ===== ==============================================
 North   ``vrf_st_data``, ``vrf_ld_data``, ``vrf_ld_be``  1088  Above slice N for bits 128N to 128N + 127
         bits of slice N                                        (16N to 16N + 15 of ``vrf_ld_be``), 272 each,
-                                                               x = 7.4 to 150.6, 251.1 to 394.3, 706.4 to
-                                                               849.7 and 950.1 to 1093.3
-North   ``disp_*``, ``vrf_st_valid``, ``vrf_st_ready``,  108   Centre row, x = 486.9 to 613.8, with
+                                                               x = 7.4 to 144.2, 244.1 to 380.9, 692.2 to
+                                                               828.9 and 928.9 to 1065.7
+North   ``disp_*``, ``vrf_st_valid``, ``vrf_st_ready``,  108   Centre row, x = 473.1 to 599.4, with
         ``vrf_ld_valid``, ``vrf_ld_ready``,                    ``vrf_ld_ready``, ``clk`` and ``vrf_ld_err``
-        ``vrf_ld_vreg``, ``vrf_ld_err``, ``clk``,              at x = 549.8 to 552.1
+        ``vrf_ld_vreg``, ``vrf_ld_err``, ``clk``,              at x = 536.0 to 538.2
         ``rst_n``
-South   ``tcmN_*``                                       2464  Under slice N, 616 each, x = 25.5 to 240.5,
-                                                               269.1 to 484.2, 616.5 to 831.6 and 860.2 to
-                                                               1075.6
+South   ``tcmN_*``                                       2464  Under slice N, 616 each, x = 25.5 to 233.6,
+                                                               262.2 to 470.8, 602.7 to 810.8 and 839.4 to
+                                                               1047.6
 West    ``ring_clk``, ``ring_rst_n``                     2     North end, y = 129.4 and 128.6
 West    ``scan_out[71:0]``, ``scan_in[71:0]``            144   y = 69.9 to 127.7 and 11.3 to 69.1, bit 0
                                                                at the south end of each
@@ -422,21 +459,25 @@ the slice's own sign-off then no longer covers that copy.
 -----------
 
 The power below is sign-off's analysis in ``func`` at TT (0.7 V) with the
-activity of the bench workload. The current per rail is the power over
-0.7 V, and ``VSS`` returns what ``VDD`` draws. All figures are estimates,
-because they include the SRAM power estimates of section 9, and they are
-those of the earlier layout (top-fix-c and slice-signoff-b) until the
-sign-off of top-lat-a and slice-lat-a has run.
+activity of the bench workload, in the record runs of both levels. The
+block's power is the top's own and four times the slice's, 45.7 + 4 x 83.2
+= 378.4 mW. The current per rail is the power over 0.7 V, and ``VSS``
+returns what ``VDD`` draws. All figures are estimates, because they
+include the SRAM power estimates of section 9.
 
-============================== ============ =============== ==========================
-Part                           Power (mW)   Per rail (mA)   Run, commit
-============================== ============ =============== ==========================
-Block                          383.0        547             top-fix-c, 54c5c9c
-Each slice                     84.1         120             slice-signoff-b, 57e37c9
-Slice SRAMs, of that           53.5         76              slice-signoff-b, 57e37c9
-Descriptor table, two macros   23.0         33              top-fix-c, 54c5c9c
-Top's own cells                23.5         34              top-fix-c, 54c5c9c
-============================== ============ =============== ==========================
+================================= ============ =============== ====================
+Part                              Power (mW)   Per rail (mA)   Run, commit
+================================= ============ =============== ====================
+Block                             378.4        541             rec-top and
+                                                               rec-slice, e3af311
+Each slice                        83.2         119             rec-slice, e3af311
+Slice SRAMs (five), of that       53.4         76              rec-slice, e3af311
+Slice clock, of that              6.5          9.3             rec-slice, e3af311
+Slice leakage, of that            0.74         1.1             rec-slice, e3af311
+Top's own cells and table         45.7         65              rec-top, e3af311
+Descriptor table, of that         23.0         33              rec-top, e3af311
+Top clock, of that                6.0          8.6             rec-top, e3af311
+================================= ============ =============== ====================
 
 8.2 Supply feed
 ---------------
@@ -470,7 +511,7 @@ VSS    middle  65.88          470.39, 556.79                               2
 ====== ======= ============== ============================================ ======
 
 Each rail has 29 bumps and 435 feed points, and its current (section 8.1)
-comes to about 19 mA a bump. The feed points of a bump span 16 um around
+comes to about 18.7 mA a bump. The feed points of a bump span 16 um around
 its row. The SoC's bumps must feed the M9 straps at these points or more
 densely. A sparser pattern must be analyzed again.
 
@@ -485,29 +526,24 @@ its pin shapes. The slice's M6 pins are cut into 20 shapes along each
 strap, with an M7 pair of the top over each column of shapes, so that a
 slice's current is drawn across its width.
 
-The top's drop on the grid of top-lat-a has not yet been measured by
-sign-off. It was estimated with the layout tool's static solver, with the
-instance powers, layer resistances and feed of the sign-off run of
-top-fix-c, on a routed layout of the new outline. The drops are listed
-below. All are estimates.
+Sign-off measured the top's drop on the layout of top-clock-g (run
+top-part-c, commit 4b03c9b), which has the grid and bumps of top-rel-a.
+Its worst points were the root buffer of the clock trunks
+(``clk_trunk_root``, on ``VDD``) and a register of the descriptor table
+(on ``VSS``). The release run on the final layouts gives
+the figures of record for both levels. The drops are listed below in % of
+0.7 V, for ``VDD`` and ``VSS``. All are estimates.
 
-============== ========== ==================== ==================== =========== ============================
-Level          Share      VDD                  VSS                  State       Run, commit
-============== ========== ==================== ==================== =========== ============================
-Slice          1.0%       0.55% (3.9 mV)       0.50% (3.5 mV)       met         slice-signoff-b, 57e37c9
-Top, measured  1.5%       5.12% (35.9 mV)      4.95% (34.7 mV)      missed      top-fix-c, 54c5c9c
-Top, estimate  1.5%       1.26% (8.8 mV)       1.37% (9.6 mV)       estimated   grid of f90b0c3
-Both           2.5%       1.81%                1.87%                estimated   slice-signoff-b and the
-                                                                                estimate above
-============== ========== ==================== ==================== =========== ============================
+=============================== ========== ========================= ==========================
+Level and layout                Share      Drop, VDD and VSS         Run, commit
+=============================== ========== ========================= ==========================
+Top, layout of top-clock-g      1.5%       1.07 and 1.19             top-part-c, 4b03c9b
+Slice, slice-rel-a              1.0%       (release run)             slice-rel-a, e3af311
+Top, top-rel-a                  1.5%       (release run)             top-rel-a, e3af311
+=============================== ========== ========================= ==========================
 
-In top-fix-c the top's worst points were at the middles of ``u_slice3``
-(VDD) and ``u_slice0`` (VSS), where the analysis drew a whole slice's
-current from one point of each M6 pin. The estimates
-of each step of the grid change are given in section 3.4.5 of the
-Coronet-VLSQ Floorplan. The slice's own drop has not been measured on
-slice-lat-a, and the drop inside a slice copy with the top's feed has not
-been estimated.
+The steps of the top's grid and feed and their estimated drops are given
+in section 3.4.5 of the Coronet-VLSQ Floorplan.
 
 9 SRAM figures
 ==============
@@ -603,30 +639,50 @@ the hold margin that the top's layout keeps at the slice pins.
 ``make handoff-selftest`` shows the check failing on a LEF without
 ``vrf_ld_err`` and on a flat arc 12.5 ps away from the view.
 
+10.4 Results
+------------
+
+``make handoff`` on the clean build (commit 3d0eed4) gave HANDOFF PASS at
+both levels. The largest difference between the slice's Liberty arcs and
+flat timing of the same paths is listed below.
+
+=========== ======================
+Corner      Largest difference
+=========== ======================
+SS          1.16 ps
+FF          1.49 ps
+=========== ======================
+
 11 What is not checked
 ======================
 
 The block is not signed off. The items below are open or were not run on
-the hand-off layout, and each open one stands with its figure in
+the final layouts, and each open one stands with its figure in
 ``signoff/pending``.
 
-* The top's design rule check was not run. The router's checker and
-  sign-off's routing check find no violation at either level.
+* The record runs (rec-slice, rec-top) ran the bench, size, placement,
+  routing, power, parasitics and timing checks. The static drop, the
+  clock-pin slew and the other electrical checks, LVS, equivalence,
+  clock-domain crossings, gate-level simulation, coverage and mutants of
+  the final layouts are given by the release run.
+* The top's design rule check (top-drc-c, commit e3af311, sign-off 1.6d)
+  fails only M4.W.3, with 2955 markers in the 303 of 1512 windows that it
+  drew. Every marker lies over a slice's SRAM column, on an M4 landing pad
+  of the slice's SRAM grid. This is a fault of the check, which draws LEF
+  pins only for black boxes at its own level, so at the top each pad
+  stands alone. The slice's own check, which draws them, passes. The
+  router's checker finds no violation at either level.
 * The kit has no antenna rules, so antennas are not checked at either
   level.
-* The top's static drop (section 8.3) and its clock-pin slew (section 2)
-  missed their limits in top-fix-c. Top-lat-a has the new grid, bumps and
-  table clock buffers, and its drop is estimated at 1.26% on VDD and
-  1.37% on VSS, but neither figure has been measured by sign-off.
-* The scan ports miss the 40% budget in ``func`` and ``mbist``
-  (section 6), which the specification does not ask for.
-* The slice's port budgets miss at the top by up to 47.5 ps (section 7,
-  top-fix-c). The slice's routed utilization was 65.6% in slice-final
-  against 62% within 2 points, and it is 60.9% in slice-lat-a, which has
-  not been signed off.
-* The bench workload sustains gathers at 0.865 of one register a cycle
-  (sign-off bench of top-fix-c), because the sequencer may not reuse one
-  of its 32 registers before a load's last beat, about 37 cycles after
-  acceptance.
+* Any slice port group that takes more than its budget at the top is
+  listed in section 7.
+* 32-bit gathers of two registers are sustained at 0.446 gather a cycle
+  in the bench workload (rec-top, e3af311), against the project's own
+  goal of 0.5, because each holds its register pair for 30 + X cycles and
+  frees it a cycle later (Coronet-VLSQ Interface Specification,
+  section 5.2).
+* The drop inside a slice copy with the top's feed is not estimated,
+  because sign-off measures the slice with every pin shape as an ideal
+  feed, and the top's analysis takes a slice by its pins.
 * No dynamic drop, electromigration or crosstalk check was run.
 * The SRAM figures are estimates (section 9).
