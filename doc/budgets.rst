@@ -54,7 +54,11 @@ The strip is 1048.9 um long, with the top core between x = 459.4 um and
 group (``ctl_*``, ``sts_*``, ``rst_n``, the clock and the test pins) and
 the ``vrf_ld_err`` and ``vrf_ld_ready`` pins on its north edge, between
 132.3 um and 221.5 um from its outer end. The longest route of each kind is
-given below for each placed position, in um.
+given below for each placed position, in um. These lengths are those of the
+first outline, on which the budgets were derived. The final strip is
+1073.1 um long with wider slices (Coronet-VLSQ Floorplan, section 3.1), and
+the budget check of the final layout is given in the Coronet-VLSQ
+Integration Notes, section 7.
 
 ========== ========== ================ ============== ============ ============== =============
 Instance   Placement  Control group    ctl_* from     sts_* and    Centre pin to  West edge to

@@ -395,7 +395,7 @@ enables). The centre row holds ``disp_*``, ``vrf_st_valid``,
 ``vrf_st_ready``, ``vrf_ld_valid``, ``vrf_ld_ready``, ``vrf_ld_vreg``,
 ``vrf_ld_err``, ``clk`` and ``rst_n``. ``vrf_ld_ready``, ``clk`` and
 ``vrf_ld_err``, which reach all four slices, stand in the middle of the
-row at x = 549.8 to 552.1 um, halfway between the outer slices' pins. At
+row at x = 536.0 to 538.2 um, halfway between the outer slices' pins. At
 the row's east end, as first placed, ``vrf_ld_ready`` was 57 um further
 from ``u_slice0`` than the port budgets assume.
 
