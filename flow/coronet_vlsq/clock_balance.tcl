@@ -269,8 +269,7 @@ set arrivals [branch_arrivals $slice_latency [lindex $core_roots 0]]
 
 # The tree builder stops at the test clock mux, which drove the ring node's
 # registers with no tree (a clock slew of 503 ps at SS). The mux's output
-# is split into two leaf buffers by x, each placed at the middle of its
-# registers.
+# is split into leaf buffers, each placed at the middle of its registers.
 set ring_net [$block findNet ring_clk]
 set ring_mux {}
 while { $ring_mux eq {} } {
@@ -297,10 +296,37 @@ set ring_mux_net [[$ring_mux findITerm Y] getNet]
 set ring_sinks [lmap iterm [$ring_mux_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 set ring_sinks [lsort -command { apply { { a b } {
   expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] } } } } $ring_sinks]
-set half [expr { [llength $ring_sinks] / 2 }]
+# The registers are grouped in x order into leaves of at most 24 and
+# 30 um across. Split into two halves by x, most of them sat in a few um
+# at the column's east edge while the other half spread over 127 um, and
+# that leaf gave 96.5 ps of clock slew at TT.
+set ring_groups {}
+set group {}
+set group_x0 0
+set group_y0 0
+set group_y1 0
+set dbu_leaf [$block getDbUnitsPerMicron]
+foreach iterm $ring_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set y0 [expr { [llength $group] ? min($group_y0, $y) : $y }]
+  set y1 [expr { [llength $group] ? max($group_y1, $y) : $y }]
+  if { [llength $group] && ([llength $group] >= 24 || $x - $group_x0 > 30 * $dbu_leaf || $y1 - $y0 > 30 * $dbu_leaf) } {
+    lappend ring_groups $group
+    set group {}
+    set y0 $y
+    set y1 $y
+  }
+  if { ![llength $group] } {
+    set group_x0 $x
+  }
+  lappend group $iterm
+  set group_y0 $y0
+  set group_y1 $y1
+}
+lappend ring_groups $group
 set ring_leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set ring_leaves {}
-foreach part [list [lrange $ring_sinks 0 [expr { $half - 1 }]] [lrange $ring_sinks $half end]] {
+foreach part $ring_groups {
   set name ring_clk_leaf_[llength $ring_leaves]
   set xs [lmap iterm $part { lindex [[$iterm getInst] getLocation] 0 }]
   set ys [lmap iterm $part { lindex [[$iterm getInst] getLocation] 1 }]
