@@ -164,8 +164,8 @@ SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 DOC_CHECKS        ?= $(SIGNOFF_CHECKS_OUT)
 DOC_SLICE_TIMING  ?= $(SLICE_OUT)/timing
 DOC_SLICE_LATENCY ?= $(SLICE_VIEWS)/vlsq_slice_slow.latency
-DOC_CHECKS_RUN    ?= top-so-c
-DOC_CHECKS_COMMIT ?= e3af311
+DOC_CHECKS_RUN    ?= top-release-a
+DOC_CHECKS_COMMIT ?= bb55daf
 TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) --latency $(DOC_SLICE_LATENCY) \
                   --modes $(SIGNOFF_MODES) --run "$(DOC_CHECKS_RUN)" --commit "$(DOC_CHECKS_COMMIT)"
 
