@@ -717,3 +717,91 @@ figure that the stage does not give.
      - 0
      - -
      - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - top-clock-j
+     - d8e79d7
+     - coronet_vlsq
+     - ECO
+     - +16.5
+     - 0
+     - +11.5
+     - -
+     - 0
+     - -
+     - `Top clock at both corners and slice port paths <clock_balance.rst>`__
+   * - slice-rel-a
+     - e3af311
+     - vlsq_slice
+     - routed (clean build)
+     - +5.3
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 11,715
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-rel-a
+     - e3af311
+     - coronet_vlsq
+     - ECO (clean build)
+     - +12.9
+     - 0
+     - +11.4
+     - -
+     - 0
+     - 11,126
+     - `Release 1.0 sign-off <release.rst>`__
+   * - rec-slice
+     - e3af311
+     - vlsq_slice
+     - sign-off groups, recorded
+     - +5.4
+     - 0
+     - +6.8
+     - -
+     - -
+     - 11,715
+     - `Release 1.0 sign-off <release.rst>`__
+   * - rec-top
+     - e3af311
+     - coronet_vlsq
+     - sign-off groups, recorded
+     - +23.4
+     - 0
+     - +9.8
+     - -
+     - -
+     - 11,027
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-drc-c
+     - e3af311
+     - coronet_vlsq
+     - design rule check
+     - -
+     - -
+     - -
+     - -
+     - 2,955 (M4.W.3)
+     - -
+     - `Release 1.0 sign-off <release.rst>`__
+   * - slice-release-a
+     - bb55daf
+     - vlsq_slice
+     - sign-off, release
+     - +5.4
+     - 0
+     - +6.8
+     - -
+     - 0
+     - 11,715
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-release-a
+     - bb55daf
+     - coronet_vlsq
+     - sign-off, release
+     - +15.2
+     - 0
+     - +5.4
+     - -
+     - 2,881 (M4.W.3)
+     - 11,126
+     - `Release 1.0 sign-off <release.rst>`__

@@ -1,0 +1,103 @@
+======================
+Release 1.0 sign-off
+======================
+
+The release layouts were built from a clean clone of e3af311 with an empty
+build folder (slice-rel-a and top-rel-a), with four threads. The record of
+each level was written first in runs of its own with ``--record`` on the
+groups that give the recorded figures (rec-slice and rec-top), because a
+release run compares its figures with the committed record. The release
+runs then used ``make signoff SIGNOFF_FLAGS=--release`` on bb55daf, whose
+sources for the layouts and for sign-off are those of e3af311.
+
+1 Build
+=======
+
+From the clean clone, make built the top twice. The top's synthesis took
+the slice's Liberty only if it existed when make read the Makefile, so the
+first top was synthesized without it, and the own checks that followed
+synthesized and laid out the top again with it. The second build is the
+one signed off; the flow now writes the slice's views before the top's make
+starts (d57b181). The design rule check top-drc-c and the record run
+rec-top started while the second build was being written, so their inputs
+may mix the two builds. The release runs read the second build alone.
+
+============== ======== ============== ================= ================
+Layout         Level    Placed         Flow setup SS     Flow hold FF
+============== ======== ============== ================= ================
+slice-rel-a    slice    61.0%          +5.3              +6.5
+top-rel-a      top      -              +12.9 (ECO)       +11.4 (ECO)
+============== ======== ============== ================= ================
+
+2 Release runs
+==============
+
+The slice gives SIGNOFF PASS with the release bars (slice-release-a)::
+
+    PASS  slack        72 of 72 items passed, 2961 s
+    PASS  ir           2 of 2 items passed, 3347 s
+    PASS  drc          3 of 3 items passed, 3830 s
+    PASS  gatesim      24 of 24 items passed, 3910 s
+    PASS  mutants      2 of 2 items passed, 4212 s
+    PASS  clocks       20 of 20 items passed, 4548 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS vlsq_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The top failed three groups (top-release-a)::
+
+    FAIL  drc          3 of 4 items passed, 3845 s
+          fail rule/M4.W.3: 2881 of 'M4 vertical width may not be an even
+          integer multiple of its minimum width' ... [open: tool: ...]
+    FAIL  clocks       22 of 26 items passed, 3865 s
+          fail slew/func/TT: 96.499 ps (at most 60),
+          u_ring_node.u_busy_sync.meta_q$_SDFF_PP0_/CLK; 40 of 15407 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+          fail vlsq_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL coronet_vlsq (not signed off): 27 passed; failed: drc,
+    clocks, levels
+
+* ``drc``: the listed tool fault (``signoff/pending``), which fails any
+  release run while it is open. Every marker lies over a slice's SRAM
+  column.
+* ``clocks``: the ring registers behind the test clock mux were split into
+  two leaves by x. Most sat in a few um at the column's east edge, and the
+  other leaf drove 42 registers spread over 127 um. The ring leaves are now
+  grouped by distance (at most 24 registers and 30 um across), five in
+  top-clock-j (d8e79d7).
+* ``levels``: the top's run reached this check before the slice's run had
+  passed on the same GDS, since the two run side by side.
+
+The other groups of the top passed: slack (setup +15.2 ps at SS, hold
++5.4 ps at FF), drop 1.08% of 0.7 V on the worse rail, bench 16 of 16,
+gate-level 24 of 24, mutants 93.3% (95.0% of control), coverage 98.8% of
+lines and 97.6% of branches, crossings 13 of 13, equivalence, LVS,
+electrical, constraints and the record.
+
+3 Own checks
+============
+
+``make signoff-checks`` on those results (checks-a)::
+
+    PASS vlsq_slice             SIGNOFF PASS
+    FAIL coronet_vlsq           SIGNOFF FAIL
+    PASS flat-timing
+    OPEN slice-budgets
+    PASS slvt-share
+    PASS final-floorplan
+    PASS ir-share
+    PASS scan-sim-vlsq_slice
+    PASS scan-sim-coronet_vlsq
+
+Flat timing passes in every mode: setup +5.7 ps at SS and hold +6.6 ps at
+FF at worst. The budgets miss only at ``vrf_ld_data`` and ``vrf_ld_be`` of
+``u_slice0`` (up to 10.4 ps) and ``u_slice2`` (up to 6.2 ps), listed in
+``signoff/pending``. The tables are in the Coronet-VLSQ Integration Notes,
+sections 6 and 7.
+
+4 Hand-off views
+================
+
+``make handoff`` on the clean build (3d0eed4) gives HANDOFF PASS at both
+levels. The slice's Liberty arcs differ from flat timing of the same paths
+by at most 1.16 ps at SS and 1.49 ps at FF.

@@ -9,85 +9,85 @@ built in ASAP7 at 1.188 GHz as four hardened `vlsq_slice` partitions and
 the `coronet_vlsq` top, with 22 SRAM macros, one shared BIST controller
 and an 8-bit register ring on its own clock.
 
-![Routed top level: four slices, the top core at the centre and the spine along the north edge](runs/coronet_vlsq.png)
+![Routed top level: four slices with their SRAM columns, the top core and descriptor table at the centre, the spine along the north edge](runs/coronet_vlsq.png)
 
-**The design is not signed off.** RTL freeze is declared at commit
-65fa53a: from there on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message. After the crossing fixes
-(35bf928), a series cut the load round trip from 34 + X to 27 + X cycles
-for the load and gather rate goals (Budgets, section 7), and an independent
-review of it led to an oldest-first load report and output order (64a1377),
-after which each slice reports its loads in pass order (25f9f53).
-Both levels were laid out again on a wider slice outline (62% utilization)
-and a new top supply grid. On the RTL and layouts of f90b0c3, the slice gives SIGNOFF PASS in a
-whole sign-off run (slice-signoff-d), and the top's sign-off passes every group it ran but its
-design rule check, whose only failing rule is a fault of the tool (see
-`signoff/pending`); its mutants and coverage run in CI. The report and
-output order changes of 64a1377 and 25f9f53 came after those runs: CI lays
-both levels out on them, and their sign-off has not been run. Each open item stands in
-`signoff/pending`.
+**The design is signed off at the slice level, not yet at the top, and release 1.0 is not yet declared.**
+The slice gives SIGNOFF PASS with the release bars (slice-release-a). The
+top's release run (top-release-a, bb55daf) failed three groups: its design
+rule check, on a listed fault of the check itself; the clock slew of the
+ring registers (96.5 ps at TT against 60 ps), whose leaves are now grouped
+by distance in the flow (d8e79d7) and whose sign-off runs again; and the
+check that the slice's own run has judged the same GDS, which the top's run
+reached before the slice's run ended. The project's own checks pass except
+the slice port budgets of the register-file outputs (up to 10.4 ps over).
+Each open item stands in `signoff/pending` with its figure, cause and
+attempts.
+
+The release layouts are the clean build of e3af311 (slice-rel-a and
+top-rel-a). Since the layouts of f90b0c3 the slice reports its loads in pass
+order (25f9f53), which keeps every load of a reordered stream within
+27 + X cycles; the slice has its third outline (62% utilization); and the
+top's clock branches meet at FF as well as at SS, with every branch, the
+core's included, on a trunk of the same length, while the ECO stage mends
+the port paths that the two-corner repairs had padded (record "Top clock
+at both corners and slice port paths").
 
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are described in
-`runs/README.rst`, the latest in `runs/top_signoff_fixes.rst`. Figures
-that rest on the SRAMs' typical-only views or power estimates are
-estimates.
+`runs/README.rst`, the latest in `runs/release.rst`. Figures that rest on
+the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, figures recorded | slice-signoff-d, ce31b1a (layout of f90b0c3) | met |
-| Slice setup and hold, sign-off | >= 0 ps | setup +2.7 ps at SS, hold +9.8 ps | slice-signoff-c, f90b0c3 | met |
-| Slice DRC and LVS | clean | 0 violations (28,031 markers of the stock kind), LVS pass | slice-signoff-c, f90b0c3 | met |
-| Top sign-off slack | >= 0 ps in every mode | setup +18.9 ps at SS, hold +11.1 ps at FF | top-signoff-a, f90b0c3 | met |
-| Top setup at SS, flow | >= 0 ps | routed -11.4 ps, +10.1 ps after the ECO stage | top-lat-a, f90b0c3 | met |
-| Top crossings, SDC, electrical | pass | crossings 13 of 13 (top-cross-a, ce31b1a); sdc, constrained, exceptions, electrical pass | top-signoff-a, f90b0c3 | met |
-| Top clock-pin slew at TT | <= 60 ps | 55.5 ps, 0 of 15,407 pins over | top-signoff-a, f90b0c3 | met |
-| Router DRC, both levels | 0 | 0 and 0 | top-signoff-a, slice-signoff-c, f90b0c3 | met |
-| Top design rule check | 0 | only M4.W.3 fails: 1,343 markers on SRAM supply pads inside the slices, a fault of the tool | top-drc-b, f90b0c3 | open (tool) |
-| Slice utilization | 62 +/- 2% | 60.9% routed | slice-lat-a, f90b0c3 | met |
-| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 23,669 and 145,033 um2 | slice-signoff-c, top-signoff-a | met |
-| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-lat-a, f90b0c3 | met |
-| SLVT share | <= 28% | pass | make signoff-checks on f90b0c3 | met |
-| Static IR drop, slice share | <= 1.0% | 0.71% (estimate) | slice-signoff-c, f90b0c3 | met |
-| Static IR drop, top share | <= 1.5% | 1.32% VDD, 1.28% VSS (estimate); 2.01% and 1.99% with the slice | top-signoff-a, f90b0c3 | met |
-| Slice port budgets in all four positions | held | TCM response inputs of the outer copies up to 44 ps over, scan_in in the mission modes | make signoff-checks on f90b0c3 | open |
-| Flat timing across both levels | no negative slack | setup -0.3 ps at SS (inside u_slice0), hold -4.1 ps at FF (descriptor table BIST registers) | make signoff-checks on f90b0c3 | open |
-| Scan shift of every chain | pass | 72 chains pass | make signoff-checks on f90b0c3 | met |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 792-793; 8 x 1924-1925 | slice-lat-a, top-lat-a, f90b0c3 | met |
-| Store queue depth | 12 to 32 | 22 (slice 66,944 cells) | slice-final, 006523e | set |
-| Access rate | >= 1.0 | 1.000 | bench workload, 5e999f9 | met |
-| Load rate | >= 1.0 | 1.000 (0.861 before the latency cut) | bench workload, f90b0c3 | met |
-| Gather rate | >= 1.0 | 1.000 (0.865 before the latency cut) | bench workload, 5e999f9 | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.446 | bench workload, f90b0c3 | open |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X at fixed latency and with reordering at 24 seeds (46 against 39 on 64a1377) | test=load_stream, 25f9f53 | met, outside the bench list |
+| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups, record within 2% | slice-release-a, bb55daf | met |
+| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL: drc (tool fault), clock slew of the ring registers, levels (run order); 27 groups pass | top-release-a, bb55daf | open |
+| Slice setup and hold | >= 0 ps | setup +5.4 ps at SS, hold +6.8 ps at FF | slice-release-a, bb55daf | met |
+| Top setup and hold | >= 0 ps in every mode | setup +15.2 ps at SS, hold +5.4 ps at FF | top-release-a, bb55daf | met |
+| Top flow after the ECO stage | >= 0 ps | setup +12.9 ps, hold +11.4 ps (+16.5 and +11.5 with the ring leaves of top-clock-j) | top-rel-a, e3af311; top-clock-j, d8e79d7 | met |
+| Flat timing across both levels | no negative slack | setup +5.7 ps at SS, hold +6.6 ps at FF, every mode | make signoff-checks on top-release-a | met |
+| Slice port budgets in all four positions | held | vrf_ld_data and vrf_ld_be of u_slice0 up to 10.4 ps over, of u_slice2 up to 6.2 ps; all other groups met | make signoff-checks on top-release-a | open |
+| Top clock-pin slew at TT | <= 60 ps | 96.5 ps at 40 ring registers; ring leaves regrouped in top-clock-j, sign-off running | top-release-a, bb55daf | open |
+| Slice clock-pin slew | <= 60 ps | 31.6 ps | slice-release-a, bb55daf | met |
+| Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the windows drawn, every one over a slice's SRAM column, a fault of the check | top-release-a, bb55daf | open (tool) |
+| Slice DRC and LVS | clean | 0 violations (27,836 markers of the stock kind), LVS pass | slice-release-a, bb55daf | met |
+| Router DRC, both levels | 0 | 0 and 0 | slice-release-a, top-release-a | met |
+| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.58%, top 1.08% (worse rail), together within 2.5% (ir-share passes) | slice-release-a, top-release-a | met |
+| Slice utilization | 62 +/- 2% | 61.0% placed, 63.3% routed | slice-rel-a, e3af311 | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-release-a, top-release-a | met |
+| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-rel-a, e3af311 | met |
+| SLVT share | <= 28% | pass | make signoff-checks on top-release-a | met |
+| Scan shift of every chain | pass | 16 slice chains and 72 top chains pass | make signoff-checks on top-release-a | met |
+| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 802-803; 8 x 1924-1925 | slice-rel-a, top-rel-a | met |
+| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload in slice-release-a and top-release-a | met |
+| 32-bit gather rate, own goal | >= 0.5 | 0.446 (0.471 with a trial not taken in) | bench workload, top-release-a | open |
+| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-release-a | met |
 | Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
-| Forward latency | <= 8 cycles | 8 | bench workload, 5e999f9 | met |
-| BIST defect reported by its index | pass | both defect runs pass | bench bist, 35bf928 | met |
-| Bench and gate-level simulation, top | all runs pass | bench 16 of 16, gatesim 24 of 24 | top-signoff-a, f90b0c3 | met |
-| Mutants and coverage | 26 of 30 and 90% | slice 28 of 30 (93.3%), 97.9% lines, 96.6% branches (slice-signoff-d, ce31b1a); both levels pass on 64a1377; slice 28 of 30, 97.9% lines, 96.7% branches on 25f9f53 | make mutants and CI run on a clean clone of 64a1377; make mutants-vlsq_slice on 25f9f53 | met |
-| Equivalence, last netlist to RTL | proved | both levels proved (the top's after the ECO) | CI run on a clean clone of 64a1377 | met |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X at fixed latency and with reordering at 24 seeds | test=load_stream, 25f9f53 | met, outside the bench list |
+| Bench and gate-level simulation | all runs pass | slice 15 of 15 and 24 of 24; top 16 of 16 and 24 of 24 | slice-release-a, top-release-a | met |
+| Mutants and coverage | 26 of 30 and 90% | slice 93.3%, 97.9% lines, 96.7% branches; top 93.3%, 98.8% lines, 97.6% branches | slice-release-a, top-release-a | met |
+| Equivalence, last netlist to RTL | proved | both levels | slice-release-a, top-release-a | met |
+| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 1.5 ps of flat timing | make handoff, 3d0eed4 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the ordering protocol's models,
-the reference model, the RTL of both levels at full size (S = 22), the
-testbench with mutants and coverage in CI, synthesis, the floorplan at 62%
-slice utilization within the outline goals, both supply grids and the bump
-plan, scan and clock structure, both layouts with the top's ECO stage, the
-top's slack, static drop, clock slew, crossings and electrical checks, the
-load, gather and access rates, and the proof of both last netlists against
-the RTL.
+the reference model, the RTL of both levels at full size, the testbench
+with mutants and coverage in CI, synthesis, both outlines within their
+goals, both supply grids and the bump plan, scan and clock structure, both
+layouts with the top's ECO stage, the slice's whole sign-off with the
+release bars, the top's slack, drop, crossings, simulation, mutants,
+coverage, equivalence and electrical checks, flat timing across the
+levels, the hand-off views, and the load, gather and access rates.
 
-Open, each with its figure and cause in `signoff/pending`: the top's design
-rule check, whose one failing rule marks SRAM supply pads that the check
-draws without the SRAM pins inside a hardened block; flat timing across
-the levels by a few ps of setup and hold; the slice's port budgets at the
-outer copies and for the scan inputs; the 32-bit gather rate against its
-own goal; and the load stream run, which passes but stands outside the
-full list of bench runs. Sign-off of the last RTL changes (64a1377 and
-25f9f53) has not been run. A CI step that stands in the pending list (as
-`ci-step-NAME`) is reported as OPEN and does not fail CI.
+Open, each in `signoff/pending`: the top's design rule check, whose one
+failing rule marks SRAM supply pads that the check draws without the SRAM
+pins inside a hardened block (the slice's own check stands in); the ring
+registers' clock slew, fixed in the flow and not yet signed off; the
+register-file output budgets of two slice copies; the 32-bit gather rate
+against the project's own goal; and the load stream run, which passes but
+stands outside the full list of bench runs. A CI step that stands in the
+pending list (as `ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
 
@@ -101,7 +101,9 @@ the RTL. `make model` runs the protocol models (outside CI), and
 then the project's own checks (`make signoff-checks`): flat timing across
 both levels, the slice's port budgets in all four positions, the SLVT
 share, the final floorplan, the combined drop and the scan shift of every
-chain. `make handoff` writes the views for chip integration of both built
+chain. `SIGNOFF_FLAGS=--release` applies the release bars to both runs; a
+release run compares its figures with `runs/signoff.csv`, which runs of
+their own with `--record` write first. `make handoff` writes the views for chip integration of both built
 levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of
 each mode) into `build/handoff/` and holds them to the layout, as the
 integration notes describe in section 6.
@@ -114,7 +116,7 @@ equivalence run on the tools listed with their versions in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, ordering model, budgets, floorplan, verification plan, review table, integration notes, BIST index map and scan chain definitions (the last two generated by `make doc-tables`) |
+| `doc/` | Specification, interface, ordering model, budgets, floorplan, verification plan, review table, integration notes, BIST index map and scan chain definitions (the last two, and the flat-timing and budget tables of the integration notes, generated by `make doc-tables`) |
 | `rtl/` | RTL of both levels, common wrappers and SRAM simulation models |
 | `tb/`, `tests/`, `model/` | Testbench, reference model and its tests, protocol models |
 | `constraints/` | SDC by level and mode |
