@@ -531,16 +531,17 @@ Sign-off measured the top's drop on the layout of top-clock-g (run
 top-part-c, commit 4b03c9b), which has the grid and bumps of top-rel-a.
 Its worst points were the root buffer of the clock trunks
 (``clk_trunk_root``, on ``VDD``) and a register of the descriptor table
-(on ``VSS``). The release run on the final layouts gives
-the figures of record for both levels. The drops are listed below in % of
-0.7 V, for ``VDD`` and ``VSS``. All are estimates.
+(on ``VSS``). The release runs on the final layouts give the figures of
+record for both levels, and together the two levels drop 1.55% on ``VDD``
+and 1.65% on ``VSS``. The drops are listed below in % of 0.7 V, for
+``VDD`` and ``VSS``. All are estimates.
 
 =============================== ========== ========================= ==========================
 Level and layout                Share      Drop, VDD and VSS         Run, commit
 =============================== ========== ========================= ==========================
 Top, layout of top-clock-g      1.5%       1.07 and 1.19             top-part-c, 4b03c9b
-Slice, slice-rel-a              1.0%       (release run)             slice-rel-a, e3af311
-Top, top-rel-a                  1.5%       (release run)             top-rel-a, e3af311
+Slice, slice-rel-a              1.0%       0.49 and 0.58             slice-release-a, bb55daf
+Top, top-rel-a                  1.5%       1.06 and 1.08             top-release-a, bb55daf
 =============================== ========== ========================= ==========================
 
 The steps of the top's grid and feed and their estimated drops are given
