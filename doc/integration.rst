@@ -662,14 +662,16 @@ The block is not signed off. The items below are open or were not run on
 the final layouts, and each open one stands with its figure in
 ``signoff/pending``.
 
-* The record runs (rec-slice, rec-top) ran the bench, size, placement,
-  routing, power, parasitics and timing checks. The static drop, the
-  clock-pin slew and the other electrical checks, LVS, equivalence,
-  clock-domain crossings, gate-level simulation, coverage and mutants of
-  the final layouts are given by the release run.
-* The top's design rule check (top-drc-c, commit e3af311, sign-off 1.6d)
-  fails only M4.W.3, with 2955 markers in the 303 of 1512 windows that it
-  drew. Every marker lies over a slice's SRAM column, on an M4 landing pad
+* The slice gives SIGNOFF PASS with the release bars (slice-release-a,
+  bb55daf). The top's release run (top-release-a, bb55daf) failed its
+  design rule check (below), the clock-pin slew of 40 ring registers
+  (96.5 ps at TT against 60 ps, from a leaf spread over 127 um; the ring
+  leaves are now grouped by distance in the flow, d8e79d7) and the check
+  that the slice's own run has judged the same GDS, which it reached
+  before the slice's run had passed. Every other group passed.
+* The top's design rule check fails only M4.W.3, with 2955 markers in
+  the 303 of 1512 windows drawn in top-drc-c (e3af311, sign-off 1.6d) and
+  2881 in top-release-a. Every marker lies over a slice's SRAM column, on an M4 landing pad
   of the slice's SRAM grid. This is a fault of the check, which draws LEF
   pins only for black boxes at its own level, so at the top each pad
   stands alone. The slice's own check, which draws them, passes. The
