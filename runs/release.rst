@@ -64,7 +64,10 @@ The top failed three groups (top-release-a)::
   two leaves by x. Most sat in a few um at the column's east edge, and the
   other leaf drove 42 registers spread over 127 um. The ring leaves are now
   grouped by distance (at most 24 registers and 30 um across), five in
-  top-clock-j (d8e79d7).
+  top-clock-j (d8e79d7). The flow's own timing of that layout at TT, with
+  its own extraction, reads 54.4 ps at worst over every clock pin (at a
+  descriptor table macro). Its release run was started and did not end
+  within the session, so this figure is an estimate.
 * ``levels``: the top's run reached this check before the slice's run had
   passed on the same GDS, since the two run side by side.
 

@@ -16,7 +16,8 @@ The slice gives SIGNOFF PASS with the release bars (slice-release-a). The
 top's release run (top-release-a, bb55daf) failed three groups: its design
 rule check, on a listed fault of the check itself; the clock slew of the
 ring registers (96.5 ps at TT against 60 ps), whose leaves are now grouped
-by distance in the flow (d8e79d7) and whose sign-off runs again; and the
+by distance in the flow (d8e79d7), where the flow's own timing reads 54.4 ps, and
+whose repeated sign-off did not end within this session; and the
 check that the slice's own run has judged the same GDS, which the top's run
 reached before the slice's run ended. The project's own checks pass except
 the slice port budgets of the register-file outputs (up to 10.4 ps over).
@@ -47,7 +48,7 @@ the SRAMs' typical-only views or power estimates are estimates.
 | Top flow after the ECO stage | >= 0 ps | setup +12.9 ps, hold +11.4 ps (+16.5 and +11.5 with the ring leaves of top-clock-j) | top-rel-a, e3af311; top-clock-j, d8e79d7 | met |
 | Flat timing across both levels | no negative slack | setup +5.7 ps at SS, hold +6.6 ps at FF, every mode | make signoff-checks on top-release-a | met |
 | Slice port budgets in all four positions | held | vrf_ld_data and vrf_ld_be of u_slice0 up to 10.4 ps over, of u_slice2 up to 6.2 ps; all other groups met | make signoff-checks on top-release-a | open |
-| Top clock-pin slew at TT | <= 60 ps | 96.5 ps at 40 ring registers; ring leaves regrouped in top-clock-j, sign-off running | top-release-a, bb55daf | open |
+| Top clock-pin slew at TT | <= 60 ps | 96.5 ps at 40 ring registers; with the ring leaves regrouped, 54.4 ps at worst in the flow's own timing (estimate, not signed off) | top-release-a, bb55daf; top-clock-j, d8e79d7 | open |
 | Slice clock-pin slew | <= 60 ps | 31.6 ps | slice-release-a, bb55daf | met |
 | Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the windows drawn, every one over a slice's SRAM column, a fault of the check | top-release-a, bb55daf | open (tool) |
 | Slice DRC and LVS | clean | 0 violations (27,836 markers of the stock kind), LVS pass | slice-release-a, bb55daf | met |
