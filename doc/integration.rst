@@ -666,7 +666,9 @@ the final layouts, and each open one stands with its figure in
   bb55daf). The top's release run (top-release-a, bb55daf) failed its
   design rule check (below), the clock-pin slew of 40 ring registers
   (96.5 ps at TT against 60 ps, from a leaf spread over 127 um; the ring
-  leaves are now grouped by distance in the flow, d8e79d7) and the check
+  leaves are now grouped by distance in the flow, d8e79d7, and that layout
+  passes sign-off's clocks, slack and electrical groups in top-part-j, its
+  whole release run not having been run) and the check
   that the slice's own run has judged the same GDS, which it reached
   before the slice's run had passed. Every other group passed.
 * The top's design rule check fails only M4.W.3, with 2955 markers in

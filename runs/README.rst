@@ -805,3 +805,14 @@ figure that the stage does not give.
      - 2,881 (M4.W.3)
      - 11,126
      - `Release 1.0 sign-off <release.rst>`__
+   * - top-part-j
+     - d8e79d7
+     - coronet_vlsq
+     - sign-off groups
+     - +19.5
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - `Release 1.0 sign-off <release.rst>`__

@@ -66,8 +66,11 @@ The top failed three groups (top-release-a)::
   grouped by distance (at most 24 registers and 30 um across), five in
   top-clock-j (d8e79d7). The flow's own timing of that layout at TT, with
   its own extraction, reads 54.4 ps at worst over every clock pin (at a
-  descriptor table macro). Its release run was started and did not end
-  within the session, so this figure is an estimate.
+  descriptor table macro). Sign-off's parasitics, slack, electrical and
+  clocks groups on that layout (top-part-j) pass: setup +19.5 ps, hold
+  +6.4 ps, and no clock pin over 60 ps. Its whole release run was started
+  and stopped unfinished, so the top's whole release run on its final
+  layout is listed as open.
 * ``levels``: the top's run reached this check before the slice's run had
   passed on the same GDS, since the two run side by side.
 

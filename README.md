@@ -16,8 +16,8 @@ The slice gives SIGNOFF PASS with the release bars (slice-release-a). The
 top's release run (top-release-a, bb55daf) failed three groups: its design
 rule check, on a listed fault of the check itself; the clock slew of the
 ring registers (96.5 ps at TT against 60 ps), whose leaves are now grouped
-by distance in the flow (d8e79d7), where the flow's own timing reads 54.4 ps, and
-whose repeated sign-off did not end within this session; and the
+by distance in the flow (d8e79d7), and on that layout sign-off's clocks, slack
+and electrical groups pass (top-part-j), though its whole release run was not run; and the
 check that the slice's own run has judged the same GDS, which the top's run
 reached before the slice's run ended. The project's own checks pass except
 the slice port budgets of the register-file outputs (up to 10.4 ps over).
@@ -48,7 +48,7 @@ the SRAMs' typical-only views or power estimates are estimates.
 | Top flow after the ECO stage | >= 0 ps | setup +12.9 ps, hold +11.4 ps (+16.5 and +11.5 with the ring leaves of top-clock-j) | top-rel-a, e3af311; top-clock-j, d8e79d7 | met |
 | Flat timing across both levels | no negative slack | setup +5.7 ps at SS, hold +6.6 ps at FF, every mode | make signoff-checks on top-release-a | met |
 | Slice port budgets in all four positions | held | vrf_ld_data and vrf_ld_be of u_slice0 up to 10.4 ps over, of u_slice2 up to 6.2 ps; all other groups met | make signoff-checks on top-release-a | open |
-| Top clock-pin slew at TT | <= 60 ps | 96.5 ps at 40 ring registers; with the ring leaves regrouped, 54.4 ps at worst in the flow's own timing (estimate, not signed off) | top-release-a, bb55daf; top-clock-j, d8e79d7 | open |
+| Top clock-pin slew at TT | <= 60 ps | 96.5 ps at 40 ring registers in top-release-a; with the ring leaves regrouped the clocks group passes (top-part-j) | top-release-a, bb55daf; top-part-j, d8e79d7 layout | met, whole run open |
 | Slice clock-pin slew | <= 60 ps | 31.6 ps | slice-release-a, bb55daf | met |
 | Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the windows drawn, every one over a slice's SRAM column, a fault of the check | top-release-a, bb55daf | open (tool) |
 | Slice DRC and LVS | clean | 0 violations (27,836 markers of the stock kind), LVS pass | slice-release-a, bb55daf | met |
@@ -83,8 +83,8 @@ levels, the hand-off views, and the load, gather and access rates.
 
 Open, each in `signoff/pending`: the top's design rule check, whose one
 failing rule marks SRAM supply pads that the check draws without the SRAM
-pins inside a hardened block (the slice's own check stands in); the ring
-registers' clock slew, fixed in the flow and not yet signed off; the
+pins inside a hardened block (the slice's own check stands in); the top's whole release run on its final layout, whose ring clock slew was
+fixed and passes sign-off's clocks group alone; the
 register-file output budgets of two slice copies; the 32-bit gather rate
 against the project's own goal; and the load stream run, which passes but
 stands outside the full list of bench runs. A CI step that stands in the
