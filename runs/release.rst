@@ -6,7 +6,11 @@ The release layouts were built from a clean clone of e3af311 with an empty
 build folder (slice-rel-a and top-rel-a), with four threads. The record of
 each level was written first in runs of its own with ``--record`` on the
 groups that give the recorded figures (rec-slice and rec-top), because a
-release run compares its figures with the committed record. The release
+release run compares its figures with the committed record. A first
+``make signoff`` with both ``--release`` and ``--record`` stopped at once
+at both levels ("SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own"), and its own checks then failed
+for want of sign-off results. The release
 runs then used ``make signoff SIGNOFF_FLAGS=--release`` on bb55daf, whose
 sources for the layouts and for sign-off are those of e3af311.
 
