@@ -149,7 +149,7 @@ check-flow:
 # DOC_SLICE_RUN name the runs that made those layouts in the documents' text.
 # The flat timing and slice budget tables of the integration notes are
 # written from a folder of sign-off's own checks, with the slice's
-# constraints and latency that the budget check read, and DOC_CHECKS_RUN
+# constraints that the budget check read, and DOC_CHECKS_RUN
 # and DOC_CHECKS_COMMIT name the run that made it.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
@@ -163,10 +163,9 @@ SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 
 DOC_CHECKS        ?= $(SIGNOFF_CHECKS_OUT)
 DOC_SLICE_TIMING  ?= $(SLICE_OUT)/timing
-DOC_SLICE_LATENCY ?= $(SLICE_VIEWS)/vlsq_slice_slow.latency
 DOC_CHECKS_RUN    ?= top-release-a
 DOC_CHECKS_COMMIT ?= bb55daf
-TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) --latency $(DOC_SLICE_LATENCY) \
+TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) \
                   --modes $(SIGNOFF_MODES) --run "$(DOC_CHECKS_RUN)" --commit "$(DOC_CHECKS_COMMIT)"
 
 .PHONY: doc-tables doc-tables-check doc-tables-selftest
@@ -220,12 +219,12 @@ doc-tables-selftest:
 	awk '$$1 != 5 || $$2 != 400' flow/vlsq_slice/scan_chains.txt > $(DOC_SELFTEST)/scan_chains.txt
 	! python3 scripts/scan_chains.py --slice-chains $(DOC_SELFTEST)/scan_chains.txt --top-def none \
 	  > $(DOC_SELFTEST)/scan.log
-	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to 791" $(DOC_SELFTEST)/scan.log
+	grep "^FAIL scan_chains: .*positions of chain 5 are not 0 to [0-9]*$$" $(DOC_SELFTEST)/scan.log
 	cp doc/integration.rst $(DOC_SELFTEST)/integration.rst
 	for spoil in region lines cut; do \
 	  mkdir -p $(DOC_SELFTEST)/$$spoil/flat $(DOC_SELFTEST)/$$spoil/budgets && \
 	  cp $(DOC_CHECKS)/flat/*.log $(DOC_SELFTEST)/$$spoil/flat/ && \
-	  cp $(DOC_CHECKS)/budgets/*.tsv $(DOC_SELFTEST)/$$spoil/budgets/ || exit 1; \
+	  cp $(DOC_CHECKS)/budgets/*.tsv $(DOC_CHECKS)/budgets/*.ref $(DOC_SELFTEST)/$$spoil/budgets/ || exit 1; \
 	done
 	sed -i '/^REGION u_slice2 /d' $(DOC_SELFTEST)/region/flat/func-slow.log
 	head -n -700 $(DOC_CHECKS)/budgets/func.tsv > $(DOC_SELFTEST)/lines/budgets/func.tsv
@@ -346,25 +345,49 @@ flat-timing:
 # Slice port budgets
 # -----------------------------------------------------------------------------
 
-# The top's timing at SS with the slice's view, at each pin of each slice,
-# against the slice's own port delays as its sign-off read them
+# The top's timing with the slice's view, at each pin of each slice, against
+# the slice's own port delays as its sign-off read them: setup and hold, at
+# SS and at FF, in every mode. Each delay counts from the slice's reference
+# register, whose arrival inside the slice (budgets/MODE.CORNER.ref) comes
+# from the slice's netlist and sign-off's parasitics of that corner. The
+# setup times at SS go to budgets/MODE.tsv, the others to
+# budgets/MODE.CORNER.CHECK.tsv.
+BUDGET_CORNERS := SS FF
+BUDGET_CHECKS  := setup hold
+BUDGET_VIEW_SS := slow
+BUDGET_VIEW_FF := fast
+budget_times    = $(SIGNOFF_CHECKS_OUT)/budgets/$(1)$(if $(filter SS.setup,$(2).$(3)),,.$(2).$(3)).tsv
+budget_ref      = $(SIGNOFF_CHECKS_OUT)/budgets/$(1).$(2).ref
+
 .PHONY: slice-budgets
 slice-budgets:
-	@$(call need_files,slice-budgets,$(TOP_OUT)/layout/final.v $(TOP_OUT)/parasitics/SS.spef \
-	  $(SLICE_VIEWS)/vlsq_slice_slow.lib $(SLICE_VIEWS)/vlsq_slice_slow.latency \
-	  $(foreach mode,$(SIGNOFF_MODES),$(SLICE_OUT)/timing/$(mode)/SS/effective.sdc))
+	@$(call need_files,slice-budgets,$(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
+	  $(foreach corner,$(BUDGET_CORNERS),$(TOP_OUT)/parasitics/$(corner).spef $(SLICE_OUT)/parasitics/$(corner).spef \
+	    $(SLICE_VIEWS)/vlsq_slice_$(BUDGET_VIEW_$(corner)).lib \
+	    $(foreach mode,$(SIGNOFF_MODES),$(SLICE_OUT)/timing/$(mode)/$(corner)/effective.sdc)))
 	mkdir -p $(SIGNOFF_CHECKS_OUT)/budgets
-	for mode in $(SIGNOFF_MODES); do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=$$mode BUDGET_WORK=$(SIGNOFF_CHECKS_OUT)/budgets/liberty \
-	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_slow.lib" \
-	  BUDGET_TOP_NETLIST=$(TOP_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
-	  BUDGET_OUT=$(SIGNOFF_CHECKS_OUT)/budgets/$$mode.tsv \
-	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl > $(SIGNOFF_CHECKS_OUT)/budgets/$$mode.log 2>&1 \
-	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/budgets/$$mode.log; exit 1; }; \
-	done
-	python3 scripts/check_slice_budgets.py --latency $(SLICE_VIEWS)/vlsq_slice_slow.latency \
-	  $(foreach mode,$(SIGNOFF_MODES),--mode $(mode) $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).tsv \
-	    $(SLICE_OUT)/timing/$(mode)/SS/effective.sdc)
+	$(foreach corner,$(BUDGET_CORNERS),$(foreach mode,$(SIGNOFF_MODES),\
+	  PROJECT_ROOT=$(PROJECT_ROOT) REFERENCE_MODE=$(mode) REFERENCE_CORNER=$(corner) \
+	  REFERENCE_SDC=$(SLICE_OUT)/timing/$(mode)/$(corner)/effective.sdc \
+	  REFERENCE_WORK=$(SIGNOFF_CHECKS_OUT)/budgets/liberty-$(corner) REFERENCE_MACRO_LIBS="$(MACRO_LIBS_vlsq_slice)" \
+	  REFERENCE_NETLIST=$(SLICE_OUT)/layout/final.v REFERENCE_SPEF=$(SLICE_OUT)/parasitics/$(corner).spef \
+	  REFERENCE_OUT=$(call budget_ref,$(mode),$(corner)) \
+	  $(PNR) -exit -threads $(THREADS) scripts/slice_reference.tcl \
+	    > $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).$(corner).ref.log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).$(corner).ref.log; exit 1; };))
+	$(foreach corner,$(BUDGET_CORNERS),$(foreach check,$(BUDGET_CHECKS),$(foreach mode,$(SIGNOFF_MODES),\
+	  PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=$(mode) BUDGET_CORNER=$(corner) BUDGET_CHECK=$(check) \
+	  BUDGET_WORK=$(SIGNOFF_CHECKS_OUT)/budgets/liberty-$(corner) \
+	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_$(BUDGET_VIEW_$(corner)).lib" \
+	  BUDGET_TOP_NETLIST=$(TOP_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/$(corner).spef \
+	  BUDGET_OUT=$(call budget_times,$(mode),$(corner),$(check)) \
+	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl \
+	    > $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).$(corner).$(check).log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/budgets/$(mode).$(corner).$(check).log; exit 1; };)))
+	python3 scripts/check_slice_budgets.py \
+	  $(foreach corner,$(BUDGET_CORNERS),$(foreach check,$(BUDGET_CHECKS),$(foreach mode,$(SIGNOFF_MODES),\
+	    --check $(mode) $(corner) $(check) $(call budget_times,$(mode),$(corner),$(check)) \
+	    $(SLICE_OUT)/timing/$(mode)/$(corner)/effective.sdc $(call budget_ref,$(mode),$(corner)))))
 
 # -----------------------------------------------------------------------------
 # SLVT share, final floorplan and static drop
@@ -418,19 +441,38 @@ selftest-ir:
 
 selftest-budgets:
 	mkdir -p $(SELFTEST_OUT)
-	awk -F '\t' -v OFS='\t' -v latency=$$(cat $(SLICE_VIEWS)/vlsq_slice_slow.latency) \
-	  '$$1 == "clock" && $$2 == "u_slice2" { clock = $$3 } \
-	   $$1 == "in" && $$2 == "u_slice2" && $$3 == "vrf_ld_ready" { $$4 = clock + latency + 9999 } { print }' \
-	  $(SIGNOFF_CHECKS_OUT)/budgets/func.tsv > $(SELFTEST_OUT)/func.tsv
-	! python3 scripts/check_slice_budgets.py --latency $(SLICE_VIEWS)/vlsq_slice_slow.latency \
-	  --mode func $(SELFTEST_OUT)/func.tsv $(SLICE_OUT)/timing/func/SS/effective.sdc > $(SELFTEST_OUT)/budgets.log
-	grep "^FAIL func u_slice2 vrf_ld_ready (in): vrf_ld_ready takes 9999.0 ps outside against a budget of 600.0 ps, 9399.0 ps over" $(SELFTEST_OUT)/budgets.log
-	! PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=func BUDGET_WORK=$(SELFTEST_OUT)/liberty \
+	awk -F '\t' -v OFS='\t' -v late=$$(cut -f6 $(call budget_ref,func,SS)) \
+	  '$$1 == "clock" && $$2 == "u_slice2" { clock = $$5 } \
+	   $$1 == "in" && $$2 == "u_slice2" && $$3 == "vrf_ld_ready" { $$4 = clock + late + 9999 } { print }' \
+	  $(call budget_times,func,SS,setup) > $(SELFTEST_OUT)/func.tsv
+	! python3 scripts/check_slice_budgets.py --check func SS setup $(SELFTEST_OUT)/func.tsv \
+	  $(SLICE_OUT)/timing/func/SS/effective.sdc $(call budget_ref,func,SS) > $(SELFTEST_OUT)/budgets.log
+	grep "^FAIL func SS setup u_slice2 vrf_ld_ready (in): vrf_ld_ready takes 9999.0 ps outside against a budget of 600.0 ps, 9399.0 ps over" $(SELFTEST_OUT)/budgets.log
+	awk -F '\t' -v OFS='\t' -v late=$$(cut -f6 $(call budget_ref,func,FF)) \
+	  '$$1 == "clock" && $$2 == "u_slice1" { clock = $$5 } \
+	   $$1 == "out" && $$2 == "u_slice1" && $$3 == "sts_idle" { $$4 = clock + late + 8 + 50 } { print }' \
+	  $(call budget_times,func,FF,hold) > $(SELFTEST_OUT)/func_hold.tsv
+	! python3 scripts/check_slice_budgets.py --check func FF hold $(SELFTEST_OUT)/func_hold.tsv \
+	  $(SLICE_OUT)/timing/func/FF/effective.sdc $(call budget_ref,func,FF) > $(SELFTEST_OUT)/budgets_hold.log
+	grep "^FAIL func FF hold u_slice1 sts_idle (out): sts_idle takes -50.0 ps outside against a least time of 0.0 ps, 50.0 ps short" $(SELFTEST_OUT)/budgets_hold.log
+	! python3 scripts/check_slice_budgets.py --check func FF hold $(call budget_times,func,SS,setup) \
+	  $(SLICE_OUT)/timing/func/FF/effective.sdc $(call budget_ref,func,FF) > $(SELFTEST_OUT)/budgets_kind.log
+	grep "^FAIL func FF hold: .* holds the times for ('SS', 'setup'), not for hold at FF" $(SELFTEST_OUT)/budgets_kind.log
+	! python3 scripts/check_slice_budgets.py --check func FF hold $(call budget_times,func,FF,hold) \
+	  $(SLICE_OUT)/timing/func/FF/effective.sdc $(call budget_ref,func,SS) > $(SELFTEST_OUT)/budgets_ref.log
+	grep "^FAIL func FF hold: .* does not give the reference register of func at FF" $(SELFTEST_OUT)/budgets_ref.log
+	! PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=func BUDGET_CORNER=SS BUDGET_CHECK=setup BUDGET_WORK=$(SELFTEST_OUT)/liberty \
 	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_slow.lib" \
 	  BUDGET_TOP_NETLIST=$(SLICE_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/SS.spef \
 	  BUDGET_OUT=$(SELFTEST_OUT)/wrong.tsv \
 	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl > $(SELFTEST_OUT)/budgets_wrong.log 2>&1
 	grep "^BUDGET ERROR func" $(SELFTEST_OUT)/budgets_wrong.log
+	! PROJECT_ROOT=$(PROJECT_ROOT) REFERENCE_MODE=func REFERENCE_CORNER=SS REFERENCE_SDC=constraints/vlsq_slice/func.sdc \
+	  REFERENCE_WORK=$(SELFTEST_OUT)/liberty REFERENCE_MACRO_LIBS="$(MACRO_LIBS_vlsq_slice)" \
+	  REFERENCE_NETLIST=$(SLICE_OUT)/layout/final.v REFERENCE_SPEF=$(SLICE_OUT)/parasitics/SS.spef \
+	  REFERENCE_OUT=$(SELFTEST_OUT)/wrong.ref \
+	  $(PNR) -exit -threads $(THREADS) scripts/slice_reference.tcl > $(SELFTEST_OUT)/reference_wrong.log 2>&1
+	grep "^REFERENCE ERROR func SS: the port delays name 0 reference pins, not one" $(SELFTEST_OUT)/reference_wrong.log
 
 selftest-flat:
 	mkdir -p $(SELFTEST_OUT)/sdc

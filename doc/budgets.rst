@@ -20,6 +20,14 @@ What is left of the 816.75 ps is the margin. The slice's port delay is the
 outside part plus half the margin, rounded down to 10 ps. The exceptions are
 noted in section 4.
 
+The timer applies each delay through one register near that mean, which
+the constraints name as the reference: an input's ``-max`` delay and an
+output's ``-min`` delay count from its late arrival, an input's ``-min``
+delay and an output's ``-max`` delay from its early one. The least delays
+(``-min``) are 0 ps on every port. The check of the final layout holds each
+copy at the top to these delays from the same register, at SS and FF, for
+setup and hold (Coronet-VLSQ Integration Notes, section 7).
+
 2 Cell and wire figures
 =======================
 

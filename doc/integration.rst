@@ -273,14 +273,40 @@ positions. ``u_slice0`` and ``u_slice1`` stand west of the top core and
 ``u_slice2`` and ``u_slice3`` east of it, mirrored, so the spine between
 each copy's pins and the centre differs in length from copy to copy.
 
-The budget check times the top at SS with the slice's slow view and takes
-the time that the top uses outside each slice pin. That time is counted
-from the mean clock arrival at the copy's registers, which is its ``clk``
-pin plus the latency inside the view. At an input it runs to the latest
-arrival, and at an output it is what is left of the cycle after the setup
-uncertainty and the top's required time. The bits of a bus form one port
-group, and each group is held to its port delay in the slice's
-constraints of the mode.
+The budget check times the top with the slice's timing view at SS and at
+FF, for setup and for hold, in every mode, and takes the time that the top
+uses outside each slice pin. The slice's sign-off counts each port delay
+from one register of the slice that its constraints name (the reference
+register): an input's ``-max`` delay and an output's ``-min`` delay from
+that register's late clock arrival, an input's ``-min`` delay and an
+output's ``-max`` delay from its early one. The check counts from the same
+register in each copy: the early or late arrival at the copy's ``clk``
+pin at the top, plus the register's early or late arrival inside the
+slice, timed on the slice's routed netlist with sign-off's parasitics of
+the corner and without a driving cell on the clock port, as in the timing
+views. At an input the time outside runs to the top's latest arrival
+(setup) or earliest arrival (hold). At an output it is, for setup, what is
+left of the cycle after the setup uncertainty and the top's required time,
+and for hold the time by which the top's hold requirement lies before the
+register's arrival plus the hold uncertainty. A setup delay bounds that
+time from above and a hold delay from below. The bits of a bus form one
+port group, and each group is held to its port delay in the slice's
+constraints of the mode and corner.
+
+The first form of the check (release runs up to commit bb55daf) counted
+every delay from the mean clock arrival at the copy's registers, with the
+latency of the slice's slow view, and at SS for setup only. It charged the
+spread of the slice's own clock tree to the outside a second time, since
+the slice's sign-off had already taken the reference register's early and
+late arrivals, which lie 18.9 ps (SS) and 10.3 ps (FF) either side of
+their mean; and the view's latency, from the flow's own extraction, lies
+13.3 ps (SS) and 5.6 ps (FF) above the mean that sign-off's parasitics
+give. On the layout of top-clock-j that form read ``vrf_ld_be`` of
+``u_slice1`` 1.4 ps over its setup budget, and its hold count, added for
+the check, read ``tcm_rsp_data`` of ``u_slice1`` 19.4 ps short at SS.
+Counted from the reference register, the same layout keeps every budget,
+with at least 32.2 ps (setup) and 12.6 ps (hold) to spare (checks of the
+top-part-j sign-off output).
 
 ``ctl_slice_id`` is tied, and ``scan_en`` and ``test_mode`` are held by
 case analysis in every mode, so these groups have no timed path at the
@@ -448,8 +474,8 @@ timed path at the top.
 
 .. End of generated text.
 
-A group over its budget fails the check, and stays listed in
-``signoff/pending`` until it holds. The block can still meet its flat
+A group that misses its budget at any mode, corner or check fails the
+check, and stays listed in ``signoff/pending`` until it holds. The block can still meet its flat
 timing (section 6), because the slice was closed with margin inside, but
 the slice's own sign-off then no longer covers that copy.
 

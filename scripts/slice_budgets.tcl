@@ -1,20 +1,26 @@
 # ==============================================================================
-# slice_budgets.tcl : slice pin timing at the top, one mode at SS
+# slice_budgets.tcl : slice pin timing at the top, one mode, corner and check
 # ==============================================================================
 
 source [file join [file dirname [info script]] timing_libs.tcl]
 
 set mode   $::env(BUDGET_MODE)
+set corner $::env(BUDGET_CORNER)
+set check  $::env(BUDGET_CHECK)
 set work   $::env(BUDGET_WORK)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 if {[catch {
 
+if {$corner ni {SS FF} || $check ni {setup hold}} {
+  error "corner $corner or check $check is not SS or FF and setup or hold"
+}
+
 # ------------------------------------------------------------------------------
 # Top with the slice's timing view
 # ------------------------------------------------------------------------------
 
-read_timing_libs SS $work
+read_timing_libs $corner $work
 foreach lib $::env(BUDGET_MACRO_LIBS) {
   read_liberty $lib
 }
@@ -33,9 +39,11 @@ set_propagated_clock [all_clocks]
 # Pin times
 # ------------------------------------------------------------------------------
 
-# Times in ps from the launching edge at the clock source. An input pin gets
-# its latest arrival, an output pin its earliest required time, and the
-# clock pin the midpoint of its early and late arrival. The timer gives an
+# Times in ps from the launching edge at the clock source. For setup an
+# input pin gets its latest arrival and an output pin its earliest required
+# time; for hold an input pin gets its earliest arrival and an output pin its
+# latest required time. The clock pin gets the midpoint of its early and
+# late arrival, then each of them. The timer gives an
 # infinite time where no path is timed, and Tcl reads that as a number.
 proc is_time {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
@@ -52,7 +60,7 @@ proc pin_time {pin kind} {
   if {![llength $times]} {
     return "-"
   }
-  if {$kind eq "required_max"} {
+  if {$kind in {required_max arrival_min}} {
     return [format %.1f [tcl::mathfunc::min {*}$times]]
   }
   return [format %.1f [tcl::mathfunc::max {*}$times]]
@@ -60,6 +68,8 @@ proc pin_time {pin kind} {
 
 set stream [open $::env(BUDGET_OUT) w]
 puts $stream "period\t$mode\t[get_property [get_clocks clk] period]"
+puts $stream "check\t$corner\t$check"
+set kinds [dict get {setup {arrival_max required_max} hold {arrival_min required_min}} $check]
 foreach slice $slices {
   set clock_pin [get_pins $slice/clk]
   set early [get_property $clock_pin arrival_min_rise]
@@ -67,7 +77,7 @@ foreach slice $slices {
   if {![is_time $early] || ![is_time $late]} {
     error "no clock arrives at $slice/clk"
   }
-  puts $stream [format "clock\t%s\t%.1f" $slice [expr {($early + $late) / 2.0}]]
+  puts $stream [format "clock\t%s\t%.1f\t%.1f\t%.1f" $slice [expr {($early + $late) / 2.0}] $early $late]
 
   foreach pin [get_pins $slice/*] {
     set name [get_property $pin full_name]
@@ -75,13 +85,13 @@ foreach slice $slices {
       continue
     }
     switch [get_property $pin direction] {
-      input   { puts $stream "in\t$slice\t[file tail $name]\t[pin_time $pin arrival_max]" }
-      output  { puts $stream "out\t$slice\t[file tail $name]\t[pin_time $pin required_max]" }
+      input   { puts $stream "in\t$slice\t[file tail $name]\t[pin_time $pin [lindex $kinds 0]]" }
+      output  { puts $stream "out\t$slice\t[file tail $name]\t[pin_time $pin [lindex $kinds 1]]" }
     }
   }
 }
 close $stream
-puts "BUDGET $mode: pin times of [llength $slices] slices written"
+puts "BUDGET $mode $corner $check: pin times of [llength $slices] slices written"
 
 } message]} {
   puts "BUDGET ERROR $mode: $message"

@@ -9,7 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_slice_budgets import Failure, outside_time, port_group, read_budgets, read_times
+from check_slice_budgets import (Failure, margin_of, outside_time, port_group, read_budgets, read_reference,
+                                 read_times, reference_time)
 from rst_tables import prose, table
 
 MODES = ("func", "mbist", "shift", "capture")
@@ -190,7 +191,21 @@ def flat_text(results, order, verdicts, arguments):
 # Slice pin times at the top
 # -----------------------------------------------------------------------------
 
-def read_mode_budgets(mode, times_path, budget_path, latency):
+# The corner and check of each full table; the others are summed up in one
+# table of least margins
+FULL_TABLES = (("SS", "setup"), ("FF", "hold"))
+ALL_CHECKS = (("SS", "setup"), ("FF", "setup"), ("SS", "hold"), ("FF", "hold"))
+SIDE = {"setup": {"extreme": "largest", "miss": "over", "bound": "budget", "Miss": "Over in"},
+        "hold": {"extreme": "least", "miss": "short", "bound": "least time", "Miss": "Short in"}}
+
+
+def budget_files(checks, mode, corner, check):
+    folder = Path(checks) / "budgets"
+    times = folder / (f"{mode}.tsv" if (corner, check) == ("SS", "setup") else f"{mode}.{corner}.{check}.tsv")
+    return times, folder / f"{mode}.{corner}.ref"
+
+
+def read_mode_budgets(mode, corner, check, times_path, budget_path, reference_path):
     """One row for each port group and direction, over the four copies."""
     try:
         text = Path(times_path).read_text()
@@ -202,15 +217,16 @@ def read_mode_budgets(mode, times_path, budget_path, latency):
     if first[:2] != ["period", mode]:
         raise Failure(f"{times_path} does not begin with the period of {mode}")
 
-    period, uncertainty, budgets = read_budgets(budget_path)
+    period, uncertainty, budgets = read_budgets(budget_path, check)
     try:
-        top_period, clocks, pins = read_times(times_path)
+        top_period, clocks, pins = read_times(times_path, corner, check)
     except ValueError as error:
         raise Failure(f"{times_path} has a line that is not a pin time ({error})")
     if abs(top_period - period) > 0.01:
         raise Failure(f"{times_path}: the top runs clk at {top_period} ps, the slice's budgets at {period} ps")
     if sorted(clocks) != list(SLICES):
         raise Failure(f"{times_path} gives the clock arrival of {sorted(clocks)}")
+    _, *reference = read_reference(reference_path, mode, corner)
 
     seen = {instance: set() for instance in SLICES}
     groups = {}
@@ -232,8 +248,9 @@ def read_mode_budgets(mode, times_path, budget_path, latency):
         if time is None:
             group["untimed"].add(instance)
             continue
-        used = outside_time(direction, time, clocks[instance], latency, period, uncertainty)
-        entry = (budget - used, instance, pin, budget, used)
+        at = reference_time(direction, check, clocks[instance], reference)
+        used = outside_time(direction, time, at, period, uncertainty, check)
+        entry = (margin_of(check, budget, used), instance, pin, budget, used)
         if entry[0] < 0:
             group["over"].add(instance)
         if group["worst"] is None or entry < group["worst"]:
@@ -265,21 +282,29 @@ def budget_rows(groups):
     return rows
 
 
-def budget_summary(groups, modes):
+def least_margin(groups):
+    """The group with the least margin: (margin, group, direction, copy)."""
+    return min((group["worst"][0], name, direction, group["worst"][1])
+               for (direction, name), group in groups.items() if group["worst"] is not None)
+
+
+def budget_summary(groups, modes, check):
+    side = SIDE[check]
     timed = {key: group for key, group in groups.items() if group["worst"] is not None}
     over = sorted((group["worst"][0], name, direction, group["worst"][1])
                   for (direction, name), group in timed.items() if group["worst"][0] < 0)
     if over:
         margin, name, direction, instance = over[0]
-        text = (f"In {modes_text(modes)} {len(over)} of the {len(timed)} timed groups take more than their "
-                f"budgets outside, most of all ``{name}`` ({direction}) of ``{instance}``, {-margin:.1f} ps over.")
+        text = (f"In {modes_text(modes)} {len(over)} of the {len(timed)} timed groups miss their "
+                f"{side['bound']}s outside, most of all ``{name}`` ({direction}) of ``{instance}``, "
+                f"{-margin:.1f} ps {side['miss']}.")
     else:
         least = min(group["worst"][0] for group in timed.values())
-        text = (f"In {modes_text(modes)} all {len(timed)} timed groups are within their budgets, with at least "
+        text = (f"In {modes_text(modes)} all {len(timed)} timed groups keep their {side['bound']}s, with at least "
                 f"{least:.1f} ps to spare.")
     counts = [(sum(group["worst"][1] == instance for group in timed.values()), instance) for instance in SLICES]
     binding = [f"``{instance}`` for {count}" for count, instance in counts if count]
-    text += f" Counted by copy, the largest time falls in {words(binding)}."
+    text += f" Counted by copy, the {side['extreme']} time falls in {words(binding)}."
     untimed = sorted(name for (direction, name), group in groups.items() if group["worst"] is None)
     if untimed:
         text += (f" {words(f'``{name}``' for name in untimed)} {'has' if len(untimed) == 1 else 'have'} no timed "
@@ -291,39 +316,51 @@ def budget_summary(groups, modes):
     return prose(text)
 
 
-def budget_text(tables, arguments):
+def budget_text(tables, least, arguments):
     run = f"run {arguments.run} (commit {arguments.commit})"
     lines = [BUDGET_MARK, "   Edit the script, not the text up to the end mark.", ""]
-    for modes, period, groups in tables:
+    rows = [[modes_text(modes), corner, check, f"``{name}``", direction, f"``{instance}``", f"{margin:+.1f}"]
+            for corner, check, modes, (margin, name, direction, instance) in least]
+    lines += table(
+        f"The least margin of each check in {run}, over every port group and copy, in ps (a setup budget "
+        "bounds the time outside from above, a hold budget from below):",
+        ["Modes", "Corner", "Check", "Port group", "Dir", "Copy", "Margin"], rows)
+    for corner, check, modes, period, groups in tables:
+        side = SIDE[check]
         lines += table(
-            f"In {modes_text(modes)}, with ``clk`` at {period:g} ps, the slice ports take the times below "
-            f"outside at SS in {run}. Each row gives the largest time over the four copies, in ps, with the "
-            "copy and bit that take it, what is left of the budget, and the numbers of the copies that are over it.",
-            ["Port group", "Dir", "Budget", "Outside", "Copy", "Bit", "Margin", "Over in"], budget_rows(groups))
-        lines += budget_summary(groups, modes)
+            f"{check.capitalize()} in {modes_text(modes)}, with ``clk`` at {period:g} ps, at {corner} in {run}: "
+            f"each row gives the {side['extreme']} time outside over the four copies, in ps, with the copy and "
+            f"bit that take it, what is left of the {side['bound']}, and the numbers of the copies that are "
+            f"{side['miss']}.",
+            ["Port group", "Dir", side["bound"].capitalize(), "Outside", "Copy", "Bit", "Margin", side["Miss"]],
+            budget_rows(groups))
+        lines += budget_summary(groups, modes, check)
     return lines + [END_MARK]
 
 
 def read_budget_tables(arguments):
-    try:
-        latency = float(Path(arguments.latency).read_text().split()[0])
-    except (OSError, ValueError, IndexError) as error:
-        raise Failure(f"the slice's latency is unreadable ({error})")
+    """Full tables of the corners and checks in FULL_TABLES, modes with the
+    same figures sharing one, and the least margin of every check."""
     tables = []
-    for mode in arguments.modes:
-        times = Path(arguments.checks) / "budgets" / f"{mode}.tsv"
-        constraints = Path(arguments.slice_timing) / mode / "SS" / "effective.sdc"
-        period, groups = read_mode_budgets(mode, times, constraints, latency)
-
-        # Modes with the same figures share one table
-        rows = budget_rows(groups)
-        for entry in tables:
-            if entry[1] == period and budget_rows(entry[2]) == rows:
-                entry[0].append(mode)
-                break
-        else:
-            tables.append(([mode], period, groups))
-    return tables
+    least = []
+    for corner, check in ALL_CHECKS:
+        merged = []
+        for mode in arguments.modes:
+            times, reference = budget_files(arguments.checks, mode, corner, check)
+            constraints = Path(arguments.slice_timing) / mode / corner / "effective.sdc"
+            period, groups = read_mode_budgets(mode, corner, check, times, constraints, reference)
+            rows = budget_rows(groups)
+            for entry in merged:
+                if entry[1] == period and budget_rows(entry[2]) == rows:
+                    entry[0].append(mode)
+                    break
+            else:
+                merged.append(([mode], period, groups))
+        for modes, period, groups in merged:
+            least.append((corner, check, modes, least_margin(groups)))
+            if (corner, check) in FULL_TABLES:
+                tables.append((corner, check, modes, period, groups))
+    return tables, least
 
 
 # -----------------------------------------------------------------------------
@@ -345,8 +382,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flat timing and slice budget tables of the integration notes")
     parser.add_argument("--checks", required=True, help="folder of sign-off's own checks (flat/, budgets/)")
     parser.add_argument("--slice-timing", required=True,
-                        help="the slice sign-off's timing folder, with MODE/SS/effective.sdc")
-    parser.add_argument("--latency", required=True, help="mean clock latency inside the slice's slow view (ps)")
+                        help="the slice sign-off's timing folder, with MODE/CORNER/effective.sdc")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--run", required=True, help="the run that made the checks, for the text")
     parser.add_argument("--commit", required=True, help="the commit of that run, for the text")
@@ -356,11 +392,11 @@ def main():
 
     try:
         results, order, verdicts = read_flat(arguments.checks, arguments.modes)
-        tables = read_budget_tables(arguments)
+        tables, least = read_budget_tables(arguments)
         text = Path(arguments.doc).read_text()
         lines = text.split("\n")
         lines = replace_block(lines, flat_text(results, order, verdicts, arguments), arguments.doc)
-        lines = replace_block(lines, budget_text(tables, arguments), arguments.doc)
+        lines = replace_block(lines, budget_text(tables, least, arguments), arguments.doc)
         fresh = "\n".join(lines)
         if arguments.check:
             if fresh != text:
