@@ -193,7 +193,9 @@ Ports                       Budget outside     Modes
 ``tcmN_*``                  380 ps             ``func``, ``mbist``
 ``ring_in*``, ``ring_out*`` 5 ns               ``func``, ``mbist``, against ``ring_clk``
 Every port                  2 ns (40% of 5 ns) ``shift``, ``capture``
-``scan_*``, ``test_mode``   static             ``func``, ``mbist``
+``scan_in``, ``scan_out``   2 ns, setup within ``func``, ``mbist``, with ``scan_en`` at 0
+                            the 5 ns period
+``scan_en``, ``test_mode``  static             ``func``, ``mbist``
 =========================== ================== =========================================
 
 ``vrf_ld_ready`` is the tightest input, because it loads the output queue
