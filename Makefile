@@ -72,7 +72,7 @@ include tools/Makefile.inc
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model bench synth-slice synth-top flow-slice flow-top flat-timing early early-vlsq_slice \
+.PHONY: help model bench synth-slice synth-top flow-slice views-slice flow-top flat-timing early early-vlsq_slice \
         early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq mutants \
         mutants-vlsq_slice mutants-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
@@ -96,6 +96,10 @@ synth-top: build/coronet_vlsq/synth/synth.v
 # Layout of each level as far as detailed routing
 flow-slice: vlsq_slice-route
 flow-top: coronet_vlsq-eco
+
+# The slice's abstract and timing views, which the top's synthesis and
+# layout read
+views-slice: $(SLICE_VIEWS)/vlsq_slice.lef
 
 # Sign-off's testbench check on the RTL, and constraints and taps on each
 # level's placed DEF, or on its netlist before placement
@@ -122,8 +126,11 @@ ci-tests:
 	python3 -m pytest -q tests/
 
 # What CI runs, step by step; scripts/ci_steps.sh counts the steps
-CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice synth-top \
-            flow-slice flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+# The slice's views are written before the top's synthesis, which reads the
+# slice's Liberty only if it exists when make starts; in the other order the
+# top was synthesized twice.
+CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice flow-slice views-slice synth-top \
+            flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
