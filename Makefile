@@ -253,7 +253,7 @@ doc-tables-selftest:
 # Each level's sign-off writes its final netlist, parasitics and report under
 # its own folder, and the checks below read them from there
 SIGNOFF_JOBS_vlsq_slice   ?= 4
-SIGNOFF_JOBS_coronet_vlsq ?= 8
+SIGNOFF_JOBS_coronet_vlsq ?= 12
 SIGNOFF_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
 SIGNOFF_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
 SIGNOFF_CHECKS_OUT       ?= build/signoff/checks
@@ -273,16 +273,20 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 # -----------------------------------------------------------------------------
 
 # Every level from a clean build to GDS, sign-off of each, then the project's
-# own checks. The slice's sign-off runs beside the top's layout and sign-off,
-# since the top needs only the slice's routed views. Every step runs, and the
+# own checks. The slice's sign-off runs beside the top's layout, since the
+# top needs only the slice's routed views. The top's sign-off starts once
+# the slice's has ended: its levels check needs the slice's report with
+# its verdict, and found none when both ran side by side (top-release-a).
+# Alone on the machine, the top's run takes more jobs. The slice's views
+# are written before the top's make starts, because the top's synthesis
+# takes the slice's Liberty only if it exists when make reads this file;
+# from a clean checkout the top was otherwise synthesized without it and
+# built again by the checks that followed. Every step runs, and the
 # summary fails unless each level gives SIGNOFF PASS and each check passes.
-# The slice's views are written before the top's make starts, because the
-# top's synthesis takes the slice's Liberty only if it exists when make reads
-# this file; from a clean checkout the top was otherwise synthesized without
-# it and built again by the checks that followed. A
-# miss listed in signoff/pending as signoff-step-NAME shows as OPEN, and a
-# listed step that passes fails. SIGNOFF_FLAGS passes --release or --record
-# to both runs; each run's console output goes to build/signoff/NAME.log.
+# A miss listed in signoff/pending as signoff-step-NAME shows as OPEN, and
+# a listed step that passes fails. SIGNOFF_FLAGS passes --release or
+# --record to both runs; each run's console output goes to
+# build/signoff/NAME.log.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
 signoff:
@@ -291,10 +295,13 @@ signoff:
 	mkdir -p build/signoff
 	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
 	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
-	{ $(MAKE) --no-print-directory coronet_vlsq-final && \
+	slice_run=$$!; \
+	$(MAKE) --no-print-directory coronet_vlsq-final; top_built=$$?; \
+	wait $$slice_run; \
+	if [ $$top_built -eq 0 ]; then \
 	  signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
-	    > build/signoff/coronet_vlsq.log 2>&1 || true; } ; \
-	wait
+	    > build/signoff/coronet_vlsq.log 2>&1 || true; \
+	fi
 	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log
 	$(MAKE) --no-print-directory signoff-checks
 
