@@ -16,7 +16,7 @@ coronet_vlsq,exceptions,19
 coronet_vlsq,hold_slack_ns,0.009782
 coronet_vlsq,max_delays_ns,5.84175
 coronet_vlsq,period_ns,0.84175
-coronet_vlsq,power_mw,45.6968
+coronet_vlsq,power_mw,378.505
 coronet_vlsq,setup_slack_ns,0.023361
 coronet_vlsq,synth_cells,51390
 coronet_vlsq,timed_endpoints,142650
