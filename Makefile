@@ -72,7 +72,7 @@ include tools/Makefile.inc
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model bench synth-slice synth-top flow-slice views-slice flow-top flat-timing early early-vlsq_slice \
+.PHONY: help model bench synth-slice synth-top flow-slice views-slice flow-top flat-timing clock-report early early-vlsq_slice \
         early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq mutants \
         mutants-vlsq_slice mutants-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
@@ -402,6 +402,40 @@ slice-budgets:
 	  $(foreach corner,$(BUDGET_CORNERS),$(foreach check,$(BUDGET_CHECKS),$(foreach mode,$(SIGNOFF_MODES),\
 	    --check $(mode) $(corner) $(check) $(call budget_times,$(mode),$(corner),$(check)) \
 	    $(SLICE_OUT)/timing/$(mode)/$(corner)/effective.sdc $(call budget_ref,$(mode),$(corner)))))
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+
+# Mean clock arrival of the top core and of each slice copy's registers, and
+# the slew at every clock pin of the top, at SS, TT and FF with sign-off's
+# parasitics, written to clocks/LEVEL.CORNER.tsv. A report, not a check:
+# sign-off judges the clock-pin slew at TT.
+CLOCK_CORNERS  := SS TT FF
+CLOCK_VIEW_SS  := slow
+CLOCK_VIEW_TT  := typical
+CLOCK_VIEW_FF  := fast
+
+.PHONY: clock-report
+clock-report:
+	@$(call need_files,clock-report,$(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
+	  $(foreach corner,$(CLOCK_CORNERS),$(TOP_OUT)/parasitics/$(corner).spef $(SLICE_OUT)/parasitics/$(corner).spef))
+	mkdir -p $(SIGNOFF_CHECKS_OUT)/clocks
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  PROJECT_ROOT=$(PROJECT_ROOT) CLOCK_LEVEL=top CLOCK_CORNER=$(corner) CLOCK_WORK=$(SIGNOFF_CHECKS_OUT)/clocks/liberty-$(corner) \
+	  CLOCK_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_$(CLOCK_VIEW_$(corner)).lib" \
+	  CLOCK_NETLIST=$(TOP_OUT)/layout/final.v CLOCK_SPEF=$(TOP_OUT)/parasitics/$(corner).spef \
+	  CLOCK_OUT=$(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).tsv \
+	  $(PNR) -exit -threads $(THREADS) scripts/clock_report.tcl > $(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).log; exit 1; }; \
+	  PROJECT_ROOT=$(PROJECT_ROOT) CLOCK_LEVEL=slice CLOCK_CORNER=$(corner) CLOCK_WORK=$(SIGNOFF_CHECKS_OUT)/clocks/liberty-$(corner) \
+	  CLOCK_MACRO_LIBS="$(MACRO_LIBS_vlsq_slice)" \
+	  CLOCK_NETLIST=$(SLICE_OUT)/layout/final.v CLOCK_SPEF=$(SLICE_OUT)/parasitics/$(corner).spef \
+	  CLOCK_OUT=$(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).tsv \
+	  $(PNR) -exit -threads $(THREADS) scripts/clock_report.tcl > $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).log; exit 1; };)
+	cat $(foreach corner,$(CLOCK_CORNERS),$(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).tsv \
+	  $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).tsv)
 
 # -----------------------------------------------------------------------------
 # SLVT share, final floorplan and static drop
