@@ -594,8 +594,10 @@ Centre bumps, M8 2.0 um and M9 1.7 um, new outline               1.26 VDD, 1.37 
 ================================================================ ==================
 
 The intermediate rows give VDD. The last row is within the top's share of
-1.5% on both rails. The figure of record is sign-off's on the final
-layout of top-lat-a, which has not yet been run.
+1.5% on both rails. The figures of record are sign-off's on the release
+layout, 1.09% on VDD and 1.27% on VSS with each slice's current from its
+own run (top-release-b, commit 7bf0727; Coronet-VLSQ Integration Notes,
+section 8.3).
 
 3.5 Slice views
 ---------------

@@ -17,10 +17,12 @@ routing. The slices stand at y = 4.32 um and x = 6.048 and 242.784 um
 (R0), and x = 601.536 and 838.272 um (mirrored, MY).
 
 Every figure below names the run and commit that produced it. The layouts
-are the clean build of commit e3af311, run slice-rel-a for the slice and
-top-rel-a for the top. Sign-off of that build was recorded in the runs
-rec-slice and rec-top, and the hand-off views were written from it at
-commit 3d0eed4 (section 10). Flat timing across both levels and the
+are the clean build of commit 7bf0727 by ``make signoff``, run slice-rel-b
+for the slice and top-rel-b for the top; they equal the layouts of
+e3af311 (slice) and d8e79d7 (top). Its release runs are slice-release-b
+and top-release-b, the top's run at d16bdf0 (top-release-c) followed the
+renewal of the record, and the hand-off views were written from the same
+build (handoff-b, section 10). Flat timing across both levels and the
 slice's port budgets at the top are given by the generated tables of
 sections 6 and 7. Figures that rest on the SRAM estimates are marked as
 estimates (section 9).
@@ -32,18 +34,20 @@ are the worst over the four modes, and power is that of ``func`` at TT
 ================ =============== ============== ============ ======================
 Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
 ================ =============== ============== ============ ======================
-``vlsq_slice``   +5.4            +6.8           83.2         rec-slice, e3af311
-``coronet_vlsq`` +23.4           +9.8           45.7         rec-top, e3af311
+``vlsq_slice``   +5.4            +6.8           83.2         slice-release-b,
+                                                             7bf0727
+``coronet_vlsq`` +19.5           +6.4           378.5        top-release-b,
+                                                             7bf0727
 ================ =============== ============== ============ ======================
 
-The top's power is that of its own cells and the descriptor table, without
-the four slices.
+The top's power is the block's: its own cells and the descriptor table,
+and the four slices, each counted with the power of the slice's own run.
 
 2 Clocks
 ========
 
 The block has two clocks, asynchronous to each other. Their pins in
-top-rel-a are listed below.
+top-rel-b (commit 7bf0727) are listed below.
 
 ============= ============ =================== ================================
 Clock         Frequency    Modes               Pin
@@ -66,8 +70,8 @@ branches are balanced at SS (Coronet-VLSQ Floorplan, section 3.6). A
 slice's arrival is the arrival at its ``clk`` pin plus the slice's own
 latency, the mean arrival at its registers behind that pin. The mean
 arrival of each branch after balancing, as logged by the clock stage of
-top-rel-a with estimated wires, and the slice's own latency from the views
-of slice-rel-a (commit e3af311) are listed below.
+top-rel-b with estimated wires, and the slice's own latency from the views
+of slice-rel-b (commit 7bf0727) are listed below.
 
 ========= ================= =================== ====================
 Corner    Top core (ps)     Slices (ps)         Slice's own (ps)
@@ -77,9 +81,30 @@ TT        -                 -                   189.0
 FF        305               306 to 308          145.8
 ========= ================= =================== ====================
 
-The clock stage logs the branches at SS and FF only. The Liberty views of
-both levels (section 10) carry the latency of the routed tree at every
-corner, that of ``ring_clk`` included. Every SRAM macro, in the slices
+The clock stage logs the branches at SS and FF only. With sign-off's
+parasitics of the release layouts (top-release-b and slice-release-b,
+commit 7bf0727), timed by ``make clock-report`` in a session of one corner
+each, the mean arrival
+at the top core's registers and at each slice's registers (its ``clk``
+pin, midway between early and late, plus the slice's own mean latency
+without a driving cell) are listed below.
+
+========= ================= ========================================== ====================
+Corner    Top core (ps)     ``u_slice0`` to ``u_slice3`` (ps)          Slice's own (ps)
+========= ================= ========================================== ====================
+SS        511.3             522.0, 526.2, 519.9, 516.6                 264.8
+TT        380.0             391.0, 390.5, 386.0, 386.9                 189.6
+FF        305.4             315.0, 312.2, 308.8, 312.2                 146.6
+========= ================= ========================================== ====================
+
+The slices' registers are clocked 3 to 15 ps after the top core's. The
+Liberty views of both levels (section 10) carry the latency of the routed
+tree at every corner, that of ``ring_clk`` included. The clock-pin slew
+is judged at TT, where sign-off's clocks group passes on the release
+layout (no pin over 60 ps). At SS the same parasitics give 61.1 ps at
+worst, and 7 of the 15,465 clock pins are over 60 ps, all of them on
+the clock gates of the interval array's store entries 4 and 6 to 11; the
+same report reads 44.0 ps at worst at TT and 36.1 ps at FF. Every SRAM macro, in the slices
 and in the descriptor table, has a clock buffer of its own, because on a
 register leaf its clock pins took the leaf's clock-pin slew past the limit
 of 60 ps at TT (Coronet-VLSQ Floorplan, sections 2.6 and 3.6).
@@ -151,7 +176,7 @@ pins are in the Coronet-VLSQ Scan Chains document.
 
 Every signal pin is on M5 at the north and south edges and on M4 at the
 west and east edges. The pins are listed below by edge, with their places
-in the layout of top-rel-a (commit e3af311).
+in the layout of top-rel-b (commit 7bf0727).
 
 ======= ================================================ ===== ==============================================
 Edge    Pins                                             Count Place (um)
@@ -235,27 +260,27 @@ of the top the paths from the four copies.
 .. Generated by scripts/timing_tables.py (make doc-tables) from the flat timing logs.
    Edit the script, not the text up to the end mark.
 
-The worst slack of each group of endpoints in the flat timing of run top-release-a (commit bb55daf)
+The worst slack of each group of endpoints in the flat timing of run top-release-b (commit 7bf0727)
 is listed below in ps, setup at SS and hold at FF. The last row is the worst over every endpoint,
 the block's output ports included.
 
 ====================== ========== ========= =========== ========== =========== ========== ============= ============
 Endpoints              func setup func hold mbist setup mbist hold shift setup shift hold capture setup capture hold
 ====================== ========== ========= =========== ========== =========== ========== ============= ============
-Top registers          +5.7       +18.1     +5.7        +18.1      +889.7      +18.1      +889.7        +18.1
-``u_slice0`` registers +25.2      +6.9      +25.2       +6.9       +2566.2     +6.6       +2566.2       +6.6
-``u_slice1`` registers +25.2      +12.4     +25.2       +12.4      +2614.8     +12.1      +2614.8       +12.1
-``u_slice2`` registers +25.2      +15.9     +25.2       +15.9      +2623.5     +15.9      +2623.5       +15.9
-``u_slice3`` registers +25.2      +14.3     +25.2       +14.3      +2561.8     +14.1      +2561.8       +14.1
-Scan inputs (``SI``)   +330.9     +10.1     +330.9      +10.1      +1184.3     +10.1      +1184.3       +10.1
-All endpoints          +5.7       +6.9      +5.7        +6.9       +889.7      +6.6       +889.7        +6.6
+Top registers          +8.1       +18.2     +8.1        +18.2      +928.7      +18.2      +928.7        +18.2
+``u_slice0`` registers +25.2      +9.3      +25.2       +9.3       +2555.4     +7.5       +2555.4       +7.5
+``u_slice1`` registers +25.2      +12.1     +25.2       +12.1      +2617.2     +10.3      +2617.2       +10.3
+``u_slice2`` registers +25.2      +15.6     +25.2       +15.6      +2630.5     +13.9      +2630.5       +13.9
+``u_slice3`` registers +25.2      +11.8     +25.2       +11.8      +2562.5     +10.0      +2562.5       +10.0
+Scan inputs (``SI``)   +330.9     +10.1     +330.9      +10.1      +1346.1     +10.1      +1346.1       +10.1
+All endpoints          +8.1       +9.3      +8.1        +9.3       +928.7      +7.5       +928.7        +7.5
 ====================== ========== ========= =========== ========== =========== ========== ============= ============
 
-Flat timing passes in every mode. The least setup slack is +5.7 ps, at the top's registers in
-``func`` and ``mbist``, and the least hold slack +6.6 ps, at the registers of ``u_slice0`` in
+Flat timing passes in every mode. The least setup slack is +8.1 ps, at the top's registers in
+``func`` and ``mbist``, and the least hold slack +7.5 ps, at the registers of ``u_slice0`` in
 ``shift`` and ``capture``. Among the four copies, ``u_slice0``, ``u_slice1``, ``u_slice2`` and
 ``u_slice3`` have the least setup slack (+25.2 ps in ``func`` and ``mbist``) and ``u_slice0`` the
-least hold slack (+6.6 ps in ``shift`` and ``capture``).
+least hold slack (+7.5 ps in ``shift`` and ``capture``).
 
 .. End of generated text.
 
@@ -300,15 +325,13 @@ every delay from the mean clock arrival at the copy's registers, with the
 latency of the slice's slow view, and at SS for setup only. It charged the
 spread of the slice's own clock tree to the outside a second time, since
 the slice's sign-off had already taken the reference register's early and
-late arrivals, which lie 18.9 ps (SS) and 10.3 ps (FF) either side of
-their mean; and the view's latency, from the flow's own extraction, lies
-13.3 ps (SS) and 5.6 ps (FF) above the mean that sign-off's parasitics
-give. On the layout of top-clock-j that form read ``vrf_ld_be`` of
-``u_slice1`` 1.4 ps over its setup budget, and its hold count, added for
-the check, read ``tcm_rsp_data`` of ``u_slice1`` 19.4 ps short at SS.
-Counted from the reference register, the same layout keeps every budget,
-with at least 32.2 ps (setup) and 12.6 ps (hold) to spare (checks of the
-top-part-j sign-off output).
+late arrivals, which lie 20.4 ps (SS) and 10.8 ps (FF) either side of
+their mean in the release build. On the release layout (top-release-b)
+that form reads ``vrf_ld_be`` of ``u_slice1`` 1.4 ps over its setup
+budget, and a hold count from the mean reads ``tcm_rsp_data`` of
+``u_slice1`` 19.4 ps short at SS. Counted from the reference register, the
+same layout keeps every budget, with at least 36.5 ps (setup) and 7.7 ps
+(hold) to spare (tables below).
 
 ``ctl_slice_id`` is tied, and ``scan_en`` and ``test_mode`` are held by
 case analysis in every mode, so these groups have no timed path at the
@@ -318,161 +341,327 @@ with ``test_mode``, so ``scan_out`` is not timed there either.
 .. Generated by scripts/timing_tables.py (make doc-tables) from the slice pin times at the top.
    Edit the script, not the text up to the end mark.
 
-In ``func`` and ``mbist``, with ``clk`` at 841.75 ps, the slice ports take the times below outside
-at SS in run top-release-a (commit bb55daf). Each row gives the largest time over the four copies,
-in ps, with the copy and bit that take it, what is left of the budget, and the numbers of the copies
-that are over it.
+The least margin of each check in run top-release-b (commit 7bf0727), over every port group and
+copy, in ps (a setup budget bounds the time outside from above, a hold budget from below):
+
+========================= ====== ===== ================ === ============ ======
+Modes                     Corner Check Port group       Dir Copy         Margin
+========================= ====== ===== ================ === ============ ======
+``func`` and ``mbist``    SS     setup ``vrf_ld_be``    out ``u_slice1`` +36.5
+``shift`` and ``capture`` SS     setup ``scan_in``      in  ``u_slice1`` +253.6
+``func`` and ``mbist``    FF     setup ``vrf_ld_be``    out ``u_slice0`` +56.2
+``shift`` and ``capture`` FF     setup ``scan_out``     out ``u_slice3`` +915.6
+``func`` and ``mbist``    SS     hold  ``tcm_rsp_data`` in  ``u_slice1`` +18.5
+``shift`` and ``capture`` SS     hold  ``tcm_rsp_data`` in  ``u_slice1`` +18.2
+``func`` and ``mbist``    FF     hold  ``tcm_rsp_data`` in  ``u_slice0`` +7.7
+``shift`` and ``capture`` FF     hold  ``tcm_rsp_data`` in  ``u_slice0`` +6.7
+========================= ====== ===== ================ === ============ ======
+
+Setup in ``func`` and ``mbist``, with ``clk`` at 841.75 ps, at SS in run top-release-b (commit
+7bf0727): each row gives the largest time outside over the four copies, in ps, with the copy and bit
+that take it, what is left of the budget, and the numbers of the copies that are over.
 
 ==================== === ====== ========= ============ === ====== =======
 Port group           Dir Budget Outside   Copy         Bit Margin Over in
 ==================== === ====== ========= ============ === ====== =======
-``ctl_bist_addr``    in  580.0  448.4     ``u_slice0`` 5   +131.6 -
-``ctl_bist_clear``   in  580.0  418.3     ``u_slice0`` -   +161.7 -
-``ctl_bist_en``      in  580.0  412.0     ``u_slice0`` -   +168.0 -
-``ctl_bist_pattern`` in  580.0  435.1     ``u_slice0`` 0   +144.9 -
-``ctl_bist_read``    in  580.0  407.7     ``u_slice0`` -   +172.3 -
-``ctl_bist_write``   in  580.0  409.1     ``u_slice0`` -   +170.9 -
-``ctl_iss_addr``     in  580.0  537.5     ``u_slice3`` 8   +42.5  -
-``ctl_iss_beat``     in  580.0  460.2     ``u_slice0`` 1   +119.8 -
-``ctl_iss_eend``     in  580.0  544.6     ``u_slice0`` 1   +35.4  -
-``ctl_iss_entry``    in  580.0  512.0     ``u_slice0`` 0   +68.0  -
-``ctl_iss_estart``   in  580.0  501.1     ``u_slice0`` 5   +78.9  -
-``ctl_iss_kind``     in  580.0  445.5     ``u_slice0`` 0   +134.5 -
-``ctl_iss_last``     in  580.0  437.8     ``u_slice0`` -   +142.2 -
-``ctl_iss_pair``     in  580.0  451.5     ``u_slice0`` -   +128.5 -
-``ctl_iss_stride``   in  580.0  499.5     ``u_slice3`` 1   +80.5  -
-``ctl_iss_tail``     in  580.0  479.8     ``u_slice0`` 1   +100.2 -
-``ctl_iss_valid``    in  580.0  413.3     ``u_slice0`` -   +166.7 -
-``ctl_iss_width``    in  580.0  460.6     ``u_slice0`` 0   +119.4 -
-``ctl_out_eend``     in  580.0  373.1     ``u_slice0`` 5   +206.9 -
-``ctl_out_estart``   in  580.0  403.5     ``u_slice3`` 5   +176.5 -
-``ctl_out_fwd``      in  580.0  397.9     ``u_slice3`` -   +182.1 -
-``ctl_out_row``      in  580.0  433.8     ``u_slice3`` 2   +146.2 -
-``ctl_out_valid``    in  580.0  442.6     ``u_slice3`` -   +137.4 -
-``ctl_out_width``    in  580.0  399.7     ``u_slice3`` 1   +180.3 -
-``ctl_salloc_entry`` in  580.0  412.1     ``u_slice0`` 0   +167.9 -
-``ctl_salloc_hi``    in  580.0  433.0     ``u_slice3`` 25  +147.0 -
-``ctl_salloc_lo``    in  580.0  441.6     ``u_slice3`` 35  +138.4 -
-``ctl_salloc_valid`` in  580.0  375.6     ``u_slice3`` -   +204.4 -
+``ctl_bist_addr``    in  580.0  412.8     ``u_slice0`` 5   +167.2 -
+``ctl_bist_clear``   in  580.0  370.8     ``u_slice0`` -   +209.2 -
+``ctl_bist_en``      in  580.0  367.7     ``u_slice0`` -   +212.3 -
+``ctl_bist_pattern`` in  580.0  407.3     ``u_slice0`` 0   +172.7 -
+``ctl_bist_read``    in  580.0  342.7     ``u_slice0`` -   +237.3 -
+``ctl_bist_write``   in  580.0  367.1     ``u_slice0`` -   +212.9 -
+``ctl_iss_addr``     in  580.0  435.5     ``u_slice3`` 34  +144.5 -
+``ctl_iss_beat``     in  580.0  429.2     ``u_slice0`` 1   +150.8 -
+``ctl_iss_eend``     in  580.0  455.3     ``u_slice0`` 1   +124.7 -
+``ctl_iss_entry``    in  580.0  422.6     ``u_slice0`` 2   +157.4 -
+``ctl_iss_estart``   in  580.0  437.7     ``u_slice0`` 4   +142.3 -
+``ctl_iss_kind``     in  580.0  400.2     ``u_slice0`` 0   +179.8 -
+``ctl_iss_last``     in  580.0  402.6     ``u_slice0`` -   +177.4 -
+``ctl_iss_pair``     in  580.0  416.4     ``u_slice0`` -   +163.6 -
+``ctl_iss_stride``   in  580.0  440.7     ``u_slice3`` 15  +139.3 -
+``ctl_iss_tail``     in  580.0  414.4     ``u_slice0`` 3   +165.6 -
+``ctl_iss_valid``    in  580.0  371.5     ``u_slice0`` -   +208.5 -
+``ctl_iss_width``    in  580.0  432.1     ``u_slice0`` 0   +147.9 -
+``ctl_out_eend``     in  580.0  338.6     ``u_slice3`` 0   +241.4 -
+``ctl_out_estart``   in  580.0  369.6     ``u_slice3`` 5   +210.4 -
+``ctl_out_fwd``      in  580.0  340.0     ``u_slice3`` -   +240.0 -
+``ctl_out_row``      in  580.0  392.2     ``u_slice3`` 3   +187.8 -
+``ctl_out_valid``    in  580.0  407.0     ``u_slice3`` -   +173.0 -
+``ctl_out_width``    in  580.0  350.5     ``u_slice3`` 1   +229.5 -
+``ctl_salloc_entry`` in  580.0  380.3     ``u_slice0`` 1   +199.7 -
+``ctl_salloc_hi``    in  580.0  393.1     ``u_slice3`` 25  +186.9 -
+``ctl_salloc_lo``    in  580.0  385.4     ``u_slice3`` 32  +194.6 -
+``ctl_salloc_valid`` in  580.0  340.4     ``u_slice3`` -   +239.6 -
 ``ctl_slice_id``     in  580.0  not timed -            -   -      -
-``ctl_sret_entry``   in  580.0  422.8     ``u_slice0`` 4   +157.2 -
-``ctl_sret_valid``   in  580.0  364.6     ``u_slice0`` -   +215.4 -
-``ctl_wr_idx``       in  580.0  430.6     ``u_slice0`` -   +149.4 -
-``ctl_wr_row``       in  580.0  434.5     ``u_slice0`` 6   +145.5 -
-``ctl_wr_valid``     in  580.0  459.5     ``u_slice0`` -   +120.5 -
-``rst_n``            in  450.0  365.8     ``u_slice0`` -   +84.2  -
+``ctl_sret_entry``   in  580.0  390.2     ``u_slice0`` 4   +189.8 -
+``ctl_sret_valid``   in  580.0  334.2     ``u_slice3`` -   +245.8 -
+``ctl_wr_idx``       in  580.0  370.3     ``u_slice0`` -   +209.7 -
+``ctl_wr_row``       in  580.0  422.8     ``u_slice0`` 3   +157.2 -
+``ctl_wr_valid``     in  580.0  381.6     ``u_slice0`` -   +198.4 -
+``rst_n``            in  450.0  331.2     ``u_slice3`` -   +118.8 -
 ``scan_en``          in  580.0  not timed -            -   -      -
-``scan_in``          in  3700.0 3605.2    ``u_slice3`` 4   +94.8  -
-``tcm_req_credit``   in  590.0  373.1     ``u_slice3`` -   +216.9 -
-``tcm_rsp_data``     in  590.0  494.6     ``u_slice2`` 43  +95.4  -
-``tcm_rsp_err``      in  590.0  505.3     ``u_slice3`` -   +84.7  -
-``tcm_rsp_tag``      in  590.0  512.2     ``u_slice2`` 1   +77.8  -
-``tcm_rsp_valid``    in  590.0  507.1     ``u_slice2`` -   +82.9  -
+``scan_in``          in  3700.0 3445.8    ``u_slice1`` 4   +254.2 -
+``tcm_req_credit``   in  590.0  363.6     ``u_slice3`` -   +226.4 -
+``tcm_rsp_data``     in  590.0  453.2     ``u_slice0`` 25  +136.8 -
+``tcm_rsp_err``      in  590.0  461.7     ``u_slice3`` -   +128.3 -
+``tcm_rsp_tag``      in  590.0  470.0     ``u_slice2`` 1   +120.0 -
+``tcm_rsp_valid``    in  590.0  465.0     ``u_slice2`` -   +125.0 -
 ``test_mode``        in  580.0  not timed -            -   -      -
-``vrf_ld_ready``     in  600.0  586.6     ``u_slice3`` -   +13.4  -
-``vrf_st_data``      in  580.0  538.5     ``u_slice1`` 95  +41.5  -
+``vrf_ld_ready``     in  600.0  552.7     ``u_slice0`` -   +47.3  -
+``vrf_st_data``      in  580.0  478.6     ``u_slice1`` 2   +101.4 -
 ``scan_out``         out 3650.0 not timed -            -   -      -
-``sts_bist_fail``    out 470.0  410.4     ``u_slice0`` 3   +59.6  -
-``sts_idle``         out 470.0  381.8     ``u_slice0`` -   +88.2  -
-``sts_iss_credit``   out 470.0  365.6     ``u_slice0`` -   +104.4 -
-``sts_load_done``    out 470.0  367.1     ``u_slice0`` -   +102.9 -
-``sts_load_entry``   out 470.0  377.2     ``u_slice0`` 4   +92.8  -
-``sts_store_done``   out 470.0  387.5     ``u_slice0`` -   +82.5  -
-``sts_store_err``    out 470.0  392.0     ``u_slice0`` -   +78.0  -
-``tcm_req_addr``     out 530.0  497.8     ``u_slice1`` 200 +32.2  -
-``tcm_req_be``       out 530.0  508.3     ``u_slice1`` 5   +21.7  -
-``tcm_req_data``     out 530.0  489.6     ``u_slice0`` 1   +40.4  -
-``tcm_req_tag``      out 530.0  506.6     ``u_slice0`` 8   +23.4  -
-``tcm_req_valid``    out 530.0  503.8     ``u_slice0`` -   +26.2  -
-``tcm_req_write``    out 530.0  507.1     ``u_slice0`` -   +22.9  -
-``tcm_rsp_credit``   out 530.0  484.4     ``u_slice1`` -   +45.6  -
-``vrf_ld_be``        out 430.0  440.4     ``u_slice0`` 3   -10.4  0, 2
-``vrf_ld_data``      out 430.0  439.8     ``u_slice0`` 27  -9.8   0, 2
-``vrf_ld_err``       out 610.0  588.6     ``u_slice0`` -   +21.4  -
+``sts_bist_fail``    out 470.0  357.2     ``u_slice0`` 3   +112.8 -
+``sts_idle``         out 470.0  314.0     ``u_slice0`` -   +156.0 -
+``sts_iss_credit``   out 470.0  357.5     ``u_slice0`` -   +112.5 -
+``sts_load_done``    out 470.0  313.2     ``u_slice0`` -   +156.8 -
+``sts_load_entry``   out 470.0  328.5     ``u_slice0`` 0   +141.5 -
+``sts_store_done``   out 470.0  337.9     ``u_slice0`` -   +132.1 -
+``sts_store_err``    out 470.0  341.0     ``u_slice0`` -   +129.0 -
+``tcm_req_addr``     out 530.0  463.6     ``u_slice1`` 200 +66.4  -
+``tcm_req_be``       out 530.0  474.0     ``u_slice1`` 5   +56.0  -
+``tcm_req_data``     out 530.0  455.1     ``u_slice1`` 1   +74.9  -
+``tcm_req_tag``      out 530.0  468.9     ``u_slice0`` 8   +61.1  -
+``tcm_req_valid``    out 530.0  469.8     ``u_slice1`` -   +60.2  -
+``tcm_req_write``    out 530.0  469.2     ``u_slice0`` -   +60.8  -
+``tcm_rsp_credit``   out 530.0  450.1     ``u_slice1`` -   +79.9  -
+``vrf_ld_be``        out 430.0  393.5     ``u_slice1`` 6   +36.5  -
+``vrf_ld_data``      out 430.0  389.6     ``u_slice1`` 25  +40.4  -
+``vrf_ld_err``       out 610.0  544.2     ``u_slice3`` -   +65.8  -
 ==================== === ====== ========= ============ === ====== =======
 
-In ``func`` and ``mbist`` 2 of the 59 timed groups take more than their budgets outside, most of all
-``vrf_ld_be`` (out) of ``u_slice0``, 10.4 ps over. Counted by copy, the largest time falls in
-``u_slice0`` for 38, ``u_slice1`` for 4, ``u_slice2`` for 3 and ``u_slice3`` for 14.
-``ctl_slice_id``, ``scan_en``, ``scan_out`` and ``test_mode`` have no timed path at the top.
+In ``func`` and ``mbist`` all 59 timed groups keep their budgets, with at least 36.5 ps to spare.
+Counted by copy, the largest time falls in ``u_slice0`` for 32, ``u_slice1`` for 9, ``u_slice2`` for
+2 and ``u_slice3`` for 16. ``ctl_slice_id``, ``scan_en``, ``scan_out`` and ``test_mode`` have no
+timed path at the top.
 
-In ``shift`` and ``capture``, with ``clk`` at 5000 ps, the slice ports take the times below outside
-at SS in run top-release-a (commit bb55daf). Each row gives the largest time over the four copies,
-in ps, with the copy and bit that take it, what is left of the budget, and the numbers of the copies
-that are over it.
+Setup in ``shift`` and ``capture``, with ``clk`` at 5000 ps, at SS in run top-release-b (commit
+7bf0727): each row gives the largest time outside over the four copies, in ps, with the copy and bit
+that take it, what is left of the budget, and the numbers of the copies that are over.
 
 ==================== === ====== ========= ============ === ======= =======
 Port group           Dir Budget Outside   Copy         Bit Margin  Over in
 ==================== === ====== ========= ============ === ======= =======
-``ctl_bist_addr``    in  3700.0 448.4     ``u_slice0`` 5   +3251.6 -
-``ctl_bist_clear``   in  3700.0 418.3     ``u_slice0`` -   +3281.7 -
-``ctl_bist_en``      in  3700.0 412.0     ``u_slice0`` -   +3288.0 -
-``ctl_bist_pattern`` in  3700.0 435.1     ``u_slice0`` 0   +3264.9 -
-``ctl_bist_read``    in  3700.0 407.7     ``u_slice0`` -   +3292.3 -
-``ctl_bist_write``   in  3700.0 409.1     ``u_slice0`` -   +3290.9 -
-``ctl_iss_addr``     in  3700.0 537.5     ``u_slice3`` 8   +3162.5 -
-``ctl_iss_beat``     in  3700.0 460.2     ``u_slice0`` 1   +3239.8 -
-``ctl_iss_eend``     in  3700.0 544.6     ``u_slice0`` 1   +3155.4 -
-``ctl_iss_entry``    in  3700.0 512.0     ``u_slice0`` 0   +3188.0 -
-``ctl_iss_estart``   in  3700.0 501.1     ``u_slice0`` 5   +3198.9 -
-``ctl_iss_kind``     in  3700.0 445.5     ``u_slice0`` 0   +3254.5 -
-``ctl_iss_last``     in  3700.0 437.8     ``u_slice0`` -   +3262.2 -
-``ctl_iss_pair``     in  3700.0 451.5     ``u_slice0`` -   +3248.5 -
-``ctl_iss_stride``   in  3700.0 499.5     ``u_slice3`` 1   +3200.5 -
-``ctl_iss_tail``     in  3700.0 479.8     ``u_slice0`` 1   +3220.2 -
-``ctl_iss_valid``    in  3700.0 413.3     ``u_slice0`` -   +3286.7 -
-``ctl_iss_width``    in  3700.0 460.6     ``u_slice0`` 0   +3239.4 -
-``ctl_out_eend``     in  3700.0 373.1     ``u_slice0`` 5   +3326.9 -
-``ctl_out_estart``   in  3700.0 403.5     ``u_slice3`` 5   +3296.5 -
-``ctl_out_fwd``      in  3700.0 397.9     ``u_slice3`` -   +3302.1 -
-``ctl_out_row``      in  3700.0 433.8     ``u_slice3`` 2   +3266.2 -
-``ctl_out_valid``    in  3700.0 442.6     ``u_slice3`` -   +3257.4 -
-``ctl_out_width``    in  3700.0 399.7     ``u_slice3`` 1   +3300.3 -
-``ctl_salloc_entry`` in  3700.0 412.1     ``u_slice0`` 0   +3287.9 -
-``ctl_salloc_hi``    in  3700.0 433.0     ``u_slice3`` 25  +3267.0 -
-``ctl_salloc_lo``    in  3700.0 441.6     ``u_slice3`` 35  +3258.4 -
-``ctl_salloc_valid`` in  3700.0 375.6     ``u_slice3`` -   +3324.4 -
+``ctl_bist_addr``    in  3700.0 412.8     ``u_slice0`` 5   +3287.2 -
+``ctl_bist_clear``   in  3700.0 370.8     ``u_slice0`` -   +3329.2 -
+``ctl_bist_en``      in  3700.0 367.7     ``u_slice0`` -   +3332.3 -
+``ctl_bist_pattern`` in  3700.0 407.3     ``u_slice0`` 0   +3292.7 -
+``ctl_bist_read``    in  3700.0 342.7     ``u_slice0`` -   +3357.3 -
+``ctl_bist_write``   in  3700.0 367.1     ``u_slice0`` -   +3332.9 -
+``ctl_iss_addr``     in  3700.0 435.5     ``u_slice3`` 34  +3264.5 -
+``ctl_iss_beat``     in  3700.0 429.2     ``u_slice0`` 1   +3270.8 -
+``ctl_iss_eend``     in  3700.0 455.3     ``u_slice0`` 1   +3244.7 -
+``ctl_iss_entry``    in  3700.0 422.6     ``u_slice0`` 2   +3277.4 -
+``ctl_iss_estart``   in  3700.0 437.7     ``u_slice0`` 4   +3262.3 -
+``ctl_iss_kind``     in  3700.0 400.2     ``u_slice0`` 0   +3299.8 -
+``ctl_iss_last``     in  3700.0 402.6     ``u_slice0`` -   +3297.4 -
+``ctl_iss_pair``     in  3700.0 416.4     ``u_slice0`` -   +3283.6 -
+``ctl_iss_stride``   in  3700.0 440.7     ``u_slice3`` 15  +3259.3 -
+``ctl_iss_tail``     in  3700.0 414.4     ``u_slice0`` 3   +3285.6 -
+``ctl_iss_valid``    in  3700.0 371.5     ``u_slice0`` -   +3328.5 -
+``ctl_iss_width``    in  3700.0 432.1     ``u_slice0`` 0   +3267.9 -
+``ctl_out_eend``     in  3700.0 338.6     ``u_slice3`` 0   +3361.4 -
+``ctl_out_estart``   in  3700.0 369.6     ``u_slice3`` 5   +3330.4 -
+``ctl_out_fwd``      in  3700.0 340.0     ``u_slice3`` -   +3360.0 -
+``ctl_out_row``      in  3700.0 392.2     ``u_slice3`` 3   +3307.8 -
+``ctl_out_valid``    in  3700.0 407.0     ``u_slice3`` -   +3293.0 -
+``ctl_out_width``    in  3700.0 350.5     ``u_slice3`` 1   +3349.5 -
+``ctl_salloc_entry`` in  3700.0 380.3     ``u_slice0`` 1   +3319.7 -
+``ctl_salloc_hi``    in  3700.0 393.1     ``u_slice3`` 25  +3306.9 -
+``ctl_salloc_lo``    in  3700.0 385.4     ``u_slice3`` 32  +3314.6 -
+``ctl_salloc_valid`` in  3700.0 340.4     ``u_slice3`` -   +3359.6 -
 ``ctl_slice_id``     in  3700.0 not timed -            -   -       -
-``ctl_sret_entry``   in  3700.0 422.8     ``u_slice0`` 4   +3277.2 -
-``ctl_sret_valid``   in  3700.0 364.6     ``u_slice0`` -   +3335.4 -
-``ctl_wr_idx``       in  3700.0 430.6     ``u_slice0`` -   +3269.4 -
-``ctl_wr_row``       in  3700.0 434.5     ``u_slice0`` 6   +3265.5 -
-``ctl_wr_valid``     in  3700.0 459.5     ``u_slice0`` -   +3240.5 -
-``rst_n``            in  3700.0 365.8     ``u_slice0`` -   +3334.2 -
+``ctl_sret_entry``   in  3700.0 390.2     ``u_slice0`` 4   +3309.8 -
+``ctl_sret_valid``   in  3700.0 334.2     ``u_slice3`` -   +3365.8 -
+``ctl_wr_idx``       in  3700.0 370.3     ``u_slice0`` -   +3329.7 -
+``ctl_wr_row``       in  3700.0 422.8     ``u_slice0`` 3   +3277.2 -
+``ctl_wr_valid``     in  3700.0 381.6     ``u_slice0`` -   +3318.4 -
+``rst_n``            in  3700.0 331.2     ``u_slice3`` -   +3368.8 -
 ``scan_en``          in  3700.0 not timed -            -   -       -
-``scan_in``          in  3700.0 3605.3    ``u_slice3`` 4   +94.7   -
-``tcm_req_credit``   in  3700.0 373.1     ``u_slice3`` -   +3326.9 -
-``tcm_rsp_data``     in  3700.0 2114.8    ``u_slice2`` 43  +1585.2 -
-``tcm_rsp_err``      in  3700.0 2125.5    ``u_slice3`` -   +1574.5 -
-``tcm_rsp_tag``      in  3700.0 2132.4    ``u_slice2`` 1   +1567.6 -
-``tcm_rsp_valid``    in  3700.0 2127.3    ``u_slice2`` -   +1572.7 -
+``scan_in``          in  3700.0 3446.4    ``u_slice1`` 4   +253.6  -
+``tcm_req_credit``   in  3700.0 363.6     ``u_slice3`` -   +3336.4 -
+``tcm_rsp_data``     in  3700.0 2073.9    ``u_slice0`` 25  +1626.1 -
+``tcm_rsp_err``      in  3700.0 2082.4    ``u_slice3`` -   +1617.6 -
+``tcm_rsp_tag``      in  3700.0 2090.6    ``u_slice2`` 1   +1609.4 -
+``tcm_rsp_valid``    in  3700.0 2085.6    ``u_slice2`` -   +1614.4 -
 ``test_mode``        in  3700.0 not timed -            -   -       -
-``vrf_ld_ready``     in  3700.0 2246.7    ``u_slice3`` -   +1453.3 -
-``vrf_st_data``      in  3700.0 2198.6    ``u_slice1`` 95  +1501.4 -
-``scan_out``         out 3650.0 3406.5    ``u_slice3`` 7   +243.5  -
-``sts_bist_fail``    out 3650.0 410.4     ``u_slice0`` 3   +3239.6 -
-``sts_idle``         out 3650.0 381.8     ``u_slice0`` -   +3268.2 -
-``sts_iss_credit``   out 3650.0 365.5     ``u_slice0`` -   +3284.5 -
-``sts_load_done``    out 3650.0 367.1     ``u_slice0`` -   +3282.9 -
-``sts_load_entry``   out 3650.0 377.2     ``u_slice0`` 4   +3272.8 -
-``sts_store_done``   out 3650.0 387.4     ``u_slice0`` -   +3262.6 -
-``sts_store_err``    out 3650.0 392.0     ``u_slice0`` -   +3258.0 -
-``tcm_req_addr``     out 3650.0 2117.6    ``u_slice1`` 200 +1532.4 -
-``tcm_req_be``       out 3650.0 2128.1    ``u_slice1`` 5   +1521.9 -
-``tcm_req_data``     out 3650.0 2109.4    ``u_slice0`` 1   +1540.6 -
-``tcm_req_tag``      out 3650.0 2126.4    ``u_slice0`` 8   +1523.6 -
-``tcm_req_valid``    out 3650.0 2123.5    ``u_slice0`` -   +1526.5 -
-``tcm_req_write``    out 3650.0 2126.8    ``u_slice0`` -   +1523.2 -
-``tcm_rsp_credit``   out 3650.0 2104.1    ``u_slice1`` -   +1545.9 -
-``vrf_ld_be``        out 3650.0 2100.1    ``u_slice0`` 3   +1549.9 -
-``vrf_ld_data``      out 3650.0 2099.4    ``u_slice0`` 121 +1550.6 -
-``vrf_ld_err``       out 3650.0 2248.4    ``u_slice0`` -   +1401.6 -
+``vrf_ld_ready``     in  3700.0 2213.3    ``u_slice0`` -   +1486.7 -
+``vrf_st_data``      in  3700.0 2139.2    ``u_slice1`` 2   +1560.8 -
+``scan_out``         out 3650.0 3380.8    ``u_slice3`` 7   +269.2  -
+``sts_bist_fail``    out 3650.0 357.3     ``u_slice0`` 3   +3292.7 -
+``sts_idle``         out 3650.0 314.1     ``u_slice0`` -   +3335.9 -
+``sts_iss_credit``   out 3650.0 357.6     ``u_slice0`` -   +3292.4 -
+``sts_load_done``    out 3650.0 313.3     ``u_slice0`` -   +3336.7 -
+``sts_load_entry``   out 3650.0 328.6     ``u_slice0`` 0   +3321.4 -
+``sts_store_done``   out 3650.0 338.0     ``u_slice0`` -   +3312.0 -
+``sts_store_err``    out 3650.0 341.0     ``u_slice0`` -   +3309.0 -
+``tcm_req_addr``     out 3650.0 2083.9    ``u_slice1`` 200 +1566.1 -
+``tcm_req_be``       out 3650.0 2094.3    ``u_slice1`` 5   +1555.7 -
+``tcm_req_data``     out 3650.0 2075.4    ``u_slice1`` 1   +1574.6 -
+``tcm_req_tag``      out 3650.0 2089.2    ``u_slice0`` 8   +1560.8 -
+``tcm_req_valid``    out 3650.0 2090.0    ``u_slice1`` -   +1560.0 -
+``tcm_req_write``    out 3650.0 2089.6    ``u_slice0`` -   +1560.4 -
+``tcm_rsp_credit``   out 3650.0 2070.4    ``u_slice1`` -   +1579.6 -
+``vrf_ld_be``        out 3650.0 2053.7    ``u_slice1`` 6   +1596.3 -
+``vrf_ld_data``      out 3650.0 2050.0    ``u_slice1`` 25  +1600.0 -
+``vrf_ld_err``       out 3650.0 2204.6    ``u_slice3`` -   +1445.4 -
 ==================== === ====== ========= ============ === ======= =======
 
-In ``shift`` and ``capture`` all 60 timed groups are within their budgets, with at least 94.7 ps to
-spare. Counted by copy, the largest time falls in ``u_slice0`` for 38, ``u_slice1`` for 4,
-``u_slice2`` for 3 and ``u_slice3`` for 15. ``ctl_slice_id``, ``scan_en`` and ``test_mode`` have no
+In ``shift`` and ``capture`` all 60 timed groups keep their budgets, with at least 253.6 ps to
+spare. Counted by copy, the largest time falls in ``u_slice0`` for 32, ``u_slice1`` for 9,
+``u_slice2`` for 2 and ``u_slice3`` for 17. ``ctl_slice_id``, ``scan_en`` and ``test_mode`` have no
 timed path at the top.
+
+Hold in ``func`` and ``mbist``, with ``clk`` at 841.75 ps, at FF in run top-release-b (commit
+7bf0727): each row gives the least time outside over the four copies, in ps, with the copy and bit
+that take it, what is left of the least time, and the numbers of the copies that are short.
+
+==================== === ========== ========= ============ === ====== ========
+Port group           Dir Least time Outside   Copy         Bit Margin Short in
+==================== === ========== ========= ============ === ====== ========
+``ctl_bist_addr``    in  0.0        57.3      ``u_slice2`` 1   +57.3  -
+``ctl_bist_clear``   in  0.0        70.7      ``u_slice2`` -   +70.7  -
+``ctl_bist_en``      in  0.0        63.9      ``u_slice2`` -   +63.9  -
+``ctl_bist_pattern`` in  0.0        81.7      ``u_slice2`` 1   +81.7  -
+``ctl_bist_read``    in  0.0        62.6      ``u_slice2`` -   +62.6  -
+``ctl_bist_write``   in  0.0        70.6      ``u_slice2`` -   +70.6  -
+``ctl_iss_addr``     in  0.0        94.6      ``u_slice1`` 11  +94.6  -
+``ctl_iss_beat``     in  0.0        102.2     ``u_slice2`` 1   +102.2 -
+``ctl_iss_eend``     in  0.0        76.5      ``u_slice2`` 0   +76.5  -
+``ctl_iss_entry``    in  0.0        76.7      ``u_slice2`` 0   +76.7  -
+``ctl_iss_estart``   in  0.0        74.9      ``u_slice2`` 5   +74.9  -
+``ctl_iss_kind``     in  0.0        84.5      ``u_slice2`` 0   +84.5  -
+``ctl_iss_last``     in  0.0        75.4      ``u_slice2`` -   +75.4  -
+``ctl_iss_pair``     in  0.0        86.9      ``u_slice2`` -   +86.9  -
+``ctl_iss_stride``   in  0.0        75.7      ``u_slice1`` 8   +75.7  -
+``ctl_iss_tail``     in  0.0        86.4      ``u_slice2`` 1   +86.4  -
+``ctl_iss_valid``    in  0.0        74.4      ``u_slice2`` -   +74.4  -
+``ctl_iss_width``    in  0.0        92.2      ``u_slice2`` 1   +92.2  -
+``ctl_out_eend``     in  0.0        79.1      ``u_slice2`` 3   +79.1  -
+``ctl_out_estart``   in  0.0        80.9      ``u_slice2`` 2   +80.9  -
+``ctl_out_fwd``      in  0.0        84.2      ``u_slice2`` -   +84.2  -
+``ctl_out_row``      in  0.0        82.1      ``u_slice2`` 1   +82.1  -
+``ctl_out_valid``    in  0.0        113.3     ``u_slice2`` -   +113.3 -
+``ctl_out_width``    in  0.0        83.1      ``u_slice2`` 1   +83.1  -
+``ctl_salloc_entry`` in  0.0        105.5     ``u_slice2`` 3   +105.5 -
+``ctl_salloc_hi``    in  0.0        70.2      ``u_slice1`` 8   +70.2  -
+``ctl_salloc_lo``    in  0.0        68.6      ``u_slice1`` 38  +68.6  -
+``ctl_salloc_valid`` in  0.0        97.6      ``u_slice1`` -   +97.6  -
+``ctl_slice_id``     in  0.0        not timed -            -   -      -
+``ctl_sret_entry``   in  0.0        109.7     ``u_slice2`` 1   +109.7 -
+``ctl_sret_valid``   in  0.0        119.7     ``u_slice1`` -   +119.7 -
+``ctl_wr_idx``       in  0.0        109.9     ``u_slice2`` -   +109.9 -
+``ctl_wr_row``       in  0.0        104.4     ``u_slice2`` 7   +104.4 -
+``ctl_wr_valid``     in  0.0        116.7     ``u_slice2`` -   +116.7 -
+``rst_n``            in  0.0        97.0      ``u_slice2`` -   +97.0  -
+``scan_en``          in  0.0        not timed -            -   -      -
+``scan_in``          in  0.0        83.1      ``u_slice0`` 10  +83.1  -
+``tcm_req_credit``   in  0.0        102.8     ``u_slice2`` -   +102.8 -
+``tcm_rsp_data``     in  0.0        7.7       ``u_slice0`` 58  +7.7   -
+``tcm_rsp_err``      in  0.0        24.8      ``u_slice0`` -   +24.8  -
+``tcm_rsp_tag``      in  0.0        12.6      ``u_slice0`` 3   +12.6  -
+``tcm_rsp_valid``    in  0.0        24.6      ``u_slice0`` -   +24.6  -
+``test_mode``        in  0.0        not timed -            -   -      -
+``vrf_ld_ready``     in  0.0        72.3      ``u_slice1`` -   +72.3  -
+``vrf_st_data``      in  0.0        13.2      ``u_slice2`` 113 +13.2  -
+``scan_out``         out 0.0        not timed -            -   -      -
+``sts_bist_fail``    out 0.0        52.9      ``u_slice2`` 0   +52.9  -
+``sts_idle``         out 0.0        58.2      ``u_slice2`` -   +58.2  -
+``sts_iss_credit``   out 0.0        56.2      ``u_slice2`` -   +56.2  -
+``sts_load_done``    out 0.0        51.8      ``u_slice2`` -   +51.8  -
+``sts_load_entry``   out 0.0        50.9      ``u_slice2`` 0   +50.9  -
+``sts_store_done``   out 0.0        55.5      ``u_slice2`` -   +55.5  -
+``sts_store_err``    out 0.0        54.5      ``u_slice2`` -   +54.5  -
+``tcm_req_addr``     out 0.0        29.8      ``u_slice2`` 184 +29.8  -
+``tcm_req_be``       out 0.0        30.0      ``u_slice2`` 3   +30.0  -
+``tcm_req_data``     out 0.0        29.9      ``u_slice2`` 29  +29.9  -
+``tcm_req_tag``      out 0.0        29.3      ``u_slice2`` 5   +29.3  -
+``tcm_req_valid``    out 0.0        33.1      ``u_slice2`` -   +33.1  -
+``tcm_req_write``    out 0.0        32.9      ``u_slice2`` -   +32.9  -
+``tcm_rsp_credit``   out 0.0        30.5      ``u_slice2`` -   +30.5  -
+``vrf_ld_be``        out 0.0        23.3      ``u_slice2`` 8   +23.3  -
+``vrf_ld_data``      out 0.0        22.6      ``u_slice2`` 98  +22.6  -
+``vrf_ld_err``       out 0.0        80.9      ``u_slice2`` -   +80.9  -
+==================== === ========== ========= ============ === ====== ========
+
+In ``func`` and ``mbist`` all 59 timed groups keep their least times, with at least 7.7 ps to spare.
+Counted by copy, the least time falls in ``u_slice0`` for 5, ``u_slice1`` for 7 and ``u_slice2`` for
+47. ``ctl_slice_id``, ``scan_en``, ``scan_out`` and ``test_mode`` have no timed path at the top.
+
+Hold in ``shift`` and ``capture``, with ``clk`` at 5000 ps, at FF in run top-release-b (commit
+7bf0727): each row gives the least time outside over the four copies, in ps, with the copy and bit
+that take it, what is left of the least time, and the numbers of the copies that are short.
+
+==================== === ========== ========= ============ === ====== ========
+Port group           Dir Least time Outside   Copy         Bit Margin Short in
+==================== === ========== ========= ============ === ====== ========
+``ctl_bist_addr``    in  0.0        57.3      ``u_slice2`` 1   +57.3  -
+``ctl_bist_clear``   in  0.0        70.7      ``u_slice2`` -   +70.7  -
+``ctl_bist_en``      in  0.0        63.9      ``u_slice2`` -   +63.9  -
+``ctl_bist_pattern`` in  0.0        81.7      ``u_slice2`` 1   +81.7  -
+``ctl_bist_read``    in  0.0        62.6      ``u_slice2`` -   +62.6  -
+``ctl_bist_write``   in  0.0        70.6      ``u_slice2`` -   +70.6  -
+``ctl_iss_addr``     in  0.0        94.6      ``u_slice1`` 11  +94.6  -
+``ctl_iss_beat``     in  0.0        102.2     ``u_slice2`` 1   +102.2 -
+``ctl_iss_eend``     in  0.0        76.5      ``u_slice2`` 0   +76.5  -
+``ctl_iss_entry``    in  0.0        76.7      ``u_slice2`` 0   +76.7  -
+``ctl_iss_estart``   in  0.0        74.9      ``u_slice2`` 5   +74.9  -
+``ctl_iss_kind``     in  0.0        84.5      ``u_slice2`` 0   +84.5  -
+``ctl_iss_last``     in  0.0        75.4      ``u_slice2`` -   +75.4  -
+``ctl_iss_pair``     in  0.0        86.9      ``u_slice2`` -   +86.9  -
+``ctl_iss_stride``   in  0.0        75.7      ``u_slice1`` 8   +75.7  -
+``ctl_iss_tail``     in  0.0        86.4      ``u_slice2`` 1   +86.4  -
+``ctl_iss_valid``    in  0.0        74.4      ``u_slice2`` -   +74.4  -
+``ctl_iss_width``    in  0.0        92.2      ``u_slice2`` 1   +92.2  -
+``ctl_out_eend``     in  0.0        79.1      ``u_slice2`` 3   +79.1  -
+``ctl_out_estart``   in  0.0        80.9      ``u_slice2`` 2   +80.9  -
+``ctl_out_fwd``      in  0.0        84.2      ``u_slice2`` -   +84.2  -
+``ctl_out_row``      in  0.0        82.1      ``u_slice2`` 1   +82.1  -
+``ctl_out_valid``    in  0.0        113.3     ``u_slice2`` -   +113.3 -
+``ctl_out_width``    in  0.0        83.1      ``u_slice2`` 1   +83.1  -
+``ctl_salloc_entry`` in  0.0        105.5     ``u_slice2`` 3   +105.5 -
+``ctl_salloc_hi``    in  0.0        70.2      ``u_slice1`` 8   +70.2  -
+``ctl_salloc_lo``    in  0.0        68.6      ``u_slice1`` 38  +68.6  -
+``ctl_salloc_valid`` in  0.0        97.6      ``u_slice1`` -   +97.6  -
+``ctl_slice_id``     in  0.0        not timed -            -   -      -
+``ctl_sret_entry``   in  0.0        109.7     ``u_slice2`` 1   +109.7 -
+``ctl_sret_valid``   in  0.0        119.7     ``u_slice1`` -   +119.7 -
+``ctl_wr_idx``       in  0.0        109.9     ``u_slice2`` -   +109.9 -
+``ctl_wr_row``       in  0.0        104.4     ``u_slice2`` 7   +104.4 -
+``ctl_wr_valid``     in  0.0        116.7     ``u_slice2`` -   +116.7 -
+``rst_n``            in  0.0        97.0      ``u_slice2`` -   +97.0  -
+``scan_en``          in  0.0        not timed -            -   -      -
+``scan_in``          in  0.0        82.1      ``u_slice0`` 10  +82.1  -
+``tcm_req_credit``   in  0.0        102.8     ``u_slice2`` -   +102.8 -
+``tcm_rsp_data``     in  0.0        6.7       ``u_slice0`` 58  +6.7   -
+``tcm_rsp_err``      in  0.0        23.8      ``u_slice0`` -   +23.8  -
+``tcm_rsp_tag``      in  0.0        11.6      ``u_slice0`` 3   +11.6  -
+``tcm_rsp_valid``    in  0.0        23.6      ``u_slice0`` -   +23.6  -
+``test_mode``        in  0.0        not timed -            -   -      -
+``vrf_ld_ready``     in  0.0        71.3      ``u_slice1`` -   +71.3  -
+``vrf_st_data``      in  0.0        12.2      ``u_slice2`` 113 +12.2  -
+``scan_out``         out 0.0        240.7     ``u_slice1`` 11  +240.7 -
+``sts_bist_fail``    out 0.0        52.9      ``u_slice2`` 0   +52.9  -
+``sts_idle``         out 0.0        58.2      ``u_slice2`` -   +58.2  -
+``sts_iss_credit``   out 0.0        56.2      ``u_slice2`` -   +56.2  -
+``sts_load_done``    out 0.0        51.8      ``u_slice2`` -   +51.8  -
+``sts_load_entry``   out 0.0        50.9      ``u_slice2`` 0   +50.9  -
+``sts_store_done``   out 0.0        55.5      ``u_slice2`` -   +55.5  -
+``sts_store_err``    out 0.0        54.5      ``u_slice2`` -   +54.5  -
+``tcm_req_addr``     out 0.0        28.4      ``u_slice2`` 184 +28.4  -
+``tcm_req_be``       out 0.0        28.6      ``u_slice2`` 3   +28.6  -
+``tcm_req_data``     out 0.0        28.5      ``u_slice2`` 29  +28.5  -
+``tcm_req_tag``      out 0.0        27.9      ``u_slice2`` 5   +27.9  -
+``tcm_req_valid``    out 0.0        31.7      ``u_slice2`` -   +31.7  -
+``tcm_req_write``    out 0.0        31.5      ``u_slice2`` -   +31.5  -
+``tcm_rsp_credit``   out 0.0        29.1      ``u_slice2`` -   +29.1  -
+``vrf_ld_be``        out 0.0        21.9      ``u_slice2`` 8   +21.9  -
+``vrf_ld_data``      out 0.0        21.2      ``u_slice2`` 98  +21.2  -
+``vrf_ld_err``       out 0.0        79.5      ``u_slice2`` -   +79.5  -
+==================== === ========== ========= ============ === ====== ========
+
+In ``shift`` and ``capture`` all 60 timed groups keep their least times, with at least 6.7 ps to
+spare. Counted by copy, the least time falls in ``u_slice0`` for 5, ``u_slice1`` for 8 and
+``u_slice2`` for 47. ``ctl_slice_id``, ``scan_en`` and ``test_mode`` have no timed path at the top.
 
 .. End of generated text.
 
@@ -488,25 +677,31 @@ the slice's own sign-off then no longer covers that copy.
 -----------
 
 The power below is sign-off's analysis in ``func`` at TT (0.7 V) with the
-activity of the bench workload, in the record runs of both levels. The
-block's power is the top's own and four times the slice's, 45.7 + 4 x 83.2
-= 378.4 mW. The current per rail is the power over 0.7 V, and ``VSS``
-returns what ``VDD`` draws. All figures are estimates, because they
-include the SRAM power estimates of section 9.
+activity of the bench workload, in the release runs of both levels. The
+top's run counts each slice copy with the power of the slice's own run,
+so the block's power is the top's figure: the top's own 45.9 mW and four
+times the slice's 83.2 mW, 378.5 mW. The current per rail is the power
+over 0.7 V, and ``VSS`` returns what ``VDD`` draws. All figures are
+estimates, because they include the SRAM power estimates of section 9.
 
 ================================= ============ =============== ====================
 Part                              Power (mW)   Per rail (mA)   Run, commit
 ================================= ============ =============== ====================
-Block                             378.4        541             rec-top and
-                                                               rec-slice, e3af311
-Each slice                        83.2         119             rec-slice, e3af311
-Slice SRAMs (five), of that       53.4         76              rec-slice, e3af311
-Slice clock, of that              6.5          9.3             rec-slice, e3af311
-Slice leakage, of that            0.74         1.1             rec-slice, e3af311
-Top's own cells and table         45.7         65              rec-top, e3af311
-Descriptor table, of that         23.0         33              rec-top, e3af311
-Top clock, of that                6.0          8.6             rec-top, e3af311
+Block                             378.5        541             top-release-b,
+                                                               7bf0727
+Each slice                        83.2         119             slice-release-b,
+                                                               7bf0727
+Slice SRAMs (five), of that       53.4         76              slice-release-b
+Slice clock, of that              6.5          9.3             slice-release-b
+Slice leakage, of that            0.74         1.1             slice-release-b
+Top's own cells and table         45.9         66              top-release-b
+Descriptor table, of that         23.0         33              top-release-b
+Top clock, of that                6.0          8.6             top-release-b
 ================================= ============ =============== ====================
+
+The record runs of e3af311 (rec-top) and the top's release run beside
+the slice's (top-release-a) found no finished run of the slice and gave
+the top's own power alone, 45.7 mW, as the top's figure.
 
 8.2 Supply feed
 ---------------
@@ -556,20 +751,23 @@ strap, with an M7 pair of the top over each column of shapes, so that a
 slice's current is drawn across its width.
 
 Sign-off measured the top's drop on the layout of top-clock-g (run
-top-part-c, commit 4b03c9b), which has the grid and bumps of top-rel-a.
-Its worst points were the root buffer of the clock trunks
+top-part-c, commit 4b03c9b), which has the grid and bumps of the release
+layout. Its worst points were the root buffer of the clock trunks
 (``clk_trunk_root``, on ``VDD``) and a register of the descriptor table
-(on ``VSS``). The release runs on the final layouts give the figures of
-record for both levels, and together the two levels drop 1.55% on ``VDD``
-and 1.65% on ``VSS``. The drops are listed below in % of 0.7 V, for
-``VDD`` and ``VSS``. All are estimates.
+(on ``VSS``). The release runs of the clean build of 7bf0727 give the
+figures of record for both levels; the top's run draws each slice's
+current from its own run's power, which the earlier top runs beside the
+slice's run lacked (top-release-a). Together the two levels drop 1.58% on
+``VDD`` and 1.84% on ``VSS`` (own check ir-share). The drops are listed
+below in % of 0.7 V, for ``VDD`` and ``VSS``. All are estimates.
 
 =============================== ========== ========================= ==========================
 Level and layout                Share      Drop, VDD and VSS         Run, commit
 =============================== ========== ========================= ==========================
 Top, layout of top-clock-g      1.5%       1.07 and 1.19             top-part-c, 4b03c9b
-Slice, slice-rel-a              1.0%       0.49 and 0.58             slice-release-a, bb55daf
-Top, top-rel-a                  1.5%       1.06 and 1.08             top-release-a, bb55daf
+Top, top-rel-a, no slice power  1.5%       1.06 and 1.08             top-release-a, bb55daf
+Slice, slice-rel-b              1.0%       0.49 and 0.58             slice-release-b, 7bf0727
+Top, top-rel-b                  1.5%       1.09 and 1.27             top-release-b, 7bf0727
 =============================== ========== ========================= ==========================
 
 The steps of the top's grid and feed and their estimated drops are given
@@ -672,8 +870,8 @@ the hold margin that the top's layout keeps at the slice pins.
 10.4 Results
 ------------
 
-``make handoff`` on the clean build (commit 3d0eed4) gave HANDOFF PASS at
-both levels. The largest difference between the slice's Liberty arcs and
+``make handoff`` on the release build of 7bf0727 (handoff-b) gave
+HANDOFF PASS at both levels, as it had on the build of e3af311. The largest difference between the slice's Liberty arcs and
 flat timing of the same paths is listed below.
 
 =========== ======================
@@ -686,32 +884,28 @@ FF          1.49 ps
 11 What is not checked
 ======================
 
-The block is not signed off. The items below are open or were not run on
-the final layouts, and each open one stands with its figure in
-``signoff/pending``.
+The block is signed off at the slice level and not at the top level. The
+items below are open or were not checked, and each open one stands with
+its figure in ``signoff/pending``.
 
-* The slice gives SIGNOFF PASS with the release bars (slice-release-a,
-  bb55daf). The top's release run (top-release-a, bb55daf) failed its
-  design rule check (below), the clock-pin slew of 40 ring registers
-  (96.5 ps at TT against 60 ps, from a leaf spread over 127 um; the ring
-  leaves are now grouped by distance in the flow, d8e79d7, and that layout
-  passes sign-off's clocks, slack and electrical groups in top-part-j, its
-  whole release run not having been run) and the check
-  that the slice's own run has judged the same GDS, which it reached
-  before the slice's run had passed. Every other group passed.
-* The top's design rule check fails only M4.W.3, with 2955 markers in
-  the 303 of 1512 windows drawn in top-drc-c (e3af311, sign-off 1.6d) and
-  2881 in top-release-a. Every marker lies over a slice's SRAM column, on an M4 landing pad
-  of the slice's SRAM grid. This is a fault of the check, which draws LEF
-  pins only for black boxes at its own level, so at the top each pad
-  stands alone. The slice's own check, which draws them, passes. The
-  router's checker finds no violation at either level.
+* The slice gives SIGNOFF PASS with the release bars (slice-release-b,
+  7bf0727). The top's release run on the same build (top-release-c)
+  fails its design rule check alone (below); its other 29 groups pass,
+  the check that the slice's own run has passed on the same GDS included.
+* The top's design rule check fails only M4.W.3, with 2881 markers in
+  the 303 of 1512 windows drawn (top-release-b and top-release-c; 2955 in
+  top-drc-c on e3af311). Every marker lies over a slice's SRAM column, on
+  an M4 landing pad of the slice's SRAM grid. This is a fault of the
+  check, which draws LEF pins only for black boxes at its own level, so
+  at the top each pad stands alone. The slice's own check, which draws
+  them, passes. The router's checker finds no violation at either level.
+* The clock-pin slew is judged at TT. At SS, 7 clock gate pins of the
+  top's interval array read up to 61.1 ps (section 2).
 * The kit has no antenna rules, so antennas are not checked at either
   level.
-* Any slice port group that takes more than its budget at the top is
-  listed in section 7.
+* The slice port budgets are checked at SS and FF; TT lies between them.
 * 32-bit gathers of two registers are sustained at 0.446 gather a cycle
-  in the bench workload (rec-top, e3af311), against the project's own
+  in the bench workload (top-release-b, 7bf0727), against the project's own
   goal of 0.5, because each holds its register pair for 30 + X cycles and
   frees it a cycle later (Coronet-VLSQ Interface Specification,
   section 5.2).
