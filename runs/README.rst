@@ -816,3 +816,69 @@ figure that the stage does not give.
      - -
      - -
      - `Release 1.0 sign-off <release.rst>`__
+   * - slice-rel-b
+     - 7bf0727
+     - vlsq_slice
+     - layout, clean build
+     - +5.3
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 11,715
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-rel-b
+     - 7bf0727
+     - coronet_vlsq
+     - layout, clean build
+     - +16.5 (ECO)
+     - 0
+     - +11.5 (ECO)
+     - -
+     - 0
+     - 11,141
+     - `Release 1.0 sign-off <release.rst>`__
+   * - slice-release-b
+     - 7bf0727
+     - vlsq_slice
+     - sign-off, release
+     - +5.4
+     - 0
+     - +6.8
+     - -
+     - 0
+     - 11,715
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-release-b
+     - 7bf0727
+     - coronet_vlsq
+     - sign-off, release
+     - +19.5
+     - 0
+     - +6.4
+     - -
+     - 2,881 (M4.W.3)
+     - 11,141
+     - `Release 1.0 sign-off <release.rst>`__
+   * - rec-top-b
+     - 7bf0727
+     - coronet_vlsq
+     - power group, recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.0 sign-off <release.rst>`__
+   * - top-release-c
+     - d16bdf0
+     - coronet_vlsq
+     - sign-off, release
+     - +19.5
+     - 0
+     - +6.4
+     - -
+     - 2,881 (M4.W.3)
+     - 11,141
+     - `Release 1.0 sign-off <release.rst>`__
