@@ -359,6 +359,12 @@ flat-timing:
 # Slice port budgets
 # -----------------------------------------------------------------------------
 
+# The slice's timing view that goes with each corner of sign-off's
+# parasitics, for the budget check and the clock report
+CORNER_VIEW_SS := slow
+CORNER_VIEW_TT := typical
+CORNER_VIEW_FF := fast
+
 # The top's timing with the slice's view, at each pin of each slice, against
 # the slice's own port delays as its sign-off read them: setup and hold, at
 # SS and at FF, in every mode. Each delay counts from the slice's reference
@@ -368,8 +374,6 @@ flat-timing:
 # budgets/MODE.CORNER.CHECK.tsv.
 BUDGET_CORNERS := SS FF
 BUDGET_CHECKS  := setup hold
-BUDGET_VIEW_SS := slow
-BUDGET_VIEW_FF := fast
 budget_times    = $(SIGNOFF_CHECKS_OUT)/budgets/$(1)$(if $(filter SS.setup,$(2).$(3)),,.$(2).$(3)).tsv
 budget_ref      = $(SIGNOFF_CHECKS_OUT)/budgets/$(1).$(2).ref
 
@@ -377,7 +381,7 @@ budget_ref      = $(SIGNOFF_CHECKS_OUT)/budgets/$(1).$(2).ref
 slice-budgets:
 	@$(call need_files,slice-budgets,$(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
 	  $(foreach corner,$(BUDGET_CORNERS),$(TOP_OUT)/parasitics/$(corner).spef $(SLICE_OUT)/parasitics/$(corner).spef \
-	    $(SLICE_VIEWS)/vlsq_slice_$(BUDGET_VIEW_$(corner)).lib \
+	    $(SLICE_VIEWS)/vlsq_slice_$(CORNER_VIEW_$(corner)).lib \
 	    $(foreach mode,$(SIGNOFF_MODES),$(SLICE_OUT)/timing/$(mode)/$(corner)/effective.sdc)))
 	mkdir -p $(SIGNOFF_CHECKS_OUT)/budgets
 	$(foreach corner,$(BUDGET_CORNERS),$(foreach mode,$(SIGNOFF_MODES),\
@@ -392,7 +396,7 @@ slice-budgets:
 	$(foreach corner,$(BUDGET_CORNERS),$(foreach check,$(BUDGET_CHECKS),$(foreach mode,$(SIGNOFF_MODES),\
 	  PROJECT_ROOT=$(PROJECT_ROOT) BUDGET_MODE=$(mode) BUDGET_CORNER=$(corner) BUDGET_CHECK=$(check) \
 	  BUDGET_WORK=$(SIGNOFF_CHECKS_OUT)/budgets/liberty-$(corner) \
-	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_$(BUDGET_VIEW_$(corner)).lib" \
+	  BUDGET_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_$(CORNER_VIEW_$(corner)).lib" \
 	  BUDGET_TOP_NETLIST=$(TOP_OUT)/layout/final.v BUDGET_TOP_SPEF=$(TOP_OUT)/parasitics/$(corner).spef \
 	  BUDGET_OUT=$(call budget_times,$(mode),$(corner),$(check)) \
 	  $(PNR) -exit -threads $(THREADS) scripts/slice_budgets.tcl \
@@ -411,10 +415,15 @@ slice-budgets:
 # the slew at every clock pin of the top, at SS, TT and FF with sign-off's
 # parasitics, written to clocks/LEVEL.CORNER.tsv. A report, not a check:
 # sign-off judges the clock-pin slew at TT.
-CLOCK_CORNERS  := SS TT FF
-CLOCK_VIEW_SS  := slow
-CLOCK_VIEW_TT  := typical
-CLOCK_VIEW_FF  := fast
+CLOCK_CORNERS := SS TT FF
+
+# $(call clock_run,LEVEL,DESIGN,OUT,MACRO_LIBS,CORNER): one level at one corner
+clock_run = PROJECT_ROOT=$(PROJECT_ROOT) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(5) \
+	  CLOCK_WORK=$(SIGNOFF_CHECKS_OUT)/clocks/liberty-$(5) CLOCK_MACRO_LIBS="$(4)" \
+	  CLOCK_NETLIST=$(3)/layout/final.v CLOCK_SPEF=$(3)/parasitics/$(5).spef \
+	  CLOCK_OUT=$(SIGNOFF_CHECKS_OUT)/clocks/$(2).$(5).tsv \
+	  $(PNR) -exit -threads $(THREADS) scripts/clock_report.tcl > $(SIGNOFF_CHECKS_OUT)/clocks/$(2).$(5).log 2>&1 \
+	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/clocks/$(2).$(5).log; exit 1; };
 
 .PHONY: clock-report
 clock-report:
@@ -422,18 +431,9 @@ clock-report:
 	  $(foreach corner,$(CLOCK_CORNERS),$(TOP_OUT)/parasitics/$(corner).spef $(SLICE_OUT)/parasitics/$(corner).spef))
 	mkdir -p $(SIGNOFF_CHECKS_OUT)/clocks
 	$(foreach corner,$(CLOCK_CORNERS),\
-	  PROJECT_ROOT=$(PROJECT_ROOT) CLOCK_LEVEL=top CLOCK_CORNER=$(corner) CLOCK_WORK=$(SIGNOFF_CHECKS_OUT)/clocks/liberty-$(corner) \
-	  CLOCK_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/vlsq_slice_$(CLOCK_VIEW_$(corner)).lib" \
-	  CLOCK_NETLIST=$(TOP_OUT)/layout/final.v CLOCK_SPEF=$(TOP_OUT)/parasitics/$(corner).spef \
-	  CLOCK_OUT=$(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).tsv \
-	  $(PNR) -exit -threads $(THREADS) scripts/clock_report.tcl > $(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).log 2>&1 \
-	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).log; exit 1; }; \
-	  PROJECT_ROOT=$(PROJECT_ROOT) CLOCK_LEVEL=slice CLOCK_CORNER=$(corner) CLOCK_WORK=$(SIGNOFF_CHECKS_OUT)/clocks/liberty-$(corner) \
-	  CLOCK_MACRO_LIBS="$(MACRO_LIBS_vlsq_slice)" \
-	  CLOCK_NETLIST=$(SLICE_OUT)/layout/final.v CLOCK_SPEF=$(SLICE_OUT)/parasitics/$(corner).spef \
-	  CLOCK_OUT=$(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).tsv \
-	  $(PNR) -exit -threads $(THREADS) scripts/clock_report.tcl > $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).log 2>&1 \
-	    || { tail -5 $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).log; exit 1; };)
+	  $(call clock_run,top,coronet_vlsq,$(TOP_OUT),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+	    $(SLICE_VIEWS)/vlsq_slice_$(CORNER_VIEW_$(corner)).lib,$(corner)) \
+	  $(call clock_run,slice,vlsq_slice,$(SLICE_OUT),$(MACRO_LIBS_vlsq_slice),$(corner)))
 	cat $(foreach corner,$(CLOCK_CORNERS),$(SIGNOFF_CHECKS_OUT)/clocks/coronet_vlsq.$(corner).tsv \
 	  $(SIGNOFF_CHECKS_OUT)/clocks/vlsq_slice.$(corner).tsv)
 
