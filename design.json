@@ -4,6 +4,7 @@
     "rtl/common/vlsq_pkg.sv",
     "rtl/common/vlsq_clock_gate.sv",
     "rtl/common/vlsq_clock_mux.sv",
+    "rtl/common/vlsq_collar_mux.sv",
     "rtl/common/vlsq_ram_256x128.sv",
     "rtl/common/vlsq_regfile_128x64.sv",
     "rtl/common/vlsq_regfile_64x64.sv",

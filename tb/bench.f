@@ -4,9 +4,12 @@ ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 -v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+-v
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 rtl/common/vlsq_pkg.sv
 rtl/common/vlsq_clock_gate.sv
 rtl/common/vlsq_clock_mux.sv
+rtl/common/vlsq_collar_mux.sv
 rtl/common/vlsq_ram_256x128.sv
 rtl/common/vlsq_regfile_128x64.sv
 rtl/common/vlsq_regfile_64x64.sv

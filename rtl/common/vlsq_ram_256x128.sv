@@ -77,12 +77,20 @@ module vlsq_ram_256x128 (
   logic [127:0] macro_wd;
   logic [127:0] macro_rd;
 
-  assign macro_ce   = select_q[0] ? (write_q | read_q) : enable;
-  assign macro_we   = select_q[0] ? write_q            : write_enable;
-  assign macro_addr = select_q[0] ? row_q              : row;
+  vlsq_collar_mux #(.WIDTH(10)) u_control_mux (
+    .select           (select_q[0]),
+    .test_value       ({write_q | read_q, write_q, row_q}),
+    .functional_value ({enable, write_enable, row}),
+    .macro_value      ({macro_ce, macro_we, macro_addr})
+  );
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_data
-    assign macro_wd[16*copy +: 16] = select_q[copy] ? pattern_data_q[16*copy +: 16] : write_data[16*copy +: 16];
+    vlsq_collar_mux #(.WIDTH(16)) u_data_mux (
+      .select           (select_q[copy]),
+      .test_value       (pattern_data_q[16*copy +: 16]),
+      .functional_value (write_data[16*copy +: 16]),
+      .macro_value      (macro_wd[16*copy +: 16])
+    );
   end
 
   fakeram_256x128 u_macro (

@@ -83,13 +83,20 @@ module vlsq_regfile_128x64 (
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
 
-  assign macro_ren   = select_q[0] ? read_q  : read_enable;
-  assign macro_raddr = select_q[0] ? row_q   : read_row;
-  assign macro_wen   = select_q[0] ? write_q : write_enable;
-  assign macro_waddr = select_q[0] ? row_q   : write_row;
+  vlsq_collar_mux #(.WIDTH(16)) u_control_mux (
+    .select           (select_q[0]),
+    .test_value       ({read_q, row_q, write_q, row_q}),
+    .functional_value ({read_enable, read_row, write_enable, write_row}),
+    .macro_value      ({macro_ren, macro_raddr, macro_wen, macro_waddr})
+  );
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_data
-    assign macro_wdata[16*copy +: 16] = select_q[copy] ? pattern_data_q[16*copy +: 16] : write_data[16*copy +: 16];
+    vlsq_collar_mux #(.WIDTH(16)) u_data_mux (
+      .select           (select_q[copy]),
+      .test_value       (pattern_data_q[16*copy +: 16]),
+      .functional_value (write_data[16*copy +: 16]),
+      .macro_value      (macro_wdata[16*copy +: 16])
+    );
   end
 
   fakeregfile_128x64 u_macro (
