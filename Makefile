@@ -47,6 +47,43 @@ MACRO_LEFS_vlsq_slice   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM
 MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(wildcard $(SLICE_VIEWS)/vlsq_slice_slow.lib)
 MACRO_LEFS_coronet_vlsq := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(wildcard $(SLICE_VIEWS)/vlsq_slice.lef)
 
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The released sources stay as they are, so that make rebuilds the released
+# layout. An ECO's RTL and bench changes are patches in eco/, which make
+# applies to a copy of the sources in build/eco/src. The changed top,
+# coronet_vlsq_eco, is synthesized and tested from that copy, and its layout
+# is the released top's with the difference of the two netlists patched in.
+ECO_LEVELS    := coronet_vlsq_eco
+ECO_SOURCES   := build/eco/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv))
+ECO_COPIED     = $(RTL_coronet_vlsq) $(BENCH_SOURCES)
+
+$(ECO_SOURCES)/applied: $(call stamp,eco-sources,$(RTL_coronet_vlsq) $(BENCH_SOURCES) $(ECO_PATCHES),)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+DESIGN_coronet_vlsq_eco        := coronet_vlsq
+RTL_coronet_vlsq_eco           := $(addprefix $(ECO_SOURCES)/,$(RTL_coronet_vlsq))
+SYNTH_INPUTS_coronet_vlsq_eco  := $(RTL_coronet_vlsq) $(ECO_PATCHES)
+SYNTH_SOURCES_coronet_vlsq_eco := $(ECO_SOURCES)/applied
+RESETS_coronet_vlsq_eco        := $(RESETS_coronet_vlsq)
+CLOCKS_coronet_vlsq_eco        := $(CLOCKS_coronet_vlsq)
+BOXES_coronet_vlsq_eco         := $(BOXES_coronet_vlsq)
+MACRO_LIBS_coronet_vlsq_eco    := $(MACRO_LIBS_coronet_vlsq)
+MACRO_LEFS_coronet_vlsq_eco    := $(MACRO_LEFS_coronet_vlsq)
+
 # Netlists and constraints handed to the layout
 SLICE_NETLIST  := $(PROJECT_ROOT)/build/vlsq_slice/synth/synth.v
 SLICE_FLOW_SDC := $(PROJECT_ROOT)/constraints/vlsq_slice/flow.sdc
@@ -72,7 +109,7 @@ include tools/Makefile.inc
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model bench synth-slice synth-top flow-slice views-slice flow-top flat-timing clock-report early early-vlsq_slice \
+.PHONY: help model bench synth-slice synth-top synth-eco flow-slice views-slice flow-top flow-eco flat-timing clock-report early early-vlsq_slice \
         early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq mutants \
         mutants-vlsq_slice mutants-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
@@ -92,10 +129,13 @@ endif
 
 synth-slice: build/vlsq_slice/synth/synth.v
 synth-top: build/coronet_vlsq/synth/synth.v
+synth-eco: build/coronet_vlsq_eco/synth/synth.v
 
-# Layout of each level as far as detailed routing
+# Layout of each level as far as detailed routing, and the released top
+# with the ECO patched in
 flow-slice: vlsq_slice-route
 flow-top: coronet_vlsq-eco
+flow-eco: coronet_vlsq_eco-final
 
 # The slice's abstract and timing views, which the top's synthesis and
 # layout read
