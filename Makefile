@@ -79,7 +79,7 @@ include tools/Makefile.inc
 
 help:
 	@echo "make model | bench | mutants | xsim | synth-slice | synth-top | early | equiv-LEVEL | ci | signoff | flat-timing"
-	@echo "     scan-sim-LEVEL | scan-sim-selftest | signoff-checks | signoff-selftest | handoff"
+	@echo "     scan-sim-LEVEL | scan-sim-selftest | mem-paths | signoff-checks | signoff-selftest | handoff"
 	@echo "     doc-tables | doc-tables-check | doc-tables-selftest"
 	@echo "levels: $(LEVELS); layout targets: see flow/Makefile.inc"
 
@@ -262,7 +262,7 @@ TOP_OUT                   = $(SIGNOFF_OUT_coronet_vlsq)
 
 SIGNOFF_MODES   := func mbist shift capture
 SIGNOFF_STEPS   := flat-timing slice-budgets slvt-share final-floorplan ir-share \
-                   scan-sim-vlsq_slice scan-sim-coronet_vlsq
+                   scan-sim-vlsq_slice scan-sim-coronet_vlsq mem-paths
 FLAT_MACRO_LIBS := $(MACRO_LIBS_vlsq_slice) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # $(call need_files,STEP,FILES) stops a step that lacks an input
@@ -321,7 +321,7 @@ signoff-checks:
 	    verdict=$$( [ -n "$$listed" ] && echo OPEN || echo FAIL ); \
 	  fi; \
 	  printf '%-4s %-22s %s\n' $$verdict $$step $(SIGNOFF_CHECKS_OUT)/$$step.log | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \
-	  grep -h -e "^FAIL" -e "^FLAT" -e "cannot run" $(SIGNOFF_CHECKS_OUT)/$$step.log | head -n 20 | sed 's/^/      /'; \
+	  grep -h -m 20 -e "^FAIL" -e "^FLAT" -e "cannot run" $(SIGNOFF_CHECKS_OUT)/$$step.log | sed 's/^/      /' || true; \
 	done
 	! grep -qv "^PASS" $(SIGNOFF_CHECKS_OUT)/summary.txt
 
@@ -461,18 +461,35 @@ ir-share:
 	python3 scripts/check_ir_share.py --slice $(SLICE_OUT)/report.json --top $(TOP_OUT)/report.json
 
 # -----------------------------------------------------------------------------
+# Memory paths
+# -----------------------------------------------------------------------------
+
+# Test-controlled cells on the way into every SRAM input pin, and the capture
+# of every output pin, in both final netlists that sign-off read
+MEM_PATHS_LIBERTY := --liberty-dir $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: mem-paths
+mem-paths:
+	@$(call need_files,mem-paths,$(SLICE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v)
+	python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SLICE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v
+
+# -----------------------------------------------------------------------------
 # Self-tests
 # -----------------------------------------------------------------------------
 
 # Each check above must fail on a spoiled copy of the results it reads: a
 # slice netlist of SLVT cells alone, the slice's drop report given for the
 # top, vrf_ld_ready of u_slice2 9999 ps after its registers' clock, the
-# top's clock cut to 600 ps, the slice's netlist given for the top's, and
-# u_slice1 moved 3 um east, which widens its channel past 10 um.
+# top's clock cut to 600 ps, the slice's netlist given for the top's,
+# u_slice1 moved 3 um east, which widens its channel past 10 um, and slice
+# netlists with a second mux before an SRAM pin, a gate after one, or
+# without the IDX macro.
 SELFTEST_OUT := build/signoff/selftest
 
-.PHONY: signoff-selftest selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan
-signoff-selftest: selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan
+.PHONY: signoff-selftest selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
+        mem-paths-selftest
+signoff-selftest: selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
+                  mem-paths-selftest
 
 selftest-slvt:
 	mkdir -p $(SELFTEST_OUT)
@@ -546,6 +563,53 @@ selftest-floorplan:
 	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
 	  --lef $(SLICE_VIEWS)/vlsq_slice.lef > $(SELFTEST_OUT)/floorplan.log
 	grep "^FAIL channels: u_slice0 to u_slice1: 10.992 um" $(SELFTEST_OUT)/floorplan.log
+
+# $(call spoil_sram,KIND) copies the slice's netlist with the write enable of
+# the low SDB macro behind a second mux on its collar select (mux), with
+# read data bit 63 of that macro through a gate (gate), or without the IDX
+# macro (missing)
+spoil_sram = awk -v kind=$(1) ' \
+	  $$2 ~ /^\\u_sdb\.u_ram_low\.select_q\[0\]\$$/ { in_select = 1 } \
+	  in_select && /\.QN\(/ { select = $$0; sub(/.*\.QN\(/, "", select); sub(/\).*/, "", select); in_select = 0 } \
+	  $$2 == "\\u_sdb.u_ram_low.u_macro" { in_macro = 1 } \
+	  in_macro && kind == "mux" && /\.wen_in\(/ { \
+	    enable = $$0; sub(/.*\.wen_in\(/, "", enable); sub(/\).*/, "", enable); \
+	    sub(/\.wen_in\([^)]*\)/, ".wen_in(spoiled_enable)") } \
+	  in_macro && kind == "gate" && /\.rdata_out\(\{/ { \
+	    data = $$0; sub(/.*\.rdata_out\(\{ */, "", data); sub(/[ ,}].*/, "", data); \
+	    sub(/\.rdata_out\(\{ *[^ ,}]*/, ".rdata_out({spoiled_read") } \
+	  in_macro && /\);/ { in_macro = 0 } \
+	  $$2 == "\\u_idx.u_ram.u_macro" && kind == "missing" { in_idx = 1 } \
+	  in_idx { if ($$0 ~ /\);/) in_idx = 0; next } \
+	  /^endmodule/ && kind == "mux" { \
+	    print " AO22x1_ASAP7_75t_R spoiled_mux (.A1(" select "), .A2(" enable "), .B1(test_mode), .B2(" enable "), .Y(spoiled_enable));" } \
+	  /^endmodule/ && kind == "gate" { \
+	    print " AND2x2_ASAP7_75t_R spoiled_gate (.A(spoiled_read), .B(rst_n), .Y(" data "));" } \
+	  { print }' $(SLICE_OUT)/layout/final.v > $(SELFTEST_OUT)/mem_$(1).v
+
+# The slice of the release fails at its IDX and LRB pins, so its unspoiled
+# netlist is judged at the low SDB macro alone, and the top in full
+mem-paths-selftest:
+	@$(call need_files,mem-paths-selftest,$(SLICE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v)
+	mkdir -p $(SELFTEST_OUT)
+	python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(TOP_OUT)/layout/final.v \
+	  --block $(SLICE_OUT)/layout/final.v > $(SELFTEST_OUT)/mem_top.log
+	grep "^PASS memory paths" $(SELFTEST_OUT)/mem_top.log
+	python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SLICE_OUT)/layout/final.v \
+	  > $(SELFTEST_OUT)/mem_clean.log || true
+	grep "^vlsq_slice: 5 macros" $(SELFTEST_OUT)/mem_clean.log
+	! grep "^FAIL .*u_sdb\.u_ram_low\." $(SELFTEST_OUT)/mem_clean.log
+	$(call spoil_sram,mux)
+	! python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SELFTEST_OUT)/mem_mux.v > $(SELFTEST_OUT)/mem_mux.log
+	grep "^FAIL vlsq_slice fakeregfile_128x64 u_sdb\.u_ram_low\.u_macro/wen_in: 2 test-controlled cells on the path .* > spoiled_mux (AO22x1_ASAP7_75t_R, A1 from u_sdb\.u_ram_low\.select_q)$$" \
+	  $(SELFTEST_OUT)/mem_mux.log
+	$(call spoil_sram,gate)
+	! python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SELFTEST_OUT)/mem_gate.v > $(SELFTEST_OUT)/mem_gate.log
+	grep "^FAIL vlsq_slice fakeregfile_128x64 u_sdb\.u_ram_low\.u_macro/rdata_out\[63\]: read data not captured directly, reaches spoiled_gate pin A (AND2x2_ASAP7_75t_R)$$" \
+	  $(SELFTEST_OUT)/mem_gate.log
+	$(call spoil_sram,missing)
+	! python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SELFTEST_OUT)/mem_missing.v > $(SELFTEST_OUT)/mem_missing.log
+	grep "^FAIL vlsq_slice: cannot check, vlsq_slice: macros {'fakeregfile_128x64': 4}, expected" $(SELFTEST_OUT)/mem_missing.log
 
 # =============================================================================
 # Hand-off views
