@@ -510,7 +510,84 @@ stuck at 1                                  output uses, since the LRB and the c
                                             data only in the cycle after their own read
 =================================== ======= ===================================================
 
-8 Limits
+8 Memory paths
+==============
+
+The Coronet-VLSQ Specification (section 4) places one collar mux in front
+of each SRAM input pin and has read data captured by a flip-flop with no
+test logic in between. ``make mem-paths`` checks both rules on the final netlists that
+sign-off read, the slice's and the top's, and is one of the steps of
+``make signoff-checks``. The kit's Liberty files of the typical corner tell
+flip-flops, latches, clock gates, buffers, inverters, constants and logic
+apart. A cell that they do not describe stops the check, as do an unparsed
+netlist line, a net without a driver and a level without its macros (five
+in the slice, two at the top).
+
+The test sources are the ports ``test_mode``, ``scan_en``, ``scan_in`` and
+``ctl_bist_*``, every register of a collar except its read data register
+``rdata_q``, the registers of ``u_mbist_ctrl`` and the slice's BIST bus
+registers ``u_ctl_rx.bist_*``. A collar register of a name that the check
+does not know stops it, and so does a collar without its ``select_q``. A cell is test-controlled when one of its inputs lies in the
+combinational fan-out of a test source, buffers and inverters excepted. The
+fan-out stops at every flip-flop, latch, clock gate and macro, so scan
+enables and scan inputs end at their flip-flops, and a path through the
+``D`` pin of a scan flip-flop ends there too.
+
+For each macro input pin other than a clock, the check counts the
+test-controlled cells on every path from a functional flip-flop, a macro
+output, an output of a hardened slice or an input port other than a test
+port, and keeps the largest count. At most 1 is allowed. A pin tied to a
+constant (``wmask_in``) has no such path. For each macro output pin, every
+load reached through buffers and inverters alone must be the ``D`` pin of
+a flip-flop, and any other load fails the pin.
+
+``make mem-paths-selftest``, part of ``make signoff-selftest``, edits
+copies of the slice's netlist. A second mux on the collar select before
+the write enable of the low SDB macro must give a count of 2 at that pin,
+a gate between bit 63 of the same macro's read data and its flip-flop must
+fail that bit, and a netlist without the IDX macro must stop the check.
+The top's netlist must pass, and the unspoiled slice must pass at the low
+SDB macro.
+
+The check was run on the final netlists of the release build of 7bf0727
+(layouts slice-rel-b and top-rel-b). The top passes and the slice fails.
+The netlists written by the release sign-off runs (slice-release-b and
+top-release-c) and both synthesized netlists give the same counts. The
+worst count of each pin group over all macros of one type is listed below,
+with the pins that exceed 1.
+
+================ ====================== ============ ===== ===== ======
+Level            Macro                  Pin group     Pins Worst Over 1
+================ ====================== ============ ===== ===== ======
+``vlsq_slice``   ``fakeram_256x128``    ``addr_in``      8     3      8
+``vlsq_slice``   ``fakeram_256x128``    ``ce_in``        1     3      1
+``vlsq_slice``   ``fakeram_256x128``    ``we_in``        1     2      1
+``vlsq_slice``   ``fakeram_256x128``    ``wd_in``      128     6    128
+``vlsq_slice``   ``fakeregfile_128x64`` ``raddr_in``    28     1      0
+``vlsq_slice``   ``fakeregfile_128x64`` ``ren_in``       4     1      0
+``vlsq_slice``   ``fakeregfile_128x64`` ``waddr_in``    28     1      0
+``vlsq_slice``   ``fakeregfile_128x64`` ``wen_in``       4     1      0
+``vlsq_slice``   ``fakeregfile_128x64`` ``wdata_in``   256     3    120
+``coronet_vlsq`` ``fakeregfile_64x64``  ``raddr_in``    12     1      0
+``coronet_vlsq`` ``fakeregfile_64x64``  ``ren_in``       2     1      0
+``coronet_vlsq`` ``fakeregfile_64x64``  ``waddr_in``    12     1      0
+``coronet_vlsq`` ``fakeregfile_64x64``  ``wen_in``       2     1      0
+``coronet_vlsq`` ``fakeregfile_64x64``  ``wdata_in``   128     1      0
+================ ====================== ============ ===== ===== ======
+
+Every read data bit (384 in the slice, 128 at the top) reaches only ``D``
+pins of flip-flops, with no buffer or inverter between. The failing write
+data pins of the LRB are 64 in the high macro and 56 in the low one. The
+SDB and descriptor-table macros see one cell on the select at every pin.
+The IDX
+wrapper computes its row, enables and write data (``slot_data[head]``)
+from ``head``, ``count`` and its slot registers, and the LRB's write data
+is a mux on ``byte_lanes_q[rsp_entry]``. Synthesis folded the collar
+select into the decode of these muxes, so the paths from ``head``,
+``count`` and ``byte_lanes_q`` pass through up to six cells that the
+select controls. The miss stands in ``signoff/pending``.
+
+9 Limits
 ========
 
 Section 2.5 of the Interface Specification says that a request credit
