@@ -84,6 +84,11 @@ BOXES_coronet_vlsq_eco         := $(BOXES_coronet_vlsq)
 MACRO_LIBS_coronet_vlsq_eco    := $(MACRO_LIBS_coronet_vlsq)
 MACRO_LEFS_coronet_vlsq_eco    := $(MACRO_LEFS_coronet_vlsq)
 
+# The top's shift test runs on the patched netlist, whose chains are the
+# released top's
+SCAN_NETLIST_coronet_vlsq := build/coronet_vlsq_eco/layout/final.v
+SCAN_LAYOUTS_coronet_vlsq := build/coronet_vlsq_eco/layout/final.def build/vlsq_slice/layout/final.def
+
 # Netlists and constraints handed to the layout
 SLICE_NETLIST  := $(PROJECT_ROOT)/build/vlsq_slice/synth/synth.v
 SLICE_FLOW_SDC := $(PROJECT_ROOT)/constraints/vlsq_slice/flow.sdc
@@ -292,13 +297,16 @@ doc-tables-selftest:
 
 # Each level's sign-off writes its final netlist, parasitics and report under
 # its own folder, and the checks below read them from there
-SIGNOFF_JOBS_vlsq_slice   ?= 4
-SIGNOFF_JOBS_coronet_vlsq ?= 12
-SIGNOFF_OUT_vlsq_slice   ?= build/signoff/vlsq_slice
-SIGNOFF_OUT_coronet_vlsq ?= build/signoff/coronet_vlsq
-SIGNOFF_CHECKS_OUT       ?= build/signoff/checks
-SLICE_OUT                 = $(SIGNOFF_OUT_vlsq_slice)
-TOP_OUT                   = $(SIGNOFF_OUT_coronet_vlsq)
+# The checks judge the released top, which is the base top with its ECO
+SIGNOFF_JOBS_vlsq_slice        ?= 4
+SIGNOFF_JOBS_coronet_vlsq_pair ?= 6
+SIGNOFF_OUT_vlsq_slice         ?= build/signoff/vlsq_slice
+SIGNOFF_OUT_coronet_vlsq       ?= build/signoff/coronet_vlsq
+SIGNOFF_OUT_coronet_vlsq_eco   ?= build/signoff/coronet_vlsq_eco
+SIGNOFF_CHECKS_OUT             ?= build/signoff/checks
+SLICE_OUT                       = $(SIGNOFF_OUT_vlsq_slice)
+BASE_OUT                        = $(SIGNOFF_OUT_coronet_vlsq)
+TOP_OUT                         = $(SIGNOFF_OUT_coronet_vlsq_eco)
 
 SIGNOFF_MODES   := func mbist shift capture
 SIGNOFF_STEPS   := flat-timing slice-budgets slvt-share final-floorplan ir-share \
@@ -312,20 +320,21 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-# Every level from a clean build to GDS, sign-off of each, then the project's
-# own checks. The slice's sign-off runs beside the top's layout, since the
-# top needs only the slice's routed views. The top's sign-off starts once
-# the slice's has ended: its levels check needs the slice's report with
+# Every level from a clean build to GDS, the released top with its ECO,
+# sign-off of each, then the project's own checks on the slice and the
+# patched top. The slice's sign-off runs beside the top's layout, since the
+# top needs only the slice's routed views. The top's sign-offs start once
+# the slice's has ended: their levels check needs the slice's report with
 # its verdict, and found none when both ran side by side (top-release-a).
-# Alone on the machine, the top's run takes more jobs. The slice's views
-# are written before the top's make starts, because the top's synthesis
-# takes the slice's Liberty only if it exists when make reads this file;
-# from a clean checkout the top was otherwise synthesized without it and
-# built again by the checks that followed. Every step runs, and the
-# summary fails unless each level gives SIGNOFF PASS and each check passes.
-# A miss listed in signoff/pending as signoff-step-NAME shows as OPEN, and
-# a listed step that passes fails. SIGNOFF_FLAGS passes --release or
-# --record to both runs; each run's console output goes to
+# The base top and the patched top are signed off side by side, each with
+# half the jobs. The slice's views are written before the top's make starts,
+# because the top's synthesis takes the slice's Liberty only if it exists
+# when make reads this file; from a clean checkout the top was otherwise
+# synthesized without it and built again by the checks that followed. Every
+# step runs, and the summary fails unless each run gives SIGNOFF PASS and
+# each check passes. A miss listed in signoff/pending as signoff-step-NAME
+# shows as OPEN, and a listed step that passes fails. SIGNOFF_FLAGS passes
+# --release or --record to every run; each run's console output goes to
 # build/signoff/NAME.log.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
@@ -336,19 +345,22 @@ signoff:
 	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
 	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
 	slice_run=$$!; \
-	$(MAKE) --no-print-directory coronet_vlsq-final; top_built=$$?; \
+	$(MAKE) --no-print-directory coronet_vlsq_eco-final; top_built=$$?; \
 	wait $$slice_run; \
 	if [ $$top_built -eq 0 ]; then \
-	  signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
-	    > build/signoff/coronet_vlsq.log 2>&1 || true; \
+	  { signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq_pair) $(SIGNOFF_FLAGS) --out $(BASE_OUT) \
+	      > build/signoff/coronet_vlsq.log 2>&1 || true; } & \
+	  signoff run signoff/coronet_vlsq_eco.toml -j $(SIGNOFF_JOBS_coronet_vlsq_pair) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
+	    > build/signoff/coronet_vlsq_eco.log 2>&1 || true; \
+	  wait; \
 	fi
-	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log
+	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log build/signoff/coronet_vlsq_eco.log
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_CHECKS_OUT)
 	: > $(SIGNOFF_CHECKS_OUT)/summary.txt
-	for out in $(SLICE_OUT) $(TOP_OUT); do \
+	for out in $(SLICE_OUT) $(BASE_OUT) $(TOP_OUT); do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$out/report.json 2>/dev/null); \
 	  printf '%-4s %-22s SIGNOFF %s\n' $$( [ "$$verdict" = PASS ] && echo PASS || echo FAIL) \
 	    $$(basename $$out) "$${verdict:-not run}" | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \

@@ -1,0 +1,84 @@
+=====================================
+Coronet-VLSQ functional ECO procedure
+=====================================
+
+1. Method
+=========
+
+A late functional change is made on the released top's final database
+instead of by a new layout, so that the slice, the clock tree, the ports
+and every unchanged cell and wire stay where they were. The released
+sources stay as they are, and ``make`` rebuilds the released layout from
+them. The change itself is a set of patches in ``eco/`` (RTL and bench),
+which ``make`` applies to a copy of the sources in ``build/eco/src``. The
+changed top is named ``coronet_vlsq_eco``. It is synthesized from that copy
+with the top's synthesis settings and tested there, and it has a sign-off
+configuration of its own with the top's locked limits and a frozen table.
+
+The base is rebuilt, not kept as a file. A committed netlist or database
+would be a second source of the released layout, and the project commits
+none, so a clean checkout synthesizes and lays out the released RTL again
+and the ECO stage starts from that result.
+
+2. Steps
+========
+
+The ECO runs as four make stages after the released top's final stage.
+Table 1 lists them.
+
+.. table:: Table 1. ECO stages
+
+   ==========================  ====================================  ===========================================
+   Stage                       Input                                 Output
+   ==========================  ====================================  ===========================================
+   Sources                     ``rtl/``, ``tb/``, ``eco/*.patch``    ``build/eco/src``
+   Synthesis                   patched copy of the top's RTL         ``build/coronet_vlsq_eco/synth/synth.v``
+   Patch                       released final netlist, new netlist   ``build/coronet_vlsq_eco/layout/patch.tsv``
+   Layout                      released final database, patch        ``build/coronet_vlsq_eco/layout/final.*``
+   ==========================  ====================================  ===========================================
+
+Synthesis of the changed RTL restructures logic far from the change, so the
+two netlists are compared by function, not by name. ``scripts/eco_patch.py``
+takes registers, macro and slice outputs and inputs as free variables,
+which keep their names in both netlists, and simulates both with eight
+rounds of 4096 random patterns, in which each variable bit is 1 with
+probability 1/2, 1/4, 3/4, 1/8 or 7/8, so that counters reach small and
+large values together. Every register, macro, slice and output whose input
+differs is an endpoint of the change. From each such endpoint the new
+netlist's cone is walked back, and every net whose function already exists
+in the released netlist is taken from there: a net of logic first, then
+one of a buffer, of a hold buffer and last an input port, since a load
+added at a port slows every path from it. A net whose complement exists
+gets an inverter. Every other cell of the cone is copied as a new cell
+(``eco_cell_N``). The endpoint's pin moves to the new cone at the start of
+its chain of single-load buffers, so that hold buffers ahead of a register
+stay in place, and cells of the old cone that nothing reads any more are
+removed. Before the patch is written, the patched released netlist is
+simulated again and must agree with the new netlist at every endpoint.
+
+``flow/coronet_vlsq/eco_function.tcl`` applies the patch to the released
+final database. Fillers come out, the new cells start at the mean position
+of the cells they connect to and are legalized with every other cell
+locked, and the fillers that no new cell covers go back under their own
+names. Only nets whose pins changed lose their wires. Incremental global
+routing and detailed routing route them, gaps left by removed cells take
+fillers, and the stage stops on any router violation or unrouted net. It
+compares the length, shape count and box of every other net's wire before
+and after and lists those that changed in ``moved.tsv``, since the router
+may move neighbouring wires. Both corners are loaded as in the released
+top's ECO stage, with one extraction for both, and the stage reports setup
+at SS and hold at FF over the design and over the pins of the new cells.
+The patched database is finished as the flow variant ``function``, whose
+final report and GDS steps are the released top's.
+
+3. Checks
+=========
+
+Sign-off of ``coronet_vlsq_eco`` judges the result. Its frozen table starts
+from the released final database and keeps placement, clock tree, ports,
+pins, pin order and outline. Its exceptions are the cells that the patch
+adds and removes, written from the patch by ``scripts/eco_frozen.py``. The
+equivalence check proves the patched netlist equal to the netlist
+synthesized from the changed RTL, and the RTL check proves it equal to the
+changed RTL. The patch's own simulation is a screen for the layout stage,
+not a proof.
