@@ -648,9 +648,9 @@ mem-paths-selftest:
 	  --block $(SLICE_OUT)/layout/final.v > $(SELFTEST_OUT)/mem_top.log
 	grep "^PASS memory paths" $(SELFTEST_OUT)/mem_top.log
 	python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SLICE_OUT)/layout/final.v \
-	  > $(SELFTEST_OUT)/mem_clean.log || true
+	  > $(SELFTEST_OUT)/mem_clean.log
 	grep "^vlsq_slice: 5 macros" $(SELFTEST_OUT)/mem_clean.log
-	! grep "^FAIL .*u_sdb\.u_ram_low\." $(SELFTEST_OUT)/mem_clean.log
+	grep "^PASS memory paths" $(SELFTEST_OUT)/mem_clean.log
 	$(call spoil_sram,mux)
 	! python3 scripts/check_mem_paths.py $(MEM_PATHS_LIBERTY) $(SELFTEST_OUT)/mem_mux.v > $(SELFTEST_OUT)/mem_mux.log
 	grep "^FAIL vlsq_slice fakeregfile_128x64 u_sdb\.u_ram_low\.u_macro/wen_in: 2 test-controlled cells on the path .* > spoiled_mux (AO22x1_ASAP7_75t_R, A1 from u_sdb\.u_ram_low\.select_q)$$" \

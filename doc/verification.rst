@@ -546,11 +546,11 @@ copies of the slice's netlist. A second mux on the collar select before
 the write enable of the low SDB macro must give a count of 2 at that pin,
 a gate between bit 63 of the same macro's read data and its flip-flop must
 fail that bit, and a netlist without the IDX macro must stop the check.
-The top's netlist must pass, and the unspoiled slice must pass at the low
-SDB macro.
+The top's netlist and the unspoiled slice must pass.
 
-The check was run on the final netlists of the release build of 7bf0727
-(layouts slice-rel-b and top-rel-b). The top passes and the slice fails.
+Release 1.0 failed the check. It was run on the final netlists of the
+release build of 7bf0727 (layouts slice-rel-b and top-rel-b). The top passes
+and the slice fails.
 The netlists written by the release sign-off runs (slice-release-b and
 top-release-c) and both synthesized netlists give the same counts. The
 worst count of each pin group over all macros of one type is listed below,
@@ -585,7 +585,16 @@ from ``head``, ``count`` and its slot registers, and the LRB's write data
 is a mux on ``byte_lanes_q[rsp_entry]``. Synthesis folded the collar
 select into the decode of these muxes, so the paths from ``head``,
 ``count`` and ``byte_lanes_q`` pass through up to six cells that the
-select controls. The miss stands in ``signoff/pending``.
+select controls.
+
+Release 1.1 builds every collar mux of the slice's two wrappers from kit
+cells (``vlsq_collar_mux``): one AO22 a pin, with the select on one leg and
+its inverse on the other. Synthesis keeps instantiated kit cells, so the
+select meets each functional path at that cell alone. The descriptor
+table's wrapper at the top passed and was left as it was. On the routed
+slice of release 1.1 every input pin group has a worst count of 1 and
+every read data bit is captured directly (714 input and 384 output pins),
+and the top's 284 input and 128 output pins pass as before.
 
 9 Limits
 ========

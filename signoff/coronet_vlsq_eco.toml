@@ -18,7 +18,7 @@ gds   = "build/coronet_vlsq_eco/layout/final.gds"
 
 # The patch may only add and remove its own cells on the released database
 [frozen]
-start  = "build/coronet_vlsq/pnr/results/asap7/coronet_vlsq/base/6_final.odb"
+start  = "build/coronet_vlsq/layout/final.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO adds the cells of the changed logic cone (eco_cell_*) and removes those of the old one, which nothing reads once the register's input moves to the new cone"
 # Cells of the patch, written by scripts/eco_frozen.py
