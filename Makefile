@@ -310,7 +310,7 @@ TOP_OUT                         = $(SIGNOFF_OUT_coronet_vlsq_eco)
 
 SIGNOFF_MODES   := func mbist shift capture
 SIGNOFF_STEPS   := flat-timing slice-budgets slvt-share final-floorplan ir-share \
-                   scan-sim-vlsq_slice scan-sim-coronet_vlsq mem-paths
+                   scan-sim-vlsq_slice scan-sim-coronet_vlsq mem-paths eco-frozen-check
 FLAT_MACRO_LIBS := $(MACRO_LIBS_vlsq_slice) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # $(call need_files,STEP,FILES) stops a step that lacks an input
@@ -541,7 +541,7 @@ SELFTEST_OUT := build/signoff/selftest
 .PHONY: signoff-selftest selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
         mem-paths-selftest
 signoff-selftest: selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
-                  mem-paths-selftest
+                  mem-paths-selftest eco-frozen-selftest
 
 selftest-slvt:
 	mkdir -p $(SELFTEST_OUT)

@@ -47,8 +47,9 @@ large values together. Every register, macro, slice and output whose input
 differs is an endpoint of the change. From each such endpoint the new
 netlist's cone is walked back, and every net whose function already exists
 in the released netlist is taken from there: a net of logic first, then
-one of a buffer, of a hold buffer and last an input port, since a load
-added at a port slows every path from it. A net whose complement exists
+one of a buffer, of a hold buffer and last an input port or an output of a
+macro or slice, since a load added there slows every path from it and, at
+a slice, a budgeted port. A net whose complement exists
 gets an inverter. Every other cell of the cone is copied as a new cell
 (``eco_cell_N``). The endpoint's pin moves to the new cone at the start of
 its chain of single-load buffers, so that hold buffers ahead of a register
@@ -58,27 +59,41 @@ simulated again and must agree with the new netlist at every endpoint.
 
 ``flow/coronet_vlsq/eco_function.tcl`` applies the patch to the released
 final database. Fillers come out, the new cells start at the mean position
-of the cells they connect to and are legalized with every other cell
+of the placed pins they connect to and are legalized with every other cell
 locked, and the fillers that no new cell covers go back under their own
-names. Only nets whose pins changed lose their wires. Incremental global
-routing and detailed routing route them, gaps left by removed cells take
-fillers, and the stage stops on any router violation or unrouted net. It
+names. Those that do not go back are listed in ``covered.txt``. Only nets
+whose pins changed lose their wires. Incremental global routing and
+detailed routing route them, gaps left by removed cells take fillers after
+a placement check has made the filler step read the restored ones, and the
+stage stops on any router violation, unrouted net or illegal placement. It
 compares the length, shape count and box of every other net's wire before
 and after and lists those that changed in ``moved.tsv``, since the router
-may move neighbouring wires. Both corners are loaded as in the released
-top's ECO stage, with one extraction for both, and the stage reports setup
-at SS and hold at FF over the design and over the pins of the new cells.
-The patched database is finished as the flow variant ``function``, whose
-final report and GDS steps are the released top's.
+may move neighbouring wires.
+
+The database is written before any extraction, because extraction drops
+the router's patch shapes from the database in memory. Timing before the
+patch reads the released top's parasitics, and timing after it a new
+extraction, with both corners loaded as in the released top's ECO stage
+and one extraction for both. The stage reports setup at SS and hold at SS
+and FF over the design and through the outputs of the new cells and the
+moved pins, and stops on negative slack through the patch. Setup and hold
+in the other modes are left to sign-off. The patched database is finished
+as the flow variant ``function``, whose final report and GDS steps are the
+released top's.
 
 3. Checks
 =========
 
 Sign-off of ``coronet_vlsq_eco`` judges the result. Its frozen table starts
-from the released final database and keeps placement, clock tree, ports,
-pins, pin order and outline. Its exceptions are the cells that the patch
-adds and removes, written from the patch by ``scripts/eco_frozen.py``. The
-equivalence check proves the patched netlist equal to the netlist
-synthesized from the changed RTL, and the RTL check proves it equal to the
-changed RTL. The patch's own simulation is a screen for the layout stage,
+from the released final DEF (sign-off's reader refuses the database's newer
+schema) and keeps placement, clock tree, ports, pins, pin order and
+outline. Its exceptions are the cells that the patch adds and removes and
+the fillers that gave their sites, written by ``scripts/eco_frozen.py``
+(``make eco-frozen``). ``make eco-frozen-check``, a step of
+``make signoff-checks``, holds the committed table to the built layout,
+and its self-test leaves one cell out. The equivalence check compares the
+patched netlist with the netlist synthesized from the changed RTL, and
+there an undecided point fails. The RTL check compares it with the changed
+RTL, and there an undecided point rests on random runs, which the check's
+report notes. The patch's own simulation is a screen for the layout stage,
 not a proof.

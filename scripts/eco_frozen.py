@@ -14,6 +14,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patch', required=True)
     parser.add_argument('--config', required=True)
+    parser.add_argument('--fillers', help='fillers that gave their sites to new cells, one a line')
     parser.add_argument('--check', action='store_true', help='fail if the configuration differs')
     arguments = parser.parse_args()
 
@@ -25,12 +26,16 @@ def main():
                 added.append(fields[1])
             elif fields[0] == 'remove':
                 removed.append(fields[1])
+    fillers = []
+    if arguments.fillers:
+        with open(arguments.fillers) as stream:
+            fillers = [line.strip() for line in stream if line.strip()]
     if not added and not removed:
         print(f'FAIL eco_frozen: {arguments.patch} adds and removes no cell')
         return 1
 
     # Names as the layout database keeps them, in TOML strings
-    names = sorted(added) + sorted(removed)
+    names = sorted(added) + sorted(removed) + sorted(fillers)
     quoted = ['"' + name.replace('\\', '\\\\') + '"' for name in names]
     lines = [BEGIN, 'except = [']
     for start in range(0, len(quoted), 4):
@@ -49,11 +54,13 @@ def main():
         if result != '\n'.join(text):
             print(f'FAIL eco_frozen: the frozen table of {arguments.config} does not list the cells of {arguments.patch}')
             return 1
-        print(f'eco_frozen: {arguments.config} lists the {len(added)} added and {len(removed)} removed cells')
+        print(f'eco_frozen: {arguments.config} lists the {len(added)} added and {len(removed)} removed cells '
+              f'and {len(fillers)} covered fillers')
         return 0
     with open(arguments.config, 'w') as stream:
         stream.write(result)
-    print(f'eco_frozen: {len(added)} added and {len(removed)} removed cells written to {arguments.config}')
+    print(f'eco_frozen: {len(added)} added and {len(removed)} removed cells and {len(fillers)} covered fillers '
+          f'written to {arguments.config}')
     return 0
 
 

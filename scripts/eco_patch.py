@@ -504,14 +504,16 @@ def derive(old, new, cells, prefix, inverter, excluded):
             by_signature[value].append(net)
 
     # A net of logic first, then one of a buffer, one of a hold buffer, and
-    # an input port last, since a load added at a port slows every path
-    # from it
+    # an input port or a macro or slice output last, since a load added
+    # there slows every path from it and, at a slice, the budgeted port
     def rank(net):
         loads = len(old.loads.get(net, []))
         driver = old.drivers.get(net)
         if driver is None:
             return (3, loads, net)
         cell = cells[old.netlist.instances[driver[0]][0]]
+        if not old.combinational(cell.name):
+            return (3, loads, net)
         if not is_buffer(cell):
             return (0, loads, net)
         return (2 if driver[0].startswith('hold') else 1, loads, net)

@@ -22,35 +22,39 @@ foreach corner {slow fast} {
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
-source $platform/setRC.tcl
-set spef [file rootname $::env(OUT_DB)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# The released top's parasitics serve the timing before the patch. An
+# extraction here would drop the router's patch shapes from the database
+# that is written at the end.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(IN_SPEF)
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Worst slack of setup at SS and hold at FF, over the design and over the
-# pins of the patch (ps)
-proc report_slack { stage cells } {
-  foreach {corner check label property} {slow max setup slack_max fast min hold slack_min} {
+# Worst slack of setup at SS and hold at SS and FF, over the design and
+# over the pins of the patch, its new cells and the pins moved to them (ps)
+proc report_slack { stage pins } {
+  set least {}
+  foreach {corner check label} {slow max setup slow min hold fast min hold} {
     set worst [get_property [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack] 0] slack]
     set local ""
-    foreach name $cells {
-      foreach pin [get_pins -of_objects [get_cells $name]] {
-        set slack [get_property $pin $property]
-        if { [string is double -strict $slack] && ($local eq "" || $slack < $local) } {
-          set local $slack
-        }
+    foreach pin $pins {
+      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -through $pin] 0]
+      if { $path eq "" } {
+        continue
+      }
+      set slack [get_property $path slack]
+      if { [string is double -strict $slack] && ($local eq "" || $slack < $local) } {
+        set local $slack
       }
     }
     utl::info FLW 621 [format "%-6s %-5s at %-4s design %7.1f ps, patch %s" $stage $label $corner $worst \
       [expr { $local eq "" ? "untimed" : [format "%7.1f ps" $local] }]]
+    lappend least $local
   }
+  return $least
 }
 
 # ------------------------------------------------------------------------------
@@ -105,6 +109,7 @@ proc find_net { block name } {
 set touched {}
 set added {}
 set removed {}
+set moved_pins {}
 foreach line $lines {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
@@ -139,6 +144,7 @@ foreach line $lines {
       $iterm connect [find_net $block $new_net]
       dict set touched $old_net 1
       dict set touched $new_net 1
+      lappend moved_pins "$name/$pin"
     }
     remove {
       lassign $fields kind name master_name
@@ -175,8 +181,8 @@ utl::info FLW 628 "[llength $added] cells added, [llength $removed] removed, [di
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells it connects to, those placed
-# first, and is then legalized with every other cell locked
+# Each new cell starts at the mean position of the placed pins it connects
+# to, and is then legalized with every other cell locked
 set unplaced $added
 while { [llength $unplaced] > 0 } {
   set waiting {}
@@ -192,9 +198,11 @@ while { [llength $unplaced] > 0 } {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if { $neighbour ne $inst && [$neighbour isPlaced] } {
-          lassign [$neighbour getLocation] x y
-          lappend xs $x
-          lappend ys $y
+          lassign [$other getAvgXY] found x y
+          if { $found } {
+            lappend xs $x
+            lappend ys $y
+          }
         }
       }
     }
@@ -232,6 +240,7 @@ foreach name $added {
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set restored 0
+set covered_fillers {}
 foreach filler $fillers {
   lassign $filler name master_name x y orient status
   set master [[ord::get_db] findMaster $master_name]
@@ -246,6 +255,7 @@ foreach filler $fillers {
     }
   }
   if { $covered } {
+    lappend covered_fillers $name
     continue
   }
   set inst [odb::dbInst_create $block $master $name]
@@ -254,7 +264,10 @@ foreach filler $fillers {
   $inst setPlacementStatus $status
   incr restored
 }
-utl::info FLW 630 "[expr { [llength $fillers] - $restored }] of [llength $fillers] fillers gave their sites to new cells"
+utl::info FLW 630 "[llength $covered_fillers] of [llength $fillers] fillers gave their sites to new cells"
+set stream [open [file rootname $::env(OUT_DB)]_covered.txt w]
+puts $stream [join $covered_fillers \n]
+close $stream
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
@@ -275,7 +288,10 @@ if { [file size $drc_report] > 0 } {
   utl::error FLW 632 "detailed routing left violations, listed in $drc_report"
 }
 
-# Gaps left by removed cells take fillers of the same masters
+# Gaps left by removed cells take fillers of the same masters. The placement
+# check first makes the filler step read the restored fillers, which it
+# would otherwise fill over.
+check_placement
 filler_placement [lsort -unique [lmap filler $fillers { lindex $filler 1 }]]
 global_connect
 
@@ -308,15 +324,31 @@ dict for {name print} $prints_before {
 close $stream
 utl::info FLW 634 "$moved other nets were routed again by the router"
 
+check_placement
+write_db $::env(OUT_DB)
+
 # ------------------------------------------------------------------------------
 # Timing of the patch
 # ------------------------------------------------------------------------------
 
+# Extraction comes after the database is written, for the same reason as at
+# the start
+source $platform/setRC.tcl
+set spef [file rootname $::env(OUT_DB)].spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_slack after $added
-
-write_db $::env(OUT_DB)
+set patch_pins $moved_pins
+foreach name $added {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    lappend patch_pins [get_full_name $pin]
+  }
+}
+set least [report_slack after $patch_pins]
+foreach slack $least label {"setup at SS" "hold at SS" "hold at FF"} {
+  if { $slack ne "" && $slack < 0 } {
+    utl::error FLW 635 [format "%s through the patch is %.1f ps" $label $slack]
+  }
+}
