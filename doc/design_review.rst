@@ -12,7 +12,10 @@ run that covers it. Tests are named by their bench run (``test=NAME``),
 described in the verification plan. Findings 21 to 28 come from a review
 of the load round-trip cut, made on the requirements and the plan alone.
 Findings 21 and 22 were then tested with directed runs on the RTL, which
-passed, so only the plan's wording changed for them.
+passed, so only the plan's wording changed for them. Findings 29 to 34
+come from a review of the functional ECO of the index-beat hold limit,
+made on the requirements, the plan and the ECO procedure alone, with
+small routed blocks of the kit to show the layout findings.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +277,63 @@ passed, so only the plan's wording changed for them.
        both paths are listed (246 and 329 ps after synthesis). Neither was
        late in the routed layout of the new RTL.
      - Run record "Layouts on the new outline and the new RTL".
+   * - 29
+     - The ECO stage extracted parasitics on the database it then wrote.
+       On a routed block of 316 cells the written database read 4,670 DRC
+       markers against 0 without the extraction, and an ECO route started
+       after an extraction rose to 4,581 violations and crashed.
+     - high
+     - The stage reads the released top's parasitics for the timing
+       before the patch and writes the database before it extracts for
+       the timing after it.
+     - Sign-off ``drc`` and ``routing`` of ``coronet_vlsq_eco``; the
+       stage's router report (0 violations).
+   * - 30
+     - Fillers put back with their own names were not seen by the filler
+       step, which filled over them: 219 overlaps out of 219 on a test
+       block.
+     - high
+     - A placement check runs before the filler step, so that it reads
+       the restored fillers, and another before the database is written.
+     - The stage's ``check_placement``; sign-off ``placement``.
+   * - 31
+     - Fillers that gave their sites to the new cells might count as start
+       cells removed, which the frozen table did not list.
+     - medium
+     - None needed. Sign-off's placement kind does not count fillers or
+       added cells, and it fails a listed name that matches no change, so
+       the table lists the removed cells alone (12 changes allowed). The
+       stage lists the covered fillers in ``covered.txt`` for the record,
+       and ``make eco-frozen-check`` holds the committed table to the
+       patch.
+     - Sign-off ``frozen`` of ``coronet_vlsq_eco`` (eco-test-b failed with
+       the added cells and fillers listed, eco-test-c passed with the
+       removed cells alone); ``make signoff-checks``.
+   * - 32
+     - The stage's timing read one mode, hold at FF alone, and the new
+       cells' pins but not the pin moved to them, and it stopped on
+       nothing.
+     - low
+     - It reports setup at SS and hold at SS and FF through the new cells'
+       outputs and the moved pins, and stops on negative slack there.
+       Other modes are left to sign-off.
+     - The stage's FLW-0621 lines; sign-off ``slack`` of
+       ``coronet_vlsq_eco``.
+   * - 33
+     - The patch could take a slice or macro output as an existing net of
+       equal function and add a load to a budgeted slice pin, and a new
+       cell's start position used a macro's corner, about 200 um from its
+       pins.
+     - low
+     - Macro and slice outputs rank last with input ports, and a new cell
+       starts at the mean of the placed pins it connects to.
+     - ``make slice-budgets`` on the patched top; ``patch.tsv`` takes no
+       net of a slice.
+   * - 34
+     - With the RTL patch alone, the bench could not tell a limit of 12
+       from 13.
+     - low to medium
+     - A bench patch of the ECO counts per slice the cycles with 12 and 13
+       index beats held and the spill writes, and fails the gather run if
+       no slice reaches 13.
+     - ``test=gather`` of ``coronet_vlsq_eco``.

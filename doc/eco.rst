@@ -87,9 +87,10 @@ released top's.
 Sign-off of ``coronet_vlsq_eco`` judges the result. Its frozen table starts
 from the released final DEF (sign-off's reader refuses the database's newer
 schema) and keeps placement, clock tree, ports, pins, pin order and
-outline. Its exceptions are the cells that the patch adds and removes and
-the fillers that gave their sites, written by ``scripts/eco_frozen.py``
-(``make eco-frozen``). ``make eco-frozen-check``, a step of
+outline. Its exceptions are the cells that the patch removes, written by
+``scripts/eco_frozen.py`` (``make eco-frozen``). The kept kinds do not
+count added cells or fillers, and a listed name that matches no change
+fails. ``make eco-frozen-check``, a step of
 ``make signoff-checks``, holds the committed table to the built layout,
 and its self-test leaves one cell out. The equivalence check compares the
 patched netlist with the netlist synthesized from the changed RTL, and

@@ -14,33 +14,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patch', required=True)
     parser.add_argument('--config', required=True)
-    parser.add_argument('--fillers', help='fillers that gave their sites to new cells, one a line')
     parser.add_argument('--check', action='store_true', help='fail if the configuration differs')
     arguments = parser.parse_args()
 
-    added, removed = [], []
+    removed = []
     with open(arguments.patch) as stream:
         for line in stream:
             fields = line.rstrip('\n').split('\t')
-            if fields[0] == 'add':
-                added.append(fields[1])
-            elif fields[0] == 'remove':
+            if fields[0] == 'remove':
                 removed.append(fields[1])
-    fillers = []
-    if arguments.fillers:
-        with open(arguments.fillers) as stream:
-            fillers = [line.strip() for line in stream if line.strip()]
-    if not added and not removed:
-        print(f'FAIL eco_frozen: {arguments.patch} adds and removes no cell')
-        return 1
-
-    # Names as the layout database keeps them, in TOML strings
-    names = sorted(added) + sorted(removed) + sorted(fillers)
+    # Sign-off's placement and clock tree kinds count removed start cells,
+    # and a listed name that matches no change fails, so the added cells
+    # and the fillers that gave their sites stay out. Names are those of the
+    # layout database, in TOML strings.
+    names = sorted(removed)
     quoted = ['"' + name.replace('\\', '\\\\') + '"' for name in names]
-    lines = [BEGIN, 'except = [']
-    for start in range(0, len(quoted), 4):
-        lines.append('  ' + ', '.join(quoted[start:start + 4]) + ',')
-    lines.append(']')
+    lines = [BEGIN]
+    if quoted:
+        lines.append('except = [')
+        for start in range(0, len(quoted), 4):
+            lines.append('  ' + ', '.join(quoted[start:start + 4]) + ',')
+        lines.append(']')
     lines.append(END)
 
     with open(arguments.config) as stream:
@@ -54,13 +48,11 @@ def main():
         if result != '\n'.join(text):
             print(f'FAIL eco_frozen: the frozen table of {arguments.config} does not list the cells of {arguments.patch}')
             return 1
-        print(f'eco_frozen: {arguments.config} lists the {len(added)} added and {len(removed)} removed cells '
-              f'and {len(fillers)} covered fillers')
+        print(f'eco_frozen: {arguments.config} lists the {len(removed)} removed cells')
         return 0
     with open(arguments.config, 'w') as stream:
         stream.write(result)
-    print(f'eco_frozen: {len(added)} added and {len(removed)} removed cells and {len(fillers)} covered fillers '
-          f'written to {arguments.config}')
+    print(f'eco_frozen: {len(removed)} removed cells written to {arguments.config}')
     return 0
 
 

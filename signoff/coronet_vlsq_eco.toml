@@ -20,24 +20,12 @@ gds   = "build/coronet_vlsq_eco/layout/final.gds"
 [frozen]
 start  = "build/coronet_vlsq/layout/final.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO adds the cells of the changed logic cone (eco_cell_*) and removes those of the old one, which nothing reads once the register's input moves to the new cone; the fillers listed gave their sites to the new cells"
+reason = "the cells listed are those of the old logic cone, which nothing reads once the register's input moves to the new cone; the patch adds its own cells (eco_cell_*) and fills the gaps, which the kept kinds do not count"
 # Cells of the patch, written by scripts/eco_frozen.py
 except = [
-  "eco_cell_1", "eco_cell_10", "eco_cell_11", "eco_cell_12",
-  "eco_cell_13", "eco_cell_14", "eco_cell_15", "eco_cell_16",
-  "eco_cell_17", "eco_cell_18", "eco_cell_19", "eco_cell_2",
-  "eco_cell_3", "eco_cell_4", "eco_cell_5", "eco_cell_6",
-  "eco_cell_7", "eco_cell_8", "eco_cell_9", "_087627_",
-  "_087630_", "_087631_", "_087632_", "_087633_",
-  "_087634_", "_087635_", "_087640_", "_087641_",
-  "_087642_", "_087643_", "_087644_", "FILLER_231_10328",
-  "FILLER_231_10334", "FILLER_233_10357", "FILLER_233_10363", "FILLER_234_10356",
-  "FILLER_234_10370", "FILLER_238_10378", "FILLER_241_10343", "FILLER_241_10357",
-  "FILLER_241_10446", "FILLER_241_10468", "FILLER_241_10474", "FILLER_246_10415",
-  "FILLER_250_10695", "FILLER_256_10808", "FILLER_262_10789", "FILLER_262_10811",
-  "FILLER_264_10868", "FILLER_268_10783", "FILLER_268_10894", "FILLER_269_10788",
-  "FILLER_270_10756", "FILLER_270_10835", "FILLER_270_10849", "FILLER_272_10835",
-  "FILLER_283_10591",
+  "_087627_", "_087630_", "_087631_", "_087632_",
+  "_087633_", "_087634_", "_087635_", "_087640_",
+  "_087641_", "_087642_", "_087643_", "_087644_",
 ]
 # End of the cells of the patch
 
