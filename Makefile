@@ -175,14 +175,16 @@ ci-tests:
 # slice's Liberty only if it exists when make starts; in the other order the
 # top was synthesized twice.
 CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice flow-slice views-slice synth-top \
-            flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+            flow-top synth-eco flow-eco check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq \
+            equiv-coronet_vlsq_eco eco-frozen-check
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 # Setup at SS, hold at FF and router markers of both levels after routing
-# (the top after its ECO), held to signoff/pending
+# (the top after its timing ECO and the functional ECO), held to
+# signoff/pending
 LAST_STAGE_vlsq_slice   := routed
-LAST_STAGE_coronet_vlsq := eco
+LAST_STAGE_coronet_vlsq := function
 
 .PHONY: check-flow
 check-flow:
@@ -675,6 +677,12 @@ HANDOFF      := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typical fast
 
+# The top is handed off as released, with its ECO
+HANDOFF_LAYOUT_vlsq_slice   = $(vlsq_slice_LAYOUT)
+HANDOFF_LAYOUT_coronet_vlsq = $(ECO_LAYOUT)
+HANDOFF_DB_vlsq_slice       = $(vlsq_slice_RESULTS)/6_final.odb
+HANDOFF_DB_coronet_vlsq     = $(ECO_RESULTS)/6_final.odb
+
 HANDOFF_MACRO_LIBS_vlsq_slice   := $(MACRO_LIBS_vlsq_slice)
 HANDOFF_MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                    $(HANDOFF)/vlsq_slice/vlsq_slice_CORNER.lib
@@ -692,25 +700,25 @@ HANDOFF_ARC_OUTPUTS := sts_idle tcm_req_valid vrf_ld_data[9] vrf_ld_err
 HANDOFF_ARCS := $(foreach side,view flat,$(foreach corner,slow fast,$(HANDOFF_WORK)/vlsq_slice/arcs_$(side)_$(corner).tsv))
 
 define handoff_level
-$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) &: $$($(1)_LAYOUT)/final.def \
+$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) &: $$(HANDOFF_LAYOUT_$(1))/final.def \
   flow/scripts/handoff_abstract.tcl flow/scripts/handoff_views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/kit_libs.tcl \
   $(wildcard constraints/$(1)/*.sdc) $(if $(filter coronet_vlsq,$(1)),$(HANDOFF_SLICE_LIBS))
 	$$(need_tools)
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $$($(1)_LAYOUT)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $$($(1)_LAYOUT)/final.v $(HANDOFF)/$(1)/$(1).v
-	VIEW_LEVEL=$(1) IN_DB=$$($(1)_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF)/$(1) LAYOUT_FACTS=$(HANDOFF_WORK)/$(1)/layout.tsv \
+	cp $$(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $$(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	VIEW_LEVEL=$(1) IN_DB=$$(HANDOFF_DB_$(1)) OUT_DIR=$(HANDOFF)/$(1) LAYOUT_FACTS=$(HANDOFF_WORK)/$(1)/layout.tsv \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner IN_DB=$$($(1)_RESULTS)/6_final.odb \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner IN_DB=$$(HANDOFF_DB_$(1)) \
 	  OUT_DIR=$(HANDOFF)/$(1) MACRO_LIBS="$$(subst CORNER,$$$$corner,$(HANDOFF_MACRO_LIBS_$(1)))" \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$$$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1)/$$$$corner.log; exit 1; }; \
 	done
 	for mode in $(SIGNOFF_MODES); do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_MODE=$$$$mode IN_DB=$$($(1)_RESULTS)/6_final.odb \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_MODE=$$$$mode IN_DB=$$(HANDOFF_DB_$(1)) \
 	  IN_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef OUT_SDC=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
 	  MACRO_LIBS="$$(subst CORNER,slow,$(HANDOFF_MACRO_LIBS_$(1)))" \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$$$mode.log 2>&1 \
