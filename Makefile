@@ -305,8 +305,10 @@ SIGNOFF_JOBS_coronet_vlsq_pair ?= 6
 SIGNOFF_OUT_vlsq_slice         ?= build/signoff/vlsq_slice
 SIGNOFF_OUT_coronet_vlsq       ?= build/signoff/coronet_vlsq
 SIGNOFF_OUT_coronet_vlsq_eco   ?= build/signoff/coronet_vlsq_eco
+SIGNOFF_OUT_vlsq_slice_eco     ?= build/signoff/vlsq_slice_eco
 SIGNOFF_CHECKS_OUT             ?= build/signoff/checks
 SLICE_OUT                       = $(SIGNOFF_OUT_vlsq_slice)
+SLICE_ECO_OUT                   = $(SIGNOFF_OUT_vlsq_slice_eco)
 BASE_OUT                        = $(SIGNOFF_OUT_coronet_vlsq)
 TOP_OUT                         = $(SIGNOFF_OUT_coronet_vlsq_eco)
 
@@ -324,31 +326,35 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 
 # Every level from a clean build to GDS, the released top with its ECO,
 # sign-off of each, then the project's own checks on the slice and the
-# patched top. The slice's sign-off runs beside the top's layout, since the
-# top needs only the slice's routed views. The top's sign-offs start once
-# the slice's has ended: their levels check needs the slice's report with
-# its verdict, and found none when both ran side by side (top-release-a).
-# The base top and the patched top are signed off side by side, each with
-# half the jobs. The slice's views are written before the top's make starts,
-# because the top's synthesis takes the slice's Liberty only if it exists
-# when make reads this file; from a clean checkout the top was otherwise
-# synthesized without it and built again by the checks that followed. Every
-# step runs, and the summary fails unless each run gives SIGNOFF PASS and
-# each check passes. A miss listed in signoff/pending as signoff-step-NAME
-# shows as OPEN, and a listed step that passes fails. SIGNOFF_FLAGS passes
-# --release or --record to every run; each run's console output goes to
-# build/signoff/NAME.log.
+# patched top. The slice is signed off twice, under the released top's
+# bench and under the ECO's, since its bench is the top's. Both run beside
+# the top's layout, which needs only the slice's routed views. The top's
+# sign-offs start once the slice's have ended: their levels check needs the
+# slice's report with its verdict, and found none when both ran side by
+# side (top-release-a). The base top and the patched top are signed off
+# side by side, each with half the jobs. The slice's views are written
+# before the top's make starts, because the top's synthesis takes the
+# slice's Liberty only if it exists when make reads this file; from a clean
+# checkout the top was otherwise synthesized without it and built again by
+# the checks that followed. Every step runs, and the summary fails unless
+# each run gives SIGNOFF PASS and each check passes. A miss listed in
+# signoff/pending as signoff-step-NAME shows as OPEN, and a listed step
+# that passes fails. SIGNOFF_FLAGS passes --release or --record to every
+# run; each run's console output goes to build/signoff/NAME.log.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory vlsq_slice-final
-	$(MAKE) --no-print-directory $(SLICE_VIEWS)/vlsq_slice.lef
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/vlsq_slice.lef eco-sources
 	mkdir -p build/signoff
 	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
 	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
 	slice_run=$$!; \
+	{ signoff run signoff/vlsq_slice_eco.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_ECO_OUT) \
+	    > build/signoff/vlsq_slice_eco.log 2>&1 || true; } & \
+	slice_eco_run=$$!; \
 	$(MAKE) --no-print-directory coronet_vlsq_eco-final; top_built=$$?; \
-	wait $$slice_run; \
+	wait $$slice_run $$slice_eco_run; \
 	if [ $$top_built -eq 0 ]; then \
 	  { signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq_pair) $(SIGNOFF_FLAGS) --out $(BASE_OUT) \
 	      > build/signoff/coronet_vlsq.log 2>&1 || true; } & \
@@ -356,13 +362,14 @@ signoff:
 	    > build/signoff/coronet_vlsq_eco.log 2>&1 || true; \
 	  wait; \
 	fi
-	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log build/signoff/coronet_vlsq_eco.log
+	tail -n 3 build/signoff/vlsq_slice.log build/signoff/vlsq_slice_eco.log build/signoff/coronet_vlsq.log \
+	  build/signoff/coronet_vlsq_eco.log
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_CHECKS_OUT)
 	: > $(SIGNOFF_CHECKS_OUT)/summary.txt
-	for out in $(SLICE_OUT) $(BASE_OUT) $(TOP_OUT); do \
+	for out in $(SLICE_OUT) $(SLICE_ECO_OUT) $(BASE_OUT) $(TOP_OUT); do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$out/report.json 2>/dev/null); \
 	  printf '%-4s %-22s SIGNOFF %s\n' $$( [ "$$verdict" = PASS ] && echo PASS || echo FAIL) \
 	    $$(basename $$out) "$${verdict:-not run}" | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \

@@ -77,10 +77,11 @@ name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
-name = "vlsq_slice"
-lef  = "build/vlsq_slice/abstract/vlsq_slice.lef"
-gds  = "build/vlsq_slice/layout/final.gds"
-lib  = { slow = "build/vlsq_slice/abstract/vlsq_slice_slow.lib", typical = "build/vlsq_slice/abstract/vlsq_slice_typical.lib", fast = "build/vlsq_slice/abstract/vlsq_slice_fast.lib" }
+name   = "vlsq_slice"
+report = "build/signoff/vlsq_slice_eco/report.json"
+lef    = "build/vlsq_slice/abstract/vlsq_slice.lef"
+gds    = "build/vlsq_slice/layout/final.gds"
+lib    = { slow = "build/vlsq_slice/abstract/vlsq_slice_slow.lib", typical = "build/vlsq_slice/abstract/vlsq_slice_typical.lib", fast = "build/vlsq_slice/abstract/vlsq_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan
