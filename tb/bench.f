@@ -38,7 +38,9 @@ rtl/top/vlsq_order_tracker.sv
 rtl/top/vlsq_ring_event.sv
 rtl/top/vlsq_ring_node.sv
 rtl/top/vlsq_vrf_ctrl.sv
++define+INDEX_PROBE
 tb/vlsq_tb_pkg.sv
+tb/tb_index_probe.sv
 tb/tb_tcm_port.sv
 tb/tb_vrf.sv
 tb/tb_sequencer.sv

@@ -313,6 +313,13 @@ module coronet_vlsq_tb;
     .ring_out_data  (ring_out_data)
   );
 
+`ifdef INDEX_PROBE
+  tb_index_probe u_index_probe (
+    .clk   (clk),
+    .rst_n (rst_n)
+  );
+`endif
+
   tb_scoreboard u_scoreboard (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -2762,6 +2769,9 @@ module coronet_vlsq_tb;
                    dispatched_total, beats_checked, requests_seen));
     if (dispatched_total == 0 && defect_path == "" && bridge_path == "")
       fail("no descriptor was dispatched");
+`ifdef INDEX_PROBE
+    u_index_probe.report(test_name);
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
