@@ -977,9 +977,15 @@ module coronet_vlsq_tb;
     desc_t  sources[$];
     bit [39:0] read_area  = 40'h00_1000_0000;
     bit [39:0] write_area = 40'h00_1800_0000;
+    int        fixed_latency;
 
     settle_models();
     tcm_reorder = '{0, 0, 0, 0};
+    if ($value$plusargs("tcm_latency=%d", fixed_latency)) begin
+      tcm_latency_min = '{fixed_latency, fixed_latency, fixed_latency, fixed_latency};
+      tcm_latency_max = tcm_latency_min;
+      note($sformatf("crossbar latency fixed at %0d", fixed_latency));
+    end
 
     // Hazard-free unit-stride and 16- and 32-bit strided accesses
     measure_start();
