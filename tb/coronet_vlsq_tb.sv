@@ -2753,7 +2753,7 @@ module coronet_vlsq_tb;
       "workload":  begin watchdog_cycles = 60000;  run_workload();  end
       "ordering":  begin watchdog_cycles = 120000; run_ordering();  end
       "gather":    begin watchdog_cycles = 60000;  run_gather();    end
-      "forward":   begin watchdog_cycles = 60000;  run_forward();   run_beat_timing(); end
+      "forward":   begin watchdog_cycles = 60000;  run_forward();   run_beat_timing(); run_load_stream(); end
       "intervals": begin watchdog_cycles = 40000;  run_intervals(); end
       "errors":    begin watchdog_cycles = 60000;  run_errors();    end
       "bist":      begin
