@@ -1636,6 +1636,22 @@ module coronet_vlsq_tb;
     hold_write_on = 0;
     drain();
 
+    // Forwards that start while LRB loads are being sent
+    hold_write_lo = area + 40'h8000;
+    hold_write_hi = area + 40'h8FFF;
+    hold_write_on = 1;
+    for (int n = 0; n < 12; n++)
+      push(make(KIND_STORE_UNIT, 0, area + 40'h8000 + 40'(n * 'h100), 0, 0, 0, 64));
+    wait_cycles(60);
+    for (int n = 0; n < 12; n++) begin
+      for (int k = 0; k <= n % 4; k++)
+        push(make(KIND_LOAD_UNIT, 2, area + 40'h9000 + 40'((n * 4 + k) * 'h100), 0, 2, 0, 64));
+      push(make(KIND_LOAD_UNIT, 0, area + 40'h8000 + 40'(n * 'h100), 0, 0, 0, 64));
+    end
+    wait_cycles(400);
+    hold_write_on = 0;
+    drain();
+
     void'(check_memory());
   endtask
 
