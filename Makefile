@@ -59,7 +59,7 @@ MACRO_LEFS_coronet_vlsq := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(wildcard 
 ECO_LEVELS    := coronet_vlsq_eco
 ECO_SOURCES   := build/eco/src
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-BENCH_SOURCES := $(sort $(wildcard tb/*.sv))
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv)) tb/bench.f $(wildcard rtl/models/*.sv) tests/cases/ref_cases.hex
 ECO_COPIED     = $(RTL_coronet_vlsq) $(BENCH_SOURCES)
 
 $(ECO_SOURCES)/applied: $(call stamp,eco-sources,$(RTL_coronet_vlsq) $(BENCH_SOURCES) $(ECO_PATCHES),)

@@ -12,8 +12,9 @@ module tb_index_probe
   input logic rst_n
 );
 
-  // Index beats that the Interface Specification lets the top hold
-  localparam int HOLD_LIMIT = 13;
+  // Index beats that the register-file control may hold, as its
+  // INDEX_HOLD. An ECO that changes the limit changes it here too.
+  localparam int HOLD_LIMIT = 12;
 
   longint          held_cycles[4][HOLD_LIMIT + 2] = '{default: 0};
   longint          either_cycles[HOLD_LIMIT + 2]  = '{default: 0};
