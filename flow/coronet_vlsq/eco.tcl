@@ -11,6 +11,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set setup_target 10.0
 set hold_floor   20.0
 
+# Paths from the inputs aim higher. Flat timing across both levels counts
+# the input delays from the mean clock arrival of every register, the
+# slices' included, which lies later than the top core's alone, and read
+# -7.4 ps on a path from vrf_ld_ready that has +16.8 ps here at sign-off
+# (first build of the kit-cell collars).
+set input_setup_target 35.0
+
 # ------------------------------------------------------------------------------
 # Design and timing
 # ------------------------------------------------------------------------------
@@ -98,19 +105,29 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-set late_ends {}
-foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
-               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-  lappend late_ends [get_full_name [get_property $end endpoint]]
+proc path_target { path } {
+  if { [[get_property $path startpoint] is_top_level_port] } {
+    return $::input_setup_target
+  }
+  return $::setup_target
 }
-utl::info FLW 602 "[llength $late_ends] endpoints under $setup_target ps of setup slack at SS"
+
+set late_ends {}
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $input_setup_target \
+               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  if { [get_property $end slack] < [path_target $end] } {
+    lappend late_ends [get_full_name [get_property $end endpoint]]
+  }
+}
+utl::info FLW 602 "[llength $late_ends] endpoints under $setup_target ps of setup slack at SS,\
+  $input_setup_target ps from an input"
 
 set swapped {}
 set refused {}
 foreach endpoint $late_ends {
   while { 1 } {
     set end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
-    if { [get_property $end slack] >= $setup_target } {
+    if { [get_property $end slack] >= [path_target $end] } {
       break
     }
 
@@ -158,10 +175,15 @@ foreach endpoint $late_ends {
   }
 }
 
-set short [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
-                      -group_path_count 100000 -endpoint_path_count 1]]
+set short 0
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $input_setup_target \
+               -group_path_count 100000 -endpoint_path_count 1] {
+  if { [get_property $end slack] < [path_target $end] } {
+    incr short
+  }
+}
 utl::info FLW 603 "[dict size $swapped] cells on faster thresholds,\
-  [dict size $refused] refused for hold, $short endpoints still under $setup_target ps"
+  [dict size $refused] refused for hold, $short endpoints still under their target"
 
 # Changed cells, one a line, and a count of each change in the log
 set kinds {}
