@@ -106,11 +106,12 @@ beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
 ``8k + 7 : 8k``. A beat is accepted only after its descriptor has been
 accepted, so ``vrf_st_ready`` stays low while no dispatched descriptor is
-waiting for a beat. While 12 or more accepted index beats are not yet
+waiting for a beat. While 13 or more accepted index beats are not yet
 covered by indexed issue commands whose credits every slice has returned,
 ``vrf_st_ready`` is low in front of an index beat and may also drop for one
 cycle at the first beat of any descriptor, so that a slice's 8 index holding
-registers do not spill into its IDX. Every byte of a data beat is
+registers do not spill into its IDX. The limit of 13 is changed in release
+1.1 and was 12 in release 1.0. Every byte of a data beat is
 taken, whatever the element range. Bytes outside the range are never
 written to memory.
 
@@ -390,19 +391,26 @@ Load stream                         Rate with X at 3           Holds to
 One register, or 16-bit gathers     One register per cycle     X = 4
 Two registers                       0.97 register per cycle    X = 2
 Four registers                      0.86 register per cycle    -
-32-bit gathers of two registers     0.47 gather per cycle      X = 1
+32-bit gathers of two registers     0.47 gather per cycle      X = 3
 =================================== ========================== ==========
 
 The last column gives the highest X at which the stream still takes one
-register per cycle. A 32-bit gather of two registers returns in 30 + X
+register per cycle, and for 32-bit gathers the highest X at which it keeps
+0.47 gather per cycle. A 32-bit gather of two registers returns in 30 + X
 cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
 gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
+The 32-bit gather row is changed in release 1.1 with the index-beat limit
+of section 2.3. At the limit of 12 of release 1.0 the stream measured 0.446
+gather per cycle with X from 0 to 3.
 
 The workload run of the testbench measures the first and last rows with X
-from 0 to 3, at 1.000 and 0.446. In that run each 32-bit gather held its
-register pair for 34 to 36 cycles, and the run's log gives 35 cycles on
-average from acceptance to last beat, against the least of 33.
+from 0 to 3, at 1.000 and 0.471. In that run each 32-bit gather took 34
+cycles on average from acceptance to last beat, against the least of 33.
+With X fixed, the 32-bit gather stream follows 16 / (31 + X) from X = 2
+on. Below that it stays under the round trip, at 0.485 for X = 0 and 0.461
+for X = 1, because the index-beat limit of section 2.3 acts. The rate of
+0.47 is therefore not held at X = 1.
 
 6 Register ring
 ===============

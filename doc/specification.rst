@@ -142,6 +142,18 @@ Store and index beats arrive in dispatch order. Each slice registers its
 the slices one cycle later which row to write, so the slice delays the
 data by one more register.
 
+Each slice keeps index beats in 8 holding registers, from which a gather or
+scatter takes its indices without an IDX access. A beat that arrives at a
+full set pushes the oldest one into the IDX, and a gather then needs an IDX
+write and a read. The register-file control therefore counts, for each
+slice, the accepted index beats that indexed commands with returned issue
+credits do not yet cover, and holds back the next index beat at the limit
+of the Interface Specification, section 2.3 (``INDEX_HOLD``). The count
+includes beats whose commands have taken them while the credits are still
+on their way, about 12 cycles of a stream of one gather a cycle. The limit
+is 13 from release 1.1, where release 1.0 had 12, and raises a stream of
+32-bit gathers from 0.446 to 0.471 gather per cycle.
+
 Load data leaves through an 8-beat output queue in each slice, with a copy
 of the valid flags and register numbers at the top. The top issues every
 output command to all four slices in one order, and each command reaches
