@@ -242,7 +242,8 @@ small routed blocks of the kit to show the layout findings.
        of a reordered stream by 7 cycles. Every stream, fixed or
        reordered, now returns each load within 27 + X.
      - ``test=load_stream``, reordered at 24 seeds and after the ordering
-       run of seed 2 (not yet in the run list).
+       run of seed 2, and at the end of ``test=forward`` in every bench
+       run.
    * - 25
      - The 32-bit gather row of the rate table (0.45, no crossbar latency
        given) does not follow from its own latency formula (0.47, up to
