@@ -111,7 +111,7 @@ covered by indexed issue commands whose credits every slice has returned,
 ``vrf_st_ready`` is low in front of an index beat and may also drop for one
 cycle at the first beat of any descriptor, so that a slice's 8 index holding
 registers do not spill into its IDX. The limit of 13 is changed in release
-1.1 and was 12 in release 1.0. Every byte of a data beat is
+1.2, by an ECO, and was 12 up to release 1.1. Every byte of a data beat is
 taken, whatever the element range. Bytes outside the range are never
 written to memory.
 
@@ -400,9 +400,9 @@ register per cycle, and for 32-bit gathers the highest X at which it keeps
 cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
 gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
-The 32-bit gather row is changed in release 1.1 with the index-beat limit
-of section 2.3. At the limit of 12 of release 1.0 the stream measured 0.446
-gather per cycle with X from 0 to 3.
+The 32-bit gather row is changed in release 1.2 with the index-beat limit
+of section 2.3. At the limit of 12 of releases 1.0 and 1.1 the stream
+measured 0.446 gather per cycle with X from 0 to 3.
 
 The workload run of the testbench measures the first and last rows with X
 from 0 to 3, at 1.000 and 0.471. In that run each 32-bit gather took 34

@@ -151,8 +151,8 @@ credits do not yet cover, and holds back the next index beat at the limit
 of the Interface Specification, section 2.3 (``INDEX_HOLD``). The count
 includes beats whose commands have taken them while the credits are still
 on their way, about 12 cycles of a stream of one gather a cycle. The limit
-is 13 from release 1.1, where release 1.0 had 12, and raises a stream of
-32-bit gathers from 0.446 to 0.471 gather per cycle.
+is 13 from release 1.2, an ECO on the layout of release 1.1, which had 12,
+and raises a stream of 32-bit gathers from 0.446 to 0.471 gather per cycle.
 
 Load data leaves through an 8-beat output queue in each slice, with a copy
 of the valid flags and register numbers at the top. The top issues every
