@@ -16,9 +16,9 @@ module tb_index_probe
   // INDEX_HOLD. An ECO that changes the limit changes it here too.
   localparam int HOLD_LIMIT = 12;
 
-  longint          held_cycles[4][HOLD_LIMIT + 2] = '{default: 0};
-  longint          either_cycles[HOLD_LIMIT + 2]  = '{default: 0};
-  longint          spill_writes[4]                = '{default: 0};
+  longint          held_cycles[4][HOLD_LIMIT + 2];
+  longint          either_cycles[HOLD_LIMIT + 2];
+  longint          spill_writes[4];
   logic [3:0][4:0] held;
   logic [3:0]      spill;
 
@@ -27,6 +27,15 @@ module tb_index_probe
   assign spill[1] = coronet_vlsq_tb.dut.u_slice1.u_idx.write_fire;
   assign spill[2] = coronet_vlsq_tb.dut.u_slice2.u_idx.write_fire;
   assign spill[3] = coronet_vlsq_tb.dut.u_slice3.u_idx.write_fire;
+
+  initial begin
+    foreach (held_cycles[slice, level])
+      held_cycles[slice][level] = 0;
+    foreach (either_cycles[level])
+      either_cycles[level] = 0;
+    foreach (spill_writes[slice])
+      spill_writes[slice] = 0;
+  end
 
   // Count per cycle
   bit [HOLD_LIMIT + 1:0] seen;
