@@ -9,5 +9,5 @@ Index probe of the bench at the new limit of 13
 -  localparam int HOLD_LIMIT = 12;
 +  localparam int HOLD_LIMIT = 13;
  
-   longint          held_cycles[4][HOLD_LIMIT + 2] = '{default: 0};
-   longint          either_cycles[HOLD_LIMIT + 2]  = '{default: 0};
+   longint          held_cycles[4][HOLD_LIMIT + 2];
+   longint          either_cycles[HOLD_LIMIT + 2];
