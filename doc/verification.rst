@@ -11,6 +11,13 @@ once, as ``dut``, with no parameter overridden and no reference inside it.
 The bench reads one input file, the reference vectors of section 5, and
 writes none.
 
+The index probe ``tb_index_probe`` is the one exception. It reads the
+register-file control's count of held index beats and the IDX write enables
+of the four slices, which a netlist does not keep by name, so the bench
+instantiates it only where ``INDEX_PROBE`` is defined. ``tb/bench.f``
+defines it, while the sign-off build, whose runs repeat on the netlists,
+leaves it out. Its figures are given in section 4.
+
 The models around the design are listed below.
 
 ====================== =============================================================
@@ -189,9 +196,11 @@ Specification.
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
 and a watchdog ends it with ``BENCH FAIL`` otherwise. Sign-off allows
-twelve runs, and all twelve are used. They take about 26 s together in
-Verilator built as in section 6, and 19 s in the sign-off build. They are
-listed below with the findings of the Design Review Table that they cover.
+twelve runs, and all twelve are used. Sign-off counts their processor
+time, 13.8 s together in the top's build and 14.6 s in the slice's,
+against the 40 s that it allows. The four-state simulator runs all twelve
+in 16 s. They are listed below with the findings of the Design Review
+Table that they cover.
 
 ======================================== ========================================================== ==========
 Plusargs                                 Content                                                    Findings
@@ -228,13 +237,16 @@ Plusargs                                 Content                                
                                          gather stream through a 20-cycle credit stall, which
                                          must settle back to the rate it had before the stall
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
-                                         stride 0 and 2 with 32-bit elements (must stall), the      10, 17
-                                         unit-stride store across the top of the space (must
+                                         stride 0 and 2 with 32-bit elements (must stall), the      10, 17,
+                                         unit-stride store across the top of the space (must        24
                                          stall), a gather and a forward from one held store, a
                                          store retiring at 12 offsets after an exact-match load,
                                          a forward behind a full output queue with
                                          ``vrf_ld_ready`` low for 100 cycles while 40 stores drain,
-                                         and forwards with one slice's credits withheld
+                                         forwards with one slice's credits withheld, twelve
+                                         forwards that start while loads of four registers leave
+                                         the LRB, then the beat-timing part and the load streams
+                                         below
 ``+test=intervals``                      Scatter at 0xFF_0000_0000 with 32-bit indices reaching low 12
                                          memory, a negative stride below address 0, each with an
                                          older and a younger load, gathers whose elements pass the
@@ -274,7 +286,7 @@ entry, and 180 loads whose kind, width, group, range, base and register
 change from one to the next, each alone or offered as the one before
 returns. Every beat's register, enables and bytes, the bytes read on each
 port and the hazard-free latency at X = 3 are checked. ``+test=forward``
-ends with ``+test=beat_timing``, a load and an overlapping store accepted
+continues with ``+test=beat_timing``, a load and an overlapping store accepted
 in consecutive cycles, in both orders, a gather then a store and a store
 then a gather, with the store's data beat 2 to 8 cycles after its
 acceptance, at X from 0 to 3 with reordering and at X = 0. A load ahead of
@@ -282,18 +294,26 @@ the store must return the old bytes, and one behind it the store's. Run
 alone, ``+test=early_issue`` begins with the first load after power-on.
 The two parts add about 1.5 s to the runs in the sign-off build.
 
-The run ``+test=load_stream`` sends streams of 400 one-register loads at
-one a cycle, full loads beside loads with no element in one to three
-slices, at X from 0 to 4 and at X from 0 to 3 with reordering. Every load
-must return within 29 + X cycles, where X is the slowest read response of
-the stream. The two cycles over the hazard-free latency of the Interface
-Specification (section 5.2) allow one cycle in a slice's report and one at
-the output for loads that finish together. Every stream passes with each
-load within 27 + X cycles, 2 cycles under its bound. In the sign-off build
-the reordered stream was run at seeds 1 to 24, where X came to 7 to 12,
-and at the end of the ordering run of seed 2. The four-state simulator
-gave the same figures at seeds 1, 3 and 19. The bench list is full, so
-the run stands outside it.
+``+test=forward`` then ends with the load streams of
+``+test=load_stream``, streams of 400 one-register loads at one a cycle,
+full loads beside loads with no element in one to three slices, at X from
+0 to 4 and at X from 0 to 3 with reordering. Every load must return within
+29 + X cycles, where X is the slowest read response of the stream. The two
+cycles over the hazard-free latency of the Interface Specification
+(section 5.2) allow one cycle in a slice's report and one at the output
+for loads that finish together. Every stream passes with each load within
+27 + X cycles, 2 cycles under its bound. In the sign-off build the
+reordered stream was run at seeds 1 to 24, where X came to 7 to 12, and at
+the end of the ordering run of seed 2. The four-state simulator gave the
+same figures at seeds 1, 3 and 19. The streams add 2,790 cycles to the
+forward run and 1.0 s to its processor time in the sign-off build.
+
+The twelve forwards of the forward run start while the LRB sends loads of
+four registers, one to four of them queued ahead of each forward. An LRB
+beat sent in the cycle in which a forward starts would be lost behind the
+forward's first beat, and the scoreboard would see that load's beats out of
+order. The part adds 487 cycles, and the forward run takes 11,071 cycles
+in all (7,794 before the streams and this part).
 
 The tests that the Ordering Model document requires of the testbench
 (its section 7) are placed as follows.
@@ -401,6 +421,57 @@ without any stall, and the fault that this run guards against halves it.
 Whether the stream reaches one gather a cycle is judged by ``gather_rate``
 against its goal, not by this run.
 
+With ``+tcm_latency=X`` the workload run fixes the latency of every
+crossbar port at X, with no reordering. The 32-bit gather rate then
+measures as below, in the four-state simulator, at the index-beat limit of
+13 of release 1.1 and, for comparison, at the limit of 12 of release 1.0.
+The last row is the workload as listed, with X from 0 to 3.
+
+============ ============ ============ ===============
+X            Limit 13     Limit 12     16 / (31 + X)
+============ ============ ============ ===============
+0            0.485        0.463        0.516
+1            0.461        0.463        0.500
+2            0.485        0.457        0.485
+3            0.471        0.444        0.471
+4            0.457        0.457        0.457
+5            0.444        0.444        0.444
+6            0.432        0.432        0.432
+0 to 3       0.471        0.446        -
+============ ============ ============ ===============
+
+Where the index probe of section 1 is built in, every run prints three
+more figures before its verdict, and a note line for each slice with its
+own counts.
+
+=========================== =====================================================
+Figure                      Measured
+=========================== =====================================================
+``index_held_12_cycles``    Cycles in which some slice has 12 index beats held
+                            (the register-file control's ``index_held``)
+``index_held_13_cycles``    Cycles in which some slice has 13 index beats held
+``idx_spill_writes``        Index beats written into the IDX, four slices together
+=========================== =====================================================
+
+The gather run fails when no slice reaches 13 held beats, the limit of
+section 2.3 of the Interface Specification. The runs of the list gave the
+counts below in the four-state simulator. The runs not shown have no cycle
+with 12 or 13 beats held and write nothing into the IDX. At the limit of
+12 the gather run fails that check, as it must.
+
+========================================= ======= ======= ====== ======= ======
+Run                                       Limit 13                Limit 12
+----------------------------------------- ---------------------- --------------
+\                                         12 held 13 held IDX    12 held IDX
+========================================= ======= ======= ====== ======= ======
+``+test=workload``                        2       0       2024   0       2024
+``+test=ordering +seed=1``                350     2257    644    2107    576
+``+test=ordering +seed=2``                42      763     396    346     328
+``+test=ordering +seed=3 +scan_noise=1``  361     2225    616    1985    544
+``+test=gather``                          136     572     4512   628     4512
+``+test=resets``                          120     1134    544    1143    520
+========================================= ======= ======= ====== ======= ======
+
 A load holds its registers and its load entry until its last beat, so no
 rate of loads can exceed 32 divided by the latency from acceptance to last
 beat. The workload run logs that latency for each phase, and
@@ -442,7 +513,8 @@ a copy made at run time and expects that comparison to fail.
 =========
 
 The bench and the RTL it needs are listed in compile order in
-``tb/bench.f``. The kit's clock-gate cell comes from
+``tb/bench.f``, which also adds the index probe of section 1 and defines
+``INDEX_PROBE``. The kit's clock-gate cell comes from
 ``$FLOW_HOME/platforms/asap7``. The commands below build the bench in
 Verilator, run one case and check the model.
 
@@ -462,35 +534,39 @@ outputs is effective. Every run passes there as well.
 
 Sign-off measures coverage and draws mutants over all twelve runs, for the
 block and for the slice through its four instances. The results below were
-measured on the RTL of commit cb60061 by the sign-off command with
-``--only lock,design,bench,mutants`` and ``--only lock,design,coverage``.
+measured on the RTL of release 1.1, with the index-beat limit of 13, by the
+sign-off command with ``--only lock,design,bench,coverage,mutants`` at each
+level. The line and branch figures equal those of release 1.0.
 
 ========================= ===================== =====================
 Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
 ========================= ===================== =====================
-Line coverage             99.8% (2217 of 2222)  99.8% (909 of 911)
-Branch coverage           99.0% (720 of 727)    99.1% (315 of 318)
-Mutants caught, all       27 of 30              28 of 30
+Line coverage             98.8% (2292 of 2321)  97.9% (953 of 973)
+Branch coverage           97.6% (730 of 748)    96.7% (320 of 331)
+Mutants caught, all       28 of 30              28 of 30
 Mutants caught, control   19 of 20              19 of 20
 ========================= ===================== =====================
 
-No coverage exclusion is in use. The lines and branches not reached are the test-mode
-arms of the reset synchronizers and the clock multiplexer, the BIST compare
-of the descriptor-table collars when they fail, and three arms of the BIST
-controller (a start written while it reports, the report's wait for the
-ring side and the default state).
+No coverage exclusion is in use. The branches not reached are the arms of
+the assertion blocks that wait out the first cycles after reset, the test
+arm of the clock multiplexer, the BIST compare of the descriptor-table
+collars when they fail, and three arms of the BIST controller (a start
+written while it reports, the report's wait for the ring side and the
+default state).
 
+At the limit of 13 the forward-start term of the LRB side's open condition
+in the register-file control, stuck at 1, first survived every run. At the
+limit of 12 the ordering run of seed 3 had caught it. The forward run now
+starts forwards while LRB loads are being sent (section 3), and catches it.
 The mutants that survive, and the reason that no run catches each, are
 listed below.
 
 =================================== ======= ===================================================
 Mutant                              Level   Reason
 =================================== ======= ===================================================
-Reset synchronizer bypass in the    Top     The bench holds ``test_mode`` at 0, and the
-ring node, stuck at 0                       Interface Specification gives the ports no function
+Test clock of the ring domain,      Top     The bench holds ``test_mode`` at 0, and the
+stuck at 0                                  Interface Specification gives the ports no function
                                             in test mode
-Test clock of the ring domain,      Top     As above
-stuck at 0
 Solid-zero pattern of one bit in    Top     Write and expected data change alike. The
 the descriptor table's low collar           checkerboard pass still writes and reads both
                                             values in every cell, so no defect of one cell
