@@ -457,7 +457,9 @@ The gather run fails when no slice reaches 13 held beats, the limit of
 section 2.3 of the Interface Specification. The runs of the list gave the
 counts below in the four-state simulator. The runs not shown have no cycle
 with 12 or 13 beats held and write nothing into the IDX. At the limit of
-12 the gather run fails that check, as it must.
+12 the gather run fails that check, as it must. Built as in section 6,
+the bench gives the same workload counts, and 142 and 509 cycles in the
+gather run, whose traffic differs slightly between the two simulators.
 
 ========================================= ======= ======= ====== ======= ======
 Run                                       Limit 13                Limit 12
