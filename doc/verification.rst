@@ -424,7 +424,8 @@ against its goal, not by this run.
 With ``+tcm_latency=X`` the workload run fixes the latency of every
 crossbar port at X, with no reordering. The 32-bit gather rate then
 measures as below, in the four-state simulator, at the index-beat limit of
-13 of release 1.1 and, for comparison, at the limit of 12 of release 1.0.
+13 of release 1.2 and, for comparison, at the limit of 12 of releases 1.0
+and 1.1.
 The last row is the workload as listed, with X from 0 to 3.
 
 ============ ============ ============ ===============
@@ -442,7 +443,10 @@ X            Limit 13     Limit 12     16 / (31 + X)
 
 Where the index probe of section 1 is built in, every run prints three
 more figures before its verdict, and a note line for each slice with its
-own counts.
+own counts. The probe's limit is that of the register-file control: 12 in
+the released bench, 13 in the ECO's copy, whose bench patch changes it with
+the RTL. Its figures are named after the limit and the one below it, and
+are given here for the ECO's copy.
 
 =========================== =====================================================
 Figure                      Measured
@@ -453,11 +457,13 @@ Figure                      Measured
 ``idx_spill_writes``        Index beats written into the IDX, four slices together
 =========================== =====================================================
 
-The gather run fails when no slice reaches 13 held beats, the limit of
-section 2.3 of the Interface Specification. The runs of the list gave the
-counts below in the four-state simulator. The runs not shown have no cycle
-with 12 or 13 beats held and write nothing into the IDX. At the limit of
-12 the gather run fails that check, as it must. Built as in section 6,
+The gather run fails when no slice reaches the limit, 13 beats held in
+release 1.2 (section 2.3 of the Interface Specification). The runs of the
+list gave the counts below in the four-state simulator. The runs not shown
+have no cycle with 12 or 13 beats held and write nothing into the IDX.
+With the probe left at 13 on the RTL of 12, the gather run fails that
+check, as it must. The released bench, with the probe at 12, reaches 12
+beats held in 628 cycles of the gather run. Built as in section 6,
 the bench gives the same workload counts, and 142 and 509 cycles in the
 gather run, whose traffic differs slightly between the two simulators.
 
@@ -536,7 +542,7 @@ outputs is effective. Every run passes there as well.
 
 Sign-off measures coverage and draws mutants over all twelve runs, for the
 block and for the slice through its four instances. The results below were
-measured on the RTL of release 1.1, with the index-beat limit of 13, by the
+measured on the RTL with the index-beat limit of 13 (release 1.2), by the
 sign-off command with ``--only lock,design,bench,coverage,mutants`` at each
 level. The line and branch figures equal those of release 1.0.
 
