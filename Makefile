@@ -513,7 +513,7 @@ final-floorplan:
 	failed=0; \
 	python3 scripts/check_floorplan.py --level vlsq_slice --def build/vlsq_slice/layout/final.def \
 	  --config flow/vlsq_slice/config.mk --chains build/vlsq_slice/layout/scan_chains.txt || failed=1; \
-	python3 scripts/check_floorplan.py --level coronet_vlsq --def build/coronet_vlsq/layout/final.def \
+	python3 scripts/check_floorplan.py --level coronet_vlsq --def $(ECO_LAYOUT)/final.def \
 	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
 	  --lef $(SLICE_VIEWS)/vlsq_slice.lef || failed=1; \
 	exit $$failed
