@@ -541,18 +541,21 @@ outputs is effective. Every run passes there as well.
 ======================
 
 Sign-off measures coverage and draws mutants over all twelve runs, for the
-block and for the slice through its four instances. The results below were
-measured on the RTL with the index-beat limit of 13 (release 1.2), by the
-sign-off command with ``--only lock,design,bench,coverage,mutants`` at each
-level. The line and branch figures equal those of release 1.0.
+block and for the slice through its four instances. The results below are
+those of the whole sign-off runs of releases 1.1 and 1.2, with the kit-cell
+collars (slice-rec-11, slice-eco-rec, top-rec-11; top-eco-rec gives the
+same mutants at the limit of 13). Before the collar change, the RTL at the
+limit of 13 gave 98.8% of lines (2292 of 2321) and 97.6% of branches (730
+of 748) at the top, and 97.9% (953 of 973) and 96.7% (320 of 331) at the
+slice, with 28 of 30 mutants caught at each level and 19 of 20 of control.
 
 ========================= ===================== =====================
 Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
 ========================= ===================== =====================
-Line coverage             98.8% (2292 of 2321)  97.9% (953 of 973)
-Branch coverage           97.6% (730 of 748)    96.7% (320 of 331)
+Line coverage             98.7%                 97.9%
+Branch coverage           97.5%                 96.5%
 Mutants caught, all       28 of 30              28 of 30
-Mutants caught, control   19 of 20              19 of 20
+Mutants caught, control   18 of 20              20 of 20
 ========================= ===================== =====================
 
 No coverage exclusion is in use. The branches not reached are the arms of
@@ -591,7 +594,13 @@ in the IDX collar inverted                  bridge on that bit shows it, and the
                                             covers every such cycle
 Read enable of the high LRB macro   Slice   The extra reads come in cycles whose read data no
 stuck at 1                                  output uses, since the LRB and the collar take read
-                                            data only in the cycle after their own read
+                                            data only in the cycle after their own read (release
+                                            1.0; caught with the kit-cell collars)
+Reset of the IDX collar's control   Top     The registers load the BIST bus during reset
+registers left out (``rst_n``               instead of 0, and the bus is itself low while the
+stuck at 1)                                 slice is in reset, so they read 0 before reset ends.
+                                            This reason is reasoned from the RTL, not shown by
+                                            a run, and no run was added for it
 =================================== ======= ===================================================
 
 8 Memory paths

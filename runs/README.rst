@@ -882,3 +882,201 @@ figure that the stage does not give.
      - 2,881 (M4.W.3)
      - 11,141
      - `Release 1.0 sign-off <release.rst>`__
+   * - eco-test-a
+     - 9910d38
+     - coronet_vlsq_eco
+     - frozen, equivalence (1.0 base)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - slice-lay-11
+     - f62600b
+     - vlsq_slice
+     - routed, kit-cell collars
+     - +17.2
+     - 0
+     - +2.2
+     - -
+     - 0
+     - 11,793
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - top-lay-11a
+     - 9e586de
+     - coronet_vlsq
+     - ECO, first top on the new slice
+     - +12.6
+     - 0
+     - +11.6
+     - -
+     - 0
+     - -
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - flat-base
+     - 9e586de
+     - both
+     - flat timing (own check)
+     - -7.4
+     - -
+     - +9.5
+     - -
+     - -
+     - -
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - eco-test-b
+     - ec258d3
+     - coronet_vlsq_eco
+     - frozen, equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - eco-test-c
+     - e022450
+     - coronet_vlsq_eco
+     - frozen
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - slice-rec-11
+     - f62600b
+     - vlsq_slice
+     - sign-off, recorded
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - top-lay-11
+     - f62600b
+     - coronet_vlsq
+     - ECO, inputs at 35 ps
+     - +18.2
+     - 0
+     - +11.6
+     - -
+     - 0
+     - 11,198
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - eco-lay-12
+     - f62600b
+     - coronet_vlsq_eco
+     - functional ECO
+     - +17.8
+     - 0
+     - +11.6
+     - -
+     - 0
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - slice-eco-rec
+     - f62600b
+     - vlsq_slice_eco
+     - sign-off, recorded
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - top-rec-11
+     - f62600b
+     - coronet_vlsq
+     - sign-off, recorded
+     - +28.6
+     - 0
+     - +4.9
+     - -
+     - 2,955 (M4.W.3)
+     - 11,198
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - flat-base2
+     - f62600b
+     - both
+     - flat timing (own check)
+     - +7.3
+     - -
+     - +9.5
+     - -
+     - -
+     - -
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - clean-11
+     - 1359eef
+     - both
+     - layouts from a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - top-eco-rec-a
+     - f62600b
+     - coronet_vlsq_eco
+     - sign-off, recorded; stopped by the memory limit in drc
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - checks-12
+     - f62600b
+     - both
+     - own checks on the slice and the patched top
+     - +6.2 (flat)
+     - -
+     - +9.5 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - handoff-12
+     - f62600b
+     - both
+     - hand-off views, the top's from the patched layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - handoff-base-11
+     - f62600b
+     - coronet_vlsq
+     - hand-off views of the unpatched top, for comparison
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - top-release-11
+     - 1aea792
+     - coronet_vlsq
+     - sign-off, release; stopped unfinished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
