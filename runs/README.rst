@@ -1080,3 +1080,25 @@ figure that the stage does not give.
      - -
      - -
      - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - slice-release-11
+     - 1aea792
+     - vlsq_slice
+     - sign-off, release
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+   * - slice-eco-release
+     - 1aea792
+     - vlsq_slice_eco
+     - sign-off, release
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__

@@ -68,7 +68,15 @@ at +11.6 ps. Flat timing of that top with its sign-off parasitics
 =========
 
 The slice's whole sign-off with ``--record`` (slice-rec-11) gave SIGNOFF
-PASS: setup +24.2 ps at SS, hold +2.0 ps at FF, drop 0.47%, 0 DRC
+PASS, and so did its run with the release bars once the record was
+committed (slice-release-11, 1aea792, record 24 of 24)::
+
+    PASS  drc          3 of 3 items passed, 4294 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS vlsq_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The figures: setup +24.2 ps at SS, hold +2.0 ps at FF, drop 0.47%, 0 DRC
 violations, mutants 93.3%, coverage 97.9% of lines and 96.5% of branches,
 power 83.6 mW. Hold at FF in the slice alone is 4.8 ps below release 1.0's
 +6.8 ps, and flat timing keeps +9.5 ps at FF.
