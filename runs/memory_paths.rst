@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Release 1.1: memory paths and kit-cell collars
-==========================================
+==============================================
 
 1 The miss
 ==========

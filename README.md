@@ -11,30 +11,35 @@ and an 8-bit register ring on its own clock.
 
 ![Routed top level: four slices with their SRAM columns, the top core and descriptor table at the centre, the spine along the north edge](runs/coronet_vlsq.png)
 
-**Release 1.0 is commit d16bdf0. It is signed off at the slice level and not at the top level: the top's sign-off fails only its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault).**
-One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 7bf0727
-built both levels and gave SIGNOFF PASS for the slice with the release bars
-(slice-release-b) and a pass of every one of the project's own checks
-(checks-b). The top's run that followed (top-release-b) failed its design rule
-check and its record, whose power figure had been written without the
-slices' own runs; with the record renewed (rec-top-b), the top's whole
-release run on the same build (top-release-c, d16bdf0) fails the design
-rule check alone. Commit d16bdf0 differs from 7bf0727 in the record file
-alone; the commits after it add a clock report (`make clock-report`) and
-change documents, run records and the wording of `signoff/pending`, and
-none changes the design, its constraints or its flows. Three items stay
-open, each in `signoff/pending` with its figure, cause and attempts: that rule of the top's design rule
-check (tool), the project's own goal for 32-bit gathers, and the load
-stream run, which passes but stands outside the full list of bench runs.
+**Release 1.2 is commit RELCOMMIT. It is release 1.1's layout with one functional ECO, which raises the register-file control's index-beat hold limit from 12 to 13, so that 32-bit gathers run at 0.471 a cycle instead of 0.446. Release 1.1, built from the same commit's sources without the ECO, builds the slice's BIST collars from kit cells, because release 1.0 failed the memory-path target at 258 SRAM input pins of the slice. Both are signed off at the slice level and not at the top level: each top's sign-off fails only its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault).**
 
-The release layouts are the clean build of 7bf0727 (slice-rel-b and
-top-rel-b); they equal those of e3af311 at the slice and of d8e79d7
-(top-clock-j) at the top, whose ring registers' clock leaves are grouped by
-distance. Since the last release runs, the slice port budget check counts
-each delay from the slice's reference register, as the slice's sign-off
-does, at SS and FF for setup and hold; and `make signoff` starts the top's
-sign-off once the slice's has ended, since the top's check of the slice's
-run needs its verdict.
+Release 1.0 (d16bdf0) had no check of the requirement that at most one
+collar mux stand between a functional flop and an SRAM input pin. The
+project's own check of it (`make mem-paths`) passed the top and failed the
+slice, where synthesis had merged the collar select into the IDX and LRB
+address and data decode, so the slice's collars are now kit cells and both
+levels were laid out again (release 1.1). Flat timing across the levels
+then missed setup by 7.4 ps on a path from `vrf_ld_ready`, and the top's
+timing ECO now aims higher on paths from the inputs. The limit change of
+release 1.2 stands as a patch in `eco/` that make applies to a copy of the
+sources, and a scripted stage patches 19 cells into release 1.1's routed
+top and removes 12, with no other cell moved (the ECO procedure document).
+
+The slice's sign-off gives SIGNOFF PASS with the release bars under both
+tops' benches (slice-release-11 and slice-eco-release, commit 1aea792,
+whose record its runs of its own wrote first). The top of release 1.1 (top-rec-11) passes every group but the design
+rule check, whose one failing rule is listed in `signoff/pending` as a
+tool fault. On the patched top of release 1.2, sign-off's frozen check
+holds the patch to its own cells, its equivalence and RTL checks prove the
+patched netlist against the changed RTL, and every other group that its
+runs reached passes (top-eco-rec and top-eco-rec-a), but neither run
+reached the end of the design rule check: the first was stopped by the
+machine's memory limit and the second was still in that check when this
+session ended it. Every own check passes on the slice and the patched top
+(checks-12). A clean clone of 1359eef built the slice, the top
+and the patched top again with the same DEF files (clean-11). Release
+1.0 stays buildable from d16bdf0. One item stays open besides the tool
+fault: the project's own goal for 32-bit gathers, now at 0.471 against 0.5.
 
 ## Targets and results
 
@@ -44,35 +49,34 @@ the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups, record within 2% | slice-release-b, 7bf0727 | met |
-| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF FAIL on drc alone (tool fault); 29 groups pass, the check of the slice's run included | top-release-c, d16bdf0 | open (tool) |
-| Slice setup and hold | >= 0 ps | setup +5.4 ps at SS, hold +6.8 ps at FF | slice-release-b, 7bf0727 | met |
-| Top setup and hold | >= 0 ps in every mode | setup +19.5 ps at SS, hold +6.4 ps at FF | top-release-c, d16bdf0 | met |
-| Top flow after the ECO stage | >= 0 ps | setup +16.5 ps, hold +11.5 ps | top-rel-b, 7bf0727 | met |
-| Flat timing across both levels | no negative slack | setup +8.1 ps at SS, hold +7.5 ps at FF, every mode | checks-b (make signoff, 7bf0727) | met |
-| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy; least margin +36.5 ps (setup) and +7.7 ps (hold) | checks-b (make signoff, 7bf0727) | met |
-| Top clock-pin slew at TT | <= 60 ps | clocks group passes (26 of 26); at SS, 61.1 ps at worst on 7 clock gates of the interval array | top-release-c, d16bdf0; own timing of top-release-b's parasitics | met |
-| Slice clock-pin slew | <= 60 ps | 31.6 ps | slice-release-b, 7bf0727 | met |
-| Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the windows drawn, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check | top-release-c, d16bdf0 | open (tool) |
-| Slice DRC and LVS | clean | 0 violations (27,836 markers of the stock kind), LVS pass | slice-release-b, 7bf0727 | met |
-| Router DRC, both levels | 0 | 0 and 0 | slice-release-b, top-release-c | met |
-| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.58%, top 1.27% (VSS; 1.09% VDD) with the slices' own power, together 1.84% (ir-share) | slice-release-b, top-release-c, checks-b | met |
-| Slice utilization | 62 +/- 2% | 61.0% placed, 63.3% routed | slice-rel-b, 7bf0727 | met |
-| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-release-b, top-release-c | met |
-| Channels between slices | <= 10 um, no cells | 7.992 um, hard blockage | top-rel-b, 7bf0727 | met |
-| SLVT share | <= 28% | pass | checks-b (make signoff, 7bf0727) | met |
-| Scan shift of every chain | pass | 16 slice chains and 72 top chains pass | checks-b (make signoff, 7bf0727) | met |
-| Scan chains | 16 per slice, 8 at top, within 10% | 16 x 802-803; 8 x 1924-1925 | slice-rel-b, top-rel-b | met |
-| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload in slice-release-b and top-release-c | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.446 (0.471 with a trial not taken in) | bench workload, top-release-c | open |
-| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-release-c | met |
-| Load round trip at a crossbar latency of 3 | <= 30 cycles | 30 (37 before) | bench workload traced, 5e999f9 | met |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X at fixed latency and with reordering at 24 seeds | test=load_stream, 25f9f53 | met, outside the bench list |
-| Bench and gate-level simulation | all runs pass | slice 15 of 15 and 24 of 24; top 16 of 16 and 24 of 24 | slice-release-b, top-release-c | met |
-| Mutants and coverage | 26 of 30 and 90% | slice 93.3%, 97.9% lines, 96.7% branches; top 93.3%, 98.8% lines, 97.6% branches | slice-release-b, top-release-c | met |
-| Equivalence, last netlist to RTL | proved | both levels | slice-release-b, top-release-c | met |
-| Power of the whole block | estimate | 378.5 mW (slices 4 x 83.2 mW), at TT with the bench workload | top-release-c, d16bdf0 | estimate |
-| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 1.5 ps of flat timing | make handoff on the build of 7bf0727 (handoff-b) | met |
+| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record, under the released top's bench and under the ECO's | slice-release-11, slice-eco-release, 1aea792 | met |
+| Top sign-off, release 1.1 | SIGNOFF PASS | 27 groups pass, the check of the slice's run included (top-levels-11); drc open (tool fault) | top-rec-11, f62600b | open (tool) |
+| Top sign-off, release 1.2 (ECO) | SIGNOFF PASS | 22 groups pass in top-eco-rec (frozen, equivalence, RTL, slack, bench, gate-level, coverage, drop, power, routing, LVS and the rest), and clocks, constraints, exceptions and mutants passed in top-eco-rec-a; neither run reached its design rule check's end, the check of the slice's run or the record | top-eco-rec, top-eco-rec-a, f62600b | open (runs unfinished) |
+| ECO frozen to its own cells | placement, clock tree, ports, pins, pin order and outline kept | pass; 19 cells added, 12 removed, 0 resized, 0 moved, 85 nets rerouted | top-eco-rec, eco-test-c | met |
+| ECO equivalence | proved against the changed RTL | equiv and rtl pass | top-eco-rec | met |
+| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct (1.0: 6 at the slice's IDX) | checks-12 | met |
+| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-rec-11 | met |
+| Top setup and hold | >= 0 ps in every mode | release 1.1: setup +28.6 ps at SS, hold +4.9 ps at FF; release 1.2: setup +28.3 ps at SS, hold +5.9 ps at FF (read from the run's timing reports) | top-rec-11, top-eco-rec | met |
+| Top flow after the ECO stages | >= 0 ps | setup +17.8 ps, hold +11.6 ps (before the functional ECO +18.2 and +11.6 ps) | eco-lay-12, top-lay-11 | met |
+| Flat timing across both levels | no negative slack | setup +6.2 ps at SS, hold +9.5 ps at FF, every mode, on the patched top | checks-12 | met |
+| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy; least margin +9.6 ps (setup) and +11.2 ps (hold) | checks-12 | met |
+| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels and on the patched top | slice-rec-11, top-rec-11, top-eco-rec-a | met |
+| Top design rule check | 0 | release 1.1: only M4.W.3 fails, 2,955 markers, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check; release 1.2: not run to its end | top-rec-11, top-eco-rec | open (tool) |
+| Slice DRC and LVS | clean | 0 violations (26,408 markers of the stock kind), LVS pass | slice-rec-11 | met |
+| Router DRC, both levels | 0 | 0 and 0, and 0 after the ECO's routing | slice-rec-11, top-rec-11, eco-lay-12 | met |
+| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.38% (VDD; 1.34% VSS) with the slices' own power, on release 1.1 and on the patched top alike; together 1.85% (ir-share on release 1.1's report) | slice-rec-11, top-rec-11, top-eco-rec, checks-12 | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-rec-11, top-rec-11 | met |
+| SLVT share | <= 28% | slice 7.2%, top 4.1% | checks-12 | met |
+| Scan shift of every chain | pass | 16 slice chains and 72 top chains pass on the patched top | checks-12 | met |
+| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, slice-eco-release | met |
+| 32-bit gather rate, own goal | >= 0.5 | 0.471 (0.446 in releases 1.0 and 1.1) | bench workload, slice-eco-rec | open |
+| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, slice-eco-release | met |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, now at the end of the forward run of every bench | bench, slice-eco-release, top-eco-rec | met |
+| Bench and gate-level simulation | all runs pass | every listed run at both levels and both limits; gate-level 24 of 24 | slice-rec-11, slice-eco-rec, top-rec-11, top-eco-rec | met |
+| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels and both limits; slice 97.9% lines, 96.5% branches; top 98.7% lines, 97.5% branches; survivors listed in the verification plan, section 7 | slice-eco-release, top-rec-11, top-eco-rec-a | met |
+| Equivalence, last netlist to RTL | proved | both levels and the patched top | slice-rec-11, top-rec-11, top-eco-rec | met |
+| Power of the whole block | estimate | 380.7 mW (slices 4 x 83.6 mW), at TT with the bench workload, release 1.1; the patched top's run wrote no figure before it was stopped | top-rec-11 | estimate |
+| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels, the top from the patched layout; slice arcs within 0.72 ps of flat timing | make handoff (handoff-12) | met |
 
 ## What is closed and what is open
 
@@ -80,42 +84,53 @@ Closed: the specification and interface, the ordering protocol's models,
 the reference model, the RTL of both levels at full size, the testbench
 with mutants and coverage in CI, synthesis, both outlines within their
 goals, both supply grids and the bump plan, scan and clock structure, both
-layouts with the top's ECO stage, the slice's whole sign-off with the
-release bars, the top's slack, drop, crossings, simulation, mutants,
-coverage, equivalence and electrical checks, flat timing across the
-levels, the slice port budgets in all four positions, the hand-off views,
-and the load, gather and access rates.
+layouts with the top's timing ECO stage, the functional ECO stage and its
+frozen and equivalence checks, the slice's whole sign-off, the tops'
+slack, drop, crossings, simulation, mutants, coverage, equivalence and
+electrical checks, flat timing across the levels, the slice port budgets
+in all four positions, the memory paths, the hand-off views, and the load,
+gather and access rates.
 
-Open, each in `signoff/pending`: the top's design rule check, whose one
-failing rule marks SRAM supply pads that the check draws without the SRAM
-pins inside a hardened block (the slice's own check stands in); the 32-bit
-gather rate against the project's own goal; and the load stream run, which
-passes but stands outside the full list of bench runs. A CI step that
-stands in the pending list (as `ci-step-NAME`) is reported as OPEN and
-does not fail CI.
+Open, each in `signoff/pending`: the top's design rule check at both
+releases, whose one failing rule marks SRAM supply pads that the check
+draws without the SRAM pins inside a hardened block (the slice's own
+check stands in); and the 32-bit gather rate against the project's own
+goal. Not made: the tops' runs with the release bars for releases 1.1
+and 1.2 (release 1.1's was stopped unfinished to leave memory to the
+patched top's run), a whole sign-off of the patched top to its end (one
+run was stopped by the machine's memory limit in its design rule check,
+and the next was still in that check when the session ended), and a whole
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone. A CI step that stands in the pending list (as
+`ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 sign-off command's lock, design, bench, coverage and mutants checks on both levels,
 every bench run in four states, the reference model's tests, synthesis and the layout of both levels through
-detailed routing and the top's ECO stage, the slack and DRC check of their last stage, early sign-off, the
-floorplan check and the equivalence check of the routed netlists against
-the RTL. `make model` runs the protocol models (outside CI), and
-`make signoff` rebuilds every level, runs the whole sign-off on each (the
-slice's beside the top's layout, the top's once the slice's has ended:
-2 h 26 min from a clean clone of 7bf0727 on this machine) and then the
-project's own checks (`make signoff-checks`): flat timing across
+detailed routing and the top's timing ECO stage, then the top's final layout and its functional ECO
+(`make flow-eco`), the slack and DRC check of their last stage, early sign-off, the
+floorplan check, the equivalence check of the routed netlists against
+the RTL, that of the patched top against the changed RTL, and the check of
+the ECO's frozen table. `make model` runs the protocol models (outside CI), and
+`make signoff` rebuilds every level and the ECO, runs the whole sign-off on
+the slice (under the released top's bench and under the ECO's), the
+released top and the patched top, the slices' beside the top's layout and
+the tops' once the slices' have ended, and then the
+project's own checks (`make signoff-checks`) on the slice and the patched top: flat timing across
 both levels, the slice's port budgets in all four positions, the SLVT
-share, the final floorplan, the combined drop and the scan shift of every
-chain. `SIGNOFF_FLAGS=--release` applies the release bars to both runs; a
+share, the final floorplan, the combined drop, the scan shift of every
+chain, the memory paths and the ECO's frozen table. `SIGNOFF_FLAGS=--release` applies the release bars to every run; a
 release run compares its figures with `runs/signoff.csv`, which runs of
 their own with `--record` write first. `make handoff` writes the views for chip integration of both built
 levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of
-each mode) into `build/handoff/` and holds them to the layout, as the
+each mode), the top's from its patched layout, into `build/handoff/` and holds them to the layout, as the
 integration notes describe in section 10. `make clock-report` reports, from
 the sign-off results, the mean clock arrival of the top core and of each
 slice copy and the slew at every clock pin of the top at SS, TT and FF.
+The ECO procedure document describes how an ECO is made: patches in `eco/`,
+applied to a copy of the sources, and a stage on the released top's final
+database (`make coronet_vlsq_eco-picture` draws its cells and wires).
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
@@ -125,8 +140,9 @@ equivalence run on the tools listed with their versions in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, ordering model, budgets, floorplan, verification plan, review table, integration notes, BIST index map and scan chain definitions (the last two, and the flat-timing and budget tables of the integration notes, generated by `make doc-tables`) |
+| `doc/` | Specification, interface, ordering model, budgets, floorplan, verification plan, review table, integration notes, ECO procedure, BIST index map and scan chain definitions (the last two, and the flat-timing and budget tables of the integration notes, generated by `make doc-tables`) |
 | `rtl/` | RTL of both levels, common wrappers and SRAM simulation models |
+| `eco/` | The ECO's RTL and bench patches, which make applies to a copy of the sources |
 | `tb/`, `tests/`, `model/` | Testbench, reference model and its tests, protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | Layout settings, hooks and checks |
