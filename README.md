@@ -11,7 +11,7 @@ and an 8-bit register ring on its own clock.
 
 ![Routed top level: four slices with their SRAM columns, the top core and descriptor table at the centre, the spine along the north edge](runs/coronet_vlsq.png)
 
-**Release 1.2 is commit ef61ae0. It is release 1.1's layout with one functional ECO, which raises the register-file control's index-beat hold limit from 12 to 13, so that 32-bit gathers run at 0.471 a cycle instead of 0.446. Release 1.1, built from the same commit's sources without the ECO, builds the slice's BIST collars from kit cells, because release 1.0 failed the memory-path target at 258 SRAM input pins of the slice. Both are signed off at the slice level and not at the top level: each top's sign-off fails only its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault).**
+**Release 1.2 is commit ef61ae0. It is release 1.1's layout with one functional ECO, which raises the register-file control's index-beat hold limit from 12 to 13, so that 32-bit gathers run at 0.471 a cycle instead of 0.446. Release 1.1, built from the same commit's sources without the ECO, builds the slice's BIST collars from kit cells, because release 1.0 failed the memory-path target at 258 SRAM input pins of the slice. Both are signed off at the slice level and not at the top level: release 1.1's top fails only its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault), and the patched top's sign-off did not run to its end.**
 
 Release 1.0 (d16bdf0) had no check of the requirement that at most one
 collar mux stand between a functional flop and an SRAM input pin. The
