@@ -22,8 +22,7 @@ control (section 10.5), and the slice of release 1.1. The layouts of
 release 1.1 were built by make from commit f62600b (slice-lay-11 and
 top-lay-11), and a clean clone of 1359eef built the same slice, top and
 patched top DEF files again (clean-11). Their sign-off runs are
-slice-rec-11, slice-eco-rec, top-rec-11 and top-eco-rec (stopped in its
-design rule check), and the slice's runs with the release bars are
+slice-rec-11, slice-eco-rec, top-rec-11 and top-eco-rec, and the slice's runs with the release bars are
 slice-release-11 and slice-eco-release. The hand-off
 views were written from the patched top (handoff-12, section 10), and the
 project's own checks ran on the slice and the patched top (checks-12).
@@ -37,9 +36,7 @@ estimates (section 9).
 
 The sign-off figures of the two levels are listed below. Setup and hold
 are the worst over the four modes, and power is that of ``func`` at TT
-(section 8.1). The patched top's run was stopped before it wrote its
-report, so its slacks are read from the run's timing reports and it has
-no power figure.
+(section 8.1).
 
 ================ =============== ============== ============ ======================
 Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
@@ -48,7 +45,7 @@ Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
                                                              f62600b
 ``coronet_vlsq`` +28.6           +4.9           380.7        top-rec-11,
 (release 1.1)                                                f62600b
-``coronet_vlsq`` +28.3           +5.9           -            top-eco-rec,
+``coronet_vlsq`` +28.3           +5.9           380.8        top-eco-rec,
 (release 1.2)                                                f62600b
 ``vlsq_slice``   +5.4            +6.8           83.2         slice-release-b,
 (release 1.0)                                                7bf0727

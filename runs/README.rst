@@ -1102,3 +1102,14 @@ figure that the stage does not give.
      - 0
      - 11,793
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - top-eco-rec
+     - 1aea792
+     - coronet_vlsq_eco
+     - sign-off, recorded
+     - +28.3
+     - 0
+     - +5.9
+     - -
+     - 2,955 (M4.W.3)
+     - -
+     - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__

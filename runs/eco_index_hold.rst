@@ -91,24 +91,17 @@ The slice under the ECO's bench passes with the release bars
     SIGNOFF PASS vlsq_slice_eco: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-The patched top's whole sign-off did not end. The first run (top-eco-rec-a)
-passed every group it reached, mutants (28 of 30, 18 of 20 of control),
-clocks, constraints and exceptions among them, and the machine's memory
-limit stopped it in its design rule check while four sign-off runs shared
-the machine. The second (top-eco-rec) passed 22 groups::
+The patched top's first whole run (top-eco-rec-a) was stopped by the
+machine's memory limit in its design rule check while four sign-off runs
+shared the machine. The second (top-eco-rec) ends open on the listed tool
+row alone, and its record was written::
 
-    PASS  frozen       7 of 7 items passed, 180 s
-    PASS  slack        90 of 90 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  ir           2 of 2 items passed, 2218 s
-    PASS  gatesim      24 of 24 items passed, 2240 s
+    SIGNOFF OPEN coronet_vlsq_eco (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
 
-and was still in its design rule check (97 of 303 windows) when the
-session ended it. Its timing reports give setup +28.3 ps at SS and hold
-+5.9 ps at FF, against +28.6 and +4.9 ps on release 1.1's top, and its drop
-is release 1.1's to the tenth of a millivolt. The design rule check, the
-check of the slice's run and the record of the patched top stay open, and
-no run with the release bars was made.
+Setup is +28.3 ps at SS and hold +5.9 ps at FF, against +28.6 and
++4.9 ps on release 1.1's top, the drop 1.38% and the block's power
+380.8 mW. M4.W.3 gives 2955 markers. No run with the release bars
+was made.
 
 5 Hand-off
 ==========

@@ -21,6 +21,28 @@ coronet_vlsq,setup_slack_ns,0.028574
 coronet_vlsq,synth_cells,51400
 coronet_vlsq,timed_endpoints,142650
 coronet_vlsq,wire_length_um,755143
+coronet_vlsq_eco,bench_access_rate,1
+coronet_vlsq_eco,bench_cycles,2648
+coronet_vlsq_eco,bench_forward_latency_cycles,8
+coronet_vlsq_eco,bench_gather32_rate,0.471
+coronet_vlsq_eco,bench_gather_rate,1
+coronet_vlsq_eco,bench_gather_rate_after_stall,1
+coronet_vlsq_eco,bench_gather_rate_before_stall,1
+coronet_vlsq_eco,bench_load_rate,1
+coronet_vlsq_eco,bench_strided8_rate,0.5
+coronet_vlsq_eco,cell_area_um2,11198.1
+coronet_vlsq_eco,core_area_um2,140090
+coronet_vlsq_eco,die_area_um2,141390
+coronet_vlsq_eco,excepted_endpoints,380
+coronet_vlsq_eco,exceptions,19
+coronet_vlsq_eco,hold_slack_ns,0.005877
+coronet_vlsq_eco,max_delays_ns,5.84175
+coronet_vlsq_eco,period_ns,0.84175
+coronet_vlsq_eco,power_mw,380.762
+coronet_vlsq_eco,setup_slack_ns,0.028256
+coronet_vlsq_eco,synth_cells,51370
+coronet_vlsq_eco,timed_endpoints,142650
+coronet_vlsq_eco,wire_length_um,755523
 vlsq_slice,bench_access_rate,1
 vlsq_slice,bench_cycles,2664
 vlsq_slice,bench_forward_latency_cycles,8
