@@ -894,7 +894,7 @@ figure that the stage does not give.
      - -
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
    * - slice-lay-11
-     - f62600b
+     - 9e586de
      - vlsq_slice
      - routed, kit-cell collars
      - +17.2
@@ -949,7 +949,7 @@ figure that the stage does not give.
      - -
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
    * - slice-rec-11
-     - f62600b
+     - a2a0f48
      - vlsq_slice
      - sign-off, recorded
      - +24.2
@@ -982,7 +982,7 @@ figure that the stage does not give.
      - -
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
    * - slice-eco-rec
-     - f62600b
+     - 9732106
      - vlsq_slice_eco
      - sign-off, recorded
      - +24.2
@@ -1103,7 +1103,7 @@ figure that the stage does not give.
      - 11,793
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
    * - top-eco-rec
-     - 1aea792
+     - 38c24dc
      - coronet_vlsq_eco
      - sign-off, recorded
      - +28.3
@@ -1113,3 +1113,14 @@ figure that the stage does not give.
      - 2,955 (M4.W.3)
      - -
      - `Release 1.2: ECO of the index-beat hold limit <eco_index_hold.rst>`__
+   * - top-levels-11
+     - 1aea792
+     - coronet_vlsq
+     - sign-off, check of the slice's run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__

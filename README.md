@@ -42,8 +42,11 @@ fault: the project's own goal for 32-bit gathers, now at 0.471 against 0.5.
 
 ## Targets and results
 
-Each figure names the run and commit that made it. Runs are described in
-`runs/README.rst`, the latest in `runs/release.rst`. Figures that rest on
+Each figure names the run and commit that made it. f62600b is the commit
+whose sources built the layouts of releases 1.1 and 1.2, and the run table
+gives the commit of each run's sources. Runs are described in
+`runs/README.rst`, the latest in `runs/memory_paths.rst` and
+`runs/eco_index_hold.rst`. Figures that rest on
 the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
@@ -51,31 +54,31 @@ the SRAMs' typical-only views or power estimates are estimates.
 | Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record, under the released top's bench and under the ECO's | slice-release-11, slice-eco-release, 1aea792 | met |
 | Top sign-off, release 1.1 | SIGNOFF PASS | 27 groups pass, the check of the slice's run included (top-levels-11); drc open (tool fault) | top-rec-11, f62600b | open (tool) |
 | Top sign-off, release 1.2 (ECO) | SIGNOFF PASS | 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record (M4.W.3, 2955 markers, tool fault), the check of the slice's run under the ECO's bench included | top-eco-rec, f62600b | open (tool) |
-| ECO frozen to its own cells | placement, clock tree, ports, pins, pin order and outline kept | pass; 19 cells added, 12 removed, 0 resized, 0 moved, 85 nets rerouted | top-eco-rec, eco-test-c | met |
-| ECO equivalence | proved against the changed RTL | equiv and rtl pass | top-eco-rec | met |
-| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct (1.0: 6 at the slice's IDX) | checks-12 | met |
-| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-rec-11 | met |
-| Top setup and hold | >= 0 ps in every mode | release 1.1: setup +28.6 ps at SS, hold +4.9 ps at FF; release 1.2: setup +28.3 ps at SS, hold +5.9 ps at FF (read from the run's timing reports) | top-rec-11, top-eco-rec | met |
-| Top flow after the ECO stages | >= 0 ps | setup +17.8 ps, hold +11.6 ps (before the functional ECO +18.2 and +11.6 ps) | eco-lay-12, top-lay-11 | met |
-| Flat timing across both levels | no negative slack | setup +6.2 ps at SS, hold +9.5 ps at FF, every mode, on the patched top | checks-12 | met |
-| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy; least margin +9.6 ps (setup) and +11.2 ps (hold) | checks-12 | met |
-| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels and on the patched top | slice-rec-11, top-rec-11, top-eco-rec-a | met |
-| Top design rule check | 0 | only M4.W.3 fails: 2,955 markers on release 1.1 and 2955 on release 1.2, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check | top-rec-11, top-eco-rec | open (tool) |
-| Slice DRC and LVS | clean | 0 violations (26,408 markers of the stock kind), LVS pass | slice-rec-11 | met |
-| Router DRC, both levels | 0 | 0 and 0, and 0 after the ECO's routing | slice-rec-11, top-rec-11, eco-lay-12 | met |
-| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.38% (VDD; 1.34% VSS) with the slices' own power, on release 1.1 and on the patched top alike; together 1.85% (ir-share on release 1.1's report) | slice-rec-11, top-rec-11, top-eco-rec, checks-12 | met |
-| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-rec-11, top-rec-11 | met |
-| SLVT share | <= 28% | slice 7.2%, top 4.1% | checks-12 | met |
-| Scan shift of every chain | pass | 16 slice chains and 72 top chains pass on the patched top | checks-12 | met |
-| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, slice-eco-release | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.471 (0.446 in releases 1.0 and 1.1) | bench workload, slice-eco-rec | open |
-| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, slice-eco-release | met |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, now at the end of the forward run of every bench | bench, slice-eco-release, top-eco-rec | met |
-| Bench and gate-level simulation | all runs pass | every listed run at both levels and both limits; gate-level 24 of 24 | slice-rec-11, slice-eco-rec, top-rec-11, top-eco-rec | met |
-| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels and both limits; slice 97.9% lines, 96.5% branches; top 98.7% lines, 97.5% branches; survivors listed in the verification plan, section 7 | slice-eco-release, top-rec-11, top-eco-rec-a | met |
-| Equivalence, last netlist to RTL | proved | both levels and the patched top | slice-rec-11, top-rec-11, top-eco-rec | met |
-| Power of the whole block | estimate | 380.8 mW (slices 4 x 83.6 mW), at TT with the bench workload | top-eco-rec | estimate |
-| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels, the top from the patched layout; slice arcs within 0.72 ps of flat timing | make handoff (handoff-12) | met |
+| ECO frozen to its own cells | placement, clock tree, ports, pins, pin order and outline kept | pass; 19 cells added, 12 removed, 0 resized, 0 moved, 85 nets rerouted | top-eco-rec, eco-test-c, f62600b | met |
+| ECO equivalence | proved against the changed RTL | equiv and rtl pass | top-eco-rec, f62600b | met |
+| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct (1.0: 6 at the slice's IDX) | checks-12, f62600b | met |
+| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-rec-11, f62600b | met |
+| Top setup and hold | >= 0 ps in every mode | release 1.1: setup +28.6 ps at SS, hold +4.9 ps at FF; release 1.2: setup +28.3 ps at SS, hold +5.9 ps at FF (read from the run's timing reports) | top-rec-11, top-eco-rec, f62600b | met |
+| Top flow after the ECO stages | >= 0 ps | setup +17.8 ps, hold +11.6 ps (before the functional ECO +18.2 and +11.6 ps) | eco-lay-12, top-lay-11, f62600b | met |
+| Flat timing across both levels | no negative slack | setup +6.2 ps at SS, hold +9.5 ps at FF, every mode, on the patched top | checks-12, f62600b | met |
+| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy; least margin +9.6 ps (setup) and +11.2 ps (hold) | checks-12, f62600b | met |
+| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels and on the patched top | slice-rec-11, top-rec-11, top-eco-rec-a, f62600b | met |
+| Top design rule check | 0 | only M4.W.3 fails: 2,955 markers on release 1.1 and 2955 on release 1.2, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check | top-rec-11, top-eco-rec, f62600b | open (tool) |
+| Slice DRC and LVS | clean | 0 violations (26,408 markers of the stock kind), LVS pass | slice-rec-11, f62600b | met |
+| Router DRC, both levels | 0 | 0 and 0, and 0 after the ECO's routing | slice-rec-11, top-rec-11, eco-lay-12, f62600b | met |
+| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.38% (VDD; 1.34% VSS) with the slices' own power, on release 1.1 and on the patched top alike; together 1.85% (ir-share on release 1.1's report) | slice-rec-11, top-rec-11, top-eco-rec, checks-12, f62600b | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-rec-11, top-rec-11, f62600b | met |
+| SLVT share | <= 28% | slice 7.2%, top 4.1% | checks-12, f62600b | met |
+| Scan shift of every chain | pass | 16 slice chains and 72 top chains pass on the patched top | checks-12, f62600b | met |
+| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, slice-eco-release, f62600b | met |
+| 32-bit gather rate, own goal | >= 0.5 | 0.471 (0.446 in releases 1.0 and 1.1) | bench workload, slice-eco-rec, f62600b | open |
+| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, slice-eco-release, f62600b | met |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, now at the end of the forward run of every bench | bench, slice-eco-release, top-eco-rec, f62600b | met |
+| Bench and gate-level simulation | all runs pass | every listed run at both levels and both limits; gate-level 24 of 24 | slice-rec-11, slice-eco-rec, top-rec-11, top-eco-rec, f62600b | met |
+| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels and both limits; slice 97.9% lines, 96.5% branches; top 98.7% lines, 97.5% branches; survivors listed in the verification plan, section 7 | slice-eco-release, top-rec-11, top-eco-rec-a, f62600b | met |
+| Equivalence, last netlist to RTL | proved | both levels and the patched top | slice-rec-11, top-rec-11, top-eco-rec, f62600b | met |
+| Power of the whole block | estimate | 380.8 mW (slices 4 x 83.6 mW), at TT with the bench workload | top-eco-rec, f62600b | estimate |
+| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels, the top from the patched layout; slice arcs within 0.72 ps of flat timing | make handoff (handoff-12), f62600b | met |
 
 ## What is closed and what is open
 
