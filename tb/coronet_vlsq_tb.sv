@@ -44,10 +44,24 @@ module coronet_vlsq_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The ring clock can be held low, as the test modes require, or have one
+  // low phase stretched, which moves its edges against clk
+  bit  ring_clock_held = 0;
+  real ring_stretch_ns = 0.0;
+
   initial begin
     wait (clocks_on);
     #(3.3);
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk) begin
+        if (ring_stretch_ns > 0.0) begin
+          #(ring_stretch_ns);
+          ring_stretch_ns = 0.0;
+        end
+        wait (!ring_clock_held);
+      end
+    end
   end
 
   always @(posedge clk)
@@ -197,33 +211,48 @@ module coronet_vlsq_tb;
     end
   end
 
-  always @(negedge clk) begin
-    disp_valid   <= model_disp_valid;
-    disp_kind    <= model_disp_kind;
-    disp_width   <= model_disp_width;
-    disp_base    <= model_disp_base;
-    disp_stride  <= model_disp_stride;
-    disp_group   <= model_disp_group;
-    disp_vstart  <= model_disp_vstart;
-    disp_vend    <= model_disp_vend;
-    disp_vreg    <= model_disp_vreg;
-    vrf_st_valid <= model_st_valid;
-    vrf_st_data  <= model_st_data;
-    vrf_ld_ready <= model_ld_ready;
-    req_credit   <= model_req_credit;
-    rsp_valid    <= model_rsp_valid;
-    rsp_err      <= model_rsp_err;
-    for (int port = 0; port < 4; port++) begin
-      rsp_tag[port]  <= model_rsp_tag[port];
-      rsp_data[port] <= model_rsp_data[port];
+  // In scan shift the functional inputs take random values, as the
+  // neighbouring blocks' own chains would drive them
+  rng_t scan_rng;
+  bit   shift_on = 0;
+
+  always @(negedge clk)
+    if (shift_on) begin
+      bit [511:0] draw;
+      draw = scan_rng.wide();
+      {disp_valid, disp_kind, disp_width, disp_base, disp_stride, disp_group, disp_vstart, disp_vend, disp_vreg} <= draw[94:0];
+      {vrf_st_valid, vrf_ld_ready, req_credit, rsp_valid, rsp_err} <= draw[108:95];
+      vrf_st_data <= scan_rng.wide();
+      for (int port = 0; port < 4; port++) begin
+        draw = scan_rng.wide();
+        rsp_tag[port]  <= draw[136:128];
+        rsp_data[port] <= draw[127:0];
+      end
+    end else begin
+      disp_valid   <= model_disp_valid;
+      disp_kind    <= model_disp_kind;
+      disp_width   <= model_disp_width;
+      disp_base    <= model_disp_base;
+      disp_stride  <= model_disp_stride;
+      disp_group   <= model_disp_group;
+      disp_vstart  <= model_disp_vstart;
+      disp_vend    <= model_disp_vend;
+      disp_vreg    <= model_disp_vreg;
+      vrf_st_valid <= model_st_valid;
+      vrf_st_data  <= model_st_data;
+      vrf_ld_ready <= model_ld_ready;
+      req_credit   <= model_req_credit;
+      rsp_valid    <= model_rsp_valid;
+      rsp_err      <= model_rsp_err;
+      for (int port = 0; port < 4; port++) begin
+        rsp_tag[port]  <= model_rsp_tag[port];
+        rsp_data[port] <= model_rsp_data[port];
+      end
     end
-  end
 
   // Scan inputs in the mission modes. The noise has a generator of its own,
   // so that a run draws the same traffic with and without it. +scan_en=1 is
   // the wrong setting, and a run with it must fail on a netlist with chains.
-  rng_t scan_rng;
-
   initial begin
     test_mode = 0;
     scan_en   = 0;
@@ -233,14 +262,22 @@ module coronet_vlsq_tb;
   end
 
   always @(negedge clk) begin
-    scan_en <= scan_shift;
-    if (scan_noise)
+    scan_en <= scan_shift | shift_on;
+    if (scan_noise || shift_on)
       scan_in <= 72'({scan_rng.next(), scan_rng.next(), scan_rng.next()});
   end
 
+  // The models and the scoreboard are held in reset from the start of a
+  // test mode to the end of the resets after it, because on a netlist the
+  // ports show scan data meanwhile
+  bit   models_held = 0;
+  logic model_rst_n;
+
+  assign model_rst_n = rst_n & ~models_held;
+
   tb_sequencer u_sequencer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (model_rst_n),
     .disp_valid   (model_disp_valid),
     .disp_ready   (disp_ready),
     .disp_kind    (model_disp_kind),
@@ -259,7 +296,7 @@ module coronet_vlsq_tb;
 
   tb_vrf u_vrf (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (model_rst_n),
     .vrf_st_valid (model_st_valid),
     .vrf_st_ready (vrf_st_ready),
     .vrf_st_data  (model_st_data),
@@ -269,7 +306,7 @@ module coronet_vlsq_tb;
   );
 
   tb_tcm_port #(.PORT(0)) u_tcm0 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (model_rst_n),
     .req_valid (req_valid[0]), .req_write (req_write[0]), .req_tag (req_tag[0]),
     .req_addr (req_addr[0]), .req_be (req_be[0]), .req_data (req_data[0]), .req_credit (model_req_credit[0]),
     .rsp_valid (model_rsp_valid[0]), .rsp_tag (model_rsp_tag[0]), .rsp_err (model_rsp_err[0]),
@@ -278,7 +315,7 @@ module coronet_vlsq_tb;
   );
 
   tb_tcm_port #(.PORT(1)) u_tcm1 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (model_rst_n),
     .req_valid (req_valid[1]), .req_write (req_write[1]), .req_tag (req_tag[1]),
     .req_addr (req_addr[1]), .req_be (req_be[1]), .req_data (req_data[1]), .req_credit (model_req_credit[1]),
     .rsp_valid (model_rsp_valid[1]), .rsp_tag (model_rsp_tag[1]), .rsp_err (model_rsp_err[1]),
@@ -287,7 +324,7 @@ module coronet_vlsq_tb;
   );
 
   tb_tcm_port #(.PORT(2)) u_tcm2 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (model_rst_n),
     .req_valid (req_valid[2]), .req_write (req_write[2]), .req_tag (req_tag[2]),
     .req_addr (req_addr[2]), .req_be (req_be[2]), .req_data (req_data[2]), .req_credit (model_req_credit[2]),
     .rsp_valid (model_rsp_valid[2]), .rsp_tag (model_rsp_tag[2]), .rsp_err (model_rsp_err[2]),
@@ -296,7 +333,7 @@ module coronet_vlsq_tb;
   );
 
   tb_tcm_port #(.PORT(3)) u_tcm3 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (model_rst_n),
     .req_valid (req_valid[3]), .req_write (req_write[3]), .req_tag (req_tag[3]),
     .req_addr (req_addr[3]), .req_be (req_be[3]), .req_data (req_data[3]), .req_credit (model_req_credit[3]),
     .rsp_valid (model_rsp_valid[3]), .rsp_tag (model_rsp_tag[3]), .rsp_err (model_rsp_err[3]),
@@ -316,13 +353,13 @@ module coronet_vlsq_tb;
 `ifdef INDEX_PROBE
   tb_index_probe u_index_probe (
     .clk   (clk),
-    .rst_n (rst_n)
+    .rst_n (model_rst_n)
   );
 `endif
 
   tb_scoreboard u_scoreboard (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (model_rst_n),
     .disp_valid   (disp_valid),
     .disp_ready   (disp_ready),
     .disp_kind    (disp_kind),
@@ -381,7 +418,7 @@ module coronet_vlsq_tb;
         fail($sformatf("port not idle during core reset: disp_ready %b vrf_st_ready %b vrf_ld_valid %b req_valid %b rsp_credit %b",
                        disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit));
 
-    if (core_settled && rst_n) begin
+    if (core_settled && rst_n && !models_held) begin
       if ($isunknown({disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit}))
         fail($sformatf("control output unknown after reset: disp_ready %b vrf_st_ready %b vrf_ld_valid %b req_valid %b rsp_credit %b",
                        disp_ready, vrf_st_ready, vrf_ld_valid, req_valid, rsp_credit));
@@ -1114,6 +1151,43 @@ module coronet_vlsq_tb;
   // Run: ordering
   // ===========================================================================
 
+  // Scan shift after drained traffic: test_mode and scan_en at 1, clk at
+  // the shift period, ring_clk held low and rst_n high. Both resets follow
+  // at their minimum lengths, as functional use requires, and the design's
+  // own checks must hold throughout.
+  task automatic shift_phase(input int cycles);
+    real functional_period = period_ns;
+
+    models_held = 1;
+    ring_clock_held = 1;
+    @(negedge ring_clk);
+    @(negedge clk);
+    period_ns = 5.0;
+    test_mode = 1;
+    shift_on  = 1;
+    note($sformatf("scan shift for %0d cycles", cycles));
+    wait_cycles(cycles);
+
+    // Both clocks low when test_mode falls, so the ring clock mux passes no edge
+    @(negedge clk);
+    shift_on = 0;
+    wait_cycles(2);
+    @(negedge clk);
+    test_mode = 0;
+    period_ns = functional_period;
+    ring_clock_held = 0;
+
+    rst_n = 0;
+    ring_rst_n = 0;
+    models_held = 0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
   task automatic run_ordering();
     settle_models();
     tcm_latency_max = '{2, 2, 2, 2};
@@ -1137,6 +1211,14 @@ module coronet_vlsq_tb;
     drain(40000);
     void'(check_memory());
     check_clean_status(malformed_count > 0, "status after random traffic");
+
+    if (scan_noise) begin
+      shift_phase(400);
+      expect_register(REG_STATUS, 8'hFF, 8'h00, "status after scan shift and both resets");
+      random_traffic(120, 40'h00_4800_0000 + 40'(seed * 'h10000), 512);
+      drain(40000);
+      void'(check_memory());
+    end
   endtask
 
   // ===========================================================================
@@ -1382,6 +1464,16 @@ module coronet_vlsq_tb;
     drain();
   endtask
 
+  // One-register 8-bit gathers with indices below 64, queued one per two
+  // cycles
+  task automatic paced_gathers(input int count, input bit [39:0] area);
+    for (int n = 0; n < count; n++) begin
+      push(make(KIND_GATHER, 0, area + 40'(n * 'h40), 0, 0, 0, 64, 0, 63));
+      wait_cycles(2);
+      wait_queue(8);
+    end
+  endtask
+
   task automatic run_gather();
     bit [39:0] area = 40'h00_3000_0000;
     desc_t store, load, gather;
@@ -1511,6 +1603,56 @@ module coronet_vlsq_tb;
       if (rate_after < 0.9 * rate_before)
         fail($sformatf("gather stream at %0.3f per cycle after a credit stall, %0.3f before it",
                        rate_after, rate_before));
+    end
+
+    // One-register 8-bit gathers at X = 3, served in order, each index beat
+    // offered with its descriptor. The stream is offered whenever a register
+    // is free, then at one gather per two cycles through a 20-cycle credit
+    // stall. Each gather sends two requests on every port. The window's ends
+    // may cost a few thousandths, which the limit allows.
+    begin
+      real rate_full, rate_before, rate_after;
+      tcm_reorder     = '{0, 0, 0, 0};
+      tcm_latency_min = '{3, 3, 3, 3};
+      tcm_latency_max = '{3, 3, 3, 3};
+      early_beats     = 1;
+
+      measure_start();
+      for (int n = 0; n < 300; n++) begin
+        push(make(KIND_GATHER, 0, area + 40'(n * 'h40), 0, 0, 0, 64, 0, 63));
+        wait_queue(8);
+      end
+      drain();
+      measure_on = 0;
+      rate_full = port_rate(2, 32);
+      note_latency("8-bit gathers");
+
+      paced_gathers(80, area);
+      measure_start();
+      paced_gathers(200, area);
+      measure_on = 0;
+      rate_before = port_rate(2, 24);
+      tcm_withhold = '{1, 1, 1, 1};
+      paced_gathers(10, area);
+      tcm_withhold = '{0, 0, 0, 0};
+      paced_gathers(80, area);
+      measure_start();
+      paced_gathers(300, area);
+      measure_on = 0;
+      drain();
+      rate_after = port_rate(2, 24);
+      note_latency("8-bit gathers after a credit stall");
+
+      settle_models();
+      early_beats = 0;
+      $display("FIGURE gather8_rate %0.3f", rate_full);
+      $display("FIGURE gather8_rate_before_stall %0.3f", rate_before);
+      $display("FIGURE gather8_rate_after_stall %0.3f", rate_after);
+      if (rate_full < 0.497)
+        fail($sformatf("8-bit gathers offered whenever a register is free run at %0.3f per cycle, below 0.5", rate_full));
+      if (rate_before < 0.497 || rate_after < 0.497)
+        fail($sformatf("8-bit gathers offered one per two cycles run at %0.3f per cycle before a credit stall and %0.3f after it, below 0.5",
+                       rate_before, rate_after));
     end
     void'(check_memory());
   endtask
@@ -1867,6 +2009,47 @@ module coronet_vlsq_tb;
     if (bist_watch && rst_n && disp_ready === 1'b1)
       ready_high_cycles.push_back(cycle);
 
+  // Edges of disp_ready, in clk cycles and in ns
+  longint ready_fall_cycle = -1;
+  longint ready_rise_cycle = -1;
+  real    ready_fall_ns    = 0.0;
+  real    ready_rise_ns    = 0.0;
+  logic   ready_before     = 1'b0;
+  real    ready_rises[$];
+
+  always @(posedge clk) begin
+    if (ready_before === 1'b1 && disp_ready === 1'b0) begin
+      ready_fall_cycle = cycle;
+      ready_fall_ns    = $realtime;
+    end
+    if (ready_before === 1'b0 && disp_ready === 1'b1) begin
+      ready_rise_cycle = cycle;
+      ready_rise_ns    = $realtime;
+      ready_rises.push_back($realtime);
+    end
+    ready_before = disp_ready;
+  end
+
+  // CONTROL write of 1 whose data byte enters the node on a ring edge at a
+  // chosen time, at least five ring cycles ahead. The low phase of ring_clk
+  // before the header is stretched to move that edge.
+  task automatic timed_start(input real entry_ns, output real entered_ns);
+    real stretch;
+    do
+      @(posedge ring_clk);
+    while (entry_ns - $realtime >= 5.0 * ring_period_ns);
+    stretch = entry_ns - $realtime - 4.0 * ring_period_ns;
+    ring_stretch_ns = stretch > 0.0 ? stretch : 0.0;
+    @(negedge ring_clk);
+    fork
+      ring_write(REG_CONTROL, 8'h01);
+      begin
+        repeat (4) @(posedge ring_clk);
+        entered_ns = $realtime;
+      end
+    join
+  endtask
+
   // Starts BIST and polls until BIST_BUSY clears. Returns the last status.
   task automatic bist_run(output bit [7:0] status, input int limit = 60000);
     longint started = cycle;
@@ -1916,12 +2099,95 @@ module coronet_vlsq_tb;
       fail($sformatf("%s: BIST fail bits %h, expected %h", what, bits, expected));
   endtask
 
+  // Writes BIST_START and waits until disp_ready drops, which marks the
+  // start's arrival in the core
+  task automatic start_and_close(output bit closed);
+    longint fall = ready_fall_cycle;
+    int     waited = 0;
+    ring_write(REG_CONTROL, 8'h01);
+    while (ready_fall_cycle == fall && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    closed = ready_fall_cycle != fall;
+    if (!closed)
+      fail("BIST_START on an idle block left disp_ready high");
+  endtask
+
+  // Core reset of the minimum length that falls a given number of cycles
+  // before disp_ready would rise at the end of a test (after it, for a
+  // negative lead). Either the test finished and reports its own fail bits,
+  // or it was aborted and reports no result.
+  task automatic reset_across_report(input int lead, input longint report_cycles, input bit [21:0] expected);
+    bit [7:0]  status;
+    bit [21:0] bits;
+    bit        closed;
+    start_and_close(closed);
+    if (!closed)
+      return;
+    while (cycle < ready_fall_cycle + report_cycles - lead)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+    wait_cycles(150);
+    ring_read(REG_STATUS, status);
+    read_fail_bits(bits);
+    if (!((status == 8'h02 && bits == expected) || (status == 8'h06 && bits == 0)))
+      fail($sformatf("core reset %0d cycles before the end of BIST: STATUS %h with fail bits %h, expected 02 with %h or 06 with none",
+                     lead, status, bits, expected));
+  endtask
+
+  // A second BIST_START whose data byte is aimed at a given number of cycles
+  // before disp_ready rises at the end of the running test. The byte enters
+  // on a ring edge, and the result reaches the port a fixed time after a
+  // ring edge, so the aims fall on the ring edge that carries the result and
+  // on the one before it, each at another phase of ring_clk against clk.
+  // The second start may be refused or run a test of its own, but
+  // BIST_BUSY must clear with a result.
+  task automatic start_at_report(input int lead, input real report_ns, input bit [21:0] expected);
+    bit [7:0]  status;
+    bit [21:0] bits;
+    bit        closed;
+    real       target;
+    real       entered;
+    real       landed = -1.0;
+    longint    second;
+
+    start_and_close(closed);
+    if (!closed)
+      return;
+    ready_rises.delete();
+    target = ready_fall_ns + report_ns - (real'(lead) + 0.1 + 0.008 * real'(rng.range(0, 100))) * period_ns;
+    timed_start(target, entered);
+    second = cycle;
+    do
+      ring_read(REG_STATUS, status);
+    while (status[STATUS_BUSY] && cycle - second < 12000);
+    if (ready_rises.size() > 0)
+      landed = (ready_rises[0] - entered) / period_ns;
+    read_fail_bits(bits);
+    note($sformatf("second BIST_START aimed %0d cycles before the end of a test entered %0.1f cycles before disp_ready rose: STATUS %h, fail bits %h",
+                   lead, landed, status, bits));
+    if (status[STATUS_BUSY]) begin
+      fail($sformatf("second BIST_START %0.1f cycles before the end of a test: BIST_BUSY still set 12000 cycles later, STATUS %h",
+                     landed, status));
+      ring_reset_pulse(4);
+      u_ring.idle_cycles(8);
+    end else if (!(status == 8'h02 || status == 8'h06) || bits != expected)
+      fail($sformatf("second BIST_START %0.1f cycles before the end of a test: STATUS %h with fail bits %h, expected 02 or 06 with %h",
+                     landed, status, bits, expected));
+  endtask
+
   // A bridge shows only under the checkerboard backgrounds, so a test that
   // leaves them out passes its macro
   task automatic run_bist_defect();
     bit [7:0]  status;
     bit [21:0] expected = 0;
     string     paths[$];
+    longint    report_cycles;
+    real       report_ns;
     if (defect_path != "")
       paths.push_back(defect_path);
     if (bridge_path != "")
@@ -1941,6 +2207,38 @@ module coronet_vlsq_tb;
       if (!status[STATUS_DONE] || status[STATUS_REFUSED])
         fail($sformatf("BIST with defects: STATUS %h", status));
       expect_bist_pass(expected, $sformatf("defects in %s %s", defect_path, bridge_path));
+    end
+
+    // Length of a test from the start's arrival to the reopening of dispatch
+    wait_cycles(20);
+    report_cycles = ready_rise_cycle - ready_fall_cycle;
+    report_ns     = ready_rise_ns - ready_fall_ns;
+    if (report_cycles < 5000 || report_cycles > 6000) begin
+      fail($sformatf("BIST closed dispatch for %0d cycles", report_cycles));
+      return;
+    end
+
+    // Core reset swept across the report. The run with macro 8 takes even
+    // leads over the whole report, the other run odd leads where the report
+    // crosses to the ring, and then the second starts.
+    if (expected[8]) begin
+      int leads[] = '{76, 64, 52, 44, 36, 32, 30, 28, 26, 24, 22, 20, 18, 16, 14, 12, 10, 8, 4, 0, -4, -8};
+      foreach (leads[n])
+        reset_across_report(leads[n], report_cycles, expected);
+    end else begin
+      for (int lead = 29; lead >= 11; lead -= 2)
+        reset_across_report(lead, report_cycles, expected);
+
+      // Second start around the report, also after it, then one more plain
+      // test
+      for (int lead = 16; lead >= 6; lead--)
+        start_at_report(lead, report_ns, expected);
+      start_at_report(-4, report_ns, expected);
+      start_at_report(-8, report_ns, expected);
+      bist_run(status);
+      if (status != 8'h02)
+        fail($sformatf("BIST after the starts around the report: STATUS %h", status));
+      expect_bist_pass(expected, "BIST after the starts around the report");
     end
   endtask
 
@@ -2081,6 +2379,27 @@ module coronet_vlsq_tb;
       fail($sformatf("BIST after an aborted one: STATUS %h", status));
     expect_bist_pass(0, "BIST after an aborted one");
 
+    // Ring reset during a test, then a core reset while the test still
+    // runs: the abort is reported into the cleared registers
+    for (int trial = 0; trial < 4; trial++) begin
+      int before_ring = rng.range(300, 800);
+      int before_core = rng.range(300, 1800);
+      ring_write(REG_CONTROL, 8'h01);
+      wait_cycles(before_ring);
+      ring_reset_pulse(4);
+      wait_cycles(before_core);
+      core_reset_pulse(8);
+      wait_cycles(200);
+      ring_read(REG_STATUS, status);
+      if (status != 8'h06)
+        fail($sformatf("core reset %0d cycles after a ring reset that came %0d cycles into a test: STATUS %h, expected 06",
+                       before_core, before_ring, status));
+    end
+    bist_run(status);
+    if (status != 8'h02)
+      fail($sformatf("BIST after the aborts behind a ring reset: STATUS %h", status));
+    expect_bist_pass(0, "BIST after the aborts behind a ring reset");
+
     push(make(KIND_STORE_UNIT, 2, 40'h00_6000_3000, 0, 2, 0, 64));
     push(make(KIND_LOAD_UNIT, 2, 40'h00_6000_3000, 0, 2, 0, 64));
     drain();
@@ -2211,6 +2530,59 @@ module coronet_vlsq_tb;
     u_ring.idle_cycles(8);
   endtask
 
+  // BIST_START whose data byte enters the node a given number of cycles
+  // after rst_n falls, with a core reset of the minimum length. Either the
+  // start is refused and no test runs, or the test runs and reports.
+  task automatic start_around_core_reset(input int delay);
+    bit [7:0]  status;
+    bit [7:0]  final_status;
+    bit [21:0] bits;
+    real       entry_ns;
+    real       fall_ns;
+    longint    released;
+    int        closed_cycles;
+    int        waited = 0;
+    desc_t     load;
+
+    ring_write(REG_CLEAR, 8'h08);
+    @(posedge ring_clk);
+    entry_ns = $realtime + 3.0 * ring_period_ns;
+    fall_ns  = entry_ns - (real'(delay) + 0.1 + 0.008 * real'(rng.range(0, 100))) * period_ns;
+    fork
+      ring_write(REG_CONTROL, 8'h01);
+      begin
+        #(fall_ns - $realtime);
+        rst_n = 0;
+        #(period_ns * 8);
+        rst_n = 1;
+        released = cycle;
+      end
+    join
+    while (cycle < released + 100)
+      @(posedge clk);
+    ring_read(REG_STATUS, status);
+
+    // A test that runs keeps dispatch closed for thousands of cycles
+    load = make(KIND_LOAD_UNIT, 2, 40'h00_7600_0000 + 40'(delay * 'h40), 0, 0, 0, 16);
+    push(load);
+    wait_accepted(load, 8000);
+    closed_cycles = int'(load.accept_cycle - released);
+    do begin
+      ring_read(REG_STATUS, final_status);
+      waited++;
+    end while (final_status[STATUS_BUSY] && waited < 200);
+    read_fail_bits(bits);
+    drain();
+
+    if (closed_cycles > 1000) begin
+      if (!status[STATUS_BUSY] || final_status[2:0] != 3'b010 || bits != 0)
+        fail($sformatf("BIST_START %0d cycles after rst_n fell: a test closed dispatch for %0d cycles, and STATUS read %h during it and %h after it, fail bits %h",
+                       delay, closed_cycles, status, final_status, bits));
+    end else if (status[2:0] != 3'b110 || final_status[2:0] != 3'b110 || bits != 0)
+      fail($sformatf("BIST_START %0d cycles after rst_n fell: no test ran, and STATUS read %h, then %h, fail bits %h",
+                     delay, status, final_status, bits));
+  endtask
+
   task automatic core_reset_in_traffic(input bit [39:0] window, input int length);
     fork
       traffic_burst(60, window);
@@ -2300,6 +2672,14 @@ module coronet_vlsq_tb;
     join_none
     core_reset_in_traffic(40'h00_7400_0000, 8);
     tcm_early_pulses = '{0, 0, 0, 0};
+    void'(check_memory());
+
+    // BIST_START around a core reset of the minimum length. The ring side
+    // takes a start up to two ring edges after rst_n falls, about 24
+    // cycles, so the sweep runs past the release.
+    settle_models();
+    for (int delay = 0; delay <= 24; delay += delay < 12 ? 1 : 2)
+      start_around_core_reset(delay);
     void'(check_memory());
   endtask
 
@@ -2773,13 +3153,13 @@ module coronet_vlsq_tb;
       "intervals": begin watchdog_cycles = 40000;  run_intervals(); end
       "errors":    begin watchdog_cycles = 60000;  run_errors();    end
       "bist":      begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = 250000;
         if (defect_path != "" || bridge_path != "")
           run_bist_defect();
         else
           run_bist();
       end
-      "resets":    begin watchdog_cycles = 150000; run_early_issue(); run_resets(); end
+      "resets":    begin watchdog_cycles = 250000; run_early_issue(); run_resets(); end
       "early_issue": begin watchdog_cycles = 60000; run_early_issue(); end
       "beat_timing": begin watchdog_cycles = 60000; run_beat_timing(); end
       "load_stream": begin watchdog_cycles = 60000; run_load_stream(); end
