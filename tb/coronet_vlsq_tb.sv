@@ -1633,7 +1633,11 @@ module coronet_vlsq_tb;
       measure_on = 0;
       rate_before = port_rate(2, 24);
       tcm_withhold = '{1, 1, 1, 1};
-      paced_gathers(10, area);
+      for (int n = 0; n < 20; n++) begin
+        if (n % 2 == 0 && dispatch_queue.size() < 8)
+          push(make(KIND_GATHER, 0, area + 40'(n * 'h40), 0, 0, 0, 64, 0, 63));
+        @(posedge clk);
+      end
       tcm_withhold = '{0, 0, 0, 0};
       paced_gathers(80, area);
       measure_start();
@@ -2573,6 +2577,8 @@ module coronet_vlsq_tb;
     end while (final_status[STATUS_BUSY] && waited < 200);
     read_fail_bits(bits);
     drain();
+    note($sformatf("BIST_START %0d cycles after rst_n fell: dispatch closed for %0d cycles, STATUS %h, then %h",
+                   delay, closed_cycles, status, final_status));
 
     if (closed_cycles > 1000) begin
       if (!status[STATUS_BUSY] || final_status[2:0] != 3'b010 || bits != 0)
