@@ -2229,6 +2229,10 @@ module coronet_vlsq_tb;
       int leads[] = '{76, 64, 52, 44, 36, 32, 30, 28, 26, 24, 22, 20, 18, 16, 14, 12, 10, 8, 4, 0, -4, -8};
       foreach (leads[n])
         reset_across_report(leads[n], report_cycles, expected);
+      bist_run(status);
+      if (status != 8'h02)
+        fail($sformatf("BIST after the resets across the report: STATUS %h", status));
+      expect_bist_pass(expected, "BIST after the resets across the report");
     end else begin
       for (int lead = 29; lead >= 11; lead -= 2)
         reset_across_report(lead, report_cycles, expected);
