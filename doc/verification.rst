@@ -46,6 +46,20 @@ without it. ``+scan_en=1`` drives ``scan_en`` to 1 from the first cycle on,
 which the mission modes forbid. No listed run uses it, because such a
 run must fail (section 3).
 
+The scan noise run ends with 400 cycles of scan shift (``test_mode`` and
+``scan_en`` at 1, ``clk`` at 5 ns, ``ring_clk`` held low, ``rst_n`` high).
+Every functional input then takes a random value from the noise generator
+on each falling edge of ``clk``, as the chains of the neighbouring blocks
+would drive it. The models and the scoreboard are held in reset from the
+start of the test mode to the end of the resets that follow it, because
+the ports of a netlist show scan data meanwhile, and the check on unknown
+control outputs is off for that time.
+
+The ring clock can be held low, and one of its low phases can be
+stretched by up to a period. The stretch moves every later ring edge
+against ``clk`` without a shorter phase, so a frame's byte can be placed
+on a ring edge at a chosen time.
+
 The models decide on the rising edge of their clock and drive the design
 on the falling edge, because flops behind the design's clock gates and
 clock multiplexers load a delta after the bench sees the edge. Outputs of
@@ -179,6 +193,37 @@ Specification.
        refused or aborted start, or a finished test with every fail bit clear
      - 9.1
      - Resets run
+   * - A ``BIST_START`` whose data byte enters the node 0 to 24 cycles
+       after ``rst_n`` falls, with a core reset of 8 cycles, either runs no
+       test and leaves ``BIST_DONE`` and ``BIST_REFUSED`` (``LOST_WRITE``
+       allowed), or runs a test that shows ``BIST_BUSY`` and ends with
+       ``BIST_DONE`` alone and every fail bit clear
+     - 7, 9.1
+     - Resets run
+   * - A core reset of 8 cycles whose falling edge comes 76 to -8 cycles
+       before ``disp_ready`` rises at the end of a test leaves ``STATUS``
+       at 0x02 with exactly the test's fail bits, or at 0x06 with none
+     - 7, 9.1
+     - Defect runs
+   * - A second ``BIST_START`` whose data byte enters as a test reports:
+       ``BIST_BUSY`` clears within 12,000 cycles, and ``STATUS`` reads 0x02
+       or 0x06 with exactly the test's fail bits. A plain test follows
+       normally
+     - 7
+     - Defect run of macros 16 and 17
+   * - A core reset during a test that a ring reset has cleared leaves
+       ``STATUS`` at 0x06
+     - 7, 9.2
+     - BIST run
+   * - 8-bit gathers of one register at X = 3 run at 0.497 a cycle or more,
+       offered whenever a register is free, and offered one per two cycles
+       before and after a credit stall (section 4)
+     - 5.1
+     - Gather run
+   * - No assertion of the design fires in scan shift, nor in traffic after
+       both resets have followed it
+     - 2.1, 9
+     - Scan noise run
    * - ``BAD_DESC`` and ``ST_ERR`` set again by a new event after a clear
      - 8
      - Errors run
@@ -197,10 +242,12 @@ Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
 and a watchdog ends it with ``BENCH FAIL`` otherwise. Sign-off allows
 twelve runs, and all twelve are used. Sign-off counts their processor
-time, 13.8 s together in the top's build and 14.6 s in the slice's,
-against the 40 s that it allows. The four-state simulator runs all twelve
-in 16 s. They are listed below with the findings of the Design Review
-Table that they cover.
+time, 31.1 s together in the top's build and 34.0 s in the slice's,
+against the 40 s that it aims at. The four-state simulator runs all twelve
+in 40 s. The BIST tests around the report and the resets take most of it,
+because each test they cut or watch runs for about 5,200 cycles. The runs
+are listed below with the findings of the Design Review Table that they
+cover.
 
 ======================================== ========================================================== ==========
 Plusargs                                 Content                                                    Findings
@@ -220,9 +267,11 @@ Plusargs                                 Content                                
                                          descriptors on a 512-byte window with reordering,
                                          credit stalls and back-pressure
 ``+test=ordering +seed=3 +scan_noise=1`` The ordering run of seed 3 with random scan inputs in      2 (scan)
-                                         every cycle and ``scan_en`` and ``test_mode`` at 0. On
-                                         the netlists, the scan input of the first flop of
-                                         every chain changes in every cycle
+                                         every cycle and ``scan_en`` and ``test_mode`` at 0. On the
+                                         netlists, the scan input of the first flop of every chain
+                                         changes in every cycle. Then 400 cycles of scan shift with
+                                         random functional inputs, both resets at their minimum
+                                         lengths and 120 more random descriptors
 ``+test=gather``                         Gather after an unrelated store whose acknowledgements     3, 4, 19
                                          are held (must complete), after an undrained overlapping
                                          store (must wait), the same under a credit stall, a
@@ -233,9 +282,10 @@ Plusargs                                 Content                                
                                          or scatters that hit none or some of them, 8-bit
                                          gathers, scatters and strided accesses with more than 8
                                          elements in a slice, the bound rounds, wrapped queue
-                                         rounds and index backlog rounds below, and a 16-bit
+                                         rounds and index backlog rounds below, a 16-bit
                                          gather stream through a 20-cycle credit stall, which
-                                         must settle back to the rate it had before the stall
+                                         must settle back to the rate it had before the stall,
+                                         and the 8-bit gather streams of section 4
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
                                          stride 0 and 2 with 32-bit elements (must stall), the      10, 17,
                                          unit-stride store across the top of the space (must        24
@@ -258,24 +308,34 @@ Plusargs                                 Content                                
                                          ring frames for other nodes, and frames of one and two
                                          bytes (a short ``CONTROL`` write must not start BIST, a
                                          short ``CLEAR`` write must not clear)
-``+test=bist +sram_defect=``\            Two BIST runs with one defective macro, reported by its    (BIST
-``u_slice1.u_lrb.u_ram_high.u_macro``    index alone                                                map)
+``+test=bist +sram_defect=``\            Two BIST runs with a stuck bit in one SDB macro and a      (BIST
+``u_slice1.u_sdb.u_ram_high.u_macro``    bridge in one LRB macro, reported by their two indices     map)
+``+sram_bridge=``\                       alone, then 22 tests each cut by a core reset of 8 cycles
+``u_slice1.u_lrb.u_ram_high.u_macro``    whose falling edge comes 76 to -8 cycles before the end of
+                                         the report, every 2 cycles from 32 to 8
 ``+test=bist``                           A plain start, a start while a store and a scatter wait    11, 16
                                          for beats, a start while a gather waits in the slices for
                                          a held store, a start with load beats waiting, a start at
-                                         8 offsets around a dispatch, a start during core reset
-                                         and during ring reset, and a core reset during a test
+                                         8 offsets around a dispatch, a start during core reset and
+                                         during ring reset, a core reset during a test, and four
+                                         core resets 300 to 1,800 cycles after a ring reset that
+                                         came 300 to 800 cycles into a test
 ``+test=resets``                         Ring reset alone in traffic with a frame on the fifth      13
                                          edge after it, core reset alone in traffic with an
                                          access at its end, both at their minimum lengths alone
                                          and together, each reset in each of 8 ring cycles of a
-                                         ``CONTROL`` write, and last a core reset with credit
-                                         pulses during it that must be lost, a slow crossbar with
-                                         buffers of 1 to 15 and 12 stores at once after it
+                                         ``CONTROL`` write, a core reset with credit pulses during
+                                         it that must be lost, a slow crossbar with buffers of 1 to
+                                         15 and 12 stores at once after it, and last a
+                                         ``BIST_START`` whose data byte enters the node 0 to 12
+                                         cycles after ``rst_n`` falls, then every second cycle to
+                                         24, each with a core reset of 8 cycles and a load offered
+                                         after it
 ``+test=bist +sram_defect=``\            Two BIST runs with a stuck bit in one SDB macro and a      (BIST
 ``u_slice3.u_sdb.u_ram_low.u_macro``     bridge in one IDX macro, reported by their two indices     map)
-``+sram_bridge=``\                       alone
-``u_slice2.u_idx.u_ram.u_macro``
+``+sram_bridge=``\                       alone, then 10 tests cut by a core reset at odd leads from
+``u_slice2.u_idx.u_ram.u_macro``         29 to 11 cycles, 13 second starts aimed 16 to 6, -4 and -8
+                                         cycles before the end of a running test, and a plain test
 ======================================== ========================================================== ==========
 
 Two more parts cover the load round trip, and each also runs alone under
@@ -366,6 +426,32 @@ read as their AND. The solid background writes the two bits alike, so only
 the checkerboard background finds the bridge. The bench expects exactly
 the indices of the named macros in ``BIST_FAIL0`` to ``BIST_FAIL2``.
 
+The BIST tests around the end of a test count cycles from the fall of
+``disp_ready``, which marks the arrival of the start in the core. The
+length of a test is that of the defect run's second plain test, from that
+fall to the rise of ``disp_ready`` after the report. The core resets of
+the defect runs fall a chosen number of cycles (the lead) before that rise
+would come. Between leads of about 32 and 10 the result is on its way to
+the ring side.
+
+A second start can enter the node only on a ring edge, and the end of the
+test reaches ``disp_ready`` a fixed time after the ring edge that takes the
+result. A second start aimed 16 to 6 cycles before the rise therefore
+lands on that edge, 5 to 6 cycles before the rise, or on the edge before
+it, 17 to 18 cycles before. The stretch of ``ring_clk`` that places it
+puts each aim at another phase of ``ring_clk`` against ``clk``. The aims of
+-4 and -8 land on the edge after it, where the second start runs a test
+of its own. Each landing is printed in a note line.
+
+The starts around a core reset place ``rst_n`` against the ring edge that
+takes the data byte, at a random phase within the cycle. The ring side
+takes a start until it sees the reset, two ring edges after ``rst_n``
+falls, so the sweep runs to 24 cycles, past the release. A test that runs
+is told from one that does not by ``disp_ready``, which a test keeps low
+for about 5,200 cycles. A load is offered after ``STATUS`` is read, about
+140 cycles after the release, and a test is taken to have run when the
+load waits more than 1,000 cycles from the release.
+
 The scan inputs have no function in the RTL, so the scan noise run
 matters on the netlists of sign-off's gate-level group. The top's routed
 netlist holds the scan flops of chains 0 to 7 with the slices as RTL, and
@@ -421,6 +507,19 @@ without any stall, and the fault that this run guards against halves it.
 Whether the stream reaches one gather a cycle is judged by ``gather_rate``
 against its goal, not by this run.
 
+The gather run also prints three figures for one-register 8-bit gathers
+(64 elements, indices below 64, two requests per port each), with every
+port answering in order at X = 3 and each index beat offered with its
+gather. ``gather8_rate`` is taken over 300 gathers offered whenever a
+register is free, from the 33rd request to the 33rd from the end.
+``gather8_rate_before_stall`` and ``gather8_rate_after_stall`` are taken
+over 200 and 300 gathers offered one per two cycles, each after 80 others,
+before and after every port's credits are withheld for 20 cycles, from the
+25th request to the 25th from the end. Section 5.1 of the Interface
+Specification gives one register per two cycles, and the run fails when
+any of the three is below 0.497. The 0.003 allows for the ends of the
+window.
+
 With ``+tcm_latency=X`` the workload run fixes the latency of every
 crossbar port at X, with no reordering. The 32-bit gather rate then
 measures as below, in the four-state simulator, at the index-beat limit of
@@ -463,8 +562,8 @@ list gave the counts below in the four-state simulator. The runs not shown
 have no cycle with 12 or 13 beats held and write nothing into the IDX.
 With the probe left at 13 on the RTL of 12, the gather run fails that
 check, as it must. The released bench, with the probe at 12, reaches 12
-beats held in 628 cycles of the gather run. Built as in section 6,
-the bench gives the same workload counts, and 142 and 509 cycles in the
+beats held in 1297 cycles of the gather run. Built as in section 6,
+the bench gives the same workload counts, and 1478 and 1176 cycles in the
 gather run, whose traffic differs slightly between the two simulators.
 
 ========================================= ======= ======= ====== ======= ======
@@ -475,8 +574,8 @@ Run                                       Limit 13                Limit 12
 ``+test=workload``                        2       0       2024   0       2024
 ``+test=ordering +seed=1``                350     2257    644    2107    576
 ``+test=ordering +seed=2``                42      763     396    346     328
-``+test=ordering +seed=3 +scan_noise=1``  361     2225    616    1985    544
-``+test=gather``                          136     572     4512   628     4512
+``+test=ordering +seed=3 +scan_noise=1``  486     2318    796    2058    652
+``+test=gather``                          1472    1239    8368   1297    8368
 ``+test=resets``                          120     1134    544    1143    520
 ========================================= ======= ======= ====== ======= ======
 
