@@ -9,6 +9,7 @@ module vlsq_ctl_rx
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Pins
   input  logic [1:0]   ctl_slice_id,
@@ -380,12 +381,16 @@ module vlsq_ctl_rx
 
   // The checks start after the first reset of 3 cycles or more. From a
   // random start the reset pipeline can show a shorter pulse before the
-  // pin's reset reaches it, while the other registers hold any value.
+  // pin's reset reaches it, while the other registers hold any value. In the
+  // test modes the flops hold scan data, so the checks stop there until the
+  // next such reset.
   logic [1:0] reset_cycles = 2'd0;
 
   // The top holds one issue credit per command in the slice
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_cycles <= 2'd0;
+    end else if (!rst_n) begin
       reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
     end else if (reset_cycles != 2'd3) begin
       reset_cycles <= 2'd0;

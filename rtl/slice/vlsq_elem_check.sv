@@ -9,6 +9,7 @@ module vlsq_elem_check
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               stall,
   output logic               stall_up,
 
@@ -325,11 +326,15 @@ module vlsq_elem_check
 
   // The checks start after the first reset of 3 cycles or more. From a
   // random start the reset pipeline can show a shorter pulse before the
-  // pin's reset reaches it, while the other registers hold any value.
+  // pin's reset reaches it, while the other registers hold any value. In the
+  // test modes the flops hold scan data, so the checks stop there until the
+  // next such reset.
   logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_cycles <= 2'd0;
+    end else if (!rst_n) begin
       reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
     end else if (reset_cycles != 2'd3) begin
       reset_cycles <= 2'd0;

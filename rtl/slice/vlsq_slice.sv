@@ -119,6 +119,7 @@ module vlsq_slice
   vlsq_ctl_rx u_ctl_rx (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .ctl_slice_id     (ctl_slice_id),
     .ctl_salloc_valid (ctl_salloc_valid),
     .ctl_salloc_entry (ctl_salloc_entry),
@@ -263,6 +264,7 @@ module vlsq_slice
   vlsq_addr_gen u_addr_gen (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .stall           (stall_up),
     .cmd_valid       (cmd_valid),
     .cmd_kind        (cmd_kind),
@@ -334,6 +336,7 @@ module vlsq_slice
   ) u_elem_check (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .stall            (stall),
     .stall_up         (stall_up),
     .in_valid         (gen_valid),
@@ -401,6 +404,7 @@ module vlsq_slice
   ) u_tcm_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .b_valid        (b_valid),
     .b_hold         (b_hold),
     .b_lo           (b_lo),
@@ -461,6 +465,7 @@ module vlsq_slice
   vlsq_sdb u_sdb (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .wr_valid     (wr_valid),
     .wr_idx       (wr_idx),
     .wr_row       (wr_row),
@@ -483,6 +488,7 @@ module vlsq_slice
   vlsq_lrb u_lrb (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .write        (lrb_write),
     .write_row    (lrb_write_row),
     .write_data   (lrb_write_data),
@@ -505,6 +511,7 @@ module vlsq_slice
   vlsq_idx u_idx (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .wr_valid     (wr_valid),
     .wr_idx       (wr_idx),
     .wr_row       (wr_row),
@@ -537,6 +544,7 @@ module vlsq_slice
   vlsq_out_queue u_out_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .slice_id      (slice_id),
     .out_valid     (out_valid),
     .out_fwd       (out_fwd),

@@ -123,11 +123,15 @@ module vlsq_store_copy
 
   // The checks start after the first reset of 3 cycles or more. From a
   // random start the reset pipeline can show a shorter pulse before the
-  // pin's reset reaches it, while the other registers hold any value.
+  // pin's reset reaches it, while the other registers hold any value. In the
+  // test modes the flops hold scan data, so the checks stop there until the
+  // next such reset.
   logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_cycles <= 2'd0;
+    end else if (!rst_n) begin
       reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
     end else if (reset_cycles != 2'd3) begin
       reset_cycles <= 2'd0;

@@ -654,6 +654,7 @@ module coronet_vlsq
   vlsq_dispatch u_dispatch (
     .clk                (clk),
     .rst_n              (dispatch_rst_n),
+    .test_mode          (test_mode),
     .disp_valid         (disp_valid),
     .disp_ready         (disp_ready),
     .disp_kind          (disp_kind),
@@ -801,6 +802,7 @@ module coronet_vlsq
   vlsq_order_tracker u_order_tracker (
     .clk                 (clk),
     .rst_n               (tracker_rst_n),
+    .test_mode           (test_mode),
     .row_valid           (row_valid),
     .row_is_store        (row_is_store),
     .row_entry           (row_entry),
@@ -917,6 +919,7 @@ module coronet_vlsq
   vlsq_vrf_ctrl u_vrf_ctrl (
     .clk                 (clk),
     .rst_n               (vrf_rst_n),
+    .test_mode           (test_mode),
     .vrf_st_valid        (vrf_st_valid),
     .vrf_st_ready        (vrf_st_ready),
     .hold_beats          (hold_beats),
