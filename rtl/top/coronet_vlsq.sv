@@ -231,11 +231,12 @@ module coronet_vlsq
   // Request credits around the core reset
   // ---------------------------------------------------------------------------
 
-  // The crossbar may return request credits from the first cycle after the
-  // rst_n pin rises, while the slices are still in reset. The credits are
-  // counted here from the synchronizer's release and passed to each slice
-  // once it runs, one a cycle. The pins are sampled by a flop without reset,
-  // so that the pulse of the first cycle is still counted.
+  // The crossbar may return request credits while the slices are still in
+  // reset. The credits are counted here from the synchronizer's release and
+  // passed to each slice once it runs, one a cycle. A pulse seen at the first
+  // rising edge of clk after the rst_n pin rises is lost, because the
+  // synchronizer still holds the count in reset, and every pulse from the
+  // second edge on is counted.
   logic [3:0]      credit_seen;
   logic [3:0][4:0] credit_backlog;
   logic [3:0]      slice_credit;
@@ -980,6 +981,7 @@ module coronet_vlsq
   logic              bist_start;
   logic              bist_busy;
   logic              bist_result_request;
+  logic              bist_result_aborted;
   logic [MACROS-1:0] bist_result_fail;
   logic              bist_result_acknowledge;
   logic              beats_done;
@@ -1008,6 +1010,7 @@ module coronet_vlsq
     .ctl_bist_pattern   (ctl_bist_pattern),
     .busy               (bist_busy),
     .result_request     (bist_result_request),
+    .result_aborted     (bist_result_aborted),
     .result_fail        (bist_result_fail),
     .result_acknowledge (bist_result_acknowledge)
   );
@@ -1026,6 +1029,7 @@ module coronet_vlsq
     .bist_start              (bist_start),
     .bist_busy               (bist_busy),
     .bist_result_request     (bist_result_request),
+    .bist_result_aborted     (bist_result_aborted),
     .bist_result_fail        (bist_result_fail),
     .bist_result_acknowledge (bist_result_acknowledge),
     .ring_running            (ring_running),

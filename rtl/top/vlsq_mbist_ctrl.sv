@@ -35,6 +35,7 @@ module vlsq_mbist_ctrl
   // Result to the ring domain, held until acknowledged
   output logic                busy,
   output logic                result_request,
+  output logic                result_aborted,
   output logic [MACROS-1:0]   result_fail,
   input  logic                result_acknowledge
 );
@@ -113,7 +114,6 @@ module vlsq_mbist_ctrl
       row           <= '0;
       phase         <= 1'b0;
       background    <= 1'b0;
-      result_fail   <= '0;
     end else begin
       if (start && state >= STATE_REPORT_WAIT) begin
         start_pending <= 1'b1;
@@ -175,9 +175,8 @@ module vlsq_mbist_ctrl
         STATE_DRAIN: begin
           wait_count <= wait_count + 4'd1;
           if (wait_count == DRAIN_CYCLES) begin
-            state       <= STATE_RELEASE;
-            wait_count  <= '0;
-            result_fail <= {slice_fail[3], slice_fail[2], slice_fail[1], slice_fail[0], top_fail};
+            state      <= STATE_RELEASE;
+            wait_count <= '0;
           end
         end
 
@@ -188,9 +187,9 @@ module vlsq_mbist_ctrl
           end
         end
 
-        // The ring side may still be acknowledging an earlier result
+        // The ring side may still be acknowledging an earlier report
         STATE_REPORT_WAIT: begin
-          if (!result_acknowledge) begin
+          if (!result_acknowledge && !result_request) begin
             state <= STATE_REPORT_HOLD;
           end
         end
@@ -211,6 +210,62 @@ module vlsq_mbist_ctrl
         default: state <= STATE_IDLE;
       endcase
     end
+  end
+
+  // ===========================================================================
+  // Report to the ring domain
+  // ===========================================================================
+
+  // The request, its data and an abort owed to the ring side are kept
+  // through a core reset, so that the ring side never loads flags that the
+  // reset clears in the same handshake, and a test that the reset cuts is
+  // reported as aborted even while the core stays in reset. A ring reset
+  // clears them with the ring registers. A start that the reset meets in the
+  // same cycle counts as a test begun, because the ring side has taken it.
+  logic test_owed;
+  logic abort_owed;
+  logic raise;
+
+  assign test_owed = start | start_pending | ((state >= STATE_BEATS) & (state <= STATE_REPORT_WAIT));
+  assign raise     = ~result_request & ~result_acknowledge & (abort_owed | (state == STATE_REPORT_HOLD));
+
+  always_ff @(posedge clk) begin
+    if (!ring_running) begin
+      abort_owed     <= 1'b0;
+      result_request <= 1'b0;
+      result_aborted <= 1'b0;
+    end else begin
+      if (!rst_n && test_owed) begin
+        abort_owed <= 1'b1;
+      end else if (raise) begin
+        abort_owed <= 1'b0;
+      end
+
+      if (result_request) begin
+        result_request <= ~result_acknowledge;
+      end else if (raise) begin
+        result_request <= 1'b1;
+        result_aborted <= abort_owed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == STATE_DRAIN && wait_count == DRAIN_CYCLES) begin
+      result_fail <= {slice_fail[3], slice_fail[2], slice_fail[1], slice_fail[0], top_fail};
+    end else if (raise && abort_owed) begin
+      result_fail <= '0;
+    end
+  end
+
+  // busy crosses to the ring clock, so it leaves a register and not the
+  // state decode, whose bits may glitch on a transition. It falls in the
+  // cycle the report is raised and not later, so that the ring side never
+  // refuses a start once BIST_BUSY has cleared.
+  always_ff @(posedge clk) begin
+    busy <= ~raise & (rst_n & (state >= STATE_BEATS) & (state <= STATE_REPORT_WAIT)
+                      | rst_n & (state == STATE_REPORT_HOLD) & ~result_request
+                      | ring_running & (abort_owed | ~rst_n & test_owed));
   end
 
   // ===========================================================================
@@ -236,8 +291,6 @@ module vlsq_mbist_ctrl
       ctl_bist_pattern <= '0;
       hold_dispatch    <= 1'b0;
       hold_beats       <= 1'b0;
-      result_request   <= 1'b0;
-      busy             <= 1'b0;
     end else begin
       ctl_bist_en      <= selected;
       ctl_bist_clear   <= (state == STATE_SELECT) & (wait_count == 4'd0);
@@ -248,11 +301,6 @@ module vlsq_mbist_ctrl
       hold_dispatch    <= (state >= STATE_BEATS) & (state <= STATE_RELEASE) | reporting
                         | (state == STATE_IDLE) & start;
       hold_beats       <= (state >= STATE_QUIESCE) & (state <= STATE_RELEASE) | reporting;
-      result_request   <= (state == STATE_REPORT_HOLD) & ~result_acknowledge;
-
-      // busy crosses to the ring clock, so it leaves a register and not the
-      // state decode, whose bits may glitch on a transition
-      busy             <= (state >= STATE_BEATS) & (state <= STATE_RELEASE);
     end
   end
 

@@ -23,6 +23,7 @@ module vlsq_ring_node
   output logic              bist_start,
   input  logic              bist_busy,
   input  logic              bist_result_request,
+  input  logic              bist_result_aborted,
   input  logic [MACROS-1:0] bist_result_fail,
   output logic              bist_result_acknowledge,
   output logic              ring_running,
@@ -190,14 +191,16 @@ module vlsq_ring_node
   logic       control_toggle;
   logic       control_start;
   logic       control_acknowledge_sync;
+  logic       control_acknowledge_seen;
   logic       control_pending;
   logic       control_write;
   logic       control_taken;
+  logic       control_lost;
+  logic       control_executed;
   logic       start_write;
   logic       start_refused;
   logic       clear_write;
   logic       core_busy_sync;
-  logic       core_aborts;
 
   assign control_pending = control_toggle ^ control_acknowledge_sync;
   assign control_write   = served_write & (address == REG_CONTROL);
@@ -207,16 +210,22 @@ module vlsq_ring_node
   assign control_taken   = control_write & ~control_pending & core_in_ring_n
                          & ~(ring_in_data[0] & start_refused);
 
-  // A core reset cuts a transfer still waiting for its acknowledge
-  assign core_aborts = ~core_in_ring_n & control_pending;
+  // The core acknowledges every transfer, also in reset, and says with the
+  // acknowledge whether it acted on it. A transfer that the core reset met
+  // is lost on both sides or on neither.
+  assign control_lost = (control_acknowledge_sync ^ control_acknowledge_seen) & ~control_executed;
 
   always_ff @(posedge rclk) begin
     if (!ring_local_n) begin
-      control_toggle <= 1'b0;
-      control_start  <= 1'b0;
-    end else if (control_taken) begin
-      control_toggle <= ~control_toggle;
-      control_start  <= ring_in_data[0];
+      control_toggle           <= 1'b0;
+      control_start            <= 1'b0;
+      control_acknowledge_seen <= 1'b0;
+    end else begin
+      control_acknowledge_seen <= control_acknowledge_sync;
+      if (control_taken) begin
+        control_toggle <= ~control_toggle;
+        control_start  <= ring_in_data[0];
+      end
     end
   end
 
@@ -247,33 +256,40 @@ module vlsq_ring_node
     end else begin
       result_acknowledge <= result_request_sync;
 
-      // BIST start, refusal and abort
-      if (start_write) begin
-        status_done    <= 1'b1;
-        status_refused <= 1'b0;
-        fail           <= '0;
-        if (start_refused) begin
-          status_refused <= 1'b1;
-        end else begin
-          status_done <= 1'b0;
-          status_busy <= 1'b1;
-        end
-      end else if (core_aborts && control_start) begin
-        status_busy    <= 1'b0;
-        status_done    <= 1'b1;
-        status_refused <= 1'b1;
-      end else if (result_arrives) begin
+      // Each event takes effect whatever else happens in its cycle, the
+      // start write last. A refused start does not end the running test,
+      // whose result still loads the fail bits.
+      if (result_arrives) begin
         status_busy <= 1'b0;
         status_done <= 1'b1;
         fail        <= bist_result_fail;
-      end else if (status_busy && !core_in_ring_n) begin
+        if (bist_result_aborted) begin
+          status_refused <= 1'b1;
+        end
+      end
+
+      if (control_lost && control_start) begin
         status_busy    <= 1'b0;
         status_done    <= 1'b1;
         status_refused <= 1'b1;
       end
 
+      if (start_write) begin
+        status_done    <= 1'b1;
+        status_refused <= 1'b1;
+        if (!result_arrives) begin
+          fail <= '0;
+        end
+        if (!start_refused) begin
+          status_busy    <= 1'b1;
+          status_done    <= 1'b0;
+          status_refused <= 1'b0;
+          fail           <= '0;
+        end
+      end
+
       // Lost writes, also those that arrive while the core is in reset
-      if ((control_write && (control_pending || (!core_in_ring_n && !ring_in_data[0]))) || core_aborts) begin
+      if ((control_write && (control_pending || (!core_in_ring_n && !ring_in_data[0]))) || control_lost) begin
         status_lost <= 1'b1;
       end else if (clear_write && ring_in_data[3]) begin
         status_lost <= 1'b0;
@@ -305,8 +321,8 @@ module vlsq_ring_node
   logic control_acknowledge;
 
   // The acknowledge follows the request through a core reset, so no old
-  // request is taken as new once the core leaves reset. A ring reset clears
-  // both halves.
+  // request is taken as new once the core leaves reset, and carries whether
+  // the core was out of reset to act on it. A ring reset clears both halves.
   vlsq_sync u_control_toggle_sync (
     .clk      (clk),
     .rst_n    (ring_in_core_n),
@@ -317,8 +333,12 @@ module vlsq_ring_node
   always_ff @(posedge clk) begin
     if (!ring_in_core_n) begin
       control_acknowledge <= 1'b0;
+      control_executed    <= 1'b0;
     end else begin
       control_acknowledge <= control_toggle_sync;
+      if (control_toggle_sync ^ control_acknowledge) begin
+        control_executed <= core_rst_n;
+      end
     end
   end
 
@@ -355,9 +375,10 @@ module vlsq_ring_node
     .sync_out (result_request_sync)
   );
 
+  // Not cleared by the core reset, which keeps its report up until acknowledged
   vlsq_sync u_result_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (ring_in_core_n),
     .async_in (result_acknowledge),
     .sync_out (bist_result_acknowledge)
   );
