@@ -107,9 +107,15 @@ reason = "request and acknowledge levels of the ring node's handshakes and the B
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist_ctrl.result_fail"]
-to     = ["u_ring_node.fail"]
-reason = "the fail flags are held from the result request to its acknowledge, and the ring side loads them only in the cycle the synchronized request arrives"
+from   = ["u_mbist_ctrl.result_fail", "u_mbist_ctrl.result_aborted"]
+to     = ["u_ring_node.fail", "u_ring_node.status_refused"]
+reason = "the fail flags and the abort flag are written with the rising result request and held until its acknowledge, also through a core reset, which clears neither; the ring side loads them only in the cycle the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.control_executed"]
+to     = ["u_ring_node.status_busy", "u_ring_node.status_done", "u_ring_node.status_refused", "u_ring_node.status_lost"]
+reason = "the flag is written with the control acknowledge toggle and held until the next toggle, and the ring side reads it only in the cycle the synchronized acknowledge changes"
 
 [[crossing]]
 scheme = "qualified"
