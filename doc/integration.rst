@@ -167,7 +167,7 @@ Mode        ``test_mode`` ``scan_en`` ``clk``       ``ring_clk``   Entered by
 
 ``mbist`` is entered from ``func`` and left by the block itself. The
 BIST controller stops taking descriptors, waits until the block is idle,
-tests all 22 macros and returns to ``func``, which takes about 5,200
+tests all 22 macros and returns to ``func``, which takes 5,203 to 5,227
 ``clk`` cycles. The procedure and the index of each macro are in the
 Coronet-VLSQ BIST Index Map.
 

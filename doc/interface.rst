@@ -104,7 +104,7 @@ Beats are taken in dispatch order. A store or scatter takes G data beats,
 and a gather or scatter first takes G index beats, so a scatter takes 2G
 beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
-``8k + 7 : 8k``. A beat is accepted only after its descriptor has been
+``8k + 7 : 8k``. Register numbers are taken modulo 32. A beat is accepted only after its descriptor has been
 accepted, so ``vrf_st_ready`` stays low while no dispatched descriptor is
 waiting for a beat. While 13 or more accepted index beats are not yet
 covered by indexed issue commands whose credits every slice has returned,
@@ -172,23 +172,24 @@ The lanes map elements as follows. For unit-stride beats lane ``k`` carries
 bytes ``2k`` and ``2k + 1`` of the slice's 16 bytes. For strided and
 indexed beats, 16-bit elements take one lane each, 32-bit elements take two
 adjacent lanes (the lower address on the even lane), and 8-bit elements
-take one lane each with only enable bit 0. A slice sends at most eight
-lanes per request, so a beat with more than eight 8-bit elements in a slice
-takes two requests, and a pair of 32-bit gather or scatter beats takes two
-requests.
+take one lane each with only enable bit 0. An 8-bit strided or indexed
+beat takes one request for each half of the slice's 16 bytes (bytes 0 to 7
+and 8 to 15) that holds an active element, with slice byte ``p`` on lane
+``p mod 8``. A pair of 32-bit gather or scatter beats takes two requests.
 
 The tag is ``{write, entry[4:0], beat[1:0], part}``, where ``part`` numbers
-the requests of one beat. Responses may return in any order, on each port
+the requests of one beat. Each request of a 32-bit pair carries its own
+beat, with part 0. Responses may return in any order, on each port
 apart. Nothing orders requests on different ports.
 
 Credits. A slice may send a request only while it holds a request credit,
 and the crossbar may send a response only while it holds a response
 credit. Both counts are zero after reset. The crossbar returns its request
 credits (its buffer depth, at most 15) by pulses on ``tcmN_req_credit``,
-beginning no earlier than the first cycle after ``rst_n`` is released,
-and one more for each request that it frees. Pulses from that cycle on are
-counted and passed to the slices once the core leaves reset (section 9.1).
-Pulses while ``rst_n`` is low are not counted. The slice grants 4 response
+and one more for each request that it frees. Pulses are counted from the
+second rising edge of ``clk`` after ``rst_n`` rises, and passed to the
+slices once the core leaves reset (section 9.1). The crossbar must not
+pulse at the first edge, whose pulse is lost, nor while ``rst_n`` is low. The slice grants 4 response
 credits the same way after reset, and one more for each response it has
 taken. A response is taken in the cycle in which it is valid.
 
@@ -218,8 +219,8 @@ Port                 Dir   Width Description
 
 Each accepted descriptor that is not malformed takes a store entry (kinds
 4 to 6) or a load entry (kinds 0 to 2). There are S store entries (S = 22)
-and 32 load entries. ``disp_ready`` is low while the entry it needs is not
-free.
+and 32 load entries. A descriptor that finds no free entry waits in the
+port register, and ``disp_ready`` is low while it waits.
 
 The byte interval ``[lo, hi]`` of a descriptor covers every byte that its
 elements in ``[vstart, vend)`` can touch:
@@ -244,7 +245,7 @@ The four TCM ports are independent, so two requests to one address from
 different slices can reach memory in either order. The block keeps program
 order, as follows.
 
-1. A store (or scatter) drains in dispatch order, after all its data beats
+1. A store drains in dispatch order, after all its data beats
    have arrived, after every older overlapping load has received all its
    responses, and after every older overlapping store has been
    acknowledged.
@@ -260,8 +261,11 @@ order, as follows.
    against every older live store interval. A gather is sent to a slice
    only after every older store has sent all its TCM requests in that
    slice, and an element that hits an older store waits until that store
-   retires. An element that hits nothing may reach memory before an older
-   store's write in another slice, because their bytes differ.
+   retires. A scatter is sent without waiting for older overlapping
+   stores, and each of its elements that hits an older store's interval
+   waits until that store retires. An element that hits nothing may reach
+   memory before an older store's write in another slice, because their
+   bytes differ.
 6. For a younger store, a live gather overlaps every address. For a
    younger load, a live scatter covers its whole index range.
 
@@ -278,7 +282,7 @@ same way. A freed entry can be reused from the next cycle.
 A load forwards from a store when both are unit-stride with the same base
 and the same true first and last byte addresses (computed with 41 bits,
 without the saturation of section 3), whatever the widths and groups, or
-when the two descriptors are identical except for the kind and the
+when both are strided and identical except for load or store and the
 register, with a stride of at least ``E`` in magnitude. In every other
 exact interval match the load stalls until the store retires. A store is
 not retired while a forward from it is still to be read, and a store that
@@ -328,9 +332,7 @@ BIST start while descriptors are queued              Queued work finishes first 
 ----------------
 
 Without hazards the block takes accesses at the following rates. Unit-stride
-and strided accesses take one issue slot per register of the group. Stores
-and scatters hold no vector register, so these are also their sustained
-rates.
+and strided accesses take one issue slot per register of the group.
 
 ================================ =================================================
 Access                           Rate
@@ -338,10 +340,17 @@ Access                           Rate
 Unit-stride, any width           One register per cycle
 Strided, 16 or 32 bits           One register per cycle
 Strided, 8 bits                  One register per two cycles
-Gather or scatter, 16 bits       One register (32 elements) per cycle
-Gather or scatter, 32 bits       32 elements (two registers) per two cycles
-Gather or scatter, 8 bits        One register per two cycles
+Gather, 16 bits                  One register (32 elements) per cycle
+Gather, 32 bits                  32 elements (two registers) per two cycles
+Gather, 8 bits                   One register per two cycles
+Scatter, any width               One register per two cycles
 ================================ =================================================
+
+Stores are also bound by the S entries, each held for 29 + X cycles from
+its acceptance, so one-register stores sustain S / (29 + X) register per
+cycle (0.76 at X = 0), and stores of two or more registers one per cycle.
+A scatter takes two store-data beats per register on the one port, which
+sets its rate.
 
 Each slice generates and checks eight element addresses per cycle and sends
 one TCM request per cycle. A gather or scatter also takes one store-data
@@ -367,9 +376,10 @@ A load reaches that figure only when all of the following hold:
   the stage in which store requests read their data. A load request behind
   such a request takes one cycle more (28 + X for one register), and so do
   the load requests that follow it without a gap.
-* No beat has more than eight active elements in a slice. Such a beat takes
-  two requests in that slice (section 2.5), so a strided or indexed load of
-  full 8-bit registers returns in 28 + X + 3(G - 1) cycles at the earliest.
+* No 8-bit strided or indexed beat has active elements in both halves of a
+  slice. Such a beat takes two requests in that slice (section 2.5), so a
+  strided or indexed load of full 8-bit registers returns in
+  28 + X + 3(G - 1) cycles at the earliest.
 * A gather's last index beat is accepted no later than the fourth cycle
   after the gather's acceptance. A 32-bit gather of two registers takes one
   cycle more than the formula, 30 + X.
@@ -446,7 +456,7 @@ served or forwarded, and its other bytes pass unchanged.
 ----------------
 
 The registers are listed below. Addresses not listed read as zero and
-ignore writes.
+ignore writes, and write-only registers read as zero.
 
 ======= ================ ====== ==================================================
 Address Name             Access Contents
@@ -465,8 +475,9 @@ Address Name             Access Contents
 A write to ``CONTROL`` is carried to the ``clk`` domain by a request and
 acknowledge handshake. A second ``CONTROL`` write that arrives before the
 first has been acknowledged is dropped and sets ``LOST_WRITE``. Frames are
-at least three ``ring_clk`` cycles apart, which covers the handshake round
-trip at the stated clock rates, so ``LOST_WRITE`` flags a broken rate or a
+at least three ``ring_clk`` cycles apart, start to start, so they may
+follow each other without a gap. That covers the handshake round trip at
+the stated clock rates, so ``LOST_WRITE`` flags a broken rate or a
 reset that cut a transfer (section 9).
 
 7 BIST
@@ -503,10 +514,17 @@ fail bit, and sets ``BIST_BUSY``. The start then proceeds in order:
    are captured in ring-domain registers, ``BIST_BUSY`` clears and
    ``disp_ready`` and ``vrf_st_ready`` return.
 
+On an idle block ``BIST_BUSY`` clears 438 to 440 ``ring_clk`` cycles
+(5,203 to 5,227 ``clk`` cycles) after the data byte of the start has
+entered the node. It takes 438 unless a synchronizer's first flop settles
+late.
+
 A start written while BIST is busy, or while ``rst_n`` holds the core in
 reset, is refused: ``BIST_REFUSED`` and ``BIST_DONE`` set, and the fail
-bits stay clear. A ``rst_n`` reset during a test aborts it and sets
-``BIST_REFUSED`` and ``BIST_DONE``. The fail bits and status are
+bits clear. A test that is running then ends as usual and loads its fail
+bits, but ``BIST_REFUSED`` stays set, so they are no result. A ``rst_n``
+reset during a test aborts it and sets ``BIST_REFUSED`` and
+``BIST_DONE``, also while the core stays in reset. The fail bits and status are
 ring-domain registers, so ``rst_n`` alone does not clear them.
 
 8 Status and errors
@@ -516,7 +534,13 @@ ring-domain registers, so ``rst_n`` alone does not clear them.
 ``ST_ERR_ENTRY`` holds the store entry of the first such error since
 ``ST_ERR`` was last cleared. ``BAD_DESC`` is set by a malformed descriptor.
 These bits are set from the ``clk`` domain through a synchronizer and stay
-set until cleared through ``CLEAR`` or by ``ring_rst_n``.
+set until cleared through ``CLEAR`` or by ``ring_rst_n``. A bit is set
+within 6 ``ring_clk`` cycles of its event (the acceptance of the malformed
+descriptor, or the error response at the TCM port), and within 12 when the
+event waits in the crossing behind an earlier one. An event in the last 14
+``clk`` cycles before ``rst_n`` falls may be lost (10 for a malformed
+descriptor), because the core reset clears it before the ring clock has
+sampled it.
 
 9 Resets
 ========
@@ -532,12 +556,20 @@ With ``test_mode`` at 1 the synchronizer is bypassed.
 
 While the core is in reset, and until the first edge after it leaves
 reset, ``disp_ready``, ``vrf_st_ready``, ``vrf_ld_valid`` and every
-``tcmN_req_valid`` and ``tcmN_rsp_credit`` are low. Every entry, buffer,
-credit count and queued beat is cleared. The TCM crossbar ports are reset
-with ``rst_n``, so credits restart together. A core reset during a
-``CONTROL`` transfer aborts it and sets ``LOST_WRITE``. A ``CONTROL``
-write that arrives while the core is in reset sets ``LOST_WRITE``, or
-``BIST_REFUSED`` for a start.
+``tcmN_req_valid`` and ``tcmN_rsp_credit`` are low. A descriptor can
+first be accepted at the sixth rising edge of ``clk`` after ``rst_n``
+rises, and each port's four response credits are pulsed at the sixth to
+ninth. Every entry, buffer, credit count and queued beat is cleared. The
+TCM crossbar ports are reset with ``rst_n``, so credits restart together.
+
+The ring node sees the core reset from the second rising edge of
+``ring_clk`` after ``rst_n`` falls to the fourth after it rises. A
+``CONTROL`` write whose data byte enters the node in that time arrives in
+reset. It sets ``LOST_WRITE``, or ``BIST_REFUSED`` and ``BIST_DONE`` for a
+start. A transfer in flight when the core enters reset is either carried
+out before the reset or lost on both sides. A lost one sets
+``LOST_WRITE``, and a lost start also sets ``BIST_REFUSED`` and
+``BIST_DONE`` and runs no test.
 
 9.2 Ring reset
 --------------
@@ -551,8 +583,10 @@ progress. It is carried into the ``clk`` domain, where it aborts a
 ``CONTROL`` transfer in flight. That transfer leaves no trace, because the
 ring reset also clears ``LOST_WRITE``, so software repeats the writes that
 it made around a ring reset. A frame may enter from the fifth ``ring_clk``
-edge after the release. A BIST test that finishes during or after
-a ring reset reports into the cleared registers as usual.
+edge after the release. A ring reset during a test clears ``BIST_BUSY``,
+and the test sets ``BIST_DONE`` when it ends or is aborted, into the
+cleared registers. An event of section 8 during a ring reset sets its bit
+once the reset ends.
 
 9.3 Both resets
 ---------------
