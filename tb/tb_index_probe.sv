@@ -12,9 +12,10 @@ module tb_index_probe
   input logic rst_n
 );
 
-  // Index beats that the register-file control may hold, as its
-  // INDEX_HOLD. An ECO that changes the limit changes it here too.
-  localparam int HOLD_LIMIT = 12;
+  // Most index beats that the register-file control lets a slice hold, its
+  // INDEX_LIMIT and half its CREDIT_WINDOW, reached at one indexed credit a
+  // cycle
+  localparam int HOLD_LIMIT = 13;
 
   longint          held_cycles[4][HOLD_LIMIT + 2];
   longint          either_cycles[HOLD_LIMIT + 2];
@@ -22,7 +23,11 @@ module tb_index_probe
   logic [3:0][4:0] held;
   logic [3:0]      spill;
 
-  assign held     = coronet_vlsq_tb.dut.u_vrf_ctrl.index_held;
+  // The control keeps the count in half beats, less its recent credits
+  always_comb
+    for (int slice = 0; slice < 4; slice++)
+      held[slice] = 5'((coronet_vlsq_tb.dut.u_vrf_ctrl.index_waiting[slice]
+                        + $countones(coronet_vlsq_tb.dut.u_vrf_ctrl.credit_recent[slice])) / 2);
   assign spill[0] = coronet_vlsq_tb.dut.u_slice0.u_idx.write_fire;
   assign spill[1] = coronet_vlsq_tb.dut.u_slice1.u_idx.write_fire;
   assign spill[2] = coronet_vlsq_tb.dut.u_slice2.u_idx.write_fire;

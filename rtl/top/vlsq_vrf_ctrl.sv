@@ -230,38 +230,52 @@ module vlsq_vrf_ctrl
 
   // Each slice keeps index beats in 8 holding registers until its indexed
   // command takes them. Beats accepted beyond that spill into the single-port
-  // IDX, which then needs a write and a read for every gather, so an index
-  // beat is held off while INDEX_HOLD or more are not yet covered by indexed
-  // commands whose credits have come back from every slice, known from a
-  // record of the commands in issue order. The count also holds the beats whose
-  // commands have taken them but whose credits are still on the way, about
-  // 12 cycles of a one-a-cycle stream, so a limit of 8 would cap the stream
-  // at two thirds of that.
-  localparam int INDEX_HOLD     = 12;
+  // IDX, which then needs a write and a read for every gather. The beats not
+  // yet covered by indexed commands whose credits have come back from a slice
+  // are known from a record of the commands in issue order. That count also
+  // holds the beats on their way to the slice and those taken while their
+  // credits travel back, about four cycles of the slice's indexed credits.
+  // It is therefore compared with INDEX_LIMIT plus half the slice's indexed
+  // credits of the last CREDIT_WINDOW cycles, and index_waiting keeps the
+  // difference in half beats. The limit comes to 13 beats at one credit a
+  // cycle, 11 at one in two (8-bit gathers) and 9 with none.
+  localparam int INDEX_LIMIT    = 9;
+  localparam int CREDIT_WINDOW  = 8;
   localparam int RECORD_POINTER = $clog2(ISSUE_CREDITS);
+
+  localparam logic signed [5:0] WAITING_LIMIT = 6'(2 * INDEX_LIMIT);
 
   logic [ISSUE_CREDITS-1:0]            record_indexed;
   logic [RECORD_POINTER-1:0]           record_write;
   logic [3:0][RECORD_POINTER-1:0]      record_read;
-  logic [3:0][4:0]                     index_held;
-  logic [3:0][4:0]                     index_held_next;
+  logic [3:0][CREDIT_WINDOW-1:0]       credit_recent;
+  logic signed [5:0]                   index_waiting [4];
+  logic signed [5:0]                   waiting_if_held [4];
+  logic signed [5:0]                   waiting_if_taken [4];
   logic [3:0]                          index_returned;
   logic                                index_accept;
 
   assign index_accept = accept & head_is_index;
 
+  // A returned credit leaves the count and enters the window in one cycle.
+  // Both next values come from registers, so that the late vrf_st_valid
+  // only picks one.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      index_returned[slice]  = issue_credit[slice] & record_indexed[record_read[slice]];
-      index_held_next[slice] = index_held[slice] + {4'd0, index_accept} - {4'd0, index_returned[slice]};
+      index_returned[slice]   = issue_credit[slice] & record_indexed[record_read[slice]];
+      waiting_if_held[slice]  = index_waiting[slice]
+                              - $signed({4'd0, index_returned[slice], index_returned[slice]})
+                              + $signed({5'd0, credit_recent[slice][CREDIT_WINDOW-1]});
+      waiting_if_taken[slice] = waiting_if_held[slice] + 6'sd2;
     end
   end
 
   // Ready for the next cycle, worked out for a beat taken now and for none,
   // so that vrf_st_valid only picks one. A head that moves on to the next
   // descriptor, or comes from an empty queue, is taken as an index beat, so
-  // that no queue entry is decoded here, and a credit returned now counts
-  // from the next cycle. At the limit either can hold a beat for one cycle.
+  // that no queue entry is decoded here, and a credit returned or leaving the
+  // window now counts from the next cycle. At the limit any of them can hold
+  // a beat for one cycle.
   function automatic logic ready_after(input logic taken);
     logic                  advance;
     logic [BEAT_POINTER:0] count_after;
@@ -272,7 +286,7 @@ module vlsq_vrf_ctrl
     full_after  = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
       full_after = full_after
-                 | (index_held[slice] >= 5'(INDEX_HOLD) - {4'd0, taken & head_is_index});
+                 | (index_waiting[slice] >= WAITING_LIMIT - $signed({4'd0, taken & head_is_index, 1'b0}));
     end
     index_after = advance | (queue_count == '0)
                 | ((head_kind[1:0] == 2'b10) & ((beat_number + {2'd0, taken}) < (3'd1 << head_group)));
@@ -281,15 +295,19 @@ module vlsq_vrf_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_write <= '0;
-      record_read  <= '0;
-      index_held   <= '0;
+      record_write  <= '0;
+      record_read   <= '0;
+      credit_recent <= '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        index_waiting[slice] <= '0;
+      end
     end else begin
-      index_held <= index_held_next;
       if (issue_sent) begin
         record_write <= record_write + 1'b1;
       end
       for (int slice = 0; slice < 4; slice++) begin
+        index_waiting[slice] <= index_accept ? waiting_if_taken[slice] : waiting_if_held[slice];
+        credit_recent[slice] <= {credit_recent[slice][CREDIT_WINDOW-2:0], index_returned[slice]};
         if (issue_credit[slice]) begin
           record_read[slice] <= record_read[slice] + 1'b1;
         end
@@ -757,8 +775,9 @@ module vlsq_vrf_ctrl
       assert (slot_count >= {3'd0, pop})
         else $error("output queue popped while empty");
       for (int slice = 0; slice < 4; slice++) begin
-        assert (index_held[slice] <= 5'(INDEX_HOLD))
-          else $error("more index beats held than holding registers");
+        assert (index_waiting[slice] + $signed(6'($countones(credit_recent[slice])))
+                <= $signed(6'(2 * INDEX_LIMIT + CREDIT_WINDOW)))
+          else $error("more index beats held than the limit at the full credit rate");
       end
     end
   end
