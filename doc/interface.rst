@@ -106,14 +106,18 @@ beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
 ``8k + 7 : 8k``. A beat is accepted only after its descriptor has been
 accepted, so ``vrf_st_ready`` stays low while no dispatched descriptor is
-waiting for a beat. While 13 or more accepted index beats are not yet
-covered by indexed issue commands whose credits every slice has returned,
-``vrf_st_ready`` is low in front of an index beat and may also drop for one
-cycle at the first beat of any descriptor, so that a slice's 8 index holding
-registers do not spill into its IDX. The limit of 13 is changed in release
-1.2, by an ECO, and was 12 up to release 1.1. Every byte of a data beat is
-taken, whatever the element range. Bytes outside the range are never
-written to memory.
+waiting for a beat. For each slice the control counts the accepted index
+beats that indexed issue commands with credits returned by that slice do
+not yet cover. ``vrf_st_ready`` is low in front of an index beat while in
+some slice that count reaches 9 plus half the indexed credits the slice
+returned in the last 8 cycles, and it may also drop for one cycle at the
+first beat of any descriptor. The limit is 13 beats while a slice returns
+an indexed credit every cycle, 11 at one credit in two cycles (8-bit
+gathers) and 9 while it returns none, so that the slice's 8 index holding
+registers do not spill into its IDX at any gather rate. Releases 1.0 and
+1.1 held the count at 12 and release 1.2 at 13, whatever the rate. Every
+byte of a data beat is taken, whatever the element range. Bytes outside the
+range are never written to memory.
 
 2.4 Load data
 -------------
@@ -400,17 +404,20 @@ register per cycle, and for 32-bit gathers the highest X at which it keeps
 cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
 gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
-The 32-bit gather row is changed in release 1.2 with the index-beat limit
-of section 2.3. At the limit of 12 of releases 1.0 and 1.1 the stream
-measured 0.446 gather per cycle with X from 0 to 3.
+The 32-bit gather row rests on the index-beat limit of section 2.3. At the
+fixed limit of 12 of releases 1.0 and 1.1 the stream measured 0.446 gather
+per cycle with X from 0 to 3.
 
 The workload run of the testbench measures the first and last rows with X
-from 0 to 3, at 1.000 and 0.471. In that run each 32-bit gather took 34
+from 0 to 3, at 1.000 and 0.473. In that run each 32-bit gather took 34
 cycles on average from acceptance to last beat, against the least of 33.
 With X fixed, the 32-bit gather stream follows 16 / (31 + X) from X = 2
-on. Below that it stays under the round trip, at 0.485 for X = 0 and 0.461
-for X = 1, because the index-beat limit of section 2.3 acts. The rate of
-0.47 is therefore not held at X = 1.
+on. Below that it stays under the round trip, at 0.485 for X = 0 and 0.471
+for X = 1, because the index-beat limit of section 2.3 acts.
+
+A stream of one-register 8-bit gathers takes one register per two cycles
+with X from 0 to 4, also when the sequencer offers a gather whenever a
+register is free and after a 20-cycle credit stall.
 
 6 Register ring
 ===============

@@ -148,11 +148,16 @@ full set pushes the oldest one into the IDX, and a gather then needs an IDX
 write and a read. The register-file control therefore counts, for each
 slice, the accepted index beats that indexed commands with returned issue
 credits do not yet cover, and holds back the next index beat at the limit
-of the Interface Specification, section 2.3 (``INDEX_HOLD``). The count
-includes beats whose commands have taken them while the credits are still
-on their way, about 12 cycles of a stream of one gather a cycle. The limit
-is 13 from release 1.2, an ECO on the layout of release 1.1, which had 12,
-and raises a stream of 32-bit gathers from 0.446 to 0.471 gather per cycle.
+of the Interface Specification, section 2.3. The count includes the beats
+on their way to the slice and those taken while their credits are still on
+their way back, about four cycles of the slice's indexed credits. The limit
+is therefore 9 beats (``INDEX_LIMIT``) plus half the indexed credits of
+the last 8 cycles, kept in half beats so that the compare reads one
+register. It is 13 at one credit a cycle, as in release 1.2, which 32-bit
+gathers of two registers need, and 11 at the one credit in two cycles of
+8-bit gathers. A fixed limit of 12 or 13 let a backed-up 8-bit gather
+stream keep the set full, so that every arrival forced a spill and refused
+that cycle's IDX read, and the stream ran at one register per three cycles.
 
 Load data leaves through an 8-beat output queue in each slice, with a copy
 of the valid flags and register numbers at the top. The top issues every
