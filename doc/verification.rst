@@ -12,11 +12,12 @@ The bench reads one input file, the reference vectors of section 5, and
 writes none.
 
 The index probe ``tb_index_probe`` is the one exception. It reads the
-register-file control's count of held index beats and the IDX write enables
-of the four slices, which a netlist does not keep by name, so the bench
-instantiates it only where ``INDEX_PROBE`` is defined. ``tb/bench.f``
-defines it, while the sign-off build, whose runs repeat on the netlists,
-leaves it out. Its figures are given in section 4.
+register-file control's count of index beats (``index_waiting`` and its
+credit window) and the IDX write enables of the four slices, which a
+netlist does not keep by name, so the bench instantiates it only where
+``INDEX_PROBE`` is defined. ``tb/bench.f`` defines it, while the sign-off
+build, whose runs repeat on the netlists, leaves it out. Its figures are
+given in section 4.
 
 The models around the design are listed below.
 
@@ -423,62 +424,59 @@ against its goal, not by this run.
 
 With ``+tcm_latency=X`` the workload run fixes the latency of every
 crossbar port at X, with no reordering. The 32-bit gather rate then
-measures as below, in the four-state simulator, at the index-beat limit of
-13 of release 1.2 and, for comparison, at the limit of 12 of releases 1.0
-and 1.1.
-The last row is the workload as listed, with X from 0 to 3.
+measures as below, in the four-state simulator, with the index-beat limit
+of section 2.3 of the Interface Specification and, for comparison, with
+the fixed limits of 13 (release 1.2) and 12 (releases 1.0 and 1.1). The
+last row is the workload as listed, with X from 0 to 3.
 
-============ ============ ============ ===============
-X            Limit 13     Limit 12     16 / (31 + X)
-============ ============ ============ ===============
-0            0.485        0.463        0.516
-1            0.461        0.463        0.500
-2            0.485        0.457        0.485
-3            0.471        0.444        0.471
-4            0.457        0.457        0.457
-5            0.444        0.444        0.444
-6            0.432        0.432        0.432
-0 to 3       0.471        0.446        -
-============ ============ ============ ===============
+============ ============ ============ ============ ===============
+X            Section 2.3  Fixed 13     Fixed 12     16 / (31 + X)
+============ ============ ============ ============ ===============
+0            0.485        0.485        0.463        0.516
+1            0.471        0.461        0.463        0.500
+2            0.485        0.485        0.457        0.485
+3            0.471        0.471        0.444        0.471
+4            0.457        0.457        0.457        0.457
+5            0.444        0.444        0.444        0.444
+6            0.432        0.432        0.432        0.432
+0 to 3       0.473        0.471        0.446        -
+============ ============ ============ ============ ===============
 
 Where the index probe of section 1 is built in, every run prints three
 more figures before its verdict, and a note line for each slice with its
-own counts. The probe's limit is that of the register-file control: 12 in
-the released bench, 13 in the ECO's copy, whose bench patch changes it with
-the RTL. Its figures are named after the limit and the one below it, and
-are given here for the ECO's copy.
+own counts. The probe counts a slice's index beats held, accepted and not
+yet covered by returned credits, against 13, the most that the limit of
+section 2.3 allows (at one indexed credit a cycle). Its figures are named
+after that limit and the one below it.
 
 =========================== =====================================================
 Figure                      Measured
 =========================== =====================================================
 ``index_held_12_cycles``    Cycles in which some slice has 12 index beats held
-                            (the register-file control's ``index_held``)
 ``index_held_13_cycles``    Cycles in which some slice has 13 index beats held
 ``idx_spill_writes``        Index beats written into the IDX, four slices together
 =========================== =====================================================
 
-The gather run fails when no slice reaches the limit, 13 beats held in
-release 1.2 (section 2.3 of the Interface Specification). The runs of the
-list gave the counts below in the four-state simulator. The runs not shown
-have no cycle with 12 or 13 beats held and write nothing into the IDX.
-With the probe left at 13 on the RTL of 12, the gather run fails that
-check, as it must. The released bench, with the probe at 12, reaches 12
-beats held in 628 cycles of the gather run. Built as in section 6,
-the bench gives the same workload counts, and 142 and 509 cycles in the
-gather run, whose traffic differs slightly between the two simulators.
+The gather run fails when no slice reaches 13 beats held. The runs of the
+list gave the counts below in the four-state simulator, with the limit of
+section 2.3 and with the fixed limit of 13 of release 1.2. The runs not
+shown have no cycle with 12 or 13 beats held and write nothing into the
+IDX. With the limit of section 2.3 only the gather run reaches 12 and 13
+beats held, in 2 and 10 cycles. Built as in section 6, the bench gives the
+same workload and gather counts.
 
-========================================= ======= ======= ====== ======= ======
-Run                                       Limit 13                Limit 12
------------------------------------------ ---------------------- --------------
-\                                         12 held 13 held IDX    12 held IDX
-========================================= ======= ======= ====== ======= ======
-``+test=workload``                        2       0       2024   0       2024
-``+test=ordering +seed=1``                350     2257    644    2107    576
-``+test=ordering +seed=2``                42      763     396    346     328
-``+test=ordering +seed=3 +scan_noise=1``  361     2225    616    1985    544
-``+test=gather``                          136     572     4512   628     4512
-``+test=resets``                          120     1134    544    1143    520
-========================================= ======= ======= ====== ======= ======
+========================================= ======= ======= ====== ======= ======= ======
+Run                                       Section 2.3             Fixed 13
+----------------------------------------- ---------------------- ----------------------
+\                                         12 held 13 held IDX    12 held 13 held IDX
+========================================= ======= ======= ====== ======= ======= ======
+``+test=workload``                        0       0       1948   2       0       2024
+``+test=ordering +seed=1``                0       0       541    350     2257    644
+``+test=ordering +seed=2``                0       0       492    42      763     396
+``+test=ordering +seed=3 +scan_noise=1``  0       0       488    361     2225    616
+``+test=gather``                          2       10      4420   136     572     4512
+``+test=resets``                          0       0       424    120     1134    544
+========================================= ======= ======= ====== ======= ======= ======
 
 A load holds its registers and its load entry until its last beat, so no
 rate of loads can exceed 32 divided by the latency from acceptance to last
@@ -557,6 +555,10 @@ Branch coverage           97.5%                 96.5%
 Mutants caught, all       28 of 30              28 of 30
 Mutants caught, control   18 of 20              20 of 20
 ========================= ===================== =====================
+
+The top's coverage and mutant run on the RTL with the index-beat limit of
+section 2.3 of the Interface Specification gives the same figures and the
+same surviving mutants.
 
 No coverage exclusion is in use. The branches not reached are the arms of
 the assertion blocks that wait out the first cycles after reset, the test
