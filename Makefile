@@ -114,7 +114,7 @@ include tools/Makefile.inc
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model bench synth-slice synth-top synth-eco flow-slice views-slice flow-top flow-eco flat-timing clock-report early early-vlsq_slice \
+.PHONY: help model bench synth-slice synth-top flow-slice views-slice flow-top flat-timing clock-report early early-vlsq_slice \
         early-coronet_vlsq signoff ci ci-tests bench-vlsq_slice bench-coronet_vlsq mutants \
         mutants-vlsq_slice mutants-coronet_vlsq \
         $(foreach level,$(LEVELS),equiv-$(level))
@@ -134,13 +134,11 @@ endif
 
 synth-slice: build/vlsq_slice/synth/synth.v
 synth-top: build/coronet_vlsq/synth/synth.v
-synth-eco: build/coronet_vlsq_eco/synth/synth.v
 
-# Layout of each level as far as detailed routing, and the released top
-# with the ECO patched in
+# Layout of each level as far as detailed routing, the top's with its
+# timing ECO
 flow-slice: vlsq_slice-route
 flow-top: coronet_vlsq-eco
-flow-eco: coronet_vlsq_eco-final
 
 # The slice's abstract and timing views, which the top's synthesis and
 # layout read
@@ -175,16 +173,14 @@ ci-tests:
 # slice's Liberty only if it exists when make starts; in the other order the
 # top was synthesized twice.
 CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice flow-slice views-slice synth-top \
-            flow-top synth-eco flow-eco check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq \
-            equiv-coronet_vlsq_eco eco-frozen-check
+            flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 # Setup at SS, hold at FF and router markers of both levels after routing
-# (the top after its timing ECO and the functional ECO), held to
-# signoff/pending
+# (the top after its timing ECO), held to signoff/pending
 LAST_STAGE_vlsq_slice   := routed
-LAST_STAGE_coronet_vlsq := function
+LAST_STAGE_coronet_vlsq := eco
 
 .PHONY: check-flow
 check-flow:
