@@ -47,48 +47,6 @@ MACRO_LEFS_vlsq_slice   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM
 MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(wildcard $(SLICE_VIEWS)/vlsq_slice_slow.lib)
 MACRO_LEFS_coronet_vlsq := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(wildcard $(SLICE_VIEWS)/vlsq_slice.lef)
 
-# -----------------------------------------------------------------------------
-# ECO
-# -----------------------------------------------------------------------------
-
-# The released sources stay as they are, so that make rebuilds the released
-# layout. An ECO's RTL and bench changes are patches in eco/, which make
-# applies to a copy of the sources in build/eco/src. The changed top,
-# coronet_vlsq_eco, is synthesized and tested from that copy, and its layout
-# is the released top's with the difference of the two netlists patched in.
-ECO_LEVELS    := coronet_vlsq_eco
-ECO_SOURCES   := build/eco/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-BENCH_SOURCES := $(sort $(wildcard tb/*.sv)) tb/bench.f $(wildcard rtl/models/*.sv) tests/cases/ref_cases.hex
-ECO_COPIED     = $(RTL_coronet_vlsq) $(BENCH_SOURCES)
-
-$(ECO_SOURCES)/applied: $(call stamp,eco-sources,$(RTL_coronet_vlsq) $(BENCH_SOURCES) $(ECO_PATCHES),)
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp --parents $(ECO_COPIED) $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
-	done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/applied
-
-DESIGN_coronet_vlsq_eco        := coronet_vlsq
-RTL_coronet_vlsq_eco           := $(addprefix $(ECO_SOURCES)/,$(RTL_coronet_vlsq))
-SYNTH_INPUTS_coronet_vlsq_eco  := $(RTL_coronet_vlsq) $(ECO_PATCHES)
-SYNTH_SOURCES_coronet_vlsq_eco := $(ECO_SOURCES)/applied
-RESETS_coronet_vlsq_eco        := $(RESETS_coronet_vlsq)
-CLOCKS_coronet_vlsq_eco        := $(CLOCKS_coronet_vlsq)
-BOXES_coronet_vlsq_eco         := $(BOXES_coronet_vlsq)
-MACRO_LIBS_coronet_vlsq_eco    := $(MACRO_LIBS_coronet_vlsq)
-MACRO_LEFS_coronet_vlsq_eco    := $(MACRO_LEFS_coronet_vlsq)
-
-# The top's shift test runs on the patched netlist, whose chains are the
-# released top's
-SCAN_NETLIST_coronet_vlsq := build/coronet_vlsq_eco/layout/final.v
-SCAN_LAYOUTS_coronet_vlsq := build/coronet_vlsq_eco/layout/final.def build/vlsq_slice/layout/final.def
-
 # Netlists and constraints handed to the layout
 SLICE_NETLIST  := $(PROJECT_ROOT)/build/vlsq_slice/synth/synth.v
 SLICE_FLOW_SDC := $(PROJECT_ROOT)/constraints/vlsq_slice/flow.sdc
@@ -295,22 +253,17 @@ doc-tables-selftest:
 
 # Each level's sign-off writes its final netlist, parasitics and report under
 # its own folder, and the checks below read them from there
-# The checks judge the released top, which is the base top with its ECO
-SIGNOFF_JOBS_vlsq_slice        ?= 4
-SIGNOFF_JOBS_coronet_vlsq_pair ?= 6
-SIGNOFF_OUT_vlsq_slice         ?= build/signoff/vlsq_slice
-SIGNOFF_OUT_coronet_vlsq       ?= build/signoff/coronet_vlsq
-SIGNOFF_OUT_coronet_vlsq_eco   ?= build/signoff/coronet_vlsq_eco
-SIGNOFF_OUT_vlsq_slice_eco     ?= build/signoff/vlsq_slice_eco
-SIGNOFF_CHECKS_OUT             ?= build/signoff/checks
-SLICE_OUT                       = $(SIGNOFF_OUT_vlsq_slice)
-SLICE_ECO_OUT                   = $(SIGNOFF_OUT_vlsq_slice_eco)
-BASE_OUT                        = $(SIGNOFF_OUT_coronet_vlsq)
-TOP_OUT                         = $(SIGNOFF_OUT_coronet_vlsq_eco)
+SIGNOFF_JOBS_vlsq_slice   ?= 4
+SIGNOFF_JOBS_coronet_vlsq ?= 12
+SIGNOFF_OUT_vlsq_slice    ?= build/signoff/vlsq_slice
+SIGNOFF_OUT_coronet_vlsq  ?= build/signoff/coronet_vlsq
+SIGNOFF_CHECKS_OUT        ?= build/signoff/checks
+SLICE_OUT                  = $(SIGNOFF_OUT_vlsq_slice)
+TOP_OUT                    = $(SIGNOFF_OUT_coronet_vlsq)
 
 SIGNOFF_MODES   := func mbist shift capture
 SIGNOFF_STEPS   := flat-timing slice-budgets slvt-share final-floorplan ir-share \
-                   scan-sim-vlsq_slice scan-sim-coronet_vlsq mem-paths eco-frozen-check
+                   scan-sim-vlsq_slice scan-sim-coronet_vlsq mem-paths
 FLAT_MACRO_LIBS := $(MACRO_LIBS_vlsq_slice) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # $(call need_files,STEP,FILES) stops a step that lacks an input
@@ -320,52 +273,43 @@ need_files = for file in $(2); do test -s $$file || { echo "$(1) cannot run: $$f
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-# Every level from a clean build to GDS, the released top with its ECO,
-# sign-off of each, then the project's own checks on the slice and the
-# patched top. The slice is signed off twice, under the released top's
-# bench and under the ECO's, since its bench is the top's. Both run beside
-# the top's layout, which needs only the slice's routed views. The top's
-# sign-offs start once the slice's have ended: their levels check needs the
-# slice's report with its verdict, and found none when both ran side by
-# side (top-release-a). The base top and the patched top are signed off
-# side by side, each with half the jobs. The slice's views are written
-# before the top's make starts, because the top's synthesis takes the
-# slice's Liberty only if it exists when make reads this file; from a clean
-# checkout the top was otherwise synthesized without it and built again by
-# the checks that followed. Every step runs, and the summary fails unless
-# each run gives SIGNOFF PASS and each check passes. A miss listed in
-# signoff/pending as signoff-step-NAME shows as OPEN, and a listed step
-# that passes fails. SIGNOFF_FLAGS passes --release or --record to every
-# run; each run's console output goes to build/signoff/NAME.log.
+# Every level from a clean build to GDS, sign-off of each, then the project's
+# own checks on the slice and the top. The slice's sign-off runs beside the
+# top's layout, since the top needs only the slice's routed views. The top's
+# sign-off starts once the slice's has ended: its levels check needs the
+# slice's report with its verdict, and found none when both ran side by side
+# (top-release-a). Alone on the machine, the top's run takes the jobs of two
+# runs side by side. The slice's views are written before the top's make
+# starts, because the top's synthesis takes the slice's Liberty only if it
+# exists when make reads this file; from a clean checkout the top was
+# otherwise synthesized without it and built again by the checks that
+# followed. Every step runs, and the summary fails unless each level gives
+# SIGNOFF PASS and each check passes. A miss listed in signoff/pending as
+# signoff-step-NAME shows as OPEN, and a listed step that passes fails.
+# SIGNOFF_FLAGS passes --release or --record to both runs; each run's
+# console output goes to build/signoff/NAME.log.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory vlsq_slice-final
-	$(MAKE) --no-print-directory $(SLICE_VIEWS)/vlsq_slice.lef eco-sources
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/vlsq_slice.lef
 	mkdir -p build/signoff
 	{ signoff run signoff/vlsq_slice.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_OUT) \
 	    > build/signoff/vlsq_slice.log 2>&1 || true; } & \
 	slice_run=$$!; \
-	{ signoff run signoff/vlsq_slice_eco.toml -j $(SIGNOFF_JOBS_vlsq_slice) $(SIGNOFF_FLAGS) --out $(SLICE_ECO_OUT) \
-	    > build/signoff/vlsq_slice_eco.log 2>&1 || true; } & \
-	slice_eco_run=$$!; \
-	$(MAKE) --no-print-directory coronet_vlsq_eco-final; top_built=$$?; \
-	wait $$slice_run $$slice_eco_run; \
+	$(MAKE) --no-print-directory coronet_vlsq-final; top_built=$$?; \
+	wait $$slice_run; \
 	if [ $$top_built -eq 0 ]; then \
-	  { signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq_pair) $(SIGNOFF_FLAGS) --out $(BASE_OUT) \
-	      > build/signoff/coronet_vlsq.log 2>&1 || true; } & \
-	  signoff run signoff/coronet_vlsq_eco.toml -j $(SIGNOFF_JOBS_coronet_vlsq_pair) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
-	    > build/signoff/coronet_vlsq_eco.log 2>&1 || true; \
-	  wait; \
+	  signoff run signoff/coronet_vlsq.toml -j $(SIGNOFF_JOBS_coronet_vlsq) $(SIGNOFF_FLAGS) --out $(TOP_OUT) \
+	    > build/signoff/coronet_vlsq.log 2>&1 || true; \
 	fi
-	tail -n 3 build/signoff/vlsq_slice.log build/signoff/vlsq_slice_eco.log build/signoff/coronet_vlsq.log \
-	  build/signoff/coronet_vlsq_eco.log
+	tail -n 3 build/signoff/vlsq_slice.log build/signoff/coronet_vlsq.log
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_CHECKS_OUT)
 	: > $(SIGNOFF_CHECKS_OUT)/summary.txt
-	for out in $(SLICE_OUT) $(SLICE_ECO_OUT) $(BASE_OUT) $(TOP_OUT); do \
+	for out in $(SLICE_OUT) $(TOP_OUT); do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$out/report.json 2>/dev/null); \
 	  printf '%-4s %-22s SIGNOFF %s\n' $$( [ "$$verdict" = PASS ] && echo PASS || echo FAIL) \
 	    $$(basename $$out) "$${verdict:-not run}" | tee -a $(SIGNOFF_CHECKS_OUT)/summary.txt; \
@@ -509,7 +453,7 @@ final-floorplan:
 	failed=0; \
 	python3 scripts/check_floorplan.py --level vlsq_slice --def build/vlsq_slice/layout/final.def \
 	  --config flow/vlsq_slice/config.mk --chains build/vlsq_slice/layout/scan_chains.txt || failed=1; \
-	python3 scripts/check_floorplan.py --level coronet_vlsq --def $(ECO_LAYOUT)/final.def \
+	python3 scripts/check_floorplan.py --level coronet_vlsq --def build/coronet_vlsq/layout/final.def \
 	  --config flow/coronet_vlsq/config.mk --chains build/coronet_vlsq/layout/scan_chains.txt \
 	  --lef $(SLICE_VIEWS)/vlsq_slice.lef || failed=1; \
 	exit $$failed
@@ -546,7 +490,7 @@ SELFTEST_OUT := build/signoff/selftest
 .PHONY: signoff-selftest selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
         mem-paths-selftest
 signoff-selftest: selftest-slvt selftest-ir selftest-budgets selftest-flat selftest-floorplan \
-                  mem-paths-selftest eco-frozen-selftest
+                  mem-paths-selftest
 
 selftest-slvt:
 	mkdir -p $(SELFTEST_OUT)
@@ -680,12 +624,6 @@ HANDOFF      := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typical fast
 
-# The top is handed off as released, with its ECO
-HANDOFF_LAYOUT_vlsq_slice   = $(vlsq_slice_LAYOUT)
-HANDOFF_LAYOUT_coronet_vlsq = $(ECO_LAYOUT)
-HANDOFF_DB_vlsq_slice       = $(vlsq_slice_RESULTS)/6_final.odb
-HANDOFF_DB_coronet_vlsq     = $(ECO_RESULTS)/6_final.odb
-
 HANDOFF_MACRO_LIBS_vlsq_slice   := $(MACRO_LIBS_vlsq_slice)
 HANDOFF_MACRO_LIBS_coronet_vlsq := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                    $(HANDOFF)/vlsq_slice/vlsq_slice_CORNER.lib
@@ -703,25 +641,25 @@ HANDOFF_ARC_OUTPUTS := sts_idle tcm_req_valid vrf_ld_data[9] vrf_ld_err
 HANDOFF_ARCS := $(foreach side,view flat,$(foreach corner,slow fast,$(HANDOFF_WORK)/vlsq_slice/arcs_$(side)_$(corner).tsv))
 
 define handoff_level
-$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) &: $$(HANDOFF_LAYOUT_$(1))/final.def \
+$(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1))) &: $$($(1)_LAYOUT)/final.def \
   flow/scripts/handoff_abstract.tcl flow/scripts/handoff_views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/kit_libs.tcl \
   $(wildcard constraints/$(1)/*.sdc) $(if $(filter coronet_vlsq,$(1)),$(HANDOFF_SLICE_LIBS))
 	$$(need_tools)
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $$(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $$(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
-	VIEW_LEVEL=$(1) IN_DB=$$(HANDOFF_DB_$(1)) OUT_DIR=$(HANDOFF)/$(1) LAYOUT_FACTS=$(HANDOFF_WORK)/$(1)/layout.tsv \
+	cp $$($(1)_LAYOUT)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $$($(1)_LAYOUT)/final.v $(HANDOFF)/$(1)/$(1).v
+	VIEW_LEVEL=$(1) IN_DB=$$($(1)_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF)/$(1) LAYOUT_FACTS=$(HANDOFF_WORK)/$(1)/layout.tsv \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner IN_DB=$$(HANDOFF_DB_$(1)) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner IN_DB=$$($(1)_RESULTS)/6_final.odb \
 	  OUT_DIR=$(HANDOFF)/$(1) MACRO_LIBS="$$(subst CORNER,$$$$corner,$(HANDOFF_MACRO_LIBS_$(1)))" \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$$$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1)/$$$$corner.log; exit 1; }; \
 	done
 	for mode in $(SIGNOFF_MODES); do \
-	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_MODE=$$$$mode IN_DB=$$(HANDOFF_DB_$(1)) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) VIEW_LEVEL=$(1) VIEW_MODE=$$$$mode IN_DB=$$($(1)_RESULTS)/6_final.odb \
 	  IN_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef OUT_SDC=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
 	  MACRO_LIBS="$$(subst CORNER,slow,$(HANDOFF_MACRO_LIBS_$(1)))" \
 	  $$(PNR) -exit -threads $$(THREADS) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$$$mode.log 2>&1 \
