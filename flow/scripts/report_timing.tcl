@@ -21,7 +21,7 @@ read_db $::env(IN_DB)
 # as sign-off reads them
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
-if { $::env(STAGE) in {routed eco function} } {
+if { $::env(STAGE) in {routed eco} } {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
