@@ -2,6 +2,9 @@
 Coronet-VLSQ functional ECO procedure
 =====================================
 
+The functional ECO stage of release 1.2 and its make targets run at commit
+f05a5b5, and they are not part of the build from release 1.3 on.
+
 1. Method
 =========
 
