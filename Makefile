@@ -253,8 +253,10 @@ doc-tables-selftest:
 
 # Each level's sign-off writes its final netlist, parasitics and report under
 # its own folder, and the checks below read them from there
+# A top run's timing jobs take 2 to 3 GB each, so 8 of them stay inside
+# the machine's 47 GB beside the slice's last groups
 SIGNOFF_JOBS_vlsq_slice   ?= 4
-SIGNOFF_JOBS_coronet_vlsq ?= 12
+SIGNOFF_JOBS_coronet_vlsq ?= 8
 SIGNOFF_OUT_vlsq_slice    ?= build/signoff/vlsq_slice
 SIGNOFF_OUT_coronet_vlsq  ?= build/signoff/coronet_vlsq
 SIGNOFF_CHECKS_OUT        ?= build/signoff/checks
