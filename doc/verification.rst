@@ -572,8 +572,8 @@ Run                                       Section 2.3             Fixed 13
 ``+test=workload``                        0       0       1948   2       0       2024
 ``+test=ordering +seed=1``                0       0       541    350     2257    644
 ``+test=ordering +seed=2``                0       0       492    42      763     396
-``+test=ordering +seed=3 +scan_noise=1``  0       0       488    361     2225    616
-``+test=gather``                          2       10      4420   136     572     4512
+``+test=ordering +seed=3 +scan_noise=1``  0       0       734    486     2318    796
+``+test=gather``                          2       10      8276   1472    1239    8368
 ``+test=resets``                          0       0       424    120     1134    544
 ========================================= ======= ======= ====== ======= ======= ======
 
