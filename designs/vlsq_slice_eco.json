@@ -52,7 +52,7 @@
       "+test=forward",
       "+test=intervals",
       "+test=errors",
-      "+test=bist +sram_defect=u_slice1.u_sdb.u_ram_high.u_macro +sram_bridge=u_slice1.u_lrb.u_ram_high.u_macro",
+      "+test=bist +sram_defect=u_slice1.u_lrb.u_ram_high.u_macro",
       "+test=bist",
       "+test=resets",
       "+test=bist +sram_defect=u_slice3.u_sdb.u_ram_low.u_macro +sram_bridge=u_slice2.u_idx.u_ram.u_macro"
