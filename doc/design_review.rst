@@ -135,11 +135,17 @@ small routed blocks of the kit to show the layout findings.
        trip, repeats a BIST start or leaves the ring side waiting. Results
        cleared by ``rst_n`` can be read while they change.
      - medium
-     - Each domain's reset is synchronized into the other and aborts both
-       halves with ``LOST_WRITE``. Results live in ring-domain registers.
-       Minimum reset lengths cover the round trip.
+     - Each domain's reset is synchronized into the other. The core
+       acknowledges every ``CONTROL`` transfer, also in reset, with whether
+       it acted on it, so both halves count a transfer that a core reset
+       meets as done or as lost with ``LOST_WRITE``. The BIST controller
+       keeps its result request, fail flags and an owed abort through a
+       core reset until the ring side acknowledges them. Results live in
+       ring-domain registers. Minimum reset lengths cover the round trip.
      - ``test=resets`` at the minimum lengths in each cycle of a ring
-       transfer.
+       transfer, and a start swept across a core reset. The defect runs
+       with core resets swept across the end of a test and second starts
+       as it reports. ``test=bist`` with core resets after a ring reset.
    * - 14
      - A TCM error response on a load reached the register file as good
        data, and on a store was dropped.
@@ -190,8 +196,11 @@ small routed blocks of the kit to show the layout findings.
      - high
      - While a gather ready to issue needs an IDX read, index beats are
        held off and the read goes first, until the backlog fits the
-       holding registers again.
-     - ``test=gather`` stream with a 20-cycle credit stall.
+       holding registers again. The index-beat hold follows each slice's
+       rate of indexed credits, so the waiting beats fit the holding
+       registers at every gather rate.
+     - ``test=gather`` stream with a 20-cycle credit stall, and 8-bit
+       gather streams before and after one.
    * - 20
      - In scan capture the ring flops run on ``clk`` and launch into core
        flops on the same edge. No mode times these paths, so a hold miss
