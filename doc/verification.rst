@@ -243,9 +243,9 @@ Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
 and a watchdog ends it with ``BENCH FAIL`` otherwise. Sign-off allows
 twelve runs, and all twelve are used. Sign-off counts their processor
-time, 31.1 s together in the top's build and 34.0 s in the slice's,
+time, 34.4 s together in the top's build and 33.8 s in the slice's,
 against the 40 s that it aims at. The four-state simulator runs all twelve
-in 40 s. The BIST tests around the report and the resets take most of it,
+in 41 s. The BIST tests around the report and the resets take most of it,
 because each test they cut or watch runs for about 5,200 cycles. The runs
 are listed below with the findings of the Design Review Table that they
 cover.
@@ -659,12 +659,28 @@ The top's coverage and mutant run on the RTL with the index-beat limit of
 section 2.3 of the Interface Specification gives the same figures and the
 same surviving mutants.
 
-No coverage exclusion is in use. The branches not reached are the arms of
-the assertion blocks that wait out the first cycles after reset, the test
-arm of the clock multiplexer, the BIST compare of the descriptor-table
-collars when they fail, and three arms of the BIST controller (a start
-written while it reports, the report's wait for the ring side and the
-default state).
+The runs as section 3 now lists them, with the BIST tests around the
+report and the resets, the scan shift and the 8-bit gather streams, give
+the figures below on the RTL that passes them. The surviving mutants are
+those of the table at the end of this section.
+
+========================= ===================== =====================
+Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
+========================= ===================== =====================
+Line coverage             99.9% (2360 of 2363)  99.8% (980 of 982)
+Branch coverage           99.6% (760 of 763)    99.7% (321 of 322)
+Mutants caught, all       28 of 30              28 of 30
+Mutants caught, control   19 of 20              20 of 20
+========================= ===================== =====================
+
+No coverage exclusion is in use. With the earlier runs the branches not
+reached were the arms of the assertion blocks that wait out the first
+cycles after reset, the test arm of the clock multiplexer, the BIST
+compare of the descriptor-table collars when they fail, and three arms of
+the BIST controller (a start written while it reports, the report's wait
+for the ring side and the default state). The runs now reach all of these
+but the compare of the descriptor-table collars, the report's wait and the
+default state.
 
 At the limit of 13 the forward-start term of the LRB side's open condition
 in the register-file control, stuck at 1, first survived every run. At the
