@@ -161,8 +161,8 @@ check-flow:
 # and DOC_CHECKS_COMMIT name the run that made it.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
-DOC_TOP_RUN    ?= top-lay-11 (commit f62600b)
-DOC_SLICE_RUN  ?= slice-lay-11 (commit f62600b)
+DOC_TOP_RUN    ?= top-lay-13 (commit cb7880f)
+DOC_SLICE_RUN  ?= slice-lay-13 (commit cb7880f)
 DOC_MACRO_LEFS := $(MACRO_LEFS_vlsq_slice) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefix --lef ,$(DOC_MACRO_LEFS)) \

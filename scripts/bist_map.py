@@ -418,9 +418,10 @@ def document(rows, arguments, defect_runs):
         "bit, and sets ``BIST_BUSY``.",
         "Keep ``vrf_ld_ready`` high until the queued loads have left, because the test waits until the "
         "block is idle before it selects the collars (Interface Specification, section 7).",
-        "Read ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1. A test takes about 5,200 "
-        "``clk`` cycles once the block is idle, 5,120 of them for March C- (10 operations on each of 256 "
-        "rows for each of two backgrounds).",
+        "Read ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1. On an idle block ``BIST_BUSY`` "
+        "clears 438 to 440 ``ring_clk`` cycles (5,203 to 5,227 ``clk`` cycles) after the data byte of the "
+        "start has entered the node, 5,120 ``clk`` cycles of them for March C- (10 operations on each of "
+        "256 rows for each of two backgrounds).",
         "If ``BIST_REFUSED`` is 1, the start was refused or a core reset aborted the test, and the fail "
         "bits hold no result.",
         "Otherwise read ``BIST_FAIL0`` to ``BIST_FAIL2``. A macro whose bit is 0 passed.",
