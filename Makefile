@@ -171,8 +171,8 @@ SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 
 DOC_CHECKS        ?= $(SIGNOFF_CHECKS_OUT)
 DOC_SLICE_TIMING  ?= $(SLICE_OUT)/timing
-DOC_CHECKS_RUN    ?= checks-12
-DOC_CHECKS_COMMIT ?= f62600b
+DOC_CHECKS_RUN    ?= checks-13
+DOC_CHECKS_COMMIT ?= cb7880f
 TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) \
                   --modes $(SIGNOFF_MODES) --run "$(DOC_CHECKS_RUN)" --commit "$(DOC_CHECKS_COMMIT)"
 
