@@ -902,32 +902,26 @@ FF          0.64 ps       1.49 ps
 10.5 Changes for the integrator
 -------------------------------
 
-Release 1.1 lays both levels out again, because the slice's BIST collars
-are built from kit cells. Every view of both levels changes, but no port,
-pin position, die size, supply pin or mode does, and the slice's LEF keeps
-its size and pins. Release 1.2 patches the top alone. Its views differ from
-release 1.1's as listed below, and the slice's views are release 1.1's.
+Release 1.3 lays the top out again from its changed RTL, and the slice is
+unchanged. Against release 1.2 the views differ as listed below.
 
 ================================ ==========================================================
-View                             Change in release 1.2
+View                             Change in release 1.3
 ================================ ==========================================================
-``coronet_vlsq.v``               19 cells added (``eco_cell_1`` to ``eco_cell_19``), 12
-                                 removed, all in the cone of ``u_vrf_ctrl.vrf_st_ready``
-``coronet_vlsq.gds``             The same cells, the wires of 61 changed nets, 3 other nets
-                                 moved by the router and 26 fillers replaced
-``coronet_vlsq_CORNER.spef``     The changed nets
-``coronet_vlsq_CORNER.lib``      Arcs through the register-file control's ready path
-``coronet_vlsq.lef``             None, the file is the same
-``coronet_vlsq_MODE.sdc``        The reference register of the port delays, the one whose
-                                 clock arrives nearest the mean, which another register
-                                 became after the new extraction. Every delay and
-                                 exception is the same.
-``vlsq_slice.*``                 None
+``coronet_vlsq.v``               A new netlist (51,162 cells at synthesis)
+``coronet_vlsq.gds``             A new layout, with the same outline, pins and supply grid
+``coronet_vlsq_CORNER.spef``     Every net
+``coronet_vlsq_CORNER.lib``      Every arc, from the new layout
+``coronet_vlsq.lef``             The obstructions of the new layout. The pins, their
+                                 positions and the outline are those of release 1.2.
+``coronet_vlsq_MODE.sdc``        Written again for the new layout from the same
+                                 constraints
+``vlsq_slice.*``                 None, the slice's layout is that of release 1.1
 ================================ ==========================================================
 
-Sign-off's frozen check confirms that no other cell moved and that the
-clock tree, ports, pins, pin order and outline are those of release 1.1
-(ECO procedure, section 3).
+No port, pin position, die size, supply pin or mode changes. The BIST
+procedure is that of the BIST Index Map, section 2, which now gives its
+duration in cycles.
 
 11 What is not checked
 ======================
