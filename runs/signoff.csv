@@ -1,26 +1,29 @@
 name,figure,value
 coronet_vlsq,bench_access_rate,1
-coronet_vlsq,bench_cycles,2664
+coronet_vlsq,bench_cycles,2655
 coronet_vlsq,bench_forward_latency_cycles,8
-coronet_vlsq,bench_gather32_rate,0.446
+coronet_vlsq,bench_gather32_rate,0.473
+coronet_vlsq,bench_gather8_rate,0.5
+coronet_vlsq,bench_gather8_rate_after_stall,0.5
+coronet_vlsq,bench_gather8_rate_before_stall,0.5
 coronet_vlsq,bench_gather_rate,1
 coronet_vlsq,bench_gather_rate_after_stall,1
 coronet_vlsq,bench_gather_rate_before_stall,1
 coronet_vlsq,bench_load_rate,1
 coronet_vlsq,bench_strided8_rate,0.5
-coronet_vlsq,cell_area_um2,11197.7
+coronet_vlsq,cell_area_um2,11151.1
 coronet_vlsq,core_area_um2,140090
 coronet_vlsq,die_area_um2,141390
-coronet_vlsq,excepted_endpoints,380
+coronet_vlsq,excepted_endpoints,388
 coronet_vlsq,exceptions,19
-coronet_vlsq,hold_slack_ns,0.004911
+coronet_vlsq,hold_slack_ns,0.011297
 coronet_vlsq,max_delays_ns,5.84175
 coronet_vlsq,period_ns,0.84175
-coronet_vlsq,power_mw,380.723
-coronet_vlsq,setup_slack_ns,0.028574
-coronet_vlsq,synth_cells,51400
-coronet_vlsq,timed_endpoints,142650
-coronet_vlsq,wire_length_um,755143
+coronet_vlsq,power_mw,46.2257
+coronet_vlsq,setup_slack_ns,0.033834
+coronet_vlsq,synth_cells,51162
+coronet_vlsq,timed_endpoints,142970
+coronet_vlsq,wire_length_um,740746
 coronet_vlsq_eco,bench_access_rate,1
 coronet_vlsq_eco,bench_cycles,2648
 coronet_vlsq_eco,bench_forward_latency_cycles,8
@@ -44,9 +47,12 @@ coronet_vlsq_eco,synth_cells,51370
 coronet_vlsq_eco,timed_endpoints,142650
 coronet_vlsq_eco,wire_length_um,755523
 vlsq_slice,bench_access_rate,1
-vlsq_slice,bench_cycles,2664
+vlsq_slice,bench_cycles,2655
 vlsq_slice,bench_forward_latency_cycles,8
-vlsq_slice,bench_gather32_rate,0.446
+vlsq_slice,bench_gather32_rate,0.473
+vlsq_slice,bench_gather8_rate,0.5
+vlsq_slice,bench_gather8_rate_after_stall,0.5
+vlsq_slice,bench_gather8_rate_before_stall,0.5
 vlsq_slice,bench_gather_rate,1
 vlsq_slice,bench_gather_rate_after_stall,1
 vlsq_slice,bench_gather_rate_before_stall,1
@@ -60,7 +66,7 @@ vlsq_slice,exceptions,10
 vlsq_slice,hold_slack_ns,0.001989
 vlsq_slice,max_delays_ns,5
 vlsq_slice,period_ns,0.84175
-vlsq_slice,power_mw,83.6359
+vlsq_slice,power_mw,83.6345
 vlsq_slice,setup_slack_ns,0.024169
 vlsq_slice,synth_cells,66511
 vlsq_slice,timed_endpoints,107123
