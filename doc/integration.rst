@@ -16,21 +16,18 @@ inside it. The block's die is 141,390 um2. Each slice is 228.744 by
 routing. The slices stand at y = 4.32 um and x = 6.048 and 242.784 um
 (R0), and x = 601.536 and 838.272 um (mirrored, MY).
 
-Every figure below names the run and commit that produced it. Release 1.2
-is the top of release 1.1 with a functional ECO of its register-file
-control (section 10.5), and the slice of release 1.1. The layouts of
-release 1.1 were built by make from commit f62600b (slice-lay-11 and
-top-lay-11), and a clean clone of 1359eef built the same slice, top and
-patched top DEF files again (clean-11). Their sign-off runs are
-slice-rec-11, slice-eco-rec, top-rec-11 and top-eco-rec, and the slice's runs with the release bars are
-slice-release-11 and slice-eco-release. The hand-off
-views were written from the patched top (handoff-12, section 10), and the
-project's own checks ran on the slice and the patched top (checks-12).
-Figures of release 1.0 name its runs (slice-rel-b, top-rel-b,
+Every figure below names the run and commit that produced it. The layouts
+of release 1.3 were built by make from commit cb7880f (slice-lay-13 and
+top-lay-13). The slice keeps the netlist and layout of release 1.1
+(slice-lay-11, f62600b). Their sign-off runs are slice-rec-13 and
+top-rec-13, and those with the release bars slice-release-13 and
+top-release-13. The hand-off views were written from these layouts
+(handoff-13, section 10), and the project's own checks ran on both
+(checks-13). Sections of these notes that were not renewed since give the
+layout of release 1.0 or 1.1 and name its runs (slice-rel-b, top-rel-b,
 slice-release-b, top-release-b and top-release-c, commit 7bf0727 or
-d16bdf0), and those sections of these notes that were not renewed for
-release 1.1 give release 1.0's layout. Flat timing across both levels and
-the slice's port budgets at the top are given by the generated tables of
+d16bdf0, and top-lay-11, f62600b). Flat timing across both levels and the
+slice's port budgets at the top are given by the generated tables of
 sections 6 and 7. Figures that rest on the SRAM estimates are marked as
 estimates (section 9).
 
@@ -41,16 +38,10 @@ are the worst over the four modes, and power is that of ``func`` at TT
 ================ =============== ============== ============ ======================
 Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
 ================ =============== ============== ============ ======================
-``vlsq_slice``   +24.2           +2.0           83.6         slice-rec-11,
-                                                             f62600b
-``coronet_vlsq`` +28.6           +4.9           380.7        top-rec-11,
-(release 1.1)                                                f62600b
-``coronet_vlsq`` +28.3           +5.9           380.8        top-eco-rec,
-(release 1.2)                                                f62600b
-``vlsq_slice``   +5.4            +6.8           83.2         slice-release-b,
-(release 1.0)                                                7bf0727
-``coronet_vlsq`` +19.5           +6.4           378.5        top-release-b,
-(release 1.0)                                                7bf0727
+``vlsq_slice``   +24.2           +2.0           83.6         slice-rec-13,
+                                                             cb7880f
+``coronet_vlsq`` +33.8           +11.3          TOP_POWER    top-rec-13,
+                                                             cb7880f
 ================ =============== ============== ============ ======================
 
 The top's power is the block's: its own cells and the descriptor table,
@@ -885,15 +876,13 @@ the hold margin that the top's layout keeps at the slice pins.
 10.4 Results
 ------------
 
-``make handoff`` on the build of release 1.2 (handoff-12) gave HANDOFF PASS
-at both levels, the top's views written from its patched layout. The
-largest difference between the slice's Liberty arcs and flat timing of the
-same paths is listed below, with release 1.0's (handoff-b) for comparison.
-The top's views of release 1.1, written the same way from the unpatched
-layout (handoff-base-11), were compared with release 1.2's.
+``make handoff`` on the build of release 1.3 (handoff-13) gave HANDOFF PASS
+at both levels. The largest difference between the slice's Liberty arcs
+and flat timing of the same paths is listed below, with release 1.0's
+(handoff-b) for comparison.
 
 =========== ============= =============
-Corner      Release 1.2   Release 1.0
+Corner      Release 1.3   Release 1.0
 =========== ============= =============
 SS          0.72 ps       1.16 ps
 FF          0.64 ps       1.49 ps

@@ -104,9 +104,9 @@ Beats are taken in dispatch order. A store or scatter takes G data beats,
 and a gather or scatter first takes G index beats, so a scatter takes 2G
 beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
-``8k + 7 : 8k``. Register numbers are taken modulo 32. A beat is accepted only after its descriptor has been
-accepted, so ``vrf_st_ready`` stays low while no dispatched descriptor is
-waiting for a beat. For each slice the control counts the accepted index
+``8k + 7 : 8k``. Register numbers are taken modulo 32. A beat is
+accepted only after its descriptor has been accepted, so ``vrf_st_ready``
+stays low while no dispatched descriptor is waiting for a beat. For each slice the control counts the accepted index
 beats that indexed issue commands with credits returned by that slice do
 not yet cover. ``vrf_st_ready`` is low in front of an index beat while in
 some slice that count reaches 9 plus half the indexed credits the slice
@@ -114,8 +114,7 @@ returned in the last 8 cycles, and it may also drop for one cycle at the
 first beat of any descriptor. The limit is 13 beats while a slice returns
 an indexed credit every cycle, 11 at one credit in two cycles (8-bit
 gathers) and 9 while it returns none, so that the slice's 8 index holding
-registers do not spill into its IDX at any gather rate. Releases 1.0 and
-1.1 held the count at 12 and release 1.2 at 13, whatever the rate. Every
+registers do not spill into its IDX at any gather rate. Every
 byte of a data beat is taken, whatever the element range. Bytes outside the
 range are never written to memory.
 
@@ -414,9 +413,7 @@ register per cycle, and for 32-bit gathers the highest X at which it keeps
 cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
 gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
-The 32-bit gather row rests on the index-beat limit of section 2.3. At the
-fixed limit of 12 of releases 1.0 and 1.1 the stream measured 0.446 gather
-per cycle with X from 0 to 3.
+The 32-bit gather row rests on the index-beat limit of section 2.3.
 
 The workload run of the testbench measures the first and last rows with X
 from 0 to 3, at 1.000 and 0.473. In that run each 32-bit gather took 34

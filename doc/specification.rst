@@ -153,7 +153,7 @@ on their way to the slice and those taken while their credits are still on
 their way back, about four cycles of the slice's indexed credits. The limit
 is therefore 9 beats (``INDEX_LIMIT``) plus half the indexed credits of
 the last 8 cycles, kept in half beats so that the compare reads one
-register. It is 13 at one credit a cycle, as in release 1.2, which 32-bit
+register. It is 13 at one credit a cycle, which 32-bit
 gathers of two registers need, and 11 at the one credit in two cycles of
 8-bit gathers. A fixed limit of 12 or 13 let a backed-up 8-bit gather
 stream keep the set full, so that every arrival forced a spill and refused
