@@ -19,7 +19,7 @@ coronet_vlsq,exceptions,19
 coronet_vlsq,hold_slack_ns,0.011297
 coronet_vlsq,max_delays_ns,5.84175
 coronet_vlsq,period_ns,0.84175
-coronet_vlsq,power_mw,46.2257
+coronet_vlsq,power_mw,380.764
 coronet_vlsq,setup_slack_ns,0.033834
 coronet_vlsq,synth_cells,51162
 coronet_vlsq,timed_endpoints,142970
