@@ -40,7 +40,7 @@ Level            Setup, SS (ps)  Hold, FF (ps)  Power (mW)   Run, commit
 ================ =============== ============== ============ ======================
 ``vlsq_slice``   +24.2           +2.0           83.6         slice-rec-13,
                                                              cb7880f
-``coronet_vlsq`` +33.8           +11.3          TOP_POWER    top-rec-13,
+``coronet_vlsq`` +33.8           +11.3          380.8        top-rec-13,
                                                              cb7880f
 ================ =============== ============== ============ ======================
 

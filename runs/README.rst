@@ -1124,3 +1124,125 @@ figure that the stage does not give.
      - -
      - -
      - `Release 1.1: memory paths and kit-cell collars <memory_paths.rst>`__
+
+   * - drc-retry-13
+     - 4d4e352
+     - coronet_vlsq
+     - sign-off, design rule check alone, before the index-beat hold change
+     - -
+     - -
+     - -
+     - -
+     - 3,031 (M4.W.3)
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - slice-lay-13
+     - cb7880f
+     - vlsq_slice
+     - layout, stages kept (same netlist)
+     - +17.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 11,793
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - top-lay-13
+     - cb7880f
+     - coronet_vlsq
+     - layout to GDS with the timing ECO stage
+     - +28.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 11,151
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - slice-rec-13
+     - f7a35b3, cebde7a
+     - vlsq_slice
+     - sign-off, recorded, in two runs (slice-rec-13a and b)
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - top-rec-13
+     - f7a35b3, cebde7a
+     - coronet_vlsq
+     - sign-off, recorded, in two runs (top-rec-13a and b)
+     - +33.8
+     - 0
+     - +11.3
+     - -
+     - 3,031 (M4.W.3)
+     - 11,151
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - checks-13
+     - 18f9372
+     - both
+     - own checks
+     - +22.5 (flat)
+     - -
+     - +9.5 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - handoff-13
+     - 67374b7
+     - both
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - slice-release-13
+     - 67374b7
+     - vlsq_slice
+     - sign-off, release; SIGNOFF PASS
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - top-power-13
+     - 3429d59
+     - coronet_vlsq
+     - sign-off, power and levels recorded after slice-release-13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - ci-13
+     - 9f794d5
+     - both
+     - CI on a clean clone (15 steps pass), same DEF files
+     - +28.9 (flow)
+     - 0
+     - +11.0 (flow)
+     - 0
+     - 0
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - top-release-13
+     - 3429d59
+     - coronet_vlsq
+     - sign-off, release; fails on the listed drc tool row alone
+     - +33.8
+     - 0
+     - +11.3
+     - -
+     - 3,031 (M4.W.3)
+     - 11,151
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
