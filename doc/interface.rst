@@ -106,9 +106,9 @@ beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
 ``8k + 7 : 8k``. Register numbers are taken modulo 32. A beat is
 accepted only after its descriptor has been accepted, so ``vrf_st_ready``
-stays low while no dispatched descriptor is waiting for a beat. For each slice the control counts the accepted index
-beats that indexed issue commands with credits returned by that slice do
-not yet cover. ``vrf_st_ready`` is low in front of an index beat while in
+stays low while no dispatched descriptor is waiting for a beat. For each
+slice the control counts the accepted index beats that indexed issue
+commands with credits returned by that slice do not yet cover. ``vrf_st_ready`` is low in front of an index beat while in
 some slice that count reaches 9 plus half the indexed credits the slice
 returned in the last 8 cycles, and it may also drop for one cycle at the
 first beat of any descriptor. The limit is 13 beats while a slice returns

@@ -1246,3 +1246,14 @@ figure that the stage does not give.
      - 3,031 (M4.W.3)
      - 11,151
      - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - release-12-clean
+     - f05a5b5
+     - both
+     - make signoff with the release bars from a clean clone; stopped after its slice run was killed by the memory limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__

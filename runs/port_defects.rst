@@ -234,3 +234,7 @@ These were not done or remain weak:
   and got no better tests.
 * Release 1.2's patched top is not mended. Its ECO stage and files run at
   f05a5b5 and are out of the build.
+* No whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone was
+  made for release 1.3. One for release 1.2, from a clean clone of f05a5b5
+  (release-12-clean), lost its slice sign-off to the machine's memory limit
+  while other sign-offs ran, and was stopped.
