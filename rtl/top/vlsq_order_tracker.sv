@@ -238,6 +238,13 @@ module vlsq_order_tracker
   logic         early_ready;
   logic         early_go;
   logic         early_q;
+  logic         held_valid;
+  logic [4:0]   held_entry;
+  logic [1:0]   held_group;
+  logic [L-1:0] held_older;
+  logic         held_take;
+  logic         held_go;
+  logic         held_q;
   logic         forward_go;
 
   // Oldest first: a candidate wins when no older one is a candidate
@@ -255,8 +262,9 @@ module vlsq_order_tracker
   assign any_tcm     = |tcm_candidate_q;
   assign any_forward = |forward_candidate_q;
   assign issue_free  = ~seq_valid | ((seq_beat == seq_last) & credit_ok);
-  assign store_go    = store_candidate_q & issue_free & (prefer_store | ~any_tcm);
-  assign load_go     = any_tcm & issue_free & ~store_go;
+  assign store_go    = store_candidate_q & issue_free & (prefer_store | ~(any_tcm | held_valid));
+  assign held_go     = held_valid & issue_free & ~store_go & ~(|(tcm_candidate_q & held_older));
+  assign load_go     = any_tcm & issue_free & ~store_go & ~held_go;
   assign forward_go  = any_forward & forward_room & ~forward_busy;
 
   // ===========================================================================
@@ -296,8 +304,16 @@ module vlsq_order_tracker
       seq_last     <= '0;
       prefer_store <= 1'b0;
       early_q      <= 1'b0;
+      held_q       <= 1'b0;
+      held_valid   <= 1'b0;
     end else begin
       early_q <= early_go;
+      held_q  <= held_take;
+      if (held_take) begin
+        held_valid <= 1'b1;
+      end else if (held_go) begin
+        held_valid <= 1'b0;
+      end
       if (store_go) begin
         seq_valid    <= 1'b1;
         seq_is_store <= 1'b1;
@@ -310,6 +326,12 @@ module vlsq_order_tracker
         seq_entry    <= tcm_entry;
         seq_beat     <= '0;
         seq_last     <= (2'd1 << tcm_group) - 2'd1;
+      end else if (held_go) begin
+        seq_valid    <= 1'b1;
+        seq_is_store <= 1'b0;
+        seq_entry    <= held_entry;
+        seq_beat     <= '0;
+        seq_last     <= (2'd1 << held_group) - 2'd1;
       end else if (early_go) begin
         seq_valid    <= 1'b1;
         seq_is_store <= 1'b0;
@@ -320,7 +342,7 @@ module vlsq_order_tracker
         seq_valid <= (seq_beat != seq_last);
         seq_beat  <= seq_beat + 2'd1;
       end
-      if (store_candidate_q && any_tcm && issue_free) begin
+      if (store_candidate_q && (any_tcm || held_valid) && issue_free) begin
         prefer_store <= ~prefer_store;
       end
     end
@@ -460,7 +482,32 @@ module vlsq_order_tracker
   assign early_ready = early_valid
                      & (~early_gather | ((ld_index[early_entry] | index_arrives[early_entry])
                                          & (sent_position_copy[0] == early_tail)));
-  assign early_go    = early_ready & issue_free & ~any_tcm & ~store_candidate_q;
+  assign early_go    = early_ready & issue_free & ~any_tcm & ~store_candidate_q & ~held_valid;
+
+  // A load that is ready in stage D but finds the sequencer busy, a store
+  // ready to drain or a candidate in the tracker waits in the held register,
+  // its row marked issued. It goes once no older load is a candidate. From
+  // its row it would go two cycles later at the earliest, and every load
+  // behind it would miss stage D in the same way, so that a gather stream
+  // that once fell behind stayed two cycles behind.
+  assign held_take = early_ready & ~early_go & (~held_valid | held_go);
+
+  always_ff @(posedge clk) begin
+    if (held_take) begin
+      held_entry <= early_entry;
+      held_group <= early_group;
+    end
+  end
+
+  // Loads older than the held one, each dropped when its entry is freed or
+  // written again
+  always_ff @(posedge clk) begin
+    if (held_take) begin
+      held_older <= ld_valid_next;
+    end else begin
+      held_older <= held_older & ~load_row & ~free_now;
+    end
+  end
 
   // ===========================================================================
   // Forward start
@@ -715,7 +762,7 @@ module vlsq_order_tracker
       ld_valid_next[load]   = (ld_valid[load] & ~free_now[load]) | load_row[load];
       ld_forward_next[load] = load_row[load] ? row_forward : ld_forward[load];
       ld_gather_next[load]  = load_row[load] ? (row_kind == KIND_GATHER) : ld_gather[load];
-      ld_issued_next[load]  = load_row[load] ? early_q
+      ld_issued_next[load]  = load_row[load] ? (early_q | held_q)
                                              : (ld_issued[load] | (tcm_select[load] & load_go)
                                                                 | (forward_select[load] & forward_go));
       ld_index_next[load]   = (ld_index[load] & ~free_now[load]) | index_arrives[load];
@@ -878,6 +925,10 @@ module vlsq_order_tracker
         else $error("load row written over a live entry");
       assert (!early_q || (row_valid && !row_is_store && row_entry == seq_entry && !seq_is_store))
         else $error("load issued from stage D has no row written after it");
+      assert (!held_q || (row_valid && !row_is_store && row_entry == held_entry))
+        else $error("held load has no row written after it");
+      assert (!(held_valid && tcm_candidate_q[held_entry]))
+        else $error("held load is also a candidate in the tracker");
       assert (!(retire_q && forward_count[retire_entry_q] != 6'd0))
         else $error("store retired with a forward still to be read");
       assert (sent_level <= 5'd9)
