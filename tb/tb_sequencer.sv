@@ -24,12 +24,14 @@ module tb_sequencer
 );
 
   rng_t  rng;
+  rng_t  pick_rng;
   bit    register_busy[32];
   desc_t offered;
   int    accept_count = 0;
 
   initial begin
     rng = new(seed * 17 + 3);
+    pick_rng = new(seed * 17 + 5);
     disp_valid = 0;
     {disp_kind, disp_width, disp_base, disp_stride, disp_group, disp_vstart, disp_vend, disp_vreg} = '0;
     foreach (register_busy[r])
@@ -37,17 +39,46 @@ module tb_sequencer
     offered = null;
   end
 
-  // Two loads must never be outstanding to one register
+  // Groups of free registers aligned to their size, by first register
+  function automatic void free_groups(int registers, ref int firsts[$]);
+    firsts.delete();
+    for (int first = 0; first < 32; first += registers) begin
+      bit free = 1;
+      for (int r = first; r < first + registers; r++)
+        if (register_busy[r])
+          free = 0;
+      if (free)
+        firsts.push_back(first);
+    end
+  endfunction
+
+  // Two loads must never be outstanding to one register. With
+  // free_registers set, a load waits only until some aligned group is free.
   function automatic bit registers_free(desc_t d);
+    int firsts[$];
     if (d.is_store() || d.malformed())
       return 1;
+    if (free_registers) begin
+      free_groups(d.registers(), firsts);
+      return firsts.size() > 0;
+    end
     for (int b = 0; b < d.registers(); b++)
       if (register_busy[(d.vreg + b) % 32])
         return 0;
     return 1;
   endfunction
 
+  // With free_registers set, the load takes one of the free groups at random
+  // in place of the register it was made with. The pick has a generator of
+  // its own, so that the traffic before it does not change its draws.
   task automatic offer(desc_t d);
+    if (free_registers && !d.is_store() && !d.malformed()) begin
+      int firsts[$];
+      int pick;
+      free_groups(d.registers(), firsts);
+      pick = pick_rng.range(0, firsts.size() - 1);
+      d.vreg = firsts[pick];
+    end
     offered = d;
     disp_valid  <= 1;
     disp_kind   <= 3'(d.kind);

@@ -356,6 +356,7 @@ package vlsq_tb_pkg;
   int        dispatch_gap_pct = 0;
   bit        dispatch_stop    = 0;
   bit        early_beats      = 0;
+  bit        free_registers   = 0;
   int        store_gap_pct    = 0;
   bit        store_hold       = 0;
   int        load_ready_pct   = 100;
