@@ -1658,7 +1658,96 @@ module coronet_vlsq_tb;
         fail($sformatf("8-bit gathers offered one per two cycles run at %0.3f per cycle before a credit stall and %0.3f after it, below 0.5",
                        rate_before, rate_after));
     end
+    run_gather_switch();
     void'(check_memory());
+  endtask
+
+  // ===========================================================================
+  // Run: 32-bit gathers after a 16-bit gather stream
+  // ===========================================================================
+
+  localparam int SWITCH_SETTLE = 600;
+  localparam int SWITCH_WINDOW = 1000;
+
+  // Two gathers stay queued, because the sequencer offers the next one on
+  // the edge that takes the last
+  task automatic gather_stream(input int width, input int group, input int cycles, input bit [39:0] area,
+                               ref desc_t stream[$]);
+    for (int n = 0; n < cycles; n++) begin
+      while (dispatch_queue.size() < 2) begin
+        desc_t d = make(KIND_GATHER, width, area + 40'(stream.size() * 'h40), 0, group, 0, 32, 0, 63);
+        push(d);
+        stream.push_back(d);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Gathers returning their last beat in the window, per cycle
+  task automatic switch_trial(input int latency, input int lead, input bit stall, output real rate);
+    bit [39:0] area = 40'h00_3800_0000;
+    desc_t     narrow[$];
+    desc_t     pairs[$];
+    longint    window_start;
+    int        finished = 0;
+
+    tcm_latency_min = '{latency, latency, latency, latency};
+    tcm_latency_max = tcm_latency_min;
+
+    // 16-bit gathers, then a credit stall if asked
+    gather_stream(1, 0, lead, area, narrow);
+    if (stall) begin
+      tcm_withhold = '{1, 1, 1, 1};
+      gather_stream(1, 0, 20, area, narrow);
+      tcm_withhold = '{0, 0, 0, 0};
+    end
+
+    // 32-bit gathers of two registers from the next cycle on. The 16-bit
+    // gathers not yet offered are dropped.
+    while (dispatch_queue.size() > (u_sequencer.offered != null ? 1 : 0))
+      void'(dispatch_queue.pop_back());
+    gather_stream(2, 1, SWITCH_SETTLE, area + 40'h10_0000, pairs);
+    window_start = cycle;
+    gather_stream(2, 1, SWITCH_WINDOW, area + 40'h10_0000, pairs);
+    drain();
+
+    // Count in the window
+    foreach (pairs[n])
+      if (entries.exists(pairs[n].id) && entries[pairs[n].id].done &&
+          entries[pairs[n].id].done_cycle >= window_start &&
+          entries[pairs[n].id].done_cycle < window_start + SWITCH_WINDOW)
+        finished++;
+    rate = real'(finished) / real'(SWITCH_WINDOW);
+  endtask
+
+  // The switch comes at a different phase of the 16-bit stream in each
+  // trial. A pair is free again 31 + X cycles after its gather is accepted,
+  // so the goal is 16 / (31 + X), and 0.004 allows two gathers at each end
+  // of the window.
+  task automatic run_gather_switch();
+    int  latencies[4] = '{3, 3, 4, 4};
+    int  leads[4]     = '{900, 950, 850, 825};
+    bit  stalls[4]    = '{0, 1, 0, 1};
+    real rates[4];
+
+    // In order at a fixed X, index beats with their gathers, free registers
+    settle_models();
+    tcm_reorder    = '{0, 0, 0, 0};
+    early_beats    = 1;
+    free_registers = 1;
+    for (int t = 0; t < 4; t++)
+      switch_trial(latencies[t], leads[t], stalls[t], rates[t]);
+    settle_models();
+    early_beats    = 0;
+    free_registers = 0;
+
+    for (int t = 0; t < 4; t++) begin
+      real goal = 16.0 / real'(31 + latencies[t]);
+      $display("FIGURE gather32_after16%s_rate_x%0d %0.3f", stalls[t] ? "_stall" : "", latencies[t], rates[t]);
+      if (rates[t] < goal - 0.004)
+        fail($sformatf("32-bit gathers after %0d cycles of 16-bit gathers%s at X = %0d run at %0.3f per cycle, below 16 / %0d",
+                       leads[t], stalls[t] ? " and a credit stall" : "", latencies[t], rates[t], 31 + latencies[t]));
+    end
   endtask
 
   // ===========================================================================
@@ -3173,6 +3262,7 @@ module coronet_vlsq_tb;
       "early_issue": begin watchdog_cycles = 60000; run_early_issue(); end
       "beat_timing": begin watchdog_cycles = 60000; run_beat_timing(); end
       "load_stream": begin watchdog_cycles = 60000; run_load_stream(); end
+      "gather_switch": begin watchdog_cycles = 60000; run_gather_switch(); end
       default:     fail($sformatf("unknown run +test=%s", test_name));
     endcase
 
