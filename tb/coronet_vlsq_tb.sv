@@ -1725,10 +1725,12 @@ module coronet_vlsq_tb;
   // so the goal is 16 / (31 + X), and 0.004 allows two gathers at each end
   // of the window.
   task automatic run_gather_switch();
-    int  latencies[4] = '{3, 3, 4, 4};
-    int  leads[4]     = '{900, 950, 850, 825};
-    bit  stalls[4]    = '{0, 1, 0, 1};
-    real rates[4];
+    string names[4]     = '{"gather32_after16_rate_x3", "gather32_after16_stall_rate_x3",
+                            "gather32_after16_rate_x4", "gather32_after16_stall_rate_x4"};
+    int    latencies[4] = '{3, 3, 4, 4};
+    int    leads[4]     = '{900, 950, 850, 825};
+    bit    stalls[4]    = '{0, 1, 0, 1};
+    real   rates[4];
 
     // In order at a fixed X, index beats with their gathers, free registers
     settle_models();
@@ -1741,12 +1743,17 @@ module coronet_vlsq_tb;
     early_beats    = 0;
     free_registers = 0;
 
+    // The stall text is set apart, because the simulator pads a choice
+    // between two string literals to the longer one
     for (int t = 0; t < 4; t++) begin
-      real goal = 16.0 / real'(31 + latencies[t]);
-      $display("FIGURE gather32_after16%s_rate_x%0d %0.3f", stalls[t] ? "_stall" : "", latencies[t], rates[t]);
+      real   goal  = 16.0 / real'(31 + latencies[t]);
+      string after = "";
+      if (stalls[t])
+        after = " and a credit stall";
+      $display("FIGURE %s %0.3f", names[t], rates[t]);
       if (rates[t] < goal - 0.004)
         fail($sformatf("32-bit gathers after %0d cycles of 16-bit gathers%s at X = %0d run at %0.3f per cycle, below 16 / %0d",
-                       leads[t], stalls[t] ? " and a credit stall" : "", latencies[t], rates[t], 31 + latencies[t]));
+                       leads[t], after, latencies[t], rates[t], 31 + latencies[t]));
     end
   endtask
 
