@@ -221,6 +221,11 @@ Specification.
        before and after a credit stall (section 4)
      - 5.1
      - Gather run
+   * - 32-bit gathers of two registers that follow a stream of 16-bit
+       gathers, with and without a credit stall between, at X = 3 and 4,
+       run at 16 / (31 + X) less 0.004 or more (section 4)
+     - 5.1, 5.2
+     - Gather run
    * - No assertion of the design fires in scan shift, nor in traffic after
        both resets have followed it
      - 2.1, 9
@@ -242,13 +247,15 @@ Specification.
 Each run is selected by its plusargs and takes ``+period_ns``, added last,
 for ``clk``. A run ends with ``BENCH PASS`` only when every check passed,
 and a watchdog ends it with ``BENCH FAIL`` otherwise. Sign-off allows
-twelve runs, and all twelve are used. Sign-off counts their processor
-time, 34.4 s together in the top's build and 33.8 s in the slice's,
-against the 40 s that it aims at. The four-state simulator runs all twelve
-in 41 s. The BIST tests around the report and the resets take most of it,
-because each test they cut or watch runs for about 5,200 cycles. The runs
-are listed below with the findings of the Design Review Table that they
-cover.
+twelve runs, and all twelve are used. Sign-off counts their processor time,
+35.1 s together in the top's build and 34.8 s in the slice's, against the
+40 s that it aims at. Both were measured by the bench groups of the two
+sign-off configurations on these sources, where the gather run takes 6.2 s
+and 6.1 s, about 2.3 s of it in its 32-bit gather trials. The four-state
+simulator runs all twelve in 43 s. The BIST tests around the report and the
+resets take most of it, because each test they cut or watch runs for about
+5,200 cycles. The runs are listed below with the findings of the Design
+Review Table that they cover.
 
 ======================================== ========================================================== ==========
 Plusargs                                 Content                                                    Findings
@@ -286,7 +293,8 @@ Plusargs                                 Content                                
                                          rounds and index backlog rounds below, a 16-bit
                                          gather stream through a 20-cycle credit stall, which
                                          must settle back to the rate it had before the stall,
-                                         and the 8-bit gather streams of section 4
+                                         the 8-bit gather streams and the 32-bit gather streams
+                                         after 16-bit gathers of section 4
 ``+test=forward``                        Unit-stride forwarding across widths, strided forwarding,  6, 7, 8,
                                          stride 0 and 2 with 32-bit elements (must stall), the      10, 17,
                                          unit-stride store across the top of the space (must        24
@@ -521,6 +529,32 @@ Specification gives one register per two cycles, and the run fails when
 any of the three is below 0.497. The 0.003 allows for the ends of the
 window.
 
+The gather run ends with four trials in which 32-bit gathers of two
+registers (indices below 64) follow one-register 16-bit gathers. Every port
+answers in order at a fixed X, and each index beat is offered with its
+gather. The sequencer offers each gather as soon as a register, or for the
+32-bit gathers an aligned pair, is free, and gives it one of the free ones
+at random. The length of the 16-bit stream sets the phase of the switch. In
+two trials every port then withholds its request credits for 20 cycles
+while gathers and index beats keep coming. The 32-bit gathers follow from
+the next cycle on, and after 600 cycles the gathers that return their last
+beat are counted over 1,000 cycles. Section 5.2 of the Interface
+Specification gives 16 / (31 + X) for this stream whatever ran before it,
+and a trial fails when its rate is below that less 0.004, which allows two
+gathers at each end of the window. The trials also run alone under
+``+test=gather_switch``, with the same rates. They are listed below with
+the rates measured on the RTL of these sources, the same in both
+simulators. All four are below their limits, so the gather run fails.
+
+====================================== === ============= ============ ====== ========
+Figure                                 X   16-bit stream Credit stall Goal   Measured
+====================================== === ============= ============ ====== ========
+``gather32_after16_rate_x3``           3   900 cycles    none         0.471  0.445
+``gather32_after16_stall_rate_x3``     3   950 cycles    20 cycles    0.471  0.444
+``gather32_after16_rate_x4``           4   850 cycles    none         0.457  0.432
+``gather32_after16_stall_rate_x4``     4   825 cycles    20 cycles    0.457  0.432
+====================================== === ============= ============ ====== ========
+
 With ``+tcm_latency=X`` the workload run fixes the latency of every
 crossbar port at X, with no reordering. The 32-bit gather rate then
 measures as below, in the four-state simulator, with the index-beat limit
@@ -561,8 +595,9 @@ list gave the counts below in the four-state simulator, with the limit of
 section 2.3 and with the fixed limit of 13 of release 1.2. The runs not
 shown have no cycle with 12 or 13 beats held and write nothing into the
 IDX. With the limit of section 2.3 only the gather run reaches 12 and 13
-beats held, in 2 and 10 cycles. Built as in section 6, the bench gives the
-same workload and gather counts.
+beats held, in 262 and 30 cycles, most of them in its 32-bit gather trials.
+The fixed-13 counts of the gather run leave these trials out. Built as in
+section 6, the bench gives the same workload and gather counts.
 
 ========================================= ======= ======= ====== ======= ======= ======
 Run                                       Section 2.3             Fixed 13
@@ -573,7 +608,7 @@ Run                                       Section 2.3             Fixed 13
 ``+test=ordering +seed=1``                0       0       541    350     2257    644
 ``+test=ordering +seed=2``                0       0       492    42      763     396
 ``+test=ordering +seed=3 +scan_noise=1``  0       0       734    486     2318    796
-``+test=gather``                          2       10      8276   1472    1239    8368
+``+test=gather``                          262     30      41100  1472    1239    8368
 ``+test=resets``                          0       0       424    120     1134    544
 ========================================= ======= ======= ====== ======= ======= ======
 
