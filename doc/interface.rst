@@ -372,9 +372,10 @@ returns in 30 cycles at the earliest.
 A load reaches that figure only when all of the following hold:
 
 * It issues from dispatch stage D, under the condition of the Coronet-VLSQ
-  Specification, section 2.2. A load that misses that cycle issues from its
-  row two cycles later at the earliest, so a one-register load then takes
-  29 + X cycles.
+  Specification, section 2.2. A load that waits in the held register there
+  takes one cycle more for each cycle that it waits. A load that goes to
+  its row issues from there two cycles later at the earliest, so a
+  one-register load then takes 29 + X cycles.
 * In each slice its requests find a request credit, and no request is in
   the stage in which store requests read their data. A load request behind
   such a request takes one cycle more (28 + X for one register), and so do
@@ -415,12 +416,12 @@ gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
 The 32-bit gather row rests on the index-beat limit of section 2.3.
 
-The workload run of the testbench measures the first and last rows with X
-from 0 to 3, at 1.000 and 0.473. In that run each 32-bit gather took 34
-cycles on average from acceptance to last beat, against the least of 33.
 With X fixed, the 32-bit gather stream follows 16 / (31 + X) from X = 2
-on. Below that it stays under the round trip, at 0.485 for X = 0 and 0.471
-for X = 1, because the index-beat limit of section 2.3 acts.
+on, whatever ran before it. At X = 0 and 1 the store-data port bounds it at
+0.5 gather per cycle. The workload run of the testbench measures the first
+and last rows with X from 0 to 3, at 1.000 and 0.469, over 128 gathers
+that start from an empty block. In that run each 32-bit gather took 34
+cycles on average from acceptance to last beat, against the least of 33.
 
 A stream of one-register 8-bit gathers takes one register per two cycles
 with X from 0 to 4, also when the sequencer offers a gather whenever a

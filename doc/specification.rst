@@ -75,15 +75,26 @@ the sequencer takes them in turn.
 
 A load need not wait for its row. A load in stage D with no hit on a live
 store issues from there when, in that cycle, no load in the tracker is a
-candidate for TCM issue, no store is ready to drain, and the sequencer is
-empty or emits the last register of its access, which needs an issue
-credit in every slice. A gather in stage D takes no store hits, and issues
-from there when the same three hold, its last index beat was accepted in
-an earlier cycle and every older store has been sent. A load waiting to
-forward does not hold back an issue from stage D, because forwards leave
-through the output scheduler. The row is written in the next cycle already
-marked issued. The sequencer reads the descriptor in cycle 6 after
-acceptance at the earliest, four cycles after its table row was written.
+candidate for TCM issue, no store is ready to drain, no load waits in the
+held register, and the sequencer is empty or emits the last register of
+its access, which needs an issue credit in every slice. A gather in stage
+D takes no store hits, and issues from there when the same hold, its last
+index beat was accepted in an earlier cycle and every older store has been
+sent. A load waiting to forward does not hold back an issue from stage D,
+because forwards leave through the output scheduler. The row is written in
+the next cycle already marked issued. The sequencer reads the descriptor in
+cycle 6 after acceptance at the earliest, four cycles after its table row
+was written.
+
+A load that meets the conditions of its own in stage D but finds the
+sequencer busy, a store ready to drain or another load in the way moves to
+the one-entry held register, and its row is also written marked issued.
+It goes to the sequencer in the first cycle in which the sequencer is free
+and no older load is a candidate, ahead of younger candidates, and it
+alternates with a waiting store as a tracker candidate does. A load that
+finds the held register taken goes to its row. Without the register such a
+load would issue from its row two cycles later at the earliest, and in a
+stream of gathers every load behind it would then miss stage D as well.
 
 A store has been sent once every slice has returned the issue credit of
 its last command (Interface Specification, section 10.3). The top keeps the
@@ -155,9 +166,9 @@ is therefore 9 beats (``INDEX_LIMIT``) plus half the indexed credits of
 the last 8 cycles, kept in half beats so that the compare reads one
 register. It is 13 at one credit a cycle, which 32-bit
 gathers of two registers need, and 11 at the one credit in two cycles of
-8-bit gathers. A fixed limit of 12 or 13 let a backed-up 8-bit gather
-stream keep the set full, so that every arrival forced a spill and refused
-that cycle's IDX read, and the stream ran at one register per three cycles.
+8-bit gathers. A fixed limit high enough for 32-bit gathers would let a
+backed-up 8-bit gather stream keep the set full, so that every arrival
+forces a spill and refuses that cycle's IDX read.
 
 Load data leaves through an 8-beat output queue in each slice, with a copy
 of the valid flags and register numbers at the top. The top issues every

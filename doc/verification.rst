@@ -556,24 +556,24 @@ Figure                                 X   16-bit stream Credit stall Goal   Mea
 ====================================== === ============= ============ ====== ========
 
 With ``+tcm_latency=X`` the workload run fixes the latency of every
-crossbar port at X, with no reordering. The 32-bit gather rate then
-measures as below, in the four-state simulator, with the index-beat limit
-of section 2.3 of the Interface Specification and, for comparison, with
-the fixed limits of 13 (release 1.2) and 12 (releases 1.0 and 1.1). The
-last row is the workload as listed, with X from 0 to 3.
+crossbar port at X, with no reordering. The 32-bit gather rate of its 128
+gathers, which start from an empty block, then measures as below in the
+four-state simulator. The last row is the workload as listed, with X from
+0 to 3. The gather run's switch trials of section 4 hold the stream at
+16 / (31 + X), or at the store-data port's 0.5, after other streams.
 
-============ ============ ============ ============ ===============
-X            Section 2.3  Fixed 13     Fixed 12     16 / (31 + X)
-============ ============ ============ ============ ===============
-0            0.485        0.485        0.463        0.516
-1            0.471        0.461        0.463        0.500
-2            0.485        0.485        0.457        0.485
-3            0.471        0.471        0.444        0.471
-4            0.457        0.457        0.457        0.457
-5            0.444        0.444        0.444        0.444
-6            0.432        0.432        0.432        0.432
-0 to 3       0.473        0.471        0.446        -
-============ ============ ============ ============ ===============
+============ ============ =============== ===============
+X            Measured     16 / (31 + X)   Port bound
+============ ============ =============== ===============
+0            0.493        0.516           0.500
+1            0.493        0.500           0.500
+2            0.481        0.485           0.500
+3            0.469        0.471           0.500
+4            0.457        0.457           0.500
+5            0.444        0.444           0.500
+6            0.432        0.432           0.500
+0 to 3       0.469        -               0.500
+============ ============ =============== ===============
 
 Where the index probe of section 1 is built in, every run prints three
 more figures before its verdict, and a note line for each slice with its
