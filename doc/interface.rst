@@ -567,12 +567,12 @@ rises, and each port's four response credits are pulsed at the sixth to
 ninth. Every entry, buffer, credit count and queued beat is cleared. The
 TCM crossbar ports are reset with ``rst_n``, so credits restart together.
 
-The ring node sees the core reset from the second rising edge of
+The ring node sees the core reset from the third rising edge of
 ``ring_clk`` after ``rst_n`` falls to the fourth after it rises. A
 ``CONTROL`` write whose data byte enters the node in that time arrives in
 reset. It sets ``LOST_WRITE``, or ``BIST_REFUSED`` and ``BIST_DONE`` for a
-start. A transfer in flight when the core enters reset is either carried
-out before the reset or lost on both sides. A lost one sets
+start. A transfer taken before then is carried out, before or after the
+reset, or lost on both sides. A lost one sets
 ``LOST_WRITE``, and a lost start also sets ``BIST_REFUSED`` and
 ``BIST_DONE`` and runs no test.
 

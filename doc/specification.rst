@@ -241,9 +241,8 @@ Index buffer, IDX (slice)        fakeram_256x128       1     64 entries by 4 bea
 A collar places one mux in front of each macro input, and read data is
 captured by a flip-flop with no test logic in between. In the slice's SDB,
 LRB and IDX collars each mux is an AO22 kit cell, instantiated in the RTL,
-because synthesis merged a plain mux into the address and data decode
-ahead of it (release 1.1). Interval arrays,
-dependence bits and the slices' interval copies are flip-flops with
+because synthesis would merge a plain mux into the address and data
+decode ahead of it. Interval arrays, dependence bits and the slices' interval copies are flip-flops with
 clock-gated entry writes.
 
 5 Sizing
