@@ -1,8 +1,12 @@
 name,figure,value
 coronet_vlsq,bench_access_rate,1
-coronet_vlsq,bench_cycles,2655
+coronet_vlsq,bench_cycles,2654
 coronet_vlsq,bench_forward_latency_cycles,8
-coronet_vlsq,bench_gather32_rate,0.473
+coronet_vlsq,bench_gather32_after16_rate_x3,0.471
+coronet_vlsq,bench_gather32_after16_rate_x4,0.457
+coronet_vlsq,bench_gather32_after16_stall_rate_x3,0.471
+coronet_vlsq,bench_gather32_after16_stall_rate_x4,0.457
+coronet_vlsq,bench_gather32_rate,0.469
 coronet_vlsq,bench_gather8_rate,0.5
 coronet_vlsq,bench_gather8_rate_after_stall,0.5
 coronet_vlsq,bench_gather8_rate_before_stall,0.5
@@ -11,19 +15,19 @@ coronet_vlsq,bench_gather_rate_after_stall,1
 coronet_vlsq,bench_gather_rate_before_stall,1
 coronet_vlsq,bench_load_rate,1
 coronet_vlsq,bench_strided8_rate,0.5
-coronet_vlsq,cell_area_um2,11151.1
+coronet_vlsq,cell_area_um2,11231.9
 coronet_vlsq,core_area_um2,140090
 coronet_vlsq,die_area_um2,141390
-coronet_vlsq,excepted_endpoints,388
+coronet_vlsq,excepted_endpoints,396
 coronet_vlsq,exceptions,19
-coronet_vlsq,hold_slack_ns,0.011297
+coronet_vlsq,hold_slack_ns,0.005281
 coronet_vlsq,max_delays_ns,5.84175
 coronet_vlsq,period_ns,0.84175
-coronet_vlsq,power_mw,380.764
-coronet_vlsq,setup_slack_ns,0.033834
-coronet_vlsq,synth_cells,51162
-coronet_vlsq,timed_endpoints,142970
-coronet_vlsq,wire_length_um,740746
+coronet_vlsq,power_mw,380.741
+coronet_vlsq,setup_slack_ns,0.018941
+coronet_vlsq,synth_cells,51555
+coronet_vlsq,timed_endpoints,143298
+coronet_vlsq,wire_length_um,806655
 coronet_vlsq_eco,bench_access_rate,1
 coronet_vlsq_eco,bench_cycles,2648
 coronet_vlsq_eco,bench_forward_latency_cycles,8
@@ -47,9 +51,13 @@ coronet_vlsq_eco,synth_cells,51370
 coronet_vlsq_eco,timed_endpoints,142650
 coronet_vlsq_eco,wire_length_um,755523
 vlsq_slice,bench_access_rate,1
-vlsq_slice,bench_cycles,2655
+vlsq_slice,bench_cycles,2654
 vlsq_slice,bench_forward_latency_cycles,8
-vlsq_slice,bench_gather32_rate,0.473
+vlsq_slice,bench_gather32_after16_rate_x3,0.471
+vlsq_slice,bench_gather32_after16_rate_x4,0.457
+vlsq_slice,bench_gather32_after16_stall_rate_x3,0.471
+vlsq_slice,bench_gather32_after16_stall_rate_x4,0.457
+vlsq_slice,bench_gather32_rate,0.469
 vlsq_slice,bench_gather8_rate,0.5
 vlsq_slice,bench_gather8_rate_after_stall,0.5
 vlsq_slice,bench_gather8_rate_before_stall,0.5
