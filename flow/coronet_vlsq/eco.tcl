@@ -331,6 +331,54 @@ foreach entry $chains {
 utl::info FLW 611 "$unpads hold buffers taken out of slice output paths to the ports"
 
 repair_timing -hold -hold_margin 2.0 -hold_missed_only -skip_cell_moves -max_buffer_percent 1
+
+# Paths from the inputs aim higher at FF too. Flat timing read -0.3 ps of
+# hold from disp_base[39] to u_dispatch.p_base[39], which had +5.6 ps alone
+# at sign-off (first layout with the held register of the order tracker).
+# Each top register fed from an input under the target gets buffers in front
+# of its data pin, one for every 12 ps short, where its setup allows them.
+set input_hold_target 12.0
+set input_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set input_pads 0
+set input_ends {}
+foreach end [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $input_hold_target \
+               -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  if { [get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D" } {
+    continue
+  }
+  set name [get_full_name $pin]
+  set setup [get_property [lindex [find_timing_paths -to $name -path_delay max -scenes slow] 0] slack]
+  lappend input_ends [list $name [get_property $end slack] $setup]
+}
+foreach entry $input_ends {
+  lassign $entry name slack setup
+  set count [expr { int(ceil(($input_hold_target - $slack) / 12.0)) }]
+  if { $setup < $input_setup_target + 20.0 * $count } {
+    utl::warn FLW 612 "$name keeps [format %.1f $slack] ps of hold, its setup allows no buffer"
+    continue
+  }
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$inst getLocation] x y
+  for { set step 0 } { $step < $count } { incr step } {
+    set pad_name input_hold_[incr input_pads]
+    set pad [odb::dbInst_create $block $input_pad_master $pad_name]
+    set net [odb::dbNet_create $block ${pad_name}_net]
+    set driver_net [$iterm getNet]
+    $iterm disconnect
+    [$pad findITerm A] connect $driver_net
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+  }
+}
+global_connect
+utl::info FLW 613 "$input_pads buffers before [llength $input_ends] registers fed from inputs under\
+  $input_hold_target ps of hold"
+
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
