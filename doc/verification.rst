@@ -694,16 +694,15 @@ The top's coverage and mutant run on the RTL with the index-beat limit of
 section 2.3 of the Interface Specification gives the same figures and the
 same surviving mutants.
 
-The runs as section 3 now lists them, with the BIST tests around the
-report and the resets, the scan shift and the 8-bit gather streams, give
-the figures below on the RTL that passes them. The surviving mutants are
-those of the table at the end of this section.
+The runs as section 3 now lists them give the figures below on the
+present RTL (top-release-14 and slice-release-14b). The surviving mutants
+are those of the table at the end of this section.
 
 ========================= ===================== =====================
 Measure                   Top (coronet_vlsq)    Slice (vlsq_slice)
 ========================= ===================== =====================
-Line coverage             99.9% (2360 of 2363)  99.8% (980 of 982)
-Branch coverage           99.6% (760 of 763)    99.7% (321 of 322)
+Line coverage             99.9% (2382 of 2385)  99.8% (980 of 982)
+Branch coverage           99.6% (768 of 771)    99.7% (321 of 322)
 Mutants caught, all       28 of 30              28 of 30
 Mutants caught, control   19 of 20              20 of 20
 ========================= ===================== =====================
