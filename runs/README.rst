@@ -1257,3 +1257,201 @@ figure that the stage does not give.
      - -
      - -
      - `Release 1.3: BIST crossings, index-beat hold and design checks <port_defects.rst>`__
+   * - sweep-14
+     - 7cab35c, 672ae2c
+     - coronet_vlsq
+     - switch sweep of 32-bit gather streams in a scratch copy of the bench, not kept (106 trials each)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-lay-14
+     - 672ae2c
+     - coronet_vlsq
+     - layout to GDS with the timing ECO stage
+     - +20.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - ci-14
+     - c954bab
+     - both
+     - CI on a clean clone (15 steps pass), same DEF files
+     - +20.6 (flow)
+     - 0
+     - +4.1 (flow)
+     - 0
+     - 0
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-slack-14
+     - 672ae2c
+     - coronet_vlsq
+     - sign-off slack and electrical groups
+     - +18.9
+     - 0
+     - +5.3
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-rec-14
+     - c954bab
+     - coronet_vlsq
+     - sign-off, recorded, every group but drc and levels
+     - +18.9
+     - 0
+     - +5.3
+     - -
+     - -
+     - 11,232
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - checks-14
+     - c954bab
+     - both
+     - own checks on top-lay-14; flat hold fails
+     - +23.5 (flat)
+     - -
+     - -0.8 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - slice-release-14
+     - a3ae06c
+     - vlsq_slice
+     - sign-off, release; fails record alone (4 new bench figures not yet recorded)
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - slice-rec-14
+     - a3ae06c
+     - vlsq_slice
+     - sign-off, bench figures recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-lay-14b
+     - 3373168
+     - coronet_vlsq
+     - timing ECO stage again with the input hold step
+     - +20.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-slack-14b
+     - 3373168
+     - coronet_vlsq
+     - sign-off slack and electrical groups
+     - +19.0
+     - 0
+     - +11.5
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - checks-14b
+     - 3373168
+     - both
+     - flat timing on top-lay-14b
+     - +23.6 (flat)
+     - -
+     - +6.8 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - handoff-14b
+     - 3373168
+     - both
+     - hand-off views; HANDOFF PASS both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - ci-14b
+     - 3373168
+     - both
+     - CI on a clean clone (15 steps pass), same DEF files
+     - +20.6 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - 0
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - slice-release-14b
+     - a3ae06c
+     - vlsq_slice
+     - sign-off, release; SIGNOFF PASS
+     - +24.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,793
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-release-14
+     - 3373168
+     - coronet_vlsq
+     - sign-off, release; fails the listed drc tool row and levels (slice run then stale)
+     - +19.0
+     - 0
+     - +11.5
+     - -
+     - 2,881 (M4.W.3)
+     - 11,232
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-levels-14
+     - 3373168
+     - coronet_vlsq
+     - sign-off levels group with slice-release-14b; passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - checks-14c
+     - 3373168
+     - both
+     - own checks; all pass
+     - +23.6 (flat)
+     - -
+     - +6.8 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - top-power-14
+     - 3373168
+     - coronet_vlsq
+     - sign-off power group with slice-release-14b
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
