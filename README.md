@@ -11,84 +11,83 @@ and an 8-bit register ring on its own clock.
 
 ![Routed top level: four slices with their SRAM columns, the top core and descriptor table at the centre, the spine along the north edge](runs/coronet_vlsq.png)
 
-**Release 1.3 is commit 7d10e37. It mends six defects found at the block's ports: a core reset during the BIST report made a defective macro read as sound, a second BIST start as a test reported left `BIST_BUSY` set for good, a core reset after a ring reset reported nothing, a start around a core reset ran while reported refused, 8-bit gathers fell to 0.333 a cycle once index beats backed up, and the design's checks fired in scan shift. The top was synthesized and laid out again from its RTL; the slice's netlist and layout are unchanged. The slice is signed off. The top's sign-off fails only its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault).**
+**Release 1.4 is commit 18be60a. The slice is signed off with the release bars. The top's sign-off fails its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault); its check of the slice's run failed in the same run on a slice run that had gone stale and passes with the current one.**
 
-The BIST controller now keeps its report through a core reset until the
-ring side has taken it, reports an aborted test itself, and the core
-acknowledges every `CONTROL` transfer with whether it acted on it, so the
-two clock domains agree on every transfer that a reset meets. The ring
-node's status registers take every one-cycle event in its cycle. The
-index-beat hold follows the rate at which each slice returns indexed
-credits, in place of the fixed limit of 12 (13 in release 1.2, by a
-functional ECO that the new layout no longer needs). The design's checks
-stop while `test_mode` is high. The run record is `runs/port_defects.rst`.
-
-Release 1.2 (ef61ae0, last commit f05a5b5) was release 1.1's top with that
-ECO. Release 1.1 built the slice's BIST collars from kit cells, because
-release 1.0 (d16bdf0) failed the memory-path target at 258 SRAM input pins
-of the slice. Each stays buildable from its commit.
+Each slice checks gather and scatter elements against its own copy of the
+store intervals and keeps index beats in 8 holding registers. The top
+holds an index beat back while a slice's uncovered beats reach a limit that
+follows the slice's indexed credit rate, and a load that is ready in
+dispatch stage D but must wait for the issue sequencer waits in a held
+register, so load and gather streams keep their rates after any other
+traffic. The BIST controller keeps its report through a core reset until
+the ring side has taken it, and the core acknowledges every `CONTROL`
+transfer with whether it acted on it. The design's checks stop while
+`test_mode` is high. The latest run record is `runs/gather_switch.rst`.
 
 ## Targets and results
 
-Each figure names the run and the commit at which it ran. The layouts of
-release 1.3 were built from the sources of cb7880f, which every later
-commit keeps; the bench's tests of the six defects came with cebde7a.
-Runs are described in `runs/README.rst`, the latest in
-`runs/port_defects.rst`. Figures that rest on the SRAMs' typical-only
-views or power estimates are estimates.
+Each figure names the run and the commit at which it ran. The top was
+laid out from the sources of 672ae2c with the timing ECO stage of
+3373168 (top-lay-14b), and the slice from those of cb7880f
+(slice-lay-13); every later commit keeps both. Runs are described in
+`runs/README.rst`, the latest in `runs/gather_switch.rst`. Figures that
+rest on the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record (27 of 27) | slice-release-13, 67374b7 | met |
-| Top sign-off, release bars | SIGNOFF PASS | 29 groups pass, the check of the slice's run and the record (27 of 27) included; drc fails on the listed tool row alone (M4.W.3, 3,031 markers), which the release bars count as a failure | top-release-13, 3429d59 | open (tool) |
-| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-rec-13, f7a35b3 | met |
-| Top setup and hold | >= 0 ps in every mode | setup +33.8 ps at SS, hold +11.3 ps at FF (release 1.1: +28.6 and +4.9 ps) | top-rec-13, f7a35b3 | met |
-| Top flow after its timing ECO stage | >= 0 ps | setup +28.9 ps, hold +11.0 ps | top-lay-13, cb7880f | met |
-| Flat timing across both levels | no negative slack | setup +22.5 ps at SS, hold +9.5 ps at FF, every mode | checks-13, 18f9372 | met |
-| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy | checks-13, 18f9372 | met |
-| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct | checks-13, 18f9372 | met |
-| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels | slice-rec-13, top-rec-13, f7a35b3 and cebde7a | met |
-| Top design rule check | 0 | only M4.W.3 fails: 3,031 markers, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check (the same on the layout of 4d4e352, drc-retry-13) | top-rec-13, top-release-13, f7a35b3 and 3429d59 | open (tool) |
-| Slice DRC and LVS | clean | 0 violations, LVS pass | slice-rec-13, f7a35b3 | met |
-| Router DRC, both levels | 0 | 0 and 0 | slice-lay-13, top-lay-13, cb7880f | met |
-| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.30% (VSS, the worse rail; VDD 0.95%); together 1.42% on VDD and 1.76% on VSS (ir-share) | slice-rec-13, top-rec-13, checks-13, f7a35b3 and 18f9372 | met |
-| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-rec-13, top-rec-13, f7a35b3 and cebde7a | met |
-| SLVT share | <= 28% | slice 7.2%, top 9.3% | checks-13, 18f9372 | met |
-| Scan shift of every chain | pass | 16 slice chains and 72 top chains | checks-13, 18f9372 | met |
-| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, top-rec-13b, cebde7a | met |
-| 8-bit gathers, full offer and after a credit stall | 0.5 (Interface Specification, section 5.1) | 0.500 and 0.500 (0.333 in release 1.2) | bench gather, top-rec-13b, cebde7a | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.473 (0.471 in release 1.2, 0.446 in 1.1) | bench workload, top-rec-13b, cebde7a | open |
-| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-rec-13b, cebde7a | met |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, at the end of the forward run | bench forward, top-rec-13b, cebde7a | met |
-| Bench and gate-level simulation | all runs pass | every listed run at both levels, with the tests of the six defects; gate-level 24 of 24 | slice-rec-13, top-rec-13, f7a35b3 and cebde7a | met |
-| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels; top 99.9% lines, 99.6% branches; slice 99.8% lines, 99.7% branches; survivors listed in the verification plan, section 7 | slice-rec-13, top-rec-13, f7a35b3 and cebde7a | met |
-| Equivalence, last netlist to RTL | proved | both levels | slice-rec-13, top-rec-13, f7a35b3 and cebde7a | met |
-| Power of the whole block | estimate | 380.8 mW (slices 4 x 83.6 mW), at TT with the bench workload | top-power-13, slice-release-13, 3429d59 | estimate |
-| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 0.72 ps of flat timing | make handoff (handoff-13), 67374b7 | met |
+| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record (31 of 31) | slice-release-14b, a3ae06c | met |
+| Top sign-off, release bars | SIGNOFF PASS | 28 groups pass, the record (31 of 31) included; drc fails on the listed tool row alone (M4.W.3), which the release bars count as a failure, and levels failed there because the slice's run then in place predated the order tracker change; with the slice's new run it passes | top-release-14, top-levels-14, 3373168 | open (tool) |
+| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-release-14b, a3ae06c | met |
+| Top setup and hold | >= 0 ps in every mode | setup +19.0 ps at SS, hold +11.5 ps at FF | top-release-14, 3373168 | met |
+| Top flow after its timing ECO stage | >= 0 ps | setup +20.6 ps, hold +11.7 ps | top-lay-14b, 3373168 | met |
+| Flat timing across both levels | no negative slack | setup +23.6 ps at SS, hold +6.8 ps at FF, every mode | checks-14c, 3373168 | met |
+| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy | checks-14c, 3373168 | met |
+| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct | checks-14c, 3373168 | met |
+| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
+| Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the 303 of 1,512 windows drawn, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check (tried again on this layout) | top-release-14, 3373168 | open (tool) |
+| Slice DRC and LVS | clean | 0 violations, LVS pass | slice-release-14b, a3ae06c | met |
+| Router DRC, both levels | 0 | 0 and 0 | slice-lay-13, top-lay-14b, cb7880f and 3373168 | met |
+| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.47% (VSS, the worse rail; VDD 1.04%); together 1.51% on VDD and 1.93% on VSS (ir-share) | slice-release-14b, top-release-14, checks-14c, a3ae06c and 3373168 | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
+| SLVT share | <= 28% | slice 7.2%, top 3.4% | checks-14c, 3373168 | met |
+| Scan shift of every chain | pass | 16 slice chains and 72 top chains | checks-14c, 3373168 | met |
+| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, top-release-14, 3373168 | met |
+| 8-bit gathers, full offer and after a credit stall | 0.5 (Interface Specification, section 5.1) | 0.500 and 0.500 | bench gather, top-release-14, 3373168 | met |
+| 32-bit gathers after a 16-bit gather stream, with and without a credit stall | 16 / (31 + X) (Interface Specification, section 5.2) | 0.471 and 0.471 at X = 3, 0.457 and 0.457 at X = 4 | bench gather, top-release-14, 3373168 | met |
+| 32-bit gather rate, own goal | >= 0.5 | 0.469 in the workload run, X from 0 to 3 | bench workload, top-release-14, 3373168 | open |
+| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-release-14, 3373168 | met |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, at the end of the forward run | bench forward, top-release-14, 3373168 | met |
+| Bench and gate-level simulation | all runs pass | every listed run at both levels; gate-level 24 of 24 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
+| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels; top 99.9% lines, 99.6% branches; slice 99.8% lines, 99.7% branches; survivors listed in the verification plan, section 7 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
+| Equivalence, last netlist to RTL | proved | both levels | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
+| Power of the whole block | estimate | 382.3 mW (slices 4 x 84.0 mW), at TT with the bench workload | top-power-14, slice-release-14b, 3373168 | estimate |
+| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 0.72 ps of flat timing | make handoff (handoff-14b), 3373168 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the ordering protocol's models,
 the reference model, the RTL of both levels at full size, the testbench
-with mutants and coverage in CI and the tests of the six port-level
-defects, synthesis, both outlines within their goals, both supply grids
-and the bump plan, scan and clock structure, both layouts with the top's
-timing ECO stage, the slice's whole sign-off, the top's slack, drop,
-crossings, simulation, mutants, coverage, equivalence and electrical
-checks, flat timing across the levels, the slice port budgets in all four
-positions, the memory paths, the hand-off views, and the load, gather and
-access rates.
+with mutants and coverage in CI, synthesis, both outlines within their
+goals, both supply grids and the bump plan, scan and clock structure, both
+layouts with the top's timing ECO stage, the slice's whole sign-off, the
+top's slack, drop, crossings, simulation, mutants, coverage, equivalence
+and electrical checks, flat timing across the levels, the slice port
+budgets in all four positions, the memory paths, the hand-off views, and
+the load, gather and access rates of the Interface Specification.
 
 Open, each in `signoff/pending`: the top's design rule check, whose one
 failing rule marks SRAM supply pads that the check draws without the SRAM
 pins inside a hardened block (the slice's own check stands in); and the
-32-bit gather rate against the project's own goal. Not made: a whole
+32-bit gather rate against the project's own goal. The workload run's
+32-bit gather figures, which start from an empty block, read 0.469 with X
+from 0 to 3 and 0.481 and 0.469 at X = 2 and 3, below the 0.473, 0.485
+and 0.471 that the documents gave before, while steady streams keep the
+rates of the Interface Specification (`runs/gather_switch.rst`, section
+7). Not made: a whole
 `make signoff SIGNOFF_FLAGS=--release` from a clean clone (the release
 runs of both levels ran on the working build, whose layouts a clean CI
-build repeats), and the tops' runs with the release bars for releases 1.1
-and 1.2. A CI step
-that stands in the pending list (as `ci-step-NAME`) is reported as OPEN
-and does not fail CI.
+build repeats). A CI step that stands in the pending list (as
+`ci-step-NAME`) is reported as OPEN and does not fail CI.
 
 ## Using the repository
 
@@ -115,12 +114,11 @@ describe in section 10. `make clock-report` reports, from the sign-off
 results, the mean clock arrival of the top core and of each slice copy and
 the slew at every clock pin of the top at SS, TT and FF.
 
-The functional ECO stage of release 1.2 runs at commit f05a5b5, with its
-files: the patches in `eco/`, `scripts/eco_patch.py`,
+The files of a functional ECO that the present layouts do not need run at
+commit f05a5b5: the patches in `eco/`, `scripts/eco_patch.py`,
 `flow/coronet_vlsq/eco_function.tcl`, `scripts/eco_frozen.py`, the sign-off
 configurations `signoff/*_eco.toml` with `designs/*_eco.json`, and the ECO
-procedure document. The files stay in the tree, but from release 1.3 on
-they are not part of the build or CI.
+procedure document. They stay in the tree, outside the build and CI.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs a level off. Synthesis, layout, simulation and
@@ -132,7 +130,7 @@ equivalence run on the tools listed with their versions in
 |---|---|
 | `doc/` | Specification, interface, ordering model, budgets, floorplan, verification plan, review table, integration notes, ECO procedure, BIST index map and scan chain definitions (the last two, and the flat-timing and budget tables of the integration notes, generated by `make doc-tables`) |
 | `rtl/` | RTL of both levels, common wrappers and SRAM simulation models |
-| `eco/` | Release 1.2's ECO patches of the RTL and bench, which run at commit f05a5b5 |
+| `eco/` | Functional ECO patches of the RTL and bench, which run at commit f05a5b5 |
 | `tb/`, `tests/`, `model/` | Testbench, reference model and its tests, protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | Layout settings, hooks and checks |
