@@ -233,8 +233,23 @@ foreach net [$block getNets] {
   }
 }
 set band_group [$block findGroup south_band]
-set tcm_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set tcm_pads 0
+
+# A buffer in front of a pin, placed at x y
+proc pad_pin { name iterm x y } {
+  set pad [odb::dbInst_create $::block $::pad_master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  [$pad findITerm A] connect $driver_net
+  [$pad findITerm Y] connect $net
+  $iterm connect $net
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "vlsq_slice" } {
     continue
@@ -249,16 +264,7 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     set count [expr { int(ceil(($tcm_hold_target - $slack) / 12.0)) }]
     for { set step 0 } { $step < $count } { incr step } {
-      set name tcm_hold_[incr tcm_pads]
-      set pad [odb::dbInst_create $block $tcm_pad_master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      set driver_net [$iterm getNet]
-      $iterm disconnect
-      [$pad findITerm A] connect $driver_net
-      [$pad findITerm Y] connect $net
-      $iterm connect $net
-      $pad setLocation [$box xMin] [expr { [$box yMin] - 2 * $dbu }]
-      $pad setPlacementStatus PLACED
+      set pad [pad_pin tcm_hold_[incr tcm_pads] $iterm [$box xMin] [expr { [$box yMin] - 2 * $dbu }]]
       $band_group addInst $pad
     }
   }
@@ -338,7 +344,6 @@ repair_timing -hold -hold_margin 2.0 -hold_missed_only -skip_cell_moves -max_buf
 # Each top register fed from an input under the target gets buffers in front
 # of its data pin, one for every 12 ps short, where its setup allows them.
 set input_hold_target 12.0
-set input_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set input_pads 0
 set input_ends {}
 foreach end [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -slack_max $input_hold_target \
@@ -363,16 +368,7 @@ foreach entry $input_ends {
   set iterm [$inst findITerm $pin_name]
   lassign [$inst getLocation] x y
   for { set step 0 } { $step < $count } { incr step } {
-    set pad_name input_hold_[incr input_pads]
-    set pad [odb::dbInst_create $block $input_pad_master $pad_name]
-    set net [odb::dbNet_create $block ${pad_name}_net]
-    set driver_net [$iterm getNet]
-    $iterm disconnect
-    [$pad findITerm A] connect $driver_net
-    [$pad findITerm Y] connect $net
-    $iterm connect $net
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
+    pad_pin input_hold_[incr input_pads] $iterm $x $y
   }
 }
 global_connect
