@@ -26,6 +26,9 @@ module vlsq_idx #(
   input  logic         consume,
   output logic [127:0] read_data,
 
+  // Occupancy of the holding registers, for the top's index-beat hold
+  output logic [3:0]   held_count,
+
   // BIST bus
   input  logic         bist_en,
   input  logic         bist_clear,
@@ -48,6 +51,7 @@ module vlsq_idx #(
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_next;
 
   logic                    arrival;
   logic                    full;
@@ -92,13 +96,17 @@ module vlsq_idx #(
   assign spill_write  = ~read_wanted & ~head_free & (count >= (POINTER_BITS+1)'(SPILL_LEVEL));
   assign write_fire   = forced_write | spill_write;
   assign head_advance = (count != '0) & (head_free | write_fire);
+  assign count_next   = count + (POINTER_BITS+1)'(arrival) - (POINTER_BITS+1)'(head_advance);
 
+  // held_count is a copy of count that drives the status pins alone, so that
+  // it can be placed towards them, away from the index buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       head       <= '0;
       tail       <= '0;
       count      <= '0;
+      held_count <= '0;
     end else begin
       for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
         if (arrival && POINTER_BITS'(slot) == tail) begin
@@ -117,7 +125,8 @@ module vlsq_idx #(
       if (head_advance) begin
         head <= head + 1'b1;
       end
-      count <= count + (POINTER_BITS+1)'(arrival) - (POINTER_BITS+1)'(head_advance);
+      count      <= count_next;
+      held_count <= 4'(count_next);
     end
   end
 

@@ -70,6 +70,7 @@ module vlsq_slice
   output logic         sts_load_done,
   output logic [4:0]   sts_load_entry,
   output logic         sts_idle,
+  output logic [3:0]   sts_idx_count,
   output logic [4:0]   sts_bist_fail
 );
 
@@ -524,6 +525,7 @@ module vlsq_slice
     .read_fire    (read_fire),
     .consume      (consume),
     .read_data    (idx_read_data),
+    .held_count   (sts_idx_count),
     .bist_en      (bist_en),
     .bist_clear   (bist_clear),
     .bist_write   (bist_write),

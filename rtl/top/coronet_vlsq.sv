@@ -173,6 +173,7 @@ module coronet_vlsq
   logic [3:0]      slice_load_done;
   logic [3:0][4:0] slice_load_entry;
   logic [3:0]      slice_idle;
+  logic [3:0][3:0] slice_idx_count;
   logic [3:0][4:0] slice_bist_fail;
 
   // Status input registers
@@ -182,6 +183,7 @@ module coronet_vlsq
   logic [3:0]      sts_load_done;
   logic [3:0][4:0] sts_load_entry;
   logic [3:0]      sts_idle;
+  logic [3:0][3:0] sts_idx_count;
   logic [3:0][4:0] sts_bist_fail;
 
   always_ff @(posedge clk) begin
@@ -192,6 +194,7 @@ module coronet_vlsq
       sts_load_done  <= '0;
       sts_load_entry <= '0;
       sts_idle       <= '0;
+      sts_idx_count  <= '0;
       sts_bist_fail  <= '0;
     end else begin
       sts_iss_credit <= slice_iss_credit;
@@ -200,6 +203,7 @@ module coronet_vlsq
       sts_load_done  <= slice_load_done;
       sts_load_entry <= slice_load_entry;
       sts_idle       <= slice_idle;
+      sts_idx_count  <= slice_idx_count;
       sts_bist_fail  <= slice_bist_fail;
     end
   end
@@ -368,6 +372,7 @@ module coronet_vlsq
     .sts_load_done    (slice_load_done[0]),
     .sts_load_entry   (slice_load_entry[0]),
     .sts_idle         (slice_idle[0]),
+    .sts_idx_count    (slice_idx_count[0]),
     .sts_bist_fail    (slice_bist_fail[0])
   );
 
@@ -435,6 +440,7 @@ module coronet_vlsq
     .sts_load_done    (slice_load_done[1]),
     .sts_load_entry   (slice_load_entry[1]),
     .sts_idle         (slice_idle[1]),
+    .sts_idx_count    (slice_idx_count[1]),
     .sts_bist_fail    (slice_bist_fail[1])
   );
 
@@ -502,6 +508,7 @@ module coronet_vlsq
     .sts_load_done    (slice_load_done[2]),
     .sts_load_entry   (slice_load_entry[2]),
     .sts_idle         (slice_idle[2]),
+    .sts_idx_count    (slice_idx_count[2]),
     .sts_bist_fail    (slice_bist_fail[2])
   );
 
@@ -569,6 +576,7 @@ module coronet_vlsq
     .sts_load_done    (slice_load_done[3]),
     .sts_load_entry   (slice_load_entry[3]),
     .sts_idle         (slice_idle[3]),
+    .sts_idx_count    (slice_idx_count[3]),
     .sts_bist_fail    (slice_bist_fail[3])
   );
 
@@ -936,6 +944,7 @@ module coronet_vlsq
     .issue_sent          (ctl_iss_valid),
     .issue_indexed       (ctl_iss_kind[1:0] == 2'b10),
     .issue_credit        (sts_iss_credit),
+    .idx_count           (sts_idx_count),
     .store_data_done     (store_data_done),
     .store_data_entry    (store_data_entry),
     .store_data_onehot   (store_data_onehot),

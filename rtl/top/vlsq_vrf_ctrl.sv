@@ -31,10 +31,12 @@ module vlsq_vrf_ctrl
   output logic                ctl_wr_idx,
   output logic [7:0]          ctl_wr_row,
 
-  // Indexed issue commands and their credits, for the index holding limit
+  // Indexed issue commands, their credits and the slices' holding registers,
+  // for the index-beat hold
   input  logic                issue_sent,
   input  logic                issue_indexed,
   input  logic [3:0]          issue_credit,
+  input  logic [3:0][3:0]     idx_count,
 
   // Arrival events
   output logic                store_data_done,
@@ -230,53 +232,51 @@ module vlsq_vrf_ctrl
   // ---------------------------------------------------------------------------
 
   // Each slice keeps index beats in 8 holding registers until its indexed
-  // command takes them. Beats accepted beyond that spill into the single-port
-  // IDX, which then needs a write and a read for every gather. The beats not
-  // yet covered by indexed commands whose credits have come back from a slice
-  // are known from a record of the commands in issue order. That count also
-  // holds the beats on their way to the slice and those taken while their
-  // credits travel back, about four cycles of the slice's indexed credits.
-  // It is therefore compared with INDEX_LIMIT plus half the slice's indexed
-  // credits of the last CREDIT_WINDOW cycles, and index_waiting keeps the
-  // difference in half beats. The limit comes to 13 beats at one credit a
-  // cycle, 11 at one in two (8-bit gathers) and 9 with none.
-  localparam int INDEX_LIMIT    = 9;
-  localparam int CREDIT_WINDOW  = 8;
+  // command takes them, and a beat that arrives at a full set pushes the
+  // oldest into the single-port IDX. idx_count is the slice's count of the
+  // cycle before. A beat accepted in the next cycle reaches the slice two
+  // cycles later, behind the beats accepted in this cycle and the three
+  // before it, which the count does not yet hold. An indexed credit that
+  // comes in now is a beat taken that the count does not yet show, and the
+  // beats taken until the new beat arrives are reckoned as the indexed
+  // credits of the last four cycles. A beat is held while that leaves some
+  // slice a full set, and while a slice reports a full set. In a backed-up
+  // 8-bit gather stream the credits come from IDX reads, which free no
+  // holding register, so the reckoning alone would keep such a set full.
+  localparam int HOLD_SLOTS     = 8;
+  localparam int CREDIT_WINDOW  = 4;
   localparam int RECORD_POINTER = $clog2(ISSUE_CREDITS);
 
-  localparam logic signed [5:0] WAITING_LIMIT = 6'(2 * INDEX_LIMIT);
-
-  logic [ISSUE_CREDITS-1:0]            record_indexed;
-  logic [RECORD_POINTER-1:0]           record_write;
-  logic [3:0][RECORD_POINTER-1:0]      record_read;
-  logic [3:0][CREDIT_WINDOW-1:0]       credit_recent;
-  logic signed [5:0]                   index_waiting [4];
-  logic signed [5:0]                   waiting_if_held [4];
-  logic signed [5:0]                   waiting_if_taken [4];
-  logic [3:0]                          index_returned;
-  logic                                index_accept;
+  logic [ISSUE_CREDITS-1:0]         record_indexed;
+  logic [RECORD_POINTER-1:0]        record_write;
+  logic [3:0][RECORD_POINTER-1:0]   record_read;
+  logic [3:0]                       index_returned;
+  logic [3:0][CREDIT_WINDOW-2:0]    credit_recent;
+  logic [2:0]                       index_accepted;
+  logic                             index_accept;
+  logic [3:0][4:0]                  set_if_held;
+  logic [3:0]                       set_full;
+  logic [3:0]                       full_if_held;
+  logic [3:0]                       full_if_taken;
 
   assign index_accept = accept & head_is_index;
 
-  // A returned credit leaves the count and enters the window in one cycle.
-  // Both next values come from registers, so that the late vrf_st_valid
-  // only picks one.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      index_returned[slice]   = issue_credit[slice] & record_indexed[record_read[slice]];
-      waiting_if_held[slice]  = index_waiting[slice]
-                              - $signed({4'd0, index_returned[slice], index_returned[slice]})
-                              + $signed({5'd0, credit_recent[slice][CREDIT_WINDOW-1]});
-      waiting_if_taken[slice] = waiting_if_held[slice] + 6'sd2;
+      index_returned[slice] = issue_credit[slice] & record_indexed[record_read[slice]];
+      set_if_held[slice]    = 5'(idx_count[slice]) + 5'($countones(index_accepted))
+                            - 5'($countones(credit_recent[slice]))
+                            - {3'd0, index_returned[slice], 1'b0};
+      set_full[slice]       = (idx_count[slice] == 4'(HOLD_SLOTS));
+      full_if_held[slice]   = set_full[slice] | ~set_if_held[slice][4] & (set_if_held[slice] >= 5'(HOLD_SLOTS));
+      full_if_taken[slice]  = set_full[slice] | ~set_if_held[slice][4] & (set_if_held[slice] >= 5'(HOLD_SLOTS - 1));
     end
   end
 
   // Ready for the next cycle, worked out for a beat taken now and for none,
   // so that vrf_st_valid only picks one. A head that moves on to the next
   // descriptor, or comes from an empty queue, is taken as an index beat, so
-  // that no queue entry is decoded here, and a credit returned or leaving the
-  // window now counts from the next cycle. At the limit any of them can hold
-  // a beat for one cycle.
+  // that no queue entry is decoded here.
   function automatic logic ready_after(input logic taken);
     logic                  advance;
     logic [BEAT_POINTER:0] count_after;
@@ -284,11 +284,7 @@ module vlsq_vrf_ctrl
     logic                  index_after;
     advance     = taken & head_last;
     count_after = queue_count + {{BEAT_POINTER{1'b0}}, beat_push} - {{BEAT_POINTER{1'b0}}, advance};
-    full_after  = 1'b0;
-    for (int slice = 0; slice < 4; slice++) begin
-      full_after = full_after
-                 | (index_waiting[slice] >= WAITING_LIMIT - $signed({4'd0, taken & head_is_index, 1'b0}));
-    end
+    full_after  = (taken & head_is_index) ? |full_if_taken : |full_if_held;
     index_after = advance | (queue_count == '0)
                 | ((head_kind[1:0] == 2'b10) & ((beat_number + {2'd0, taken}) < (3'd1 << head_group)));
     return ~hold_beats & (count_after != '0) & ~(index_after & full_after);
@@ -296,19 +292,17 @@ module vlsq_vrf_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_write  <= '0;
-      record_read   <= '0;
-      credit_recent <= '0;
-      for (int slice = 0; slice < 4; slice++) begin
-        index_waiting[slice] <= '0;
-      end
+      record_write   <= '0;
+      record_read    <= '0;
+      credit_recent  <= '0;
+      index_accepted <= '0;
     end else begin
       if (issue_sent) begin
         record_write <= record_write + 1'b1;
       end
+      index_accepted <= {index_accepted[1:0], index_accept};
       for (int slice = 0; slice < 4; slice++) begin
-        index_waiting[slice] <= index_accept ? waiting_if_taken[slice] : waiting_if_held[slice];
-        credit_recent[slice] <= {credit_recent[slice][CREDIT_WINDOW-2:0], index_returned[slice]};
+        credit_recent[slice] <= {credit_recent[slice][CREDIT_WINDOW-3:0], index_returned[slice]};
         if (issue_credit[slice]) begin
           record_read[slice] <= record_read[slice] + 1'b1;
         end
@@ -779,11 +773,6 @@ module vlsq_vrf_ctrl
         else $error("forward started while another is still sending");
       assert (slot_count >= {3'd0, pop})
         else $error("output queue popped while empty");
-      for (int slice = 0; slice < 4; slice++) begin
-        assert (index_waiting[slice] + $signed(6'($countones(credit_recent[slice])))
-                <= $signed(6'(2 * INDEX_LIMIT + CREDIT_WINDOW)))
-          else $error("more index beats held than the limit at the full credit rate");
-      end
     end
   end
 
