@@ -25,7 +25,8 @@ place_row [ports_of vrf_ld_data vrf_ld_be vrf_ld_err vrf_ld_ready] north $layer 
 
 # The clock enters in the middle of the control row
 set control [ports_of scan_in scan_out scan_en test_mode rst_n \
-  sts_iss_credit sts_store_done sts_store_err sts_load_done sts_load_entry sts_idle sts_bist_fail]
+  sts_iss_credit sts_store_done sts_store_err sts_load_done sts_load_entry sts_idle sts_idx_count \
+  sts_bist_fail]
 lappend control clk
 lappend control {*}[ports_of ctl_slice_id ctl_salloc_* ctl_sret_* ctl_wr_* ctl_iss_* ctl_out_* ctl_bist_*]
 place_row $control north $layer $control_start [expr { $width - 1.0 }]
