@@ -1002,6 +1002,15 @@ module coronet_vlsq_tb;
     measure_on = 1;
   endtask
 
+  // Least rate of 128 32-bit gathers from an empty block, X from 0 to 3
+  localparam real GATHER32_RATE_LIMIT = 0.473;
+
+  // A rate limit is compared with the figure as printed, to three places,
+  // because at a fixed X it is 16 / (31 + X) rounded up
+  function automatic bit below_limit(real rate, real limit);
+    return rate < limit - 0.0005;
+  endfunction
+
   // ===========================================================================
   // Run: workload
   // ===========================================================================
@@ -1145,6 +1154,12 @@ module coronet_vlsq_tb;
     $display("FIGURE gather32_rate %0.3f", gather32_rate);
     $display("FIGURE forward_latency_cycles %0d", worst_latency);
     $display("FIGURE strided8_rate %0.3f", strided8_rate);
+
+    // The limit holds for X from 0 to 3, so a run with +tcm_latency is not
+    // judged by it
+    if (!$test$plusargs("tcm_latency") && below_limit(gather32_rate, GATHER32_RATE_LIMIT))
+      fail($sformatf("32-bit gathers from an empty block run at %0.3f per cycle, below %0.3f",
+                     gather32_rate, GATHER32_RATE_LIMIT));
   endtask
 
   // ===========================================================================
@@ -1659,6 +1674,7 @@ module coronet_vlsq_tb;
                        rate_before, rate_after));
     end
     run_gather_switch();
+    run_gather32_empty();
     void'(check_memory());
   endtask
 
@@ -1754,6 +1770,64 @@ module coronet_vlsq_tb;
       if (rates[t] < goal - 0.004)
         fail($sformatf("32-bit gathers after %0d cycles of 16-bit gathers%s at X = %0d run at %0.3f per cycle, below 16 / %0d",
                        leads[t], after, latencies[t], rates[t], 31 + latencies[t]));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: 32-bit gathers from an empty block
+  // ===========================================================================
+
+  // 128 gathers of two registers, measured as in the workload run. The burst
+  // is waited out gather by gather, not drained, because the drain's check
+  // walks every entry of the run in each cycle.
+  task automatic empty_gather32_trial(input int latency_low, input int latency_high, output real rate);
+    bit [39:0] area = 40'h00_3C00_0000;
+    desc_t     burst[$];
+
+    tcm_latency_min = '{latency_low, latency_low, latency_low, latency_low};
+    tcm_latency_max = '{latency_high, latency_high, latency_high, latency_high};
+
+    measure_start();
+    for (int n = 0; n < 128; n++) begin
+      desc_t d = make(KIND_GATHER, 2, area + 40'(n * 'h40), 0, 1, 0, 32, 0, 63);
+      push(d);
+      burst.push_back(d);
+      wait_queue(8);
+    end
+    foreach (burst[n])
+      wait_done(burst[n], 2000, "32-bit gather from an empty block");
+    measure_on = 0;
+    wait_cycles(16);
+    rate = port_rate(2, 16);
+    note_latency($sformatf("32-bit gathers from an empty block, X from %0d to %0d", latency_low, latency_high));
+  endtask
+
+  // X from 0 to 3 is the workload run's own setting and takes its limit
+  task automatic run_gather32_empty();
+    string names[3]        = '{"gather32_empty_rate_x3", "gather32_empty_rate_x2", "gather32_empty_rate_x0to3"};
+    string settings[3]     = '{"X = 3", "X = 2", "X from 0 to 3"};
+    int    latency_low[3]  = '{3, 2, 0};
+    int    latency_high[3] = '{3, 2, 3};
+    real   limits[3]       = '{0.471, 0.485, GATHER32_RATE_LIMIT};
+    real   rates[3];
+
+    // In order, index beats with their gathers, free registers
+    drain();
+    settle_models();
+    tcm_reorder    = '{0, 0, 0, 0};
+    early_beats    = 1;
+    free_registers = 1;
+    for (int t = 0; t < 3; t++)
+      empty_gather32_trial(latency_low[t], latency_high[t], rates[t]);
+    settle_models();
+    early_beats    = 0;
+    free_registers = 0;
+
+    for (int t = 0; t < 3; t++) begin
+      $display("FIGURE %s %0.3f", names[t], rates[t]);
+      if (below_limit(rates[t], limits[t]))
+        fail($sformatf("32-bit gathers from an empty block at %s run at %0.3f per cycle, below %0.3f",
+                       settings[t], rates[t], limits[t]));
     end
   endtask
 
@@ -3270,6 +3344,7 @@ module coronet_vlsq_tb;
       "beat_timing": begin watchdog_cycles = 60000; run_beat_timing(); end
       "load_stream": begin watchdog_cycles = 60000; run_load_stream(); end
       "gather_switch": begin watchdog_cycles = 60000; run_gather_switch(); end
+      "gather32_empty": begin watchdog_cycles = 60000; run_gather32_empty(); end
       default:     fail($sformatf("unknown run +test=%s", test_name));
     endcase
 
