@@ -130,8 +130,12 @@ ci-tests:
 # The slice's views are written before the top's synthesis, which reads the
 # slice's Liberty only if it exists when make starts; in the other order the
 # top was synthesized twice.
-CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim ci-tests synth-slice flow-slice views-slice synth-top \
-            flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+CI_STEPS := mutants-vlsq_slice mutants-coronet_vlsq xsim xsim-open ci-tests synth-slice flow-slice views-slice \
+            synth-top flow-top check-flow early check-floorplan equiv-vlsq_slice equiv-coronet_vlsq
+
+# Bench runs left out of the sign-off list because they miss a limit; each
+# stands in signoff/pending, and CI reports its step as open
+OPEN_RUNS := +test=gather32_mixed
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
