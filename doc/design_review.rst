@@ -196,9 +196,9 @@ small routed blocks of the kit to show the layout findings.
      - high
      - While a gather ready to issue needs an IDX read, index beats are
        held off and the read goes first, until the backlog fits the
-       holding registers again. The index-beat hold follows each slice's
-       rate of indexed credits, so the waiting beats fit the holding
-       registers at every gather rate.
+       holding registers again. The index-beat hold follows the count of
+       held beats that each slice reports and its recent indexed credits,
+       so a beat waits only when it is reckoned to find the set full.
      - ``test=gather`` stream with a 20-cycle credit stall, and 8-bit
        gather streams before and after one.
    * - 20

@@ -106,17 +106,19 @@ beats, indices first. Loads take none. Beat ``b`` of a descriptor is
 register ``vreg + b``, with byte ``k`` of the register on bits
 ``8k + 7 : 8k``. Register numbers are taken modulo 32. A beat is
 accepted only after its descriptor has been accepted, so ``vrf_st_ready``
-stays low while no dispatched descriptor is waiting for a beat. For each
-slice the control counts the accepted index beats that indexed issue
-commands with credits returned by that slice do not yet cover. ``vrf_st_ready`` is low in front of an index beat while in
-some slice that count reaches 9 plus half the indexed credits the slice
-returned in the last 8 cycles, and it may also drop for one cycle at the
-first beat of any descriptor. The limit is 13 beats while a slice returns
-an indexed credit every cycle, 11 at one credit in two cycles (8-bit
-gathers) and 9 while it returns none, so that the slice's 8 index holding
-registers do not spill into its IDX at any gather rate. Every
-byte of a data beat is taken, whatever the element range. Bytes outside the
-range are never written to memory.
+stays low while no dispatched descriptor is waiting for a beat. Each
+slice keeps index beats in 8 holding registers and reports how many are
+occupied. For each slice the control adds to the count reported for the
+cycle before the index beats accepted in this cycle and the three before
+it, and takes away the indexed credits that the slice returned in the
+last three cycles and twice the one that it returns in this cycle.
+``vrf_st_ready`` is low in front of an index beat while that sum reaches 8
+in some slice, or some slice reports all 8 occupied, and it may also drop
+for one cycle at the first beat of any descriptor. A beat is thus held
+only when it would find a slice's set full, reckoning that the slice takes
+beats at the rate of its recent credits. Every byte of a data beat is
+taken, whatever the element range. Bytes outside the range are never
+written to memory.
 
 2.4 Load data
 -------------
@@ -414,14 +416,16 @@ register per cycle, and for 32-bit gathers the highest X at which it keeps
 cycles and frees its pair a cycle later, so 16 pairs give 16 / (31 + X)
 gathers per cycle. Its two index beats also fill the store-data port at
 exactly 0.5 gather per cycle, so no cycle without a beat can be made up.
-The 32-bit gather row rests on the index-beat limit of section 2.3.
+The 32-bit gather row rests on the index-beat hold of section 2.3.
 
 With X fixed, the 32-bit gather stream follows 16 / (31 + X) from X = 2
-on, whatever ran before it. At X = 0 and 1 the store-data port bounds it at
-0.5 gather per cycle. The workload run of the testbench measures the first
-and last rows with X from 0 to 3, at 1.000 and 0.469, over 128 gathers
-that start from an empty block. In that run each 32-bit gather took 34
-cycles on average from acceptance to last beat, against the least of 33.
+on, whatever ran before it and also from an empty block. At X = 0 and 1
+the store-data port bounds it at 0.5 gather per cycle. The workload run of
+the testbench measures the first and last rows with X from 0 to 3, at
+1.000 and 0.471, over 128 gathers that start from an empty block. In that
+run each 32-bit gather took 34 cycles on average from acceptance to last
+beat. The first 16 wait for the store-data port to take their index beats,
+so the 16th returns in 49 cycles.
 
 A stream of one-register 8-bit gathers takes one register per two cycles
 with X from 0 to 4, also when the sequencer offers a gather whenever a
@@ -709,6 +713,7 @@ Port                       Width Description
 ``sts_load_done``          1     A load has all its responses in this slice
 ``sts_load_entry``         5     Its entry
 ``sts_idle``               1     No command, request, response or credit is outstanding
+``sts_idx_count``          4     Index holding registers occupied, 0 to 8
 ``sts_bist_fail``          5     Sticky fail flags: SDB low, SDB high, LRB low, LRB high, IDX
 ========================== ===== ================================================
 

@@ -156,19 +156,20 @@ data by one more register.
 Each slice keeps index beats in 8 holding registers, from which a gather or
 scatter takes its indices without an IDX access. A beat that arrives at a
 full set pushes the oldest one into the IDX, and a gather then needs an IDX
-write and a read. The register-file control therefore counts, for each
-slice, the accepted index beats that indexed commands with returned issue
-credits do not yet cover, and holds back the next index beat at the limit
-of the Interface Specification, section 2.3. The count includes the beats
-on their way to the slice and those taken while their credits are still on
-their way back, about four cycles of the slice's indexed credits. The limit
-is therefore 9 beats (``INDEX_LIMIT``) plus half the indexed credits of
-the last 8 cycles, kept in half beats so that the compare reads one
-register. It is 13 at one credit a cycle, which 32-bit
-gathers of two registers need, and 11 at the one credit in two cycles of
-8-bit gathers. A fixed limit high enough for 32-bit gathers would let a
-backed-up 8-bit gather stream keep the set full, so that every arrival
-forces a spill and refuses that cycle's IDX read.
+write and a read. The slice therefore reports its count of occupied
+holding registers on ``sts_idx_count``, from a copy of the count that
+drives the pins alone, and the register-file control holds back the next
+index beat as the Interface Specification, section 2.3, gives. The count
+reaches the control a cycle late, and a beat accepted in the next cycle
+arrives two cycles after that, so the control adds the beats accepted in
+the four cycles that the count does not yet hold. The beats that the
+slice takes meanwhile are reckoned from its indexed issue credits, which
+come back two cycles after the command takes its beat. A credit that comes
+in now is a beat taken that the count does not yet show, and the credits
+of the last four cycles stand for the beats taken until the new beat
+arrives. In a backed-up 8-bit gather stream the credits come from IDX
+reads, which free no holding register, so a set that the slice reports
+full holds the next beat outright.
 
 Load data leaves through an 8-beat output queue in each slice, with a copy
 of the valid flags and register numbers at the top. The top issues every
