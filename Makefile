@@ -165,8 +165,8 @@ check-flow:
 # and DOC_CHECKS_COMMIT name the run that made it.
 DOC_TOP_DEF    ?= $(PLACED_DEF_coronet_vlsq)
 DOC_SLICE_DEF  ?= $(PLACED_DEF_vlsq_slice)
-DOC_TOP_RUN    ?= top-lay-14b (commit 3373168)
-DOC_SLICE_RUN  ?= slice-lay-13 (commit cb7880f)
+DOC_TOP_RUN    ?= top-lay-15 (commit c748115)
+DOC_SLICE_RUN  ?= slice-lay-15 (commit c748115)
 DOC_MACRO_LEFS := $(MACRO_LEFS_vlsq_slice) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 BIST_MAP_ARGS = --top-def $(DOC_TOP_DEF) --slice-def $(DOC_SLICE_DEF) $(addprefix --lef ,$(DOC_MACRO_LEFS)) \
@@ -175,8 +175,8 @@ SCAN_DOC_ARGS = --top-def $(DOC_TOP_DEF) --top-run "$(DOC_TOP_RUN)"
 
 DOC_CHECKS        ?= $(SIGNOFF_CHECKS_OUT)
 DOC_SLICE_TIMING  ?= $(SLICE_OUT)/timing
-DOC_CHECKS_RUN    ?= checks-14c
-DOC_CHECKS_COMMIT ?= 3373168
+DOC_CHECKS_RUN    ?= checks-15b
+DOC_CHECKS_COMMIT ?= c748115
 TIMING_DOC_ARGS = --slice-timing $(DOC_SLICE_TIMING) \
                   --modes $(SIGNOFF_MODES) --run "$(DOC_CHECKS_RUN)" --commit "$(DOC_CHECKS_COMMIT)"
 

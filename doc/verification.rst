@@ -784,7 +784,7 @@ a gate between bit 63 of the same macro's read data and its flip-flop must
 fail that bit, and a netlist without the IDX macro must stop the check.
 The top's netlist and the unspoiled slice must pass.
 
-On the present layouts (checks-15, commit c748115) the check passes at
+On the present layouts (checks-15b, commit c748115) the check passes at
 both levels. In the slice every one of the 714 input pins of the five
 macros has a worst count of 1, and each of the 384 read data bits is
 captured by a flip-flop through buffers and inverters alone. At the top
