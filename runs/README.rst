@@ -1455,3 +1455,113 @@ figure that the stage does not give.
      - -
      - -
      - `Release 1.4: 32-bit gather streams after other streams <gather_switch.rst>`__
+   * - slice-lay-15
+     - c748115
+     - vlsq_slice
+     - layout with sts_idx_count
+     - +13.4
+     - 0
+     - +3.9
+     - 17
+     - 0
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - top-lay-15
+     - c748115
+     - coronet_vlsq
+     - layout and timing ECO stage
+     - +37.0
+     - 0
+     - +10.7
+     - 30
+     - 0
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - slice-rec-15
+     - 41ed8ea
+     - vlsq_slice
+     - sign-off, partial, --record
+     - +14.9
+     - 0
+     - +4.9
+     - -
+     - -
+     - 11,844
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - top-rec-15
+     - 41ed8ea
+     - coronet_vlsq
+     - sign-off, partial, --record
+     - +38.8
+     - 0
+     - +8.6
+     - -
+     - -
+     - 11,236
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - ci-15
+     - f734a6e
+     - both
+     - CI on a clean clone (15 steps pass, xsim-open open), same DEF files
+     - +37.0 (flow)
+     - 0
+     - +10.7 (flow)
+     - -
+     - 0
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - handoff-15
+     - c748115
+     - both
+     - hand-off views; HANDOFF PASS both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - slice-release-15
+     - 41ed8ea
+     - vlsq_slice
+     - sign-off, release; SIGNOFF PASS
+     - +14.9
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 11,844
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - top-release-15
+     - 41ed8ea
+     - coronet_vlsq
+     - sign-off, release; fails the listed drc tool row, and levels and the power record (slice run not yet ended)
+     - +38.8
+     - 0
+     - +8.6
+     - -
+     - 2,881 (M4.W.3)
+     - 11,236
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - top-levels-15
+     - 41ed8ea
+     - coronet_vlsq
+     - sign-off levels, power and record with slice-release-15; both pass, 381.6 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - checks-15b
+     - c748115
+     - both
+     - own checks; slice budgets open (scan_in of u_slice1 and u_slice2), all others pass
+     - +28.4 (flat)
+     - -
+     - +8.4 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
