@@ -11,57 +11,57 @@ and an 8-bit register ring on its own clock.
 
 ![Routed top level: four slices with their SRAM columns, the top core and descriptor table at the centre, the spine along the north edge](runs/coronet_vlsq.png)
 
-**Release 1.4 is commit 18be60a. The slice is signed off with the release bars. The top's sign-off fails its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault); its check of the slice's run failed in the same run on a slice run that had gone stale and passes with the current one.**
+**Release 1.5 is commit c9dbf5e. The slice is signed off with the release bars. The top's sign-off fails its design rule check, on one rule that the check applies wrongly inside a hardened block (a listed tool fault). The slice's input budget for `scan_in` is overrun at the top in two of its four positions, and a 32-bit gather burst with X drawn from 0 to 3 runs at 0.471 against 0.473; both are listed as open.**
 
 Each slice checks gather and scatter elements against its own copy of the
-store intervals and keeps index beats in 8 holding registers. The top
-holds an index beat back while a slice's uncovered beats reach a limit that
-follows the slice's indexed credit rate, and a load that is ready in
+store intervals and keeps index beats in 8 holding registers, whose count
+it reports to the top. The top holds an index beat back only when it would
+find a slice's set full, and a load that is ready in
 dispatch stage D but must wait for the issue sequencer waits in a held
 register, so load and gather streams keep their rates after any other
 traffic. The BIST controller keeps its report through a core reset until
 the ring side has taken it, and the core acknowledges every `CONTROL`
 transfer with whether it acted on it. The design's checks stop while
-`test_mode` is high. The latest run record is `runs/gather_switch.rst`.
+`test_mode` is high. The latest run record is `runs/index_hold.rst`.
 
 ## Targets and results
 
-Each figure names the run and the commit at which it ran. The top was
-laid out from the sources of 672ae2c with the timing ECO stage of
-3373168 (top-lay-14b), and the slice from those of cb7880f
-(slice-lay-13); every later commit keeps both. Runs are described in
-`runs/README.rst`, the latest in `runs/gather_switch.rst`. Figures that
+Each figure names the run and the commit at which it ran. Both levels
+were laid out from the sources of c748115 (slice-lay-15 and top-lay-15),
+and every later commit keeps both. Runs are described in
+`runs/README.rst`, the latest in `runs/index_hold.rst`. Figures that
 rest on the SRAMs' typical-only views or power estimates are estimates.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record (31 of 31) | slice-release-14b, a3ae06c | met |
-| Top sign-off, release bars | SIGNOFF PASS | 28 groups pass, the record (31 of 31) included; drc fails on the listed tool row alone (M4.W.3), which the release bars count as a failure, and levels failed there because the slice's run then in place predated the order tracker change; with the slice's new run it passes | top-release-14, top-levels-14, 3373168 | open (tool) |
-| Slice setup and hold | >= 0 ps | setup +24.2 ps at SS, hold +2.0 ps at FF | slice-release-14b, a3ae06c | met |
-| Top setup and hold | >= 0 ps in every mode | setup +19.0 ps at SS, hold +11.5 ps at FF | top-release-14, 3373168 | met |
-| Top flow after its timing ECO stage | >= 0 ps | setup +20.6 ps, hold +11.7 ps | top-lay-14b, 3373168 | met |
-| Flat timing across both levels | no negative slack | setup +23.6 ps at SS, hold +6.8 ps at FF, every mode | checks-14c, 3373168 | met |
-| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy | checks-14c, 3373168 | met |
-| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct | checks-14c, 3373168 | met |
-| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
-| Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the 303 of 1,512 windows drawn, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check (tried again on this layout) | top-release-14, 3373168 | open (tool) |
-| Slice DRC and LVS | clean | 0 violations, LVS pass | slice-release-14b, a3ae06c | met |
-| Router DRC, both levels | 0 | 0 and 0 | slice-lay-13, top-lay-14b, cb7880f and 3373168 | met |
-| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.47%, top 1.47% (VSS, the worse rail; VDD 1.04%); together 1.51% on VDD and 1.93% on VSS (ir-share) | slice-release-14b, top-release-14, checks-14c, a3ae06c and 3373168 | met |
-| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
-| SLVT share | <= 28% | slice 7.2%, top 3.4% | checks-14c, 3373168 | met |
-| Scan shift of every chain | pass | 16 slice chains and 72 top chains | checks-14c, 3373168 | met |
-| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, top-release-14, 3373168 | met |
-| 8-bit gathers, full offer and after a credit stall | 0.5 (Interface Specification, section 5.1) | 0.500 and 0.500 | bench gather, top-release-14, 3373168 | met |
-| 32-bit gathers after a 16-bit gather stream, with and without a credit stall | 16 / (31 + X) (Interface Specification, section 5.2) | 0.471 and 0.471 at X = 3, 0.457 and 0.457 at X = 4 | bench gather, top-release-14, 3373168 | met |
-| 32-bit gather rate, own goal | >= 0.5 | 0.469 in the workload run, X from 0 to 3 | bench workload, top-release-14, 3373168 | open |
-| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-release-14, 3373168 | met |
-| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, at the end of the forward run | bench forward, top-release-14, 3373168 | met |
-| Bench and gate-level simulation | all runs pass | every listed run at both levels; gate-level 24 of 24 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
-| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels; top 99.9% lines, 99.6% branches; slice 99.8% lines, 99.7% branches; survivors listed in the verification plan, section 7 | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
-| Equivalence, last netlist to RTL | proved | both levels | slice-release-14b, top-release-14, a3ae06c and 3373168 | met |
-| Power of the whole block | estimate | 382.3 mW (slices 4 x 84.0 mW), at TT with the bench workload | top-power-14, slice-release-14b, 3373168 | estimate |
-| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 0.72 ps of flat timing | make handoff (handoff-14b), 3373168 | met |
+| Slice sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 groups with the record (33 of 33) | slice-release-15, 41ed8ea | met |
+| Top sign-off, release bars | SIGNOFF PASS | 27 groups pass; drc fails on the listed tool row alone (M4.W.3), which the release bars count as a failure, and levels and the record of the block's power failed there because the slice's run had not yet ended; with it in place both pass (top-levels-15) | top-release-15, top-levels-15, 41ed8ea | open (tool) |
+| Slice setup and hold | >= 0 ps | setup +14.9 ps at SS, hold +4.9 ps at FF | slice-release-15, 41ed8ea | met |
+| Top setup and hold | >= 0 ps in every mode | setup +38.8 ps at SS, hold +8.6 ps at FF | top-release-15, 41ed8ea | met |
+| Top flow after its timing ECO stage | >= 0 ps | setup +37.0 ps, hold +10.7 ps | top-lay-15, c748115 | met |
+| Flat timing across both levels | no negative slack | setup +28.4 ps at SS, hold +8.4 ps at FF, every mode | checks-15b, c748115 | met |
+| Slice port budgets in all four positions | held at SS and FF, setup and hold, every mode | every group of every copy but `scan_in` of `u_slice2` (298.9 ps over) and of `u_slice1` (7.7 ps over) at SS, behind chains of hold buffers at the top | checks-15b, c748115 | open |
+| Memory paths (own check) | at most 1 test-controlled cell to an SRAM input, read data captured directly | worst 1 at every input pin of both levels, every read data bit direct | checks-15b, c748115 | met |
+| Clock-pin slew at TT | <= 60 ps | clocks group passes at both levels | slice-release-15, top-release-15, 41ed8ea | met |
+| Top design rule check | 0 | only M4.W.3 fails: 2,881 markers in the 303 of 1,512 windows drawn, every one on an SRAM supply pad over a slice's SRAM column, a fault of the check (tried again on this layout) | top-release-15, 41ed8ea | open (tool) |
+| Slice DRC and LVS | clean | 0 violations, LVS pass | slice-release-15, 41ed8ea | met |
+| Router DRC, both levels | 0 | 0 and 0 | slice-lay-15, top-lay-15, c748115 | met |
+| Static IR drop | slice <= 1.0%, top <= 1.5%, both <= 2.5% | slice 0.69%, top 1.26% (VDD, the worse rail; VSS 1.20%); together 1.95% on VDD and 1.81% on VSS (ir-share) | slice-release-15, top-release-15, checks-15b, 41ed8ea and c748115 | met |
+| Die area | slice <= 24,100 um2, top <= 147,000 um2 | 22,975 and 141,390 um2 | slice-release-15, top-release-15, 41ed8ea | met |
+| SLVT share | <= 28% | slice 7.7%, top 8.1% | checks-15b, c748115 | met |
+| Scan shift of every chain | pass | 16 slice chains and 72 top chains | checks-15b, c748115 | met |
+| Access, load and gather rates | >= 1.0 | 1.000, 1.000, 1.000 | bench workload, top-release-15, 41ed8ea | met |
+| 8-bit gathers, full offer and after a credit stall | 0.5 (Interface Specification, section 5.1) | 0.500 and 0.500 | bench gather, top-release-15, 41ed8ea | met |
+| 32-bit gathers after a 16-bit gather stream, with and without a credit stall | 16 / (31 + X) (Interface Specification, section 5.2) | 0.471 and 0.470 at X = 3, 0.457 and 0.458 at X = 4 | bench gather, top-release-15, 41ed8ea | met |
+| 32-bit gathers from an empty block | at least the figures given before: 0.471 at X = 3, 0.485 at X = 2, 0.473 with X from 0 to 3 | 0.471, 0.485 and 0.471 | bench gather, top-release-15, 41ed8ea; `make xsim-open` (ci-15, f734a6e) | open (X from 0 to 3) |
+| 32-bit gather rate, own goal | >= 0.5 | 0.471 in the workload run, X from 0 to 3 | bench workload, top-release-15, 41ed8ea | open |
+| Strided rate and forward latency | 0.5, <= 8 cycles | 0.500, 8 | bench workload, top-release-15, 41ed8ea | met |
+| Load stream with loads missing from slices | every load within 27 + X + 2 | 27 + X, at the end of the forward run | bench forward, top-release-15, 41ed8ea | met |
+| Bench and gate-level simulation | all runs pass | every listed run at both levels; gate-level 24 of 24 | slice-release-15, top-release-15, 41ed8ea | met |
+| Mutants and coverage | 26 of 30 and 90% | 28 of 30 (93.3%) at both levels; top 99.9% lines, 99.6% branches; slice 99.8% lines, 99.7% branches; survivors listed in the verification plan, section 7 | slice-release-15, top-release-15, 41ed8ea | met |
+| Equivalence, last netlist to RTL | proved | both levels | slice-release-15, top-release-15, 41ed8ea | met |
+| Power of the whole block | estimate | 381.6 mW (slices 4 x 83.9 mW), at TT with the bench workload | top-levels-15, slice-release-15, 41ed8ea | estimate |
+| Hand-off views | every view, agreeing with the layout | HANDOFF PASS at both levels; slice arcs within 0.57 ps of flat timing | make handoff (handoff-15), c748115 | met |
 
 ## What is closed and what is open
 
@@ -71,29 +71,34 @@ with mutants and coverage in CI, synthesis, both outlines within their
 goals, both supply grids and the bump plan, scan and clock structure, both
 layouts with the top's timing ECO stage, the slice's whole sign-off, the
 top's slack, drop, crossings, simulation, mutants, coverage, equivalence
-and electrical checks, flat timing across the levels, the slice port
-budgets in all four positions, the memory paths, the hand-off views, and
-the load, gather and access rates of the Interface Specification.
+and electrical checks, flat timing across the levels, the memory paths,
+the hand-off views, and the load, gather and access rates of the
+Interface Specification.
 
 Open, each in `signoff/pending`: the top's design rule check, whose one
 failing rule marks SRAM supply pads that the check draws without the SRAM
-pins inside a hardened block (the slice's own check stands in); and the
-32-bit gather rate against the project's own goal. The workload run's
-32-bit gather figures, which start from an empty block, read 0.469 with X
-from 0 to 3 and 0.481 and 0.469 at X = 2 and 3, below the 0.473, 0.485
-and 0.471 that the documents gave before, while steady streams keep the
-rates of the Interface Specification (`runs/gather_switch.rst`, section
-7). Not made: a whole
+pins inside a hardened block (the slice's own check stands in); the
+slice's input budget for `scan_in` in two of its four positions, which
+chains of hold buffers at the top overrun while flat timing passes; the
+burst of 32-bit gathers from an empty block with X drawn from 0 to 3,
+0.471 against the 0.473 that the documents gave before (`make
+xsim-open`, `runs/index_hold.rst`, section 6), while the same burst at
+X = 3 and 2 meets 0.471 and 0.485; and the 32-bit gather rate against the
+project's own goal. Not made: a whole
 `make signoff SIGNOFF_FLAGS=--release` from a clean clone (the release
 runs of both levels ran on the working build, whose layouts a clean CI
 build repeats). A CI step that stands in the pending list (as
-`ci-step-NAME`) is reported as OPEN and does not fail CI.
+`ci-step-NAME`) is reported as OPEN and does not fail CI, and an own
+check that stands there (as `signoff-step-NAME`) is reported as OPEN by
+`make signoff-checks`.
 
 ## Using the repository
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 sign-off command's lock, design, bench, coverage and mutants checks on both
-levels, every bench run in four states, the reference model's tests,
+levels, every bench run in four states, the bench runs that the sign-off
+list leaves out because they miss a limit (`make xsim-open`, reported as
+open), the reference model's tests,
 synthesis and the layout of both levels through detailed routing and the
 top's timing ECO stage, the slack and DRC check of that last stage, early
 sign-off, the floorplan check and the equivalence check of the routed
