@@ -55,13 +55,13 @@ a credit stall, so those variants were dropped.
 =======
 
 The gather run ends with two bursts of 128 32-bit gathers from an empty
-block, at X = 3 and X = 2, with limits 0.471 and 0.485 (53aa797, written
-from the requirement by a separate author). On 34ce082 they give 0.469
-and 0.481 and the run fails; on the mended RTL 0.471 and 0.485. The same
-burst with X drawn from 0 to 3 (limit 0.473) runs alone under
-``+test=gather32_mixed`` and gives 0.471 before and after. It is left out
-of the sign-off list and runs in CI as ``make xsim-open``, open in
-``signoff/pending``.
+block, at X = 3 and X = 2, with limits 0.471 and 0.485 (e702b84 and
+53aa797, written from the requirement apart from the RTL). On 34ce082
+they give 0.469 and 0.481 and the run fails; on the mended RTL 0.471 and
+0.485. The same burst with X drawn from 0 to 3 (limit 0.473) runs alone
+under ``+test=gather32_mixed`` and gives 0.469 on 34ce082 and 0.471 now.
+It is left out of the sign-off list and runs in CI as ``make
+xsim-open``, open in ``signoff/pending``.
 
 The workload run at fixed X, four-state simulator (128 gathers from an
 empty block):
