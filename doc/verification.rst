@@ -544,7 +544,8 @@ beat are counted over 1,000 cycles. Section 5.2 of the Interface
 Specification gives 16 / (31 + X) for this stream whatever ran before it,
 and a trial fails when its rate is below that less 0.004, which allows two
 gathers at each end of the window. The trials also run alone under
-``+test=gather_switch``, with the same rates. They are listed below with
+``+test=gather_switch``, with rates within 0.001 of these (0.456 at X = 4
+without the stall). They are listed below with
 the rates measured on the RTL of these sources. All four meet their
 limits.
 
