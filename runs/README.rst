@@ -1477,6 +1477,39 @@ figure that the stage does not give.
      - 0
      - -
      - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - slice-slack-15
+     - c748115
+     - vlsq_slice
+     - sign-off slack and electrical on slice-lay-15; pass
+     - +14.9
+     - 0
+     - +4.9
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - top-slack-15
+     - c748115
+     - coronet_vlsq
+     - sign-off slack and electrical on top-lay-15; pass
+     - +38.8
+     - 0
+     - +8.6
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
+   * - checks-15
+     - c748115
+     - both
+     - own checks on the outputs of slice-release-15 and top-rec-15; slice budgets fail (scan_in), ir-share cannot run without the top's ir group, all others pass
+     - +28.4 (flat)
+     - -
+     - +8.4 (flat)
+     - -
+     - -
+     - -
+     - `Release 1.5: index-beat hold from the slices' held counts <index_hold.rst>`__
    * - slice-rec-15
      - 41ed8ea
      - vlsq_slice

@@ -120,6 +120,16 @@ judged this GDS`` and a power of 46.0 mW, the top's own). top-levels-15,
 with slice-release-15 in place, passes both, with 381.6 mW for the block. The hand-off views pass at
 both levels (handoff-15, slice arcs within 0.57 ps of flat timing).
 
+The verdict lines of the sign-off runs::
+
+    slice-release-15  SIGNOFF PASS vlsq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    top-release-15    FAIL  drc   3 of 4 items passed (rule/M4.W.3: 2881, listed tool row)
+                      FAIL  levels  fail vlsq_slice: no run of its own has judged this GDS
+                      FAIL  record  fail power_mw: 46.007, recorded as 380.74 (within 7.61)
+                      SIGNOFF FAIL coronet_vlsq (not signed off): 27 passed; failed: drc, levels, record
+    top-levels-15     PASS  levels  1 of 1 items passed
+                      PASS  record  2 of 2 items passed (power_mw=381.57)
+
 The project's own checks (checks-15b) pass but one. The slice port
 budget check finds ``scan_in`` of ``u_slice2`` 298.9 ps over its input
 budget of 3700 ps at SS, and ``scan_in`` of ``u_slice1`` 7.7 ps over, in
